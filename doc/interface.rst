@@ -1,0 +1,316 @@
+Seiad-HIZ interface
+===================
+
+Seiad-HIZ builds a low-resolution depth buffer (HiZ) for render targets of up
+to 2048x1024 pixels. The target is divided into 256x128 blocks of 8x8 pixels.
+For every block that a triangle fully covers, the builder lowers the block's
+stored farthest depth to the triangle's farthest depth over that block. The
+render pass later streams the stored depths out and rejects fragments that lie
+behind them. This page gives everything that is seen at the ports and the APB
+registers. You can verify the design from it.
+
+Ports
+-----
+
+All core-side ports are sampled and driven on the rising edge of ``clk``. All
+APB ports are sampled and driven on the rising edge of ``apb_clk``.
+
+================================  =====  =====  ===========  ==============================================
+Port                              Dir    Width  Clock        Use
+================================  =====  =====  ===========  ==============================================
+``clk``                           in     1                   core clock, 1.000 ns
+``rst_n``                         in     1      async        core reset, active low
+``prim_valid``                    in     1      ``clk``      primitive offered
+``prim_ready``                    out    1      ``clk``      primitive accepted when both are high
+``prim_data``                     in     384    ``clk``      one primitive, encoded as below
+``rdo_valid``                     out    1      ``clk``      readout beat offered
+``rdo_ready``                     in     1      ``clk``      readout beat taken when both are high
+``rdo_data``                      out    128    ``clk``      eight 16-bit block depths
+``rdo_last``                      out    1      ``clk``      last beat of a readout
+``apb_clk``                       in     1                   APB clock, 5.000 ns, asynchronous to ``clk``
+``apb_rst_n``                     in     1      async        APB reset, active low
+``apb_psel``                      in     1      ``apb_clk``  APB select
+``apb_penable``                   in     1      ``apb_clk``  APB access phase
+``apb_pwrite``                    in     1      ``apb_clk``  APB write
+``apb_paddr``                     in     12     ``apb_clk``  byte address, bits 1:0 ignored
+``apb_pwdata``                    in     32     ``apb_clk``  write data
+``apb_prdata``                    out    32     ``apb_clk``  read data
+``apb_pready``                    out    1      ``apb_clk``  access complete
+``apb_pslverr``                   out    1      ``apb_clk``  access refused
+``scan_en``                       in     1                   scan shift enable
+``scan_mode``                     in     1                   test mode, bypasses the reset synchronizers
+``scan_in``                       in     20                  scan chain inputs
+``scan_out``                      out    20                  scan chain outputs
+================================  =====  =====  ===========  ==============================================
+
+In functional use, tie ``scan_en`` and ``scan_mode`` low. A transfer on the
+primitive or readout port follows the usual valid and ready rules: the sender
+holds its valid and data stable until the transfer, and ready may rise and fall
+at any time.
+
+Primitive encoding
+------------------
+
+``prim_data`` holds one triangle. Bit 383 is reserved and must be zero.
+
+===========  ==========  ==================================================
+Bits         Field       Format
+===========  ==========  ==================================================
+17:0         ``a0``      edge 0, x coefficient, signed integer
+35:18        ``b0``      edge 0, y coefficient, signed integer
+75:36        ``c0``      edge 0, constant, signed integer
+93:76        ``a1``      edge 1, x coefficient
+111:94       ``b1``      edge 1, y coefficient
+151:112      ``c1``      edge 1, constant
+169:152      ``a2``      edge 2, x coefficient
+187:170      ``b2``      edge 2, y coefficient
+227:188      ``c2``      edge 2, constant
+259:228      ``zc``      depth at pixel (0, 0), signed, 16 fraction bits
+291:260      ``zx``      depth step per pixel in x, signed, 16 fraction bits
+323:292      ``zy``      depth step per pixel in y, signed, 16 fraction bits
+339:324      ``zmin``    least depth of the triangle, unsigned integer
+355:340      ``zmax``    greatest depth of the triangle, unsigned integer
+362:356      ``qx0``     first quad column of the bounding box
+369:363      ``qx1``     last quad column of the bounding box
+375:370      ``qy0``     first quad row of the bounding box
+381:376      ``qy1``     last quad row of the bounding box
+382          ``dir``     compare direction, 0 = less (nearer is smaller), 1 = greater
+===========  ==========  ==================================================
+
+A quad is 2x2 blocks, so quad (qx, qy) holds blocks (2qx, 2qy) to (2qx+1,
+2qy+1). The bounding box includes both ends. A primitive with ``qx1 < qx0`` or
+``qy1 < qy0`` is accepted and counted, and changes no block.
+
+Coverage
+--------
+
+Pixel coordinates are integers, with x from 0 to 2048 and y from 0 to 1024.
+Block (bx, by) spans the square with corners (8bx, 8by) and (8bx+8, 8by+8).
+Edge i is
+
+.. math:: E_i(x, y) = a_i x + b_i y + c_i
+
+computed exactly. A point is inside the triangle when all three edge values are
+zero or more.
+
+* A block is *fully covered* when all three edges are zero or more at all four
+  corners of the block.
+* A block is *touched* when, for every edge, at least one of the four corners
+  gives a value of zero or more. Every fully covered block is touched.
+
+The test is conservative: a block that the triangle really overlaps is always
+touched, and some blocks that it misses are touched as well. Only blocks inside
+the bounding box are considered.
+
+Block depth
+-----------
+
+The depth plane is :math:`z(x, y) = zc + zx \cdot x + zy \cdot y`, exact, with
+16 fraction bits. For a fully covered block the builder takes the plane at the
+corner of the block that is farthest from the viewer:
+
+* ``dir`` = less: the corner with the greatest z. Its x is 8bx+8 when zx is zero
+  or more, else 8bx. Its y follows from zy the same way.
+* ``dir`` = greater: the corner with the least z. Its x is 8bx when zx is zero
+  or more, else 8bx+8, and likewise for y.
+
+That value is clamped to the triangle's range, from ``zmin`` to ``zmax`` (both
+taken as integers with zero fraction), and rounded away from the viewer to an
+integer: up for less, down for greater. The result is the triangle's *block
+depth*, a 16-bit value.
+
+Block state and update rules
+----------------------------
+
+Each block holds a 16-bit depth and two state bits, ``cleared`` and ``dir``.
+The builder also keeps the clear depth and clear direction of the last clear
+command. A block is in one of three states.
+
+=============  ==================================  ==============================
+State          Bits                                Reads out as
+=============  ==================================  ==============================
+cleared        ``cleared`` = 1                     the clear depth
+valid          ``cleared`` = 0, ``dir`` = clear    its stored depth
+disabled       ``cleared`` = 0, ``dir`` /= clear   the never-reject value
+=============  ==================================  ==============================
+
+The never-reject value is 0xFFFF when the clear direction is less and 0x0000
+when it is greater. A clear puts every block into the cleared state. Each
+triangle then acts on every block of its bounding box as follows.
+
+===============================  =========================  ===============================================
+Triangle                         Block is cleared or valid  Block is disabled
+===============================  =========================  ===============================================
+same direction as the clear,     depth becomes the nearer   no change
+fully covers                     of (old depth, block
+                                 depth), state valid. The
+                                 old depth of a cleared
+                                 block is the clear depth.
+same direction, touches only     no change                  no change
+other direction, touches         disabled, depth set to     no change
+                                 the never-reject value
+does not touch                   no change                  no change
+===============================  =========================  ===============================================
+
+"Nearer" means the smaller value for a clear direction of less and the greater
+value for greater. A disabled block stays disabled until the next clear. A
+block that once saw triangles of both directions can no longer be used for
+rejection, because the render pass may draw those triangles in an order that
+makes a later, farther triangle visible.
+
+The effect of a sequence of triangles on a block is fixed by their order of
+acceptance on the primitive port.
+
+Readout
+-------
+
+A readout command streams the blocks of the configured target in raster order,
+eight blocks a beat. Beat k of block row r holds blocks (8k, r) to (8k+7, r):
+block 8k+i is in ``rdo_data[16i+15:16i]``. Rows run from 0 to ``HEIGHT``-1 and
+beats from 0 to ``WIDTH``-1 within each row, so a readout has ``WIDTH`` x
+``HEIGHT`` beats. ``rdo_last`` is high on the final beat only. ``rdo_valid``
+may fall between beats. Each block reads as given in the table of states. A
+readout reflects every primitive accepted before the command was copied by the
+core, and no later one.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. APB accesses take no wait
+states: ``apb_pready`` is high in every access phase except while
+``apb_rst_n`` is low. A read of an unmapped address returns zero, and a write
+to it or to a read-only register is ignored. Neither gives an error.
+
+=======  ===============  ======  =============  ==================================================
+Offset   Name             Access  Reset          Contents
+=======  ===============  ======  =============  ==================================================
+0x000    ``ID``           RO      0x48495A01     identification
+0x004    ``COMMAND``      WO      0              bits 2:0, command code
+0x008    ``STATUS``       RO/W1C  see below      status bits
+0x00C    ``TARGET``       RW      0x0080_0020    bits 5:0 ``WIDTH`` in beats (1 to 32), bits 23:16
+                                                 ``HEIGHT`` in block rows (1 to 128)
+0x010    ``CLEAR``        RW      0x0000_FFFF    bits 15:0 clear depth, bit 16 clear direction
+0x020    ``PRIMS``        RO      0              primitives accepted
+0x024    ``QUADS``        RO      0              quads walked
+0x028    ``HITS``         RO      0              block updates that hit a resident word
+0x02C    ``MISSES``       RO      0              block updates that missed
+0x030    ``LAT_LAST``     RO      0              first-update latency of the last primitive, cycles
+0x034    ``LAT_MAX``      RO      0              greatest first-update latency
+=======  ===============  ======  =============  ==================================================
+
+``STATUS`` bits:
+
+===  ==================  ======  ==========================================================
+Bit  Name                Access  Meaning
+===  ==================  ======  ==========================================================
+0    ``pending``         RO      a command was written and the core has not yet finished
+                                 the handshake for it
+1    ``core_reset``      RO      the core is in reset or has not yet come out of it
+2    ``valid``           RO      the HiZ contents are valid (a clear has run since the
+                                 last core reset)
+3    ``busy``            RO      the core is running an acknowledged command
+4    ``dropped``         W1C     a command was dropped by a core reset before the core
+                                 acknowledged it
+5    ``refused``         W1C     a readout was refused because the contents were invalid
+===  ==================  ======  ==========================================================
+
+The counters at 0x020 to 0x034 read holding copies that the ``SNAPSHOT``
+command loads, all in one core cycle. The event counters count from the last
+core reset and wrap at 2^32. ``HITS`` and ``MISSES`` count only block updates
+that change or may change a block (a full cover or a disabling touch). The
+first-update latency of a primitive is the number of core cycles from the edge
+that accepts it on the primitive port to the edge on which the last of the four
+slices lands the block updates of its first quad. A primitive that meets no
+contention has a latency of at most 12, and the design gives 10.
+
+Commands
+--------
+
+Write the command code to ``COMMAND``.
+
+====  ============  ===============================================================
+Code  Command       Action
+====  ============  ===============================================================
+1     ``CLEAR``     every block becomes cleared, with the depth and direction in
+                    ``CLEAR`` at the time of the write
+2     ``FLUSH``     every resident word is written back to the memories
+3     ``READ``      a readout of the ``TARGET`` size in force at the time of the
+                    write
+4     ``SNAPSHOT``  copy every counter into its holding register
+====  ============  ===============================================================
+
+The write completes with ``apb_pslverr`` and has no effect when a command is
+pending, when the core is in reset (``core_reset``), or when the code is not
+one of the four. A write to ``TARGET`` or ``CLEAR`` while a command is pending
+completes with ``apb_pslverr`` and changes nothing, and so does a write to
+``TARGET`` with a size out of range. Once ``pending`` is low, the command's
+configuration has been copied and the command will run, or it was dropped by a
+core reset and ``dropped`` is set.
+
+A ``READ`` while ``valid`` is low does not stream anything. It sets
+``refused`` and ends.
+
+Each command acts at one point in the stream of primitives. It sees the effect
+of every primitive accepted before the core copied it and of none accepted
+after. The builder holds ``prim_ready`` low from the copy until the command is
+in the builder's in-order channel, and for a ``READ`` until the last word of
+the readout has been requested from the memories. A ``SNAPSHOT`` copies the
+counters on the cycle of the copy, without waiting for earlier primitives.
+
+Requests that meet
+------------------
+
+===================================================  ===========================================================
+Case                                                 Outcome
+===================================================  ===========================================================
+Two triangles update one block                       applied in order of acceptance, per the update rules
+Back-to-back updates to one memory word or one       applied in order; throughput stays one quad a cycle while
+block                                                the words are resident
+Updates to words that share one state word or one    applied in order; the order of memory accesses is free and
+bank                                                 not visible
+A command and primitives                             the command acts between the primitives accepted before and
+                                                     after its copy
+A command write while one is pending                 ``apb_pslverr``, first command unaffected
+A configuration write while a command is pending     ``apb_pslverr``, the pending command keeps the configuration
+                                                     of its write
+Readout backpressure (``rdo_ready`` low)             the beat is held, and primitives wait once the readout's
+                                                     requests have stopped
+===================================================  ===========================================================
+
+Resets
+------
+
+``rst_n`` and ``apb_rst_n`` may be asserted at any time, each alone or both,
+and each is taken in asynchronously and released synchronously in its own
+domain. Allow 4 cycles of the domain's clock after release before the first
+access.
+
+Core reset alone (``rst_n`` low):
+
+* empties the primitive queue, the rasterizer, the slices' pipelines and
+  resident words, and ends any readout;
+* marks the HiZ contents invalid until the next ``CLEAR`` (``valid`` = 0);
+* drops a command that the core has not yet acknowledged and sets ``dropped``,
+  and ends an acknowledged one. No command runs twice;
+* holds ``prim_ready`` and ``rdo_valid`` low until the reset has reached every
+  slice;
+* zeroes the event counters, and leaves their holding copies as the last
+  ``SNAPSHOT`` left them;
+* leaves the APB side working: every APB access completes, with or without a
+  running ``clk``, and a command write is refused with ``apb_pslverr`` while
+  ``core_reset`` is high.
+
+APB reset alone (``apb_rst_n`` low):
+
+* returns ``TARGET``, ``CLEAR``, the counters' holding copies and ``STATUS``'s
+  W1C bits to their reset values;
+* drops a command that the core has not yet acknowledged, which then never runs,
+  and leaves an acknowledged command running;
+* holds ``apb_pready`` low;
+* leaves the HiZ contents, the core's copy of the last clear depth and
+  direction, and the event counters unchanged.
+
+A cleared block always reads as the depth of the clear that cleared it, even
+after a later write to ``CLEAR`` or an APB reset.
+
+In test mode (``scan_mode`` high) both reset synchronizers are bypassed.
