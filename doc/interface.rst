@@ -79,7 +79,8 @@ Bits         Field       Format
 
 A quad is 2x2 blocks, so quad (qx, qy) holds blocks (2qx, 2qy) to (2qx+1,
 2qy+1). The bounding box includes both ends. A primitive with ``qx1 < qx0`` or
-``qy1 < qy0`` is accepted and counted, and changes no block.
+``qy1 < qy0`` is accepted and counted in ``PRIMS``, walks no quad, changes no
+block and records no first-update latency.
 
 Coverage
 --------
@@ -177,8 +178,9 @@ Registers
 ---------
 
 The registers are 32 bits wide at word addresses. APB accesses take no wait
-states: ``apb_pready`` is high in every access phase except while
-``apb_rst_n`` is low. A read of an unmapped address returns zero, and a write
+states: ``apb_pready`` is high in every access phase once the APB reset has
+been released through its synchronizer, and low from the assertion of
+``apb_rst_n`` until then. A read of an unmapped address returns zero, and a write
 to it or to a read-only register is ignored. Neither gives an error.
 
 =======  ===============  ======  =============  ==================================================

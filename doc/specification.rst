@@ -1,11 +1,47 @@
 Seiad-HIZ specification
 =======================
 
-.. This file is being written. The sections below fix the partition boundary
-   and the wrappers; the rest of the specification follows.
+Seiad-HIZ builds the low-resolution depth buffer (HiZ) that the render pass
+of a mobile GPU uses to reject occluded fragments before shading. It sits in
+the binning path, is built in ASAP7 and runs at 1.0 GHz. A render target of up
+to 2048x1024 pixels is divided into 256x128 blocks of 8x8 pixels, or 128x64
+quads of 2x2 blocks. Every triangle arrives on the primitive port with its
+edge equations, depth plane, depth range, bounding box in quads and compare
+direction. For each block that the triangle fully covers, the builder takes
+the triangle's farthest depth over the block, rounds it away from the viewer
+to 16 bits and lowers the stored farthest depth of the block to it. The render
+pass later streams the stored depths out on the readout port.
+
+What is seen at the ports and the APB registers is fixed in *Seiad-HIZ
+interface*, and this document does not repeat it. Here you find how the design
+meets that interface, and how its sizes and budgets are derived.
+
+Levels and units
+----------------
+
+The design has two levels. The top (``hiz``) holds the primitive queue, the
+coarse rasterizer, the spine that hands each block to its slice, the readout
+sequencer and the APB registers. Four copies of one hardened partition
+(``hiz_slice``) each own one block position of every quad. A slice evaluates
+the depth plane for its block, merges the update into a resident buffer of
+whole memory words, and reads and writes its five SRAM macros.
+
+=========  =====================  ============================================
+Level      Unit                   Work
+=========  =====================  ============================================
+hiz        primitive queue        port register and four entries
+hiz        coarse rasterizer      setup and walk, one quad a cycle
+hiz        spine                  two register stages to the slices, credits
+hiz        readout sequencer      flush and reads, readout buffer
+hiz        APB registers          control, status, commands, counters
+hiz_slice  plane evaluator        block depth in three stages
+hiz_slice  resident buffer        ``RESIDENT_WORDS`` words, tag compare, merge
+hiz_slice  bank controller        five macros, write-back buffer
+hiz_slice  slice port             input register, FIFO, credits, returns
+=========  =====================  ============================================
 
 Slice partition ports
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``hiz_slice`` is hardened once and placed four times. Slice s owns block
 (bx, by) when s = 2 by[0] + bx[0], at quad (qx, qy) = (bx >> 1, by >> 1). Every
@@ -18,9 +54,9 @@ Port                     Dir    Width  Use
 =======================  =====  =====  ==========================================================
 ``clk``                  in     1      core clock
 ``rst_n``                in     1      core reset, active low, synchronous to ``clk``
-``desc_valid``           in     1      a descriptor is offered; it is always taken
+``desc_valid``           in     1      a descriptor is offered, and it is always taken
 ``desc_op``              in     2      0 update, 1 clear, 2 flush, 3 read
-``desc_qx``              in     7      quad column (update); word column in bits 6:3 (read)
+``desc_qx``              in     7      quad column (update), word column in bits 6:3 (read)
 ``desc_qy``              in     6      quad row
 ``desc_full``            in     1      the triangle fully covers this slice's block
 ``desc_touched``         in     1      the triangle touches this slice's block
@@ -31,8 +67,9 @@ Port                     Dir    Width  Use
 ``desc_zy``              in     32     plane y step
 ``desc_zmin``            in     16     depth range low (update), clear depth (clear)
 ``desc_zmax``            in     16     depth range high
-``desc_return``          in     1      read only: this slice returns the word (its block row is
-                                       the one being read out); otherwise the read is skipped
+``desc_return``          in     1      read only, set when this slice returns the word because
+                                       its block row is the one being read out, otherwise the
+                                       read is skipped
 ``credit``               out    1      one descriptor left the slice's input FIFO
 ``ready``                out    1      the slice is out of reset and takes descriptors
 ``landed_first``         out    1      the update of a first quad has landed
@@ -70,7 +107,10 @@ rises, and high once the slice takes descriptors. After reset the slice's clear
 depth is 0xFFFF and its clear direction is less.
 
 Wrappers
---------
+~~~~~~~~
+
+SRAMs, clock gates and synchronizers are instantiated only through these
+wrappers.
 
 =======================  ==========================================================
 Module                   Wraps
@@ -82,3 +122,562 @@ Module                   Wraps
 ``hiz_reset_sync``       reset synchronizer with asynchronous assertion, bypassed by
                          ``scan_mode``
 =======================  ==========================================================
+
+Block ownership and memory map
+------------------------------
+
+Block (bx, by) belongs to slice s = 2 by[0] + bx[0], at quad (qx, qy) =
+(bx >> 1, by >> 1), so each slice holds 128x64 = 8192 blocks. A slice stores
+them in four depth macros and one state macro.
+
+===========  ===================================  ============================================
+Item         Slice address bits                   Contents
+===========  ===================================  ============================================
+Depth word   w = {qy[5:0], qx[6:3]}, 1024 words   eight 16-bit depths, lane qx[2:0]
+Depth bank   qx[4:3]                              one ``fakeram_256x128`` per bank
+Depth row    {qy[5:0], qx[6:5]}, 256 rows         the macro address
+State word   the depth row, 256 words             32 blocks of 2 bits, pair index qx[4:0]
+===========  ===================================  ============================================
+
+One state word holds the state of exactly the four depth words that share its
+row, one in each bank. The macros have no write mask, so every partial write is
+a read-modify-write. The two state bits of a block are ``cleared`` and ``dir``.
+
+The update rules are those of *Seiad-HIZ interface*, section Block state and
+update rules. In storage they work as follows. A clear writes every state word
+to ``cleared`` = 1 and ``dir`` = the clear direction, and leaves the depth
+macros alone. A cleared block reads as the slice's clear depth. A full cover
+whose direction equals the clear direction lowers the depth, starting from the
+clear depth if the block is cleared, and sets ``cleared`` = 0. A triangle of
+the other direction that touches the block disables it. Disabling writes the
+never-reject value of the clear direction (0xFFFF for less, 0x0000 for
+greater), sets ``cleared`` = 0 and sets ``dir`` to the triangle's direction.
+
+A disabled block stays disabled until the next clear, and later updates of
+either direction leave it alone. The block's ``dir`` differing from the
+slice's clear direction marks it as disabled, so no storage is added for the
+rule. An earlier form of the plan let a later full cover of the clear
+direction lower a disabled block again, and that fails. Take nearer-is-smaller
+and full covers C (less, 0.3), B (greater, 0.5) and D (less, 0.4) of one block.
+The block would end at 0.4. The render pass replays all three, rejects B on
+the stored 0.4, and D then fails its depth test against C, so C stays visible
+where D should be.
+
+Pipeline
+--------
+
+The top accepts one primitive a cycle into its port register. The rasterizer
+walks the primitive's bounding box one quad a cycle, row by row from quad
+(qx0, qy0). It runs the setup of the next primitive during the current walk,
+so quads of back-to-back primitives follow without a gap. The walk may skip
+quads that no block of the triangle touches, except the first quad of each
+primitive, which is always presented.
+
+For each walked quad the spine sends every slice a descriptor with the opcode,
+the quad coordinates, that slice's full and touched flags, and the broadcast
+plane, range and direction. Clear, flush and read commands travel in the same
+in-order channel as updates, which orders their arrival. No ready signal
+crosses the spine combinationally.
+
+========  =================================  ==================================================
+Cycle     Unit                               Work
+========  =================================  ==================================================
+0         queue                              accepted into the port register
+1         queue                              written, or bypassed when empty
+2         rasterizer setup                   edge values at the first quad's corners, steps
+3         rasterizer walk                    27 edge values (3 edges at 3x3 block corners),
+                                             full and touched flags per block
+4, 5      spine                              two register stages, the second beside each
+                                             slice pair
+6         slice port                         input register
+7         resident buffer, plane evaluator   tag compare and allocation, multiply
+8         bank controller, plane evaluator   fill read at the macro, add
+9         bank controller, plane evaluator   fill data registered beside the macro, clamp to
+                                             the depth range, round
+10        resident buffer                    merge, the update has landed
+========  =================================  ==================================================
+
+While updates hit resident words, the design takes one quad, which is four
+block updates, every cycle. The sustained workload of the top testbench prints
+``FIGURE hit_quads_per_cycle``, which must be at least 0.98.
+
+First-update bound
+~~~~~~~~~~~~~~~~~~
+
+A primitive that meets no contention must land its first block update within
+12 cycles of acceptance, because the upstream binning pipeline sizes its skid
+buffer to that bound. The design gives 10, as the table shows. The bound uses
+these definitions.
+
+* A *block update* is the descriptor that the spine hands one slice for one
+  block of a walked quad.
+* A block update has *landed* when the slice has applied it to its resident
+  buffer in cycle 10. An update that is not effective lands when it leaves
+  cycle 10 without a change.
+* The *first block update* of a primitive is that of the first quad of its
+  bounding box. The latency counts to the edge on which the last of the four
+  slices lands its update of that quad.
+* *Contention* is any of these: a non-empty queue, a rasterizer still walking
+  an earlier primitive, missing credits, a clear, flush or read still running
+  ahead in the channel, a bank or write-back buffer busy with another access,
+  or a slice stalled because its write-back buffer is full and every victim
+  that it may take is dirty.
+
+A dirty victim alone is no contention, because the fill goes first. The
+latency of each primitive is recorded in ``LAT_LAST`` and ``LAT_MAX`` as the
+interface describes.
+
+Resident buffer
+---------------
+
+The resident buffer holds ``RESIDENT_WORDS`` entries (12, range 8 to 14) and is
+fully associative. Only effective updates look it up. Other updates pass
+through cycles 7 to 10 and land without touching it.
+
+=================  =====  ================================================
+Entry field        Bits   Contents
+=================  =====  ================================================
+``tag``            10     depth word address w
+``valid``          1      the entry holds a word
+``dirty``          1      the entry differs from the macros
+``fill_pending``   1      the fill read of the word has not yet landed
+depth              128    eight 16-bit depths
+state              16     ``cleared`` and ``dir`` of each of the 8 blocks
+=================  =====  ================================================
+
+Tag compare and allocation form one loop in cycle 7. An effective update
+compares its word with every valid tag. On a hit it takes that entry. On a
+miss it takes a victim, writes its word into the victim's tag and sets
+``fill_pending``, all in the same cycle. The next update therefore sees the
+tag that this one allocated, and no two valid entries ever hold one word.
+
+The merge is a second one-cycle loop in cycle 10. Every lane of every entry
+compares its stored depth (or the clear depth, for a cleared block) with the
+incoming block depth, which is 96 comparators at 12 entries. The result is
+qualified by the hit entry and lane, and the entry's write select is set in
+the same cycle. Back-to-back updates to one block therefore need no
+forwarding. An update that caused a fill merges into the filled word as it is
+written into the entry, and clears ``fill_pending``.
+
+A miss takes its victim among the entries whose fill is not pending and which
+no update in cycles 8 to 10 targets. An invalid entry goes first, then the
+least recently used clean entry, then the least recently used dirty entry. At
+most three earlier updates are in cycles 8 to 10, so at least five of eight
+entries are always eligible.
+
+The fill goes first. The fill read of the new word and its state word is
+issued in cycle 8 ahead of any write-back. A dirty victim's word and its 16
+state bits move in cycle 7 to the write-back buffer, which holds two words and
+drains oldest first. When the buffer is full and the victim is dirty, the
+update waits in cycle 7.
+
+Bank controller
+---------------
+
+The bank controller owns the four depth macros and the state macro. Accesses
+of cycle 8 (fill reads, readout reads and clear writes) have the macros first.
+A write-back takes the cycles that they leave free on its bank and on the
+state macro.
+
+A write-back reads the state word of its row, registers it, and then writes
+the depth word and the state word with the entry's 16 state bits merged in.
+The bank controller serializes every access to one state word, and only one
+write-back read-modify-write is open at a time. Two write-backs of words that
+share a state word therefore never overwrite each other's bits. A fill of a
+word whose write-back is still queued is served from the write-back buffer,
+from the newest slot that holds the word, because the macros still hold the
+older copy.
+
+A clear waits until every update ahead of it has landed, the fills and
+write-backs ahead of it are done and the reads ahead of it have returned. It
+then drops every resident entry without writing it back, because the clear
+supersedes the data. It writes the 256 state words with ``cleared`` = 1 and
+``dir`` = the clear direction, one a cycle, and leaves the depth macros alone.
+The slice keeps the clear depth and direction of this clear, and both the
+merge and the readout use that copy, so a later APB write or an APB reset
+cannot change what a cleared block reads as. The slice raises ``cmd_done`` when
+the last state word is written. Descriptors behind a clear wait until it is
+done.
+
+A flush waits for every update ahead of it, moves every dirty entry to the
+write-back buffer in turn and raises ``cmd_done`` once no entry is dirty and
+the buffer is empty. The entries stay valid and clean.
+
+A read waits until every update ahead of it has landed and the write-backs
+ahead of it are done. With ``desc_return`` set, the slice reads the depth word
+and its state word in cycle 8, registers them in cycle 9, replaces each lane
+whose ``cleared`` bit is set by the clear depth and returns the word on
+``ret_data`` in cycle 10. A disabled block returns its stored never-reject
+value. With ``desc_return`` low, the read is skipped.
+
+Readout sequencer
+-----------------
+
+A readout streams the configured target, ``WIDTH`` beats by ``HEIGHT`` block
+rows. The sequencer first sends one ``FLUSH`` to all four slices, so that the
+macros hold every block. It then works through the quad rows qy from 0 while
+2qy < ``HEIGHT``. For each quad row it sends a ``READ`` for every word column
+c with 2c < ``WIDTH``, first for block row 2qy with ``desc_return`` set on
+slices 0 and 1, and then, if 2qy+1 < ``HEIGHT``, for block row 2qy+1 with
+``desc_return`` set on slices 2 and 3. Every ``READ`` goes to all four slices,
+and the two slices without ``desc_return`` skip it.
+
+The two words returned for one ``READ`` are interleaved into two beats. Beat 2c
+of block row r holds blocks 16c to 16c+7, and beat 2c+1 holds blocks 16c+8 to
+16c+15. Depth i of beat 2c (``rdo_data[16i+15:16i]``) is lane i >> 1 of the
+word from slice 2 r[0] + i[0], and depth i of beat 2c+1 is lane 4 + (i >> 1)
+of the same word. When ``WIDTH`` is odd, the second beat of the last word
+column is dropped. A readout thus sends ``HEIGHT`` x ceil(``WIDTH``/2)
+``READ`` descriptors.
+
+The sequencer pairs the n-th return of each of the two slices, and sends a
+``READ`` only when the readout buffer at the north end has room for its two
+words. The buffer drives ``rdo_valid``, ``rdo_data`` and ``rdo_last``. When
+``rdo_ready`` stays low the buffer fills, the reads stop, and primitives wait
+behind them.
+
+Commands and primitives
+-----------------------
+
+A command acts at one point in the stream of primitives. It sees every
+primitive accepted on or before the clock edge on which the core copies it,
+and none accepted after. The core holds ``prim_ready`` low from the copy until
+the command is in the in-order channel, and for a ``READ`` until its last
+``READ`` descriptor is in the channel. Primitives still queued or walking at
+the copy go into the channel ahead of the command.
+
+No update enters the channel between a readout's ``FLUSH`` and its last
+``READ``. The readout reads the macros, so an update behind the ``FLUSH``
+could evict a dirty word into them before the word is read, and the readout
+would show a primitive accepted after the command.
+
+A ``SNAPSHOT`` copies the counters on the edge of the copy, does not enter the
+channel and does not hold ``prim_ready``. A ``READ`` is refused when the core's
+valid flag is low at the copy. The core sets that flag when a ``CLEAR`` has
+finished in every slice, and clears it on a core reset. The core takes a new
+request only once the previous command has finished, so a ``READ`` written
+behind a ``CLEAR`` always finds the flag set. A refused ``READ`` sends nothing
+into the channel.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (1.000 ns) and ``apb_clk`` (5.000 ns) are asynchronous. Every crossing
+between them uses one of the schemes below.
+
+=============================  ===========  ===========  ==========================================
+Signal                         From         To           Scheme
+=============================  ===========  ===========  ==========================================
+command request                ``apb_clk``  ``clk``      ``hiz_sync2``
+command code, TARGET, CLEAR    ``apb_clk``  ``clk``      held while the request is high, copied
+                                                         under it
+command acknowledge            ``clk``      ``apb_clk``  ``hiz_sync2``
+counter snapshot, refusal      ``clk``      ``apb_clk``  held while the acknowledge is high, loaded
+                                                         under it
+valid, busy, core alive        ``clk``      ``apb_clk``  ``hiz_sync2`` each, independent levels
+``rst_n``                      async        ``apb_clk``  ``hiz_reset_sync``
+``rst_n``, ``apb_rst_n``       async        own domain   ``hiz_reset_sync``
+=============================  ===========  ===========  ==========================================
+
+Command handshake
+~~~~~~~~~~~~~~~~~
+
+A command crosses from the APB domain to the core by a four-phase level
+request and acknowledge. The APB side raises the request when it accepts a
+command write and sees the acknowledge low, and holds the command code and the
+configuration still while the request is high. A configuration write while a
+command is pending completes with ``apb_pslverr``.
+
+Once the previous command has finished, the core copies the command and its
+configuration into its command register two cycles after it sees the
+synchronized request. It then watches the request for a check window of four
+cycles, which is longer than the synchronizer's worst latency of three.
+If the request falls within the window, the core discards the copy and
+releases ``prim_ready``. Otherwise it acknowledges and runs the command. The
+window is needed because an APB reset that lands at the copy can catch the
+configuration registers as they reset, and such a reset always lowers the
+request early enough for the core to see it. After its own reset the core takes
+no request until it has seen the request low.
+
+The APB side drops the request when it sees the acknowledge, the core drops
+the acknowledge when it sees the request low, and ``pending`` clears when the
+APB side sees the acknowledge low.
+
+The counters are copied in one core cycle at a ``SNAPSHOT`` copy into a
+snapshot register, which holds still until the next ``SNAPSHOT`` copy. The APB
+side loads its holding copies from it when the acknowledge arrives. The
+refusal of a ``READ`` is returned the same way. The snapshot register has no
+reset, so a core reset cannot change it while the APB side loads it.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, taken in through ``hiz_reset_sync``, whose
+flops assert asynchronously. Every other flop with a reset resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset, so a reset takes effect only while
+its clock runs. What each reset alone does at the ports is given in *Seiad-HIZ
+interface*, section Resets.
+
+A core reset empties the queue, the pipeline and the resident buffers. The
+resident entries are lost without write-back, so the core clears its valid
+flag and the contents stay invalid until the next clear. The top's
+synchronized reset reaches the slices through a register, and ``prim_ready``
+and ``rdo_valid`` stay low until every slice's ``ready`` is high.
+
+The APB side must answer while the core is in reset, even with ``clk``
+stopped. It therefore brings ``rst_n`` into its own domain through a second
+reset synchronizer and combines it with a synchronized core-alive level, which
+the core sets once every slice is ready and clears in its reset. While either
+shows the core in reset, ``STATUS.core_reset`` is set, command writes complete
+with ``apb_pslverr``, and a pending request is cleared, with
+``STATUS.dropped`` set if its acknowledge had not yet arrived. The core-alive
+level covers a reset taken while ``clk`` is stopped. The core's flops act on
+that reset only when ``clk`` starts, and the level then falls and drops any
+command written in between.
+
+An APB reset returns the APB registers to their defaults and lowers the
+request. An unacknowledged command is then discarded by the core, and an
+acknowledged one runs to its end. The slices' copies of the clear depth and
+direction are unaffected.
+
+Test
+~~~~
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10.0 ns,
+``scan_en`` and ``scan_mode`` are held at 1, and the reset synchronizers are
+bypassed. Every flop except the reset synchronizers' own flops is on a scan
+chain. A chain stays within one clock domain and one level, and the chains of
+one level are balanced in length. Slice chains leave through the slice's scan
+ports, which the top wires to its own.
+
+=====================  =========  ===========  ==================================
+Top scan bits          Level      Domain       Chains
+=====================  =========  ===========  ==================================
+4s+3 to 4s             hiz_slice  ``clk``      chains 3 to 0 of slice s (s = 0..3)
+18 to 16               hiz        ``clk``      the top's core chains
+19                     hiz        ``apb_clk``  the APB chain
+=====================  =========  ===========  ==================================
+
+Clock gating is used throughout, always through ``hiz_clock_gate``. Its test
+enable is ``scan_en``, so every gated register shifts.
+
+Clock trees
+-----------
+
+The clock trees are built per level and held to insertion-delay targets. The
+slice's clock pin sits at the middle of its spine edge. The top's trunk runs
+from the ``clk`` port at the south end of the spine to the die's centre, and
+splits there into equal branches to the four slice clock pins, which are then
+equally far from the split. The spine's flops take leaves balanced to the
+slices' registers. The ``apb_clk`` tree serves only the APB registers at the
+south end of the spine.
+
+============================================================  ============================================
+Budget at SS with extracted parasitics                        Target
+============================================================  ============================================
+Slice clock pin to slice registers and SRAM clock pins, mean  200 ps, the same in every placement and
+                                                              orientation
+Skew inside a slice, registers and SRAM clock pins together   40 ps
+Top ``clk`` port to each slice clock pin                      220 ps, the four within 10 ps
+Top registers                                                 within 20 ps of the slices' mean arrival
+Spread of slice latency between the four placements           under 25 ps required, 10 ps planned
+Skew over all core-clock flops and SRAM clock pins, flat      within 100 ps required, at most 90 ps planned
+Port to any core sink                                         at most 600 ps
+Setup uncertainty, hold uncertainty                           30 ps, 10 ps
+On-chip variation                                             5% early and late, 10% on the SRAMs
+============================================================  ============================================
+
+The numbers are derived as follows.
+
+* The slices' mean arrival is 220 + 200 = 420 ps from the port. With the
+  latest pin at 230 ps and a sink at most 40 ps after its slice's mean, the
+  latest slice sink arrives at 230 + 200 + 40 = 470 ps. The slices' mean is
+  then at most 430 ps, and the latest top register at 450 ps. Both leave
+  130 ps or more under the 600 ps limit for the late derate and for
+  extraction.
+* The four slices carry one hardened tree, so the spread between placements
+  comes from the pin arrivals and from the slew at the pin. The equal
+  branches hold the pins within 10 ps, which is the planned spread, and leave
+  15 ps of the required 25 ps for the slew.
+* The flat skew is at most the in-slice skew, plus the spread between
+  placements, plus the top registers' offset from the mean. That is 40 + 10 +
+  20 = 70 ps at the planned spread, and 85 ps at the required bound of 25 ps.
+  The plan of at most 90 ps leaves 10 ps under the limit for the difference
+  between the levels' own extraction and the flat one.
+* The top registers' 20 ps is less than the least clock-to-output of a flop
+  at FF (37 ps for the bank registers), so slice inputs that meet hold against a
+  zero-delay path after the mean still meet it when a spine register is
+  clocked early.
+
+The SRAM clock pins are taken off the register tree before it is built and
+hung on their own branch, balanced to the register mean or at most 10 ps ahead
+of it. Clocking the SRAMs further ahead would not last. Clock buffers at FF
+take about 0.57 times their delay at SS, so an advance of 30 to 50 ps set at SS
+is only 17 to 28 ps at FF. The fakeram view asks 50 ps of hold at every corner, which sign-off derates by
+10% to 55 ps because the view is typical-only. With 10 ps of hold uncertainty
+and a bank register's clock-to-output of 37 to 54 ps at FF, such an advance
+can still miss hold, and it uses skew that the flat budget cannot spare.
+
+Hold at the 626 SRAM inputs of each slice is met instead by delay cells in the
+pin channels. Each depth macro has 138 inputs (8 address, 128 data, write and
+chip enable) and the state macro 74, so 4 x 138 + 74 = 626. A balanced input
+needs about 55 + 10 - 37 = 28 ps more at FF, which two delay cells give. The
+budget is two cells an input, 1252 cells, which is about 3% of the slice's
+cell area (an estimate). The bank registers that drive the macros are RVT.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers. Every input
+reaches a register through little or no logic and every output comes from a
+register, so each budget is spent mostly on one wire and its buffers.
+
+=============  ===========  ============================  =========================
+Top ports      Clock        Outside, input and output     Inside
+=============  ===========  ============================  =========================
+``prim_*``     ``clk``      500 ps                        500 ps
+``rdo_*``      ``clk``      450 ps                        550 ps
+``apb_p*``     ``apb_clk``  2.0 ns, 40% of 5 ns           3.0 ns
+every port     (shift)      4.0 ns, 40% of 10 ns          6.0 ns
+=============  ===========  ============================  =========================
+
+The least input and output delays are zero. The APB side meets its budget
+with zero wait states because ``apb_prdata``, ``apb_pready`` and
+``apb_pslverr`` are registered at the start of the access phase.
+
+The slice's budgets follow from the top. The top has 450 ps of each cycle on
+the spine side, so a slice input has 450 ps of input delay and the slice keeps
+550 ps to its input register, less setup and uncertainty. A slice output has
+450 ps of output delay, and the slice keeps 550 ps from its clock through its
+output register to the pin. The slice meets hold at its inputs with the top's
+fastest path taken as zero delay after the mean clock arrival, so the least
+input delay is zero. The top meets hold at its own registers against the
+slice's timing view, so the least output delay is zero as well.
+
+=================================  ================  =================
+Slice ports                        Maximum delay     Minimum delay
+=================================  ================  =================
+``desc_*``, ``rst_n`` (input)      450 ps            0 ps
+other outputs (output)             450 ps            0 ps
+scan ports in ``shift``            4.0 ns            0 ns
+=================================  ================  =================
+
+These slice budgets rest on estimates. The final budgets are derived again
+from the flat arrivals after the first routed run.
+
+Floorplan
+---------
+
+The die is a rectangle with a vertical spine of top logic up the middle and
+two slices on each side. The left slices are placed R0 and the right slices
+MY, so every slice has its ports and clock pin on its spine edge. Primitive
+input, ``clk``, the resets, APB and the scan ports enter at the south end of
+the spine, and readout leaves at the north end. The queue and rasterizer sit
+at the south end, the spine registers beside each slice pair, and the readout
+sequencer and its buffer at the north end.
+
+In a slice, drawn R0 with its spine edge east, the four depth macros stand in
+a row along the north edge as two facing pairs. Each pair shares a pin channel
+of about 10 um that holds its bank registers and hold delay cells. The state
+macro stands at the east end of the row with its pins facing east. The logic
+lies between the macro row and the south and east edges, with the port
+registers along the east edge. Macro pins are on M4 at one side edge, so the
+macros are only mirrored, never rotated by 90 degrees.
+
+=========================  ===============================  =============================================
+Figure                     Estimate                         Derivation
+=========================  ===============================  =============================================
+Macros per slice           6320 um2                         4 x 16.72 x 84 + 16.72 x 42, from the
+                                                            macro LEFs
+Slice standard-cell area   3300 um2 for 24,000 cells        replaced after the first synthesis
+Slice core                 12,210 um2, about 108 x 113 um   3300 / 0.56 + 6320
+Macro row                  103.6 um wide                    5 x 16.72 + 2 x 10 um of pin channel
+Spine width                about 30 um                      set by the pins at the south end
+Die                        about 246 x 232 um               2 x 108 + 30 wide, 2 x 113 high plus a
+                                                            plain channel of about 6 um
+=========================  ===============================  =============================================
+
+The slice outline is derived again after the first synthesis as the
+standard-cell area over 0.56 plus the macro area. The slices abut or keep a
+plain channel of at most 10 um.
+
+The south end carries 513 pins: 386 of the primitive port, 81 of APB, the two
+clocks and two resets, the two scan enables, and 20 scan chains in and out. At every second track
+of M5 (48 nm pitch) and M7 (64 nm pitch), 30 um gives 312 + 234 = 546
+positions, which sets the spine's width. The top's logic then fills about a
+third of the spine (an estimate).
+
+Utilization is the standard-cell area at the start of placement, taps
+included, over the core area less the macro area. The pin channels are part of
+that free area. The project's own script measures it, and the target at the
+slice is 56%. The sign-off figure ``utilisation_pct`` counts the macros as
+well, so it reads (3300 + 6320) / 12,210, about 79%, for the same outline.
+
+Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only.
+
+Power grid and IR drop
+----------------------
+
+The slice grid has M1 and M2 rails, M5 straps that also cross the SRAMs' M4
+supply stripes, and M6 straps that are its supply pins. The top adds M7 straps
+over the slices to reach those pins, an M8 and M9 mesh over the die, and
+supply pins on M9. The spine's rows are fed from the same mesh.
+
+The drops of the two levels add, so the static IR drop limit of 3% per rail is
+divided between them.
+
+=================  =========================  =======================================
+Level              Share of the static drop   Measured from
+=================  =========================  =======================================
+``hiz_slice``      1.5%                       its M6 supply pins
+``hiz``            1.5%                       its M9 supply pins
+=================  =========================  =======================================
+
+The SRAMs are counted at 3 mW per 256x128 and 2 mW per 256x64, which is 14 mW
+in each slice.
+
+Sizing
+------
+
+The cells are counted at the first synthesis of each level. ``RESIDENT_WORDS``
+is then set within 8 to 14 to bring the slice nearest 24,000 cells. If the
+slice is still off, the planned size in this section is corrected, and no
+logic is added or removed to reach a count. The estimates by unit follow.
+
+===========  ====================================================================  ============
+Level        Unit                                                                  Cells
+===========  ====================================================================  ============
+hiz_slice    plane evaluator, two 32x12 multipliers in three stages                4,000
+hiz_slice    resident buffer, 12 words, 96 lane comparators                        9,000
+hiz_slice    bank controller, macro registers, write-back buffer, state RMW        6,000
+hiz_slice    slice port, input FIFO, credits, readout return                       3,000
+hiz_slice    total                                                                 22,000
+hiz          primitive queue, 4 entries and the port register                      3,100
+hiz          rasterizer setup and walk                                             6,000
+hiz          spine, readout sequencer, APB, control and counters                   7,000
+hiz          total                                                                 16,100
+===========  ====================================================================  ============
+
+The unit estimates give 22,000 cells for a slice, 2,000 below the planned
+24,000, so 38,100 unique cells and 104,100 as placed, against 40,000 and
+112,000 planned. The resident buffer costs about 750 cells a word, so the
+estimate spans 19,000 cells at 8 words to 23,500 at 14. Measured counts are
+not yet available, and this paragraph will give those of the first synthesis
+of each level.
+
+Hold buffers must stay under 10% of the standard-cell area and SLVT cells at
+32% of the cells or fewer. The delay cells at the SRAM inputs take about 3% of
+the first.
+
+Protocol models
+---------------
+
+The slice pipeline and the command handshake are modelled in Murphi. The
+slice pipeline model has two entries and
+three words that share one state word, and runs cycles 6 to 10 with only the
+stalls and bypasses stated here. The handshake model covers the request and
+acknowledge between the APB side and the core with both resets. ``make
+model`` runs them outside CI. What each model checks, what it found, what its
+writer had to decide and what it leaves out is recorded in *Seiad-HIZ protocol
+models*.

@@ -1,0 +1,204 @@
+Seiad-HIZ design review
+=======================
+
+The plan was reviewed before any design work in three independent passes that
+had only the requirements and the plan. One pass worked through ordinary
+operation, one through limits and mode changes, and one through the budgets.
+Every finding came with a worked failing case, and the fix is now part of
+*Seiad-HIZ specification* and *Seiad-HIZ interface*. A second reading of the
+plan found four more cases (C1 to C4).
+
+The last column names the test or run that checks each fix. Its outcome is
+recorded with the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The triangle (2048,0), (2048,1024), (0,1024) is walked from quad
+       (0,0). Quads 0 to 124 of row 0 touch nothing, so its first covered
+       block lands at cycle 137. A primitive accepted one cycle after a
+       256-quad primitive waits 265 cycles, and the plan did not call that
+       contention.
+     - high
+     - A block update is the descriptor of one block of a walked quad. The
+       first one is that of the first quad of the bounding box, which the
+       walk always presents. A rasterizer still walking an earlier primitive
+       is contention.
+     - Bench, run latency: from an idle pipeline, that triangle, a triangle
+       whose first quad is empty, and a one-quad primitive right behind a long
+       one. The first-update latency is checked against 12 by an assertion
+       and by ``LAT_LAST``.
+   * - R2
+     - Frame N lowers a block to 0x1000 and the readout leaves the entry
+       resident and clean. The clear writes the state words only, and frame
+       N+1's full cover at 0x8000 hits the stale entry and keeps 0x1000, so
+       visible fragments are rejected. A dirty entry evicted after a clear
+       also writes ``cleared`` = 0 back over it.
+     - high
+     - Clear, flush and read wait for every update, fill and write-back
+       ahead of them. The clear then drops every entry without write-back.
+     - Bench, run clear_reuse: frame, readout, clear, a farther full cover of
+       the same block and a readout, expecting the farther depth. A clear
+       with dirty entries whose eviction is then forced, expecting the clear
+       depth. A disabling quad as the last quad before a readout, expecting
+       never-reject.
+   * - R3
+     - A row walk from an empty buffer. Quad 8 misses in cycle 7, and quad 9,
+       in the same word, compares against the old tags and allocates a second
+       entry. Both are written back whole, and the later write drops the
+       earlier one's disable. A clean victim could also be taken while an
+       update was still on its way to it.
+     - high
+     - Tag compare and allocation form one one-cycle loop. An entry with a
+       pending fill or an update in flight is never a victim.
+     - Slice pipeline model. Bench, run row_walk: one row of 8 full-cover
+       quads from empty with a disable on lane 0, expecting one miss per
+       slice. Assertions that hits are one-hot and that a victim has nothing
+       in flight.
+   * - R4
+     - After about 96 quads every entry is dirty, so every later miss needed
+       a dirty eviction, which the plan counted as contention.
+     - medium
+     - The fill goes first and the victim moves to a write-back buffer. A
+       busy write-back buffer is contention, a dirty victim is not.
+     - Bench, run dirty_victim: every entry made dirty, an idle gap, then a
+       primitive whose first quad misses, expecting its first update within
+       12 cycles.
+   * - R5
+     - A clear with 0xFFFF leaves blocks cleared. A write of 0x0000 to
+       ``CLEAR``, or an APB reset alone, before the readout makes the readout
+       substitute 0x0000, and every fragment in those blocks is rejected.
+     - medium
+     - Each slice keeps the clear depth and direction of its last clear, and
+       the merge and the readout use that copy.
+     - Bench, run clear_config: that sequence once with the write and once
+       with an APB reset alone, expecting 0xFFFF on cleared blocks.
+   * - R6
+     - A clear waits 8192 cycles behind a full-screen primitive. An APB reset
+       alone in between changes the captured depth or loses the command, and
+       a configuration write on the capture edge can tear a 16-bit value.
+     - high
+     - The core copies the command and configuration a fixed number of cycles
+       after it sees the request, and acknowledges after the copy. A
+       configuration write while a command is pending completes with
+       ``apb_pslverr``. An APB reset drops an unacknowledged command only.
+     - Bench, run command_wait: a clear behind a long primitive with an APB
+       reset during the walk, and a configuration write while a command is
+       pending, expecting ``apb_pslverr``.
+   * - R7
+     - Software holds ``rst_n`` low and writes a register. With
+       ``apb_pready`` held low through the core reset, the write never
+       completes. A core reset right after the acknowledge clears it while
+       the request is still high, and the command runs again.
+     - high
+     - APB never waits on the core reset, and a command write during a core
+       reset gets ``apb_pslverr``. After its reset the core takes no request
+       until it has seen the request low.
+     - Bench, run reset_core: ``rst_n`` held low with ``clk`` running and
+       with ``clk`` stopped, every APB access completing. ``rst_n`` pulsed 0
+       to 12 cycles after an acknowledge, counting at most one execution.
+   * - R8
+     - The quad counter steps from 0x7FFF to 0x8000 while ``apb_clk`` samples
+       its bits through separate synchronizers, so the read can be 0xFFFF.
+     - medium
+     - A ``SNAPSHOT`` command copies every counter in one core cycle, and
+       APB reads holding copies loaded under the handshake.
+     - The crossings check of the top's sign-off, with the counters listed as
+       data qualified by the snapshot handshake. Bench, run counters: counters
+       read in mid-traffic against the reference model.
+   * - R9
+     - The fakeram view needs 50 ps of hold at every corner, derated 10% as a
+       typical-only view. A 30 to 50 ps SRAM clock advance set at SS is 17 to
+       28 ps at FF, and with a bank register's 37 to 54 ps clock-to-output and
+       10 ps of uncertainty the hold is still missed.
+     - high
+     - The SRAM branch is balanced to the registers or at most 10 ps ahead.
+       Delay cells in the pin channels meet the hold, budgeted at two an
+       input (626 inputs, about 3% of the slice's cell area).
+     - Hold at FF on every SRAM input in the slice's sign-off, and the
+       project's hold-buffer area script.
+   * - R10
+     - 10 ps between slice pins, 25 ps between placements and a 50 ps SRAM
+       clock advance left 15 ps for every tree. A flop 20 ps above one
+       slice's mean was clocked 105 ps after another slice's SRAM clock.
+     - high
+     - Slice skew 40 ps including the SRAM pins, slice pins within 10 ps,
+       top registers within 20 ps of the slices' mean, flat skew at most
+       90 ps planned.
+     - The project's flat skew script over all four slices' parasitics at SS
+       and FF.
+   * - R11
+     - An outline of 108 x 120 um gives 3300 / (12,960 - 6320) = 49.7%,
+       because the channels were counted twice. The sign-off figure, which
+       counts macros, reads 74%.
+     - medium
+     - One definition of utilization (cell area over the core less the
+       macros, measured by the project's script), and the outline derived as
+       the cell area over 0.56 plus the macro area.
+     - The project's floorplan script in CI after global placement, holding
+       utilization at 56 +/- 1%.
+   * - R12
+     - The slice units added up to 21,000 cells rather than 24,000, and the
+       primitive queue alone needs about 3,100.
+     - medium
+     - The unit table is restated, ``RESIDENT_WORDS`` is set within 8 to 14
+       by the sizing rule, and any remaining gap corrects the planned size
+       rather than the logic.
+     - The project's cell count by module after the first synthesis of each
+       level, kept in its run record.
+   * - C1
+     - With nearer-is-smaller, full covers C (less, 0.3), B (greater, 0.5)
+       and D (less, 0.4) of one block. B disables the block and D lowers it
+       again to 0.4. The render pass rejects B on 0.4, D then fails its depth
+       test against C, and C stays visible where D should be.
+     - high
+     - A disabled block stays disabled until the next clear, and later
+       updates of either direction leave it alone. Its ``dir`` bit differing
+       from the clear direction marks it, so no storage is added.
+     - Bench, run disable_order: that sequence on one block, expecting
+       never-reject at the readout. Slice pipeline model, whose merge leaves a
+       disabled block alone.
+   * - C2
+     - The order of clear and readout commands against accepted primitives
+       was undefined, and updates could enter between a readout's flush and
+       its last read. Such an update can evict a dirty word into the macros
+       before the read, so the readout shows a primitive accepted after the
+       command.
+     - high
+     - A command acts between the primitives accepted before and after the
+       core's copy. ``prim_ready`` is held low from the copy until the
+       command is in the channel, for a ``READ`` until its last read
+       descriptor, so no update enters between ``FLUSH`` and the last
+       ``READ``.
+     - Bench, run command_order: clear and readout commands written while
+       primitives stream, the readout compared with the reference model cut
+       at the copy. Slice pipeline model, with an update between the flush
+       and a read among its planted faults.
+   * - C3
+     - A core reset while a command is pending leaves the APB side waiting
+       for an acknowledge that never comes, and the four-phase handshake
+       locks up.
+     - high
+     - ``rst_n`` is brought into the APB domain by a reset synchronizer and
+       combined with a synchronized core-alive level. Either clears the
+       pending request, sets ``STATUS.dropped`` and refuses command writes.
+     - Command handshake model. Bench, run reset_core: a core reset with a
+       command pending, expecting ``dropped`` set and the next command
+       accepted and run once.
+   * - C4
+     - An APB reset right at the core's copy catches the configuration
+       registers as they reset, and the core can run a corrupted command.
+     - medium
+     - After the copy the core watches the request for a window longer than
+       the synchronizer's worst latency, and acknowledges only if the
+       request stayed high throughout. Otherwise it discards the copy.
+     - Command handshake model. Bench, run reset_apb: an APB reset at each
+       core cycle around the copy, expecting the command to run with its
+       written configuration or not at all.
