@@ -54,6 +54,7 @@ Port                     Dir    Width  Use
 =======================  =====  =====  ==========================================================
 ``clk``                  in     1      core clock
 ``rst_n``                in     1      core reset, active low, synchronous to ``clk``
+``slice_index``          in     2      the slice's position s, tied at the top
 ``desc_valid``           in     1      a descriptor is offered, and it is always taken
 ``desc_op``              in     2      0 update, 1 clear, 2 flush, 3 read
 ``desc_qx``              in     7      quad column (update), word column in bits 6:3 (read)
