@@ -1,0 +1,189 @@
+Seiad-HIZ project checks
+========================
+
+Sign-off judges each level on its own. The checks on this page cover the
+targets that it does not measure: timing and clock arrival across both levels
+at once, the share of SLVT cells and of hold buffers, a scan shift through
+every chain, and a four-state simulation after reset. Each one prints its
+progress, a ``FIGURE`` line for every figure it measures and a last line with
+``PASS`` or ``FAIL``, and leaves with exit code 0 only on a pass. A check that
+cannot run fails. A missing input, an unread report line, a cell without a
+model or a design that does not link ends it with ``FAIL, cannot run``, and a
+run that takes longer than an hour (``CHECK_TIMEOUT``, in seconds) is ended.
+
+The limits are the specification's (*Seiad-HIZ specification*, sections Test,
+Clock trees and Sizing).
+
+==========================  ===============================  ====================================
+Make target                 Limit                            Reads
+==========================  ===============================  ====================================
+``check-flat-timing``       setup and hold slack of at       both final netlists, both levels'
+                            least 0 ps, both modes, SS       parasitics, the mode's SDC
+                            and FF
+``check-clock-skew``        100 ps at SS and FF              the same, ``func`` mode
+``check-clock-insertion``   600 ps at SS and FF              the same, ``func`` mode
+``check-slice-latency``     200 ps in each placement,        the same, and the top's DEF
+                            spread under 25 ps, at SS
+``check-slvt``              32% of the logic cells           the latest database of each level
+``check-hold-area``         under 10% of the                 the latest database of each level
+                            standard-cell area
+``check-scan``              every chain flushed              the stitched netlists and their
+                                                             chain order
+``check-reset-unknowns``    no unknown control output        the RTL of ``design.json``
+==========================  ===============================  ====================================
+
+``make checks`` runs them all. Each one keeps its log under
+``build/checks/``. The rules are in ``tools/checks.mk``.
+
+Flat timing and clock arrival
+-----------------------------
+
+The four flat checks build one timing session of the whole block. They read
+the top's netlist and the slice's netlist, link them under ``hiz``, read the
+top's SPEF, and read the slice's SPEF once for each of the four instances
+with ``read_spef -path``. They then read the mode's SDC for the top with
+``clock_tree_built`` set, so that the port budgets count from the mean arrival
+of the built trees, and propagate every clock. Note that this mean is taken
+over the registers of both levels, while the top's own sign-off sees the
+slices through their timing views, so port paths can differ slightly between
+the two. The SRAM derate of 10% that the
+slice's own SDC gives the typical-only fakeram views is applied again here,
+because the top's SDC does not reach the SRAMs inside the slices. The session
+stops when any driver with a load has no parasitics, when a cell other than a
+tap, filler or decap has no timing model, or when it does not find exactly
+four ``hiz_slice`` instances.
+
+By default the inputs are the final netlists and the extracted parasitics that
+sign-off writes for each level:
+
+=======================================  ==================================================
+Variable                                 Default
+=======================================  ==================================================
+``FLAT_TOP_NETLIST``                     ``build/signoff/hiz/layout/final.v``
+``FLAT_SLICE_NETLIST``                   ``build/signoff/hiz_slice/layout/final.v``
+``FLAT_TOP_SPEF_SS``, ``_FF``            ``build/signoff/hiz/parasitics/SS.spef``,
+                                         ``FF.spef``
+``FLAT_SLICE_SPEF_SS``, ``_FF``          ``build/signoff/hiz_slice/parasitics/SS.spef``,
+                                         ``FF.spef``
+``FLAT_TOP_DEF``                         ``build/hiz/6_final.def``
+``FLAT_SDC_func``, ``FLAT_SDC_shift``    ``constraints/hiz.func.sdc``,
+                                         ``constraints/hiz.shift.sdc``
+=======================================  ==================================================
+
+Set any of them on the make command line to time other files. A placement can
+be given parasitics of its own with ``FLAT_SLICE_SPEF_BY_INSTANCE="u_slice3
+FILE"``.
+
+The clock sinks are the clock pins of every register and SRAM on ``clk``. Clock
+gates are left out, since they pass the clock on. The arrival of a sink is
+taken midway between its early and late arrival, which is the arrival without
+the OCV derates, except for the insertion delay, which takes the late arrival.
+
+==============================  =============================================================
+Figure                          Definition
+==============================  =============================================================
+``flat_setup_slack_M_C_ps``     worst setup slack over every path group, mode M, corner C
+``flat_hold_slack_M_C_ps``      worst hold slack over every path group
+``flat_clock_skew_C_ps``        latest less earliest sink arrival, over both levels
+``clock_insertion_C_ps``        latest late arrival at any sink, from the ``clk`` port
+``slice_latency_I_C_ps``        mean arrival at the sinks of instance I, less the arrival at
+                                its ``clk`` pin
+``slice_latency_spread_C_ps``   largest less smallest of the four slice latencies
+==============================  =============================================================
+
+The slice latency check reads each slice's orientation from the top's DEF. It
+fails unless the four placements include both R0 and MY, so that a pass covers
+both orientations. The skew and latency checks also print the earliest,
+latest and mean arrival of the top's registers, of each slice and of the
+SRAMs, which shows which level holds the spread.
+
+Before the trees and extraction exist you can run the same checks on the
+placed databases with ``make check-flat-preview``. It estimates each level's
+parasitics from placement (``scripts/estimate_spef.tcl``) and times the
+netlists that the scan stitch writes. Without clock trees its figures are far
+over every limit, so the preview only shows that the inputs link, carry
+parasitics and run end to end.
+
+SLVT share and hold buffers
+---------------------------
+
+``check-slvt-hiz_slice`` and ``check-slvt-hiz`` count the logic cells of the
+latest database of the level by threshold flavour. Logic cells are all cells
+but macros, fillers, decaps, taps and end caps. A cell whose name shows no
+flavour stops the check.
+
+``check-hold-area-hiz_slice`` and ``check-hold-area-hiz`` add up the area of
+the hold cells and divide it by the area of all logic cells. Hold cells are
+found by instance name. The default pattern ``hold*`` takes the buffers that
+hold repair inserts. The delay cells that the layout flow places in the pin
+channels must be named to match, or be added with
+``HOLD_CELL_PATTERNS="hold* PATTERN"``. A database with no hold cell at all has
+not been through hold repair, so the check fails there rather than report 0%.
+
+The database is the one with the highest stage number under
+``build/LEVEL/``. Name another with ``LAYOUT_DB_hiz_slice=FILE`` or
+``LAYOUT_DB_hiz=FILE``.
+
+Scan shift
+----------
+
+``check-scan-hiz_slice`` and ``check-scan-hiz`` simulate the stitched netlist
+with ``scan_en`` and ``scan_mode`` high, both clocks at 10 ns and both resets
+inactive. Every chain gets its own random pattern, which is shifted in for the
+chain's length plus 96 cycles. Each chain passes when its output stays
+unknown for its first length less one shifts, and then repeats all 96 bits of
+its input, inverted when the chain has an odd number of flops. Every flop of a
+chain inverts, since each QN drives the next SI.
+
+The chain lengths come from the chain order that the scan stitch writes
+(``build/LEVEL/scan_chains.txt``). At the top, bits 4s+3 to 4s are chains 3 to
+0 of slice s, and bits 16 to 19 are the top's own. Set
+``SCAN_NETLIST_hiz_slice``, ``SCAN_NETLIST_hiz`` and the matching
+``SCAN_CHAINS_`` variables to run the check on the final netlists.
+
+The run uses the kit's cell models, copied at run time into every threshold
+flavour (``scripts/cell_models.py``). Its edge-triggered flops are replaced by
+``scripts/scan_flop_models.v``. The kit's flops change their outputs at once
+in a zero-delay run, so a flop behind fewer clock buffers can change the
+next flop's SI before that flop samples it.
+
+Unknowns after reset
+--------------------
+
+``check-reset-unknowns`` simulates the RTL of the whole block in four states
+from an unknown start, with the kit's clock gate model and the fakeram
+models, whose contents stay unknown until written. The fakeram model ORs each
+written word into the old one, so the bits written as 0 stay unknown too. It holds both resets for
+24 core cycles and checks every core cycle from the 13th cycle of reset on
+that none of ``prim_ready``, ``rdo_valid``, ``rdo_last``, ``apb_pready`` and
+``apb_pslverr`` is unknown, nor the slices' ``ready``, ``credit`` and
+``ret_valid`` as the top receives them. While it checks, the bench reads the
+registers, runs a clear, sends two one-quad primitives onto words that were
+never written, streams one readout beat, resets the core alone while a
+primitive waits, and resets APB alone. A run that stops in a wait or breaks
+one of the design's own assertions fails as well. Those assertions are held
+off for the first 12 cycles of reset, because a disable condition that is
+still unknown does not disable them.
+
+Bad cases
+---------
+
+Every check has a bad input under ``tests/cases/`` on which it must fail and
+print the lines of the case's ``expected`` file. The flat checks also have a
+good case, on which all four must pass. ``make check-cases`` runs them all.
+
+============================  ==============================================================
+Target                        Input
+============================  ==============================================================
+``check-flat-bad``            the made-up hierarchy of ``tests/cases/flat_clock`` with the
+                              root clock wire of ``u_slice3`` at 120 kohm
+``check-flat-good``           the same hierarchy as drawn, which passes all four flat checks
+``check-slvt-bad``            ``tests/cases/cell_mix``, three of seven cells SLVT
+``check-hold-area-bad``       the same block, where three hold buffers are a third of the
+                              area
+``check-scan-bad``            the stitched slice netlist with the SI of flop 100 of chain
+                              1 tied low
+``check-reset-unknowns-bad``  the reset sequence with ``rst_n`` never asserted, and the
+                              RTL with the reset of ``rdo_last`` taken out of
+                              ``hiz_readout``
+============================  ==============================================================
