@@ -1,0 +1,16 @@
+# Global placement
+
+source flow/common.tcl
+source flow/settings/place.tcl
+load_stage
+
+# Spread the cells for timing and routes. The netlist stays as it is, so that the
+# placed design still holds the cell area at the start of placement.
+global_placement -timing_driven -routability_driven -density $place_density \
+  -random_seed $place_seed -keep_resize_below_overflow 0
+
+report_area global_place
+estimate_parasitics -placement
+puts "place: worst setup slack [format %.1f [setup_wns]] ps after global placement"
+
+save_stage

@@ -1,0 +1,121 @@
+# Slice floorplan
+
+source flow/common.tcl
+
+# Read the netlist
+read_physical_libraries
+read_timing_libraries
+read_verilog $::env(FLOW_NETLIST)
+link_design $level
+read_constraints
+
+# Sum the areas that the outline must hold
+source flow/scan_cells.tcl
+lassign [netlist_areas] cell_area scan_growth macro_area
+puts [format "floorplan: cells %.1f um2, scan flops add %.1f um2, macros %.1f um2" \
+        $cell_area $scan_growth $macro_area]
+
+# Find the macros by master
+set depth_macros [instances_of fakeram_256x128]
+set state_macros [instances_of fakeram_256x64]
+if {[llength $depth_macros] != 4 || [llength $state_macros] != 1} {
+  error "floorplan: expected four depth macros and one state macro, found [llength $depth_macros] and [llength $state_macros]"
+}
+set depth_master [[lindex $depth_macros 0] getMaster]
+set state_master [[lindex $state_macros 0] getMaster]
+set depth_width [microns [$depth_master getWidth]]
+set depth_height [microns [$depth_master getHeight]]
+set state_width [microns [$state_master getWidth]]
+
+# Lay the macro row out from west to east: two facing pairs, then the state macro
+set row_x {}
+set x 0.0
+foreach gap [list 0.0 $pin_channel 0.0 $pin_channel 0.0] {
+  set x [snap_up [expr {$x + $gap}] $site_width]
+  lappend row_x $x
+  set x [expr {$x + $depth_width}]
+}
+set row_width [expr {[lindex $row_x end] + $state_width}]
+set core_width [snap_up [expr {$row_width + $east_strip}] $site_width]
+
+# Derive the core height from the area, taps included
+proc core_rows {tap_area} {
+  global cell_area scan_growth macro_area target_utilization core_width row_height
+  set free_area [expr {($cell_area + $scan_growth + $tap_area) / $target_utilization}]
+  return [expr {round(($free_area + $macro_area) / $core_width / $row_height)}]
+}
+
+proc build_outline {rows} {
+  global core_margin core_width row_height depth_height min_logic_height
+  global depth_macros state_macros row_x macro_step_y site_name
+  set core_height [expr {$rows * $row_height}]
+  if {$core_height < $depth_height + $min_logic_height} {
+    error "floorplan: a core of $core_height um leaves no room below the macros"
+  }
+  set core_top [expr {$core_margin + $core_height}]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_top + $core_margin}]
+  initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] $core_top]
+  source $::platform_dir/openRoad/make_tracks.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+  # Unplace the macros first, or the second outline would see the first one's macros as overlaps
+  foreach inst [concat $depth_macros $state_macros] {
+    $inst setPlacementStatus NONE
+  }
+
+  # Left macro of each pair is mirrored so that its pins face the shared channel
+  set orients {MY R0 MY R0}
+  foreach inst $depth_macros x [lrange $row_x 0 3] orient $orients {
+    set y [snap_down [expr {$core_top - [microns [[$inst getMaster] getHeight]]}] $macro_step_y]
+    place_macro -macro_name [$inst getName] -location [list [expr {$core_margin + $x}] $y] \
+      -orientation $orient -exact
+  }
+
+  # State macro faces the east strip
+  set inst [lindex $state_macros 0]
+  set y [snap_down [expr {$core_top - [microns [[$inst getMaster] getHeight]]}] $macro_step_y]
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_margin + [lindex $row_x end]}] $y] \
+    -orientation MY -exact
+  foreach inst [concat $depth_macros $state_macros] {
+    $inst setPlacementStatus FIRM
+  }
+
+  tapcell -distance $::tap_distance -tapcell_master $::tap_master -endcap_master $::tap_master \
+    -halo_width_x $::macro_halo_x -halo_width_y $::macro_halo_y
+}
+
+# Build once without taps, then again with the tap area that the first outline needed
+set rows [core_rows 0.0]
+build_outline $rows
+set taps [tap_area]
+set rows [core_rows $taps]
+remove_taps
+build_outline $rows
+puts [format "floorplan: core %.3f x %.3f um, %d rows, taps %.1f um2" \
+        $core_width [expr {$rows * $row_height}] $rows [tap_area]]
+
+# Report where each macro stands
+foreach inst [concat $depth_macros $state_macros] {
+  set box [$inst getBBox]
+  puts [format "floorplan: %s %s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] [$inst getOrient] \
+          [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# Clock pin at the middle of the east edge, every other port on the same edge
+set die [[block] getDieArea]
+set east [microns [$die xMax]]
+set middle [expr {[microns [$die yMax]] / 2.0}]
+place_pin -pin_name clk -layer $pin_layer -location [list $east $middle] -force_to_die_boundary
+place_pins -hor_layers $pin_layer -ver_layers M5 -exclude left:* -exclude top:* -exclude bottom:* \
+  -corner_avoidance 1.0
+
+# Predict utilization once the flops are swapped
+set summary [report_area floorplan]
+puts [format "floorplan: utilization with scan flops %.2f%%, target %.2f%%" \
+        [expr {100.0 * ([dict get $summary cell_area] + $scan_growth) / [dict get $summary free_area]}] \
+        [expr {100.0 * $target_utilization}]]
+
+save_stage

@@ -1,0 +1,49 @@
+# Floorplan settings
+
+# Rows and taps
+set row_height 0.27
+set site_width 0.054
+
+# Taps every 25 um keep every cell well inside the kit's 30 um reach
+set tap_distance 25.0
+
+# Macro origins stay on the M4 pitch, so that the SRAM pins meet the tracks
+set macro_step_y 0.048
+
+switch $level {
+  hiz_slice {
+    # Standard-cell area at the start of placement over the core less the macros
+    set target_utilization 0.56
+
+    set core_margin 0.54
+    set pin_layer M4
+
+    # Pin channel shared by each facing pair of depth macros, 10 um on the site grid
+    set pin_channel 10.152
+
+    # Strip along the east edge for the port registers and the state macro's pins
+    set east_strip 10.152
+
+    # Rows stop 16 sites short of a macro's side, so that the M4 pins keep free tracks,
+    # and 4 rows short of its south edge
+    set macro_halo_x 0.864
+    set macro_halo_y 1.08
+
+    # Least height of free rows below the macro row
+    set min_logic_height 10.0
+  }
+  hiz {
+    # The spine takes the width that its cells need at the slices' utilization,
+    # or that its south end needs for pins on every second track, whichever is more
+    set spine_utilization 0.56
+    set spine_pin_layers {M5 M7}
+    set pin_pitch_tracks 2
+
+    # Rows stop short of the slices as of the SRAMs inside them
+    set macro_halo_x 0.864
+    set macro_halo_y 1.08
+
+    # Slices abut one another and the spine
+    set slice_channel 0.0
+  }
+}

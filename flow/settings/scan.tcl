@@ -1,0 +1,24 @@
+# Scan settings
+
+# Chains by level: scan_in and scan_out bit, and the clock port of the domain
+switch $level {
+  hiz_slice {
+    set scan_chains {
+      {0 clk}
+      {1 clk}
+      {2 clk}
+      {3 clk}
+    }
+  }
+  hiz {
+    set scan_chains {
+      {16 clk}
+      {17 clk}
+      {18 clk}
+      {19 apb_clk}
+    }
+  }
+}
+
+# Height of the stripes that the chains take in turn, west to east and back
+set stitch_stripe 5.4
