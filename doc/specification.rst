@@ -46,7 +46,7 @@ Slice partition ports
 ``hiz_slice`` is hardened once and placed four times. Slice s owns block
 (bx, by) when s = 2 by[0] + bx[0], at quad (qx, qy) = (bx >> 1, by >> 1). Every
 input is captured by a register beside its pin and every output comes from a
-register. The parameter ``RESIDENT_WORDS`` (default 12, range 8 to 14) sets the
+register. The parameter ``RESIDENT_WORDS`` (13, range 8 to 14) sets the
 resident buffer's size.
 
 =======================  =====  =====  ==========================================================
@@ -231,7 +231,7 @@ interface describes.
 Resident buffer
 ---------------
 
-The resident buffer holds ``RESIDENT_WORDS`` entries (12, range 8 to 14) and is
+The resident buffer holds ``RESIDENT_WORDS`` entries (13, range 8 to 14) and is
 fully associative. Only effective updates look it up. Other updates pass
 through cycles 7 to 10 and land without touching it.
 
@@ -241,7 +241,8 @@ Entry field        Bits   Contents
 ``tag``            10     depth word address w
 ``valid``          1      the entry holds a word
 ``dirty``          1      the entry differs from the macros
-``fill_pending``   1      the fill read of the word has not yet landed
+``fill_pending``   none   kept as the in-flight mask: the fill always lands with
+                          the update that allocated the entry
 depth              128    eight 16-bit depths
 state              16     ``cleared`` and ``dir`` of each of the 8 blocks
 =================  =====  ================================================
@@ -661,11 +662,21 @@ hiz          total                                                              
 ===========  ====================================================================  ============
 
 The unit estimates give 22,000 cells for a slice, 2,000 below the planned
-24,000, so 38,100 unique cells and 104,100 as placed, against 40,000 and
-112,000 planned. The resident buffer costs about 750 cells a word, so the
-estimate spans 19,000 cells at 8 words to 23,500 at 14. Measured counts are
-not yet available, and this paragraph will give those of the first synthesis
-of each level.
+24,000. The first synthesis of the slice (with every register kept, as the
+flow synthesizes it) gave 22,604 cells at 12 resident words, 23,662 at 13 and
+25,642 at 14, so ``RESIDENT_WORDS`` is 13. At 13 words the resident buffer
+holds 13,512 cells, the bank controller 4,373, the slice port 2,441, the plane
+evaluator 2,031, the command sequencer 37 and the partition's own registers
+and glue 1,268. The resident buffer alone is half again its estimate, because
+every entry's merge compares all eight lanes, and the slice port keeps a copy
+of its oldest FIFO entry for timing.
+
+The first synthesis of the top gave about 21,500 cells, against 16,100
+estimated. Most of the difference is in the rasterizer walk, whose 27 corner
+tests of three 42-bit edge values each are held as carry-save rows to meet the
+clock. The planned size is corrected accordingly: 23,700 cells a slice and
+21,500 in the top, 45,200 unique cells and 116,300 as placed, before scan,
+clock trees and repair. The runs record gives the counts by module.
 
 Hold buffers must stay under 10% of the standard-cell area and SLVT cells at
 32% of the cells or fewer. The delay cells at the SRAM inputs take about 3% of

@@ -2,7 +2,7 @@
 module hiz_resident_buffer
   import hiz_pkg::*;
 #(
-  parameter int RESIDENT_WORDS = 14
+  parameter int RESIDENT_WORDS = 13
 ) (
   input  logic                       clk,
   input  logic                       reset,

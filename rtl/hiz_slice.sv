@@ -2,7 +2,7 @@
 module hiz_slice
   import hiz_pkg::*;
 #(
-  parameter int RESIDENT_WORDS = 14
+  parameter int RESIDENT_WORDS = 13
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
