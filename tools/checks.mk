@@ -1,0 +1,223 @@
+# Project checks beyond sign-off
+
+SIM ?= poppy
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 4
+
+# A run that hangs is ended and fails
+CHECK_TIMEOUT ?= 3600
+CHECK_RUN = timeout $(CHECK_TIMEOUT) $(PNR) -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_SHOW := grep --line-buffered -E '^(FIGURE|[a-z_]+: )'
+KIT_MODELS := $(PLATFORM_DIR)/verilog
+SRAM_MODELS := $(KIT_MODELS)/fakeram_256x128.v $(KIT_MODELS)/fakeram_256x64.v
+
+.PHONY: checks check-cases
+
+# Run a check that must fail, then find each expected line in its log
+# (name, command, log, expected lines)
+define expect_failure
+	@mkdir -p $(dir $(3))
+	@if $(2) > $(3) 2>&1; then echo "check: $(1) passed a bad case"; exit 1; fi
+	@grep -E '^(FIGURE|[a-z_]+: (PASS|FAIL))' $(3) || true
+	@while read -r line; do grep -qF -- "$$line" $(3) || { echo "check: $(1) did not give: $$line"; exit 1; }; \
+	  done < $(4)
+	@echo "check: $(1) refused the bad case as expected"
+endef
+
+# Fail plainly on a missing input
+require = @for file in $(1); do test -f "$$file" || { echo "check: FAIL, cannot run: missing $$file"; exit 1; }; done
+
+# Four-state simulation after reset
+RESET_DIR := $(CHECK_DIR)/reset_unknowns
+RESET_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+reset_run = timeout $(CHECK_TIMEOUT) $(SIM) sim --top reset_unknowns_tb --seed 1 --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps \
+  $(or $(2),$(RESET_RTL)) scripts/reset_unknowns_tb.sv -v $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(foreach model,$(SRAM_MODELS),-v $(model)) $(1)
+
+.PHONY: check-reset-unknowns check-reset-unknowns-bad
+check-reset-unknowns:
+	$(call require,$(RESET_RTL) design.json)
+	@mkdir -p $(RESET_DIR)
+	@$(call reset_run,) 2>&1 | tee $(RESET_DIR)/run.log | $(CHECK_SHOW)
+	@grep -q '^reset_unknowns: PASS' $(RESET_DIR)/run.log
+
+# The readout with the reset of rdo_last taken out
+UNRESET_RTL := $(RESET_DIR)/unreset/hiz_readout.sv
+$(UNRESET_RTL): rtl/hiz_readout.sv
+	@mkdir -p $(@D)
+	@sed "0,/rdo_last <= 1'b0;/{/rdo_last <= 1'b0;/d}" $< > $@
+	@! cmp -s $< $@ || { echo "check: no reset of rdo_last found in $<"; rm $@; exit 1; }
+
+# The design's own assertions fire on every cycle of a core that was never
+# reset, so they are left out of that case to keep its log short.
+check-reset-unknowns-bad: $(UNRESET_RTL)
+	$(call expect_failure,check-reset-unknowns,$(call reset_run,--no-assert +skip_core_reset),$(RESET_DIR)/no_core_reset.log,tests/cases/no_core_reset/expected.txt)
+	$(call expect_failure,check-reset-unknowns,$(call reset_run,,$(patsubst rtl/hiz_readout.sv,$(UNRESET_RTL),$(RESET_RTL))),$(RESET_DIR)/unreset_rdo_last.log,tests/cases/unreset_rdo_last/expected.txt)
+
+# Scan shift through every chain of a stitched netlist
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_NETLIST_hiz_slice ?= $(BUILD)/hiz_slice/3_global_place.v
+SCAN_CHAINS_hiz_slice ?= $(BUILD)/hiz_slice/scan_chains.txt
+SCAN_NETLIST_hiz ?= $(BUILD)/hiz/3_global_place.v
+SCAN_CHAINS_hiz ?= $(BUILD)/hiz/scan_chains.txt
+SCAN_CELL_FILES := $(addprefix $(KIT_MODELS)/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+
+$(SCAN_DIR)/cells.v: scripts/cell_models.py scripts/scan_flop_models.v $(SCAN_CELL_FILES)
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --own scripts/scan_flop_models.v --output $@ $(SCAN_CELL_FILES)
+
+# Netlists, chain table, defines
+scan_run = timeout $(CHECK_TIMEOUT) $(SIM) sim --top scan_shift_tb --seed 1 --threads $(CHECK_THREADS) -nospecify $(3) +chains=$(2) \
+  scripts/scan_shift_tb.sv $(1) $(SCAN_DIR)/cells.v $(SRAM_MODELS)
+
+.PHONY: check-scan check-scan-hiz_slice check-scan-hiz check-scan-bad
+check-scan: check-scan-hiz_slice check-scan-hiz
+
+check-scan-hiz_slice: $(SCAN_DIR)/cells.v
+	$(call require,$(SCAN_NETLIST_hiz_slice) $(SCAN_CHAINS_hiz_slice))
+	@echo "scan: hiz_slice, $(SCAN_NETLIST_hiz_slice)"
+	@python3 scripts/scan_chain_table.py --level hiz_slice --slice-chains $(SCAN_CHAINS_hiz_slice) \
+	  --output $(SCAN_DIR)/hiz_slice.chains
+	@$(call scan_run,$(SCAN_NETLIST_hiz_slice),$(SCAN_DIR)/hiz_slice.chains) 2>&1 \
+	  | tee $(SCAN_DIR)/hiz_slice.log | $(CHECK_SHOW)
+	@grep -q '^scan: PASS' $(SCAN_DIR)/hiz_slice.log
+
+check-scan-hiz: $(SCAN_DIR)/cells.v
+	$(call require,$(SCAN_NETLIST_hiz) $(SCAN_NETLIST_hiz_slice) $(SCAN_CHAINS_hiz) $(SCAN_CHAINS_hiz_slice))
+	@echo "scan: hiz, $(SCAN_NETLIST_hiz) with $(SCAN_NETLIST_hiz_slice)"
+	@python3 scripts/scan_chain_table.py --level hiz --slice-chains $(SCAN_CHAINS_hiz_slice) \
+	  --top-chains $(SCAN_CHAINS_hiz) --output $(SCAN_DIR)/hiz.chains
+	@$(call scan_run,$(SCAN_NETLIST_hiz) $(SCAN_NETLIST_hiz_slice),$(SCAN_DIR)/hiz.chains,+define+SCAN_TOP) 2>&1 \
+	  | tee $(SCAN_DIR)/hiz.log | $(CHECK_SHOW)
+	@grep -q '^scan: PASS' $(SCAN_DIR)/hiz.log
+
+check-scan-bad: $(SCAN_DIR)/cells.v
+	$(call require,$(SCAN_NETLIST_hiz_slice) $(SCAN_CHAINS_hiz_slice))
+	@mkdir -p $(CHECK_DIR)/cases
+	@python3 tests/cases/broken_chain/make_case.py --chains $(SCAN_CHAINS_hiz_slice) $(SCAN_NETLIST_hiz_slice) \
+	  $(CHECK_DIR)/cases/broken_chain.v
+	@python3 scripts/scan_chain_table.py --level hiz_slice --slice-chains $(SCAN_CHAINS_hiz_slice) \
+	  --output $(CHECK_DIR)/cases/broken_chain.chains > /dev/null
+	$(call expect_failure,check-scan-hiz_slice,$(call scan_run,$(CHECK_DIR)/cases/broken_chain.v,$(CHECK_DIR)/cases/broken_chain.chains),$(CHECK_DIR)/cases/broken_chain.log,tests/cases/broken_chain/expected.txt)
+
+# SLVT share and hold buffer area of the latest layout database of each level
+layout_db = $(or $(LAYOUT_DB_$(1)),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.odb))))
+CELL_MIX_DB := $(CHECK_DIR)/cases/cell_mix.odb
+
+$(CELL_MIX_DB): tests/cases/cell_mix/cell_mix.v tests/cases/cell_mix/make_db.tcl
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) CASE_NETLIST=$< CASE_TOP=cell_mix CASE_DB=$@ \
+	  $(CHECK_RUN) tests/cases/cell_mix/make_db.tcl > $(@D)/cell_mix.log 2>&1
+
+.PHONY: check-slvt check-slvt-bad check-hold-area check-hold-area-bad
+check-slvt: check-slvt-hiz_slice check-slvt-hiz
+check-hold-area: check-hold-area-hiz_slice check-hold-area-hiz
+
+check-slvt-%:
+	@test -n "$(call layout_db,$*)" || { echo "check: FAIL, cannot run: no layout database in $(BUILD)/$*"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_LEVEL=$* CHECK_DB=$(call layout_db,$*) $(CHECK_RUN) scripts/slvt_share.tcl 2>&1 \
+	  | tee $(CHECK_DIR)/slvt_$*.log | $(CHECK_SHOW)
+
+check-hold-area-%:
+	@test -n "$(call layout_db,$*)" || { echo "check: FAIL, cannot run: no layout database in $(BUILD)/$*"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_LEVEL=$* CHECK_DB=$(call layout_db,$*) $(CHECK_RUN) scripts/hold_buffer_area.tcl 2>&1 \
+	  | tee $(CHECK_DIR)/hold_area_$*.log | $(CHECK_SHOW)
+
+check-slvt-bad: $(CELL_MIX_DB)
+	$(call expect_failure,check-slvt,CHECK_LEVEL=cell_mix CHECK_DB=$(CELL_MIX_DB) $(CHECK_RUN) scripts/slvt_share.tcl,$(CHECK_DIR)/cases/slvt.log,tests/cases/cell_mix/expected_slvt.txt)
+
+check-hold-area-bad: $(CELL_MIX_DB)
+	$(call expect_failure,check-hold-area,CHECK_LEVEL=cell_mix CHECK_DB=$(CELL_MIX_DB) $(CHECK_RUN) scripts/hold_buffer_area.tcl,$(CHECK_DIR)/cases/hold_area.log,tests/cases/cell_mix/expected_hold.txt)
+
+# Flat timing across both levels, from the netlists and parasitics that sign-off writes
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/hiz/layout/final.v
+FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/hiz_slice/layout/final.v
+FLAT_TOP_DEF ?= $(BUILD)/hiz/6_final.def
+FLAT_TOP_SPEF_SS ?= $(BUILD)/signoff/hiz/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/hiz/parasitics/FF.spef
+FLAT_SLICE_SPEF_SS ?= $(BUILD)/signoff/hiz_slice/parasitics/SS.spef
+FLAT_SLICE_SPEF_FF ?= $(BUILD)/signoff/hiz_slice/parasitics/FF.spef
+FLAT_SDC_func ?= constraints/hiz.func.sdc
+FLAT_SDC_shift ?= constraints/hiz.shift.sdc
+FLAT_NAME ?= flat
+
+# Script, mode, corner
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC_$(2)) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_DEF=$(FLAT_TOP_DEF) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(3)) \
+  FLAT_SLICE_SPEF_BY_INSTANCE="$(FLAT_SLICE_SPEF_BY_INSTANCE)" FLAT_REPORTS=$(CHECK_DIR)/$(FLAT_NAME)
+flat_run = @mkdir -p $(CHECK_DIR)/$(FLAT_NAME); $(call flat_env,$(1),$(2),$(3)) $(CHECK_RUN) scripts/$(1).tcl 2>&1 \
+  | tee $(CHECK_DIR)/$(FLAT_NAME)/$(1)_$(2)_$(3).log | $(CHECK_SHOW)
+
+FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,check-flat-timing-$(mode)-$(corner)))
+.PHONY: check-flat check-flat-timing check-clock-skew check-clock-insertion check-slice-latency $(FLAT_TIMING)
+check-flat: check-flat-timing check-clock-skew check-clock-insertion check-slice-latency
+check-flat-timing: $(FLAT_TIMING)
+check-clock-skew: check-clock-skew-SS check-clock-skew-FF
+check-clock-insertion: check-clock-insertion-SS check-clock-insertion-FF
+
+$(FLAT_TIMING): check-flat-timing-%:
+	$(call flat_run,flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+check-clock-skew-%:
+	$(call flat_run,clock_skew,func,$*)
+
+check-clock-insertion-%:
+	$(call flat_run,clock_insertion,func,$*)
+
+# The latency budget is set at SS
+check-slice-latency:
+	$(call flat_run,slice_latency,func,SS)
+
+# Preview of the flat checks on the placed databases, with parasitics estimated from placement
+PREVIEW_DIR := $(CHECK_DIR)/preview
+PREVIEW_BUILD ?= $(BUILD)
+PREVIEW_STAGE ?= 3_2_scan_stitch
+PREVIEW_NETLIST ?= 3_global_place
+
+.PHONY: check-flat-preview
+check-flat-preview:
+	$(call require,$(foreach level,hiz hiz_slice,$(PREVIEW_BUILD)/$(level)/$(PREVIEW_STAGE).odb \
+	  $(PREVIEW_BUILD)/$(level)/$(PREVIEW_NETLIST).v) $(PREVIEW_BUILD)/hiz/$(PREVIEW_NETLIST).def)
+	@mkdir -p $(PREVIEW_DIR)
+	@for level in hiz hiz_slice; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(PREVIEW_BUILD)/$$level/$(PREVIEW_STAGE).odb \
+	  CHECK_SPEF=$(PREVIEW_DIR)/$$level.spef $(CHECK_RUN) scripts/estimate_spef.tcl 2>&1 \
+	  | tee $(PREVIEW_DIR)/$${level}_spef.log | $(CHECK_SHOW) || exit 1; done
+	$(MAKE) --no-print-directory -k check-flat FLAT_NAME=preview \
+	  FLAT_TOP_NETLIST=$(PREVIEW_BUILD)/hiz/$(PREVIEW_NETLIST).v \
+	  FLAT_SLICE_NETLIST=$(PREVIEW_BUILD)/hiz_slice/$(PREVIEW_NETLIST).v \
+	  FLAT_TOP_DEF=$(PREVIEW_BUILD)/hiz/$(PREVIEW_NETLIST).def \
+	  FLAT_TOP_SPEF_SS=$(PREVIEW_DIR)/hiz.spef FLAT_TOP_SPEF_FF=$(PREVIEW_DIR)/hiz.spef \
+	  FLAT_SLICE_SPEF_SS=$(PREVIEW_DIR)/hiz_slice.spef FLAT_SLICE_SPEF_FF=$(PREVIEW_DIR)/hiz_slice.spef
+
+# A made-up hierarchy that meets every flat target, and the same with one slice's clock wire broken
+FLAT_CASE := tests/cases/flat_clock
+flat_case = FLAT_SDC_func=$(FLAT_CASE)/constraints.sdc FLAT_TOP_NETLIST=$(FLAT_CASE)/top.v \
+  FLAT_SLICE_NETLIST=$(FLAT_CASE)/slice.v FLAT_TOP_DEF=$(FLAT_CASE)/top.def \
+  FLAT_TOP_SPEF_SS=$(FLAT_CASE)/top.spef FLAT_SLICE_SPEF_SS=$(FLAT_CASE)/slice.spef
+
+$(CHECK_DIR)/cases/slice_slow_clock.spef: $(FLAT_CASE)/slice.spef
+	@mkdir -p $(@D)
+	@sed -e 's/^1 u_clk_root:Y clk_root:1 40$$/1 u_clk_root:Y clk_root:1 120000/' $< > $@
+	@! cmp -s $< $@ || { echo "check: the clock wire of the case was not changed"; rm $@; exit 1; }
+
+.PHONY: check-flat-good check-flat-bad
+check-flat-good:
+	@$(MAKE) --no-print-directory check-flat-timing-func-SS check-clock-skew-SS check-clock-insertion-SS \
+	  check-slice-latency FLAT_NAME=cases/flat_good $(flat_case)
+
+FLAT_BAD := $(flat_case) FLAT_NAME=cases/flat_bad \
+  FLAT_SLICE_SPEF_BY_INSTANCE="u_slice3 $(CHECK_DIR)/cases/slice_slow_clock.spef"
+check-flat-bad: $(CHECK_DIR)/cases/slice_slow_clock.spef
+	$(call expect_failure,check-flat-timing,$(MAKE) --no-print-directory check-flat-timing-func-SS $(FLAT_BAD),$(CHECK_DIR)/cases/flat_bad/timing.log,$(FLAT_CASE)/expected_timing.txt)
+	$(call expect_failure,check-clock-skew,$(MAKE) --no-print-directory check-clock-skew-SS $(FLAT_BAD),$(CHECK_DIR)/cases/flat_bad/skew.log,$(FLAT_CASE)/expected_skew.txt)
+	$(call expect_failure,check-clock-insertion,$(MAKE) --no-print-directory check-clock-insertion-SS $(FLAT_BAD),$(CHECK_DIR)/cases/flat_bad/insertion.log,$(FLAT_CASE)/expected_insertion.txt)
+	$(call expect_failure,check-slice-latency,$(MAKE) --no-print-directory check-slice-latency $(FLAT_BAD),$(CHECK_DIR)/cases/flat_bad/latency.log,$(FLAT_CASE)/expected_latency.txt)
+
+# Every project check, and every bad case
+checks: check-reset-unknowns check-scan check-slvt check-hold-area check-flat
+check-cases: check-reset-unknowns-bad check-scan-bad check-slvt-bad check-hold-area-bad check-flat-good check-flat-bad

@@ -1,0 +1,135 @@
+# Synthesis and equivalence rules
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+SYNTH_THREADS ?= 4
+SYNTH_MAX_SLVT_PCT ?= 32
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S ?= 3600
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+yaml_list = $(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(word)')))
+
+# Libraries at the slow corner
+# Synthesis takes its flip-flops from the RVT set alone. The layout flow may
+# use every flavour, so its netlist is proved with all of them. The SRAM
+# views go last, because the first file sets the units.
+SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT ?= R L SL
+flavour_libs = $(foreach vt,$(1),\
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
+sequential_libs = $(foreach vt,$(1),$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+SYNTH_SRAM_LIBS := $(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram_256x64.lib
+
+# Levels
+SYNTH_LEVELS := hiz_slice hiz
+hiz_slice_DESIGN := designs/hiz_slice.json
+hiz_slice_SDC := constraints/hiz_slice.func.sdc
+hiz_slice_RESETS := rst_n
+hiz_slice_CLOCKS := clk
+hiz_slice_CONTROL_RULE := on
+hiz_slice_BLACKBOX :=
+hiz_slice_MACRO_LIBS := $(SYNTH_SRAM_LIBS)
+hiz_DESIGN := design.json
+hiz_SDC := constraints/hiz.func.sdc
+hiz_RESETS := rst_n apb_rst_n
+hiz_CLOCKS := clk apb_clk
+hiz_BLACKBOX := hiz_slice
+hiz_MACRO_LIBS :=
+
+# eqcheck guards clocks against new pulses only with one clock. At the top
+# that rule is off, and the crossings rest on the sign-off crossing check.
+hiz_CONTROL_RULE := off
+
+# The last netlist of the layout flow, which is proved against the RTL
+hiz_slice_FLOW_NETLIST ?= $(BUILD)/hiz_slice/3_global_place.v
+hiz_FLOW_NETLIST ?= $(BUILD)/hiz/3_global_place.v
+
+synth_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $($(1)_DESIGN))
+synth_libs = $(call flavour_libs,$(SYNTH_VT)) $(call sequential_libs,R) $($(1)_MACRO_LIBS)
+flow_libs = $(call flavour_libs,R L SL) $(call sequential_libs,R L SL) $($(1)_MACRO_LIBS)
+synth_settings = $(1) $(SYNTH_VT) $($(1)_RESETS) $($(1)_BLACKBOX)
+
+.PHONY: synth eqcheck-synth eqcheck-flow FORCE
+.PRECIOUS: $(BUILD)/%/synth/inputs.sha $(BUILD)/%/synth/1_synth.v $(BUILD)/%/synth/eq/passed $(BUILD)/%/synth/flow_eq/passed
+FORCE:
+
+synth: $(foreach level,$(SYNTH_LEVELS),synth-$(level))
+synth-%: $(BUILD)/%/synth/1_synth.v
+	@echo "synth: $* is up to date"
+
+eqcheck-synth: $(foreach level,$(SYNTH_LEVELS),eqcheck-$(level)-synth)
+eqcheck-flow: $(foreach level,$(SYNTH_LEVELS),eqcheck-$(level)-flow)
+eqcheck-%-synth: $(BUILD)/%/synth/eq/passed
+	@echo "eqcheck: the synthesized $* equals its RTL"
+eqcheck-%-flow: $(BUILD)/%/synth/flow_eq/passed
+	@echo "eqcheck: the $* netlist of the layout flow equals its RTL"
+
+# Landing checks place the slice alone, so they prove its placed netlist
+.PHONY: ci-equivalence
+ci-equivalence: eqcheck-hiz_slice-flow
+
+# Stamp the inputs by content
+# The stamp is rewritten only when the hash changes, so a touched file or a
+# fresh checkout does not start synthesis again.
+$(BUILD)/%/synth/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(call synth_rtl,$*) $($*_DESIGN) $($*_SDC) tools/synth.tcl tools/synth.mk scripts/cell_report.py \
+	    $(call synth_libs,$*); \
+	   echo "$(call synth_settings,$*)"; gatesyn --version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs of $* changed"; fi
+
+# Synthesize one level
+$(BUILD)/%/synth/1_synth.v: $(BUILD)/%/synth/inputs.sha
+	@echo "synth: $* with $(SYNTH_THREADS) threads and flavours $(SYNTH_VT)"
+	@rm -rf $(@D)/stages
+	@set -o pipefail; SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(call synth_libs,$*)" SYNTH_RTL="$(call synth_rtl,$*)" \
+	SYNTH_BLACKBOX="$($*_BLACKBOX)" SYNTH_RESETS="$($*_RESETS)" SYNTH_SDC=$($*_SDC) \
+	gatesyn --run-record $(@D)/synth.run.json tools/synth.tcl 2>&1 | tee $(@D)/synth.log
+	@python3 scripts/cell_report.py $@ --depth 2 -o $(@D)/cell_report_depth2.txt > /dev/null
+	@python3 scripts/cell_report.py $@ -o $(@D)/cell_report.txt --max-slvt $(SYNTH_MAX_SLVT_PCT)
+
+# Write the reference and the job
+# gatesyn ref writes the RTL as one flat module of word-level cells. Where its
+# findings name an x or an incomplete case, the job lets an x of the RTL take
+# any value, as the RTL allows. eqcheck refuses paths through links and
+# inputs in its own folder, so each job runs in the real folder with its
+# inputs in in/.
+eq_ref = gatesyn ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach box,$($(1)_BLACKBOX),--blackbox $(box)) \
+  --findings $(3).findings -o $(3) $(4) $(call synth_rtl,$(1))
+eq_job = sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(call yaml_list,$(2))|" -e "s|@CLOCKS@|$(call yaml_list,$($(1)_CLOCKS))|" \
+  -e "s|@CONTROL_RULE@|$($(1)_CONTROL_RULE)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" \
+  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(5).findings && echo dont_care || echo free)|" $(3) > $(4)
+
+# Prove the synthesized netlist
+$(BUILD)/%/synth/eq/passed: $(BUILD)/%/synth/1_synth.v tools/eqcheck/synth.yaml.in
+	@echo "eqcheck: $* synthesized netlist against its RTL"
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(call eq_ref,$*,$(call synth_libs,$*),$(@D)/in/ref.v,)
+	cp $< $(@D)/in/net.v
+	cp -r $(<D)/stages $(@D)/in/stages
+	$(call eq_job,$*,$(call synth_libs,$*),tools/eqcheck/synth.yaml.in,$(@D)/job.yaml,$(@D)/in/ref.v)
+	set -o pipefail; cd "$$(realpath $(@D))" && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
+	touch $@
+
+# Prove the last netlist of the layout flow
+# scan_en is held low and the scan outputs are taken off both designs, so
+# the functional logic is compared with the chains stitched.
+$(BUILD)/%/synth/flow_eq/passed: $(BUILD)/%/synth/1_synth.v FORCE
+	@echo "eqcheck: $* layout netlist $($*_FLOW_NETLIST) against its RTL"
+	@test -f "$($*_FLOW_NETLIST)" || { echo "eqcheck: $($*_FLOW_NETLIST) is missing"; exit 1; }
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(call eq_ref,$*,$(call flow_libs,$*),$(@D)/in/ref.v,--remove-port scan_out)
+	python3 tools/eqcheck/drop_port.py $($*_FLOW_NETLIST) scan_out -o $(@D)/in/net.v
+	cp -r $(BUILD)/$*/synth/stages $(@D)/in/stages
+	$(call eq_job,$*,$(call flow_libs,$*),tools/eqcheck/flow.yaml.in,$(@D)/job.yaml,$(@D)/in/ref.v)
+	set -o pipefail; cd "$$(realpath $(@D))" && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
+	touch $@
