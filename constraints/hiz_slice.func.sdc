@@ -1,0 +1,43 @@
+# Seiad-HIZ slice, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SRAM derate
+# The fakeram views are typical only, so their delays get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# Test controls
+# Scan shift is off in functional use.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+# Set timing_views to 1 before reading this file to write the slice's timing
+# views, because a driving cell on clk would count into every arc of them.
+if {![info exists timing_views] || !$timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Spine ports
+# The top owns 450 ps of each cycle on the spine side: from its launching
+# register to a slice input, and from a slice output to its capturing
+# register. Both levels count from the same mean clock arrival, so a slice
+# port path keeps 1000 - 450 - 30 = 520 ps inside the slice. The top's
+# fastest path is taken as zero delay after the mean arrival, so every
+# minimum delay is 0 and the slice meets hold at its inputs by itself.
+set spine_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+set spine [at_mean_arrival clk]
+set_input_delay {*}$spine -max 450 $spine_inputs
+set_input_delay {*}$spine -min 0 $spine_inputs
+set_output_delay {*}$spine -max 450 [all_outputs]
+set_output_delay {*}$spine -min 0 [all_outputs]
