@@ -269,7 +269,15 @@ module hiz_core_ctrl
     end
   end
 
-  assign core_busy = run != RUN_IDLE;
+  // Register the busy level, because it crosses to the APB domain and a
+  // decode of the run state could glitch into the synchronizer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_busy <= 1'b0;
+    end else begin
+      core_busy <= run != RUN_IDLE;
+    end
+  end
   assign readout_start = run == RUN_DRAIN && code == CMD_READ && raster_idle;
 
   // merge command descriptors

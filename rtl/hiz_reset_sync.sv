@@ -22,6 +22,8 @@ module hiz_reset_sync (
 
   // Take the reset pin straight through in test mode so that the tester
   // controls reset directly and these flops can stay off the scan chains.
-  assign rst_sync_n = scan_mode ? rst_n : stage2;
+  // The OR form keeps rst_n off the functional path: stage2 is already low
+  // whenever rst_n is low.
+  assign rst_sync_n = stage2 | (scan_mode & rst_n);
 
 endmodule
