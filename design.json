@@ -53,6 +53,7 @@
     "files": [
       "model/hiz_model.sv",
       "tb/hiz_stimulus.sv",
+      "tb/hiz_bench_if.sv",
       "tb/hiz_bench.sv",
       "tb/hiz_tb.sv"
     ],
@@ -60,7 +61,17 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke"
+      "+test=latency",
+      "+test=frame",
+      "+test=update",
+      "+test=commands",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=counters",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +full"
     ]
   },
   "spec": "doc/specification.rst",
