@@ -60,8 +60,12 @@ module hiz_apb_regs
   logic       write_ok;
   logic [31:0] read_data;
 
-  // synchronize core status
-  hiz_sync2 u_ack_sync (
+  // Synchronize core status. The acknowledge synchronizer resets to 1, so
+  // pending reads 1 after an APB reset until the acknowledge has been seen
+  // low, and a stale acknowledge cannot end a new request.
+  hiz_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
     .clk   (apb_clk),
     .rst_n (reset_n),
     .d     (command_ack),
@@ -261,7 +265,7 @@ module hiz_apb_regs
 
   // check requests only rise while the core is up
   property request_only_when_up;
-    @(posedge apb_clk) disable iff (!reset_n)
+    @(posedge apb_clk) disable iff (reset_n !== 1'b1)
       $rose(command_request) |-> $past(!core_reset);
   endproperty
   assert property (request_only_when_up);

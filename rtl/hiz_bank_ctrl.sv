@@ -415,10 +415,10 @@ module hiz_bank_ctrl
   assign bank_idle = slot_valid == '0 && !clear_busy;
   assign read_idle = !read1_return && !read2_return && !read3_return;
 
-  no_slot_overflow: assert property (@(posedge clk) disable iff (reset)
+  no_slot_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     evict_valid |-> !writeback_full);
 
-  fill_alone: assert property (@(posedge clk) disable iff (reset)
+  fill_alone: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(fill_issue && (read_issue || clear_busy)));
 
 endmodule

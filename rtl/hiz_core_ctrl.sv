@@ -116,8 +116,12 @@ module hiz_core_ctrl
   logic                  measured_valid;
   logic [31:0]           measured;
 
-  // synchronize the request
-  hiz_sync2 u_request_sync (
+  // Synchronize the request. The synchronizer resets to 1, so that the low
+  // that ends WAIT_LOW after a core reset is a real one. With a reset value
+  // of 0, a request that the reset dropped but that is still high would run.
+  hiz_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (command_request),
@@ -417,19 +421,19 @@ module hiz_core_ctrl
   end
 
   // check one command at a time
-  assert property (@(posedge clk) disable iff (!rst_n) ack_now |-> run == RUN_IDLE);
-  assert property (@(posedge clk) disable iff (!rst_n) copy_now |-> run == RUN_IDLE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ack_now |-> run == RUN_IDLE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy_now |-> run == RUN_IDLE);
 
   // check no update splits a readout
-  assert property (@(posedge clk) disable iff (!rst_n) read_requesting |-> !quad_issue);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_requesting |-> !quad_issue);
 
   // check the latency queue bounds
-  assert property (@(posedge clk) disable iff (!rst_n) !(latency_push && latency_full));
-  assert property (@(posedge clk) disable iff (!rst_n) latency_pop |-> latency_count != 5'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(latency_push && latency_full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) latency_pop |-> latency_count != 5'd0);
 
   // check completions match requests
   for (genvar slice = 0; slice < 4; slice++) begin : g_done_check
-    assert property (@(posedge clk) disable iff (!rst_n) cmd_done[slice] |-> outstanding[slice] != 2'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cmd_done[slice] |-> outstanding[slice] != 2'd0);
   end
 
 endmodule

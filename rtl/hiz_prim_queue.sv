@@ -130,7 +130,7 @@ module hiz_prim_queue
   assign queue_empty = count == 3'd0 && !port_valid;
 
   // check the queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) !(accepted && port_valid && !port_move));
-  assert property (@(posedge clk) disable iff (!rst_n) count <= 3'(ENTRIES));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accepted && port_valid && !port_move));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 3'(ENTRIES));
 
 endmodule

@@ -244,6 +244,6 @@ module hiz_raster_walk
   assign latency_time = walk_time;
 
   // check the walk stays in the box
-  assert property (@(posedge clk) disable iff (!rst_n) walking |-> qx >= first_qx && qx <= last_qx && qy <= last_qy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) walking |-> qx >= first_qx && qx <= last_qx && qy <= last_qy);
 
 endmodule

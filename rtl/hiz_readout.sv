@@ -230,10 +230,10 @@ module hiz_readout
     end
 
     // check each half is written once
-    assert property (@(posedge clk) disable iff (!rst_n) !((even_low || even_high) && even_filled[slot]));
-    assert property (@(posedge clk) disable iff (!rst_n) !((odd_low || odd_high) && odd_filled[slot]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(even_low && even_high));
-    assert property (@(posedge clk) disable iff (!rst_n) !(odd_low && odd_high));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((even_low || even_high) && even_filled[slot]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((odd_low || odd_high) && odd_filled[slot]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(even_low && even_high));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(odd_low && odd_high));
   end
 
   // Interleave the two words of a slot into beats. Beat 2m holds lanes 0 to
@@ -290,6 +290,6 @@ module hiz_readout
   assign finished = rdo_valid && rdo_ready && rdo_last;
 
   // check the slot bound
-  assert property (@(posedge clk) disable iff (!rst_n) reserved <= 3'(SLOTS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= 3'(SLOTS));
 
 endmodule

@@ -384,18 +384,18 @@ module hiz_resident_buffer
   assign landed_first = landed_first_q;
 
   // invariants
-  hits_one_hot: assert property (@(posedge clk) disable iff (reset)
+  hits_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $onehot0(hit_vector));
 
-  victim_found: assert property (@(posedge clk) disable iff (reset)
+  victim_found: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     allocate |-> $onehot(victim));
 
-  victim_idle: assert property (@(posedge clk) disable iff (reset)
+  victim_idle: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     allocate |-> (victim & in_flight) == '0);
 
   for (genvar low = 0; low < ENTRIES; low++) begin : g_unique
     for (genvar high = low + 1; high < ENTRIES; high++) begin : g_pair
-      tags_unique: assert property (@(posedge clk) disable iff (reset)
+      tags_unique: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(entry_valid[low] && entry_valid[high] && entry_tag[low] == entry_tag[high]));
     end
   end

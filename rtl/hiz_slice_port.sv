@@ -155,16 +155,16 @@ module hiz_slice_port
 
   assign credit = credit_q;
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset)
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     push && !pop |-> count != COUNT_WIDTH'(SLICE_FIFO_DEPTH));
 
-  queued_flag: assert property (@(posedge clk) disable iff (reset)
+  queued_flag: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     queued == (count != '0));
 
-  oldest_copy: assert property (@(posedge clk) disable iff (reset)
+  oldest_copy: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !fifo_empty |-> oldest == slot[read_pointer]);
 
-  consume_needs_head: assert property (@(posedge clk) disable iff (reset)
+  consume_needs_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     consume |-> head_valid);
 
 endmodule

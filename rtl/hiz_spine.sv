@@ -251,8 +251,8 @@ module hiz_spine
 
   // check the credit bounds
   for (genvar slice = 0; slice < 4; slice++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(issue && credits[slice] == '0));
-    assert property (@(posedge clk) disable iff (!rst_n) credits[slice] <= CREDIT_WIDTH'(SLICE_FIFO_DEPTH));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue && credits[slice] == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits[slice] <= CREDIT_WIDTH'(SLICE_FIFO_DEPTH));
   end
 
 endmodule

@@ -1,5 +1,7 @@
 // Two-flop level synchronizer
-module hiz_sync2 (
+module hiz_sync2 #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -11,8 +13,8 @@ module hiz_sync2 (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      meta <= 1'b0;
-      stable <= 1'b0;
+      meta <= RESET_VALUE;
+      stable <= RESET_VALUE;
     end else begin
       meta <= d;
       stable <= meta;
