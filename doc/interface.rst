@@ -247,7 +247,13 @@ one of the four. A write to ``TARGET`` or ``CLEAR`` while a command is pending
 completes with ``apb_pslverr`` and changes nothing, and so does a write to
 ``TARGET`` with a size out of range. Once ``pending`` is low, the command's
 configuration has been copied and the command will run, or it was dropped by a
-core reset and ``dropped`` is set.
+core reset and ``dropped`` is set, or it was dropped by an APB reset, which
+leaves ``dropped`` clear. After an APB reset, ``pending`` reads 1 until the
+APB side has seen the core's acknowledge low, which is two ``apb_clk`` cycles
+after the release at the earliest.
+
+The command handshake needs ``clk`` to run while a command is pending, and an
+``apb_clk`` period longer than three ``clk`` periods.
 
 A ``READ`` while ``valid`` is low does not stream anything. It sets
 ``refused`` and ends.
@@ -293,7 +299,9 @@ Core reset alone (``rst_n`` low):
   resident words, and ends any readout;
 * marks the HiZ contents invalid until the next ``CLEAR`` (``valid`` = 0);
 * drops a command that the core has not yet acknowledged and sets ``dropped``,
-  and ends an acknowledged one. No command runs twice;
+  and ends an acknowledged one. ``dropped`` is also set for a command that the
+  core acknowledged just before the reset, which the reset then ended. No
+  command runs twice;
 * holds ``prim_ready`` and ``rdo_valid`` low until the reset has reached every
   slice;
 * zeroes the event counters, and leaves their holding copies as the last
@@ -307,7 +315,10 @@ APB reset alone (``apb_rst_n`` low):
 * returns ``TARGET``, ``CLEAR``, the counters' holding copies and ``STATUS``'s
   W1C bits to their reset values;
 * drops a command that the core has not yet acknowledged, which then never runs,
-  and leaves an acknowledged command running;
+  and leaves an acknowledged command running. The core decides which: a
+  command that the core acknowledges less than three core cycles after the
+  APB reset's first ``apb_clk`` edge still runs, with the configuration of its
+  write;
 * holds ``apb_pready`` low;
 * leaves the HiZ contents, the core's copy of the last clear depth and
   direction, and the event counters unchanged.

@@ -255,15 +255,18 @@ tag that this one allocated, and no two valid entries ever hold one word.
 
 The merge is a second one-cycle loop in cycle 10. Every lane of every entry
 compares its stored depth (or the clear depth, for a cleared block) with the
-incoming block depth, which is 96 comparators at 12 entries. The result is
+incoming block depth, which is 104 comparators at 13 entries. The result is
 qualified by the hit entry and lane, and the entry's write select is set in
 the same cycle. Back-to-back updates to one block therefore need no
 forwarding. An update that caused a fill merges into the filled word as it is
-written into the entry, and clears ``fill_pending``.
+written into the entry. The entry becomes dirty only when the merge changes a
+lane, so a merge that leaves every lane as it was leaves the entry clean.
 
 A miss takes its victim among the entries whose fill is not pending and which
-no update in cycles 8 to 10 targets. An invalid entry goes first, then the
-least recently used clean entry, then the least recently used dirty entry. At
+no update in cycles 8 to 10 targets. The least recently used clean entry goes
+first, then the least recently used dirty entry. Invalid entries need no rule
+of their own, because after a reset or a clear they are older than every entry
+allocated since. At
 most three earlier updates are in cycles 8 to 10, so at least five of eight
 entries are always eligible.
 
@@ -288,7 +291,11 @@ write-back read-modify-write is open at a time. Two write-backs of words that
 share a state word therefore never overwrite each other's bits. A fill of a
 word whose write-back is still queued is served from the write-back buffer,
 from the newest slot that holds the word, because the macros still hold the
-older copy.
+older copy. The buffer is checked when the fill is issued in cycle 7. With 8 to
+14 entries and this victim choice, two slots never hold one word in practice,
+because a second dirty eviction of the same word needs several hits in
+between, and each hit frees the state macro for the first write-back. The
+newest-slot rule stands as a guard and is tested at the bank controller.
 
 A clear waits until every update ahead of it has landed, the fills and
 write-backs ahead of it are done and the reads ahead of it have returned. It
@@ -403,7 +410,11 @@ no request until it has seen the request low.
 
 The APB side drops the request when it sees the acknowledge, the core drops
 the acknowledge when it sees the request low, and ``pending`` clears when the
-APB side sees the acknowledge low.
+APB side sees the acknowledge low. The core's request synchronizer and the APB side's
+acknowledge synchronizer both reset to 1, so neither side takes a reset value
+for a completed phase of the handshake. The handshake needs ``clk`` to run
+while a command is pending, and an ``apb_clk`` period longer than three
+``clk`` periods.
 
 The counters are copied in one core cycle at a ``SNAPSHOT`` copy into a
 snapshot register, which holds still until the next ``SNAPSHOT`` copy. The APB
