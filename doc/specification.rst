@@ -295,7 +295,8 @@ older copy. The buffer is checked when the fill is issued in cycle 7. With 8 to
 14 entries and this victim choice, two slots never hold one word in practice,
 because a second dirty eviction of the same word needs several hits in
 between, and each hit frees the state macro for the first write-back. The
-newest-slot rule stands as a guard and is tested at the bank controller.
+newest-slot rule stands as a guard. No stimulus at the ports reaches it, so
+the testbench does not exercise it.
 
 A clear waits until every update ahead of it has landed, the fills and
 write-backs ahead of it are done and the reads ahead of it have returned. It
