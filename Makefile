@@ -24,18 +24,20 @@ func_sdc = $(CONSTRAINTS)/$(1).func.sdc
 SLICE_VIEWS := $(BUILD)/hiz_slice/views
 SLICE_LEF := $(SLICE_VIEWS)/hiz_slice.lef
 SLICE_LIB := $(SLICE_VIEWS)/hiz_slice.SS.lib
-level_inputs = $(call netlist,$(1)) $(call func_sdc,$(1)) $(if $(filter hiz,$(1)),$(SLICE_LEF) $(SLICE_LIB))
+SLICE_GDS := $(BUILD)/hiz_slice/6_final.gds
+level_inputs = $(call netlist,$(1)) $(call func_sdc,$(1)) \
+  $(if $(filter hiz,$(1)),$(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/hiz_slice.FF.lib)
 
 FLOW_COMMON := flow/common.tcl flow/measure.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl \
-  flow/settings/route.tcl
+  flow/settings/route.tcl $(PNR_HOOKS)
 
 # Environment of every layout step
 flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_NETLIST=$(call netlist,$(1)) \
-  FLOW_SDC=$(call func_sdc,$(1)) FLOW_THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-  $(if $(filter hiz,$(1)),SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB))
+  FLOW_SDC=$(call func_sdc,$(1)) FLOW_THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(PNR_HOOKS) \
+  $(if $(filter hiz,$(1)),SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_GDS=$(SLICE_GDS))
 
 # Lines of a step's log shown while it runs
-PROGRESS := awk '/^(flow|area|floorplan|pdn|scan|place|timing|views|check)[:]|ERROR|Error/ {print; fflush()}'
+PROGRESS := awk '/^(flow|area|floorplan|pdn|scan|place|cts|route|eco|timing|views|check)[:]|ERROR|Error/ {print; fflush()}'
 
 # One layout stage: level, stage, script, input database, further inputs.
 # The stage reruns when the sum of its inputs changes, whatever the file dates say.
@@ -79,30 +81,113 @@ $(eval $(call layout_level,hiz))
 
 place: hiz_slice-place hiz-place
 
-# Slice abstract and timing views for the top, one session a corner
+# Back-end stages of a level, each from its own script flow/<level>/<stage>.tcl
+CTS_INPUTS := flow/settings/cts.tcl flow/clock_tree.tcl
+
+# A level without a hold or ECO script goes on from the stage before it
+hold_stage = $(if $(wildcard flow/$(1)/hold.tcl),4_2_hold,4_1_cts)
+eco_stage = $(if $(wildcard flow/$(1)/eco.tcl),6_1_eco,5_2_detailed_route)
+
+define backend_level
+$(call layout_stage,$(1),4_1_cts,flow/$(1)/cts.tcl,$(BUILD)/$(1)/3_3_detailed_place.odb,$(CTS_INPUTS),cts)
+$(call layout_stage,$(1),4_2_hold,flow/$(1)/hold.tcl,$(BUILD)/$(1)/4_1_cts.odb,$(CTS_INPUTS),hold)
+$(call layout_stage,$(1),5_1_global_route,flow/$(1)/global_route.tcl,$(BUILD)/$(1)/$(call hold_stage,$(1)).odb,$(CTS_INPUTS),global_route)
+$(call layout_stage,$(1),5_2_detailed_route,flow/$(1)/detailed_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb,$(CTS_INPUTS),detailed_route)
+$(call layout_stage,$(1),6_1_eco,flow/$(1)/eco.tcl,$(BUILD)/$(1)/5_2_detailed_route.odb,$(CTS_INPUTS),eco)
+$(call layout_stage,$(1),6_final,flow/$(1)/finish.tcl,$(BUILD)/$(1)/$(call eco_stage,$(1)).odb,$(CTS_INPUTS),final)
+
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.layouts: $(BUILD)/$(1)/6_final.odb
+	@test -f $$@
+
+# Stream the routed DEF with the cells' own layouts
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.layouts flow/gds.py $(if $(filter hiz,$(1)),$(SLICE_GDS))
+	@echo "flow: $(1) GDS"
+	@$$(PYTHON) flow/gds.py --def $(BUILD)/$(1)/6_final.def --top $(1) --layouts $(BUILD)/$(1)/6_final.layouts \
+	  --tech $$(KLAYOUT_TECH) --output $$@ 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+	@test -f $$@
+
+.PHONY: $(1)-clock $(1)-route $(1)-finish $(1)-gds
+$(1)-clock: $(BUILD)/$(1)/$(call hold_stage,$(1)).odb
+$(1)-route: $(BUILD)/$(1)/5_2_detailed_route.odb
+$(1)-finish: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v
+$(1)-gds: $(BUILD)/$(1)/6_final.gds
+endef
+
+$(eval $(call backend_level,hiz_slice))
+$(eval $(call backend_level,hiz))
+
+LEVELS := hiz_slice hiz
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+.PHONY: cts route finish gds handoff
+cts: $(foreach level,$(LEVELS),$(level)-clock)
+route: $(foreach level,$(LEVELS),$(level)-route)
+finish: $(foreach level,$(LEVELS),$(level)-finish)
+gds: $(foreach level,$(LEVELS),$(level)-gds)
+handoff: $(foreach level,$(LEVELS),$(level)-handoff)
+
+# Hand-off views of a level from its final database, each from a session of its
+# own: the abstract, parasitics, the netlist, the constraints of each mode, and a
+# timing view for each corner. The slice's views can be taken from an earlier
+# stage for a first look at the top (VIEW_STAGE_hiz_slice=3_3_detailed_place).
 VIEW_CORNERS := SS FF TT
-$(SLICE_VIEWS)/views.sha256: $(BUILD)/hiz_slice/3_3_detailed_place.odb flow/hiz_slice/views.tcl \
-    $(call func_sdc,hiz_slice) $(FLOW_COMMON) FORCE
-	@mkdir -p $(@D)
-	@{ echo "$(PNR_VERSION) $(PLATFORM_DIR)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+VIEW_MODES := func shift
+VIEW_STAGE_hiz_slice ?= 6_final
+VIEW_STAGE_hiz ?= 6_final
+view_dir = $(BUILD)/$(1)/views
+view_db = $(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb
+view_files = $(call view_dir,$(1))/$(1).lef $(call view_dir,$(1))/$(1).spef $(call view_dir,$(1))/$(1).v \
+  $(foreach mode,$(VIEW_MODES),$(call view_dir,$(1))/$(1).$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(call view_dir,$(1))/$(1).$(corner).lib)
 
-# A view of each corner, and the abstract, from a session of its own
-slice_view = $(call flow_env,hiz_slice) FLOW_INPUT=$(BUILD)/hiz_slice/3_3_detailed_place.odb FLOW_OUTPUT=$(2) \
-  VIEW_CORNER=$(1) $(PNR_RUN) flow/hiz_slice/views.tcl 2>&1 | tee $(BUILD)/hiz_slice/logs/views_$(1).log | $(PROGRESS)
+# Kind of view, output file
+view_run = $(call flow_env,$(1)) FLOW_INPUT=$(call view_db,$(1)) FLOW_OUTPUT=$(3) VIEW_KIND=$(2) \
+  VIEW_SPEF=$(call view_dir,$(1))/$(1).spef $(PNR_RUN) flow/$(1)/views.tcl 2>&1 \
+  | tee $(BUILD)/$(1)/logs/views_$(2).log | $(PROGRESS)
 
-$(SLICE_VIEWS)/hiz_slice.%.lib: $(SLICE_VIEWS)/views.sha256
-	@echo "flow: hiz_slice $* timing view"
-	@$(call slice_view,$*,$@)
-	@test -f $@
+define views_level
+$(call view_dir,$(1))/views.sha256: $(call view_db,$(1)) flow/$(1)/views.tcl $(CONSTRAINTS)/$(1).func.sdc \
+    $(CONSTRAINTS)/$(1).shift.sdc $(FLOW_COMMON) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$$(PNR_VERSION) $(PLATFORM_DIR)"; sha256sum $$(filter-out FORCE,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(SLICE_LEF): $(SLICE_VIEWS)/views.sha256
-	@echo "flow: hiz_slice abstract"
-	@$(call slice_view,abstract,$@)
-	@test -f $@
+$(call view_dir,$(1))/$(1).lef: $(call view_dir,$(1))/views.sha256
+	@echo "flow: $(1) abstract"
+	@$$(call view_run,$(1),abstract,$$@)
+	@test -f $$@
+
+$(call view_dir,$(1))/$(1).spef: $(call view_dir,$(1))/views.sha256
+	@echo "flow: $(1) parasitics"
+	@$$(call view_run,$(1),spef,$$@)
+	@test -f $$@
+
+$(call view_dir,$(1))/$(1).v: $(call view_dir,$(1))/views.sha256
+	@echo "flow: $(1) netlist"
+	@$$(call view_run,$(1),netlist,$$@)
+	@test -f $$@
+
+$(call view_dir,$(1))/$(1).%.sdc: $(call view_dir,$(1))/$(1).spef
+	@echo "flow: $(1) $$* constraints"
+	@$$(call view_run,$(1),$$*,$$@)
+	@test -f $$@
+
+$(call view_dir,$(1))/$(1).%.lib: $(call view_dir,$(1))/$(1).spef
+	@echo "flow: $(1) $$* timing view"
+	@$$(call view_run,$(1),$$*,$$@)
+	@test -f $$@
+
+.PHONY: $(1)-views $(1)-handoff
+$(1)-views: $(call view_files,$(1))
+$(1)-handoff: $(call view_files,$(1)) $(BUILD)/$(1)/6_final.gds
+endef
+
+$(eval $(call views_level,hiz_slice))
+$(eval $(call views_level,hiz))
 
 .PHONY: slice-views
-slice-views: $(SLICE_LEF) $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/hiz_slice.$(corner).lib)
+slice-views: hiz_slice-views
 
 # Layout pictures
 IMAGE_WIDTH ?= 1200
@@ -110,6 +195,12 @@ $(BUILD)/%/layout.png: $(BUILD)/%/3_place.def flow/image.tcl
 	@echo "flow: $* picture"
 	@FLOW_LEVEL=$* FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+	@test -f $@
+
+$(BUILD)/%/final.png: $(BUILD)/%/6_final.def flow/image.tcl
+	@echo "flow: $* routed picture"
+	@FLOW_LEVEL=$* FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/final_image.log 2>&1
 	@test -f $@
 
 .PHONY: images
@@ -143,8 +234,3 @@ check-floorplan-fails: $(BUILD)/hiz_slice/3_2_scan_stitch.odb $(BUILD)/hiz_slice
 
 # Slice through scan stitching, for the landing checks
 ci-place: $(BUILD)/hiz_slice/3_global_place.def $(BUILD)/hiz_slice/scan_chains.txt
-
-# Later stages
-.PHONY: cts route finish gds handoff
-cts route finish gds handoff:
-	@echo "$@: not built yet"; exit 1

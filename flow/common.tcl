@@ -12,6 +12,14 @@ source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 
+# Options that only some tools take come from hooks, and plain OpenROAD gets none
+proc tool_cts_options {} {
+  return {}
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
 # Each hardened slice is a macro at the top
 proc macro_lef_files {} {
   if {[info exists ::env(SLICE_LEF)]} {
@@ -20,16 +28,33 @@ proc macro_lef_files {} {
   return {}
 }
 
-proc macro_liberty_files {} {
+proc macro_gds_files {} {
+  if {[info exists ::env(SLICE_GDS)]} {
+    return [list $::env(SLICE_GDS)]
+  }
+  return {}
+}
+
+proc macro_liberty_files {{corner SS}} {
   if {[info exists ::env(SLICE_LIB)]} {
-    return [list $::env(SLICE_LIB)]
+    return [list [regsub {\.SS\.lib$} $::env(SLICE_LIB) ".$corner.lib"]]
   }
   return {}
 }
 
 proc read_timing_libraries {{corner SS}} {
-  foreach file [concat [liberty_files $corner] [macro_liberty_files]] {
+  foreach file [concat [liberty_files $corner] [macro_liberty_files $corner]] {
     read_liberty $file
+  }
+}
+
+# Several corners in one session, each with its own views of cells and macros
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat [liberty_files $corner] [macro_liberty_files $corner]] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -40,11 +65,41 @@ proc read_physical_libraries {} {
   }
 }
 
-proc load_stage {} {
-  read_timing_libraries
+# Behind a clock tree, the constraints pick their reference register from the
+# clock arrivals, so wire parasitics are set before they are read, and again after
+# them because the constraints change the port loads.
+proc load_stage {{corners SS} {parasitics none}} {
+  read_corner_libraries $corners
   read_db $::env(FLOW_INPUT)
-  read_constraints
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {$parasitics ne "none"} {
+    set_wire_values
+    update_parasitics $parasitics
+  }
+  read_constraints
+  if {$parasitics ne "none"} {
+    update_parasitics $parasitics
+  }
+}
+
+proc update_parasitics {kind} {
+  switch $kind {
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      estimate_parasitics -global_routing
+    }
+    extracted {
+      set spef $::build_dir/extracted.spef
+      extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+      write_spef $spef
+      read_spef $spef
+    }
+    default {
+      error "flow: unknown parasitics $kind"
+    }
+  }
 }
 
 # A constraint that matches nothing stops the flow
@@ -60,10 +115,17 @@ proc read_constraints {} {
   if {[llength $unmatched] > 0} {
     error "flow: [llength $unmatched] warnings of constraints that match nothing in $::env(FLOW_SDC)"
   }
+  set_wire_values
+  set_dont_use $::dont_use_cells
+}
+
+proc set_wire_values {} {
   source $::platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance $::m8_resistance
   set_layer_rc -layer M9 -resistance $::m9_resistance
-  set_dont_use $::dont_use_cells
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
 }
 
 # Every endpoint is timed and every register clocked, or the stage stops
@@ -124,6 +186,31 @@ proc setup_wns {} {
 
 proc setup_tns {} {
   return [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+}
+
+proc hold_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+proc hold_tns {} {
+  return [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+}
+
+# Slack figures of a stage, printed and written with the worst paths
+proc report_stage_timing {stage label} {
+  set line [format "timing: %s: setup worst slack %.1f ps, TNS %.1f ps; hold worst slack %.1f ps, TNS %.1f ps" \
+              $label [setup_wns] [setup_tns] [hold_wns] [hold_tns]]
+  puts $line
+  set report $::report_dir/${stage}_timing.txt
+  set handle [open $report w]
+  puts $handle "$::level $label, constraints from $::env(FLOW_SDC)"
+  puts $handle $line
+  close $handle
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end >> $report
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end >> $report
+  report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {fanout capacitance slew} >> $report
+  report_checks -path_delay min -group_path_count 3 -sort_by_slack -fields {fanout capacitance slew} >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
 
 proc snap_up {value step} {

@@ -88,7 +88,7 @@ proc report_flavours {} {
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [is_tap $inst] || ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+    if {[$master isBlock] || [$master isFiller] || [is_tap $inst] || ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
       continue
     }
     dict incr counts $flavour

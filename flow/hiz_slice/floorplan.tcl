@@ -30,7 +30,7 @@ set state_width [microns [$state_master getWidth]]
 # Lay the macro row out from west to east: two facing pairs, then the state macro
 set row_x {}
 set x 0.0
-foreach gap [list 0.0 $pin_channel 0.0 $pin_channel 0.0] {
+foreach gap [list 0.0 $pin_channel $macro_back_gap $pin_channel $macro_back_gap] {
   set x [snap_up [expr {$x + $gap}] $site_width]
   lappend row_x $x
   set x [expr {$x + $depth_width}]

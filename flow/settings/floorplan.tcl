@@ -21,6 +21,11 @@ switch $level {
     # Pin channel shared by each facing pair of depth macros, 10 um on the site grid
     set pin_channel 10.152
 
+    # Macros that stand back to back keep their M4 supply stripes' line ends
+    # apart by more than the end-to-end spacing of 40 nm. Snapped to sites, the
+    # 20 nm that a plain abutment left broke M4 spacing at 659 places.
+    set macro_back_gap 0.05
+
     # Strip along the east edge for the port registers and the state macro's pins
     set east_strip 10.152
 

@@ -12,6 +12,10 @@ set sram_masters {fakeram_256x128 fakeram_256x64}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
+# Plain fillers of every flavour, since a gap takes the flavour of its
+# neighbours, and decaps laid after routing can break M1 spacing
+set fill_cells [concat {*}[lmap flavour $vt_flavours {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
+
 # Cells that no step may add
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
@@ -26,6 +30,14 @@ proc cell_lef_files {} {
   }
   return $files
 }
+
+# Cell layouts for the GDS, and the macros that have none
+proc cell_gds_files {} {
+  global platform_dir vt_flavours
+  return [lmap flavour $vt_flavours {string cat $platform_dir/gds/asap7sc7p5t_28_ $flavour _220121a.gds}]
+}
+
+set empty_layouts $sram_masters
 
 proc liberty_files {corner} {
   global lib_dir vt_flavours sram_masters

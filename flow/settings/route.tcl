@@ -19,3 +19,27 @@ switch $level {
 # The platform gives M8 and M9 no resistance, so they take the extraction rules' values
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# Global routing capacity kept back on each layer for the router's detours
+# and pin access. M2 and M3 reach the cell pins and lose the most. With 25%
+# kept on M4 to M6, whose supply straps already take their share, ten gcell
+# edges there stayed one track over, while the layers were 26 to 42% used.
+set route_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.15}
+if {$level eq "hiz"} {
+  lappend route_adjustments M7 0.15
+}
+
+# Timing repair on global routes
+set route_setup_margin 5.0
+set route_hold_margin 5.0
+
+# Detailed routing
+set route_seed 1
+set route_iterations 64
+
+# Timing ECO on extracted parasitics. Hold is repaired once any end is within
+# the floor of its margin, and then padded to the margin.
+set eco_setup_margin 2.0
+set eco_hold_margin 3.0
+set eco_hold_margin_floor 1.0
+set eco_rounds 3

@@ -1,0 +1,58 @@
+# Slice timing ECO on the routed design
+
+source flow/common.tcl
+source flow/settings/cts.tcl
+source flow/clock_tree.tcl
+set clock_tree_built 1
+load_stage {SS FF} extracted
+set branch_parasitics extracted
+report_clock_tree routed clk {SS FF}
+report_stage_timing 6_1_eco_before "routed, extracted parasitics at SS and FF"
+
+# Route the nets that a round changed, then extract again
+proc route_changes {} {
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::report_dir/6_1_drc.rpt -droute_end_iter $::route_iterations -or_seed $::route_seed \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] -top_routing_layer $::top_signal_layer -verbose 1
+  update_parasitics extracted
+}
+
+# Each round trims the SRAM branch to the extracted register mean and
+# repairs what the extraction shows, until nothing is left to do
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  lassign [branch_window clk SS] register_mean
+  set leads [lmap arrival [group_arrivals [dict values [branch_groups]] SS] {expr {$register_mean - $arrival}}]
+  set branch_off [expr {[tcl::mathfunc::min {*}$leads] < [lindex $sram_branch_trim_band 0] ||
+                        [tcl::mathfunc::max {*}$leads] > [lindex $sram_branch_trim_band 1]}]
+  set setup_misses [expr {[setup_wns] < 0.0}]
+  set hold_misses [expr {[hold_wns] < $eco_hold_margin_floor}]
+  if {!$branch_off && !$setup_misses && !$hold_misses} {
+    break
+  }
+  puts "eco: round $round, SRAM branch [expr {$branch_off ? {outside its trim band} : {in place}}],\
+    setup [expr {$setup_misses ? {missed} : {met}}], hold [expr {$hold_misses ? {below the floor} : {met}}]"
+
+  global_route -start_incremental
+  if {$branch_off} {
+    set branch [branch_instances sram_clk_*]
+    unset_dont_touch $branch
+    tune_sram_branch clk SS
+    set_dont_touch [branch_instances sram_clk_*]
+  }
+  if {$setup_misses} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$hold_misses} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  route_changes
+  report_clock_tree "eco round $round" clk {SS FF}
+  report_stage_timing 6_1_eco "after ECO round $round, extracted parasitics at SS and FF"
+}
+if {$round == 1} {
+  puts "eco: nothing to repair"
+}
+
+save_stage
