@@ -1,6 +1,10 @@
 include = "signoff/hiz.limits.toml"
 design = "design.json"
 
+# The top is about 32,000 cells with four hardened slices, so every tool gets
+# twice its usual time
+patience = 2
+
 [files]
 synth = "build/hiz/synth/1_synth.v"
 def = "build/hiz/6_final.def"
@@ -24,8 +28,8 @@ name = "fakeram_256x64"
 [[macro]]
 name = "hiz_slice"
 lef = "build/hiz_slice/views/hiz_slice.lef"
-gds = "build/hiz_slice/views/hiz_slice.gds"
-lib = { slow = "build/hiz_slice/views/hiz_slice_ss.lib", typical = "build/hiz_slice/views/hiz_slice_tt.lib", fast = "build/hiz_slice/views/hiz_slice_ff.lib" }
+gds = "build/hiz_slice/6_final.gds"
+lib = { slow = "build/hiz_slice/views/hiz_slice.SS.lib", typical = "build/hiz_slice/views/hiz_slice.TT.lib", fast = "build/hiz_slice/views/hiz_slice.FF.lib" }
 
 # Clock domain crossings
 [[crossing]]
@@ -35,7 +39,7 @@ reason = "outside reset pins, each taken in by reset synchronizers of the domain
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.command_request", "u_core_ctrl.command_ack", "u_core_ctrl.contents_valid", "u_core_ctrl.run", "u_spine.slices_up"]
+from = ["u_apb_regs.command_request", "u_core_ctrl.command_ack", "u_core_ctrl.contents_valid", "u_core_ctrl.core_busy", "u_spine.slices_up"]
 reason = "the four-phase command request and acknowledge, and the status levels, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -48,6 +52,12 @@ scheme = "qualified"
 from = ["u_core_ctrl.snapshot", "u_core_ctrl.command_refused"]
 reason = "snapshot counters and the refusal flag, held from the copy and taken by the APB side once it sees the synchronized acknowledge"
 
+# Inputs that the design never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "prim_data[383]"]
+reason = "the interface ignores the byte offset of the APB address, no register has bits 31:24, and bit 383 of a primitive is reserved"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -59,3 +69,13 @@ reason = "the layout flow swaps in scan flops and stitches the chains after plac
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Verilator 5.046 misreads a part select with a negative base, which Yosys
+# writes for the state merge of the bank controller (merged_state with a
+# slot's bits at 16 times the bank). The mutant runs read the design through
+# Yosys, so in that reading every write-back to banks 1 to 3 lost its state
+# bits and the unmutated bench failed. The module is therefore simulated as
+# written there, and no mutant is drawn inside it.
+[[mutants.keep]]
+module = "hiz_bank_ctrl"
+reason = "tool: Verilator 5.046 evaluates the negative-base part select that Yosys writes for the state merge as if the base were cut to the source width, so the unmutated design fails when read through Yosys; it passes as written"
