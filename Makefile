@@ -234,3 +234,9 @@ check-floorplan-fails: $(BUILD)/hiz_slice/3_2_scan_stitch.odb $(BUILD)/hiz_slice
 
 # Slice through scan stitching, for the landing checks
 ci-place: $(BUILD)/hiz_slice/3_global_place.def $(BUILD)/hiz_slice/scan_chains.txt
+
+# Landing checks, run by .ci/run
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+.PHONY: ci
+ci:
+	@CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh

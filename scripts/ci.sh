@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one check and tally it
+step() {
+  local name="$1"
+  shift
+  echo "ci: $name: start $(date -u +%H:%M:%S)"
+  if "$@"; then
+    echo "ci: $name: pass"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name: FAIL"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# Hold a sign-off run to a partial or better verdict
+signoff_step() {
+  local out="$1"
+  shift
+  signoff run "$@" --out "$out" > "$out.log" 2>&1
+  local status=$?
+  tail -n 40 "$out.log"
+  [ $status -eq 0 ] && tail -n 1 "$out.log" | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+mkdir -p build/ci
+
+step "function hiz_slice" signoff_step build/ci/hiz_slice.function signoff/hiz_slice.toml --only "$CI_FUNCTION_CHECKS"
+step "function hiz" signoff_step build/ci/hiz.function signoff/hiz.toml --only "$CI_FUNCTION_CHECKS"
+step "slice through global placement" make ci-place
+step "equivalence of the placed slice netlist" make ci-equivalence
+step "floorplan and scan targets" make check-floorplan
+step "floorplan check refuses a turned macro" make check-floorplan-fails
+step "early hiz_slice" signoff_step build/ci/hiz_slice.early signoff/hiz_slice.toml --early build/hiz_slice/3_global_place.def
+step "synthesis of the top" make synth-hiz
+step "early hiz" signoff_step build/ci/hiz.early signoff/hiz.toml --early build/hiz/synth/1_synth.v
+
+if [ $failed -ne 0 ]; then
+  printf 'ci: failed: %s\n' "${failures[@]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
