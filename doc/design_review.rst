@@ -44,7 +44,7 @@ recorded with the runs, not here.
      - high
      - Clear, flush and read wait for every update, fill and write-back
        ahead of them. The clear then drops every entry without write-back.
-     - Bench, run clear_reuse: frame, readout, clear, a farther full cover of
+     - Bench, run frame: frame, readout, clear, a farther full cover of
        the same block and a readout, expecting the farther depth. A clear
        with dirty entries whose eviction is then forced, expecting the clear
        depth. A disabling quad as the last quad before a readout, expecting
@@ -58,7 +58,7 @@ recorded with the runs, not here.
      - high
      - Tag compare and allocation form one one-cycle loop. An entry with a
        pending fill or an update in flight is never a victim.
-     - Slice pipeline model. Bench, run row_walk: one row of 8 full-cover
+     - Slice pipeline model. Bench, run update: one row of 8 full-cover
        quads from empty with a disable on lane 0, expecting one miss per
        slice. Assertions that hits are one-hot and that a victim has nothing
        in flight.
@@ -68,7 +68,7 @@ recorded with the runs, not here.
      - medium
      - The fill goes first and the victim moves to a write-back buffer. A
        busy write-back buffer is contention, a dirty victim is not.
-     - Bench, run dirty_victim: every entry made dirty, an idle gap, then a
+     - Bench, run latency: every entry made dirty, an idle gap, then a
        primitive whose first quad misses, expecting its first update within
        12 cycles.
    * - R5
@@ -78,7 +78,7 @@ recorded with the runs, not here.
      - medium
      - Each slice keeps the clear depth and direction of its last clear, and
        the merge and the readout use that copy.
-     - Bench, run clear_config: that sequence once with the write and once
+     - Bench, run frame: that sequence once with the write and once
        with an APB reset alone, expecting 0xFFFF on cleared blocks.
    * - R6
      - A clear waits 8192 cycles behind a full-screen primitive. An APB reset
@@ -89,7 +89,7 @@ recorded with the runs, not here.
        after it sees the request, and acknowledges after the copy. A
        configuration write while a command is pending completes with
        ``apb_pslverr``. An APB reset drops an unacknowledged command only.
-     - Bench, run command_wait: a clear behind a long primitive with an APB
+     - Bench, run commands: a clear behind a long primitive with an APB
        reset during the walk, and a configuration write while a command is
        pending, expecting ``apb_pslverr``.
    * - R7
@@ -101,7 +101,7 @@ recorded with the runs, not here.
      - APB never waits on the core reset, and a command write during a core
        reset gets ``apb_pslverr``. After its reset the core takes no request
        until it has seen the request low.
-     - Bench, run reset_core: ``rst_n`` held low with ``clk`` running and
+     - Bench, run core_reset: ``rst_n`` held low with ``clk`` running and
        with ``clk`` stopped, every APB access completing. ``rst_n`` pulsed 0
        to 12 cycles after an acknowledge, counting at most one execution.
    * - R8
@@ -162,7 +162,7 @@ recorded with the runs, not here.
      - A disabled block stays disabled until the next clear, and later
        updates of either direction leave it alone. Its ``dir`` bit differing
        from the clear direction marks it, so no storage is added.
-     - Bench, run disable_order: that sequence on one block, expecting
+     - Bench, run update: that sequence on one block, expecting
        never-reject at the readout. Slice pipeline model, whose merge leaves a
        disabled block alone.
    * - C2
@@ -177,7 +177,7 @@ recorded with the runs, not here.
        command is in the channel, for a ``READ`` until its last read
        descriptor, so no update enters between ``FLUSH`` and the last
        ``READ``.
-     - Bench, run command_order: clear and readout commands written while
+     - Bench, run commands: clear and readout commands written while
        primitives stream, the readout compared with the reference model cut
        at the copy. Slice pipeline model, with an update between the flush
        and a read among its planted faults.
@@ -189,7 +189,7 @@ recorded with the runs, not here.
      - ``rst_n`` is brought into the APB domain by a reset synchronizer and
        combined with a synchronized core-alive level. Either clears the
        pending request, sets ``STATUS.dropped`` and refuses command writes.
-     - Command handshake model. Bench, run reset_core: a core reset with a
+     - Command handshake model. Bench, run core_reset: a core reset with a
        command pending, expecting ``dropped`` set and the next command
        accepted and run once.
    * - C4
@@ -199,6 +199,6 @@ recorded with the runs, not here.
      - After the copy the core watches the request for a window longer than
        the synchronizer's worst latency, and acknowledges only if the
        request stayed high throughout. Otherwise it discards the copy.
-     - Command handshake model. Bench, run reset_apb: an APB reset at each
+     - Command handshake model. Bench, run apb_reset: an APB reset at each
        core cycle around the copy, expecting the command to run with its
        written configuration or not at all.

@@ -539,6 +539,13 @@ needs about 55 + 10 - 37 = 28 ps more at FF, which two delay cells give. The
 budget is two cells an input, 1252 cells, which is about 3% of the slice's
 cell area (an estimate). The bank registers that drive the macros are RVT.
 
+The routed slice needed far fewer. Its SRAM branch arrives 4.7 ps ahead of the
+register mean at SS (2.9 ps at FF), the bank registers' wires to the pins add
+delay of their own, and hold repair put 57 delay cells at 33 of the 626
+inputs, all in the pin channels. The worst SRAM input then has 16.1 ps of hold
+slack at FF after the derate (run record of the slice's clock tree and
+routing).
+
 Port budgets
 ------------
 
