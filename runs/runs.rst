@@ -1,19 +1,26 @@
 Layout runs
 ===========
 
-Each row is a run that decided something, with its record. Setup slack is
-the worst at SS and hold slack the worst at FF, both with extracted
-parasitics, and area is the standard-cell area.
+Each row is a run that decided something, with its record. From clock tree
+synthesis on, setup slack is the worst at SS and hold slack the worst at FF,
+both with extracted parasitics. Synthesis slack is with ideal clocks and
+fan-out wire estimates before any repair, and placement slack with ideal
+clocks after repair. Area is the standard-cell area.
 
-==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ===================
+==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
 Level       Netlist    Stage reached   Setup slack  TNS   Hold     Overflow     DRC markers   Area (um2)  Record
-==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ===================
-hiz_slice   12 words   detailed route  met          0     met      5 edges, 1   2, and 657    4605.0      ``slice_route.rst``
+==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
+hiz_slice   12 to 14   synthesis       -31 ps       n/a   n/a      n/a          n/a           n/a         ``first_synthesis.rst``
+            words
+hiz         first      synthesis       -102 ps      n/a   n/a      n/a          n/a           3,449       ``first_synthesis.rst``
+hiz_slice   14 words   detailed place  +57.2 ps     0     n/a      1 edge       n/a           4,300.5     ``placement.rst``
+hiz         first      detailed place  +57.0 ps     0     n/a      none         n/a           4,247.0     ``placement.rst``
+hiz_slice   12 words   detailed route  met          0     met      5 edges, 1   2, and 657    4,605.0     ``slice_route.rst``
                                                                    after        not counted
                                                                    repair
-hiz_slice   13 words   sign-off        +34.9 ps     0     +6.3 ps  none         0             4421.2      ``slice_route.rst``
-==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ===================
+hiz_slice   13 words   sign-off        +34.9 ps     0     +6.3 ps  none         0             4,421.2     ``slice_route.rst``
+==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
 
-The first row was run stage by stage from a scratch folder, with the clock
-tree and routing scripts as they stood then, and its slack figures are those
-of the global routes, not of an extraction.
+The 12-word routed slice was run stage by stage from a scratch folder, with
+the clock tree and routing scripts as they stood then, and its slack figures
+are those of the global routes, not of an extraction.
