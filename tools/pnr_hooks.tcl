@@ -5,3 +5,9 @@
 proc tool_cts_options {} {
   return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
 }
+
+# Extraction between the top's clock tuning steps feeds the timer alone, and
+# goes on past a marker that the short routes of a step can leave
+proc tool_tuning_extract_options {} {
+  return {-for_timing -allow_connection_faults}
+}
