@@ -23,7 +23,19 @@ if {[llength $slices] != 4} {
 set slice_master [[lindex $slices 0] getMaster]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
-set die_height [expr {2 * $slice_height + $slice_channel}]
+
+# The north slices stand on both the row grid and the grid of their pin
+# layer, so that every pin meets a track. Where the slice's height is off
+# that grid, the channel between the rows of slices grows to the next step.
+set pin_shape [lindex [[lindex [[$slice_master findMTerm clk] getMPins] 0] getGeometry] 0]
+set pin_pitch [[$pin_shape getTechLayer] getPitch]
+set row_pitch [dbu $row_height]
+set common_pitch $pin_pitch
+while {$common_pitch % $row_pitch != 0} {
+  incr common_pitch $pin_pitch
+}
+set north_y [snap_up [expr {$slice_height + $slice_channel}] [microns $common_pitch]]
+set die_height [expr {$north_y + $slice_height}]
 
 # Ports of each end of the spine
 # The scan ports go north with the readout, because the primitive and APB ports
@@ -65,7 +77,6 @@ set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
 # Slices on the west are drawn R0, those on the east mirrored, so every slice faces the spine
 set east_x [expr {$slice_width + $spine_width}]
-set north_y [expr {$slice_height + $slice_channel}]
 foreach inst $slices location [list [list 0 0] [list $east_x 0] [list 0 $north_y] [list $east_x $north_y]] \
     orient {R0 MY R0 MY} {
   place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact

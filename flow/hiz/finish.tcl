@@ -1,0 +1,47 @@
+# Top fill and final views
+
+source flow/common.tcl
+source flow/settings/cts.tcl
+source flow/settings/hiz_clock.tcl
+source flow/hiz/clock_figures.tcl
+source flow/hiz/repair.tcl
+set clock_tree_built 1
+load_stage {SS FF}
+
+# Fill every gap in the rows, and join the fillers to the supplies
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Write the database, the DEF and the netlist before extraction
+save_stage
+set stem [file rootname $::env(FLOW_OUTPUT)]
+write_def $stem.def
+write_verilog -remove_cells [concat $fill_cells [list $tap_master]] $stem.v
+
+# List the layouts that the GDS takes from elsewhere, the slice's among them.
+# The paths are absolute, because the DEF reader looks for a relative LEF
+# beside the DEF and takes a macro that it cannot find for an empty one.
+set handle [open $stem.layouts w]
+foreach file [concat [list $tech_lef] [cell_lef_files] [macro_lef_files]] {
+  puts $handle "lef [file normalize $file]"
+}
+foreach file [concat [cell_gds_files] [macro_gds_files]] {
+  puts $handle "gds [file normalize $file]"
+}
+foreach master $empty_layouts {
+  puts $handle "empty $master"
+}
+close $handle
+
+# Check the routing against the rules
+set drc_report $report_dir/6_final_drc.rpt
+drt::check_drc -output_file $drc_report
+puts "route: [router_violations $drc_report] markers in the final check of the routing"
+
+# Report the final clock figures and timing with extracted parasitics
+update_parasitics extracted
+write_clock_figures 6_final "final, extracted wires"
+report_stage_timing 6_final "final, extracted parasitics at SS and FF"
+report_area final
+report_flavours

@@ -1,0 +1,36 @@
+# Top clock tree settings
+
+# Trunk from the clk port to the four slice clock pins. Every clock cell
+# comes from the family that the tree builder picks for the leaves, so that
+# the top and slice trees scale alike between corners.
+set trunk_cell BUFx10_ASAP7_75t_SL
+set trunk_step 40.0
+set pin_latency_target 220.0
+
+# The trunk climbs beside the middle of the spine, because the south branch
+# comes back down the middle itself
+set trunk_offset 2.0
+
+# Trunk wires keep twice the spacing from their neighbours. The layers'
+# width tables allow no double width.
+set trunk_rule trunk_2s
+
+# Mean latency inside a slice from its clock pin to its registers and SRAM
+# clock pins. The spine's leaves are delayed to the pin arrival plus this
+# figure. The flat clock analysis of the routed slice behind the trunk gives
+# 178 ps, where the slice's own run reads 198 ps, since there its clock port
+# has the constraints' driving cell.
+set slice_latency 178.0
+
+# Leaf trees of the spine and of apb_clk
+set leaf_max_skew 10.0
+set tap_cell BUFx10_ASAP7_75t_SL
+
+# Delay cells in front of the root buffer and the taps, and the sizes that
+# the last of them may take to come nearer to its target
+set delay_cell BUFx2_ASAP7_75t_SL
+set trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL}
+set max_delay_cells 12
+
+# Repair after the tree
+set setup_margin 0.0
