@@ -240,3 +240,11 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci
 ci:
 	@CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
+
+# Picture of the assembled top for the README, drawn from its GDS
+PYTHON_EXE ?= python3
+.PHONY: picture
+picture: doc/layout.png
+doc/layout.png: $(BUILD)/hiz/6_final.gds flow/hiz/picture.py
+	@PICTURE_GDS=$< PICTURE_PNG=$@ PICTURE_WIDTH=700 PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(PYTHON_EXE) flow/hiz/picture.py

@@ -8,15 +8,21 @@ gds_file = os.environ["PICTURE_GDS"]
 png_file = os.environ["PICTURE_PNG"]
 width = int(os.environ.get("PICTURE_WIDTH", "1000"))
 
-# Routing layers M1 to M7 by their GDS numbers; the supply mesh on M8 and M9,
-# outlines and labels would hide the rest
-shown = {(19, 0), (20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0)}
+# Draw M3 to M5 by their GDS numbers, each in a colour of its own. The
+# lower layers, the supply mesh and the labels would hide the floorplan.
+shown = {(30, 0), (40, 0), (50, 0)}
 
 view = pya.LayoutView()
 view.load_layout(gds_file, False)
 view.load_layer_props(os.environ["PICTURE_LAYERS"])
+colors = {(30, 0): 0xd04040, (40, 0): 0x4080e0, (50, 0): 0x40c060}
 for node in view.each_layer():
-    node.visible = (node.source_layer, node.source_datatype) in shown
+    key = (node.source_layer, node.source_datatype)
+    node.visible = key in shown
+    if key in colors:
+        node.fill_color = colors[key]
+        node.frame_color = colors[key]
+        node.dither_pattern = 1
 
 # Draw every level of the hierarchy, so that the slices show their contents
 view.set_config("text-visible", "false")
