@@ -701,6 +701,24 @@ Hold buffers must stay under 10% of the standard-cell area and SLVT cells at
 32% of the cells or fewer. The delay cells at the SRAM inputs take about 3% of
 the first.
 
+RTL freeze
+----------
+
+The RTL is frozen at this revision. A later change to it needs a reason from
+a report, a review or a failing test. The outlines that 56% utilization gives
+at the freeze are these.
+
+==============  ========================  ===============================================
+Level           Outline                   Derivation
+==============  ========================  ===============================================
+``hiz_slice``   115.344 x 118.260 um die  3,496 um2 of cells, 386 um2 of scan flops and
+                (114.264 x 117.180 core)  72 um2 of taps over 0.56, plus 6,320 um2 of
+                                          macros, on a width set by the macro row
+``hiz``         262.1 x 237.1 um die      two slices on each side of a 31 um spine, the
+                                          north slices one row and M4 pitch above the
+                                          south ones
+==============  ========================  ===============================================
+
 Protocol models
 ---------------
 

@@ -19,8 +19,20 @@ hiz_slice   12 words   detailed route  met          0     met      5 edges, 1   
                                                                    after        not counted
                                                                    repair
 hiz_slice   13 words   sign-off        +34.9 ps     0     +6.3 ps  none         0             4,421.2     ``slice_route.rst``
+hiz         first      sign-off        +36.7 ps     0     +7.8 ps  none         0             4,650.3     ``top_route.rst``
+            routed
+hiz         second     sign-off        +50.2 ps     0     +8.7 ps  none         0             4,691.5     ``top_route.rst``
+            routed
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
 the clock tree and routing scripts as they stood then, and its slack figures
 are those of the global routes, not of an extraction.
+
+The first routed top was signed off on a netlist synthesized before the last
+change to the synchronizers' reset values, so its ``rtl`` and ``equiv``
+checks failed; the second run was made after synthesis again. The flat checks
+(``make check-flat``) on the second top run and the slice's run gave setup
++30.7 ps at SS and hold +6.3 ps at FF across both levels, a flat skew of
+32.2 ps at SS and 38.2 ps at FF, an insertion of 446.0 ps at SS, and a slice
+latency of 176.7 ps in all four placements.

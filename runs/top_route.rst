@@ -109,36 +109,63 @@ put the clock arrivals some 10% off and the cells set by it were wasted.
 Final figures
 -------------
 
-Run on the netlist of 21 December, 10:05, with the slice views of 08:38:
+Run on the top's netlist of 21 December, 10:05, with the slice's views of
+08:38 and its GDS of 09:02. The sign-off column is the second whole run; its
+IR drop is that of a run of ``power,ir`` alone, with each slice counted at
+the 32 mW of its own sign-off.
 
-===================================  =========================
-Figure                               Value
-===================================  =========================
-Setup, SS, extracted                 +47.7 ps, TNS 0
-Hold, FF, extracted                  +9.7 ps, TNS 0
-Router markers                       0
-Hold cells                           6,014, 8.2% of the area
-SLVT                                 7.1% of the cells
-Die                                  262.1 x 237.1 um
-===================================  =========================
+===================================  ==================  ====================
+Figure                               Flow, extracted     Sign-off
+===================================  ==================  ====================
+Setup, SS                            +47.7 ps, TNS 0     +50.2 ps
+Hold, FF                             +9.7 ps, TNS 0      +8.7 ps
+Router markers                       0                   0, and no deck marker
+                                                         beyond a stock block's
+Static IR drop from the M9 pins      n/a                 1.35% VDD, 1.32% VSS
+Hold cells                           6,014, 8.2% of      n/a
+                                     the area
+SLVT                                 7.1% of the cells   n/a
+Die                                  262.1 x 237.1 um    62,137 um2
+===================================  ==================  ====================
+
+.. code-block:: text
+
+   Worstcase IR drop: 9.42e-03 V
+   Percentage drop  : 1.35 %
+
+The worst drop is at the west slices, 9.4 mV at 0.7 V, against 7.5 mV at the
+east ones. Without the slices' power the top dropped 0.37%.
+
+The project's flat checks (``make check-flat``) on both levels' sign-off
+netlists and parasitics passed: flat setup +30.7 ps at SS, flat hold +6.3 ps
+at FF, flat skew 32.2 ps at SS and 38.2 ps at FF, the latest sink 446.0 ps
+after the port, and the same slice latency of 176.7 ps in all four
+placements:
+
+.. code-block:: text
+
+   clock_skew: top                    6455 sinks,   391.8 to   411.7 ps, mean   399.9 ps
+   clock_skew: u_slice0               5301 sinks,   383.3 to   413.3 ps, mean   399.4 ps
+   slice_latency: pass u_slice2             R0   pin   224.9 ps, latency   176.6 ps, skew inside   29.9 ps over 5301 sinks
 
 Stage times on 8 threads: clock tree 46 s, global route 21 s, detailed route
-18 s, ECO 43 s, finish 8 s; the GDS 24 s and the picture 41 s.
+18 s, ECO 43 s, finish 8 s; the GDS 24 s and the picture 41 s. The second
+whole sign-off took 61 minutes, as long as its deck.
 
 What failed or was not checked
 ------------------------------
 
-Both sign-off runs passed every layout, timing and deck item of the top. The
-verdict was FAIL on items outside the layout: the top's gate simulation stops
-at the first clock edge on the slice port's ``queued_flag`` assertion, on the
-synthesized netlist too; the mutant run found the bench failing
-``test=latency`` on the RTL as Yosys reads it; ``runs/signoff.csv`` has no
-row for the top; ``levels`` needs a whole slice run that passed on the same
-GDS; and the pending list still named items that now pass. The IR drop of
-the first run left the slices' own power out, because no passing slice run
-was named; the second run names the slice's report.
+Both whole runs passed every layout, timing and deck item of the top. The
+first also failed ``rtl`` and ``equiv``, because the RTL had changed after
+the top's synthesis, and the run was made again on a new synthesis. Open in
+the second: the top's gate simulation stops at the first clock edge on the
+slice port's ``queued_flag`` assertion, on the synthesized netlist too;
+``levels`` finds that the slice's own whole run on the same slice GDS fails
+its gate simulation; and ``runs/signoff.csv`` has no row for the top. The
+remaining failures were rows of the pending list under which nothing failed.
 
 The ECO's tuning extractions go on past markers that the short routes of a
 step leave between new delay cells, through an option of the router's hooks.
-The full route at the end of the stage cleared them in every run. The flat
-figures above use the router's own extraction of both levels, not sign-off's.
+The full route at the end of the stage cleared them in every run. The
+figures of the table under Latency of the slices use the router's own
+extraction of both levels, not sign-off's.
