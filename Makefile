@@ -88,13 +88,17 @@ CTS_INPUTS := flow/settings/cts.tcl flow/clock_tree.tcl
 hold_stage = $(if $(wildcard flow/$(1)/hold.tcl),4_2_hold,4_1_cts)
 eco_stage = $(if $(wildcard flow/$(1)/eco.tcl),6_1_eco,5_2_detailed_route)
 
+# Every script and setting of a level counts as an input of its back-end stages,
+# since the stage scripts source their level's own procedures
+level_scripts = $(wildcard flow/$(1)/*.tcl) $(wildcard flow/settings/$(1)_*.tcl)
+
 define backend_level
-$(call layout_stage,$(1),4_1_cts,flow/$(1)/cts.tcl,$(BUILD)/$(1)/3_3_detailed_place.odb,$(CTS_INPUTS),cts)
-$(call layout_stage,$(1),4_2_hold,flow/$(1)/hold.tcl,$(BUILD)/$(1)/4_1_cts.odb,$(CTS_INPUTS),hold)
-$(call layout_stage,$(1),5_1_global_route,flow/$(1)/global_route.tcl,$(BUILD)/$(1)/$(call hold_stage,$(1)).odb,$(CTS_INPUTS),global_route)
-$(call layout_stage,$(1),5_2_detailed_route,flow/$(1)/detailed_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb,$(CTS_INPUTS),detailed_route)
-$(call layout_stage,$(1),6_1_eco,flow/$(1)/eco.tcl,$(BUILD)/$(1)/5_2_detailed_route.odb,$(CTS_INPUTS),eco)
-$(call layout_stage,$(1),6_final,flow/$(1)/finish.tcl,$(BUILD)/$(1)/$(call eco_stage,$(1)).odb,$(CTS_INPUTS),final)
+$(call layout_stage,$(1),4_1_cts,flow/$(1)/cts.tcl,$(BUILD)/$(1)/3_3_detailed_place.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),cts)
+$(call layout_stage,$(1),4_2_hold,flow/$(1)/hold.tcl,$(BUILD)/$(1)/4_1_cts.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),hold)
+$(call layout_stage,$(1),5_1_global_route,flow/$(1)/global_route.tcl,$(BUILD)/$(1)/$(call hold_stage,$(1)).odb,$(CTS_INPUTS) $(call level_scripts,$(1)),global_route)
+$(call layout_stage,$(1),5_2_detailed_route,flow/$(1)/detailed_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),detailed_route)
+$(call layout_stage,$(1),6_1_eco,flow/$(1)/eco.tcl,$(BUILD)/$(1)/5_2_detailed_route.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),eco)
+$(call layout_stage,$(1),6_final,flow/$(1)/finish.tcl,$(BUILD)/$(1)/$(call eco_stage,$(1)).odb,$(CTS_INPUTS) $(call level_scripts,$(1)),final)
 
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.layouts: $(BUILD)/$(1)/6_final.odb
 	@test -f $$@
