@@ -263,9 +263,21 @@ module hiz_apb_regs
 
   assign apb_prdata = read_data;
 
+  // Check only after a clock edge that has applied reset. After a random
+  // power-up, the synchronized reset can read high at the first edge if the
+  // pin was low from the start. The flag is set at the first edge that sees
+  // reset asserted and is read as sampled, so that edge is skipped too.
+  // Synthesis leaves the initial block out.
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge apb_clk iff reset_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // check requests only rise while the core is up
   property request_only_when_up;
-    @(posedge apb_clk) disable iff (reset_n !== 1'b1)
+    @(posedge apb_clk) disable iff (reset_n !== 1'b1 || !$sampled(reset_seen))
       $rose(command_request) |-> $past(!core_reset);
   endproperty
   assert property (request_only_when_up);

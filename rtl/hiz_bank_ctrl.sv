@@ -415,10 +415,21 @@ module hiz_bank_ctrl
   assign bank_idle = slot_valid == '0 && !clear_busy;
   assign read_idle = !read1_return && !read2_return && !read3_return;
 
-  no_slot_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Check only after a clock edge that has applied reset. After a random
+  // power-up, reset can read low before it has reached this module. The flag
+  // is set at the first edge that sees reset asserted and is read as sampled,
+  // so that edge is skipped too. Synthesis leaves the initial block out.
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff reset === 1'b1);
+    reset_seen = 1'b1;
+  end
+
+  no_slot_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     evict_valid |-> !writeback_full);
 
-  fill_alone: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  fill_alone: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     !(fill_issue && (read_issue || clear_busy)));
 
 endmodule

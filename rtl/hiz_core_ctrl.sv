@@ -420,20 +420,32 @@ module hiz_core_ctrl
     snapshot[5] <= latency_max;
   end
 
+  // Check only after a clock edge that has applied reset. After a random
+  // power-up, the synchronized reset can read high at the first edge if the
+  // pin was low from the start. The flag is set at the first edge that sees
+  // reset asserted and is read as sampled, so that edge is skipped too.
+  // Synthesis leaves the initial block out.
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // check one command at a time
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ack_now |-> run == RUN_IDLE);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy_now |-> run == RUN_IDLE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) ack_now |-> run == RUN_IDLE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) copy_now |-> run == RUN_IDLE);
 
   // check no update splits a readout
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_requesting |-> !quad_issue);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) read_requesting |-> !quad_issue);
 
   // check the latency queue bounds
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(latency_push && latency_full));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) latency_pop |-> latency_count != 5'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(latency_push && latency_full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) latency_pop |-> latency_count != 5'd0);
 
   // check completions match requests
   for (genvar slice = 0; slice < 4; slice++) begin : g_done_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cmd_done[slice] |-> outstanding[slice] != 2'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) cmd_done[slice] |-> outstanding[slice] != 2'd0);
   end
 
 endmodule

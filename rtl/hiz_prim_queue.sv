@@ -129,8 +129,20 @@ module hiz_prim_queue
   assign out_time = count != 3'd0 ? head_entry[ENTRY_WIDTH-1:PRIM_DIR+1] : port_entry[ENTRY_WIDTH-1:PRIM_DIR+1];
   assign queue_empty = count == 3'd0 && !port_valid;
 
+  // Check only after a clock edge that has applied reset. After a random
+  // power-up, the synchronized reset can read high at the first edge if the
+  // pin was low from the start. The flag is set at the first edge that sees
+  // reset asserted and is read as sampled, so that edge is skipped too.
+  // Synthesis leaves the initial block out.
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // check the queue never overflows
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accepted && port_valid && !port_move));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 3'(ENTRIES));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(accepted && port_valid && !port_move));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) count <= 3'(ENTRIES));
 
 endmodule

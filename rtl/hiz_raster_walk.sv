@@ -243,7 +243,19 @@ module hiz_raster_walk
   assign latency_push = advance && first;
   assign latency_time = walk_time;
 
+  // Check only after a clock edge that has applied reset. After a random
+  // power-up, the synchronized reset can read high at the first edge if the
+  // pin was low from the start. The flag is set at the first edge that sees
+  // reset asserted and is read as sampled, so that edge is skipped too.
+  // Synthesis leaves the initial block out.
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // check the walk stays in the box
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) walking |-> qx >= first_qx && qx <= last_qx && qy <= last_qy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) walking |-> qx >= first_qx && qx <= last_qx && qy <= last_qy);
 
 endmodule

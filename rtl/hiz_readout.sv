@@ -167,6 +167,18 @@ module hiz_readout
     end
   end
 
+  // Check only after a clock edge that has applied reset. After a random
+  // power-up, the synchronized reset can read high at the first edge if the
+  // pin was low from the start. The flag is set at the first edge that sees
+  // reset asserted and is read as sampled, so that edge is skipped too.
+  // Synthesis leaves the initial block out.
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // store the returned words
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic even_low;
@@ -230,10 +242,10 @@ module hiz_readout
     end
 
     // check each half is written once
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((even_low || even_high) && even_filled[slot]));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((odd_low || odd_high) && odd_filled[slot]));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(even_low && even_high));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(odd_low && odd_high));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !((even_low || even_high) && even_filled[slot]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !((odd_low || odd_high) && odd_filled[slot]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(even_low && even_high));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(odd_low && odd_high));
   end
 
   // Interleave the two words of a slot into beats. Beat 2m holds lanes 0 to
@@ -290,6 +302,6 @@ module hiz_readout
   assign finished = rdo_valid && rdo_ready && rdo_last;
 
   // check the slot bound
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= 3'(SLOTS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) reserved <= 3'(SLOTS));
 
 endmodule

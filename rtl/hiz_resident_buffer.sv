@@ -383,19 +383,30 @@ module hiz_resident_buffer
   assign miss = miss_q;
   assign landed_first = landed_first_q;
 
+  // Check only after a clock edge that has applied reset. After a random
+  // power-up, reset can read low before it has reached this module. The flag
+  // is set at the first edge that sees reset asserted and is read as sampled,
+  // so that edge is skipped too. Synthesis leaves the initial block out.
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff reset === 1'b1);
+    reset_seen = 1'b1;
+  end
+
   // invariants
-  hits_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  hits_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     $onehot0(hit_vector));
 
-  victim_found: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  victim_found: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     allocate |-> $onehot(victim));
 
-  victim_idle: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  victim_idle: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     allocate |-> (victim & in_flight) == '0);
 
   for (genvar low = 0; low < ENTRIES; low++) begin : g_unique
     for (genvar high = low + 1; high < ENTRIES; high++) begin : g_pair
-      tags_unique: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      tags_unique: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
         !(entry_valid[low] && entry_valid[high] && entry_tag[low] == entry_tag[high]));
     end
   end

@@ -155,16 +155,27 @@ module hiz_slice_port
 
   assign credit = credit_q;
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Check only after a clock edge that has applied reset. After a random
+  // power-up, reset can read low before it has reached this module. The flag
+  // is set at the first edge that sees reset asserted and is read as sampled,
+  // so that edge is skipped too. Synthesis leaves the initial block out.
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff reset === 1'b1);
+    reset_seen = 1'b1;
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     push && !pop |-> count != COUNT_WIDTH'(SLICE_FIFO_DEPTH));
 
-  queued_flag: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  queued_flag: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     queued == (count != '0));
 
-  oldest_copy: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  oldest_copy: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     !fifo_empty |-> oldest == slot[read_pointer]);
 
-  consume_needs_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  consume_needs_head: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     consume |-> head_valid);
 
 endmodule

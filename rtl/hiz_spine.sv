@@ -249,10 +249,22 @@ module hiz_spine
     end
   end
 
+  // Check only after a clock edge that has applied reset. After a random
+  // power-up, the synchronized reset can read high at the first edge if the
+  // pin was low from the start. The flag is set at the first edge that sees
+  // reset asserted and is read as sampled, so that edge is skipped too.
+  // Synthesis leaves the initial block out.
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // check the credit bounds
   for (genvar slice = 0; slice < 4; slice++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue && credits[slice] == '0));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits[slice] <= CREDIT_WIDTH'(SLICE_FIFO_DEPTH));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(issue && credits[slice] == '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) credits[slice] <= CREDIT_WIDTH'(SLICE_FIFO_DEPTH));
   end
 
 endmodule
