@@ -141,13 +141,14 @@ VIEW_STAGE_hiz_slice ?= 6_final
 VIEW_STAGE_hiz ?= 6_final
 view_dir = $(BUILD)/$(1)/views
 view_db = $(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb
-view_files = $(call view_dir,$(1))/$(1).lef $(call view_dir,$(1))/$(1).spef $(call view_dir,$(1))/$(1).v \
+view_files = $(call view_dir,$(1))/$(1).lef $(call view_dir,$(1))/$(1).v \
+  $(foreach corner,$(VIEW_CORNERS),$(call view_dir,$(1))/$(1).$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(call view_dir,$(1))/$(1).$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(call view_dir,$(1))/$(1).$(corner).lib)
 
 # Kind of view, output file
 view_run = $(call flow_env,$(1)) FLOW_INPUT=$(call view_db,$(1)) FLOW_OUTPUT=$(3) VIEW_KIND=$(2) \
-  VIEW_SPEF=$(call view_dir,$(1))/$(1).spef $(PNR_RUN) flow/$(1)/views.tcl 2>&1 \
+  VIEW_SPEF=$(call view_dir,$(1))/$(1).SS.spef $(PNR_RUN) flow/$(1)/views.tcl 2>&1 \
   | tee $(BUILD)/$(1)/logs/views_$(2).log | $(PROGRESS)
 
 define views_level
@@ -162,22 +163,26 @@ $(call view_dir,$(1))/$(1).lef: $(call view_dir,$(1))/views.sha256
 	@$$(call view_run,$(1),abstract,$$@)
 	@test -f $$@
 
-$(call view_dir,$(1))/$(1).spef: $(call view_dir,$(1))/views.sha256
+$(call view_dir,$(1))/$(1).SS.spef: $(call view_dir,$(1))/views.sha256
 	@echo "flow: $(1) parasitics"
 	@$$(call view_run,$(1),spef,$$@)
 	@test -f $$@
+
+# The kit has one set of extraction rules, so every corner gets the same parasitics
+$(call view_dir,$(1))/$(1).TT.spef $(call view_dir,$(1))/$(1).FF.spef: $(call view_dir,$(1))/$(1).SS.spef
+	@cp $$< $$@
 
 $(call view_dir,$(1))/$(1).v: $(call view_dir,$(1))/views.sha256
 	@echo "flow: $(1) netlist"
 	@$$(call view_run,$(1),netlist,$$@)
 	@test -f $$@
 
-$(call view_dir,$(1))/$(1).%.sdc: $(call view_dir,$(1))/$(1).spef
+$(call view_dir,$(1))/$(1).%.sdc: $(call view_dir,$(1))/$(1).SS.spef
 	@echo "flow: $(1) $$* constraints"
 	@$$(call view_run,$(1),$$*,$$@)
 	@test -f $$@
 
-$(call view_dir,$(1))/$(1).%.lib: $(call view_dir,$(1))/$(1).spef
+$(call view_dir,$(1))/$(1).%.lib: $(call view_dir,$(1))/$(1).SS.spef
 	@echo "flow: $(1) $$* timing view"
 	@$$(call view_run,$(1),$$*,$$@)
 	@test -f $$@
@@ -238,6 +243,12 @@ check-floorplan-fails: $(BUILD)/hiz_slice/3_2_scan_stitch.odb $(BUILD)/hiz_slice
 
 # Slice through scan stitching, for the landing checks
 ci-place: $(BUILD)/hiz_slice/3_global_place.def $(BUILD)/hiz_slice/scan_chains.txt
+
+# Every level to GDS and its views, a recorded sign-off run of each level,
+# then the project's own checks
+.PHONY: signoff
+signoff:
+	@BUILD=$(BUILD) scripts/signoff.sh
 
 # Landing checks, run by .ci/run
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
