@@ -697,6 +697,11 @@ clock. The planned size is corrected accordingly: 23,700 cells a slice and
 21,500 in the top, 45,200 unique cells and 116,300 as placed, before scan,
 clock trees and repair. The runs record gives the counts by module.
 
+The sign-off ``cells`` limit of each level (48,000 for the slice and 32,000
+for the top) is a ceiling against runaway synthesis, set at twice the size of
+the requirements, not the planned size. The planned size stands in this
+section, and the measured counts pass the ceiling.
+
 Hold buffers must stay under 10% of the standard-cell area and SLVT cells at
 32% of the cells or fewer. The delay cells at the SRAM inputs take about 3% of
 the first.
