@@ -218,6 +218,58 @@ check-flat-bad: $(CHECK_DIR)/cases/slice_slow_clock.spef
 	$(call expect_failure,check-clock-insertion,$(MAKE) --no-print-directory check-clock-insertion-SS $(FLAT_BAD),$(CHECK_DIR)/cases/flat_bad/insertion.log,$(FLAT_CASE)/expected_insertion.txt)
 	$(call expect_failure,check-slice-latency,$(MAKE) --no-print-directory check-slice-latency $(FLAT_BAD),$(CHECK_DIR)/cases/flat_bad/latency.log,$(FLAT_CASE)/expected_latency.txt)
 
+# Synthesized netlist against the RTL of an earlier revision
+# A change after the RTL freeze must keep the function. The RTL files of the
+# level are taken from FROZEN_REV as they were, and the job is the one of the
+# synthesized netlist, with the reference built from those files.
+FROZEN_REV ?= 7a79238
+
+FROZEN_CHECKS := $(foreach level,$(SYNTH_LEVELS),eqcheck-$(level)-frozen)
+.PHONY: $(FROZEN_CHECKS)
+$(FROZEN_CHECKS): eqcheck-%-frozen: $(BUILD)/%/synth/1_synth.v
+	@echo "eqcheck: $* synthesized netlist against its RTL at $(FROZEN_REV)"
+	rm -rf $(BUILD)/$*/synth/frozen_eq
+	mkdir -p $(BUILD)/$*/synth/frozen_eq/in $(BUILD)/$*/synth/frozen_eq/rtl
+	git archive $(FROZEN_REV) $(call synth_rtl,$*) | tar -x -C $(BUILD)/$*/synth/frozen_eq/rtl
+	cd $(BUILD)/$*/synth/frozen_eq/rtl && $(call eq_ref,$*,$(call synth_libs,$*),../in/ref.v,)
+	cp $< $(BUILD)/$*/synth/frozen_eq/in/net.v
+	cp -r $(<D)/stages $(BUILD)/$*/synth/frozen_eq/in/stages
+	$(call eq_job,$*,$(call synth_libs,$*),tools/eqcheck/synth.yaml.in,$(BUILD)/$*/synth/frozen_eq/job.yaml,$(BUILD)/$*/synth/frozen_eq/in/ref.v)
+	set -o pipefail; cd "$$(realpath $(BUILD)/$*/synth/frozen_eq)" && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
+	@echo "eqcheck: the synthesized $* equals its RTL at $(FROZEN_REV)"
+
+# Negative-base part select in Verilator and in the simulator
+# Verilator 5.046 reads the field at bank 0 whatever the bank, so the target
+# fails while that stands. It is not part of checks.
+PART_SELECT_CASE := tests/cases/negative_part_select
+PART_SELECT_DIR := $(CHECK_DIR)/part_select
+PART_SELECT_FILES := $(PART_SELECT_CASE)/part_select.v $(PART_SELECT_CASE)/part_select_tb.sv
+
+.PHONY: check-part-select
+check-part-select:
+	$(call require,$(PART_SELECT_FILES))
+	@mkdir -p $(PART_SELECT_DIR)
+	@echo "part_select: $$(verilator --version)"
+	@verilator --binary --timing -Wno-fatal -Wno-lint --top-module part_select_tb --Mdir $(PART_SELECT_DIR)/verilator \
+	  -o part_select_tb $(PART_SELECT_FILES) > $(PART_SELECT_DIR)/verilator_build.log 2>&1
+	@$(PART_SELECT_DIR)/verilator/part_select_tb 2>&1 | tee $(PART_SELECT_DIR)/verilator.log | grep '^part_select'
+	@echo "part_select: $$($(SIM) --version 2>&1 | head -1)"
+	@timeout $(CHECK_TIMEOUT) $(SIM) sim --top part_select_tb --seed 1 $(PART_SELECT_FILES) 2>&1 \
+	  | tee $(PART_SELECT_DIR)/sim.log | grep '^part_select'
+	@grep -q '^part_select: PASS' $(PART_SELECT_DIR)/sim.log || { echo "part_select: FAIL, the simulator misreads too"; exit 1; }
+	@grep -q '^part_select: PASS' $(PART_SELECT_DIR)/verilator.log || { echo "part_select: FAIL, Verilator and the simulator differ"; exit 1; }
+	@echo "part_select: PASS, both read the field at 16 times the bank"
+
 # Every project check, and every bad case
 checks: check-reset-unknowns check-scan check-slvt check-hold-area check-flat
 check-cases: check-reset-unknowns-bad check-scan-bad check-slvt-bad check-hold-area-bad check-flat-good check-flat-bad
+
+# Slack at the slice boundary, flat against the slice's timing view, at SS and FF
+BOUNDARY := $(foreach view,flat abstract,$(foreach corner,SS FF,boundary-timing-$(view)-$(corner)))
+.PHONY: boundary-timing $(BOUNDARY)
+boundary-timing: $(BOUNDARY)
+$(BOUNDARY): boundary-timing-%:
+	@mkdir -p $(CHECK_DIR)/boundary
+	@BOUNDARY_VIEW=$(word 1,$(subst -, ,$*)) BOUNDARY_SLICE_LIB=$(BUILD)/hiz_slice/views/hiz_slice.$(word 2,$(subst -, ,$*)).lib \
+	  $(call flat_env,boundary_timing,func,$(word 2,$(subst -, ,$*))) FLAT_REPORTS=$(CHECK_DIR)/boundary \
+	  $(CHECK_RUN) scripts/boundary_timing.tcl 2>&1 | tee $(CHECK_DIR)/boundary/$*.log | $(CHECK_SHOW)
