@@ -1,31 +1,136 @@
 Seiad-HIZ integration
 =====================
 
-Seiad-HIZ is delivered as one hard block (``hiz``) that contains four placed
-copies of the slice partition and 20 SRAM macros. It builds the HiZ buffer for
-render targets of up to 2048x1024 pixels from the primitives of the binning
-pass, and streams it to the render pass on its readout port. Its ports and
-registers are specified in *Seiad-HIZ interface*. This page tells you how to
-connect the block, time it, power it and drive it from software.
+Seiad-HIZ builds the HiZ buffer of a mobile GPU's binning pass for render
+targets of up to 2048x1024 pixels, and streams it to the render pass on its
+readout port. You receive it as one hard block, ``hiz``, which contains four
+placed copies of the slice partition ``hiz_slice`` and 20 SRAM macros. Its
+ports and registers are specified in *Seiad-HIZ interface*, and its budgets
+and floorplan in *Seiad-HIZ specification*. This page tells you how to place,
+connect, time, power and program the block.
+
+The block is not signed off yet, and its open items stand at the end of this
+page. Each measured figure names the run that gave it. *Slice sign-off* is the
+whole sign-off run of the routed slice, *top sign-off* the second whole
+sign-off run of the routed top, and the *top power and IR run* a run of those
+checks alone on the same top with each slice counted at its own power. *Flat
+checks* are the project's flat checks (``make check-flat``) on the netlists and
+parasitics of the two sign-off runs.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 262.116 x 237.060 um. A spine of top-level logic,
+31.428 um wide, runs north to south through the middle. Two slices of
+115.344 x 118.260 um stand on each side of it, the west ones drawn R0 and the
+east ones mirrored (MY), and the north slices stand 0.54 um above the south
+ones. Every signal pin lies on the north or south edge within the width of the
+spine, on M5 and M7 at least two tracks apart. The east and west edges carry
+no pins. The LEF gives each pin's exact position and layer.
+
+=======================================  =====  ======  ====================================
+Ports                                    Edge   Pins    Layers and position
+=======================================  =====  ======  ====================================
+``clk``                                  south  1       M5, at the middle of the edge
+                                                        (x = 131.100 um)
+``apb_clk``, ``rst_n``, ``apb_rst_n``    south  3       M5 and M7, x = 125.4 to 126.9 um
+``prim_*``                               south  386     M5 and M7, x = 115.9 to 145.9 um
+``apb_p*``                               south  81      M5 and M7, x = 125.1 to 145.9 um
+``rdo_*``                                north  131     M5 and M7, x = 117.8 to 144.8 um
+``scan_*``                               north  42      M5 and M7, x = 116.1 to 145.9 um
+``VDD``, ``VSS``                         top    13, 13  M9 straps over the whole die
+=======================================  =====  ======  ====================================
+
+The block routes signals on M1 to M7 and uses M8 and M9 for its power grid, so
+no layer above it is free. Route your nets around the block, not over it, and
+bring each port group to its end of the spine.
 
 Clocks
 ------
 
 The block has two clocks with no phase relation between them.
 
-===========  ==========  ====================================================
-Clock        Period      Use
-===========  ==========  ====================================================
-``clk``      1.000 ns    core, primitive port, readout port
-``apb_clk``  5.000 ns    APB registers
-===========  ==========  ====================================================
+===========  ==========  ============================================  ===========================
+Clock        Period      Use                                           Mean insertion at SS
+===========  ==========  ============================================  ===========================
+``clk``      1.000 ns    core, primitive port, readout port            400 ps
+``apb_clk``  5.000 ns    APB registers                                 237 ps
+===========  ==========  ============================================  ===========================
 
-In scan shift both clocks run at 10.0 ns. Drive each clock port directly from
-your clock tree. The block's own trees start at its clock ports and are built
-to a planned mean insertion delay of about 420 ps at SS from ``clk`` to the
-core registers (an estimate until the first routed run). The timing views
-carry the built delays, so you time the ports against them rather than against
-ideal clocks.
+The mean insertions in the table are those of the top sign-off. ``clk``
+enters at the middle of the south edge. A trunk climbs the spine to the middle
+of the die and splits into equal branches to the four slice clock pins, which
+it reaches 222.6 to 224.9 ps after the port at SS. Each slice adds 176.7 ps to
+the mean of its registers, within 0.1 ps between the four placements, and the
+spine's registers are balanced to the same mean. The latest core sink is
+446.0 ps after the port at SS and 284.8 ps at FF, and the skew over every core
+flop and SRAM clock pin is 32.2 ps at SS and 38.2 ps at FF. These figures come
+from the flat checks. ``apb_clk`` serves only the APB registers at the south
+end of the spine.
+
+Drive each clock port directly from your tree. The block's registers see the
+clock about 400 ps after the ``clk`` port, so allow for that insertion when you
+balance your tree against the block. The timing views carry the built delays,
+so time the ports against them and not against ideal clocks. The command
+handshake needs ``clk`` to run while a command is pending, and an ``apb_clk``
+period longer than three ``clk`` periods.
+
+Port timing
+-----------
+
+Each budget below is your share of the cycle, outside the block, for both the
+input and the output delay of the ports named. The block's share is the rest
+of the cycle. Budgets count from the mean clock arrival at the block's
+registers, and the least delay is zero in every case. The block was timed with
+each input driven by a ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF, so
+keep your drivers at least that strong and your loads no larger.
+
+=============================  ===========  ================================
+Ports                          Clock        Your share of the cycle
+=============================  ===========  ================================
+``prim_*``                     ``clk``      500 ps
+``rdo_*``                      ``clk``      450 ps
+``apb_p*``                     ``apb_clk``  2.0 ns, which is 40% of 5 ns
+scan bits 0 to 18 in func      ``clk``      400 ps
+scan bit 19 in func            ``apb_clk``  2.0 ns
+every port in shift            both         4.0 ns, which is 40% of 10 ns
+=============================  ===========  ================================
+
+Every output comes from a register, so no path passes combinationally from
+an input port to an output port. ``rst_n`` and ``apb_rst_n`` are asynchronous
+and are bounded to 1.0 ns from the port to the reset synchronizers.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. Their pins are 13 straps of each net
+on M9, 1.6 um wide and 20 um apart, which run over the full height of the die.
+Connect every M9 pin to your grid.
+
+Inside, an M8 mesh of the same width and pitch lies under the M9 straps. M7
+straps, 0.544 um wide at a 5.4 um pitch, cover the whole die and reach down
+through vias to each slice's own supply pins, which are M6 straps 0.288 um
+wide at a 5.4 um pitch. The spine's rows take their supply from M1 and M2
+rails under M5 and M6 straps. You never connect to the slices directly.
+
+The block's static IR drop stays within 3% of the supply per rail, measured
+from its M9 pins. The limit is split evenly, 1.5% for the top level and 1.5%
+inside each slice, because the drops of the two levels add.
+
+==========================  =======  ======================  ======================
+Drop                        Limit    Measured                Run
+==========================  =======  ======================  ======================
+slice, from its M6 pins     1.5%     0.40% (2.8 mV)          slice sign-off
+top, from the M9 pins       1.5%     1.35% VDD, 1.32% VSS    top power and IR run
+==========================  =======  ======================  ======================
+
+The drop of your grid up to the M9 pins comes on top, and you must budget it
+on your side. The slice's drop analysis counts each ``fakeram_256x128`` at
+3 mW and each ``fakeram_256x64`` at 2 mW, as the specification assumes. On
+the sustained workload each slice draws 32.0 mW at TT, 28.1 mW of it in its
+SRAMs, and the top's own logic 6.7 mW, so the block draws about 135 mW (slice
+sign-off and top sign-off). The SRAM figures rest on the macros' typical-only
+views and are estimates.
 
 Resets
 ------
@@ -35,102 +140,50 @@ low. You can assert either at any time, alone or together, and release them in
 any order. Assertion takes effect asynchronously and release is synchronized
 inside the block, so your release need not be timed to the clocks.
 
-Keep ``clk`` running while ``rst_n`` is low. The core's flops reset
-synchronously, so a core reset taken while ``clk`` is stopped acts only once
-``clk`` starts, and a command written to the registers in between is then
-dropped. After you release a reset, allow 4 cycles of that domain's clock
-before the first access. The ports hold themselves off until then.
-``prim_ready`` and ``rdo_valid`` stay low until the core is out of reset in
-every slice, and ``apb_pready`` stays low while the APB side is in reset.
+For the core domain:
 
-A core reset empties the block and marks the HiZ contents invalid, so you must
-run a ``CLEAR`` before the next readout. An APB reset alone returns the
-registers to their defaults and leaves the HiZ contents as they were.
+1. Start ``clk`` before you release ``rst_n``, and keep it running while
+   ``rst_n`` is low. The core's flops reset synchronously, so a reset taken
+   while ``clk`` is stopped acts only once ``clk`` starts.
+2. Release ``rst_n`` and allow 4 ``clk`` cycles before the first transfer.
+   ``prim_ready`` and ``rdo_valid`` stay low until the core is out of reset in
+   every slice.
+3. A core reset empties the block and marks the HiZ contents invalid, so
+   bring the block into use again as described under Software sequence.
+
+For the APB domain:
+
+1. Release ``apb_rst_n`` with ``apb_clk`` running, and allow 4 ``apb_clk``
+   cycles before the first access. ``apb_pready`` stays low until then.
+2. ``TARGET``, ``CLEAR`` and the W1C bits of ``STATUS`` are back at their
+   reset values, and the HiZ contents are as they were. A command that was
+   pending may or may not have run, and nothing records which, so write it
+   again if you need it.
 
 Test mode and scan
 ------------------
 
 In functional use, tie ``scan_en`` and ``scan_mode`` low. For scan shift, hold
-both at 1 and run both clocks at 10.0 ns. With ``scan_mode`` high the reset
-synchronizers are bypassed, so ``rst_n`` and ``apb_rst_n`` act on the flops
-directly. Every flop except those of the reset synchronizers is on one of 20
-chains, and every clock gate is open while ``scan_en`` is high.
+both at 1, hold ``rst_n`` and ``apb_rst_n`` high, and run both clocks at
+10.0 ns. With ``scan_mode`` high the reset synchronizers are bypassed, so the
+resets act on the flops directly. Every flop except those of the reset
+synchronizers is on one of 20 chains, and every clock gate is open while
+``scan_en`` is high. ``scan_out`` uses the same bit as ``scan_in`` for the two
+ends of each chain.
 
-=====================  ===========  ============================================
-``scan_in`` bits       Clock        Chains
-=====================  ===========  ============================================
-4s+3 to 4s             ``clk``      the four chains of slice s (s = 0 to 3)
-18 to 16               ``clk``      the top's three core chains
-19                     ``apb_clk``  the APB chain
-=====================  ===========  ============================================
+=====================  ===========  ====================================  =========
+``scan_in`` bits       Clock        Chains                                Flops each
+=====================  ===========  ====================================  =========
+4s+3 to 4s             ``clk``      the four chains of slice s (0 to 3)   1,324
+18 to 16               ``clk``      the top's three core chains           2,151
+19                     ``apb_clk``  the APB chain                         237
+=====================  ===========  ====================================  =========
 
-``scan_out`` uses the same bit for the end of each chain. The chain lengths
-are given in the scan report of the delivered netlist.
-
-Port timing
------------
-
-Each budget below is the share of the cycle that is yours, outside the block,
-for both the input and the output delay of the ports named. The block's share
-is the rest of the cycle. Budgets count from the mean clock arrival at the
-block's registers, and the least delay is zero in every case. The block was
-timed with each input driven by a ``BUFx4_ASAP7_75t_R`` and each output loading
-5 fF, so keep your drivers at least that strong and your loads no larger.
-
-===============  ===========  ================================
-Ports            Clock        Your share of the cycle
-===============  ===========  ================================
-``prim_*``       ``clk``      500 ps
-``rdo_*``        ``clk``      450 ps
-``apb_p*``       ``apb_clk``  2.0 ns, which is 40% of 5 ns
-every port       shift        4.0 ns, which is 40% of 10 ns
-===============  ===========  ================================
-
-Every output comes from a register, so no path passes combinationally
-through the block from an input port to an output port.
-
-Pins and routing
-----------------
-
-The clocks, resets, primitive input, APB and scan ports are placed on the
-south edge of the die, within the width of the central spine. The readout
-ports are placed on the north edge. The LEF gives the exact positions and
-layers.
-
-The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh.
-No layer above it is free, so route your nets around the block, not over it.
-
-Power
------
-
-The supply nets are ``VDD`` and ``VSS``, with pins on M9 across the whole die.
-Connect every M9 pin to your grid. The block's static IR drop stays within 3%
-of the supply per rail, measured from its M9 pins, of which 1.5% is spent in
-the top level and 1.5% inside each slice. The drop of your grid up to those
-pins comes on top, and you must budget it on your side.
-
-The drop analysis counts each ``fakeram_256x128`` at 3 mW and each
-``fakeram_256x64`` at 2 mW, which is 56 mW of SRAM power for the block.
-
-Hand-off views
---------------
-
-The Makefile builds these views from the final routed database. The README
-names the target and the run that made them.
-
-==============  =============================================================
-View            Contents
-==============  =============================================================
-GDS             the merged layout, with the slices and SRAMs in place
-LEF             the abstract, with pins, sizes and routing obstructions
-Liberty         one timing view for each corner
-netlist         the final Verilog netlist with the scan chains stitched
-SPEF            the extracted parasitics for each corner
-SDC             the constraints of the ``func`` and ``shift`` modes
-==============  =============================================================
-
-The SRAMs have a typical-only timing view, which the timing of the block
-derates by 10%, so the Liberty arcs through them are estimates.
+The lengths are those of the chain files of the routed build
+(``build/hiz/scan_chains.txt`` and ``build/hiz_slice/scan_chains.txt``), which
+also list each chain's flops in shift order. Each flop takes the previous
+flop's inverted output, so a bit is inverted once at every stage. Your pattern
+tool must read the chains from these files.
 
 Software sequence
 -----------------
@@ -150,33 +203,89 @@ To bring the block into use:
    clear, and ``STATUS.valid`` reads 1 once the clear has finished in every
    slice and ``STATUS.busy`` has fallen.
 
-To read the HiZ buffer out, write code 3 (``READ``) to ``COMMAND``. The render pass receives
-``WIDTH`` x ``HEIGHT`` beats, with ``rdo_last`` on the final one, and
-``STATUS.busy`` falls after it. The readout reflects every primitive accepted
-before the core took the command. If you need the command at an exact point
-of the stream, hold ``prim_valid`` low from that point until ``pending`` has
-fallen. While the readout is issued the primitive port is held off, so the
-render pass must keep ``rdo_ready`` up or binning stalls with it. Run a
-``CLEAR`` before the next frame.
+To read the HiZ buffer out, write code 3 (``READ``) to ``COMMAND``. The render
+pass receives ``WIDTH`` x ``HEIGHT`` beats, with ``rdo_last`` on the final
+one, and ``STATUS.busy`` falls after it. The readout reflects every primitive
+accepted before the core took the command. If you need the command at an
+exact point of the stream, hold ``prim_valid`` low from that point until
+``pending`` has fallen. While the readout is issued the primitive port is held
+off, so the render pass must keep ``rdo_ready`` up or binning stalls with it.
+Run a ``CLEAR`` before the next frame.
 
-To read the event counters, write code 4 (``SNAPSHOT``) to ``COMMAND``, wait for ``pending``
-to fall and read ``PRIMS`` to ``LAT_MAX``. All six values come from one core
-cycle.
+To read the event counters, write code 4 (``SNAPSHOT``) to ``COMMAND``, wait
+for ``pending`` to fall and read ``PRIMS`` to ``LAT_MAX``. All six values come
+from one core cycle.
 
 Refusals and dropped commands are handled as follows.
 
-=====================================  ===================================  ==============================================
-Seen                                   Cause                                What to do
-=====================================  ===================================  ==============================================
-``apb_pslverr`` on ``COMMAND``         a command is pending, the core is    wait for ``pending`` or ``core_reset`` to
-                                       in reset, or the code is unknown     fall and write again, or correct the code
-``apb_pslverr`` on ``TARGET`` or       a command is pending, or the size    wait for ``pending`` to fall and write
-``CLEAR``                              is out of range                      again, or correct the size
-``STATUS.dropped``                     a core reset dropped a command       write 1 to clear it, run a ``CLEAR`` and
-                                       before it was acknowledged           send the frame again
-``STATUS.refused``                     a ``READ`` while ``valid`` was 0,    write 1 to clear it, run a ``CLEAR`` and
-                                       after a core reset                   send the frame again before reading
-=====================================  ===================================  ==============================================
+==================================  ===================================  ==========================================
+Seen                                Cause                                What to do
+==================================  ===================================  ==========================================
+``apb_pslverr`` on ``COMMAND``      a command is pending, the core is    wait for ``pending`` or ``core_reset`` to
+                                    in reset, or the code is unknown     fall and write again, or correct the code
+``apb_pslverr`` on ``TARGET``       a command is pending, or the size    wait for ``pending`` to fall and write
+                                    is out of range                      again, or correct the size
+``apb_pslverr`` on ``CLEAR``        a command is pending                 wait for ``pending`` to fall and write
+                                                                         again
+``STATUS.dropped``                  a core reset dropped a command       write 1 to clear it, run a ``CLEAR`` and
+                                    before it was acknowledged           send the frame again
+``STATUS.refused``                  a ``READ`` while ``valid`` was 0,    write 1 to clear it, run a ``CLEAR`` and
+                                    after a core reset                   send the frame again before reading
+==================================  ===================================  ==========================================
 
-After an APB reset alone, a command that was pending may or may not have run,
-and nothing records which. Write it again if you need it.
+Hand-off views
+--------------
+
+``make handoff`` builds every view below from the final routed database of
+each level, each view in a session of its own. The paths are under the build
+folder, ``build`` unless you set ``BUILD``. The slice's own views, under
+``build/hiz_slice/views``, serve the assembly of the top, and you do not need
+them.
+
+===========  =================================  ===========  ==============================================
+View         Path                               Corner,      How it is made
+                                                mode
+===========  =================================  ===========  ==============================================
+GDS          ``build/hiz/6_final.gds``          n/a          the top's routed DEF streamed with the cells'
+                                                             layouts, and the slices' own GDS merged in
+LEF          ``build/hiz/views/hiz.lef``        n/a          abstract of the final database, every layer
+                                                             that the block uses closed over its area
+Liberty      ``build/hiz/views/hiz.SS.lib``,    SS, TT, FF   one timing model per corner, each written in
+             ``hiz.TT.lib``, ``hiz.FF.lib``     in func      a session with that corner's libraries, from
+                                                             the functional constraints without a driving
+                                                             cell on the clock, with extracted parasitics
+netlist      ``build/hiz/views/hiz.v``          n/a          Verilog of the final database with the scan
+                                                             chains stitched, fillers and taps left out
+SPEF         ``build/hiz/views/hiz.SS.spef``,   SS, TT, FF   parasitics extracted once by the kit's only
+             ``hiz.TT.spef``, ``hiz.FF.spef``                set of extraction rules, so the three corners
+                                                             hold the same values
+SDC          ``build/hiz/views/hiz.func.sdc``,  func, shift  the constraints of each mode as read on the
+             ``hiz.shift.sdc``                               final design with its built clock trees
+===========  =================================  ===========  ==============================================
+
+The SRAMs are abstract macros of the kit and have no layout of their own, so
+they stay empty cells in the GDS. Their timing views are typical only, and the
+block's timing derates them by 10%, so the Liberty arcs through them are
+estimates.
+
+Known limits
+------------
+
+These limits hold for the delivered block.
+
+* The SRAM macros have no layout and typical-only timing views, as described
+  under Hand-off views.
+* With ``clk`` stopped, ``STATUS.core_reset`` falls two ``apb_clk`` cycles
+  after ``rst_n`` rises although the core is still in reset. Keep ``clk``
+  running through a core reset, as the reset sequence says. This was found by
+  reading the design and has not been tested.
+* After an APB reset alone, a command that was pending may or may not have run.
+
+The open items of the final sign-off run are listed in this table. Its rows
+are filled in from the final run's pending list when the block is released.
+
+==================================  ============================================================
+Open item                           Effect for you
+==================================  ============================================================
+(rows from the final run)
+==================================  ============================================================

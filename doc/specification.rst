@@ -566,25 +566,82 @@ The least input and output delays are zero. The APB side meets its budget
 with zero wait states because ``apb_prdata``, ``apb_pready`` and
 ``apb_pslverr`` are registered at the start of the access phase.
 
-The slice's budgets follow from the top. The top has 450 ps of each cycle on
-the spine side, so a slice input has 450 ps of input delay and the slice keeps
-550 ps to its input register, less setup and uncertainty. A slice output has
-450 ps of output delay, and the slice keeps 550 ps from its clock through its
-output register to the pin. The slice meets hold at its inputs with the top's
-fastest path taken as zero delay after the mean clock arrival, so the least
-input delay is zero. The top meets hold at its own registers against the
-slice's timing view, so the least output delay is zero as well.
+Slice budgets
+-------------
 
-=================================  ================  =================
-Slice ports                        Maximum delay     Minimum delay
-=================================  ================  =================
-``desc_*``, ``rst_n`` (input)      450 ps            0 ps
-other outputs (output)             450 ps            0 ps
-scan ports in ``shift``            4.0 ns            0 ns
-=================================  ================  =================
+The slice is hardened once and placed four times, so the slice and the top
+hold one set of budgets at the slice boundary. The slice's constraints and its
+sign-off configuration, and the top's flat checks, take their limits from the
+table below.
 
-These slice budgets rest on estimates. The final budgets are derived again
-from the flat arrivals after the first routed run.
+Port budgets count from the mean clock arrival at the slice's registers. The
+top keeps 450 ps of each cycle on the spine side, from its launching register
+to a slice input and from a slice output to its capturing register, so a slice
+port path keeps 1000 - 450 - 30 = 520 ps inside the slice. The top's fastest
+path is taken as zero delay after the mean arrival, so every least delay is
+zero and the slice meets hold at its inputs by itself. The top meets hold at
+its own registers against the slice's timing view. In ``shift`` each side has
+40% of the 10 ns period, as at the top's ports. Spine inputs are ``desc_*``,
+``rst_n``, ``slice_index`` and ``scan_mode``, and spine outputs are ``credit``,
+``ready``, ``landed_first``, ``hit``, ``miss``, ``cmd_done`` and ``ret_*``.
+``clk`` is the clock, and ``scan_en`` is held by case analysis in both modes.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF,
+except that the slice's timing views leave ``clk`` undriven. That driver is
+weaker than the top's pin buffer, so the slice's latency reads longer in its
+own run than in the top.
+
+======================  =====  ==================================  ============================  ===============
+Budget                  Mode   Limit                               Measured                      Run
+======================  =====  ==================================  ============================  ===============
+Spine inputs            func   input delay 0 to 450 ps             setup +304.6 ps at SS,        slice sign-off
+                                                                   hold +11.2 ps at FF
+``scan_in``             func   input delay 0 to 450 ps             +235.7 ps, +28.3 ps           slice sign-off
+Spine outputs           func   output delay 0 to 450 ps            +310.2 ps, +55.6 ps           slice sign-off
+``scan_out``            func   output delay 0 to 450 ps            +179.9 ps, +78.4 ps           slice sign-off
+Every input             shift  input delay 0 to 4.0 ns             +5,685.7 ps, +11.2 ps         slice sign-off
+Every output            shift  output delay 0 to 4.0 ns            +5,629.9 ps, +55.6 ps         slice sign-off
+Port registers          both   clock within 5% of the period of    12.4 ps at SS                 slice sign-off
+                               the mean arrival (50 ps in func)
+Clock latency           func   200 ps at most from the clock pin   176.6 to 176.7 ps in the      flat checks,
+                               to the mean of the registers and    top, 197.0 ps in the slice's  slice sign-off
+                               SRAM clock pins, SS, in every       own run
+                               placement
+Latency spread          func   under 25 ps between the four        0.1 ps                        flat checks
+                               placements, R0 and MY both present
+Skew inside             func   40 ps at SS over the registers      28.8 ps, 29.9 ps in the top   slice route,
+                               and SRAM clock pins                                               flat checks
+SRAM clock lead         func   SRAM clock pins 0 to 10 ps ahead    4.7 ps at SS (channels 3.2    slice route
+                               of the register mean at SS          to 6.0 ps), 2.9 ps at FF
+IR drop share           both   1.5% per rail from the M6 supply    0.40% (2.8 mV)                slice sign-off
+                               pins, half of the 3% limit
+Signal layers           both   M1 to M6                            no net above M6               slice sign-off
+Supply pins             both   ``VDD`` and ``VSS`` on M6 only,     22 straps of each net on M6   slice sign-off
+                               0.288 um straps at 5.4 um pitch
+Signal pins             both   M4, all on the spine edge, ``clk``  298 pins on M4, ``clk``       slice abstract
+                               within 1 um of its middle           0.02 um from the middle
+Slice orientation       both   R0 west of the spine, MY east,      two R0, two MY, as required   routed top
+                               never rotated by 90 degrees
+Macro orientation       both   MY R0 MY R0 MY west to east with    as required                   routed slice
+                               the slice drawn R0, mirrored only
+======================  =====  ==================================  ============================  ===============
+
+Slack is the worst of a group, at SS for setup and at FF for hold, read from
+the timing tables of the sign-off run. The skew inside a slice and the SRAM
+clock lead are measured by the slice's own flow on its extracted parasitics.
+The clock tree stage stops when the SRAM branch misses its window at
+placement, and the ECO trims the branch again on the extracted parasitics, but
+no check judges either final figure against its limit. The IR drop limit is
+shared out because the drops of the two levels add, and the top's share is
+the other 1.5%, from its M9 pins.
+
+The runs are these. *Slice sign-off* is the whole sign-off run of the routed
+slice with 13 resident words, and *slice route* is the run record of the
+slice's clock tree, routing and first sign-off. *Flat checks* are the
+project's flat checks (``make check-flat``) on the netlists and parasitics of
+that sign-off run and of the second routed top. The *slice abstract* is its
+hand-off LEF, the *routed slice* its final database and the *routed top* the
+assembled top's GDS. When a later run replaces a figure, change its Measured
+and Run entries only.
 
 Floorplan
 ---------
