@@ -18,7 +18,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Set timing_views to 1 before reading this file to write the top's timing
+# views, because a driving cell on clk would count into every arc of them.
+if {![info exists timing_views] || !$timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Primitive port

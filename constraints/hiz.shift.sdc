@@ -25,7 +25,11 @@ set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports apb_rst_n]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Set timing_views to 1 before reading this file to write the top's timing
+# views, because a driving cell on clk would count into every arc of them.
+if {![info exists timing_views] || !$timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Core ports and chains
