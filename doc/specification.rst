@@ -649,8 +649,9 @@ Floorplan
 The die is a rectangle with a vertical spine of top logic up the middle and
 two slices on each side. The left slices are placed R0 and the right slices
 MY, so every slice has its ports and clock pin on its spine edge. Primitive
-input, ``clk``, the resets, APB and the scan ports enter at the south end of
-the spine, and readout leaves at the north end. The queue and rasterizer sit
+input, ``clk``, the resets and APB enter at the south end of the spine, and
+readout and the scan ports leave at the north end, because the south end has
+no room left for them beside the primitive port. The queue and rasterizer sit
 at the south end, the spine registers beside each slice pair, and the readout
 sequencer and its buffer at the north end.
 
@@ -679,8 +680,9 @@ The slice outline is derived again after the first synthesis as the
 standard-cell area over 0.56 plus the macro area. The slices abut or keep a
 plain channel of at most 10 um.
 
-The south end carries 513 pins: 386 of the primitive port, 81 of APB, the two
-clocks and two resets, the two scan enables, and 20 scan chains in and out. At every second track
+The south end carries 471 pins: 386 of the primitive port, 81 of APB, and the
+two clocks and two resets. The north end carries the 131 readout pins, the two
+scan enables and the 20 scan chains in and out. At every second track
 of M5 (48 nm pitch) and M7 (64 nm pitch), 30 um gives 312 + 234 = 546
 positions, which sets the spine's width. The top's logic then fills about a
 third of the spine (an estimate).
