@@ -291,12 +291,8 @@ write-back read-modify-write is open at a time. Two write-backs of words that
 share a state word therefore never overwrite each other's bits. A fill of a
 word whose write-back is still queued is served from the write-back buffer,
 from the newest slot that holds the word, because the macros still hold the
-older copy. The buffer is checked when the fill is issued in cycle 7. With 8 to
-14 entries and this victim choice, two slots never hold one word in practice,
-because a second dirty eviction of the same word needs several hits in
-between, and each hit frees the state macro for the first write-back. The
-newest-slot rule stands as a guard. No stimulus at the ports reaches it, so
-the testbench does not exercise it.
+older copy. The buffer is checked when the fill is issued in cycle 7. Two
+slots can hold one word, as the next subsection shows.
 
 A clear waits until every update ahead of it has landed, the fills and
 write-backs ahead of it are done and the reads ahead of it have returned. It
@@ -319,6 +315,50 @@ and its state word in cycle 8, registers them in cycle 9, replaces each lane
 whose ``cleared`` bit is set by the clear depth and returns the word on
 ``ret_data`` in cycle 10. A disabled block returns its stored never-reject
 value. With ``desc_return`` low, the read is skipped.
+
+Two copies of one word
+~~~~~~~~~~~~~~~~~~~~~~
+
+A flush can put a word into the write-back buffer while an older copy of the
+same word is still queued there. The word must first leave as a dirty victim
+behind another queued write-back, be refilled from its slot into an entry
+that an unchanged update left clean, change again, and then be pushed by a
+flush that reaches cycle 7 within four cycles of that update. Both slots then
+hold the word for at least one cycle. Slots retire oldest first, so the newer
+copy is written last and the macros end with the newest data. The flush holds
+every descriptor behind it until the buffer is empty, so no fill can see the
+two copies.
+
+This sequence at the slice port reaches the case, with every update a full
+cover in the clear direction:
+
+#. After a clear, update two words D1 and D2 and flush, so that the macros
+   hold both as valid blocks.
+#. Update eleven other words, then V, then W, each on a cleared block, and
+   hit the eleven words again. Every entry is now dirty, and V and W are the
+   least recently used.
+#. Update D1 and D2 on consecutive cycles with a depth farther than the
+   stored one. Neither update changes a lane. V and then W move to the
+   write-back buffer.
+#. After two idle cycles, update another lane of W. The fill is served from W's
+   slot, takes D1's clean entry, and makes it dirty.
+#. Send a flush right behind that update.
+
+A fill never has to choose between two copies while ``RESIDENT_WORDS`` is 11
+or more, as in this design (13). A second copy that a fill can still see must
+come from a miss, and that miss takes W only when every other entry outside
+cycles 8 to 10 is dirty and was used after W's refill. When W first left as a
+dirty victim, at least ``RESIDENT_WORDS`` - 4 other entries were dirty, and
+none of them can be cleaned before the second eviction, because a dirty victim
+needs the slot that the second copy needs. Each of them therefore needs a hit
+after the refill. A hit issues no fill, so the state macro is free in that
+cycle. A queued write-back retires at the first free cycle of the state macro
+that comes at least three cycles after the one that read its state word. The
+first copy has at most one slot ahead of it, so at most seven free cycles come
+between its eviction and its retirement, and the refill from its slot is one
+of them. That leaves six hits, fewer than the nine that 13 entries need. With 8
+to 10 entries this count does not exclude the case, and the newest-slot rule
+is what keeps the fill correct.
 
 Readout sequencer
 -----------------

@@ -215,9 +215,17 @@ module hiz_bank_ctrl
     .gated_clk   (merged_clk)
   );
 
+  // Write each bank's field with a constant slice. Yosys turns a slice at a
+  // variable base into a part select with a negative base, which Verilator
+  // 5.046 misreads.
   always_ff @(posedge merged_clk) begin
-    merged_state <= state_rdata;
-    merged_state[STATE_BITS*oldest_bank +: STATE_BITS] <= slot_state[read_slot];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (oldest_bank == bank) begin
+        merged_state[STATE_BITS*bank +: STATE_BITS] <= slot_state[read_slot];
+      end else begin
+        merged_state[STATE_BITS*bank +: STATE_BITS] <= state_rdata[STATE_BITS*bank +: STATE_BITS];
+      end
+    end
   end
 
   // clear every state word, one a cycle

@@ -59,13 +59,3 @@ reason = "the layout flow swaps in scan flops and stitches the chains after plac
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-
-# Verilator 5.046 misreads a part select with a negative base, which Yosys
-# writes for the state merge of the bank controller (merged_state with a
-# slot's bits at 16 times the bank). The mutant runs read the design through
-# Yosys, so in that reading every write-back to banks 1 to 3 lost its state
-# bits and the unmutated bench failed. The module is therefore simulated as
-# written there, and no mutant is drawn inside it.
-[[mutants.keep]]
-module = "hiz_bank_ctrl"
-reason = "tool: Verilator 5.046 evaluates the negative-base part select that Yosys writes for the state merge as if the base were cut to the source width, so the unmutated design fails when read through Yosys; it passes as written"
