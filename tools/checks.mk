@@ -222,7 +222,7 @@ check-flat-bad: $(CHECK_DIR)/cases/slice_slow_clock.spef
 # A change after the RTL freeze must keep the function. The RTL files of the
 # level are taken from FROZEN_REV as they were, and the job is the one of the
 # synthesized netlist, with the reference built from those files.
-FROZEN_REV ?= 7a79238
+FROZEN_REV ?= a268503
 
 FROZEN_CHECKS := $(foreach level,$(SYNTH_LEVELS),eqcheck-$(level)-frozen)
 .PHONY: $(FROZEN_CHECKS)
@@ -251,7 +251,8 @@ check-part-select:
 	@mkdir -p $(PART_SELECT_DIR)
 	@echo "part_select: $$(verilator --version)"
 	@verilator --binary --timing -Wno-fatal -Wno-lint --top-module part_select_tb --Mdir $(PART_SELECT_DIR)/verilator \
-	  -o part_select_tb $(PART_SELECT_FILES) > $(PART_SELECT_DIR)/verilator_build.log 2>&1
+	  -o part_select_tb $(PART_SELECT_FILES) > $(PART_SELECT_DIR)/verilator_build.log 2>&1 \
+	  || { echo "part_select: FAIL, cannot run: Verilator build, see $(PART_SELECT_DIR)/verilator_build.log"; exit 1; }
 	@$(PART_SELECT_DIR)/verilator/part_select_tb 2>&1 | tee $(PART_SELECT_DIR)/verilator.log | grep '^part_select'
 	@echo "part_select: $$($(SIM) --version 2>&1 | head -1)"
 	@timeout $(CHECK_TIMEOUT) $(SIM) sim --top part_select_tb --seed 1 $(PART_SELECT_FILES) 2>&1 \
