@@ -53,6 +53,7 @@
       "+test=latency",
       "+test=frame",
       "+test=update",
+      "+test=resident",
       "+test=commands",
       "+test=core_reset",
       "+test=apb_reset",

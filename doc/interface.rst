@@ -302,13 +302,22 @@ Core reset alone (``rst_n`` low):
   and ends an acknowledged one. ``dropped`` is also set for a command that the
   core acknowledged just before the reset, which the reset then ended. No
   command runs twice;
-* holds ``prim_ready`` and ``rdo_valid`` low until the reset has reached every
-  slice;
+* holds ``prim_ready`` and ``rdo_valid`` low from the first ``clk`` edge after
+  ``rst_n`` falls until the reset has reached every slice. Both are registered
+  and take the reset on that edge, so a transfer on it is lost. With ``clk``
+  stopped, that edge can come after ``rst_n`` has risen again;
 * zeroes the event counters, and leaves their holding copies as the last
   ``SNAPSHOT`` left them;
 * leaves the APB side working: every APB access completes, with or without a
   running ``clk``, and a command write is refused with ``apb_pslverr`` while
   ``core_reset`` is high.
+
+``core_reset`` rises as soon as ``rst_n`` falls, without a ``clk`` edge. It
+falls only once every slice has come out of reset, and that takes ``clk``
+edges after ``rst_n`` has risen. With ``clk`` stopped it therefore stays high
+after ``rst_n`` rises and falls a few cycles after ``clk`` starts. A command
+written in that time is refused, so it never runs and leaves ``dropped`` clear.
+Read ``STATUS`` until ``core_reset`` is low before you write a command.
 
 APB reset alone (``apb_rst_n`` low):
 

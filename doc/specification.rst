@@ -468,8 +468,10 @@ Resets
 
 Each domain has its own reset, taken in through ``hiz_reset_sync``, whose
 flops assert asynchronously. Every other flop with a reset resets
-synchronously, because no ASAP7 scan flop has an asynchronous reset, so a reset takes effect only while
-its clock runs. What each reset alone does at the ports is given in *Seiad-HIZ
+synchronously, because no ASAP7 scan flop has an asynchronous reset, so a
+reset takes effect only while its clock runs. The core-alive level of the
+spine is the one exception, described below, and it stays off the scan
+chains. What each reset alone does at the ports is given in *Seiad-HIZ
 interface*, section Resets.
 
 A core reset empties the queue, the pipeline and the resident buffers. The
@@ -485,9 +487,10 @@ the core sets once every slice is ready and clears in its reset. While either
 shows the core in reset, ``STATUS.core_reset`` is set, command writes complete
 with ``apb_pslverr``, and a pending request is cleared, with
 ``STATUS.dropped`` set if its acknowledge had not yet arrived. The core-alive
-level covers a reset taken while ``clk`` is stopped. The core's flops act on
-that reset only when ``clk`` starts, and the level then falls and drops any
-command written in between.
+level covers a reset taken while ``clk`` is stopped. Its flop is cleared
+asynchronously by the core's reset and set only after ``clk`` edges have
+released the core, so ``STATUS.core_reset`` stays set from the fall of
+``rst_n`` until the core runs, and a command written in that time is refused.
 
 An APB reset returns the APB registers to their defaults and lowers the
 request. An unacknowledged command is then discarded by the core, and an

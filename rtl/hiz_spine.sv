@@ -112,12 +112,19 @@ module hiz_spine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 4'b0000;
-      slices_up <= 1'b0;
     end else begin
       armed <= armed | ~ready;
-      if (&armed && &ready) begin
-        slices_up <= 1'b1;
-      end
+    end
+  end
+
+  // Clear the alive level asynchronously, unlike every other flop here. The
+  // APB side reads it as the core's reset state, and with clk stopped a
+  // synchronous reset would leave it high after rst_n has risen again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slices_up <= 1'b0;
+    end else if (&armed && &ready) begin
+      slices_up <= 1'b1;
     end
   end
 
