@@ -82,7 +82,7 @@ $(eval $(call layout_level,hiz))
 place: hiz_slice-place hiz-place
 
 # Back-end stages of a level, each from its own script flow/<level>/<stage>.tcl
-CTS_INPUTS := flow/settings/cts.tcl flow/clock_tree.tcl
+CTS_INPUTS := flow/settings/cts.tcl flow/clock_tree.tcl flow/scan_cells.tcl flow/hold_causes.tcl
 
 # A level without a hold or ECO script goes on from the stage before it
 hold_stage = $(if $(wildcard flow/$(1)/hold.tcl),4_2_hold,4_1_cts)
@@ -197,6 +197,13 @@ $(eval $(call views_level,hiz))
 
 .PHONY: slice-views
 slice-views: hiz_slice-views
+
+# Hold cells of a saved stage by cause (HOLD_STAGE, default the final one)
+HOLD_STAGE ?= 6_final
+.PHONY: hiz_slice-hold-causes hiz-hold-causes
+hiz_slice-hold-causes hiz-hold-causes: %-hold-causes: $(BUILD)/%/$(HOLD_STAGE).odb
+	@$(call flow_env,$*) FLOW_INPUT=$< $(PNR_RUN) flow/hold_report.tcl 2>&1 | tee $(BUILD)/$*/logs/hold_causes_$(HOLD_STAGE).log \
+	  | grep -E '^(timing|hold):'
 
 # Layout pictures
 IMAGE_WIDTH ?= 1200

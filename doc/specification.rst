@@ -537,6 +537,8 @@ Slice clock pin to slice registers and SRAM clock pins, mean  200 ps, the same i
 Skew inside a slice, registers and SRAM clock pins together   40 ps
 Top ``clk`` port to each slice clock pin                      220 ps, the four within 10 ps
 Top registers                                                 within 20 ps of the slices' mean arrival
+Slice port registers, ahead of the slice's register mean      18 to 32 ps, aimed at 25 ps
+SRAM clock pins, ahead of the slice's register mean           0 to 22 ps, aimed at 15 ps
 Spread of slice latency between the four placements           under 25 ps required, 10 ps planned
 Skew over all core-clock flops and SRAM clock pins, flat      within 100 ps required, at most 90 ps planned
 Port to any core sink                                         at most 600 ps
@@ -557,9 +559,10 @@ The numbers are derived as follows.
   branches hold the pins within 10 ps, which is the planned spread, and leave
   15 ps of the required 25 ps for the slew.
 * The flat skew is at most the in-slice skew, plus the spread between
-  placements, plus the top registers' offset from the mean. That is 40 + 10 +
-  20 = 70 ps at the planned spread, and 85 ps at the required bound of 25 ps.
-  The plan of at most 90 ps leaves 10 ps under the limit for the difference
+  placements, plus the top registers' offset from the mean. The slice's port
+  registers and SRAM clock pins lie inside its 40 ps. That is 40 + 10 + 20 =
+  70 ps at the planned spread, and 85 ps at the required bound of 25 ps. The
+  plan of at most 90 ps leaves 10 ps under the limit for the difference
   between the levels' own extraction and the flat one.
 * The top registers' 20 ps is less than the least clock-to-output of a flop
   at FF (37 ps for the bank registers), so slice inputs that meet hold against a
@@ -567,13 +570,15 @@ The numbers are derived as follows.
   clocked early.
 
 The SRAM clock pins are taken off the register tree before it is built and
-hung on their own branch, balanced to the register mean or at most 10 ps ahead
-of it. Clocking the SRAMs further ahead would not last. Clock buffers at FF
-take about 0.57 times their delay at SS, so an advance of 30 to 50 ps set at SS
-is only 17 to 28 ps at FF. The fakeram view asks 50 ps of hold at every corner, which sign-off derates by
-10% to 55 ps because the view is typical-only. With 10 ps of hold uncertainty
-and a bank register's clock-to-output of 37 to 54 ps at FF, such an advance
-can still miss hold, and it uses skew that the flat budget cannot spare.
+hung on their own branch, 0 to 22 ps ahead of the register mean at SS and
+aimed at 15 ps. Clock buffers at FF take about 0.57 times their delay at SS,
+so the lead is about 9 to 12 ps at FF, which each SRAM input keeps of the
+delay that it needs for the macros' hold. The fakeram view asks 50 ps of hold
+at every corner, which sign-off derates by 10% to 55 ps because the view is
+typical-only. With 10 ps of hold uncertainty and a bank register's
+clock-to-output of 37 to 54 ps at FF, no lead that the skew budget allows
+meets hold alone, so delay cells make up the rest. The 15 ps keep the SRAM
+clock pins inside the spread of the slice's registers.
 
 Hold at the 626 SRAM inputs of each slice is met instead by delay cells in the
 pin channels. Each depth macro has 138 inputs (8 address, 128 data, write and
@@ -582,12 +587,64 @@ needs about 55 + 10 - 37 = 28 ps more at FF, which two delay cells give. The
 budget is two cells an input, 1252 cells, which is about 3% of the slice's
 cell area (an estimate). The bank registers that drive the macros are RVT.
 
-The routed slice needed far fewer. Its SRAM branch arrives 4.7 ps ahead of the
-register mean at SS (2.9 ps at FF), the bank registers' wires to the pins add
-delay of their own, and hold repair put 57 delay cells at 33 of the 626
-inputs, all in the pin channels. The worst SRAM input then has 16.1 ps of hold
-slack at FF after the derate (run record of the slice's clock tree and
-routing).
+Counted by the path that each hold cell protects, the first routed slice,
+with its SRAM branch 4.7 ps ahead of the register mean, had 1,951 hold cells
+on the paths into the SRAM inputs. Most stand between the bank registers and
+the wrappers' input cells, and 57 at the macro pins. With the lead above and
+the kit's hold buffers the count fell to 812 (run record of hold closure).
+
+Port registers
+~~~~~~~~~~~~~~
+
+The input ports have no least delay after the mean clock arrival, and the
+register that stands for that mean is reached by a clock path of its own. At
+FF its early derate and the port register's late one differ by 5% of their
+latency each, about 24 ps in all at the top and 12 ps in the slice, so a port
+register at the mean needs that much more data delay, plus 10 ps of
+uncertainty and about 7 ps of hold time, than an input buffer gives.
+
+In the slice the registers that take a spine input over a short path (hold
+slack under 50 ps before the tree, with ideal clocks), and the clock gates
+above them, are clocked from a branch of their own. It runs from the clock pin
+through a root buffer beside the port registers, a tree of its own and delay
+stages in front of the root, and stands 18 to 32 ps ahead of the register
+mean at SS, aimed at 25 ps, which is about 14 ps at FF. Sign-off holds the
+registers on port paths within 50 ps of the mean at every corner. The lead
+costs setup only on the paths into these registers, mostly the input paths,
+whose budget leaves 1000 - 450 - 30 = 520 ps for an input buffer and one wire.
+
+A register that takes a port register's output loses the lead from its hold
+slack. One whose hold slack before the tree is under 40 ps moves to the
+branch with the port registers, together with its clock gate. The slice's
+port queue slots stand above that bound at SS but take the lead at FF, so
+their inputs carry hold cells instead.
+
+The top clocks no port register ahead. A tap for the primitive port's gate
+beside the trunk was tried, but its delay cells came out differently on
+global routes and on extracted wires, and hold repair on the routes padded
+the port inputs and the queue behind them for a lead that did not last.
+
+Scan chains and lock-up latches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan chains follow the clock tree. Within each domain the chains take the
+flops gate by gate. From the north-west corner of the core a chain goes to
+the nearest flop, takes every flop behind that flop's clock gate (or the
+ungated flops of the root) by going on to the nearest one left, and then goes
+to the nearest flop of a gate not yet taken. The order is cut into the
+level's chains of nearly equal length, and no chain ends on a synchronizer's
+first stage. Neighbours on a chain then share a gate and mostly a leaf of the
+tree.
+
+Where a link passes from one gate's flops to another's, a lock-up latch
+(``DLLx1``, transparent while its clock is low) is put into it. The latch is
+clocked on the leaf of the flop before it, so it holds that flop's bit while
+the clock is high and the next flop takes the bit half a cycle later,
+whatever the skew between the two gates. A latch adds no shift cycle and no
+inversion. Chains never pass from one clock to another, so no latch joins two
+clocks. The chain file lists each latch on a line of its own, and sign-off
+must list the latches as allowed.
+
 
 Port budgets
 ------------

@@ -358,3 +358,197 @@ proc build_sram_branch {clock scene} {
   puts [format "cts: SRAM branch of %d cells" [llength $branch]]
   return $branch
 }
+
+# Registers at the ends of paths from a list of pins or ports whose hold
+# slack before the tree, with ideal clocks, is below a bound
+proc short_path_registers {from slack_max} {
+  set registers {}
+  foreach path_end [find_timing_paths -from $from -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $slack_max] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    set inst [[block] findInst [regsub {/[^/]+$} $name {}]]
+    if {$inst ne "NULL" && [regsub {^.*/} $name {}] eq "D" && ![is_sram $inst] && [[$inst getMaster] isSequential]} {
+      lappend registers $inst
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Clock pins of the registers that take the listed input ports over short
+# paths, and of the registers that take those over short paths in turn,
+# since an earlier launch would cost those links hold. A register behind a
+# clock gate gives the gate's own clock pin, so that the gate moves with its
+# registers.
+proc port_register_pins {patterns slack_max follow_slack_max} {
+  if {[llength $patterns] == 0} {
+    puts "cts: no port registers are clocked ahead of the tree"
+    return {}
+  }
+  set registers [short_path_registers [get_ports $patterns] $slack_max]
+  set launch_pins [lmap inst $registers {get_pins [iterm_name [$inst findITerm CLK]]}]
+  set followers [short_path_registers $launch_pins $follow_slack_max]
+  set pins [dict create]
+  foreach inst [lsort -unique [concat $registers $followers]] {
+    set clock_pin [$inst findITerm CLK]
+    set gate [clock_gate_above $clock_pin]
+    if {$gate eq ""} {
+      error "cts: no clock gate or port above [$inst getName]"
+    }
+    set gate_inst [[block] findInst $gate]
+    if {$gate_inst ne "NULL"} {
+      set clock_pin [$gate_inst findITerm CLK]
+    }
+    dict set pins [iterm_name $clock_pin] $clock_pin
+  }
+  puts "cts: [dict size $pins] clock pins of [llength $registers] port registers, [llength $followers] registers after them and their gates"
+  return [dict values $pins]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output ""
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set output $other
+      }
+    }
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [iterm_name $iterm]
+    } elseif {$output ne ""} {
+      lappend pins {*}[registers_below [$output getNet]]
+    }
+  }
+  return $pins
+}
+
+# Hang the port registers on a branch of their own from the clock port: a
+# root buffer beside their centre, a tree below it, and delay stages in front
+# of the root that bring the registers' mean to the aimed lead over the mean
+# of the whole tree
+proc build_port_branch {clock scene clock_pins} {
+  global port_branch_lead_aim port_branch_lead_min port_branch_lead_max port_branch_root
+
+  set register_mean [mean [clock_middles [register_clock_pins $clock] $scene]]
+  set aim [expr {$register_mean - $port_branch_lead_aim}]
+  set window [list [expr {$register_mean - $port_branch_lead_max}] [expr {$register_mean - $port_branch_lead_min}]]
+
+  # Root buffer and the tree below it
+  set port [[block] findBTerm $clock]
+  foreach iterm $clock_pins {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect [$port getNet]
+  }
+  set location [centre [lmap iterm $clock_pins {pin_location $iterm}]]
+  set root [insert_buffer -buffer_cell $port_branch_root -load_pins [lmap iterm $clock_pins {iterm_name $iterm}] \
+              -location $location -buffer_name port_clk_root -net_name port_clk_root]
+  set root_net [[$root findITerm Y] getNet]
+
+  # Trees below the moved clock gates first, then the one below the root
+  set gated_nets {}
+  foreach iterm $clock_pins {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  if {[llength $gated_nets] > 0} {
+    clock_tree_synthesis -clk_nets $gated_nets -buf_list $::clock_buffers \
+      -sink_clustering_size $::clock_cluster_size -sink_clustering_max_diameter $::clock_cluster_diameter {*}[tool_cts_options]
+  }
+  clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $::clock_buffers \
+    -sink_clustering_size $::clock_cluster_size -sink_clustering_max_diameter $::clock_cluster_diameter {*}[tool_cts_options]
+  estimate_parasitics -placement
+
+  # Delay stages in front of the root, the last two sized to the aim
+  set registers [registers_below $root_net]
+  set groups [list $registers]
+  set arrival [mean [clock_middles [lmap pin $registers {get_pins $pin}] $scene]]
+  puts [format "cts: port branch of %d registers at %.1f ps, aimed at %.1f ps" [llength $registers] $arrival $aim]
+  set stages {}
+  set head [$root getName]
+  for {set stage 0} {$arrival < [lindex $window 0]} {incr stage} {
+    if {$stage == 8} {
+      error "cts: the port branch reached 8 delay stages"
+    }
+    set head [add_branch_stage $head port_clk_delay$stage $location]
+    set stages [concat [list $head] $stages]
+    refresh_branch_parasitics
+    set sized [lrange $stages 0 [expr {min(1, [llength $stages] - 1)}]]
+    lassign [size_branch_cells $sized $::sram_branch_buffers $groups $scene $aim $window] cells arrival
+    puts [format "cts: port branch delay stages %s are %s, registers at %.1f ps" [join $sized ", "] [join $cells ", "] $arrival]
+  }
+  set lead [expr {$register_mean - $arrival}]
+  puts [format "cts: port branch leads the register mean by %.1f ps" $lead]
+  if {$arrival < [lindex $window 0] || $arrival > [lindex $window 1]} {
+    error "cts: the port branch misses the window of $port_branch_lead_min to $port_branch_lead_max ps ahead of the register mean"
+  }
+  set branch [branch_instances port_clk_*]
+  set_dont_touch $branch
+  return $branch
+}
+
+# Lock-up latches of the scan chains, each with the flop that feeds it. The
+# tree builder gave every latch a leaf of its own, which widened the slice's
+# tree from 22 to 34 ps of skew, so the latches are taken off before the tree
+# is built and then put on the leaf of the flop whose bit they hold.
+# The flop behind a latch's D, through any buffers that repair put between
+proc latch_source {latch} {
+  set net [[$latch findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    set input [clock_input $inst]
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc detach_lockup_latches {} {
+  set lockups {}
+  foreach inst [[block] getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set source [latch_source $inst]
+    if {$source eq ""} {
+      error "cts: the lock-up latch [$inst getName] is not fed by a flop"
+    }
+    [$inst findITerm CLK] disconnect
+    lappend lockups [list $inst $source]
+  }
+  puts "cts: took [llength $lockups] lock-up latches off the tree"
+  return $lockups
+}
+
+proc attach_lockup_latches {lockups} {
+  foreach lockup $lockups {
+    lassign $lockup latch flop
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      error "cts: [$flop getName] has no clock for its lock-up latch"
+    }
+    [$latch findITerm CLK] connect $net
+  }
+  puts "cts: put [llength $lockups] lock-up latches on the leaves of their flops"
+}

@@ -119,6 +119,13 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Repair hold with the kit's hold buffers as well
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
+
 proc set_wire_values {} {
   source $::platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance $::m8_resistance

@@ -69,6 +69,33 @@ proc driver_iterm {net} {
   return ""
 }
 
+# The clock gate above a clock pin, or the clock port for an ungated pin,
+# found by walking back through buffers and inverters
+proc clock_gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [clock_input $inst]
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # The pin through which a cell passes a clock: CLK of a gate, or the one input of a buffer
 proc clock_input {inst} {
   set master [$inst getMaster]

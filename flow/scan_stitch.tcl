@@ -5,38 +5,80 @@ source flow/scan_cells.tcl
 source flow/settings/scan.tcl
 load_stage
 
-# Group the scan flops by the clock port that drives them
+# Group the scan flops by the clock port that drives them, and within a
+# domain by the clock gate above them, the ungated flops under the port's name
 set flops_by_domain [dict create]
+set gate_of [dict create]
 foreach inst [[block] getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set domain [clock_port [$inst findITerm CLK]]
+  set clock_pin [$inst findITerm CLK]
+  set domain [clock_port $clock_pin]
   if {$domain eq ""} {
     error "scan: no clock port found for [$inst getName]"
   }
+  set gate [clock_gate_above $clock_pin]
+  if {$gate eq ""} {
+    error "scan: no clock gate or port found above [$inst getName]"
+  }
   dict lappend flops_by_domain $domain $inst
+  dict set gate_of $inst $gate
 }
 dict for {domain flops} $flops_by_domain {
-  puts "scan: [llength $flops] flops on $domain"
+  set gates [lsort -unique [lmap flop $flops {dict get $gate_of $flop}]]
+  puts "scan: [llength $flops] flops on $domain under [llength $gates] clock gates and roots"
 }
 
-# Order flops along stripes, west to east and back, from the north edge down
-proc stripe_order {flops} {
-  set core [[block] getCoreArea]
-  set stripe [dbu $::stitch_stripe]
-  set keyed {}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order a domain's flops gate by gate. From the north-west corner the chain
+# goes to the nearest flop, takes every flop of that flop's gate by going to
+# the nearest one left, and then goes on to the nearest flop of the gates not
+# yet taken. Neighbours on a chain then share a gate and mostly a leaf of the
+# tree, so their links meet hold without delay cells, and the links stay
+# short even where the flops of several gates are mixed.
+proc gate_order {flops} {
+  set by_gate [dict create]
   foreach flop $flops {
-    set box [$flop getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set index [expr {([$core yMax] - $y) / $stripe}]
-    set along [expr {$index % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $index $along [$flop getName] $flop]
+    dict lappend by_gate [dict get $::gate_of $flop] [list {*}[inst_centre $flop] $flop]
   }
+  set core [[block] getCoreArea]
+  set x [$core xMin]
+  set y [$core yMax]
   set ordered {}
-  foreach entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
-    lappend ordered [lindex $entry 3]
+  while {[dict size $by_gate] > 0} {
+    set best ""
+    dict for {gate members} $by_gate {
+      foreach member $members {
+        set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $gate]
+        }
+      }
+    }
+    set gate [lindex $best 1]
+    set left [dict get $by_gate $gate]
+    dict unset by_gate $gate
+    while {[llength $left] > 0} {
+      set nearest 0
+      set nearest_distance ""
+      set index 0
+      foreach member $left {
+        set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $left $nearest] x y flop
+      lappend ordered $flop
+      set left [lreplace $left $nearest $nearest]
+    }
   }
   return $ordered
 }
@@ -48,7 +90,7 @@ foreach domain [lsort -unique [lmap entry $scan_chains {lindex $entry 1}]] {
   if {![dict exists $flops_by_domain $domain]} {
     error "scan: no scan flops on $domain"
   }
-  set ordered [stripe_order [dict get $flops_by_domain $domain]]
+  set ordered [gate_order [dict get $flops_by_domain $domain]]
   set count [llength $bits]
   set total [llength $ordered]
   set start 0
@@ -102,26 +144,65 @@ proc output_net {flop} {
   return $net
 }
 
+# Put a lock-up latch into a link that leaves one gate's flops. It is clocked
+# with the flop before it and holds that flop's bit while the clock is high,
+# so the next flop takes the bit half a cycle later whatever the skew
+# between the two gates.
+proc lockup_latch {flop name} {
+  set latch [odb::dbInst_create [block] [[ord::get_db] findMaster $::lockup_latch_cell] $name]
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm D] connect [output_net $flop]
+  set net [odb::dbNet_create [block] "${name}_q"]
+  [$latch findITerm Q] connect $net
+  return $latch
+}
+
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "# Scan chains of $level in shift order, from scan_in to scan_out."
-puts $chain_file "# Every stage is a scan flop whose QN drives the next SI, so each stage inverts."
-puts $chain_file "# chain BIT CLOCK LENGTH, then one flop a line, named as in the netlist"
+puts $chain_file "# Every flop is a scan flop whose QN drives the next stage, so each flop inverts."
+puts $chain_file "# A lock-up latch between the flops of two clock gates passes its bit unchanged"
+puts $chain_file "# and adds no shift cycle."
+puts $chain_file "# chain BIT CLOCK LENGTH, then one stage a line: a flop named as in the netlist,"
+puts $chain_file "# or \"latch NAME\" for a lock-up latch; LENGTH counts the flops."
+set latch_count 0
+set link_length 0
 foreach chain $chains {
   lassign $chain bit domain flops
   set previous [port_net scan_in\[$bit\]]
+  set previous_flop ""
+  set stages {}
+  set latches 0
   foreach flop $flops {
+    if {$previous_flop ne ""} {
+      lassign [inst_centre $flop] x y
+      lassign [inst_centre $previous_flop] previous_x previous_y
+      incr link_length [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+    }
+    if {$previous_flop ne "" && [dict get $gate_of $flop] ne [dict get $gate_of $previous_flop]} {
+      set latch [lockup_latch $previous_flop scan_lockup_${bit}_$latches]
+      lappend stages "latch [$latch getName]"
+      set previous [[$latch findITerm Q] getNet]
+      incr latches
+    }
     [$flop findITerm SI] connect $previous
     set previous [output_net $flop]
+    set previous_flop $flop
+    lappend stages [string map {\\ {}} [$flop getName]]
   }
   release_port scan_out\[$bit\]
   [[block] findBTerm scan_out\[$bit\]] connect $previous
-  puts "scan: chain $bit on $domain, [llength $flops] flops"
+  incr latch_count $latches
+  puts "scan: chain $bit on $domain, [llength $flops] flops, $latches lock-up latches"
   puts $chain_file "chain $bit $domain [llength $flops]"
-  foreach flop $flops {
-    puts $chain_file [string map {\\ {}} [$flop getName]]
+  foreach stage $stages {
+    puts $chain_file $stage
   }
 }
 close $chain_file
+puts [format "scan: %d lock-up latches, links between flops %.0f um long" $latch_count [microns $link_length]]
 
 report_area scan_stitch
 check_constraints 3_2_scan_stitch

@@ -44,7 +44,9 @@ foreach inst [[block] getInsts] {
 }
 puts "scan: $swapped flops swapped for scan flops"
 
-# Only the reset synchronizers' flops, which reset asynchronously, may stay
+# Only flops with an asynchronous reset may stay off the chains, since the kit
+# has no scan flop with one. These are the reset synchronizers and the few
+# registers that the core reset must clear without a clock edge.
 set unexpected 0
 foreach inst $kept {
   set name [[$inst getMaster] getName]

@@ -361,7 +361,8 @@ if {$signal_wires > 0} {
   puts "check: note $signal_wires signal nets are routed; the router's own check holds their layers"
 }
 
-# Chains: each one from its scan input through SI and QN to its scan output, as the chain file lists
+# Chains: each one from its scan input through SI and QN, and D and Q of each lock-up latch, to its
+# scan output, as the chain file lists
 proc read_chains {file} {
   set handle [open $file]
   set chains {}
@@ -416,45 +417,51 @@ proc source_of {net} {
 
 set on_chain [dict create]
 foreach chain $chains {
-  lassign $chain bit domain length names
+  lassign $chain bit domain length stages
   set previous "port scan_in\[$bit\]"
   set faults {}
-  if {[llength $names] != $length} {
-    lappend faults "file lists [llength $names] of $length"
+  set flops [lmap stage $stages {expr {[string match "latch *" $stage] ? [continue] : $stage}}]
+  if {[llength $flops] != $length} {
+    lappend faults "file lists [llength $flops] flops of $length"
   }
-  foreach name $names {
-    set flop [$block findInst [string map {[ \\[ ] \\]} $name]]
-    if {$flop eq "NULL"} {
+  set latches 0
+  foreach stage $stages {
+    set latch [string match "latch *" $stage]
+    set name [expr {$latch ? [lindex $stage 1] : $stage}]
+    set cell [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$cell eq "NULL"} {
       lappend faults "$name missing"
       break
     }
-    set input [$flop findITerm SI]
+    set input [$cell findITerm [expr {$latch ? "D" : "SI"}]]
     if {$input eq "NULL" || [source_of [$input getNet]] ne $previous} {
       lappend faults "$name not fed by $previous"
       break
     }
-    if {[source_of [[$flop findITerm SE] getNet]] ne "port scan_en"} {
+    if {!$latch && [source_of [[$cell findITerm SE] getNet]] ne "port scan_en"} {
       lappend faults "$name SE not on scan_en"
     }
-    set clock [clock_port [$flop findITerm CLK]]
+    set clock [clock_port [$cell findITerm CLK]]
     if {$clock ne $domain} {
       lappend faults "$name clocked by $clock"
     }
-    dict incr on_chain [$flop getName]
-    set previous "[$flop getName]/QN"
+    dict incr on_chain [$cell getName]
+    set previous "[$cell getName]/[expr {$latch ? "Q" : "QN"}]"
+    incr latches $latch
   }
   set output [[$block findBTerm scan_out\[$bit\]] getNet]
   if {$output eq "NULL" || [source_of $output] ne $previous} {
     lappend faults "scan_out\[$bit\] not driven by $previous"
   }
-  set last [$block findInst [string map {[ \\[ ] \\]} [lindex $names end]]]
+  set last [$block findInst [string map {[ \\[ ] \\]} [lindex $flops end]]]
   if {$last ne "NULL" && [first_stage $last $domain]} {
-    lappend faults "it ends on the synchronizer stage [lindex $names end]"
+    lappend faults "it ends on the synchronizer stage [lindex $flops end]"
   }
-  judge "chain $bit" [expr {[llength $faults] == 0}] [expr {[llength $faults] == 0 ? "$length flops on $domain" : [lrange $faults 0 4]}]
+  judge "chain $bit" [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] == 0 ? "$length flops and $latches lock-up latches on $domain" : [lrange $faults 0 4]}]
 }
 
-# Every scan flop on exactly one chain, and only the asynchronous reset flops off the chains
+# Every scan flop and latch on exactly one chain, and only the asynchronous reset flops off the chains
 set off_chain {}
 set twice {}
 foreach inst [$block getInsts] {
@@ -470,7 +477,7 @@ foreach inst [$block getInsts] {
   }
 }
 judge chain_cover [expr {[llength $off_chain] == 0 && [llength $twice] == 0}] \
-  "[dict size $on_chain] flops on chains, [llength $off_chain] off them, [llength $twice] twice"
+  "[dict size $on_chain] flops and latches on chains, [llength $off_chain] off them, [llength $twice] twice"
 
 if {$failures > 0} {
   puts "check: $failures checks failed"

@@ -6,13 +6,19 @@ import re
 import sys
 
 CHAIN = re.compile(r"^chain (\d+) (\S+) (\d+)$")
+LATCH = re.compile(r"^latch (\S+)$")
 
 
 def read_chains(path):
-    """Chains of one chain-order file: {bit: (clock, length)}."""
+    """Chains of one chain-order file: {bit: (clock, length, latches)}.
+
+    A lock-up latch passes its bit unchanged within the same cycle, so it adds
+    neither a shift nor an inversion, and only the flops count.
+    """
     chains = {}
     current = None
     listed = {}
+    latches = {}
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
             line = raw.rstrip("\n")
@@ -25,6 +31,9 @@ def read_chains(path):
                     sys.exit(f"scan: {path} line {number}: chain {current} listed twice")
                 chains[current] = (match.group(2), int(match.group(3)))
                 listed[current] = 0
+                latches[current] = 0
+            elif current is not None and LATCH.match(line):
+                latches[current] += 1
             elif current is None or " " in line.strip():
                 sys.exit(f"scan: {path} line {number}: unread line: {line}")
             else:
@@ -34,7 +43,7 @@ def read_chains(path):
     for bit, (_, length) in chains.items():
         if listed[bit] != length:
             sys.exit(f"scan: {path}: chain {bit} lists {listed[bit]} flops but says {length}")
-    return chains
+    return {bit: (clock, length, latches[bit]) for bit, (clock, length) in chains.items()}
 
 
 def main():
@@ -50,30 +59,31 @@ def main():
     slice_chains = read_chains(args.slice_chains)
     rows = []
     if args.level == "hiz_slice":
-        for bit, (clock, length) in sorted(slice_chains.items()):
-            rows.append((bit, clock, length))
+        for bit, (clock, length, latches) in sorted(slice_chains.items()):
+            rows.append((bit, clock, length, latches))
     else:
         if not args.top_chains:
             sys.exit("scan: the top needs --top-chains")
         width = len(slice_chains)
         for index in range(args.slices):
-            for bit, (clock, length) in sorted(slice_chains.items()):
-                rows.append((index * width + bit, clock, length))
+            for bit, (clock, length, latches) in sorted(slice_chains.items()):
+                rows.append((index * width + bit, clock, length, latches))
         top_chains = read_chains(args.top_chains)
-        for bit, (clock, length) in sorted(top_chains.items()):
+        for bit, (clock, length, latches) in sorted(top_chains.items()):
             if any(row[0] == bit for row in rows):
                 sys.exit(f"scan: top chain {bit} is also a slice chain")
-            rows.append((bit, clock, length))
+            rows.append((bit, clock, length, latches))
     rows.sort()
     expected = list(range(len(rows)))
     if [row[0] for row in rows] != expected:
         sys.exit(f"scan: chains {[row[0] for row in rows]} are not bits 0 to {len(rows) - 1}")
 
     with open(args.output, "w") as out:
-        for bit, clock, length in rows:
+        for bit, clock, length, _ in rows:
             out.write(f"{bit} {length} {length % 2} {clock}\n")
-    for bit, clock, length in rows:
-        print(f"scan: chain {bit} on {clock}, {length} flops, {'inverting' if length % 2 else 'not inverting'}")
+    for bit, clock, length, latches in rows:
+        print(f"scan: chain {bit} on {clock}, {length} flops and {latches} lock-up latches, "
+              f"{'inverting' if length % 2 else 'not inverting'}")
 
 
 if __name__ == "__main__":

@@ -48,6 +48,13 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the slice has no reset synchronizer, and the port keeps its test interface equal to the top's"
 
+# Lock-up latches of the scan chains, one in each link that passes from one
+# clock gate's flops to another's
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches in the scan links between clock gates; each holds its bit for half a cycle in shift and lies on no functional path"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

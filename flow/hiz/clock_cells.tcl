@@ -93,7 +93,9 @@ proc clock_buffer {name master_name x y input_net} {
 }
 
 # Cells of the trunk, its delay cells and taps
-set hand_clock_patterns {clk_trunk_* clk_branch_* clk_row_* clk_pins_* clk_feed_* clk_leaf_south clk_leaf_north clk_pin_delay_* clk_leaf_delay_*}
+set hand_clock_patterns {clk_trunk_* clk_branch_* clk_row_* clk_pins_* clk_feed_* clk_leaf_south clk_leaf_north clk_pin_delay_* clk_leaf_delay_*
+  clk_early_*}
+set tap_names {clk_leaf_south clk_leaf_north clk_early_south clk_early_north}
 
 proc hand_clock_cells {} {
   set cells {}
@@ -114,7 +116,7 @@ proc hold_hand_clock {hold} {
   foreach inst [hand_clock_cells] {
     $inst setDoNotTouch $hold
     set net [[$inst findITerm Y] getNet]
-    if {[$inst getName] ni {clk_leaf_south clk_leaf_north}} {
+    if {[$inst getName] ni $::tap_names} {
       $net setDoNotTouch $hold
     }
     set net [[$inst findITerm A] getNet]
@@ -294,6 +296,16 @@ proc tune_clock_delays {} {
     set tap [[block] findInst clk_leaf_$side]
     set half_pins [sinks_below [[$tap findITerm Y] getNet]]
     tune_delay clk_leaf_delay_$side [$tap findITerm A] $slice_mean [list middle_arrival $half_pins]
+  }
+
+  # Bring the mean of each early tap's port registers to their lead ahead of the slices' mean
+  foreach side {south north} {
+    set tap [[block] findInst clk_early_$side]
+    if {$tap eq "NULL"} {
+      continue
+    }
+    set port_pins [sinks_below [[$tap findITerm Y] getNet]]
+    tune_delay clk_early_delay_$side [$tap findITerm A] [expr {$slice_mean - $::port_branch_lead_aim}] [list mean_arrival $port_pins]
   }
 }
 

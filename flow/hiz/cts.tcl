@@ -7,7 +7,13 @@ source flow/settings/hiz_route.tcl
 source flow/hiz/clock_cells.tcl
 source flow/hiz/clock_figures.tcl
 source flow/hiz/pins.tcl
+source flow/scan_cells.tcl
+source flow/clock_tree.tcl
 load_stage {SS FF} placement
+
+# Find the port registers, which take an early tap of their own
+set early_pins [lmap iterm [port_register_pins $port_branch_ports $port_branch_slack $port_branch_follow_slack] {iterm_name $iterm}]
+set lockups [detach_lockup_latches]
 
 # Move the pins that the supply straps crowd
 clear_pins_of_straps $pin_clearance
@@ -23,9 +29,11 @@ set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set clock_net [$clock_port getNet]
 puts [format "cts: die middle (%.3f, %.3f), clk port at x %.3f" $center_x $center_y $port_x]
 
-# Take every sink off the port's net, the slice pins by row and the spine's sinks by half
+# Take every sink off the port's net, the slice pins by row and the spine's
+# sinks by half, with the port registers apart
 set pin_rows [dict create]
 set spine_sinks [dict create south {} north {}]
+set early_sinks [dict create south {} north {}]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "hiz_slice"} {
@@ -34,7 +42,12 @@ foreach iterm [$clock_net getITerms] {
     dict lappend pin_rows [format %.3f $pin_y] $iterm
   } else {
     set inst_y [microns [lindex [$inst getLocation] 1]]
-    dict lappend spine_sinks [expr {$inst_y < $center_y ? "south" : "north"}] $iterm
+    set side [expr {$inst_y < $center_y ? "south" : "north"}]
+    if {[iterm_name $iterm] in $early_pins} {
+      dict lappend early_sinks $side $iterm
+    } else {
+      dict lappend spine_sinks $side $iterm
+    }
   }
   $iterm disconnect
 }
@@ -79,6 +92,18 @@ foreach row [lsort -real [dict keys $pin_rows]] {
     $iterm connect $leaf_net
   }
   puts [format "cts: %s half: %d spine sinks, slice pins at y %.3f" $side [llength [dict get $spine_sinks $side]] $row]
+
+  # Early tap for the half's port registers beside them, on the same feed,
+  # so that delay cells in front of it set their lead alone
+  set sinks [dict get $early_sinks $side]
+  if {[llength $sinks] > 0} {
+    lassign [centre [lmap iterm $sinks {pin_location $iterm}]] early_x early_y
+    set early_net [clock_buffer clk_early_$side $tap_cell $early_x $early_y $feed_net]
+    foreach iterm $sinks {
+      $iterm connect $early_net
+    }
+    puts [format "cts: %s half: %d port register sinks on an early tap" $side [llength $sinks]]
+  }
 }
 puts "cts: trunk of [llength $trunk_cells] buffers"
 
@@ -100,9 +125,16 @@ foreach gate [instances_of ICGx1_ASAP7_75t_R] {
 }
 set clock_max_skew $leaf_max_skew
 clock_tree_synthesis -clk_nets $gated_nets {*}[tool_cts_options]
-set leaf_nets [lmap tap {clk_leaf_south clk_leaf_north} {[[[[block] findInst $tap] findITerm Y] getNet] getName}]
+set leaf_nets {}
+foreach tap {clk_leaf_south clk_leaf_north clk_early_south clk_early_north} {
+  set inst [[block] findInst $tap]
+  if {$inst ne "NULL"} {
+    lappend leaf_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
 lappend leaf_nets [[[[block] findBTerm apb_clk] getNet] getName]
 clock_tree_synthesis -clk_nets $leaf_nets {*}[tool_cts_options]
+attach_lockup_latches $lockups
 
 # Port budgets follow the tree, so the constraints are read again
 set clock_tree_built 1

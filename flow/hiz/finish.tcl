@@ -5,6 +5,9 @@ source flow/settings/cts.tcl
 source flow/settings/hiz_clock.tcl
 source flow/hiz/clock_figures.tcl
 source flow/hiz/repair.tcl
+source flow/scan_cells.tcl
+source flow/clock_tree.tcl
+source flow/hold_causes.tcl
 set clock_tree_built 1
 load_stage {SS FF}
 
@@ -43,5 +46,6 @@ puts "route: [router_violations $drc_report] markers in the final check of the r
 update_parasitics extracted
 write_clock_figures 6_final "final, extracted wires"
 report_stage_timing 6_final "final, extracted parasitics at SS and FF"
+report_hold_causes 6_final
 report_area final
 report_flavours

@@ -2,11 +2,19 @@
 
 source flow/common.tcl
 source flow/settings/cts.tcl
+source flow/scan_cells.tcl
 source flow/clock_tree.tcl
 load_stage SS placement
 
 # Take the SRAMs off the register tree
 detach_sram_clocks
+
+# Take the port registers off it too
+set port_pins [port_register_pins $port_branch_ports $port_branch_slack $port_branch_follow_slack]
+foreach iterm $port_pins {
+  $iterm disconnect
+}
+set lockups [detach_lockup_latches]
 
 # Build the register tree from the clock pin
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -14,7 +22,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 detailed_placement
 report_cts -out_file $report_dir/4_1_cts.txt
 
-# Hang the SRAMs on their own branch, balanced to the registers
+# Clock the port registers ahead of the tree, then hang the SRAMs on their
+# own branch, balanced to the registers
+estimate_parasitics -placement
+if {[llength $port_pins] > 0} {
+  build_port_branch clk SS $port_pins
+}
+attach_lockup_latches $lockups
+detailed_placement
 estimate_parasitics -placement
 build_sram_branch clk SS
 detailed_placement

@@ -2,7 +2,9 @@
 
 source flow/common.tcl
 source flow/settings/cts.tcl
+source flow/scan_cells.tcl
 source flow/clock_tree.tcl
+source flow/hold_causes.tcl
 set clock_tree_built 1
 load_stage {SS FF}
 
@@ -41,5 +43,6 @@ puts "route: $markers markers in the final check of the routing"
 update_parasitics extracted
 report_clock_tree final clk {SS FF}
 report_stage_timing 6_final "final, extracted parasitics at SS and FF"
+report_hold_causes 6_final
 report_area final
 report_flavours

@@ -6,7 +6,7 @@ set clock_tree_built 1
 load_stage {SS FF} placement
 
 # Route on the grid of gcells
-file delete -force $report_dir/5_1_congestion.rpt $report_dir/5_1_congestion_incremental.rpt
+file delete -force $report_dir/5_1_congestion.rpt $report_dir/5_1_congestion_incremental.rpt $report_dir/5_1_congestion_final.rpt
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -18,21 +18,37 @@ report_stage_timing 5_1_global_route_before "after global routing, before repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt
 
 # Detailed routing starts only from routes without overflow. The router writes
 # its congestion report only when some gcell edge is over capacity.
-set overflow 0
-if {[file exists $report_dir/5_1_congestion_incremental.rpt]} {
-  set handle [open $report_dir/5_1_congestion_incremental.rpt]
-  set overflow [llength [regexp -all -inline -line {^violation type} [read $handle]]]
+proc overflow_edges {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set edges [llength [regexp -all -inline -line {^violation type} [read $handle]]]
   close $handle
+  return $edges
+}
+
+# The mouths of the pin channels stand at 105 to 107% of what detailed
+# routing can fill in every run, and small changes of the repair left one to
+# five edges a track over there. Such routes are made again in full, in
+# another order of the nets for each new seed.
+set overflow [overflow_edges $report_dir/5_1_congestion_incremental.rpt]
+for {set seed 1} {$overflow > 0 && $seed <= $route_retries} {incr seed} {
+  puts "route: $overflow gcell edges over capacity, routing again in full with seed $seed"
+  file delete -force $report_dir/5_1_congestion_final.rpt
+  set_global_routing_random -seed $seed
+  global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_congestion_final.rpt -verbose
+  set overflow [overflow_edges $report_dir/5_1_congestion_final.rpt]
 }
 if {$overflow > 0} {
-  error "route: $overflow gcell edges over capacity after global routing, see 5_1_congestion_incremental.rpt"
+  error "route: $overflow gcell edges over capacity after global routing, see the congestion reports"
 }
 puts "route: no overflow after global routing"
 

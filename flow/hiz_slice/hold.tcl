@@ -8,7 +8,7 @@ load_stage {SS FF} placement
 report_stage_timing 4_2_hold_before "before hold repair at SS and FF, placement parasitics"
 
 # Repair hold at both corners, then setup again
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin

@@ -18,11 +18,13 @@ set clock_max_slew 55.0
 set clock_cluster_size 32
 set clock_cluster_diameter 30.0
 
-# SRAM branch, whose arrival at SS lies between the register mean and 10 ps
-# ahead of it. Only the delay stages and leaves are sized for delay, and
-# strong cells drive its long wires.
-set sram_branch_lead_max 10.0
-set sram_branch_lead_aim 3.0
+# SRAM branch, whose arrival at SS lies between the register mean and 22 ps
+# ahead of it, aimed at 15 ps. The lead gives back about 9 ps at FF of the
+# delay that each SRAM input needs for the macros' 50 ps of hold, and keeps
+# the SRAM clock pins inside the registers' own spread. Only the delay stages
+# and leaves are sized for delay, and strong cells drive its long wires.
+set sram_branch_lead_max 22.0
+set sram_branch_lead_aim 15.0
 set sram_branch_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL}
 set sram_branch_leaf BUFx6f_ASAP7_75t_SL
@@ -30,7 +32,37 @@ set sram_branch_strong BUFx12f_ASAP7_75t_SL
 
 # The routed ECO trims the branch again once a channel's lead leaves this
 # narrower band, so that sign-off's own extraction keeps it inside the window
-set sram_branch_trim_band {1.0 7.0}
+set sram_branch_trim_band {10.0 20.0}
+
+# Branch of the port registers. The inputs have no least delay after the
+# mean clock arrival, and the reference register's early clock path against
+# the port register's late one costs about 24 ps of hold at FF, so the
+# registers that take the inputs over short paths are clocked ahead of the
+# mean. Sign-off holds registers on port paths within 50 ps of the mean at
+# every corner. A register that takes a port register's output with less hold
+# slack than the follow bound would lose it, and moves with it. Slacks are of
+# hold before the tree, with ideal clocks.
+#
+# The top clocks no port register ahead. Its early tap for the primitive
+# port's gate took the port registers 19 ps ahead, but the tap's delay cells
+# came out two cells apart between global routes and extraction, so hold
+# repair on the routes padded the port inputs and the queue entries behind
+# them for a lead that the ECO then took back. The top ended with 3,315 hold
+# cells with the tap and 2,185 without it.
+switch $level {
+  hiz_slice {
+    set port_branch_ports {desc_* rst_n slice_index*}
+  }
+  hiz {
+    set port_branch_ports {}
+  }
+}
+set port_branch_slack 50.0
+set port_branch_follow_slack 40.0
+set port_branch_lead_min 18.0
+set port_branch_lead_aim 25.0
+set port_branch_lead_max 32.0
+set port_branch_root BUFx12f_ASAP7_75t_SL
 
 # Timing repair after the tree
 set cts_setup_margin 10.0

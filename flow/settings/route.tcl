@@ -24,10 +24,25 @@ set m9_resistance 8.9e-3
 # and pin access. M2 and M3 reach the cell pins and lose the most. With 25%
 # kept on M4 to M6, whose supply straps already take their share, ten gcell
 # edges there stayed one track over, while the layers were 26 to 42% used.
+# In the slice the mouths of the pin channels stand at 105 to 107% of what
+# detailed routing can fill, and with 35% kept on M3 and 15% on M5 one to
+# seven edges there stayed a track over on those two layers whatever the
+# clock tree and the scan order, so the slice keeps 30% and 10% there.
 set route_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.15}
+if {$level eq "hiz_slice"} {
+  set route_adjustments {M2 0.45 M3 0.30 M4 0.15 M5 0.10 M6 0.15}
+}
 if {$level eq "hiz"} {
   lappend route_adjustments M7 0.15
 }
+
+# Hold repair may take the kit's hold buffers, which give more delay for
+# their area than plain buffers. Every other step leaves them alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Full routes, each in another order of the nets, that global routing may
+# make when the incremental routes after repair leave an edge over capacity
+set route_retries 3
 
 # Timing repair on global routes
 set route_setup_margin 5.0

@@ -20,5 +20,5 @@ switch $level {
   }
 }
 
-# Height of the stripes that the chains take in turn, west to east and back
-set stitch_stripe 5.4
+# Lock-up latch, transparent while its clock is low
+set lockup_latch_cell DLLx1_ASAP7_75t_R

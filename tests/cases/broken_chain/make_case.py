@@ -15,7 +15,7 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    # Find the flop in the chain order
+    # Find the flop in the chain order, where lock-up latches take lines of their own
     flops = []
     current = None
     with open(args.chains) as handle:
@@ -26,7 +26,7 @@ def main():
             match = re.match(r"^chain (\d+) ", line)
             if match:
                 current = int(match.group(1))
-            elif current == args.chain:
+            elif current == args.chain and not line.startswith("latch "):
                 flops.append(line)
     if len(flops) <= args.position:
         sys.exit(f"case: chain {args.chain} has {len(flops)} flops")
