@@ -143,8 +143,10 @@ inside the block, so your release need not be timed to the clocks.
 For the core domain:
 
 1. Start ``clk`` before you release ``rst_n``, and keep it running while
-   ``rst_n`` is low. The core's flops reset synchronously, so a reset taken
-   while ``clk`` is stopped acts only once ``clk`` starts.
+   ``rst_n`` is low. Most of the core's flops reset synchronously, so a reset
+   taken while ``clk`` is stopped empties the block only once ``clk`` starts.
+   ``prim_ready``, ``rdo_valid`` and ``STATUS.core_reset`` follow the fall of
+   ``rst_n`` at once, with or without ``clk``.
 2. Release ``rst_n`` and allow 4 ``clk`` cycles before the first transfer.
    ``prim_ready`` and ``rdo_valid`` stay low until the core is out of reset in
    every slice.
@@ -166,8 +168,9 @@ Test mode and scan
 In functional use, tie ``scan_en`` and ``scan_mode`` low. For scan shift, hold
 both at 1, hold ``rst_n`` and ``apb_rst_n`` high, and run both clocks at
 10.0 ns. With ``scan_mode`` high the reset synchronizers are bypassed, so the
-resets act on the flops directly. Every flop except those of the reset
-synchronizers is on one of 20 chains, and every clock gate is open while
+resets act on the flops directly. Every flop except the nine with an
+asynchronous clear (the reset synchronizers, the spine's core-alive level,
+``prim_ready`` and ``rdo_valid``) is on one of 20 chains, and every clock gate is open while
 ``scan_en`` is high. ``scan_out`` uses the same bit as ``scan_in`` for the two
 ends of each chain.
 
@@ -275,10 +278,6 @@ These limits hold for the delivered block.
 
 * The SRAM macros have no layout and typical-only timing views, as described
   under Hand-off views.
-* With ``clk`` stopped, ``STATUS.core_reset`` falls two ``apb_clk`` cycles
-  after ``rst_n`` rises although the core is still in reset. Keep ``clk``
-  running through a core reset, as the reset sequence says. This was found by
-  reading the design and has not been tested.
 * After an APB reset alone, a command that was pending may or may not have run.
 
 The open items of the final sign-off run are listed in this table. Its rows

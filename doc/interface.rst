@@ -302,10 +302,12 @@ Core reset alone (``rst_n`` low):
   and ends an acknowledged one. ``dropped`` is also set for a command that the
   core acknowledged just before the reset, which the reset then ended. No
   command runs twice;
-* holds ``prim_ready`` and ``rdo_valid`` low from the first ``clk`` edge after
-  ``rst_n`` falls until the reset has reached every slice. Both are registered
-  and take the reset on that edge, so a transfer on it is lost. With ``clk``
-  stopped, that edge can come after ``rst_n`` has risen again;
+* holds ``prim_ready`` and ``rdo_valid`` low from the fall of ``rst_n`` until
+  the reset has reached every slice, with or without a running ``clk``. Both
+  are cleared as ``rst_n`` falls, so no transfer takes place on any ``clk``
+  edge in that time. A primitive that you keep offering is taken once
+  ``prim_ready`` rises again, and a beat that was waiting on ``rdo_valid`` is
+  lost with its readout;
 * zeroes the event counters, and leaves their holding copies as the last
   ``SNAPSHOT`` left them;
 * leaves the APB side working: every APB access completes, with or without a

@@ -469,16 +469,20 @@ Resets
 Each domain has its own reset, taken in through ``hiz_reset_sync``, whose
 flops assert asynchronously. Every other flop with a reset resets
 synchronously, because no ASAP7 scan flop has an asynchronous reset, so a
-reset takes effect only while its clock runs. The core-alive level of the
-spine is the one exception, described below, and it stays off the scan
-chains. What each reset alone does at the ports is given in *Seiad-HIZ
-interface*, section Resets.
+reset takes effect only while its clock runs. Three flops of the core are the
+exception: the core-alive level of the spine, described below, and the
+registers that drive ``prim_ready`` and ``rdo_valid``. The core's synchronized
+reset clears them asynchronously, and they stay off the scan chains. What each
+reset alone does at the ports is given in *Seiad-HIZ interface*, section
+Resets.
 
 A core reset empties the queue, the pipeline and the resident buffers. The
 resident entries are lost without write-back, so the core clears its valid
 flag and the contents stay invalid until the next clear. The top's
-synchronized reset reaches the slices through a register, and ``prim_ready``
-and ``rdo_valid`` stay low until every slice's ``ready`` is high.
+synchronized reset reaches the slices through a register. ``prim_ready`` and
+``rdo_valid`` fall with ``rst_n``, even while ``clk`` is stopped, so no
+transfer is accepted or offered while the logic behind either port is in
+reset. They stay low until every slice's ``ready`` is high.
 
 The APB side must answer while the core is in reset, even with ``clk``
 stopped. It therefore brings ``rst_n`` into its own domain through a second
@@ -502,9 +506,11 @@ Test
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10.0 ns,
 ``scan_en`` and ``scan_mode`` are held at 1, and the reset synchronizers are
-bypassed. Every flop except the reset synchronizers' own flops is on a scan
-chain. A chain stays within one clock domain and one level, and the chains of
-one level are balanced in length. Slice chains leave through the slice's scan
+bypassed. Every flop is on a scan chain except those with an asynchronous
+clear, which the kit's scan flops lack: the reset synchronizers' own flops,
+the spine's core-alive level, ``prim_ready`` and ``rdo_valid``. A chain stays
+within one clock domain and one level, and the chains of one level are
+balanced in length. Slice chains leave through the slice's scan
 ports, which the top wires to its own.
 
 =====================  =========  ===========  ==================================

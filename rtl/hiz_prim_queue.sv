@@ -113,8 +113,10 @@ module hiz_prim_queue
   end
 
   // Ready is registered. A queue with a free entry after this edge takes the
-  // port register in the next cycle whatever the setup stage does.
-  always_ff @(posedge clk) begin
+  // port register in the next cycle whatever the setup stage does. Clear it
+  // asynchronously, so that no transfer is offered once rst_n falls, even with
+  // clk stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prim_ready <= 1'b0;
     end else begin

@@ -270,15 +270,25 @@ module hiz_readout
   assign beat_last_in_row = out_beat == width - 6'd1;
   assign pop = load && (half || beat_last_in_row);
 
-  always_ff @(posedge clk) begin
+  // Clear the valid asynchronously, so that no beat is offered once rst_n
+  // falls, even with clk stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdo_valid <= 1'b0;
+    end else if (load) begin
+      rdo_valid <= 1'b1;
+    end else if (rdo_ready) begin
+      rdo_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       rdo_last <= 1'b0;
       out_beat <= 6'd0;
       out_row <= 7'd0;
     end else begin
       if (load) begin
-        rdo_valid <= 1'b1;
         rdo_last <= beat_last_in_row && out_row == last_row;
         if (beat_last_in_row) begin
           out_beat <= 6'd0;
@@ -287,7 +297,6 @@ module hiz_readout
           out_beat <= out_beat + 6'd1;
         end
       end else if (rdo_ready) begin
-        rdo_valid <= 1'b0;
         rdo_last <= 1'b0;
       end
     end
