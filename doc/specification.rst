@@ -344,8 +344,20 @@ cover in the clear direction:
    slot, takes D1's clean entry, and makes it dirty.
 #. Send a flush right behind that update.
 
-A fill never has to choose between two copies while ``RESIDENT_WORDS`` is 11
-or more, as in this design (13). A second copy that a fill can still see must
+The testbench's resident run (``+test=resident``) sends this sequence through
+the top's ports and starts the updates of step 3 at 9 to 16 core cycles after
+the APB edge that begins the ``FLUSH`` write. Offsets 11 to 14 reach the case,
+each for 4 slice cycles summed over the four slices, and the readout that
+follows checks that the macros end with the newest data. The same run also
+serves a fill from a slot in the cycle in which that slot retires, with the
+other slot still full. Of 2 to 4 idle cycles before that fill, 3 reach it, for
+4 slice cycles. The bench itself sees only the ports. The counts come from a
+watcher (``hiz_slot_watch``) bound into every bank controller, which the
+project check ``make check-write-back`` compiles in; that check fails if
+either case is never reached (seed 1).
+
+A fill never sees two copies of its word while ``RESIDENT_WORDS`` is 11 or
+more, as in this design (13). A second copy that a fill can still see must
 come from a miss, and that miss takes W only when every other entry outside
 cycles 8 to 10 is dirty and was used after W's refill. When W first left as a
 dirty victim, at least ``RESIDENT_WORDS`` - 4 other entries were dirty, and
@@ -356,9 +368,13 @@ cycle. A queued write-back retires at the first free cycle of the state macro
 that comes at least three cycles after the one that read its state word. The
 first copy has at most one slot ahead of it, so at most seven free cycles come
 between its eviction and its retirement, and the refill from its slot is one
-of them. That leaves six hits, fewer than the nine that 13 entries need. With 8
-to 10 entries this count does not exclude the case, and the newest-slot rule
-is what keeps the fill correct.
+of them. That leaves six hits, fewer than the nine that 13 entries need.
+
+The bank controller therefore makes no choice between two matching slots, and
+the assertion ``one_copy_at_fill`` holds that no fill finds its word in both.
+Every bench run checks it. With 8 to 10 entries the count above does not
+exclude the case, and such a size needs a rule that serves the fill from the
+newer copy.
 
 Readout sequencer
 -----------------

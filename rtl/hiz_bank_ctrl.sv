@@ -101,14 +101,15 @@ module hiz_bank_ctrl
   assign head_row = head_word[WORD_ADDR_WIDTH-1:2];
   assign head_bank = head_word[1:0];
 
-  // Serve a fill from the youngest queued write-back of its word, so that
-  // a word evicted twice reads its last copy.
+  // Serve a fill from the queued write-back of its word. Both slots can hold
+  // one word, but at this buffer size no fill sees both (specification,
+  // "Two copies of one word"), which one_copy_at_fill asserts.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_match
     assign slot_match[slot] = slot_valid[slot] && slot_word[slot] == head_word;
   end
 
   assign slot_hit = |slot_match;
-  assign hit_slot = &slot_match ? !read_slot : slot_match[1];
+  assign hit_slot = slot_match[1];
   assign fill_from_memory = fill_issue && !slot_hit;
 
   // A slot that a fill reads stays closed to a new write-back until the
@@ -439,5 +440,8 @@ module hiz_bank_ctrl
 
   fill_alone: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     !(fill_issue && (read_issue || clear_busy)));
+
+  one_copy_at_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+    fill_issue |-> !(&slot_match));
 
 endmodule
