@@ -4,7 +4,8 @@ Seiad-HIZ project checks
 Sign-off judges each level on its own. The checks on this page cover the
 targets that it does not measure: timing and clock arrival across both levels
 at once, the share of SLVT cells and of hold buffers, a scan shift through
-every chain, and a four-state simulation after reset. Each one prints its
+every chain, a four-state simulation after reset, and the write-back cases
+that the sign-off bench cannot watch. Each one prints its
 progress, a ``FIGURE`` line for every figure it measures and a last line with
 ``PASS`` or ``FAIL``, and leaves with exit code 0 only on a pass. A check that
 cannot run fails. A missing input, an unread report line, a cell without a
@@ -30,6 +31,8 @@ Make target                 Limit                            Reads
 ``check-scan``              every chain flushed              the stitched netlists and their
                                                              chain order
 ``check-reset-unknowns``    no unknown control output        the RTL of ``design.json``
+``check-write-back``        both write-back cases reached,   the RTL, the testbench and the
+                            readouts correct                 write-back watcher
 ==========================  ===============================  ====================================
 
 ``make checks`` runs them all. Each one keeps its log under
@@ -151,9 +154,10 @@ Unknowns after reset
 --------------------
 
 ``check-reset-unknowns`` simulates the RTL of the whole block in four states
-from an unknown start, with the kit's clock gate model and the fakeram
-models, whose contents stay unknown until written. The fakeram model ORs each
-written word into the old one, so the bits written as 0 stay unknown too. It holds both resets for
+from an unknown start, with the kit's clock gate model and the project's
+SRAM models (``scripts/sram_models.v``), whose contents stay unknown until
+written. The kit's own SRAM models OR each written word into the old one, so
+a bit written as 0 after a 1 would read 1. It holds both resets for
 24 core cycles and checks every core cycle from the 13th cycle of reset on
 that none of ``prim_ready``, ``rdo_valid``, ``rdo_last``, ``apb_pready`` and
 ``apb_pslverr`` is unknown, nor the slices' ``ready``, ``credit`` and
@@ -164,6 +168,17 @@ primitive waits, and resets APB alone. A run that stops in a wait or breaks
 one of the design's own assertions fails as well. Those assertions are held
 off for the first 12 cycles of reset, because a disable condition that is
 still unknown does not disable them.
+
+Write-back cases
+----------------
+
+``check-write-back`` runs the testbench's resident run in four states with a
+watcher (``tb/probes/hiz_slot_watch.sv``) bound into every bank controller.
+The watcher counts the slice cycles in which both write-back slots hold one
+word, and those in which a fill is served from a slot that retires in the
+same cycle. The bench fails when either count stays 0, and the check fails
+unless the run ends with ``BENCH PASS``. The sign-off bench keeps to the
+ports, so it cannot show that these cases are reached.
 
 Bad cases
 ---------
@@ -186,4 +201,9 @@ Target                        Input
 ``check-reset-unknowns-bad``  the reset sequence with ``rst_n`` never asserted, and the
                               RTL with the reset of ``rdo_last`` taken out of
                               ``hiz_readout``
+``check-write-back-bad``      a bank controller in which both slots match a word that one
+                              slot holds (``tests/cases/both_slots``, the assertion
+                              ``one_copy_at_fill`` fails), and one that reopens a slot to a
+                              write-back while a fill still reads it
+                              (``tests/cases/reopened_slot``, a readout is wrong)
 ============================  ==============================================================
