@@ -9,7 +9,8 @@ CHECK_TIMEOUT ?= 3600
 CHECK_RUN = timeout $(CHECK_TIMEOUT) $(PNR) -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_SHOW := grep --line-buffered -E '^(FIGURE|[a-z_]+: )'
 KIT_MODELS := $(PLATFORM_DIR)/verilog
-SRAM_MODELS := $(KIT_MODELS)/fakeram_256x128.v $(KIT_MODELS)/fakeram_256x64.v
+# The kit's SRAM models OR a written word into the old one, so runs take the project's
+SRAM_MODELS := scripts/sram_models.v
 
 .PHONY: checks check-cases
 
@@ -32,7 +33,7 @@ RESET_DIR := $(CHECK_DIR)/reset_unknowns
 RESET_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 reset_run = timeout $(CHECK_TIMEOUT) $(SIM) sim --top reset_unknowns_tb --seed 1 --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps \
   $(or $(2),$(RESET_RTL)) scripts/reset_unknowns_tb.sv -v $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(foreach model,$(SRAM_MODELS),-v $(model)) $(1)
+  $(SRAM_MODELS) $(1)
 
 .PHONY: check-reset-unknowns check-reset-unknowns-bad
 check-reset-unknowns:
@@ -261,9 +262,50 @@ check-part-select:
 	@grep -q '^part_select: PASS' $(PART_SELECT_DIR)/verilator.log || { echo "part_select: FAIL, Verilator and the simulator differ"; exit 1; }
 	@echo "part_select: PASS, both read the field at 16 times the bank"
 
+# Write-back cases of the resident run, with a watcher bound into every bank
+# controller to show that the port sequences reach them. The bench itself keeps
+# to the ports, so sign-off's runs cannot show it.
+WRITE_BACK_DIR := $(CHECK_DIR)/write_back
+WRITE_BACK_BENCH := model/hiz_model.sv tb/hiz_stimulus.sv tb/hiz_bench_if.sv tb/hiz_bench.sv tb/hiz_tb.sv \
+  tb/probes/hiz_slot_watch.sv
+write_back_rtl = $(patsubst rtl/hiz_bank_ctrl.sv,$(2),$(RESET_RTL))
+
+# Run folder, bank controller
+write_back_run = rm -rf $(1) && mkdir -p $(1) \
+  && { timeout $(CHECK_TIMEOUT) $(SIM) sim --top hiz_tb --seed 1 --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps \
+  $(SRAM_MODELS) $(call write_back_rtl,,$(2)) $(WRITE_BACK_BENCH) -v $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  +test=resident > $(1)/run.log 2>&1 \
+  || { grep -m 4 -E 'rror|Scope:|BENCH FAIL' $(1)/run.log; echo "write_back: FAIL, the run ended with an error, see $(1)/run.log"; exit 1; }; } \
+  && { grep -E 'idle cycles before V|offset [0-9]+:|BENCH' $(1)/run.log | head -30; true; } \
+  && { ! grep -q 'no write-back probe compiled in' $(1)/run.log || { echo "write_back: FAIL, no watcher was bound"; exit 1; }; } \
+  && { grep -q '^BENCH PASS' $(1)/run.log || { echo "write_back: FAIL, see $(1)/run.log"; exit 1; }; } \
+  && echo "write_back: PASS, both cases reached and their readouts checked"
+
+.PHONY: check-write-back check-write-back-bad
+check-write-back:
+	$(call require,$(RESET_RTL) $(WRITE_BACK_BENCH) scripts/sram_models.v)
+	@$(call write_back_run,$(WRITE_BACK_DIR)/design,rtl/hiz_bank_ctrl.sv)
+
+# Bank controllers in which every slot matches a word that one slot holds,
+# and that reopen a slot to a write-back while a fill still reads it
+BOTH_SLOTS_RTL := $(WRITE_BACK_DIR)/both_slots/rtl/hiz_bank_ctrl.sv
+REOPENED_SLOT_RTL := $(WRITE_BACK_DIR)/reopened_slot/rtl/hiz_bank_ctrl.sv
+$(BOTH_SLOTS_RTL): rtl/hiz_bank_ctrl.sv
+	@mkdir -p $(@D)
+	@sed 's/assign slot_match\[slot\] = slot_valid\[slot\] && slot_word\[slot\] == head_word;/assign slot_match[slot] = |(slot_valid \& {slot_word[1] == head_word, slot_word[0] == head_word});/' $< > $@
+	@! cmp -s $< $@ || { echo "check: no slot match found in $<"; rm $@; exit 1; }
+$(REOPENED_SLOT_RTL): rtl/hiz_bank_ctrl.sv
+	@mkdir -p $(@D)
+	@sed 's/read1_slot == write_slot/read1_slot != write_slot/' $< > $@
+	@! cmp -s $< $@ || { echo "check: no slot guard found in $<"; rm $@; exit 1; }
+
+check-write-back-bad: $(BOTH_SLOTS_RTL) $(REOPENED_SLOT_RTL)
+	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/both_slots/run,$(BOTH_SLOTS_RTL)) ),$(WRITE_BACK_DIR)/both_slots.log,tests/cases/both_slots/expected.txt)
+	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/reopened_slot/run,$(REOPENED_SLOT_RTL)) ),$(WRITE_BACK_DIR)/reopened_slot.log,tests/cases/reopened_slot/expected.txt)
+
 # Every project check, and every bad case
-checks: check-reset-unknowns check-scan check-slvt check-hold-area check-flat
-check-cases: check-reset-unknowns-bad check-scan-bad check-slvt-bad check-hold-area-bad check-flat-good check-flat-bad
+checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-flat
+check-cases: check-reset-unknowns-bad check-write-back-bad check-scan-bad check-slvt-bad check-hold-area-bad check-flat-good check-flat-bad
 
 # Slack at the slice boundary, flat against the slice's timing view, at SS and FF
 BOUNDARY := $(foreach view,flat abstract,$(foreach corner,SS FF,boundary-timing-$(view)-$(corner)))
