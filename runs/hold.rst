@@ -38,7 +38,7 @@ Functional paths between registers       1            437          797          
 Setup slack at SS, flow                  +24.8 ps     +26.9 ps     +47.7 ps     +25.1 ps
 Hold slack at FF, flow                   +7.6 ps      +11.8 ps     +9.7 ps      +11.2 ps
 Setup slack at SS, sign-off              +34.9 ps     +35.6 ps     +50.2 ps     +35.2 ps
-Hold slack at FF, sign-off               +6.3 ps      +8.6 ps      +8.7 ps      TOP_HOLD
+Hold slack at FF, sign-off               +6.3 ps      +8.6 ps      +8.7 ps      +11.2 ps
 Skew at SS, registers and SRAMs, flow    28.8 ps      37.2 ps      n/a          n/a
 SLVT share of the logic cells            4.72%        10.20%       7.05%        6.56%
 Router markers, final check              0            0            0            0
