@@ -121,14 +121,19 @@ $(BUILD)/%/synth/eq/passed: $(BUILD)/%/synth/1_synth.v tools/eqcheck/synth.yaml.
 
 # Prove the last netlist of the layout flow
 # scan_en is held low and the scan outputs are taken off both designs, so
-# the functional logic is compared with the chains stitched.
+# the functional logic is compared with the chains stitched. The lock-up
+# latches lie only on scan links, which scan_en held low leaves unread, and
+# the checker refuses a latch with no partner in the RTL, so each is replaced
+# by a wire.
 $(BUILD)/%/synth/flow_eq/passed: $(BUILD)/%/synth/1_synth.v FORCE
 	@echo "eqcheck: $* layout netlist $($*_FLOW_NETLIST) against its RTL"
 	@test -f "$($*_FLOW_NETLIST)" || { echo "eqcheck: $($*_FLOW_NETLIST) is missing"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	$(call eq_ref,$*,$(call flow_libs,$*),$(@D)/in/ref.v,--remove-port scan_out)
-	python3 tools/eqcheck/drop_port.py $($*_FLOW_NETLIST) scan_out -o $(@D)/in/net.v
+	python3 tools/eqcheck/drop_port.py $($*_FLOW_NETLIST) scan_out -o $(@D)/in/scan.v
+	python3 tools/eqcheck/bypass_latches.py $(@D)/in/scan.v -o $(@D)/in/net.v
+	rm $(@D)/in/scan.v
 	cp -r $(BUILD)/$*/synth/stages $(@D)/in/stages
 	$(call eq_job,$*,$(call flow_libs,$*),tools/eqcheck/flow.yaml.in,$(@D)/job.yaml,$(@D)/in/ref.v)
 	set -o pipefail; cd "$$(realpath $(@D))" && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
