@@ -559,7 +559,7 @@ Slice clock pin to slice registers and SRAM clock pins, mean  200 ps, the same i
 Skew inside a slice, registers and SRAM clock pins together   40 ps
 Top ``clk`` port to each slice clock pin                      220 ps, the four within 10 ps
 Top registers                                                 within 20 ps of the slices' mean arrival
-Slice port registers, ahead of the slice's register mean      18 to 32 ps, aimed at 25 ps
+Slice port registers, ahead of the slice's register mean      10 to 20 ps, aimed at 15 ps
 SRAM clock pins, ahead of the slice's register mean           0 to 22 ps, aimed at 15 ps
 Spread of slice latency between the four placements           under 25 ps required, 10 ps planned
 Skew over all core-clock flops and SRAM clock pins, flat      within 100 ps required, at most 90 ps planned
@@ -629,8 +629,10 @@ In the slice the registers that take a spine input over a short path (hold
 slack under 50 ps before the tree, with ideal clocks), and the clock gates
 above them, are clocked from a branch of their own. It runs from the clock pin
 through a root buffer beside the port registers, a tree of its own and delay
-stages in front of the root, and stands 18 to 32 ps ahead of the register
-mean at SS, aimed at 25 ps, which is about 14 ps at FF. Sign-off holds the
+stages in front of the root, and stands 10 to 20 ps ahead of the register
+mean at SS, aimed at 15 ps, which is about 9 ps at FF. A lead of 25 ps put
+the early end of the slice's tree so far ahead that its skew reached 44 ps,
+over the 40 ps budget. Sign-off holds the
 registers on port paths within 50 ps of the mean at every corner. The lead
 costs setup only on the paths into these registers, mostly the input paths,
 whose budget leaves 1000 - 450 - 30 = 520 ps for an input buffer and one wire.

@@ -35,6 +35,15 @@ proc overflow_edges {report} {
   return $edges
 }
 
+# A route without overflow stores no markers, and the router then writes the
+# markers of the route before into the new report, so they are cleared first
+proc clear_route_markers {} {
+  set category [[block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
 # The mouths of the pin channels stand at 105 to 107% of what detailed
 # routing can fill in every run, and small changes of the repair left one to
 # five edges a track over there. Such routes are made again in full, in
@@ -43,6 +52,7 @@ set overflow [overflow_edges $report_dir/5_1_congestion_incremental.rpt]
 for {set seed 1} {$overflow > 0 && $seed <= $route_retries} {incr seed} {
   puts "route: $overflow gcell edges over capacity, routing again in full with seed $seed"
   file delete -force $report_dir/5_1_congestion_final.rpt
+  clear_route_markers
   set_global_routing_random -seed $seed
   global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_congestion_final.rpt -verbose
   set overflow [overflow_edges $report_dir/5_1_congestion_final.rpt]

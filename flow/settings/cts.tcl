@@ -41,7 +41,9 @@ set sram_branch_trim_band {10.0 20.0}
 # mean. Sign-off holds registers on port paths within 50 ps of the mean at
 # every corner. A register that takes a port register's output with less hold
 # slack than the follow bound would lose it, and moves with it. Slacks are of
-# hold before the tree, with ideal clocks.
+# hold before the tree, with ideal clocks. A lead of 25 ps took the slice's
+# skew to 44 ps, over its budget of 40 ps, and 15 ps kept it at 38 ps with
+# fewer hold cells.
 #
 # The top clocks no port register ahead. Its early tap for the primitive
 # port's gate took the port registers 19 ps ahead, but the tap's delay cells
@@ -59,9 +61,9 @@ switch $level {
 }
 set port_branch_slack 50.0
 set port_branch_follow_slack 40.0
-set port_branch_lead_min 18.0
-set port_branch_lead_aim 25.0
-set port_branch_lead_max 32.0
+set port_branch_lead_min 10.0
+set port_branch_lead_aim 15.0
+set port_branch_lead_max 20.0
 set port_branch_root BUFx12f_ASAP7_75t_SL
 
 # Timing repair after the tree
