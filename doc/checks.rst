@@ -77,10 +77,12 @@ Set any of them on the make command line to time other files. A placement can
 be given parasitics of its own with ``FLAT_SLICE_SPEF_BY_INSTANCE="u_slice3
 FILE"``.
 
-The clock sinks are the clock pins of every register and SRAM on ``clk``. Clock
-gates are left out, since they pass the clock on. The arrival of a sink is
-taken midway between its early and late arrival, which is the arrival without
-the OCV derates, except for the insertion delay, which takes the late arrival.
+The clock sinks are the clock pins of every flip-flop and SRAM on ``clk``.
+Clock gates are left out, since they pass the clock on, and so are the scan
+chains' lock-up latches, because a latch that opens on the falling edge would
+count half a period late. The arrival of a sink is taken midway between its
+early and late arrival, which is the arrival without the OCV derates, except
+for the insertion delay, which takes the late arrival.
 
 ==============================  =============================================================
 Figure                          Definition

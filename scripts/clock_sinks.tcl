@@ -12,11 +12,13 @@ proc edge_arrival {pin edge} {
 
 # Register and SRAM clock pins of a clock, as {name early late middle cell}, earliest first.
 # The middle between early and late is the arrival without derates. Clock
-# gates pass the clock on and are no sinks.
+# gates pass the clock on and are no sinks. The scan chains' lock-up latches
+# are left out, since the limits cover flops and SRAMs, and a latch that opens
+# on the falling edge would count half a period late.
 proc clock_sinks {clock} {
   set sinks {}
   foreach edge {rise fall} {
-    foreach pin [all_registers -clock_pins -${edge}_clock [get_clocks $clock]] {
+    foreach pin [all_registers -edge_triggered -clock_pins -${edge}_clock [get_clocks $clock]] {
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell is_clock_gate]} {
         continue
