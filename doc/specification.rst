@@ -686,9 +686,12 @@ Top ports      Clock        Outside, input and output     Inside
 every port     (shift)      4.0 ns, 40% of 10 ns          6.0 ns
 =============  ===========  ============================  =========================
 
-The least input and output delays are zero. The APB side meets its budget
-with zero wait states because ``apb_prdata``, ``apb_pready`` and
-``apb_pslverr`` are registered at the start of the access phase.
+The least input and output delays are zero. The APB side answers with zero
+wait states. ``apb_pready`` is high in every access phase once the APB reset
+has been released, and ``apb_prdata`` and ``apb_pslverr`` are decoded from
+the address and the stored registers within the access phase. A path from an
+APB input to one of these outputs therefore has the 1.0 ns that the two
+outside budgets leave of the 5 ns cycle.
 
 Slice budgets
 -------------

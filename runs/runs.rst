@@ -23,6 +23,17 @@ hiz         first      sign-off        +36.7 ps     0     +7.8 ps  none         
             routed
 hiz         second     sign-off        +50.2 ps     0     +8.7 ps  none         0             4,691.5     ``top_route.rst``
             routed
+hiz_slice   hold work  final stage     +26.9 ps     0     +11.8    none         0             4,295.2     ``hold.rst``
+                                                          ps
+hiz         hold work  final stage     +12.0 ps     0     +10.9    none         0             4,556.7     ``hold.rst``
+            no margin                                     ps
+hiz         hold work  final stage     +21.8 ps     0     +12.6    none         0             4,579.7     ``hold.rst``
+            5 ps hold                                     ps
+hiz_slice   no port    global route    n/a          n/a   n/a      1 to 3       n/a           n/a         ``hold.rst``
+            branch                                                 edges
+hiz_slice   hold work  sign-off        +35.6 ps     0     +8.6 ps  none         0             4,223.8     ``signoff.rst``
+hiz         hold work  sign-off        +35.2 ps     0     +11.2    none         0             4,494.0     ``signoff.rst``
+                                                          ps
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with

@@ -28,3 +28,48 @@ FAIL, and that the die-area goal of the outline at RTL freeze (13,641 um2)
 holds. The survivor and the kept bank controller were dealt with afterwards:
 the resident run kills the survivor, and the rewritten state merge returns the
 bank controller to the mutant draw.
+
+Slice and top after the hold work, 21 December, 13:56 and 14:07
+----------------------------------------------------------------
+
+Both levels were built with the flow of commit ebc98cb on the RTL of commit
+4222045 and run whole, six cores each, one after the other. The slice took
+17 minutes and the top 39, most of it in the deck check.
+
+The slice passed every layout, timing and deck check, with setup +35.6 ps at
+SS and hold +8.6 ps at FF. It failed two checks:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 50 s
+           fail bench/inside: 1 places where the bench reaches inside the design: tb/hiz_tb.sv:154 bind hiz_bank_ctrl
+   FAIL  record       18 of 19 items passed, 0 s
+           fail cell_area_um2: 4223.8, recorded as 4421.2 (within 88.4)
+   SIGNOFF FAIL hiz_slice (not signed off): 27 passed; failed: design, record
+
+The write-back watcher had been bound into the bank controller from the
+bench's own top. It moved to ``tb/probes``, which only the project check
+``make check-write-back`` compiles in. The cell area fell by the hold cells
+that the work removed, so the record is to be renewed by a recorded run.
+
+The top passed every layout, timing and deck check, with setup +35.2 ps at SS
+and hold +11.2 ps at FF, and failed ``rtl`` and ``gatesim``:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 774 s
+           fail resets: 2 of 6696 registers' resets and sets differ from the RTL: u_prim_queue.prim_ready, u_readout.rdo_valid
+   FAIL  gatesim      0 of 24 items passed, 897 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL hiz (not signed off): 26 passed; failed: gatesim, rtl; open: levels, record
+
+The RTL had changed under the run: ``prim_ready`` and ``rdo_valid`` took an
+asynchronous clear while it ran, and the bench's check of the ports during a
+reset became strict, so the netlist built from the earlier RTL no longer
+matched either. A gate run of a netlist synthesized from the new RTL then
+failed only at the power-up reset, which has no falling edge; the bench now
+checks such a reset from its second cycle, and the synthesized runs pass
+(``signoff run --only gatesim`` on that netlist, the routed ones still from
+the earlier layout). ``levels`` stayed open because the slice's run had
+failed, and ``record`` because the top had no recorded row.
