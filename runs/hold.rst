@@ -161,6 +161,25 @@ branch, and its tree spread 29.0 ps against 39.2 ps. Its global routing left
 two to three gcell edges over capacity after three full routes, so it was
 not finished, and the branch stays.
 
+Release build
+-------------
+
+The release build (flow of commit 26b4864 on the RTL of commit 4884f04, with
+the port branch's lead at 15 ps) ends with these counts at the final stage::
+
+    hiz_slice  hold: total  1088 cells   sram_inputs 615, port_inputs 153, functional 290
+    hiz        hold: total  2997 cells   port_inputs 819, functional 2102
+
+The slice has fewer than after the hold work, because the smaller lead leaves
+the port queue's slot registers less hold to make up. The top has more: its
+primitive queue took 1,005 functional hold cells and its ``prim_data`` inputs
+805, against 236 and 620 before. Its RTL had changed in between
+(``prim_ready`` clears asynchronously), so synthesis, placement and the tree
+came out differently. The primitive port's registers sit at the late end of
+their gated subtree, about 40 ps after the reference register at FF, as they
+did before the hold work (43 ps). Why the queue's entry registers behind them
+now take four times the hold cells was not traced.
+
 What is open
 ------------
 
