@@ -73,3 +73,77 @@ checks such a reset from its second cycle, and the synthesized runs pass
 (``signoff run --only gatesim`` on that netlist, the routed ones still from
 the earlier layout). ``levels`` stayed open because the slice's run had
 failed, and ``record`` because the top had no recorded row.
+
+make signoff on commit 960f4b3, 21 December, 14:47
+--------------------------------------------------
+
+The first ``make signoff`` from a clean clone, with the RTL changes of the
+day (``prim_ready`` and ``rdo_valid`` cleared asynchronously, the bank
+controller's slot choice replaced by an assertion). It took 47 minutes. Both
+levels passed, and four of the 17 project checks failed:
+
+.. code-block:: text
+
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: hiz: SIGNOFF PASS hiz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   clock_skew: latest     944.4 ps at scan_lockup_17_0/CLK
+   signoff: own checks 13 passed, 4 failed
+
+The flat skew and insertion checks counted the scan chains' lock-up latches
+among the clock sinks. A latch that opens on the falling edge was timed half
+a period late, so the flat skew read 570.2 ps. The checks now take flops and
+SRAM clock pins only, as their limits are written, and read 44.2 ps of skew
+and 448.9 ps of insertion at SS on the same build. The slice's own skew in
+this build was 44.4 ps at SS, over its 40 ps budget, because the port
+registers' branch led the register mean by 29 ps. The branch's lead was set
+to 15 ps, and a retried global route that had ended clean was no longer
+counted as over capacity.
+
+make signoff on commit 26b4864, 21 December, 15:07
+--------------------------------------------------
+
+The second ``make signoff`` from a clean clone, with the lead of 15 ps. It
+took 48 minutes, and both levels passed with ``--record``:
+
+.. code-block:: text
+
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: hiz: SIGNOFF PASS hiz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: own checks 13 passed, 4 failed
+
+Its figures went into ``runs/signoff.csv``: slice setup +35.7 ps at SS and
+hold +8.1 ps at FF, top +45.7 ps and +10.0 ps. The four failed checks were the
+flat clock checks of the run before, whose fix came after this commit. Run
+again in the same build with the fixed sink list, they passed:
+
+.. code-block:: text
+
+   clock_skew: PASS, flat skew 35.2 ps over 27659 sinks at SS, limit 100 ps
+   clock_skew: PASS, flat skew 28.4 ps over 27659 sinks at FF, limit 100 ps
+   clock_insertion: PASS, insertion delay 449.9 ps at SS over 27659 sinks, limit 600 ps
+   clock_insertion: PASS, insertion delay 289.1 ps at FF over 27659 sinks, limit 600 ps
+   slice_latency: PASS, budget 200 ps, spread 0.0 ps between the four placements at SS
+
+Slack at the slice boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make boundary-timing`` read the worst slack of the paths that cross the
+slice boundary in this build, once from the flat netlists with both levels'
+parasitics and once with the slices replaced by their timing views:
+
+======================  ===========  ===========  ==========
+Paths                   Flat         Through the  Difference
+                                     view
+======================  ===========  ===========  ==========
+Into a slice, setup SS  +475.79 ps   +478.99 ps   +3.20 ps
+Out of a slice, setup   +180.20 ps   +175.56 ps   -4.64 ps
+SS
+Into a slice, hold FF   +35.30 ps    +34.34 ps    -0.96 ps
+Out of a slice, hold    +34.57 ps    +36.30 ps    +1.73 ps
+FF
+======================  ===========  ===========  ==========
+
+The view is within 5 ps of the flat reading on every side. It reads output
+setup 4.6 ps pessimistic and output hold 1.7 ps optimistic, so a path out of a
+slice with less than about 2 ps of hold slack through the view needs a flat
+check.
