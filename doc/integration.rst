@@ -9,13 +9,13 @@ ports and registers are specified in *Seiad-HIZ interface*, and its budgets
 and floorplan in *Seiad-HIZ specification*. This page tells you how to place,
 connect, time, power and program the block.
 
-The block is not signed off yet, and its open items stand at the end of this
-page. Each measured figure names the run that gave it. *Slice sign-off* is the
-whole sign-off run of the routed slice, *top sign-off* the second whole
-sign-off run of the routed top, and the *top power and IR run* a run of those
-checks alone on the same top with each slice counted at its own power. *Flat
-checks* are the project's flat checks (``make check-flat``) on the netlists and
-parasitics of the two sign-off runs.
+The block is signed off, and its known limits stand at the end of this page.
+Each measured figure names the run that gave it. The *release run* is
+``make signoff`` with the release bars on commit 1eb146d (*Seiad-HIZ*,
+section Release 1.0), which rebuilds both levels, signs off the slice and
+then the top, and runs the project's own checks. The *release flat checks*
+are its flat checks (``make check-flat``) on the netlists and parasitics of
+both levels' sign-off runs.
 
 Outline and pins
 ----------------
@@ -26,17 +26,18 @@ The block is a rectangle of 262.116 x 237.060 um. A spine of top-level logic,
 east ones mirrored (MY), and the north slices stand 0.54 um above the south
 ones. Every signal pin lies on the north or south edge within the width of the
 spine, on M5 and M7 at least two tracks apart. The east and west edges carry
-no pins. The LEF gives each pin's exact position and layer.
+no pins. The positions in the table are those of the release run's LEF,
+which gives each pin's exact position and layer.
 
 =======================================  =====  ======  ====================================
 Ports                                    Edge   Pins    Layers and position
 =======================================  =====  ======  ====================================
 ``clk``                                  south  1       M5, at the middle of the edge
-                                                        (x = 131.100 um)
-``apb_clk``, ``rst_n``, ``apb_rst_n``    south  3       M5 and M7, x = 125.4 to 126.9 um
+                                                        (x = 131.052 um)
+``apb_clk``, ``rst_n``, ``apb_rst_n``    south  3       M5 and M7, x = 126.6 to 137.7 um
 ``prim_*``                               south  386     M5 and M7, x = 115.9 to 145.9 um
-``apb_p*``                               south  81      M5 and M7, x = 125.1 to 145.9 um
-``rdo_*``                                north  131     M5 and M7, x = 117.8 to 144.8 um
+``apb_p*``                               south  81      M5 and M7, x = 124.8 to 145.9 um
+``rdo_*``                                north  131     M5 and M7, x = 118.3 to 144.6 um
 ``scan_*``                               north  42      M5 and M7, x = 116.1 to 145.9 um
 ``VDD``, ``VSS``                         top    13, 13  M9 straps over the whole die
 =======================================  =====  ======  ====================================
@@ -53,23 +54,23 @@ The block has two clocks with no phase relation between them.
 ===========  ==========  ============================================  ===========================
 Clock        Period      Use                                           Mean insertion at SS
 ===========  ==========  ============================================  ===========================
-``clk``      1.000 ns    core, primitive port, readout port            400 ps
-``apb_clk``  5.000 ns    APB registers                                 237 ps
+``clk``      1.000 ns    core, primitive port, readout port            405 ps
+``apb_clk``  5.000 ns    APB registers                                 212 ps
 ===========  ==========  ============================================  ===========================
 
-The mean insertions in the table are those of the top sign-off. ``clk``
-enters at the middle of the south edge. A trunk climbs the spine to the middle
-of the die and splits into equal branches to the four slice clock pins, which
-it reaches 222.6 to 224.9 ps after the port at SS. Each slice adds 176.7 ps to
-the mean of its registers, within 0.1 ps between the four placements, and the
-spine's registers are balanced to the same mean. The latest core sink is
-446.0 ps after the port at SS and 284.8 ps at FF, and the skew over every core
-flop and SRAM clock pin is 32.2 ps at SS and 38.2 ps at FF. These figures come
-from the flat checks. ``apb_clk`` serves only the APB registers at the south
-end of the spine.
+The mean insertions in the table are those of the top's sign-off in the
+release run. ``clk`` enters at the middle of the south edge. A trunk climbs
+the spine to the middle of the die and splits into equal branches to the four
+slice clock pins, which it reaches 223.3 to 223.4 ps after the port at SS.
+Each slice adds 180.7 ps to the mean of its registers and SRAM clock pins in
+all four placements, and the spine's registers are balanced to the same mean.
+The latest core sink is 449.9 ps after the port at SS and 289.1 ps at FF, and
+the skew over every core flop and SRAM clock pin is 35.2 ps at SS and 28.4 ps
+at FF. These figures come from the release flat checks. ``apb_clk`` serves
+only the APB registers at the south end of the spine.
 
 Drive each clock port directly from your tree. The block's registers see the
-clock about 400 ps after the ``clk`` port, so allow for that insertion when you
+clock about 405 ps after the ``clk`` port, so allow for that insertion when you
 balance your tree against the block. The timing views carry the built delays,
 so time the ports against them and not against ideal clocks. The command
 handshake needs ``clk`` to run while a command is pending, and an ``apb_clk``
@@ -96,9 +97,15 @@ scan bit 19 in func            ``apb_clk``  2.0 ns
 every port in shift            both         4.0 ns, which is 40% of 10 ns
 =============================  ===========  ================================
 
-Every output comes from a register, so no path passes combinationally from
-an input port to an output port. ``rst_n`` and ``apb_rst_n`` are asynchronous
-and are bounded to 1.0 ns from the port to the reset synchronizers.
+``apb_prdata`` and ``apb_pslverr`` are decoded within the access phase from
+``apb_paddr`` and the stored registers, and ``apb_pslverr`` also from
+``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_pwdata``, so these
+inputs reach those outputs through the block. With 2.0 ns outside at each
+end, such a path keeps 1.0 ns of the 5 ns period inside the block. The top's
+sign-off in the release run has it at +248.4 ps of setup at SS and +44.1 ps
+of hold at FF. Every other output comes from a register. ``rst_n`` and
+``apb_rst_n`` are asynchronous and are bounded to 1.0 ns from the port to the
+reset synchronizers.
 
 Power
 -----
@@ -117,19 +124,20 @@ The block's static IR drop stays within 3% of the supply per rail, measured
 from its M9 pins. The limit is split evenly, 1.5% for the top level and 1.5%
 inside each slice, because the drops of the two levels add.
 
-==========================  =======  ======================  ======================
+==========================  =======  ======================  ===============================
 Drop                        Limit    Measured                Run
-==========================  =======  ======================  ======================
-slice, from its M6 pins     1.5%     0.40% (2.8 mV)          slice sign-off
-top, from the M9 pins       1.5%     1.35% VDD, 1.32% VSS    top power and IR run
-==========================  =======  ======================  ======================
+==========================  =======  ======================  ===============================
+slice, from its M6 pins     1.5%     0.32% VDD, 0.36% VSS    release sign-off of the slice
+top, from the M9 pins       1.5%     1.35% VDD, 1.32% VSS    release sign-off of the top
+==========================  =======  ======================  ===============================
 
 The drop of your grid up to the M9 pins comes on top, and you must budget it
 on your side. The slice's drop analysis counts each ``fakeram_256x128`` at
 3 mW and each ``fakeram_256x64`` at 2 mW, as the specification assumes. On
-the sustained workload each slice draws 32.0 mW at TT, 28.1 mW of it in its
-SRAMs, and the top's own logic 6.7 mW, so the block draws about 135 mW (slice
-sign-off and top sign-off). The SRAM figures rest on the macros' typical-only
+the sustained workload each slice draws 32.1 mW at TT, 28.1 mW of it in its
+SRAMs, and the top's own logic 6.6 mW, so the block draws about 135 mW
+(release sign-off of the slice and of the top). The top's power and IR drop
+count each slice at 32.1 mW. The SRAM figures rest on the macros' typical-only
 views and are estimates.
 
 Resets
@@ -178,15 +186,16 @@ ends of each chain.
 ``scan_in`` bits       Clock        Chains                                Flops each
 =====================  ===========  ====================================  =========
 4s+3 to 4s             ``clk``      the four chains of slice s (0 to 3)   1,324
-18 to 16               ``clk``      the top's three core chains           2,151
+18 to 16               ``clk``      the top's three core chains           2,150
 19                     ``apb_clk``  the APB chain                         237
 =====================  ===========  ====================================  =========
 
-The lengths are those of the chain files of the routed build
+The lengths are those of the chain files of the release run
 (``build/hiz/scan_chains.txt`` and ``build/hiz_slice/scan_chains.txt``), which
-also list each chain's flops in shift order. Each flop takes the previous
-flop's inverted output, so a bit is inverted once at every stage. Your pattern
-tool must read the chains from these files.
+also list each chain's flops in shift order and its lock-up latches, 34 in
+each slice and 18 in the top. Each flop takes the previous flop's inverted
+output, so a bit is inverted once at every stage. Your pattern tool must read
+the chains from these files.
 
 Software sequence
 -----------------
@@ -271,6 +280,15 @@ they stay empty cells in the GDS. Their timing views are typical only, and the
 block's timing derates them by 10%, so the Liberty arcs through them are
 estimates.
 
+The slice's timing views were checked once against flat timing in the top
+(``make boundary-timing``, on the layouts of the release run). On the paths
+that cross the slice boundary the view reads within 5 ps of the flat figure:
+setup at SS +3.2 ps into a slice and -4.6 ps out of it, hold at FF -1.0 ps
+into a slice and +1.7 ps out of it (view less flat). The block's own timing
+views are written the same way, one corner a session and without a driving
+cell on the clock. They were not compared against flat timing in a chip, so
+check flat any path of yours into or out of the block with a few ps of slack.
+
 Known limits
 ------------
 
@@ -279,12 +297,14 @@ These limits hold for the delivered block.
 * The SRAM macros have no layout and typical-only timing views, as described
   under Hand-off views.
 * After an APB reset alone, a command that was pending may or may not have run.
+* Power and IR drop figures are estimates. The SRAM macros' power comes from
+  their timing views and from a planning figure of 3 mW for each 256x128 and
+  2 mW for each 256x64 macro, and the sign-off count of 28.1 mW for a slice's
+  five macros may include both.
+* The scan chains pass through lock-up latches (``DLLx1``) where a chain
+  leaves the flops of one clock gate. They add no shift cycle and no
+  inversion, and your test program can treat each chain as the plain shift
+  register of the chain table.
 
-The open items of the final sign-off run are listed in this table. Its rows
-are filled in from the final run's pending list when the block is released.
-
-==================================  ============================================================
-Open item                           Effect for you
-==================================  ============================================================
-(rows from the final run)
-==================================  ============================================================
+The release run left nothing open: the sign-off pending list is empty, and
+both levels read ``SIGNOFF PASS``.

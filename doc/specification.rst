@@ -717,40 +717,41 @@ except that the slice's timing views leave ``clk`` undriven. That driver is
 weaker than the top's pin buffer, so the slice's latency reads longer in its
 own run than in the top.
 
-======================  =====  ==================================  ============================  ===============
+======================  =====  ==================================  ============================  =======================
 Budget                  Mode   Limit                               Measured                      Run
-======================  =====  ==================================  ============================  ===============
-Spine inputs            func   input delay 0 to 450 ps             setup +304.6 ps at SS,        slice sign-off
-                                                                   hold +11.2 ps at FF
-``scan_in``             func   input delay 0 to 450 ps             +235.7 ps, +28.3 ps           slice sign-off
-Spine outputs           func   output delay 0 to 450 ps            +310.2 ps, +55.6 ps           slice sign-off
-``scan_out``            func   output delay 0 to 450 ps            +179.9 ps, +78.4 ps           slice sign-off
-Every input             shift  input delay 0 to 4.0 ns             +5,685.7 ps, +11.2 ps         slice sign-off
-Every output            shift  output delay 0 to 4.0 ns            +5,629.9 ps, +55.6 ps         slice sign-off
-Port registers          both   clock within 5% of the period of    12.4 ps at SS                 slice sign-off
+======================  =====  ==================================  ============================  =======================
+Spine inputs            func   input delay 0 to 450 ps             setup +320.1 ps at SS,        release sign-off
+                                                                   hold +8.1 ps at FF
+``scan_in``             func   input delay 0 to 450 ps             +277.0 ps, +19.6 ps           release sign-off
+Spine outputs           func   output delay 0 to 450 ps            +274.1 ps, +49.8 ps           release sign-off
+``scan_out``            func   output delay 0 to 450 ps            +230.6 ps, +63.2 ps           release sign-off
+Every input             shift  input delay 0 to 4.0 ns             +5,727.0 ps, +8.1 ps          release sign-off
+Every output            shift  output delay 0 to 4.0 ns            +5,680.6 ps, +49.8 ps         release sign-off
+Port registers          both   clock within 5% of the period of    19.5 ps at SS                 release sign-off
                                the mean arrival (50 ps in func)
-Clock latency           func   200 ps at most from the clock pin   176.6 to 176.7 ps in the      flat checks,
-                               to the mean of the registers and    top, 197.0 ps in the slice's  slice sign-off
-                               SRAM clock pins, SS, in every       own run
+Clock latency           func   200 ps at most from the clock pin   180.7 ps in each placement    release flat checks,
+                               to the mean of the registers and    in the top, 206.9 ps in the   release sign-off
+                               SRAM clock pins, SS, in every       slice's own run
                                placement
-Latency spread          func   under 25 ps between the four        0.1 ps                        flat checks
+Latency spread          func   under 25 ps between the four        0.0 ps                        release flat checks
                                placements, R0 and MY both present
-Skew inside             func   40 ps at SS over the registers      28.8 ps, 29.9 ps in the top   slice route,
-                               and SRAM clock pins                                               flat checks
-SRAM clock lead         func   SRAM clock pins 0 to 10 ps ahead    4.7 ps at SS (channels 3.2    slice route
-                               of the register mean at SS          to 6.0 ps), 2.9 ps at FF
-IR drop share           both   1.5% per rail from the M6 supply    0.40% (2.8 mV)                slice sign-off
-                               pins, half of the 3% limit
-Signal layers           both   M1 to M6                            no net above M6               slice sign-off
-Supply pins             both   ``VDD`` and ``VSS`` on M6 only,     22 straps of each net on M6   slice sign-off
+Skew inside             func   40 ps at SS over the registers      37.7 ps, 35.0 ps in the top   release slice flow,
+                               and SRAM clock pins                                               release flat checks
+SRAM clock lead         func   SRAM clock pins 0 to 22 ps ahead    20.2 ps at SS (channels 18.9  release slice flow
+                               of the register mean at SS, aimed   to 21.3 ps), 17.0 ps at FF
+                               at 15 ps
+IR drop share           both   1.5% per rail from the M6 supply    0.32% VDD, 0.36% VSS          release sign-off
+                               pins, half of the 3% limit          (2.5 mV)
+Signal layers           both   M1 to M6                            no net above M6               release sign-off
+Supply pins             both   ``VDD`` and ``VSS`` on M6 only,     22 straps of each net on M6   release sign-off
                                0.288 um straps at 5.4 um pitch
-Signal pins             both   M4, all on the spine edge, ``clk``  298 pins on M4, ``clk``       slice abstract
+Signal pins             both   M4, all on the spine edge, ``clk``  298 pins on M4, ``clk``       release abstract
                                within 1 um of its middle           0.02 um from the middle
-Slice orientation       both   R0 west of the spine, MY east,      two R0, two MY, as required   routed top
+Slice orientation       both   R0 west of the spine, MY east,      two R0, two MY, as required   release flat checks
                                never rotated by 90 degrees
-Macro orientation       both   MY R0 MY R0 MY west to east with    as required                   routed slice
+Macro orientation       both   MY R0 MY R0 MY west to east with    as required                   release slice flow
                                the slice drawn R0, mirrored only
-======================  =====  ==================================  ============================  ===============
+======================  =====  ==================================  ============================  =======================
 
 Slack is the worst of a group, at SS for setup and at FF for hold, read from
 the timing tables of the sign-off run. The skew inside a slice and the SRAM
@@ -761,14 +762,16 @@ no check judges either final figure against its limit. The IR drop limit is
 shared out because the drops of the two levels add, and the top's share is
 the other 1.5%, from its M9 pins.
 
-The runs are these. *Slice sign-off* is the whole sign-off run of the routed
-slice with 13 resident words, and *slice route* is the run record of the
-slice's clock tree, routing and first sign-off. *Flat checks* are the
-project's flat checks (``make check-flat``) on the netlists and parasitics of
-that sign-off run and of the second routed top. The *slice abstract* is its
-hand-off LEF, the *routed slice* its final database and the *routed top* the
-assembled top's GDS. When a later run replaces a figure, change its Measured
-and Run entries only.
+The runs are these. The *release run* is ``make signoff`` with the release
+bars on commit 1eb146d (*Seiad-HIZ*, section Release 1.0), which rebuilds
+both levels, signs each off and then runs the project's own checks.
+*Release sign-off* is its sign-off run of the slice, and the *release slice
+flow* is the slice's layout flow in it, at the final stage on extracted
+parasitics. The *release flat checks* are its flat checks
+(``make check-flat``) on the netlists and parasitics of both levels'
+sign-off runs and on the top's DEF, and the *release abstract* is the
+slice's hand-off LEF from it. When a later run replaces a figure, change its
+Measured and Run entries only.
 
 Floorplan
 ---------
