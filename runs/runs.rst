@@ -39,6 +39,9 @@ hiz         960f4b3    sign-off        +39.5 ps     0     +7.5 ps  none         
 hiz_slice   26b4864    sign-off        +35.7 ps     0     +8.1 ps  none         0             4,222.9     ``signoff.rst``
 hiz         26b4864    sign-off        +45.7 ps     0     +10.0    none         0             4,504.7     ``signoff.rst``
                                                           ps
+hiz_slice   1eb146d    release         +35.7 ps     0     +8.1 ps  none         0             4,222.9     ``signoff.rst``
+hiz         1eb146d    release         +45.7 ps     0     +10.0    none         0             4,504.7     ``signoff.rst``
+                                                          ps
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -54,8 +57,8 @@ checks failed; the second run was made after synthesis again. The flat checks
 latency of 176.7 ps in all four placements.
 
 For the runs of ``make signoff`` the Netlist column gives the commit. In the
-run on commit 26b4864 the flat checks (with the lock-up latches left out of
-the clock sinks) gave setup +31.3 ps at SS and hold +8.6 ps at FF across both
-levels, a flat skew of 35.2 ps at SS and 28.4 ps at FF, an insertion of
-449.9 ps at SS and 289.1 ps at FF, and a slice latency of 180.7 ps in all
-four placements.
+run on commit 26b4864, and again in the release run on commit 1eb146d, the
+flat checks (with the lock-up latches left out of the clock sinks) gave setup
++31.3 ps at SS and hold +8.6 ps at FF across both levels, a flat skew of
+35.2 ps at SS and 28.4 ps at FF, an insertion of 449.9 ps at SS and 289.1 ps
+at FF, and a slice latency of 180.7 ps in all four placements.

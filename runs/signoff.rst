@@ -147,3 +147,33 @@ The view is within 5 ps of the flat reading on every side. It reads output
 setup 4.6 ps pessimistic and output hold 1.7 ps optimistic, so a path out of a
 slice with less than about 2 ps of hold slack through the view needs a flat
 check.
+
+Release run on commit 1eb146d, 21 December, 15:59
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 1eb146d
+with an empty build folder. The commit holds the flow, RTL and constraints of
+commit 26b4864, the recorded figures of that run, the clock checks' sink list
+without the lock-up latches, and each slice counted at 32.1 mW in the top's
+power. The build took 4.5 minutes and the whole run 43, and every layout file
+(both GDS, DEF, SPEF, LEF and Liberty views) came out byte for byte as in the
+run on 26b4864:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz: SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: own checks 17 passed, 0 failed
+
+With the release bars nothing may be open, and both levels passed them. Only
+the top's power and IR drop moved against the recorded run, with the slices'
+power: 135.0 mW against 134.6 mW, and 1.351% against 1.347% on VDD. The
+top's single surviving mutant is the stuck ``start`` of slice 2's plane
+evaluator, as in every run of the day:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1454 s
+           note: survivor 13 (all): rtl/hiz_slice.sv:169: u_slice2.u_plane.start stuck at 1
