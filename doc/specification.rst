@@ -284,8 +284,16 @@ of cycle 8 (fill reads, readout reads and clear writes) have the macros first.
 A write-back takes the cycles that they leave free on its bank and on the
 state macro.
 
-A write-back reads the state word of its row, registers it, and then writes
-the depth word and the state word with the entry's 16 state bits merged in.
+A write-back writes its depth word in the first cycle that leaves its bank
+free. It reads the state word of its row in the first cycle that leaves the
+state macro free, registers it, and writes it back with the entry's 16 state
+bits merged in, at the earliest three cycles after the read. Only a fill from
+the macros to the same bank holds back the depth write, and every such fill
+also holds the state macro, so the depth write never comes after the state
+read. The slot retires in the cycle in which its state write issues. The
+assertion ``depth_before_state_write`` checks in every bench run that the
+depth write is done or issues in that cycle.
+
 The bank controller serializes every access to one state word, and only one
 write-back read-modify-write is open at a time. Two write-backs of words that
 share a state word therefore never overwrite each other's bits. A fill of a

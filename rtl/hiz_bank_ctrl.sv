@@ -52,7 +52,6 @@ module hiz_bank_ctrl
   logic                        depth_done;
   logic                        state_read_done;
   logic                        state_ready;
-  logic                        state_done;
   logic                        depth_issue;
   logic                        state_read_issue;
   logic                        state_write_wait;
@@ -172,16 +171,18 @@ module hiz_bank_ctrl
   assign depth_issue = oldest_valid && !depth_done
                     && !(fill_from_memory && head_bank == oldest_bank);
   assign state_read_issue = oldest_valid && !state_read_done && state_free;
-  assign state_write_wait = oldest_valid && state_ready && !state_done;
+  assign state_write_wait = oldest_valid && state_ready;
   assign state_write_issue = state_write_wait && state_free;
-  assign retire = oldest_valid && (depth_done || depth_issue) && (state_done || state_write_issue);
+
+  // Retire the slot when its state write issues. Its depth write issues no
+  // later than its state read, so it is done by then (depth_before_state_write).
+  assign retire = state_write_issue;
 
   always_ff @(posedge clk) begin
     if (reset || retire) begin
       depth_done <= 1'b0;
       state_read_done <= 1'b0;
       state_ready <= 1'b0;
-      state_done <= 1'b0;
     end else begin
       if (depth_issue) begin
         depth_done <= 1'b1;
@@ -191,9 +192,6 @@ module hiz_bank_ctrl
       end
       if (merge_now) begin
         state_ready <= 1'b1;
-      end
-      if (state_write_issue) begin
-        state_done <= 1'b1;
       end
     end
   end
@@ -443,5 +441,8 @@ module hiz_bank_ctrl
 
   one_copy_at_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     fill_issue |-> !(&slot_match));
+
+  depth_before_state_write: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+    state_write_issue |-> (depth_done || depth_issue));
 
 endmodule
