@@ -205,6 +205,14 @@ hiz_slice-hold-causes hiz-hold-causes: %-hold-causes: $(BUILD)/%/$(HOLD_STAGE).o
 	@$(call flow_env,$*) FLOW_INPUT=$< $(PNR_RUN) flow/hold_report.tcl 2>&1 | tee $(BUILD)/$*/logs/hold_causes_$(HOLD_STAGE).log \
 	  | grep -E '^(timing|hold):'
 
+# Each run of hold cells of a saved stage traced along its path, with the
+# launch and capture taps, the skew and the derates, summed by module, by
+# pair of taps and by pair of clock gates
+.PHONY: hiz_slice-hold-paths hiz-hold-paths
+hiz_slice-hold-paths hiz-hold-paths: %-hold-paths: $(BUILD)/%/$(HOLD_STAGE).odb
+	@$(call flow_env,$*) FLOW_INPUT=$< $(PNR_RUN) flow/hold_paths.tcl 2>&1 | tee $(BUILD)/$*/logs/hold_paths_$(HOLD_STAGE).log \
+	  | grep -E '^hold:'
+
 # Layout pictures
 IMAGE_WIDTH ?= 1200
 $(BUILD)/%/layout.png: $(BUILD)/%/3_place.def flow/image.tcl
