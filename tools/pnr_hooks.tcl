@@ -11,3 +11,9 @@ proc tool_cts_options {} {
 proc tool_tuning_extract_options {} {
   return {-for_timing -allow_connection_faults}
 }
+
+# Hold repair pads only the ends that miss the margin. By default it also
+# pads ends that meet it narrowly, to keep slack in hand.
+proc tool_hold_missed_options {} {
+  return {-hold_missed_only}
+}
