@@ -555,9 +555,13 @@ The clock trees are built per level and held to insertion-delay targets. The
 slice's clock pin sits at the middle of its spine edge. The top's trunk runs
 from the ``clk`` port at the south end of the spine to the die's centre, and
 splits there into equal branches to the four slice clock pins, which are then
-equally far from the split. The spine's flops take leaves balanced to the
-slices' registers. The ``apb_clk`` tree serves only the APB registers at the
-south end of the spine.
+equally far from the split. From the centre a single tap drives the tree of
+every top register and clock gate, so that any two top registers share their
+clock path down to that tap, and delay cells in front of it bring the middle
+of the top registers' arrivals to the slices' mean. A second tap, with delay
+cells of its own, clocks the primitive port's registers ahead of that mean
+(section Port registers). The ``apb_clk`` tree serves only the APB registers
+at the south end of the spine.
 
 ============================================================  ============================================
 Budget at SS with extracted parasitics                        Target
@@ -567,6 +571,8 @@ Slice clock pin to slice registers and SRAM clock pins, mean  200 ps, the same i
 Skew inside a slice, registers and SRAM clock pins together   40 ps
 Top ``clk`` port to each slice clock pin                      220 ps, the four within 10 ps
 Top registers                                                 within 20 ps of the slices' mean arrival
+Primitive port registers and queue entries, ahead of that     15 to 25 ps, aimed at 20 ps
+mean
 Slice port registers, ahead of the slice's register mean      10 to 20 ps, aimed at 15 ps
 SRAM clock pins, ahead of the slice's register mean           0 to 22 ps, aimed at 15 ps
 Spread of slice latency between the four placements           under 25 ps required, 10 ps planned
@@ -651,10 +657,28 @@ branch with the port registers, together with its clock gate. The slice's
 port queue slots stand above that bound at SS but take the lead at FF, so
 their inputs carry hold cells instead.
 
-The top clocks no port register ahead. A tap for the primitive port's gate
-beside the trunk was tried, but its delay cells came out differently on
-global routes and on extracted wires, and hold repair on the routes padded
-the port inputs and the queue behind them for a lead that did not last.
+At the top the registers of the primitive port take ``prim_data`` with no
+logic between, and the four queue entries take the port registers' outputs
+through one inverter. Their five clock gates hang on an early tap of their
+own, which is fed from the centre of the die beside the spine's tap and has
+its own delay cells. The tap is tuned so that these registers lead the
+slices' mean by 20 ps at SS (about 11 ps at FF), within 15 to 25 ps. Their
+hold check at the inputs then needs one hold cell an input instead of two.
+The triangle registers behind the queue's multiplexers stay on the spine's
+tap, because their own short paths into the walker cannot give up the lead.
+
+The lead is set for the last time on extracted wires in the top's ECO stage,
+right before the only hold repair of the top, so every hold cell is sized
+against the arrivals that the layout keeps. On global routes the top's
+arrivals spread some 10 ps wider than on the extracted wires, and hold cells
+sized there were found on paths that met hold without them.
+
+The budget above counts the port registers apart from the other top
+registers, whose arrivals stay within 20 ps of the slices' mean. In the flat
+skew the port registers' 25 ps take the place of the top registers' 20 ps,
+which gives 40 + 10 + 25 = 75 ps at the planned spread, within the 100 ps
+required. Sign-off holds the registers on port
+paths within 50 ps of the mean arrival at every corner.
 
 Scan chains and lock-up latches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

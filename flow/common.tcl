@@ -16,6 +16,9 @@ source flow/settings/route.tcl
 proc tool_cts_options {} {
   return {}
 }
+proc tool_hold_missed_options {} {
+  return {}
+}
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }
@@ -120,9 +123,9 @@ proc read_constraints {} {
 }
 
 # Repair hold with the kit's hold buffers as well
-proc repair_hold {margin} {
+proc repair_hold {margin {missed_only 0}} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}[expr {$missed_only ? [tool_hold_missed_options] : {}}]
   set_dont_use $::hold_cells
 }
 

@@ -93,9 +93,9 @@ proc clock_buffer {name master_name x y input_net} {
 }
 
 # Cells of the trunk, its delay cells and taps
-set hand_clock_patterns {clk_trunk_* clk_branch_* clk_row_* clk_pins_* clk_feed_* clk_leaf_south clk_leaf_north clk_pin_delay_* clk_leaf_delay_*
-  clk_early_*}
-set tap_names {clk_leaf_south clk_leaf_north clk_early_south clk_early_north}
+set hand_clock_patterns {clk_trunk_* clk_branch_* clk_row_* clk_pins_* clk_feed_* clk_port_line_* clk_leaf_spine clk_pin_delay_*
+  clk_leaf_delay_* clk_early_*}
+set tap_names {clk_leaf_spine clk_early_port}
 
 proc hand_clock_cells {} {
   set cells {}
@@ -281,8 +281,9 @@ proc trim_delay {prefix pin target measure arrival} {
 }
 
 # Set the delay cells in front of each row's pin buffer to the latency of
-# the slice pins, then those in front of each half's tap so that the middle
-# of the half's earliest and latest register comes to the slices' mean
+# the slice pins, then those in front of the spine's tap so that the middle
+# of its earliest and latest register comes to the slices' mean, and those in
+# front of the port's early tap so that its registers lead that mean
 proc tune_clock_delays {} {
   set pin_arrivals {}
   foreach side {south north} {
@@ -292,20 +293,14 @@ proc tune_clock_delays {} {
   }
 
   set slice_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $::slice_latency}]
-  foreach side {south north} {
-    set tap [[block] findInst clk_leaf_$side]
-    set half_pins [sinks_below [[$tap findITerm Y] getNet]]
-    tune_delay clk_leaf_delay_$side [$tap findITerm A] $slice_mean [list middle_arrival $half_pins]
-  }
+  set tap [[block] findInst clk_leaf_spine]
+  set spine_pins [sinks_below [[$tap findITerm Y] getNet]]
+  tune_delay clk_leaf_delay_spine [$tap findITerm A] $slice_mean [list middle_arrival $spine_pins]
 
-  # Bring the mean of each early tap's port registers to their lead ahead of the slices' mean
-  foreach side {south north} {
-    set tap [[block] findInst clk_early_$side]
-    if {$tap eq "NULL"} {
-      continue
-    }
+  set tap [[block] findInst clk_early_port]
+  if {$tap ne "NULL"} {
     set port_pins [sinks_below [[$tap findITerm Y] getNet]]
-    tune_delay clk_early_delay_$side [$tap findITerm A] [expr {$slice_mean - $::port_branch_lead_aim}] [list mean_arrival $port_pins]
+    tune_delay clk_early_delay_port [$tap findITerm A] [expr {$slice_mean - $::port_branch_lead_aim}] [list mean_arrival $port_pins]
   }
 }
 
@@ -344,4 +339,58 @@ proc mean_arrival {pins} {
     set total [expr {$total + [rise_arrival $pin]}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+# Registers whose D input a register's output reaches through buffers and
+# inverters alone
+proc wire_followers {registers} {
+  set followers {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        lappend followers {*}[wire_loads [$iterm getNet] 0]
+      }
+    }
+  }
+  return [lsort -unique $followers]
+}
+
+proc wire_loads {net depth} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend loads $inst
+    } elseif {$depth < 4 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[wire_loads [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Clock pins that move a list of registers: a gated register's gate, or the
+# register itself where no gate stands above it
+proc moving_clock_pins {registers} {
+  set pins [dict create]
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    set gate [clock_gate_above $clock_pin]
+    if {$gate eq ""} {
+      error "cts: no clock gate or port above [$inst getName]"
+    }
+    set gate_inst [[block] findInst $gate]
+    if {$gate_inst ne "NULL"} {
+      set clock_pin [$gate_inst findITerm CLK]
+    }
+    dict set pins [iterm_name $clock_pin] $clock_pin
+  }
+  return [dict values $pins]
 }

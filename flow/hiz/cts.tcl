@@ -11,8 +11,17 @@ source flow/scan_cells.tcl
 source flow/clock_tree.tcl
 load_stage {SS FF} placement
 
-# Find the port registers, which take an early tap of their own
-set early_pins [lmap iterm [port_register_pins $port_branch_ports $port_branch_slack $port_branch_follow_slack] {iterm_name $iterm}]
+# Find the primitive port's registers and the registers that their outputs
+# reach over wires, buffers and inverters alone. Their clock gates take an
+# early tap of their own.
+set port_registers {}
+if {[llength $port_branch_ports] > 0} {
+  set port_registers [short_path_registers [get_ports $port_branch_ports] $port_branch_slack]
+}
+set followers [wire_followers $port_registers]
+set early_pins [lmap iterm [moving_clock_pins [concat $port_registers $followers]] {iterm_name $iterm}]
+puts [format "cts: %d port registers and %d registers on wires after them, under %d clock pins" \
+        [llength $port_registers] [llength $followers] [llength $early_pins]]
 set lockups [detach_lockup_latches]
 
 # Move the pins that the supply straps crowd
@@ -29,25 +38,21 @@ set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set clock_net [$clock_port getNet]
 puts [format "cts: die middle (%.3f, %.3f), clk port at x %.3f" $center_x $center_y $port_x]
 
-# Take every sink off the port's net, the slice pins by row and the spine's
-# sinks by half, with the port registers apart
+# Take every sink off the port's net: the slice pins by row, the port
+# registers' gates apart, and every other sink of the spine
 set pin_rows [dict create]
-set spine_sinks [dict create south {} north {}]
-set early_sinks [dict create south {} north {}]
+set spine_sinks {}
+set early_sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "hiz_slice"} {
     set box [$iterm getBBox]
     set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     dict lappend pin_rows [format %.3f $pin_y] $iterm
+  } elseif {[iterm_name $iterm] in $early_pins} {
+    lappend early_sinks $iterm
   } else {
-    set inst_y [microns [lindex [$inst getLocation] 1]]
-    set side [expr {$inst_y < $center_y ? "south" : "north"}]
-    if {[iterm_name $iterm] in $early_pins} {
-      dict lappend early_sinks $side $iterm
-    } else {
-      dict lappend spine_sinks $side $iterm
-    }
+    lappend spine_sinks $iterm
   }
   $iterm disconnect
 }
@@ -81,29 +86,33 @@ foreach row [lsort -real [dict keys $pin_rows]] {
   foreach iterm [dict get $pin_rows $row] {
     $iterm connect $pin_net
   }
+}
 
-  # Tap for the spine's own half beside the pin buffer, fed from the middle
-  # of the die by a buffer of its own. That leaves room for delay cells in
-  # front of the tap, whose tuning then never routes the branch to the slice
-  # pins again.
-  set feed_net [clock_buffer clk_feed_$side $trunk_cell $center_x [expr {$center_y + ($row < $center_y ? -1.0 : 1.0)}] $center_net]
-  set leaf_net [clock_buffer clk_leaf_$side $tap_cell $center_x [expr {$row - 0.3}] $feed_net]
-  foreach iterm [dict get $spine_sinks $side] {
-    $iterm connect $leaf_net
-  }
-  puts [format "cts: %s half: %d spine sinks, slice pins at y %.3f" $side [llength [dict get $spine_sinks $side]] $row]
+# One tap for every other sink of the spine, at the middle of the die, fed
+# from there by a buffer of its own that leaves room for the delay cells in
+# front of the tap. Registers that exchange short paths then share the clock
+# path down to the tap, where halves of the spine on taps of their own shared
+# it only to the middle, and 5% of the two halves' own latency at FF stood in
+# every hold check between them.
+set feed_net [clock_buffer clk_feed_spine $trunk_cell $center_x [expr {$center_y + 1.0}] $center_net]
+set leaf_net [clock_buffer clk_leaf_spine $tap_cell $center_x [expr {$center_y + 2.0}] $feed_net]
+foreach iterm $spine_sinks {
+  $iterm connect $leaf_net
+}
+puts [format "cts: spine: %d sinks on one tap at the middle of the die" [llength $spine_sinks]]
 
-  # Early tap for the half's port registers beside them, on the same feed,
-  # so that delay cells in front of it set their lead alone
-  set sinks [dict get $early_sinks $side]
-  if {[llength $sinks] > 0} {
-    lassign [centre [lmap iterm $sinks {pin_location $iterm}]] early_x early_y
-    set early_net [clock_buffer clk_early_$side $tap_cell $early_x $early_y $feed_net]
-    foreach iterm $sinks {
-      $iterm connect $early_net
-    }
-    puts [format "cts: %s half: %d port register sinks on an early tap" $side [llength $sinks]]
+# Early tap of the primitive port's registers and the queue entries behind
+# them, beside their gates, fed from the middle of the die, so that its delay
+# cells set their lead alone
+if {[llength $early_sinks] > 0} {
+  lassign [centre [lmap iterm $early_sinks {pin_location $iterm}]] early_x early_y
+  set port_feed_net [clock_buffer clk_feed_port $trunk_cell $center_x [expr {$center_y - 1.0}] $center_net]
+  set port_line_net [buffer_line clk_port_line $port_feed_net $center_x $center_y $early_x $early_y $trunk_step $trunk_cell]
+  set early_net [clock_buffer clk_early_port $tap_cell $early_x $early_y $port_line_net]
+  foreach iterm $early_sinks {
+    $iterm connect $early_net
   }
+  puts [format "cts: port: %d sinks on an early tap at (%.1f, %.1f)" [llength $early_sinks] $early_x $early_y]
 }
 puts "cts: trunk of [llength $trunk_cells] buffers"
 
@@ -111,7 +120,7 @@ puts "cts: trunk of [llength $trunk_cells] buffers"
 create_ndr -name $trunk_rule -spacing *2
 foreach inst $trunk_cells {
   set net_name [[[$inst findITerm Y] getNet] getName]
-  if {[regexp {^clk_(trunk|branch|row|pins)} $net_name]} {
+  if {[regexp {^clk_(trunk|branch|row|pins|port_line)} $net_name]} {
     assign_ndr -ndr $trunk_rule -net $net_name
   }
 }
@@ -126,7 +135,7 @@ foreach gate [instances_of ICGx1_ASAP7_75t_R] {
 set clock_max_skew $leaf_max_skew
 clock_tree_synthesis -clk_nets $gated_nets {*}[tool_cts_options]
 set leaf_nets {}
-foreach tap {clk_leaf_south clk_leaf_north clk_early_south clk_early_north} {
+foreach tap $tap_names {
   set inst [[block] findInst $tap]
   if {$inst ne "NULL"} {
     lappend leaf_nets [[[$inst findITerm Y] getNet] getName]
@@ -151,9 +160,9 @@ tune_clock_delays
 hold_hand_clock 1
 report_clock_figures tuned [clock_figures]
 
-# Repair setup at SS, then legalize the new cells. Hold waits for the global
-# routes, because the placement's wire estimate puts the clock arrivals some
-# 10% off and hold cells set by it would be wasted.
+# Repair setup at SS, then legalize the new cells. Hold waits for the
+# extracted wires of the ECO, because the wire estimates put the clock
+# arrivals some 10% off and hold cells set by them would be wasted.
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

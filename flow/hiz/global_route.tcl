@@ -30,10 +30,12 @@ global_route -end_incremental
 hold_hand_clock 1
 estimate_clock_wires
 
-# Repair setup at SS and hold at both corners, then route the changed nets again
+# Repair setup at SS, then route the changed nets again. Hold waits for the
+# extracted wires of the ECO, because the clock arrivals on global routes
+# spread some 10 ps wider than on the extracted wires, and hold cells set by
+# them stood on paths that met hold without them.
 global_route -start_incremental
 repair_timing -setup -setup_margin $top_route_setup_margin
-repair_hold $top_route_hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement

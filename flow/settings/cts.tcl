@@ -45,18 +45,16 @@ set sram_branch_trim_band {10.0 20.0}
 # skew to 44 ps, over its budget of 40 ps, and 15 ps kept it at 38 ps with
 # fewer hold cells.
 #
-# The top clocks no port register ahead. Its early tap for the primitive
-# port's gate took the port registers 19 ps ahead, but the tap's delay cells
-# came out two cells apart between global routes and extraction, so hold
-# repair on the routes padded the port inputs and the queue entries behind
-# them for a lead that the ECO then took back. The top ended with 3,315 hold
-# cells with the tap and 2,185 without it.
+# At the top the primitive port's registers, and the queue entries that take
+# their outputs over plain wires, hang with their gates on an early tap of
+# their own. Their lead is tuned for the last time on extracted wires, just
+# before hold repair, which runs only then.
 switch $level {
   hiz_slice {
     set port_branch_ports {desc_* rst_n slice_index*}
   }
   hiz {
-    set port_branch_ports {}
+    set port_branch_ports {prim_valid prim_data*}
   }
 }
 set port_branch_slack 50.0

@@ -34,3 +34,11 @@ set max_delay_cells 12
 
 # Repair after the tree
 set setup_margin 0.0
+
+# Early tap of the primitive port. Its registers take the inputs with no
+# logic between, and the queue entries take the port registers' outputs over
+# an inverter, so both hang on the tap with their gates. A lead of 15 ps at SS
+# left two hold cells on most inputs, 20 ps one. With 25 ps the triangle
+# registers behind the queue took 165 hold cells, against 21 with 20 ps, and
+# put on the early tap as well, they passed 330 on to the walker's inputs.
+set port_branch_lead_aim 20.0

@@ -6,8 +6,27 @@ set pin_clearance 0.1
 
 # Repair on the routes and in the ECO aims at 10 ps of setup margin. With no
 # margin the raster walker's adder paths ended with 12 ps of setup slack at
-# SS. Hold repair aims at none, since the constraints' 10 ps of hold
-# uncertainty already stands in the slack, and 5 ps more took 330 more hold
-# cells.
+# SS.
 set top_route_setup_margin 10.0
-set top_route_hold_margin 0.0
+
+# The ECO's setup repair on extracted wires aims further. With 10 ps the
+# walker's adder paths into quad_full kept 33 ps, and sign-off, which read
+# about 8 ps more than the flow at this level, then stands below its 45.7 ps
+# of release 1.0.
+set top_eco_setup_margin 45.0
+
+# An SLVT logic cell whose output has this much setup slack at SS goes back
+# to LVT, which takes at most some 10 ps more a cell
+set slvt_swap_slack 100.0
+
+# Hold is repaired once, in the ECO on extracted wires, and only where a path
+# misses the margin. The rerouting and the fill after it took about 2 ps, so
+# 12 ps leave some 10 ps at the final stage, as at release 1.0.
+set top_eco_hold_margin 12.0
+
+# An input's loads that miss hold by more than the need bound go behind a
+# buffer of their own where another load of the input has less setup slack
+# than the setup bound
+set split_need_bound 10.0
+set split_setup_bound 150.0
+set hold_branch_cell BUFx2_ASAP7_75t_R
