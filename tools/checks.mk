@@ -225,9 +225,9 @@ check-flat-bad: $(CHECK_DIR)/cases/slice_slow_clock.spef
 # synthesized netlist, with the reference built from those files.
 FROZEN_REV ?= a268503
 
-FROZEN_CHECKS := $(foreach level,$(SYNTH_LEVELS),eqcheck-$(level)-frozen)
+FROZEN_CHECKS := $(foreach level,$(SYNTH_LEVELS),equivalence-$(level)-frozen)
 .PHONY: $(FROZEN_CHECKS)
-$(FROZEN_CHECKS): eqcheck-%-frozen: $(BUILD)/%/synth/1_synth.v
+$(FROZEN_CHECKS): equivalence-%-frozen: $(BUILD)/%/synth/1_synth.v
 	@echo "eqcheck: $* synthesized netlist against its RTL at $(FROZEN_REV)"
 	rm -rf $(BUILD)/$*/synth/frozen_eq
 	mkdir -p $(BUILD)/$*/synth/frozen_eq/in $(BUILD)/$*/synth/frozen_eq/rtl

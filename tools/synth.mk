@@ -55,7 +55,7 @@ synth_libs = $(call flavour_libs,$(SYNTH_VT)) $(call sequential_libs,R) $($(1)_M
 flow_libs = $(call flavour_libs,R L SL) $(call sequential_libs,R L SL) $($(1)_MACRO_LIBS)
 synth_settings = $(1) $(SYNTH_VT) $($(1)_RESETS) $($(1)_BLACKBOX)
 
-.PHONY: synth eqcheck-synth eqcheck-flow FORCE
+.PHONY: synth equivalence-synth equivalence-flow FORCE
 .PRECIOUS: $(BUILD)/%/synth/inputs.sha $(BUILD)/%/synth/1_synth.v $(BUILD)/%/synth/eq/passed $(BUILD)/%/synth/flow_eq/passed
 FORCE:
 
@@ -63,16 +63,16 @@ synth: $(foreach level,$(SYNTH_LEVELS),synth-$(level))
 synth-%: $(BUILD)/%/synth/1_synth.v
 	@echo "synth: $* is up to date"
 
-eqcheck-synth: $(foreach level,$(SYNTH_LEVELS),eqcheck-$(level)-synth)
-eqcheck-flow: $(foreach level,$(SYNTH_LEVELS),eqcheck-$(level)-flow)
-eqcheck-%-synth: $(BUILD)/%/synth/eq/passed
+equivalence-synth: $(foreach level,$(SYNTH_LEVELS),equivalence-$(level)-synth)
+equivalence-flow: $(foreach level,$(SYNTH_LEVELS),equivalence-$(level)-flow)
+equivalence-%-synth: $(BUILD)/%/synth/eq/passed
 	@echo "eqcheck: the synthesized $* equals its RTL"
-eqcheck-%-flow: $(BUILD)/%/synth/flow_eq/passed
+equivalence-%-flow: $(BUILD)/%/synth/flow_eq/passed
 	@echo "eqcheck: the $* netlist of the layout flow equals its RTL"
 
 # Landing checks place the slice alone, so they prove its placed netlist
 .PHONY: ci-equivalence
-ci-equivalence: eqcheck-hiz_slice-flow
+ci-equivalence: equivalence-hiz_slice-flow
 
 # Stamp the inputs by content
 # The stamp is rewritten only when the hash changes, so a touched file or a
