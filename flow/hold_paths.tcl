@@ -136,12 +136,14 @@ dict for {head cells} $runs {
   lappend rows [list $cause $module [llength $cells] $slack $padding \
                   [expr {$capture_mid - $launch_mid}] \
                   [expr {($capture_late - $capture_mid) + ($launch_mid - $launch_early) + $crpr}] \
-                  $margin $launch_tap $capture_tap $launch_gate $capture_gate $launch_depth $capture_depth $start $end $worst_scene]
+                  $margin $launch_tap $capture_tap $launch_gate $capture_gate $launch_depth $capture_depth $start $end $worst_scene \
+                  [expr {$launch_clock ne "" && $launch_clock ne "NULL" ? [clock_leaf_above $launch_clock] : "-"}] \
+                  [expr {$capture_clock ne "" && $capture_clock ne "NULL" ? [clock_leaf_above $capture_clock] : "-"}]]
 }
 
 # Write every run, then sums by module and by the pair of taps
 set handle [open $::report_dir/${stage}_hold_paths.txt w]
-puts $handle "$::level hold cell runs at FF, extracted: cause module cells slack padding skew derate hold_margin launch_tap capture_tap launch_gate capture_gate launch_depth capture_depth start end"
+puts $handle "$::level hold cell runs at FF, extracted: cause module cells slack padding skew derate hold_margin launch_tap capture_tap launch_gate capture_gate launch_depth capture_depth start end scene launch_leaf capture_leaf"
 foreach row $rows {
   puts $handle [join [lmap value $row {expr {[string is double -strict $value] && ![string is integer -strict $value] ? [format %.1f $value] : $value}}] " "]
 }
