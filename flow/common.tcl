@@ -129,6 +129,47 @@ proc repair_hold {margin {missed_only 0}} {
   set_dont_use $::hold_cells
 }
 
+# Swap SLVT logic cells to their LVT twins, one at a time, where the setup
+# slack at the cell's output stays above a bound. Clock cells and cells that
+# the flow holds stay as they are. The twins have the same footprint and pins,
+# so the routing stays.
+proc swap_slvt_by_slack {slack_bound} {
+  set candidates {}
+  foreach inst [[block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $master_name -> base] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [[$output getNet] getSigType] ne "SIGNAL" || [[$output getNet] isDoNotTouch]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    lappend candidates [list $inst $twin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]]
+  }
+
+  set swapped 0
+  foreach candidate $candidates {
+    lassign $candidate inst twin pin
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack < $slack_bound} {
+      continue
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts "eco: [llength $candidates] SLVT logic cells, $swapped swapped to LVT with over $slack_bound ps of setup slack"
+  return $swapped
+}
+
 proc set_wire_values {} {
   source $::platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance $::m8_resistance

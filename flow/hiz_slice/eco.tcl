@@ -19,6 +19,16 @@ proc route_changes {} {
   update_parasitics extracted
 }
 
+# Repair slew on the scan enable tree. The functional constraints hold scan_en
+# at 0, so the timer sees no slew on its nets until the case is lifted, while
+# sign-off checks it in both modes.
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+route_changes
+report_stage_timing 6_1_eco_scan_enable "after the scan enable repair, extracted parasitics at SS and FF"
+
 # Each round trims the SRAM branch to the extracted register mean and
 # repairs what the extraction shows, until nothing is left to do
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -54,5 +64,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 if {$round == 1} {
   puts "eco: nothing to repair"
 }
+
+# Put logic cells with ample setup slack back from SLVT to LVT. Setup repair
+# after a placement that missed by 720 ps left 9% of the cells SLVT.
+swap_slvt_by_slack $slvt_swap_slack
+report_stage_timing 6_1_eco "after the SLVT cells with ample slack went to LVT, extracted parasitics at SS and FF"
 
 save_stage

@@ -104,6 +104,19 @@ foreach inst [concat $depth_macros $state_macros] {
           [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
+# Keep global placement out of the mouth of each pin channel, where the nets
+# of both macros turn out of the channel. Cells placed there left the rows
+# below the mouth a track short of routes. The blockage is soft, so the tree
+# and the repairs may still put cells there.
+set mouth_depth 10.0
+foreach {west east} $depth_macros {
+  set mouth_top [microns [[$west getBBox] yMin]]
+  set region [list [microns [[$west getBBox] xMax]] [expr {$mouth_top - $mouth_depth}] \
+                [microns [[$east getBBox] xMin]] $mouth_top]
+  create_blockage -region $region -soft
+  puts [format "floorplan: channel mouth (%.3f, %.3f) to (%.3f, %.3f) kept free in global placement" {*}$region]
+}
+
 # Clock pin at the middle of the east edge, every other port on the same edge
 set die [[block] getDieArea]
 set east [microns [$die xMax]]

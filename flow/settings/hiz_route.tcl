@@ -15,10 +15,6 @@ set top_route_setup_margin 10.0
 # of release 1.0.
 set top_eco_setup_margin 45.0
 
-# An SLVT logic cell whose output has this much setup slack at SS goes back
-# to LVT, which takes at most some 10 ps more a cell
-set slvt_swap_slack 100.0
-
 # Hold is repaired once, in the ECO on extracted wires, and only where a path
 # misses the margin. The rerouting and the fill after it took about 2 ps, so
 # 12 ps leave some 10 ps at the final stage, as at release 1.0.

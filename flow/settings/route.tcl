@@ -28,9 +28,13 @@ set m9_resistance 8.9e-3
 # detailed routing can fill, and with 35% kept on M3 and 15% on M5 one to
 # seven edges there stayed a track over on those two layers whatever the
 # clock tree and the scan order, so the slice keeps 30% and 10% there.
+# With the channel mouths kept free in placement, M3 in the read-data half of
+# the channels and M4 beside the M5 straps, whose via stacks take M4 tracks at
+# every rail, still stood a track over in five routes of eight, so the slice
+# keeps 25% of M3 and 10% of M4.
 set route_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.15}
 if {$level eq "hiz_slice"} {
-  set route_adjustments {M2 0.45 M3 0.30 M4 0.15 M5 0.10 M6 0.15}
+  set route_adjustments {M2 0.45 M3 0.25 M4 0.10 M5 0.10 M6 0.15}
 }
 if {$level eq "hiz"} {
   lappend route_adjustments M7 0.15
@@ -58,3 +62,8 @@ set eco_setup_margin 2.0
 set eco_hold_margin 3.0
 set eco_hold_margin_floor 1.0
 set eco_rounds 3
+
+# After the last repair, an SLVT logic cell whose output has this much setup
+# slack at SS goes back to LVT, which takes at most some 10 ps more a cell.
+# At the top 60 ps left the worst setup slack within 0.5 ps of 100 ps.
+set slvt_swap_slack 60.0
