@@ -37,17 +37,18 @@ global_route -start_incremental
 tune_clock_delays
 hold_hand_clock 1
 
+# Put logic cells with ample setup slack back from SLVT to LVT first, so that
+# setup repair mends what the swaps cost. The hold cells that the spine no
+# longer needs were RVT, so without them the share of SLVT cells rose above
+# release 1.0's.
+swap_slvt_by_slack $slvt_swap_slack
+
 # Repair what the extracted wires show, then route the changes. This is the
 # level's only hold repair, so the clock arrivals that it times with are
 # those that the delay cells were just tuned to, and nothing moves them later.
 repair_timing -setup -setup_margin $top_eco_setup_margin
 split_input_hold_loads $top_eco_hold_margin $split_need_bound $split_setup_bound
 repair_hold $top_eco_hold_margin 1
-
-# Put logic cells with ample setup slack back from SLVT to LVT. The hold cells
-# that the spine no longer needs were RVT, so without them the share of SLVT
-# cells rose above release 1.0's.
-swap_slvt_by_slack $slvt_swap_slack
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $drc_report -verbose 1

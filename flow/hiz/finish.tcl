@@ -44,6 +44,13 @@ puts "route: [router_violations $drc_report] markers in the final check of the r
 
 # Report the final clock figures and timing with extracted parasitics
 update_parasitics extracted
+
+# Read the constraints again on the extracted wires, since the port budgets
+# take their reference register from the clock arrivals. Read at load time
+# with no wires, they took another register, and the final report showed
+# 7 ps less hold at the primitive port than the ECO.
+read_constraints
+update_parasitics extracted
 write_clock_figures 6_final "final, extracted wires"
 report_stage_timing 6_final "final, extracted parasitics at SS and FF"
 report_hold_causes 6_final

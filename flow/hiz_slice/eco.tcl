@@ -55,7 +55,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold_misses} {
-    repair_hold $eco_hold_margin
+    repair_hold $eco_hold_margin 1
   }
   route_changes
   report_clock_tree "eco round $round" clk {SS FF}

@@ -41,6 +41,12 @@ puts "route: $markers markers in the final check of the routing"
 
 # Report the final timing with extracted parasitics
 update_parasitics extracted
+
+# Read the constraints again on the extracted wires, since the port budgets
+# take their reference register from the clock arrivals, and read at load
+# time with no wires they can take another register than sign-off.
+read_constraints
+update_parasitics extracted
 report_clock_tree final clk {SS FF}
 report_stage_timing 6_final "final, extracted parasitics at SS and FF"
 report_hold_causes 6_final

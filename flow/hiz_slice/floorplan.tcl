@@ -92,6 +92,11 @@ set rows [core_rows 0.0]
 build_outline $rows
 set taps [tap_area]
 set rows [core_rows $taps]
+if {$rows > $frozen_rows} {
+  error "floorplan: the cells need $rows rows, more than the $frozen_rows of the frozen outline"
+}
+puts "floorplan: the cells need $rows rows, the frozen outline has $frozen_rows"
+set rows $frozen_rows
 remove_taps
 build_outline $rows
 puts [format "floorplan: core %.3f x %.3f um, %d rows, taps %.1f um2" \

@@ -18,7 +18,7 @@ report_stage_timing 5_1_global_route_before "after global routing, before repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_hold $route_hold_margin
+repair_hold $route_hold_margin 1
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt

@@ -69,6 +69,4 @@ set cts_setup_margin 10.0
 
 # Hold repair at SS and FF. The margin covers the difference between estimated
 # and extracted wires, and the 10% derate of the SRAMs' typical-only hold check.
-# With the channel mouths kept free in placement, 8 ps left 6.5 ps of hold at
-# the final stage and 1,157 hold cells, 6 ps left 5.7 ps and 1,143 cells.
-set hold_margin 6.0
+set hold_margin 8.0

@@ -36,6 +36,11 @@ switch $level {
 
     # Least height of free rows below the macro row
     set min_logic_height 10.0
+
+    # The outline was frozen with the RTL at 434 rows, which the top and the
+    # slice's abstract take as given. A later netlist that needs fewer rows
+    # keeps them, and one that needs more stops the floorplan.
+    set frozen_rows 434
   }
   hiz {
     # The spine takes the width that its cells need at the slices' utilization,

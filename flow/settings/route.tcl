@@ -34,7 +34,7 @@ set m9_resistance 8.9e-3
 # keeps 25% of M3 and 10% of M4.
 set route_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.15}
 if {$level eq "hiz_slice"} {
-  set route_adjustments {M2 0.45 M3 0.25 M4 0.10 M5 0.10 M6 0.15}
+  set route_adjustments {M2 0.45 M3 0.20 M4 0.10 M5 0.10 M6 0.15}
 }
 if {$level eq "hiz"} {
   lappend route_adjustments M7 0.15
