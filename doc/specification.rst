@@ -614,7 +614,11 @@ at every corner, which sign-off derates by 10% to 55 ps because the view is
 typical-only. With 10 ps of hold uncertainty and a bank register's
 clock-to-output of 37 to 54 ps at FF, no lead that the skew budget allows
 meets hold alone, so delay cells make up the rest. The 15 ps keep the SRAM
-clock pins inside the spread of the slice's registers.
+clock pins inside the spread of the slice's registers. The branch is tuned
+when the tree is built, again before hold repair on the same placement
+estimates, and once more on extracted wires if it has left its band of 10 to
+20 ps. Hold repair thus sizes the delay cells at the SRAM inputs for a lead
+near the one that the layout keeps.
 
 Hold at the 626 SRAM inputs of each slice is met instead by delay cells in the
 pin channels. Each depth macro has 138 inputs (8 address, 128 data, write and
@@ -819,7 +823,11 @@ sequencer and its buffer at the north end.
 
 In a slice, drawn R0 with its spine edge east, the four depth macros stand in
 a row along the north edge as two facing pairs. Each pair shares a pin channel
-of about 10 um that holds its bank registers and hold delay cells. The state
+of about 10 um that holds its bank registers and hold delay cells. Global
+placement leaves the 10 um below each channel's mouth free, because the nets
+of both macros turn out of the channel there and cells in that band left its
+rows a routing track short. The clock tree and the repairs may still place
+cells there. The state
 macro stands at the east end of the row with its pins facing east. The logic
 lies between the macro row and the south and east edges, with the port
 registers along the east edge. Macro pins are on M4 at one side edge, so the
@@ -839,8 +847,10 @@ Die                        about 246 x 232 um               2 x 108 + 30 wide, 2
 =========================  ===============================  =============================================
 
 The slice outline is derived again after the first synthesis as the
-standard-cell area over 0.56 plus the macro area. The slices abut or keep a
-plain channel of at most 10 um.
+standard-cell area over 0.56 plus the macro area. It was frozen with the RTL
+at 434 rows, a core of 114.264 x 117.180 um, and a later netlist keeps that
+outline as long as its cells fit at 56%. The slices abut or keep a plain
+channel of at most 10 um.
 
 The south end carries 471 pins: 386 of the primitive port, 81 of APB, and the
 two clocks and two resets. The north end carries the 131 readout pins, the two

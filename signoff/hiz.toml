@@ -72,11 +72,11 @@ stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after placement"
 
 # Activity for power from the sustained workload. Each slice draws the power
-# of its own sign-off run on the same workload (32.10 mW at TT, its SRAMs
+# of its own sign-off run on the same workload (32.09 mW at TT, its SRAMs
 # included) through the top's grid, so the top's IR drop from its M9 pins
 # counts it too.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-macro_mw = { hiz_slice = 32.1 }
+macro_mw = { hiz_slice = 32.09 }
