@@ -6,7 +6,12 @@ had only the requirements and the plan. One pass worked through ordinary
 operation, one through limits and mode changes, and one through the budgets.
 Every finding came with a worked failing case, and the fix is now part of
 *Seiad-HIZ specification* and *Seiad-HIZ interface*. A second reading of the
-plan found four more cases (C1 to C4).
+plan found four more cases (C1 to C4). The clock plan of release 1.1 (one
+tap for the top's registers, an early tap for the primitive port) was
+reviewed the same way, in a pass that worked from the requirements and the
+plan and read the constraints and clock scripts only to pin down
+definitions. Its findings are R1.1-1 to R1.1-5. None of them fails a target; each was fixed in the
+specification's text.
 
 The last column names the test or run that checks each fix. Its outcome is
 recorded with the runs, not here.
@@ -202,3 +207,51 @@ recorded with the runs, not here.
      - Command handshake model. Bench, run apb_reset: an APB reset at each
        core cycle around the copy, expecting the command to run with its
        written configuration or not at all.
+   * - R1.1-1
+     - The flat skew derivation counted the spread of the slice pins'
+       arrivals and the spread of the slice latency as one term. With both
+       and the early tap at 25 ps the sum reaches 100 ps, the limit itself,
+       where the plan claimed 75 ps.
+     - medium
+     - The derivation counts both spreads: 80 ps at the planned spreads with
+       the top registers' 20 ps, and 93 ps with the port registers' lead and
+       their own spread, which the flat skew check holds.
+     - ``make check-clock-skew`` at SS and FF in each release run.
+   * - R1.1-2
+     - The early tap is tuned against the slices' mean, but the port budgets
+       count from the register nearest the mean of all the core's registers,
+       which the early tap pulls ahead, so the inputs see a smaller lead than
+       20 ps.
+     - medium
+     - The specification states the lead against both, as measured: 16.6 ps
+       ahead of the slices' mean and 12.3 ps ahead of the reference at SS. The
+       integration notes explain the 396 ps mean insertion.
+     - ``make hiz-hold-paths`` on the final top: hold cells on the
+       ``prim_data`` inputs.
+   * - R1.1-3
+     - The plan gave the early lead at FF as 0.57 times the one at SS, but the
+       tap's delay cells and the reference's long wires scale differently,
+       so the FF lead is not bounded that way.
+     - medium
+     - The FF lead is given as measured on extracted wires, 3.6 ps against
+       the reference, and no hold budget rests on the 0.57 ratio for the
+       early tap.
+     - Hold at FF in the top's sign-off, with the hold cells counted by
+       ``make hiz-hold-paths``.
+   * - R1.1-4
+     - "The registers lead by 15 to 25 ps" did not say whether the band is
+       for each register or for their mean, and the registers spread over
+       about 17 ps.
+     - low
+     - The band is for the mean, and the specification gives the spread. No
+       check judges the band on the final layout; the flat skew check and
+       the port skew check of sign-off (50 ps) bound it.
+     - Sign-off ``clocks`` (port skew) and ``make check-clock-skew``.
+   * - R1.1-5
+     - The plan counted the hold cells saved at the inputs but not those that
+       the lead costs on the paths from the queue into the triangle
+       registers on the spine's tap.
+     - low
+     - The specification gives that cost: 150 hold cells in the release 1.1
+       build.
+     - ``make hiz-hold-paths``, group of the early and the spine's taps.

@@ -11,8 +11,8 @@ connect, time, power and program the block.
 
 The block is signed off, and its known limits stand at the end of this page.
 Each measured figure names the run that gave it. The *release run* is
-``make signoff`` with the release bars on commit 1eb146d (*Seiad-HIZ*,
-section Release 1.0), which rebuilds both levels, signs off the slice and
+``make signoff`` with the release bars on commit 6fd590a (*Seiad-HIZ*,
+section Release 1.1), which rebuilds both levels, signs off the slice and
 then the top, and runs the project's own checks. The *release flat checks*
 are its flat checks (``make check-flat``) on the netlists and parasitics of
 both levels' sign-off runs.
@@ -27,17 +27,20 @@ east ones mirrored (MY), and the north slices stand 0.54 um above the south
 ones. Every signal pin lies on the north or south edge within the width of the
 spine, on M5 and M7 at least two tracks apart. The east and west edges carry
 no pins. The positions in the table are those of the release run's LEF,
-which gives each pin's exact position and layer.
+which gives each pin's exact position and layer. Against release 1.0 the
+pins moved within their groups, ``rst_n``, ``apb_rst_n`` and ``apb_clk`` by
+up to 13 um, and some changed between M5 and M7, so take them from the new
+LEF.
 
 =======================================  =====  ======  ====================================
 Ports                                    Edge   Pins    Layers and position
 =======================================  =====  ======  ====================================
 ``clk``                                  south  1       M5, at the middle of the edge
                                                         (x = 131.052 um)
-``apb_clk``, ``rst_n``, ``apb_rst_n``    south  3       M5 and M7, x = 126.6 to 137.7 um
+``apb_clk``, ``rst_n``, ``apb_rst_n``    south  3       M5 and M7, x = 124.6 to 131.4 um
 ``prim_*``                               south  386     M5 and M7, x = 115.9 to 145.9 um
-``apb_p*``                               south  81      M5 and M7, x = 124.8 to 145.9 um
-``rdo_*``                                north  131     M5 and M7, x = 118.3 to 144.6 um
+``apb_p*``                               south  81      M5 and M7, x = 127.2 to 145.9 um
+``rdo_*``                                north  131     M5 and M7, x = 117.9 to 144.6 um
 ``scan_*``                               north  42      M5 and M7, x = 116.1 to 145.9 um
 ``VDD``, ``VSS``                         top    13, 13  M9 straps over the whole die
 =======================================  =====  ======  ====================================
@@ -54,23 +57,27 @@ The block has two clocks with no phase relation between them.
 ===========  ==========  ============================================  ===========================
 Clock        Period      Use                                           Mean insertion at SS
 ===========  ==========  ============================================  ===========================
-``clk``      1.000 ns    core, primitive port, readout port            405 ps
+``clk``      1.000 ns    core, primitive port, readout port            396 ps
 ``apb_clk``  5.000 ns    APB registers                                 212 ps
 ===========  ==========  ============================================  ===========================
 
 The mean insertions in the table are those of the top's sign-off in the
-release run. ``clk`` enters at the middle of the south edge. A trunk climbs
+release run, over all of the core's registers. The slices' registers and the
+spine's stand near 401 ps, and the primitive port's registers and queue
+entries, about 2,000 of them, near 383 ps, which pulls the mean to 396 ps. The
+port budgets count from the register nearest that mean. ``clk`` enters at the middle of the south edge. A trunk climbs
 the spine to the middle of the die and splits into equal branches to the four
-slice clock pins, which it reaches 223.3 to 223.4 ps after the port at SS.
-Each slice adds 180.7 ps to the mean of its registers and SRAM clock pins in
-all four placements, and the spine's registers are balanced to the same mean.
-The latest core sink is 449.9 ps after the port at SS and 289.1 ps at FF, and
-the skew over every core flop and SRAM clock pin is 35.2 ps at SS and 28.4 ps
-at FF. These figures come from the release flat checks. ``apb_clk`` serves
+slice clock pins, which it reaches 222.8 to 223.4 ps after the port at SS.
+Each slice adds 178.3 ps to the mean of its registers and SRAM clock pins in
+all four placements, within 0.1 ps, and the spine's registers are balanced to
+the same mean, except the primitive port's registers and queue entries, which
+lead it by about 20 ps. The latest core sink is 449.2 ps after the port at SS
+and 292.2 ps at FF, and the skew over every core flop and SRAM clock pin is
+38.5 ps at SS and 35.6 ps at FF. These figures come from the release flat checks. ``apb_clk`` serves
 only the APB registers at the south end of the spine.
 
 Drive each clock port directly from your tree. The block's registers see the
-clock about 405 ps after the ``clk`` port, so allow for that insertion when you
+clock about 396 ps after the ``clk`` port, so allow for that insertion when you
 balance your tree against the block. The timing views carry the built delays,
 so time the ports against them and not against ideal clocks. The command
 handshake needs ``clk`` to run while a command is pending, and an ``apb_clk``
@@ -102,8 +109,9 @@ every port in shift            both         4.0 ns, which is 40% of 10 ns
 ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_pwdata``, so these
 inputs reach those outputs through the block. With 2.0 ns outside at each
 end, such a path keeps 1.0 ns of the 5 ns period inside the block. The top's
-sign-off in the release run has it at +248.4 ps of setup at SS and +44.1 ps
-of hold at FF. Every other output comes from a register. ``rst_n`` and
+sign-off in the release run has it at +212.5 ps of setup at SS, and its hold
+is not among the least slacks that the run reports at FF, the least of which
+is +9.2 ps. Every other output comes from a register. ``rst_n`` and
 ``apb_rst_n`` are asynchronous and are bounded to 1.0 ns from the port to the
 reset synchronizers.
 
@@ -127,17 +135,17 @@ inside each slice, because the drops of the two levels add.
 ==========================  =======  ======================  ===============================
 Drop                        Limit    Measured                Run
 ==========================  =======  ======================  ===============================
-slice, from its M6 pins     1.5%     0.32% VDD, 0.36% VSS    release sign-off of the slice
+slice, from its M6 pins     1.5%     0.31% VDD, 0.39% VSS    release sign-off of the slice
 top, from the M9 pins       1.5%     1.35% VDD, 1.32% VSS    release sign-off of the top
 ==========================  =======  ======================  ===============================
 
 The drop of your grid up to the M9 pins comes on top, and you must budget it
 on your side. The slice's drop analysis counts each ``fakeram_256x128`` at
 3 mW and each ``fakeram_256x64`` at 2 mW, as the specification assumes. On
-the sustained workload each slice draws 32.1 mW at TT, 28.1 mW of it in its
-SRAMs, and the top's own logic 6.6 mW, so the block draws about 135 mW
+the sustained workload each slice draws 32.09 mW at TT, 28.1 mW of it in its
+SRAMs, and the top's own logic 6.5 mW, so the block draws about 135 mW
 (release sign-off of the slice and of the top). The top's power and IR drop
-count each slice at 32.1 mW. The SRAM figures rest on the macros' typical-only
+count each slice at 32.09 mW. The SRAM figures rest on the macros' typical-only
 views and are estimates.
 
 Resets
@@ -283,8 +291,8 @@ estimates.
 The slice's timing views were checked once against flat timing in the top
 (``make boundary-timing``, on the layouts of the release run). On the paths
 that cross the slice boundary the view reads within 5 ps of the flat figure:
-setup at SS +3.2 ps into a slice and -4.6 ps out of it, hold at FF -1.0 ps
-into a slice and +1.7 ps out of it (view less flat). The block's own timing
+setup at SS -1.7 ps into a slice and -3.2 ps out of it, hold at FF -0.9 ps
+into a slice and +1.5 ps out of it (view less flat). The block's own timing
 views are written the same way, one corner a session and without a driving
 cell on the clock. They were not compared against flat timing in a chip, so
 check flat any path of yours into or out of the block with a few ps of slack.

@@ -594,12 +594,14 @@ The numbers are derived as follows.
   comes from the pin arrivals and from the slew at the pin. The equal
   branches hold the pins within 10 ps, which is the planned spread, and leave
   15 ps of the required 25 ps for the slew.
-* The flat skew is at most the in-slice skew, plus the spread between
+* The flat skew is at most the in-slice skew, plus the spread of the four
+  slice pins' arrivals, plus the spread of the slice latency between
   placements, plus the top registers' offset from the mean. The slice's port
-  registers and SRAM clock pins lie inside its 40 ps. That is 40 + 10 + 20 =
-  70 ps at the planned spread, and 85 ps at the required bound of 25 ps. The
-  plan of at most 90 ps leaves 10 ps under the limit for the difference
-  between the levels' own extraction and the flat one.
+  registers and SRAM clock pins lie inside its 40 ps. That is 40 + 10 + 10 +
+  20 = 80 ps at the planned spreads, and 95 ps with the latency spread at its
+  required bound of 25 ps. The plan of at most 90 ps leaves 10 ps under the
+  limit for the difference between the levels' own extraction and the flat
+  one, and holds only while the latency spread stays near its planned 10 ps.
 * The top registers' 20 ps is less than the least clock-to-output of a flop
   at FF (37 ps for the bank registers), so slice inputs that meet hold against a
   zero-delay path after the mean still meet it when a spine register is
@@ -665,11 +667,23 @@ At the top the registers of the primitive port take ``prim_data`` with no
 logic between, and the four queue entries take the port registers' outputs
 through one inverter. Their five clock gates hang on an early tap of their
 own, which is fed from the centre of the die beside the spine's tap and has
-its own delay cells. The tap is tuned so that these registers lead the
-slices' mean by 20 ps at SS (about 11 ps at FF), within 15 to 25 ps. Their
-hold check at the inputs then needs one hold cell an input instead of two.
-The triangle registers behind the queue's multiplexers stay on the spine's
-tap, because their own short paths into the walker cannot give up the lead.
+its own delay cells. The tap is tuned so that the mean of these registers
+leads the slices' mean by 20 ps at SS, within 15 to 25 ps. The band is for
+the mean: the registers themselves spread over about 17 ps around it.
+
+The port budgets count from the register nearest the mean of all the top's
+registers, which the early tap itself pulls a few ps ahead of the slices'
+mean, so the lead that the input paths see is smaller. The tap's delay cells
+and the reference register's path of long wires also do not scale alike
+between corners, so the lead at FF is not a fixed share of the one at SS. In
+the release 1.1 build the early registers led the slices' mean by 16.6 ps at
+SS, and the port budgets' reference register by 12.3 ps at SS and 3.6 ps at
+FF. The ``prim_data`` inputs then took about one hold cell each (328 cells on
+240 runs) where they had taken two. The triangle registers behind the queue's
+multiplexers stay on the spine's tap, because their own short paths into the
+walker cannot give up the lead. Their inputs from the early tap pay the lead
+and the derate between the two taps instead, and took 150 hold cells in that
+build.
 
 The lead is set for the last time on extracted wires in the top's ECO stage,
 right before the only hold repair of the top, so every hold cell is sized
@@ -679,10 +693,13 @@ sized there were found on paths that met hold without them.
 
 The budget above counts the port registers apart from the other top
 registers, whose arrivals stay within 20 ps of the slices' mean. In the flat
-skew the port registers' 25 ps take the place of the top registers' 20 ps,
-which gives 40 + 10 + 25 = 75 ps at the planned spread, within the 100 ps
-required. Sign-off holds the registers on port
-paths within 50 ps of the mean arrival at every corner.
+skew the port registers take the place of the top registers' 20 ps with their
+25 ps and the half of their own spread that lies ahead of their mean, about
+8 ps, which gives 40 + 10 + 10 + 33 = 93 ps at the planned spreads. That is
+within the 100 ps required but 3 ps over the plan of 90 ps, so the flat skew
+check, which reads 38.5 ps at SS in the release 1.1 run, is what holds it.
+Sign-off holds the registers on port paths within 50 ps of the mean arrival
+at every corner.
 
 Scan chains and lock-up latches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -756,36 +773,37 @@ own run than in the top.
 ======================  =====  ==================================  ============================  =======================
 Budget                  Mode   Limit                               Measured                      Run
 ======================  =====  ==================================  ============================  =======================
-Spine inputs            func   input delay 0 to 450 ps             setup +320.1 ps at SS,        release sign-off
-                                                                   hold +8.1 ps at FF
-``scan_in``             func   input delay 0 to 450 ps             +277.0 ps, +19.6 ps           release sign-off
-Spine outputs           func   output delay 0 to 450 ps            +274.1 ps, +49.8 ps           release sign-off
-``scan_out``            func   output delay 0 to 450 ps            +230.6 ps, +63.2 ps           release sign-off
-Every input             shift  input delay 0 to 4.0 ns             +5,727.0 ps, +8.1 ps          release sign-off
-Every output            shift  output delay 0 to 4.0 ns            +5,680.6 ps, +49.8 ps         release sign-off
-Port registers          both   clock within 5% of the period of    19.5 ps at SS                 release sign-off
+Spine inputs            func   input delay 0 to 450 ps             setup +320.1 ps at SS,        release 1.0 sign-off;
+                                                                   hold +4.4 ps at FF            release 1.1 sign-off
+``scan_in``             func   input delay 0 to 450 ps             +277.0 ps, +19.6 ps           release 1.0 sign-off
+Spine outputs           func   output delay 0 to 450 ps            +274.1 ps, +49.8 ps           release 1.0 sign-off
+``scan_out``            func   output delay 0 to 450 ps            +230.6 ps, +63.2 ps           release 1.0 sign-off
+Every input             shift  input delay 0 to 4.0 ns             setup +5,727.0 ps,            release 1.0 sign-off;
+                                                                   hold +4.4 ps                  release 1.1 sign-off
+Every output            shift  output delay 0 to 4.0 ns            +5,680.6 ps, +49.8 ps         release 1.0 sign-off
+Port registers          both   clock within 5% of the period of    20.1 ps at SS                 release 1.1 sign-off
                                the mean arrival (50 ps in func)
-Clock latency           func   200 ps at most from the clock pin   180.7 ps in each placement    release flat checks,
-                               to the mean of the registers and    in the top, 206.9 ps in the   release sign-off
+Clock latency           func   200 ps at most from the clock pin   178.3 ps in each placement    release 1.1 flat checks,
+                               to the mean of the registers and    in the top, 196.9 ps in the   release 1.1 sign-off
                                SRAM clock pins, SS, in every       slice's own run
                                placement
-Latency spread          func   under 25 ps between the four        0.0 ps                        release flat checks
+Latency spread          func   under 25 ps between the four        0.1 ps                        release 1.1 flat checks
                                placements, R0 and MY both present
-Skew inside             func   40 ps at SS over the registers      37.7 ps, 35.0 ps in the top   release slice flow,
-                               and SRAM clock pins                                               release flat checks
-SRAM clock lead         func   SRAM clock pins 0 to 22 ps ahead    20.2 ps at SS (channels 18.9  release slice flow
-                               of the register mean at SS, aimed   to 21.3 ps), 17.0 ps at FF
+Skew inside             func   40 ps at SS over the registers      35.4 ps, 37.1 ps in the top   release 1.1 slice flow,
+                               and SRAM clock pins                                               release 1.1 flat checks
+SRAM clock lead         func   SRAM clock pins 0 to 22 ps ahead    20.8 ps at SS (channels 19.6  release 1.1 slice flow
+                               of the register mean at SS, aimed   to 21.7 ps), 18.5 ps at FF
                                at 15 ps
-IR drop share           both   1.5% per rail from the M6 supply    0.32% VDD, 0.36% VSS          release sign-off
-                               pins, half of the 3% limit          (2.5 mV)
-Signal layers           both   M1 to M6                            no net above M6               release sign-off
-Supply pins             both   ``VDD`` and ``VSS`` on M6 only,     22 straps of each net on M6   release sign-off
+IR drop share           both   1.5% per rail from the M6 supply    0.31% VDD, 0.39% VSS          release 1.1 sign-off
+                               pins, half of the 3% limit          (2.8 mV)
+Signal layers           both   M1 to M6                            no net above M6               release 1.0 sign-off
+Supply pins             both   ``VDD`` and ``VSS`` on M6 only,     22 straps of each net on M6   release 1.0 sign-off
                                0.288 um straps at 5.4 um pitch
-Signal pins             both   M4, all on the spine edge, ``clk``  298 pins on M4, ``clk``       release abstract
+Signal pins             both   M4, all on the spine edge, ``clk``  298 pins on M4, ``clk``       release 1.0 abstract
                                within 1 um of its middle           0.02 um from the middle
-Slice orientation       both   R0 west of the spine, MY east,      two R0, two MY, as required   release flat checks
+Slice orientation       both   R0 west of the spine, MY east,      two R0, two MY, as required   release 1.0 flat checks
                                never rotated by 90 degrees
-Macro orientation       both   MY R0 MY R0 MY west to east with    as required                   release slice flow
+Macro orientation       both   MY R0 MY R0 MY west to east with    as required                   release 1.0 slice flow
                                the slice drawn R0, mirrored only
 ======================  =====  ==================================  ============================  =======================
 
@@ -798,16 +816,17 @@ no check judges either final figure against its limit. The IR drop limit is
 shared out because the drops of the two levels add, and the top's share is
 the other 1.5%, from its M9 pins.
 
-The runs are these. The *release run* is ``make signoff`` with the release
-bars on commit 1eb146d (*Seiad-HIZ*, section Release 1.0), which rebuilds
-both levels, signs each off and then runs the project's own checks.
-*Release sign-off* is its sign-off run of the slice, and the *release slice
-flow* is the slice's layout flow in it, at the final stage on extracted
-parasitics. The *release flat checks* are its flat checks
-(``make check-flat``) on the netlists and parasitics of both levels'
-sign-off runs and on the top's DEF, and the *release abstract* is the
-slice's hand-off LEF from it. When a later run replaces a figure, change its
-Measured and Run entries only.
+The runs are these. The *release 1.0 run* is ``make signoff`` with the
+release bars on commit 1eb146d (*Seiad-HIZ*, section Release 1.0), and the
+*release 1.1 run* the same on commit 6fd590a (section Release 1.1). Each
+rebuilds both levels, signs each off and then runs the project's own checks.
+A release's *sign-off* is its sign-off run of the slice, and its *slice flow*
+is the slice's layout flow in it, at the final stage on extracted
+parasitics. Its *flat checks* are its flat checks (``make check-flat``) on
+the netlists and parasitics of both levels' sign-off runs and on the top's
+DEF, and its *abstract* is the slice's hand-off LEF from it. Figures of
+release 1.0 stand where release 1.1 did not read them again. When a later
+run replaces a figure, change its Measured and Run entries only.
 
 Floorplan
 ---------

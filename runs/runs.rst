@@ -42,6 +42,14 @@ hiz         26b4864    sign-off        +45.7 ps     0     +10.0    none         
 hiz_slice   1eb146d    release         +35.7 ps     0     +8.1 ps  none         0             4,222.9     ``signoff.rst``
 hiz         1eb146d    release         +45.7 ps     0     +10.0    none         0             4,504.7     ``signoff.rst``
                                                           ps
+hiz         recovery   final stage     +40.5 ps     0     +10.2    none         0             4,423.4     ``recovery.rst``
+            trial                                         ps
+hiz_slice   434 rows,  global route    n/a          n/a   n/a      1 to 3       n/a           n/a         ``recovery.rst``
+            25% M3                                                 edges
+hiz_slice   5963e8f    sign-off        +36.4 ps     0     +4.4 ps  none         0             4,197.4     ``signoff.rst``
+hiz         5963e8f    sign-off        +49.3 ps     0     +9.2 ps  none         0             4,436.3     ``signoff.rst``
+hiz_slice   6fd590a    release         +36.4 ps     0     +4.4 ps  none         0             4,197.4     ``signoff.rst``
+hiz         6fd590a    release         +49.3 ps     0     +9.2 ps  none         0             4,436.3     ``signoff.rst``
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -62,3 +70,9 @@ flat checks (with the lock-up latches left out of the clock sinks) gave setup
 +31.3 ps at SS and hold +8.6 ps at FF across both levels, a flat skew of
 35.2 ps at SS and 28.4 ps at FF, an insertion of 449.9 ps at SS and 289.1 ps
 at FF, and a slice latency of 180.7 ps in all four placements.
+
+In the run on commit 5963e8f, and again in the release run on commit 6fd590a,
+the flat checks gave setup +36.4 ps at SS and hold +7.0 ps at FF across both
+levels, a flat skew of 38.5 ps at SS and 35.6 ps at FF, an insertion of
+449.2 ps at SS and 292.2 ps at FF, and a slice latency of 178.3 ps in all
+four placements, 0.1 ps apart.

@@ -177,3 +177,79 @@ evaluator, as in every run of the day:
 
    PASS  mutants      2 of 2 items passed, 1454 s
            note: survivor 13 (all): rtl/hiz_slice.sv:169: u_slice2.u_plane.start stuck at 1
+
+Slice after the recovery, 21 December, 19:38
+--------------------------------------------
+
+A whole run of the slice built by the flow of commit 1582bdc on the RTL of
+commit dd2c1da, with its own output folder, to read the slice's power before
+the top's configuration counts it. Every check passed but ``record``, whose
+figures the recovery had moved:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail wire_length_um: 2.3442e+05, recorded as 2.2709e+05 (within 4.54e+03)
+   SIGNOFF FAIL hiz_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slice drew 32.09 mW at TT on the sustained workload, against 32.10 mW
+before, so the top's configuration counts each slice at 32.09 mW.
+
+make signoff on commit 5963e8f, 21 December, 19:49
+--------------------------------------------------
+
+The recorded run of the recovery (run record of hold-cell and power
+recovery), in the working build folder, whose layouts were current. The
+build step found every stage up to date, and the run took 39 minutes:
+
+.. code-block:: text
+
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: hiz: SIGNOFF PASS hiz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: own checks 17 passed, 0 failed
+
+``record`` reads N/A in a recorded run, which renews ``runs/signoff.csv``.
+The slice read setup +36.4 ps at SS and hold +4.4 ps at FF, the top +49.3 ps
+and +9.2 ps, and the flat checks +36.4 ps and +7.0 ps across both levels,
+with a flat skew of 38.5 ps at SS. The top's survivor among the mutants is
+again the stuck ``start`` of slice 2's plane evaluator; the slice's 30 of 30
+and 20 of 20 mutants were caught, with lines and branches at 100%.
+
+Release run on commit 6fd590a, 21 December, 20:31
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 6fd590a
+with an empty build folder: release 1.1, with the recovery's flow, the RTL
+without ``state_done``, and the figures of the recorded run on 5963e8f. The
+build took 5 minutes and the whole run 35, and every layout file (both GDS
+and DEF, the LEF and Liberty views) came out byte for byte as in the recorded
+run:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz: SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: own checks 17 passed, 0 failed
+
+With the release bars nothing may be open, and both levels passed them, with
+the figures of the recorded run: setup +36.4 ps and +49.3 ps at SS, hold
++4.4 ps and +9.2 ps at FF, flat +36.4 ps and +7.0 ps, 134.8 mW for the block.
+The top's surviving mutant is again the stuck ``start`` of slice 2's plane
+evaluator.
+
+On these layouts ``make boundary-timing`` read the slice's timing view within
+5 ps of flat timing at the slice boundary:
+
+======================  ===========  ===========  ==========
+Path                    Flat         View         View less
+                                                  flat
+======================  ===========  ===========  ==========
+Into a slice, setup SS  +487.08 ps   +485.40 ps   -1.68 ps
+Out of a slice, setup   +132.57 ps   +129.39 ps   -3.18 ps
+SS
+Into a slice, hold FF   +42.98 ps    +42.05 ps    -0.93 ps
+Out of a slice, hold    +23.53 ps    +25.07 ps    +1.54 ps
+FF
+======================  ===========  ===========  ==========
