@@ -171,7 +171,8 @@ ECO hold margin 12 ps                                 555         +40.5 ps  +10.
 The trials with 25 ps or more of lead moved hold cells to the triangle
 registers or, with those on the early tap too, to the walker's inputs, and
 in one of them the setup repair on global routes inserted 3,226 buffers and
-resized 5,553 cells. Power recovery by the router's own ``-recover_power`` changed no cell.
+resized 5,553 cells. Power recovery by ``repair_timing -recover_power``,
+tried before the SLVT swap, changed no cell.
 The 12 ps hold margin was run through the sign-off command's timing checks
 alone on the release slice's views: setup +50.6 ps, hold +8.0 ps.
 
@@ -198,7 +199,8 @@ Routing
 ~~~~~~~
 
 The new netlist stopped the slice in global routing. Seven gcell edges stood
-one track over on M2 and M6, at the M5 strap columns under the mouth of the
+one track over on M2 and M6 on the first route, and three to five after each
+of the three full routes that followed, at the M5 strap columns under the mouth of the
 second pin channel (x 68 and 73.5 um, y 21 to 27 um), whose M2 to M5 via
 stacks take M4 tracks at every rail, so that these edges had 16 to 22 tracks
 against about 25 elsewhere. Horizontal use in that band was 90 to 99%, and the
