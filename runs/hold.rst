@@ -195,3 +195,8 @@ What is open
   against the flat slice latency.
 - Sign-off's structure and equivalence checks passed on both levels with the
   lock-up latches, listed under ``[[allow]]`` as latches.
+
+The first item and the queue's cells were traced for release 1.1 and their
+causes removed, as the run record of hold-cell and power recovery describes:
+2,102 functional hold cells at the top fell to 283, and the slice's 1,088 hold
+cells to 790.
