@@ -27,10 +27,9 @@ east ones mirrored (MY), and the north slices stand 0.54 um above the south
 ones. Every signal pin lies on the north or south edge within the width of the
 spine, on M5 and M7 at least two tracks apart. The east and west edges carry
 no pins. The positions in the table are those of the release run's LEF,
-which gives each pin's exact position and layer. Against release 1.0 the
-pins moved within their groups, ``rst_n``, ``apb_rst_n`` and ``apb_clk`` by
-up to 13 um, and some changed between M5 and M7, so take them from the new
-LEF.
+which gives each pin's exact position and layer. Against release 1.0, 593 of
+the 644 signal pins moved within their groups, by 4.9 um at the median and up
+to 28 um, and 300 changed between M5 and M7, so take them from the new LEF.
 
 =======================================  =====  ======  ====================================
 Ports                                    Edge   Pins    Layers and position

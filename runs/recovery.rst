@@ -233,6 +233,23 @@ outline frozen with the RTL, so the slice and its abstract came out 0.27 um
 lower and the top's die 62,066 um2. The floorplan now keeps the frozen 434
 rows, and the top's die is 62,137.2 um2 again.
 
+The top's pins are placed from the data flow at the floorplan, and they
+followed the slices' own pins, which the new slice netlist moved: 593 of the
+644 signal pins of release 1.1 stand elsewhere than in release 1.0, by 4.9 um
+at the median and up to 28 um, and 300 of them changed between M5 and M7. A
+trial placed every pin from a table written from release 1.0's DEF. Its pins
+matched release 1.0's LEF, apart from 1 nm of height on the M7 pins, and it
+ended with 522 hold cells, but the buffer that split off ``rdo_ready``'s
+loads for hold repair (47 ps at SS) then stood on its path into the
+readout's ``reserved`` count, because the gate that starts that path also
+starts the path into ``rdo_valid``, and sign-off's slack check read +37.5 ps
+of setup at SS, below the +40.7 ps that the recovery must keep::
+
+    figures: period_ns=1 setup_slack_ns=0.037519 hold_slack_ns=0.011358
+
+It was not kept, so release 1.1 changes the pin positions within their groups
+(*Seiad-HIZ integration*, section Outline and pins).
+
 Hold
 ~~~~
 
