@@ -338,3 +338,33 @@ A cleared block always reads as the depth of the clear that cleared it, even
 after a later write to ``CLEAR`` or an APB reset.
 
 In test mode (``scan_mode`` high) both reset synchronizers are bypassed.
+
+Revision 0x02
+-------------
+
+Revision 0x02 is made from the base by a change in metal alone. It reads
+0x48495A02 in ``ID`` and changes the window of ``LAT_MAX``. Every other port,
+register and command behaves as described above.
+
+The low byte of ``ID`` (bits 7:0) is the revision. The base reads 0x01.
+
+``LAT_MAX`` gives the greatest first-update latency since the core copied the
+last ``SNAPSHOT``, or since the last core reset if no ``SNAPSHOT`` has been
+copied since then. The base gives the greatest since the last core reset.
+
+* The window restarts on the core cycle of the copy. A latency that is measured
+  on that cycle counts in the new window, and one measured on any earlier cycle
+  counts in the old one.
+* The ``SNAPSHOT`` loads the old window's greatest latency into the holding
+  copy of ``LAT_MAX``, as before. A ``SNAPSHOT`` that follows one with no latency
+  measured in between therefore reads 0 in ``LAT_MAX``.
+* ``LAT_LAST`` and the event counters count as before and are not restarted.
+* A core reset restarts the window, as in the base.
+
+A ``SNAPSHOT`` that an APB reset drops has no effect, with one exception. If
+the core copied it before the APB reset dropped the request, so that the core
+never acknowledged it, the window has still restarted at the copy. The old
+window's greatest latency is then lost, since the holding copy is not loaded
+and the APB reset returns it to 0. The next ``SNAPSHOT`` gives the greatest
+latency since that copy. Whether the core copied a dropped ``SNAPSHOT`` cannot
+be read from ``STATUS``.
