@@ -3,6 +3,7 @@
   "files": [
     "rtl/hiz_pkg.sv",
     "rtl/hiz_clock_gate.sv",
+    "rtl/hiz_revision.sv",
     "rtl/hiz_sram_256x128.sv",
     "rtl/hiz_sram_256x64.sv",
     "rtl/hiz_slice_port.sv",

@@ -122,6 +122,8 @@ Module                   Wraps
 ``hiz_sync2``            two-flop synchronizer for one level signal
 ``hiz_reset_sync``       reset synchronizer with asynchronous assertion, bypassed by
                          ``scan_mode``
+``hiz_revision``         ``TIEHIx1_ASAP7_75t_R`` and ``TIELOx1_ASAP7_75t_R`` for each
+                         bit of the revision, which ``VALUE`` joins to one of them
 =======================  ==========================================================
 
 Block ownership and memory map
@@ -886,6 +888,29 @@ well, so it reads (3300 + 6320) / 12,210, about 79%, for the same outline.
 
 Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 power only.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The low byte of ``ID`` is the revision (0x01 in the base). It comes from tie
+cells in the APB registers rather than from a constant in the read
+multiplexer, so that a later revision needs a change in metal alone. Each of
+the eight bits has a high and a low tie cell in ``hiz_revision``, and the
+bit's net is joined to the cell of its value. The other cell drives nothing.
+In the base, bit 0 is joined to its high cell and bits 7 to 1 to their low
+cells.
+
+Synthesis and the layout flow hold the 16 cells and their nets
+(``dont_touch``). Otherwise synthesis would drop each cell that drives
+nothing, and tie-fanout repair, buffer removal or logic rebuilding in the
+repairs could replace the joined cell or fold its value into the multiplexer.
+After global placement, each pair is placed side by side at the gate of the
+read multiplexer that reads its bit, and detailed placement only legalizes
+them.
+
+To change a bit, you cut the wire from the joined cell to its reader and
+draw one from the other cell of the pair. No cell is added, moved or removed,
+so the base layers stay as they are.
 
 Power grid and IR drop
 ----------------------

@@ -59,6 +59,7 @@ module hiz_apb_regs
   logic       refuse;
   logic       write_ok;
   logic [31:0] read_data;
+  logic [7:0] revision;
 
   // Synchronize core status. The acknowledge synchronizer resets to 1, so
   // pending reads 1 after an APB reset until the acknowledge has been seen
@@ -214,12 +215,19 @@ module hiz_apb_regs
     end
   end
 
+  // tie off the revision
+  hiz_revision #(
+    .VALUE (ID_VALUE[7:0])
+  ) u_revision (
+    .revision (revision)
+  );
+
   // select read data
   always_comb begin
     read_data = 32'd0;
     case (word_addr)
       REG_ID[11:2]: begin
-        read_data = ID_VALUE;
+        read_data = {ID_VALUE[31:8], revision};
       end
       REG_STATUS[11:2]: begin
         read_data[STATUS_PENDING] = pending;
