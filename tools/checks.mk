@@ -11,6 +11,8 @@ CHECK_SHOW := grep --line-buffered -E '^(FIGURE|[a-z_]+: )'
 KIT_MODELS := $(PLATFORM_DIR)/verilog
 # The kit's SRAM models OR a written word into the old one, so runs take the project's
 SRAM_MODELS := scripts/sram_models.v
+# Cells that the RTL places: the clock gates, and the tie cells of the revision
+RTL_CELL_MODELS := $(addprefix -v $(KIT_MODELS)/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 .PHONY: checks check-cases
 
@@ -32,7 +34,7 @@ require = @for file in $(1); do test -f "$$file" || { echo "check: FAIL, cannot 
 RESET_DIR := $(CHECK_DIR)/reset_unknowns
 RESET_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 reset_run = timeout $(CHECK_TIMEOUT) $(SIM) sim --top reset_unknowns_tb --seed 1 --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps \
-  $(or $(2),$(RESET_RTL)) scripts/reset_unknowns_tb.sv -v $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(or $(2),$(RESET_RTL)) scripts/reset_unknowns_tb.sv $(RTL_CELL_MODELS) \
   $(SRAM_MODELS) $(1)
 
 .PHONY: check-reset-unknowns check-reset-unknowns-bad
@@ -273,7 +275,7 @@ write_back_rtl = $(patsubst rtl/hiz_bank_ctrl.sv,$(2),$(RESET_RTL))
 # Run folder, bank controller
 write_back_run = rm -rf $(1) && mkdir -p $(1) \
   && { timeout $(CHECK_TIMEOUT) $(SIM) sim --top hiz_tb --seed 1 --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps \
-  $(SRAM_MODELS) $(call write_back_rtl,,$(2)) $(WRITE_BACK_BENCH) -v $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(SRAM_MODELS) $(call write_back_rtl,,$(2)) $(WRITE_BACK_BENCH) $(RTL_CELL_MODELS) \
   +test=resident > $(1)/run.log 2>&1 \
   || { grep -m 4 -E 'rror|Scope:|BENCH FAIL' $(1)/run.log; echo "write_back: FAIL, the run ended with an error, see $(1)/run.log"; exit 1; }; } \
   && { grep -E 'idle cycles before V|offset [0-9]+:|BENCH' $(1)/run.log | head -30; true; } \

@@ -36,6 +36,15 @@ set_design_rules -same_polarity -needed_arms
 set_reset_inputs $::env(SYNTH_RESETS)
 set_thread_count $::env(SYNTH_THREADS)
 
+# Keep the revision cells
+# Each bit of the revision has a high and a low tie cell, of which one drives
+# nothing until a metal change moves the bit to it, so both are held.
+set revision [get_cells -quiet -hierarchical u_revision]
+if {[llength $revision] > 0} {
+  set_dont_touch $revision
+  puts "synth: revision cells held in [get_full_name $revision]"
+}
+
 # Read the constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
