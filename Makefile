@@ -63,7 +63,7 @@ define layout_level
 $(call layout_stage,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,,flow/scan_cells.tcl,floorplan)
 $(call layout_stage,$(1),2_2_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/2_1_floorplan.odb,flow/settings/pdn.tcl,pdn)
 $(call layout_stage,$(1),2_3_scan_swap,flow/scan_swap.tcl,$(BUILD)/$(1)/2_2_pdn.odb,flow/scan_cells.tcl flow/settings/scan.tcl,scan_swap)
-$(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(BUILD)/$(1)/2_3_scan_swap.odb,flow/settings/place.tcl,global_place)
+$(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(BUILD)/$(1)/2_3_scan_swap.odb,flow/settings/place.tcl $(wildcard flow/$(1)/revision_cells.tcl),global_place)
 $(call layout_stage,$(1),3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/3_1_global_place.odb,flow/scan_cells.tcl flow/settings/scan.tcl,scan_stitch)
 $(call layout_stage,$(1),3_3_detailed_place,flow/detailed_place.tcl,$(BUILD)/$(1)/3_2_scan_stitch.odb,flow/settings/place.tcl,detailed_place)
 

@@ -9,6 +9,9 @@ load_stage
 global_placement -timing_driven -routability_driven -density $place_density \
   -random_seed $place_seed -keep_resize_below_overflow 0
 
+# Hold the revision cells and put them beside the APB registers
+if {$level eq "hiz"} { source flow/hiz/revision_cells.tcl }
+
 report_area global_place
 estimate_parasitics -placement
 puts "place: worst setup slack [format %.1f [setup_wns]] ps after global placement"
