@@ -60,7 +60,7 @@ $(1)-$(6): $(BUILD)/$(1)/$(2).odb
 endef
 
 define layout_level
-$(call layout_stage,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,,flow/scan_cells.tcl,floorplan)
+$(call layout_stage,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,,flow/scan_cells.tcl flow/pin_table.tcl flow/pins/$(1).pins,floorplan)
 $(call layout_stage,$(1),2_2_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/2_1_floorplan.odb,flow/settings/pdn.tcl,pdn)
 $(call layout_stage,$(1),2_3_scan_swap,flow/scan_swap.tcl,$(BUILD)/$(1)/2_2_pdn.odb,flow/scan_cells.tcl flow/settings/scan.tcl,scan_swap)
 $(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(BUILD)/$(1)/2_3_scan_swap.odb,flow/settings/place.tcl $(wildcard flow/$(1)/revision_cells.tcl),global_place)

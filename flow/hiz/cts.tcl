@@ -6,7 +6,6 @@ source flow/settings/hiz_clock.tcl
 source flow/settings/hiz_route.tcl
 source flow/hiz/clock_cells.tcl
 source flow/hiz/clock_figures.tcl
-source flow/hiz/pins.tcl
 source flow/scan_cells.tcl
 source flow/clock_tree.tcl
 load_stage {SS FF} placement
@@ -23,9 +22,6 @@ set early_pins [lmap iterm [moving_clock_pins [concat $port_registers $followers
 puts [format "cts: %d port registers and %d registers on wires after them, under %d clock pins" \
         [llength $port_registers] [llength $followers] [llength $early_pins]]
 set lockups [detach_lockup_latches]
-
-# Move the pins that the supply straps crowd
-clear_pins_of_straps $pin_clearance
 
 # Find the slices, their clock pins and the middle of the die
 set slices [instances_of hiz_slice]

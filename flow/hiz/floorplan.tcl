@@ -37,16 +37,13 @@ while {$common_pitch % $row_pitch != 0} {
 set north_y [snap_up [expr {$slice_height + $slice_channel}] [microns $common_pitch]]
 set die_height [expr {$north_y + $slice_height}]
 
-# Ports of each end of the spine
+# Ports at the south end of the spine
 # The scan ports go north with the readout, because the primitive and APB ports
 # already fill most of the south end.
-set north_ports {}
 set south_ports {}
 foreach bterm [[block] getBTerms] {
   set name [$bterm getName]
-  if {[string match rdo_* $name] || [string match scan_* $name]} {
-    lappend north_ports $name
-  } elseif {$name ne "clk"} {
+  if {![string match rdo_* $name] && ![string match scan_* $name] && $name ne "clk"} {
     lappend south_ports $name
   }
 }
@@ -90,16 +87,10 @@ foreach inst $slices location [list [list 0 0] [list $east_x 0] [list 0 $north_y
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Clock at the middle of the spine's south end, the other ports at the ends of the spine
-set spine_left [expr {$slice_width + $macro_halo_x}]
-set spine_right [expr {$east_x - $macro_halo_x}]
-place_pin -pin_name clk -layer [lindex $spine_pin_layers 0] -location [list [expr {$die_width / 2.0}] 0] \
-  -force_to_die_boundary
-set spine_span [format "%.3f-%.3f" $spine_left $spine_right]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_span
-set_io_pin_constraint -pin_names $north_ports -region top:$spine_span
-place_pins -hor_layers M4 -ver_layers $spine_pin_layers -min_distance $pin_pitch_tracks -min_distance_in_tracks \
-  -exclude left:* -exclude right:*
+# Draw the pins of release 1.1 from the level's table. They no longer follow
+# the slices' pins, so the hand-off LEF stays as it is between revisions.
+source flow/pin_table.tcl
+place_pins_from_table flow/pins/$level.pins
 
 report_area floorplan
 save_stage

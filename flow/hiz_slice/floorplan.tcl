@@ -122,13 +122,9 @@ foreach {west east} $depth_macros {
   puts [format "floorplan: channel mouth (%.3f, %.3f) to (%.3f, %.3f) kept free in global placement" {*}$region]
 }
 
-# Clock pin at the middle of the east edge, every other port on the same edge
-set die [[block] getDieArea]
-set east [microns [$die xMax]]
-set middle [expr {[microns [$die yMax]] / 2.0}]
-place_pin -pin_name clk -layer $pin_layer -location [list $east $middle] -force_to_die_boundary
-place_pins -hor_layers $pin_layer -ver_layers M5 -exclude left:* -exclude top:* -exclude bottom:* \
-  -corner_avoidance 1.0
+# Draw the pins of release 1.1 from the level's table
+source flow/pin_table.tcl
+place_pins_from_table flow/pins/$level.pins
 
 # Predict utilization once the flops are swapped
 set summary [report_area floorplan]

@@ -16,7 +16,6 @@ switch $level {
     set target_utilization 0.56
 
     set core_margin 0.54
-    set pin_layer M4
 
     # Pin channel shared by each facing pair of depth macros, 10 um on the site grid
     set pin_channel 10.152

@@ -1,9 +1,5 @@
 # Top routing settings
 
-# Least distance from a pin to a supply strap of its layer, the wide-wire
-# spacing of M5 and M7 with some room for the end-of-line rules
-set pin_clearance 0.1
-
 # Repair on the routes and in the ECO aims at 10 ps of setup margin. With no
 # margin the raster walker's adder paths ended with 12 ps of setup slack at
 # SS.
