@@ -4,8 +4,9 @@ Seiad-HIZ project checks
 Sign-off judges each level on its own. The checks on this page cover the
 targets that it does not measure: timing and clock arrival across both levels
 at once, the share of SLVT cells and of hold buffers, a scan shift through
-every chain, a four-state simulation after reset, and the write-back cases
-that the sign-off bench cannot watch. Each one prints its
+every chain, a four-state simulation after reset, the write-back cases
+that the sign-off bench cannot watch, and each level's pins against its pin
+table. Each one prints its
 progress, a ``FIGURE`` line for every figure it measures and a last line with
 ``PASS`` or ``FAIL``, and leaves with exit code 0 only on a pass. A check that
 cannot run fails. A missing input, an unread report line, a cell without a
@@ -33,6 +34,9 @@ Make target                 Limit                            Reads
 ``check-reset-unknowns``    no unknown control output        the RTL of ``design.json``
 ``check-write-back``        both write-back cases reached,   the RTL, the testbench and the
                             readouts correct                 write-back watcher
+``check-pins``              every pin of the level's table,  each level's hand-off LEF and its
+                            same layer and rectangle,        pin table
+                            none extra
 ==========================  ===============================  ====================================
 
 ``make checks`` runs them all. Each one keeps its log under
@@ -129,6 +133,21 @@ The database is the one with the highest stage number under
 ``build/LEVEL/``. Name another with ``LAYOUT_DB_hiz_slice=FILE`` or
 ``LAYOUT_DB_hiz=FILE``.
 
+Held pins
+---------
+
+``check-pins-hiz_slice`` and ``check-pins-hiz`` hold each level's hand-off
+LEF (``build/LEVEL/views/LEVEL.lef``) to its pin table
+(``flow/pins/LEVEL.pins``). Every pin of the table must be in the LEF with
+the same direction and use and exactly the same shapes, each a layer and a
+rectangle, and the LEF must hold no other pin. The outline must match the
+table's as well. Supply pins are compared like the others, although the power
+grid draws them rather than the table. Coordinates are compared in steps of
+the kit's manufacturing grid, read from its technology LEF, with no
+tolerance. A coordinate off that grid, a statement of a pin that the check
+does not know, or a table without its header stops the check with ``FAIL,
+cannot run``.
+
 Scan shift
 ----------
 
@@ -203,6 +222,9 @@ Target                        Input
 ``check-reset-unknowns-bad``  the reset sequence with ``rst_n`` never asserted, and the
                               RTL with the reset of ``rdo_last`` taken out of
                               ``hiz_readout``
+``check-pins-bad``            the slice's LEF with the ``clk`` pin moved north by one M4
+                              track (0.048 um), and by one grid step (0.001 um)
+                              (``tests/cases/moved_pin``)
 ``check-write-back-bad``      a bank controller in which both slots match a word that one
                               slot holds (``tests/cases/both_slots``, the assertion
                               ``one_copy_at_fill`` fails), and one that reopens a slot to a

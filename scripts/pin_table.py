@@ -33,9 +33,9 @@ def statements(path):
         raise Unreadable(f"cannot open {path}: {error.strerror}")
     with handle:
         for line_number, line in enumerate(handle, 1):
-            text = line.split("#", 1)[0].strip()
-            if text:
-                yield line_number, text.rstrip(";").split()
+            words = line.split("#", 1)[0].strip().rstrip(";").split()
+            if words:
+                yield line_number, words
 
 
 def read_lef(path):
@@ -275,7 +275,8 @@ def check(arguments):
     print(f"FIGURE pins_{arguments.level}_held {matched}")
     print(f"FIGURE pins_{arguments.level}_faults {len(faults)}")
     if faults:
-        print(f"pins: FAIL, {len(faults)} differences between the LEF of {arguments.level} and its table "
+        noun = "difference" if len(faults) == 1 else "differences"
+        print(f"pins: FAIL, {len(faults)} {noun} between the LEF of {arguments.level} and its table "
               f"({matched} of {len(table['order'])} pins as in the table)")
         return 1
     print(f"pins: PASS, all {matched} pins of {arguments.level} as in the table ({shapes} shapes), none extra")
@@ -303,6 +304,9 @@ def main():
         return check(arguments)
     except Unreadable as error:
         print(f"pins: FAIL, cannot run: {error}")
+        return 1
+    except Exception as error:
+        print(f"pins: FAIL, cannot run: {type(error).__name__}: {error}")
         return 1
 
 

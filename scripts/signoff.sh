@@ -8,7 +8,7 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 BUILD=${BUILD:-build}
 
 own_checks="check-reset-unknowns check-write-back check-scan-hiz_slice check-scan-hiz check-slvt-hiz_slice check-slvt-hiz
-  check-hold-area-hiz_slice check-hold-area-hiz check-flat-timing-func-SS check-flat-timing-func-FF
+  check-hold-area-hiz_slice check-hold-area-hiz check-pins-hiz_slice check-pins-hiz check-flat-timing-func-SS check-flat-timing-func-FF
   check-flat-timing-shift-SS check-flat-timing-shift-FF check-clock-skew-SS check-clock-skew-FF
   check-clock-insertion-SS check-clock-insertion-FF check-slice-latency"
 
