@@ -135,6 +135,28 @@ check-slvt-bad: $(CELL_MIX_DB)
 check-hold-area-bad: $(CELL_MIX_DB)
 	$(call expect_failure,check-hold-area,CHECK_LEVEL=cell_mix CHECK_DB=$(CELL_MIX_DB) $(CHECK_RUN) scripts/hold_buffer_area.tcl,$(CHECK_DIR)/cases/hold_area.log,tests/cases/cell_mix/expected_hold.txt)
 
+# Pins of each level's hand-off LEF against its pin table
+PIN_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+pin_check = python3 scripts/pin_table.py check --level $(1) --lef $(2) --table flow/pins/$(1).pins --tech-lef $(PIN_TECH_LEF)
+
+.PHONY: check-pins check-pins-hiz_slice check-pins-hiz check-pins-bad
+check-pins: check-pins-hiz_slice check-pins-hiz
+
+check-pins-hiz_slice check-pins-hiz: check-pins-%:
+	@mkdir -p $(CHECK_DIR)
+	@$(call pin_check,$*,$(BUILD)/$*/views/$*.lef) 2>&1 | tee $(CHECK_DIR)/pins_$*.log | $(CHECK_SHOW)
+
+# The slice's LEF with its clock pin moved by one M4 track, and by one grid step
+MOVED_PIN_CASE := tests/cases/moved_pin
+MOVED_PIN_DIR := $(CHECK_DIR)/cases/moved_pin
+check-pins-bad:
+	$(call require,$(BUILD)/hiz_slice/views/hiz_slice.lef)
+	@mkdir -p $(MOVED_PIN_DIR)
+	@python3 $(MOVED_PIN_CASE)/make_case.py --pin clk --dy 0.048 $(BUILD)/hiz_slice/views/hiz_slice.lef $(MOVED_PIN_DIR)/track.lef
+	@python3 $(MOVED_PIN_CASE)/make_case.py --pin clk --dy 0.001 $(BUILD)/hiz_slice/views/hiz_slice.lef $(MOVED_PIN_DIR)/grid.lef
+	$(call expect_failure,check-pins-hiz_slice,$(call pin_check,hiz_slice,$(MOVED_PIN_DIR)/track.lef),$(MOVED_PIN_DIR)/track.log,$(MOVED_PIN_CASE)/expected_track.txt)
+	$(call expect_failure,check-pins-hiz_slice,$(call pin_check,hiz_slice,$(MOVED_PIN_DIR)/grid.lef),$(MOVED_PIN_DIR)/grid.log,$(MOVED_PIN_CASE)/expected_grid.txt)
+
 # Flat timing across both levels, from the netlists and parasitics that sign-off writes
 FLAT_TOP_NETLIST ?= $(BUILD)/signoff/hiz/layout/final.v
 FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/hiz_slice/layout/final.v
@@ -306,8 +328,9 @@ check-write-back-bad: $(BOTH_SLOTS_RTL) $(REOPENED_SLOT_RTL)
 	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/reopened_slot/run,$(REOPENED_SLOT_RTL)) ),$(WRITE_BACK_DIR)/reopened_slot.log,tests/cases/reopened_slot/expected.txt)
 
 # Every project check, and every bad case
-checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-flat
-check-cases: check-reset-unknowns-bad check-write-back-bad check-scan-bad check-slvt-bad check-hold-area-bad check-flat-good check-flat-bad
+checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-pins check-flat
+check-cases: check-reset-unknowns-bad check-write-back-bad check-scan-bad check-slvt-bad check-hold-area-bad check-pins-bad \
+  check-flat-good check-flat-bad
 
 # Slack at the slice boundary, flat against the slice's timing view, at SS and FF
 BOUNDARY := $(foreach view,flat abstract,$(foreach corner,SS FF,boundary-timing-$(view)-$(corner)))
