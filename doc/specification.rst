@@ -534,7 +534,8 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10.0 ns,
 ``scan_en`` and ``scan_mode`` are held at 1, and the reset synchronizers are
 bypassed. Every flop is on a scan chain except those with an asynchronous
 clear, which the kit's scan flops lack: the reset synchronizers' own flops,
-the spine's core-alive level, ``prim_ready`` and ``rdo_valid``. A chain stays
+the spine's core-alive level, ``prim_ready`` and ``rdo_valid``. The spare
+flops, whose clocks are tied, are on no chain either (section Spare cells). A chain stays
 within one clock domain and one level, and the chains of one level are
 balanced in length. Slice chains leave through the slice's scan
 ports, which the top wires to its own.
@@ -576,7 +577,7 @@ Top registers                                                 within 20 ps of th
 Primitive port registers and queue entries, ahead of that     15 to 25 ps, aimed at 20 ps
 mean
 Slice port registers, ahead of the slice's register mean      10 to 20 ps, aimed at 15 ps
-SRAM clock pins, ahead of the slice's register mean           0 to 22 ps, aimed at 15 ps
+SRAM clock pins, ahead of the slice's register mean           10 to 20 ps, aimed at 15 ps
 Spread of slice latency between the four placements           under 25 ps required, 10 ps planned
 Skew over all core-clock flops and SRAM clock pins, flat      within 100 ps required, at most 90 ps planned
 Port to any core sink                                         at most 600 ps
@@ -610,19 +611,36 @@ The numbers are derived as follows.
   clocked early.
 
 The SRAM clock pins are taken off the register tree before it is built and
-hung on their own branch, 0 to 22 ps ahead of the register mean at SS and
-aimed at 15 ps. Clock buffers at FF take about 0.57 times their delay at SS,
-so the lead is about 9 to 12 ps at FF, which each SRAM input keeps of the
-delay that it needs for the macros' hold. The fakeram view asks 50 ps of hold
-at every corner, which sign-off derates by 10% to 55 ps because the view is
-typical-only. With 10 ps of hold uncertainty and a bank register's
-clock-to-output of 37 to 54 ps at FF, no lead that the skew budget allows
-meets hold alone, so delay cells make up the rest. The 15 ps keep the SRAM
-clock pins inside the spread of the slice's registers. The branch is tuned
-when the tree is built, again before hold repair on the same placement
-estimates, and once more on extracted wires if it has left its band of 10 to
-20 ps. Hold repair thus sizes the delay cells at the SRAM inputs for a lead
-near the one that the layout keeps.
+hung on their own branch, which stands 10 to 20 ps ahead of the register mean
+at SS and is aimed at 15 ps. The band follows from the way hold is met at the
+SRAM inputs and from the skew budget.
+
+* Hold at the SRAM inputs is met by delay cells (below), so the lead only
+  saves some of them and is never made large enough to meet hold alone. The
+  fakeram view asks 50 ps of hold at every corner, which sign-off derates by
+  10% to 55 ps because the view is typical-only. With 10 ps of hold
+  uncertainty and a bank register's clock-to-output of 37 to 54 ps at FF, no
+  lead that the skew budget allows would do so.
+* The lead earns hold at FF and costs setup into the SRAMs at SS. Clock
+  buffers at FF take about 0.57 times their delay at SS, so what FF does not
+  keep of a lead is lost. In the release 1.1 slice flow the register mean
+  fell from 197.6 ps at SS to 121.5 ps at FF and the SRAM pins from 176.8 to
+  103.0 ps, which left 18.5 ps of a 20.8 ps lead at FF.
+* The flat skew budget counts each slice as 40 ps with its SRAM clock pins
+  inside. The registers spread to both sides of their mean, so 20 ps, half of
+  the 40 ps, is the largest lead that keeps the SRAM pins inside the
+  registers' own spread. At 20.8 ps in the release 1.1 slice flow the earliest
+  SRAM pin (175.9 ps) already stood level with the earliest register.
+* Below 10 ps the delay cells grow. A branch that stood 3 to 6 ps ahead when
+  hold was repaired took 772 to 781 hold cells at the SRAM inputs, against
+  615 in release 1.0 (run record of hold-cell and power recovery).
+
+The tree builds the branch into this band on placement estimates and stops
+when it misses it. The hold stage tunes the branch into the band again before
+hold repair, and the ECO once more on extracted wires whenever a channel has
+left it. Every step judges all three channels against the same band, so hold
+repair sizes the delay cells at the SRAM inputs for a lead near the one that
+the layout keeps.
 
 Hold at the 626 SRAM inputs of each slice is met instead by delay cells in the
 pin channels. Each depth macro has 138 inputs (8 address, 128 data, write and
@@ -793,9 +811,9 @@ Latency spread          func   under 25 ps between the four        0.1 ps       
                                placements, R0 and MY both present
 Skew inside             func   40 ps at SS over the registers      35.4 ps, 37.1 ps in the top   release 1.1 slice flow,
                                and SRAM clock pins                                               release 1.1 flat checks
-SRAM clock lead         func   SRAM clock pins 0 to 22 ps ahead    20.8 ps at SS (channels 19.6  release 1.1 slice flow
-                               of the register mean at SS, aimed   to 21.7 ps), 18.5 ps at FF
-                               at 15 ps
+SRAM clock lead         func   SRAM clock pins 10 to 20 ps ahead   20.8 ps at SS (channels 19.6  release 1.1 slice flow
+                               of the register mean at SS, aimed   to 21.7 ps, two outside the
+                               at 15 ps                            band), 18.5 ps at FF
 IR drop share           both   1.5% per rail from the M6 supply    0.31% VDD, 0.39% VSS          release 1.1 sign-off
                                pins, half of the 3% limit          (2.8 mV)
 Signal layers           both   M1 to M6                            no net above M6               release 1.0 sign-off
@@ -812,9 +830,10 @@ Macro orientation       both   MY R0 MY R0 MY west to east with    as required  
 Slack is the worst of a group, at SS for setup and at FF for hold, read from
 the timing tables of the sign-off run. The skew inside a slice and the SRAM
 clock lead are measured by the slice's own flow on its extracted parasitics.
-The clock tree stage stops when the SRAM branch misses its window at
-placement, and the ECO trims the branch again on the extracted parasitics, but
-no check judges either final figure against its limit. The IR drop limit is
+The clock tree stage stops when the SRAM branch misses its band at
+placement, and the ECO trims the branch again on the extracted parasitics.
+The final stage prints each channel's lead and whether it lies in the band,
+but no check fails the build on either final figure. The IR drop limit is
 shared out because the drops of the two levels add, and the top's share is
 the other 1.5%, from its M9 pins.
 
@@ -912,6 +931,167 @@ To change a bit, you cut the wire from the joined cell to its reader and
 draw one from the other cell of the pair. No cell is added, moved or removed,
 so the base layers stay as they are.
 
+Pins
+~~~~
+
+The pins of both levels are held at those of release 1.1. Each level has a
+pin table, ``flow/pins/hiz_slice.pins`` and ``flow/pins/hiz.pins``, with the
+outline and one row for each pin shape: the pin, its direction and use, the
+layer and the rectangle in microns. ``scripts/pin_table.py write`` wrote both
+tables once from the hand-off LEF of each level of release 1.1 (commit
+6fd590a), and each table's header names its script and source. The LEF is the
+source rather than a DEF, because a table taken from a DEF came back 1 nm off
+in height on the M7 pins.
+
+=============  ==========================  ====================  ==============
+Level          Signal pins                 Supply pins           Outline
+=============  ==========================  ====================  ==============
+``hiz_slice``  298 on M4, east edge        22 straps of each     115.344 x
+                                           net on M6             118.260 um
+``hiz``        373 on M5 and 271 on M7,    13 straps of each     262.116 x
+               north and south ends of     net on M9             237.060 um
+               the spine
+=============  ==========================  ====================  ==============
+
+The floorplan of each level draws every signal pin from its table by the two
+corners of its rectangle, in whole database units. The database and the
+abstract both use 1,000 units per micron, which is also the kit's
+manufacturing grid, so the written LEF repeats the table exactly. A pin drawn
+from a centre and a size would be rounded wherever half its height is not a
+whole unit, as on the M7 pins, which are 0.069 um high. The floorplan stops
+when a port has no row, a row names no port, a direction differs or the die
+differs from the table's outline. The power grid still draws the supply pins,
+and their rows are compared, not drawn.
+
+The top's pins therefore no longer follow the slices' pins from one build to
+the next, and the clock tree stage no longer moves pins off the supply
+straps, since the table's pins already keep clear of them. If a later change
+costs a path at a pin its margin, you must recover it in placement or in the
+clock tree, not by moving the pin. ``make check-pins`` holds each built LEF
+to its table (*Seiad-HIZ project checks*, section Held pins).
+
+In the pin-table run (commit 1879a6d, ``make hiz_slice-handoff hiz-handoff``
+with four layout threads from the release 1.1 build, then ``signoff run
+--only slack,clocks,electrical`` on each level and ``make check-flat`` on what
+those runs extracted) both LEFs matched their tables, and the slice's layout
+came out as in release 1.1, except that its pins are now fixed.
+
+===============================  ==================  ==================
+Figure                           Release 1.1 run     Pin-table run
+===============================  ==================  ==================
+Slice setup at SS, hold at FF    +36.4 ps, +4.4 ps   +36.4 ps, +4.4 ps
+Top setup at SS, hold at FF      +49.3 ps, +9.2 ps   +53.6 ps, +10.5 ps
+Flat setup at SS, hold at FF     +36.4 ps, +7.0 ps   +36.4 ps, +7.0 ps
+Flat skew at SS and FF           38.5 ps, 35.6 ps    42.8 ps, 35.8 ps
+Insertion at SS                  449.2 ps            449.1 ps
+Slice latency, spread            178.3 ps, 0.1 ps    178.2 to 178.3 ps,
+                                                     0.1 ps
+Top hold cells                   671                 762
+Slice hold cells                 790                 790
+===============================  ==================  ==================
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only ECOs. The flow creates them
+right after global placement (``flow/spare_cells.tcl``, settings in
+``flow/settings/spares.tcl``), in seven clusters per level that follow the
+data flow. In the slice each cluster is centred on the placed registers of
+its modules within a region of the level. At the top each cluster stands in
+the middle of its band across the spine, because the registers' means
+bunched up toward the south end of their bands and left a queue register
+25.8 um from the nearest centre. A cluster is laid out on four rows at its
+centre and is then legalized with the rest of the design. A cluster is moved off the macros'
+halos and out of the placement blockages, so the slice's pin channels and
+the free band under their mouths stay as they were.
+
+=================  ==============================  ===============================================
+Level              Cluster                         Modules whose registers fill its region
+=================  ==============================  ===============================================
+``hiz_slice``      ``resident_west``               ``u_resident``, ``u_bank``, below the first
+                                                   channel mouth
+``hiz_slice``      ``resident_middle``             ``u_resident``
+``hiz_slice``      ``bank_south``                  ``u_bank``, ``u_resident``, below the second
+                                                   channel mouth
+``hiz_slice``      ``port_south``                  ``u_port``, ``u_plane``, south-east corner
+``hiz_slice``      ``plane``                       ``u_plane``, east strip
+``hiz_slice``      ``port``                        ``u_port``, east strip below the state macro
+``hiz_slice``      ``bank_state``                  ``u_bank``, east strip beside the state macro
+``hiz``            ``queue``                       ``u_prim_queue``, south end of the spine
+``hiz``            ``walker``                      ``u_raster_walk``, ``u_prim_queue``
+``hiz``            ``setup``                       ``u_raster_setup``, ``u_prim_queue``
+``hiz``            ``spine_south``                 ``u_spine``, by the south slice pair
+``hiz``            ``readout``                     ``u_readout``
+``hiz``            ``apb``                         ``u_apb_regs``
+``hiz``            ``spine_north``                 ``u_spine``, ``u_core_ctrl``, by the north
+                                                   slice pair
+=================  ==============================  ===============================================
+
+Every cluster of a level holds the same 48 cells. The kinds and drives are
+those that synthesis used most in the level's placed netlist of release 1.1,
+counted before any spare was added.
+
+==========  =====================  =====================  =================================================
+Kind        Slice cluster          Top cluster            Reason
+==========  =====================  =====================  =================================================
+flop        6 ``SDFHx1``           6 ``SDFHx1``           the scan chains' flop, a fifth to a quarter of
+                                                          each level's cells
+inv         6 ``INVx1``,           6 ``INVx1``,           ``INVx1`` is the most used cell at both levels
+            2 ``INVx2``            2 ``INVx2``            (4,267 in the slice, 3,922 at the top)
+buf         3 ``BUFx2``,           3 ``BUFx3``,           the two most used buffers of the level
+            2 ``BUFx3``            2 ``BUFx2``
+nand, nor   6 ``NAND2x1``,         6 ``NAND2x1``,         the smallest two-input gates that synthesis may
+            6 ``NOR2x1``           6 ``NOR2x1``           use, since the fractional drives are not used
+oai         8 ``OAI21x1``          8 ``OAI22x1``          the level's most used inverting complex gate
+                                                          (857 ``OAI21x1`` in the slice, 152 ``OAI22x1``
+                                                          at the top)
+mux         8 ``AO22x1``           8 ``AO22x1``           the kit's libraries have no two-input
+                                                          multiplexer, and an ``AO22`` with an inverter
+                                                          on the select is one, non-inverting like the
+                                                          multiplexers that synthesis would otherwise map
+tie         1 ``TIELOx1``          1 ``TIELOx1``          holds every input of the cluster low
+==========  =====================  =====================  =================================================
+
+A spare is named ``spare_<cluster>_<kind><n>``. All its inputs, the flops'
+clock pins included, are on the cluster's tie net, and no output drives a
+net. The gates, the tie cell and the tie net are ``dont_touch``, so no
+repair, buffer removal or SLVT swap changes them. The flops are left free
+of ``dont_touch``, because the clock tree builder stops on a ``dont_touch``
+register. Their clocks are tied, so the tree builder and timing ignore them,
+and the flow's check of unclocked registers accepts only their clock pins.
+The scan stitch leaves them off the chains by name: a flop with a tied clock
+cannot shift, and an ECO must be able to take one without cutting a chain.
+
+The clusters are spaced so that every register lies within 25 um of a
+cluster centre. In the slice the logic below the macro row is 34 um high
+and is split into four regions about 29 um wide, so a register in the corner
+of a region is about (14.5^2 + 17^2)^0.5 = 22 um from a centre in its middle,
+and the east strip is split into three regions 28 um high. At the top the
+spine is 31.4 um wide and split into seven bands of about 34 um, so a
+register is at most (15.7^2 + 17.5^2)^0.5 = 23.5 um from the middle of the
+nearest band. The
+registers in the slice's pin channels are the exception. They are served by
+the cluster below the channel's mouth, since no cell may be placed at the
+mouth and the channel is near the router's capacity.
+
+======================================  =================  =================
+Figure                                  ``hiz_slice``      ``hiz``
+======================================  =================  =================
+Clusters, cells                         7, 336             7, 336
+Spare area, share of the cell area      42.3 um2, 1.00%    44.0 um2, 1.00%
+Farthest register from a centre         23.2 um            23.8 um
+Channel registers, farthest             102.3 um           none
+Slice utilization at scan stitching     56.55%             not a target
+======================================  =================  =================
+
+The figures come from the spare cell build of commit 8743e91 (run record of
+spare cells), read by ``make check-spares`` on each final database, and the
+utilization from ``make check-floorplan`` on the slice's stitched database. The share is taken of
+every cell but macros, taps and fillers, spares included (0.8 to 1.5%
+allowed). In the slice 631 channel registers are served by ``resident_west``
+(farthest 101.6 um) and 656 by ``bank_south`` (farthest 102.3 um), each
+cluster about 19 um from its mouth.
+
 Power grid and IR drop
 ----------------------
 
@@ -998,6 +1178,38 @@ Level           Outline                   Derivation
                                           north slices one row and M4 pitch above the
                                           south ones
 ==============  ========================  ===============================================
+
+Metal-only ECOs
+---------------
+
+A change after the base layers are taped out is made as an ECO on the base's
+routed database, in metal alone. The base's RTL and scripts stay as they are,
+so that make still rebuilds the base database. The RTL, testbench and model
+changes of the revision are patches in ``eco/``, which make applies to a copy
+(``build/hiz_eco/src``), and the ECO itself is a scripted stage on the base's
+final database (``eco/revision.tcl``). The revision has its own sign-off
+configuration, ``signoff/hiz_eco.toml``, with the top's limits, a
+``[frozen]`` table against the base's routed DEF and its own goals.
+
+An ECO must keep to these rules:
+
+* Every cell keeps its master and its place. None is added, moved, removed or
+  resized, and the fill stays as it is.
+* A pin of an existing cell may move only to a net that a spare or revision
+  cell drives. A gate that is put into a path therefore splits the net that
+  it cuts, and every other reader stays on the old net.
+* Every existing pin that moves is listed in the revision's run record and in
+  the design review.
+* The slices, their views and their GDS are the base's.
+* A spare flop that an ECO takes is joined to a scan chain in the same
+  change, its scan input and enable moved in metal, or the record lists it as
+  a flop off the chains.
+* A change that does not fit the spares near its logic stays open with its
+  figure and cause, and the spare plan is not redrawn for it.
+
+Every sign-off slack of the revision must be 0 ps or more and within 5 ps of
+the base's. Its own goals allow no cell to be added, moved, removed or
+resized.
 
 Protocol models
 ---------------

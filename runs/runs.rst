@@ -50,6 +50,9 @@ hiz_slice   5963e8f    sign-off        +36.4 ps     0     +4.4 ps  none         
 hiz         5963e8f    sign-off        +49.3 ps     0     +9.2 ps  none         0             4,436.3     ``signoff.rst``
 hiz_slice   6fd590a    release         +36.4 ps     0     +4.4 ps  none         0             4,197.4     ``signoff.rst``
 hiz         6fd590a    release         +49.3 ps     0     +9.2 ps  none         0             4,436.3     ``signoff.rst``
+hiz_slice   1879a6d    views, timing   +36.4 ps     0     +4.4 ps  none         0             4,197.4     ``pins.rst``
+hiz         1879a6d    views, timing   +53.6 ps     0     +10.5    none         0             4,428.9     ``pins.rst``
+                                                          ps
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -76,3 +79,9 @@ the flat checks gave setup +36.4 ps at SS and hold +7.0 ps at FF across both
 levels, a flat skew of 38.5 ps at SS and 35.6 ps at FF, an insertion of
 449.2 ps at SS and 292.2 ps at FF, and a slice latency of 178.3 ps in all
 four placements, 0.1 ps apart.
+
+The rows of commit 1879a6d are the pin-table run: both levels rebuilt to
+their views and judged by the sign-off command's slack, clock and electrical
+checks alone, with DRC markers from the router's own final check. Its flat
+checks gave the same setup and hold as release 1.1, +36.4 ps at SS and
++7.0 ps at FF, and a flat skew of 42.8 ps at SS.
