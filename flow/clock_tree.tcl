@@ -169,8 +169,9 @@ proc refresh_branch_parasitics {} {
 }
 
 # Try each cell on one branch instance, or each pair of cells on two, and
-# keep the choice that brings the latest group nearest the aimed arrival.
-# A choice inside the window of allowed arrivals wins over any outside it.
+# keep the choice that leaves the fewest groups outside the window of allowed
+# arrivals, and of those the one whose groups' mean lies nearest the aim.
+# Returns the choice and the latest group's arrival.
 proc size_branch_cells {inst_names cells groups scene aim window} {
   set choices [lmap cell $cells {list $cell}]
   if {[llength $inst_names] == 2} {
@@ -187,12 +188,11 @@ proc size_branch_cells {inst_names cells groups scene aim window} {
       replace_cell $inst_name $cell
     }
     refresh_branch_parasitics
-    set arrival [tcl::mathfunc::max {*}[group_arrivals $groups $scene]]
-    set outside [expr {$arrival < [lindex $window 0] || $arrival > [lindex $window 1]}]
-    set score [list $outside [expr {abs($arrival - $aim)}]]
+    set arrivals [group_arrivals $groups $scene]
+    set score [list [groups_outside $arrivals $window] [expr {abs([mean $arrivals] - $aim)}]]
     if {$best eq "" || [lindex $score 0] < [lindex $best 2] ||
         ([lindex $score 0] == [lindex $best 2] && [lindex $score 1] < [lindex $best 3])} {
-      set best [list $choice $arrival {*}$score]
+      set best [list $choice [tcl::mathfunc::max {*}$arrivals] {*}$score]
     }
   }
   foreach inst_name $inst_names cell [lindex $best 0] {
@@ -200,6 +200,16 @@ proc size_branch_cells {inst_names cells groups scene aim window} {
   }
   refresh_branch_parasitics
   return [lrange $best 0 1]
+}
+
+proc groups_outside {arrivals window} {
+  set count 0
+  foreach arrival $arrivals {
+    if {$arrival < [lindex $window 0] || $arrival > [lindex $window 1]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # Put one more buffer in front of a branch instance
@@ -238,16 +248,42 @@ proc inst_location {inst_name} {
   return [list [microns [$box xMin]] [microns [$box yMin]]]
 }
 
+# Register mean, aimed arrival and the band of arrivals that the SRAM branch may take
 proc branch_window {clock scene} {
-  global sram_branch_lead_aim sram_branch_lead_max
+  global sram_branch_lead_min sram_branch_lead_aim sram_branch_lead_max
   set register_mean [mean [clock_middles [register_clock_pins $clock] $scene]]
   return [list $register_mean [expr {$register_mean - $sram_branch_lead_aim}] \
-            [list [expr {$register_mean - $sram_branch_lead_max}] $register_mean]]
+            [list [expr {$register_mean - $sram_branch_lead_max}] [expr {$register_mean - $sram_branch_lead_min}]]]
 }
 
-# Bring the latest channel into the window by the delay stages beside the
-# trunk, and resize them when it lies outside the trim band. Then bring each
-# channel to the aim by its own leaf and delay stages.
+# Lead of each SRAM channel over the register mean
+proc sram_branch_leads {clock scene} {
+  lassign [branch_window $clock $scene] register_mean
+  return [lmap arrival [group_arrivals [dict values [branch_groups]] $scene] {expr {$register_mean - $arrival}}]
+}
+
+proc leads_in_band {leads} {
+  return [expr {[tcl::mathfunc::min {*}$leads] >= $::sram_branch_lead_min &&
+                [tcl::mathfunc::max {*}$leads] <= $::sram_branch_lead_max}]
+}
+
+# Resize the two delay stages nearest the clock port while a channel lies
+# outside the band. They delay every channel alike, in finer steps than a leaf.
+proc resize_branch_delay {stages groups scene aim window label} {
+  if {[llength $stages] == 0 || [groups_outside [group_arrivals $groups $scene] $window] == 0} {
+    return
+  }
+  set sized [lrange $stages 0 [expr {min(1, [llength $stages] - 1)}]]
+  lassign [size_branch_cells $sized $::sram_branch_buffers $groups $scene $aim $window] cells
+  puts [format "cts: SRAM branch delay stages %s %s to %s, channels at %s ps" [join $sized ", "] $label \
+          [join $cells ", "] [join [lmap arrival [group_arrivals $groups $scene] {format %.1f $arrival}] ", "]]
+}
+
+# Bring the latest channel into the band by the delay stages beside the
+# trunk, then each channel by its own leaf and delay stages, and resize the
+# common stages before and after the leaves whenever a channel lies outside
+# the band. Every step judges all channels against the one band, so that a
+# branch that the trim leaves unchanged is in its band.
 proc tune_sram_branch {clock scene} {
   global sram_branch_buffers sram_branch_leaf
   lassign [branch_window $clock $scene] register_mean aim window
@@ -272,13 +308,7 @@ proc tune_sram_branch {clock scene} {
     puts [format "cts: SRAM branch delay stages %s are %s, latest channel at %.1f ps" \
             [join $sized ", "] [join $cells ", "] $arrival]
   }
-  set band [lmap lead [lreverse $::sram_branch_trim_band] {expr {$register_mean - $lead}}]
-  if {[llength $stages] > 0 && ($arrival < [lindex $band 0] || $arrival > [lindex $band 1])} {
-    set sized [lrange $stages 0 [expr {min(1, [llength $stages] - 1)}]]
-    lassign [size_branch_cells $sized $sram_branch_buffers $groups $scene $aim $window] cells arrival
-    puts [format "cts: SRAM branch delay stages %s resized to %s, latest channel at %.1f ps" \
-            [join $sized ", "] [join $cells ", "] $arrival]
-  }
+  resize_branch_delay $stages $groups $scene $aim $window resized
 
   # Each channel at its leaf, twice, since the leaves share the trunk
   set cells [concat $sram_branch_buffers [list $sram_branch_leaf BUFx12f_ASAP7_75t_SL]]
@@ -298,12 +328,12 @@ proc tune_sram_branch {clock scene} {
       puts [format "cts: SRAM leaf %s, pass %d: %d pins at %.1f ps" $leaf $pass [llength $group] $arrival]
     }
   }
+  resize_branch_delay $stages $groups $scene $aim $window "resized again"
 
   # Lead of each channel over the register mean
-  set leads [lmap arrival [group_arrivals [dict values [branch_groups]] $scene] {expr {$register_mean - $arrival}}]
-  set inside [expr {[tcl::mathfunc::min {*}$leads] >= 0.0 && [tcl::mathfunc::max {*}$leads] <= $::sram_branch_lead_max}]
+  set leads [sram_branch_leads $clock $scene]
   puts [format "cts: SRAM channels lead the register mean by %s ps" [join [lmap lead $leads {format %.1f $lead}] ", "]]
-  return [list $inside $added]
+  return [list [leads_in_band $leads] $added]
 }
 
 # Hang the SRAM clock pins on their own branch from the clock port: a strong
@@ -349,7 +379,7 @@ proc build_sram_branch {clock scene} {
   estimate_parasitics -placement
   lassign [tune_sram_branch $clock $scene] inside
   if {!$inside} {
-    error "cts: the SRAM branch misses the window of 0 to $::sram_branch_lead_max ps ahead of the register mean"
+    error "cts: the SRAM branch misses its band of $::sram_branch_lead_min to $::sram_branch_lead_max ps ahead of the register mean"
   }
 
   # Keep the branch as built through every later repair

@@ -32,16 +32,13 @@ report_stage_timing 6_1_eco_scan_enable "after the scan enable repair, extracted
 # Each round trims the SRAM branch to the extracted register mean and
 # repairs what the extraction shows, until nothing is left to do
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  lassign [branch_window clk SS] register_mean
-  set leads [lmap arrival [group_arrivals [dict values [branch_groups]] SS] {expr {$register_mean - $arrival}}]
-  set branch_off [expr {[tcl::mathfunc::min {*}$leads] < [lindex $sram_branch_trim_band 0] ||
-                        [tcl::mathfunc::max {*}$leads] > [lindex $sram_branch_trim_band 1]}]
+  set branch_off [expr {![leads_in_band [sram_branch_leads clk SS]]}]
   set setup_misses [expr {[setup_wns] < 0.0}]
   set hold_misses [expr {[hold_wns] < $eco_hold_margin_floor}]
   if {!$branch_off && !$setup_misses && !$hold_misses} {
     break
   }
-  puts "eco: round $round, SRAM branch [expr {$branch_off ? {outside its trim band} : {in place}}],\
+  puts "eco: round $round, SRAM branch [expr {$branch_off ? {outside its band} : {in place}}],\
     setup [expr {$setup_misses ? {missed} : {met}}], hold [expr {$hold_misses ? {below the floor} : {met}}]"
 
   global_route -start_incremental

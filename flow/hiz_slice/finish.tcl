@@ -48,6 +48,12 @@ update_parasitics extracted
 read_constraints
 update_parasitics extracted
 report_clock_tree final clk {SS FF}
+
+# Show each SRAM channel's lead against its band
+set leads [sram_branch_leads clk SS]
+puts [format "cts: final SRAM channels lead the register mean by %s ps at SS, %s their band of %.0f to %.0f ps" \
+        [join [lmap lead $leads {format %.1f $lead}] ", "] [expr {[leads_in_band $leads] ? "inside" : "OUTSIDE"}] \
+        $sram_branch_lead_min $sram_branch_lead_max]
 report_stage_timing 6_final "final, extracted parasitics at SS and FF"
 report_hold_causes 6_final
 report_area final

@@ -7,15 +7,13 @@ set clock_tree_built 1
 load_stage {SS FF} placement
 report_stage_timing 4_2_hold_before "before hold repair at SS and FF, placement parasitics"
 
-# Bring the SRAM branch back into its trim band before hold repair sizes the
+# Bring the SRAM branch back into its band before hold repair sizes the
 # delay cells at the SRAM inputs against its lead. Tuned before the register
 # tree was legalized and the constraints read, the branch can stand 10 ps
 # off its aim here, and the ECO's trim on extracted wires would then leave
 # those delay cells sized for a lead that the layout does not keep.
-lassign [branch_window clk SS] register_mean
-set leads [lmap arrival [group_arrivals [dict values [branch_groups]] SS] {expr {$register_mean - $arrival}}]
-if {[tcl::mathfunc::min {*}$leads] < [lindex $sram_branch_trim_band 0] ||
-    [tcl::mathfunc::max {*}$leads] > [lindex $sram_branch_trim_band 1]} {
+set leads [sram_branch_leads clk SS]
+if {![leads_in_band $leads]} {
   puts "hold: SRAM channels lead the register mean by [join [lmap lead $leads {format %.1f $lead}] {, }] ps, tuned again"
   set branch [branch_instances sram_clk_*]
   unset_dont_touch $branch

@@ -18,21 +18,19 @@ set clock_max_slew 55.0
 set clock_cluster_size 32
 set clock_cluster_diameter 30.0
 
-# SRAM branch, whose arrival at SS lies between the register mean and 22 ps
-# ahead of it, aimed at 15 ps. The lead gives back about 9 ps at FF of the
-# delay that each SRAM input needs for the macros' 50 ps of hold, and keeps
-# the SRAM clock pins inside the registers' own spread. Only the delay stages
-# and leaves are sized for delay, and strong cells drive its long wires.
-set sram_branch_lead_max 22.0
+# SRAM branch, 10 to 20 ps ahead of the register mean at SS and aimed at
+# 15 ps. The lead gives back part of the delay that each SRAM input needs for
+# the macros' 50 ps of hold, and 20 ps, half the slice's skew budget, keeps
+# the SRAM clock pins inside the registers' own spread. The tree, the hold
+# stage and the routed ECO all tune to this band. Only the delay stages and
+# leaves are sized for delay, and strong cells drive its long wires.
+set sram_branch_lead_min 10.0
 set sram_branch_lead_aim 15.0
+set sram_branch_lead_max 20.0
 set sram_branch_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL}
 set sram_branch_leaf BUFx6f_ASAP7_75t_SL
 set sram_branch_strong BUFx12f_ASAP7_75t_SL
-
-# The routed ECO trims the branch again once a channel's lead leaves this
-# narrower band, so that sign-off's own extraction keeps it inside the window
-set sram_branch_trim_band {10.0 20.0}
 
 # Branch of the port registers. The inputs have no least delay after the
 # mean clock arrival, and the reference register's early clock path against
