@@ -157,17 +157,55 @@ proc swap_slvt_by_slack {slack_bound} {
   }
 
   set swapped 0
+  set undone 0
   foreach candidate $candidates {
     lassign $candidate inst twin pin
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack < $slack_bound} {
       continue
     }
+
+    # Judge each swap by the slack that it leaves, at the cell's output and
+    # at the drivers of its inputs, whose load it changes, and undo it where
+    # that falls below the bound. One swap of a weak cell on a long wire cost
+    # 30 ps, so the slack read before a swap does not show what it leaves.
+    set drivers [swap_input_drivers $inst]
+    set before [lmap driver $drivers {get_property $driver slack_max}]
+    set master [$inst getMaster]
     $inst swapMaster $twin
+    set keep [expr {[get_property $pin slack_max] >= $slack_bound}]
+    foreach driver $drivers old $before {
+      set new [get_property $driver slack_max]
+      if {$new < $slack_bound && $new < $old - 0.05} {
+        set keep 0
+      }
+    }
+    if {!$keep} {
+      $inst swapMaster $master
+      incr undone
+      continue
+    }
     incr swapped
   }
-  puts "eco: [llength $candidates] SLVT logic cells, $swapped swapped to LVT with over $slack_bound ps of setup slack"
+  puts "eco: [llength $candidates] SLVT logic cells, $swapped swapped to LVT with over $slack_bound ps of setup slack left,\
+    $undone swaps undone"
   return $swapped
+}
+
+# Output pins that drive the signal inputs of an instance
+proc swap_input_drivers {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+      }
+    }
+  }
+  return $drivers
 }
 
 proc set_wire_values {} {
