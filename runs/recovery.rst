@@ -308,9 +308,9 @@ What is open
 * The slice's hold slack at sign-off fell from +8.1 ps to +4.4 ps, within the
   5 ps that the recovery may give, because its repairs after placement no
   longer keep slack in hand at ends that meet their margin.
-* The slice's SRAM lead ended at 20.8 ps of the 22 ps allowed at the final
-  stage, after three rounds of the ECO's trim that did not bring it into the
-  band of 10 to 20 ps.
+* The slice's SRAM lead ended at 20.8 ps at the final stage, outside the
+  band of 10 to 20 ps for two of its three channels, after three rounds of
+  the ECO's trim that did not bring it into that band.
 * The slice's pin channels stay near the router's capacity: in one of the
   runs above with 25% of M3 kept back, three full routes failed there.
 * Small changes move the hold cell count of either level by 100 cells or
