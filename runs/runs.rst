@@ -53,6 +53,26 @@ hiz         6fd590a    release         +49.3 ps     0     +9.2 ps  none         
 hiz_slice   1879a6d    views, timing   +36.4 ps     0     +4.4 ps  none         0             4,197.4     ``pins.rst``
 hiz         1879a6d    views, timing   +53.6 ps     0     +10.5    none         0             4,428.9     ``pins.rst``
                                                           ps
+hiz_slice   7c98795    sign-off,       +44.1 ps     0     +5.5 ps  none after   0             4,275.2     ``branch_and_swap.rst``
+                       slack and                                   one full                   (flow)
+                       clocks                                      route
+hiz         7c98795    final stage     +4.9 ps      0     +12.1    none         0             4,420.9     ``branch_and_swap.rst``
+                                                          ps                                  (flow)
+hiz_slice   spares     sign-off        +45.6 ps     0     +4.4 ps  none         0             4,233.3     ``spares.rst``
+            8743e91    checks
+hiz         spares,    final stage     +7.7 ps      0     +10.9    2 edges on   0             4,476.8     ``spares.rst``
+            first                                         ps       first route
+hiz         spares     sign-off        +52.0 ps     0     +10.6    2 edges on   0             4,412.9     ``spares.rst``
+            8743e91    checks                             ps       first route
+hiz_eco     0x02 on    sign-off,       +50.5 ps     0     +6.7 ps  none         0             4,428       ``eco_revision.rst``
+            e5e6141    slack and                                                              (base's)
+                       clocks
+hiz_slice   release    sign-off        +49.1 ps     0     +5.6 ps  none         0             4,257.2     ``signoff.rst``
+            1.2 base
+hiz         release    sign-off        +57.2 ps     0     +10.0    none         0             4,421.3     ``signoff.rst``
+            1.2 base                                      ps
+hiz_eco     revision   sign-off        +57.2 ps     0     +10.0    none         0             4,421.3     ``signoff.rst``
+            0x02                                          ps
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
