@@ -29,41 +29,42 @@ level_inputs = $(call netlist,$(1)) $(call func_sdc,$(1)) \
   $(if $(filter hiz,$(1)),$(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/hiz_slice.FF.lib)
 
 FLOW_COMMON := flow/common.tcl flow/measure.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl \
-  flow/settings/route.tcl $(PNR_HOOKS)
+  flow/settings/route.tcl flow/settings/spares.tcl $(PNR_HOOKS)
 
-# Environment of every layout step
-flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_NETLIST=$(call netlist,$(1)) \
+# Environment of every layout step (level, and a folder other than the level's own)
+flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(or $(2),$(1)) FLOW_NETLIST=$(call netlist,$(1)) \
   FLOW_SDC=$(call func_sdc,$(1)) FLOW_THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(PNR_HOOKS) \
   $(if $(filter hiz,$(1)),SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_GDS=$(SLICE_GDS))
 
 # Lines of a step's log shown while it runs
-PROGRESS := awk '/^(flow|area|floorplan|pdn|scan|place|cts|route|eco|timing|views|check)[:]|ERROR|Error/ {print; fflush()}'
+PROGRESS := awk '/^(flow|area|floorplan|pdn|scan|spares|place|cts|route|eco|timing|views|check)[:]|ERROR|Error/ {print; fflush()}'
 
-# One layout stage: level, stage, script, input database, further inputs.
+# One layout stage: level, stage, script, input database, further inputs,
+# target name, and the folder when it is not the level's own.
 # The stage reruns when the sum of its inputs changes, whatever the file dates say.
 define layout_stage
-$(BUILD)/$(1)/$(2).sha256: $(4) $(3) $(5) $(call level_inputs,$(1)) $(FLOW_COMMON) FORCE
+$(BUILD)/$(or $(7),$(1))/$(2).sha256: $(4) $(3) $(5) $(call level_inputs,$(1)) $(FLOW_COMMON) FORCE
 	@mkdir -p $$(@D)
 	@{ echo "$$(PNR_VERSION) $(PLATFORM_DIR)"; sha256sum $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
-	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "flow: $(1) $(2) started at $$$$(date +%T)"
-	@$(call flow_env,$(1)) FLOW_INPUT=$(4) FLOW_OUTPUT=$$@ \
-	  $$(PNR_RUN) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log | $$(PROGRESS)
+$(BUILD)/$(or $(7),$(1))/$(2).odb: $(BUILD)/$(or $(7),$(1))/$(2).sha256
+	@mkdir -p $(BUILD)/$(or $(7),$(1))/logs
+	@echo "flow: $(or $(7),$(1)) $(2) started at $$$$(date +%T)"
+	@$(call flow_env,$(1),$(7)) FLOW_INPUT=$(4) FLOW_OUTPUT=$$@ \
+	  $$(PNR_RUN) $(3) 2>&1 | tee $(BUILD)/$(or $(7),$(1))/logs/$(2).log | $$(PROGRESS)
 	@test -f $$@
-	@echo "flow: $(1) $(2) finished at $$$$(date +%T)"
+	@echo "flow: $(or $(7),$(1)) $(2) finished at $$$$(date +%T)"
 
-.PHONY: $(1)-$(6)
-$(1)-$(6): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(or $(7),$(1))-$(6)
+$(or $(7),$(1))-$(6): $(BUILD)/$(or $(7),$(1))/$(2).odb
 endef
 
 define layout_level
 $(call layout_stage,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,,flow/scan_cells.tcl flow/pin_table.tcl flow/pins/$(1).pins,floorplan)
 $(call layout_stage,$(1),2_2_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/2_1_floorplan.odb,flow/settings/pdn.tcl,pdn)
 $(call layout_stage,$(1),2_3_scan_swap,flow/scan_swap.tcl,$(BUILD)/$(1)/2_2_pdn.odb,flow/scan_cells.tcl flow/settings/scan.tcl,scan_swap)
-$(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(BUILD)/$(1)/2_3_scan_swap.odb,flow/settings/place.tcl $(wildcard flow/$(1)/revision_cells.tcl),global_place)
+$(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(BUILD)/$(1)/2_3_scan_swap.odb,flow/settings/place.tcl flow/spare_cells.tcl $(wildcard flow/$(1)/revision_cells.tcl),global_place)
 $(call layout_stage,$(1),3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/3_1_global_place.odb,flow/scan_cells.tcl flow/settings/scan.tcl,scan_stitch)
 $(call layout_stage,$(1),3_3_detailed_place,flow/detailed_place.tcl,$(BUILD)/$(1)/3_2_scan_stitch.odb,flow/settings/place.tcl,detailed_place)
 
@@ -129,7 +130,7 @@ cts: $(foreach level,$(LEVELS),$(level)-clock)
 route: $(foreach level,$(LEVELS),$(level)-route)
 finish: $(foreach level,$(LEVELS),$(level)-finish)
 gds: $(foreach level,$(LEVELS),$(level)-gds)
-handoff: $(foreach level,$(LEVELS),$(level)-handoff)
+handoff: $(foreach level,$(LEVELS),$(level)-handoff) hiz_eco-handoff
 
 # Hand-off views of a level from its final database, each from a session of its
 # own: the abstract, parasitics, the netlist, the constraints of each mode, and a
@@ -194,6 +195,115 @@ endef
 
 $(eval $(call views_level,hiz_slice))
 $(eval $(call views_level,hiz))
+
+# Revision 0x02 of the top, made from the base's routed database by a change
+# in metal alone. The base's sources and scripts stay as they are. The
+# revision's RTL and bench are a copy of rtl/, tb/ and model/ with the patches
+# of eco/ applied in name order, made again when a source or a patch changes
+# by content. Its synthesis takes that copy through designs/hiz_eco.json.
+ECO_DIR := $(BUILD)/hiz_eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# Sign-off takes at most twelve bench runs, so each new run of the revision
+# starts with the base run that it stands in for
+ECO_REPLACED_RUNS := +test=counters:+test=snapshot_window +test=apb_reset:+test=snapshot_apb_reset
+
+$(ECO_DIR)/src.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum; \
+	   sha256sum $(ECO_PATCHES) design.json designs/hiz_eco.json scripts/eco_design.py; \
+	   echo "$(ECO_REPLACED_RUNS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/patched: $(ECO_DIR)/src.sha256
+	@echo "eco: copy rtl, tb and model into $(ECO_SRC), $(words $(ECO_PATCHES)) patches"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: apply $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch || \
+	    { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py --base design.json --revision designs/hiz_eco.json --copy $(ECO_SRC) \
+	  $(foreach pair,$(ECO_REPLACED_RUNS),--replaced $(pair))
+	@touch $@
+
+$(BUILD)/hiz_eco/synth/inputs.sha: $(ECO_SRC)/patched
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched
+
+# The revision's stages: the pin changes on the base's final database, then
+# the base's fill and final views
+$(eval $(call layout_stage,hiz,6_1_eco,eco/revision.tcl,$(BUILD)/hiz/6_final.odb,$(CTS_INPUTS) $(call level_scripts,hiz),eco,hiz_eco))
+$(eval $(call layout_stage,hiz,6_final,flow/hiz/finish.tcl,$(ECO_DIR)/6_1_eco.odb,$(CTS_INPUTS) $(call level_scripts,hiz),final,hiz_eco))
+
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.layouts: $(ECO_DIR)/6_final.odb
+	@test -f $@
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.layouts flow/gds.py $(SLICE_GDS)
+	@echo "flow: hiz_eco GDS"
+	@$(PYTHON) flow/gds.py --def $(ECO_DIR)/6_final.def --top hiz --layouts $(ECO_DIR)/6_final.layouts \
+	  --tech $(KLAYOUT_TECH) --output $@ 2>&1 | tee $(ECO_DIR)/logs/gds.log
+	@test -f $@
+
+# Hand-off views of the revision. The abstract, the timing views and the
+# constraints are the base's, since a change in metal alone keeps the outline,
+# the pins and the clock tree.
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_VIEW_FILES := $(ECO_VIEWS)/hiz.v $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/hiz.$(corner).spef)
+eco_view_run = $(call flow_env,hiz,hiz_eco) FLOW_INPUT=$(ECO_DIR)/6_final.odb FLOW_OUTPUT=$(2) VIEW_KIND=$(1) \
+  VIEW_SPEF=$(ECO_VIEWS)/hiz.SS.spef $(PNR_RUN) flow/hiz/views.tcl 2>&1 \
+  | tee $(ECO_DIR)/logs/views_$(1).log | $(PROGRESS)
+
+$(ECO_VIEWS)/views.sha256: $(ECO_DIR)/6_final.odb flow/hiz/views.tcl flow/hiz_slice/views.tcl $(FLOW_COMMON) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(PNR_VERSION) $(PLATFORM_DIR)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_VIEWS)/hiz.SS.spef: $(ECO_VIEWS)/views.sha256
+	@echo "flow: hiz_eco parasitics"
+	@$(call eco_view_run,spef,$@)
+	@test -f $@
+
+$(ECO_VIEWS)/hiz.TT.spef $(ECO_VIEWS)/hiz.FF.spef: $(ECO_VIEWS)/hiz.SS.spef
+	@cp $< $@
+
+$(ECO_VIEWS)/hiz.v: $(ECO_VIEWS)/views.sha256
+	@echo "flow: hiz_eco netlist"
+	@$(call eco_view_run,netlist,$@)
+	@test -f $@
+
+.PHONY: hiz_eco-gds hiz_eco-views hiz_eco-handoff
+hiz_eco-gds: $(ECO_DIR)/6_final.gds
+hiz_eco-views: $(ECO_VIEW_FILES)
+hiz_eco-handoff: $(ECO_VIEW_FILES) $(ECO_DIR)/6_final.gds
+
+# The project's own checks that a change in metal can move, on the revision's
+# top as its sign-off run wrote it: flat timing with the base's slices, the
+# scan flush and the four-state run after reset
+ECO_SIGNOFF ?= $(BUILD)/signoff/hiz_eco
+ECO_CHECK_DIR := $(BUILD)/checks/hiz_eco
+eco_check_vars = CHECK_DIR=$(ECO_CHECK_DIR) FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+  FLAT_TOP_DEF=$(ECO_DIR)/6_final.def FLAT_TOP_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef \
+  FLAT_TOP_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef SCAN_NETLIST_hiz=$(ECO_SIGNOFF)/layout/final.v \
+  RESET_NETLIST_TOP=$(ECO_SIGNOFF)/layout/final.v RESET_PACKAGE=$(ECO_SRC)/rtl/hiz_pkg.sv
+
+ECO_FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,check-eco-flat-timing-$(mode)-$(corner)))
+.PHONY: eco eco-checks check-eco-scan check-eco-reset-unknowns $(ECO_FLAT_TIMING)
+eco: synth-hiz_eco hiz_eco-handoff
+eco-checks: $(ECO_FLAT_TIMING) check-eco-scan check-eco-reset-unknowns
+
+$(ECO_FLAT_TIMING): check-eco-%:
+	@$(MAKE) --no-print-directory check-$* $(eco_check_vars)
+
+check-eco-scan:
+	@$(MAKE) --no-print-directory check-scan-hiz $(eco_check_vars)
+
+check-eco-reset-unknowns: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory check-reset-unknowns-netlist $(eco_check_vars)
 
 .PHONY: slice-views
 slice-views: hiz_slice-views

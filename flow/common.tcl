@@ -11,6 +11,7 @@ set_thread_count $::env(FLOW_THREADS)
 source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
+source flow/settings/spares.tcl
 
 # Options that only some tools take come from hooks, and plain OpenROAD gets none
 proc tool_cts_options {} {
@@ -223,11 +224,26 @@ proc check_constraints {stage} {
   check_setup -verbose > $report
   set unconstrained $::report_dir/${stage}_unconstrained.txt
   check_setup -verbose -unconstrained_endpoints -no_clock > $unconstrained
-  if {[file size $unconstrained] > 0} {
-    set handle [open $unconstrained]
-    puts [read $handle]
-    close $handle
+
+  # Spare flops have their clocks tied low, so only their clock pins may be listed
+  set handle [open $unconstrained]
+  set text [read $handle]
+  close $handle
+  set spare_pins 0
+  set others {}
+  foreach line [split $text \n] {
+    if {[string match "  ${::spare_prefix}*/CLK" $line]} {
+      incr spare_pins
+    } elseif {$line ne "" && ![regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} {
+      lappend others $line
+    }
+  }
+  if {[llength $others] > 0 || ($spare_pins == 0 && [string trim $text] ne "")} {
+    puts $text
     error "flow: unconstrained endpoints or unclocked registers, see [file tail $unconstrained]"
+  }
+  if {$spare_pins > 0} {
+    puts "flow: $spare_pins spare flop clock pins tied low, no other unclocked register"
   }
   if {[file size $report] > 0} {
     puts "flow: constraint warnings in [file tail $report]"

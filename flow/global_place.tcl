@@ -8,6 +8,7 @@ load_stage
 # placed design still holds the cell area at the start of placement.
 global_placement -timing_driven -routability_driven -density $place_density \
   -random_seed $place_seed -keep_resize_below_overflow 0
+source flow/spare_cells.tcl
 
 # Hold the revision cells and put them beside the APB registers
 if {$level eq "hiz"} { source flow/hiz/revision_cells.tcl }

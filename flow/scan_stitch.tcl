@@ -13,6 +13,12 @@ foreach inst [[block] getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
+
+  # Leave the spare flops off the chains. Their clocks are tied low, so they
+  # could not shift, and an ECO must be able to rewire one without cutting a chain.
+  if {[is_spare $inst]} {
+    continue
+  }
   set clock_pin [$inst findITerm CLK]
   set domain [clock_port $clock_pin]
   if {$domain eq ""} {

@@ -1,0 +1,74 @@
+# Spare cell settings
+
+# Every spare is named spare_<cluster>_<kind><n>, which the scan stitch and the checks match
+set spare_prefix spare_
+
+# Registers within this distance of a cluster centre, pin channel registers apart
+set spare_reach 25.0
+
+# Rows that a cluster's cells are laid out in before detailed placement
+set spare_rows 4
+
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+
+# Mix of each cluster, as kind, master and count, and the cluster sites, as
+# name, modules and the region whose registers of those modules give the
+# centre (in um, slice drawn R0, top as placed). The kinds and drives are the
+# ones that synthesis used most in each level's placed netlist of release 1.1.
+# The kit has no two-input multiplexer, so AO22x1 stands in for it, with one
+# of the cluster's inverters giving the inverted select.
+switch $level {
+  hiz_slice {
+    set spare_mix {
+      flop SDFHx1_ASAP7_75t_R 6
+      inv INVx1_ASAP7_75t_R 6
+      inv INVx2_ASAP7_75t_R 2
+      buf BUFx2_ASAP7_75t_R 3
+      buf BUFx3_ASAP7_75t_R 2
+      nand NAND2x1_ASAP7_75t_R 6
+      nor NOR2x1_ASAP7_75t_R 6
+      oai OAI21x1_ASAP7_75t_R 8
+      mux AO22x1_ASAP7_75t_R 8
+    }
+
+    # Four clusters along the logic below the macro row, two of them under the
+    # pin channel mouths, and three up the east strip
+    set spare_sites {
+      resident_west {u_resident u_bank} {0 0 29 34}
+      resident_middle {u_resident} {29 0 58 34}
+      bank_south {u_bank u_resident} {58 0 87 34}
+      port_south {u_port u_plane} {87 0 115 34}
+      plane {u_plane} {87 34 115 62}
+      port {u_port} {87 62 115 90}
+      bank_state {u_bank} {87 90 115 118}
+    }
+  }
+  hiz {
+    set spare_mix {
+      flop SDFHx1_ASAP7_75t_R 6
+      inv INVx1_ASAP7_75t_R 6
+      inv INVx2_ASAP7_75t_R 2
+      buf BUFx3_ASAP7_75t_R 3
+      buf BUFx2_ASAP7_75t_R 2
+      nand NAND2x1_ASAP7_75t_R 6
+      nor NOR2x1_ASAP7_75t_R 6
+      oai OAI22x1_ASAP7_75t_R 8
+      mux AO22x1_ASAP7_75t_R 8
+    }
+
+    # Seven clusters up the spine, in bands of about 34 um from the south end
+    set spare_sites {
+      queue {u_prim_queue} {100 0 160 34}
+      walker {u_raster_walk} {100 34 160 67}
+      setup {u_raster_setup} {100 67 160 101}
+      spine_south {u_spine} {100 101 160 134}
+      readout {u_readout} {100 134 160 168}
+      apb {u_apb_regs} {100 168 160 201}
+      spine_north {u_spine u_core_ctrl} {100 201 160 238}
+    }
+  }
+}
+
+proc is_spare {inst} {
+  return [string match ${::spare_prefix}* [$inst getName]]
+}
