@@ -3,10 +3,10 @@ Seiad-HIZ project checks
 
 Sign-off judges each level on its own. The checks on this page cover the
 targets that it does not measure: timing and clock arrival across both levels
-at once, the share of SLVT cells and of hold buffers, a scan shift through
-every chain, a four-state simulation after reset, the write-back cases
-that the sign-off bench cannot watch, and each level's pins against its pin
-table. Each one prints its
+at once, the share of SLVT cells and of hold buffers, the spare cell plan, a
+scan shift through every chain, a four-state simulation after reset, the
+write-back cases that the sign-off bench cannot watch, and each level's pins
+against its pin table. Each one prints its
 progress, a ``FIGURE`` line for every figure it measures and a last line with
 ``PASS`` or ``FAIL``, and leaves with exit code 0 only on a pass. A check that
 cannot run fails. A missing input, an unread report line, a cell without a
@@ -29,6 +29,10 @@ Make target                 Limit                            Reads
 ``check-slvt``              32% of the logic cells           the latest database of each level
 ``check-hold-area``         under 10% of the                 the latest database of each level
                             standard-cell area
+``check-spares``            spare area 0.8 to 1.5% of the    the final database of each level
+                            standard-cell area, every
+                            register within 25 um of a
+                            cluster centre
 ``check-scan``              every chain flushed              the stitched netlists and their
                                                              chain order
 ``check-reset-unknowns``    no unknown control output        the RTL of ``design.json``
@@ -129,6 +133,9 @@ channels must be named to match, or be added with
 ``HOLD_CELL_PATTERNS="hold* PATTERN"``. A database with no hold cell at all has
 not been through hold repair, so the check fails there rather than report 0%.
 
+Spare cells are logic cells here, so their area and count stand in both
+denominators. They are RVT and their names never match ``hold*``.
+
 The database is the one with the highest stage number under
 ``build/LEVEL/``. Name another with ``LAYOUT_DB_hiz_slice=FILE`` or
 ``LAYOUT_DB_hiz=FILE``.
@@ -190,6 +197,12 @@ one of the design's own assertions fails as well. Those assertions are held
 off for the first 12 cycles of reset, because a disable condition that is
 still unknown does not disable them.
 
+``check-reset-unknowns-netlist`` runs the same sequence on a routed top
+netlist with the slices' netlists, by default those that sign-off writes
+(``RESET_NETLIST_TOP`` and ``RESET_NETLIST_SLICE``). It takes the cell models
+of the scan run and reads the slices' ``ready``, ``credit`` and ``ret_valid``
+at their instance ports, which the RTL and the netlists both keep.
+
 Write-back cases
 ----------------
 
@@ -201,6 +214,26 @@ same cycle. The bench fails when either count stays 0, and the check fails
 unless the run ends with ``BENCH PASS``. The sign-off bench keeps to the
 ports, so it cannot show that these cases are reached.
 
+Spare cells
+-----------
+
+``check-spares`` reads a level's final database and finds the spare cells by
+their names (``spare_<cluster>_<kind><n>``). For each cluster it prints the
+centre of its cells, their count and area, and it fails when a cluster's
+mix differs from the one that ``flow/settings/spares.tcl`` plans, when an
+input of a spare is not on its cluster's tie net, when a spare output drives
+a net or when a spare gate has lost its ``dont_touch``. A missing or unplanned
+cluster also fails. It then judges the spare area against 0.8 to 1.5% of the
+standard-cell area (every cell but macros, taps and fillers, spares included)
+and the distance from every register and lock-up latch to the nearest
+cluster centre against 25 um.
+
+In the slice the registers inside a pin channel (between the two depth
+macros of a facing pair, from their south edge up) are served by the cluster
+nearest the channel's mouth. The check requires that cluster within 25 um of
+the mouth and prints the channel registers' greatest distance to it, which
+no limit bounds.
+
 Bad cases
 ---------
 
@@ -208,26 +241,53 @@ Every check has a bad input under ``tests/cases/`` on which it must fail and
 print the lines of the case's ``expected`` file. The flat checks also have a
 good case, on which all four must pass. ``make check-cases`` runs them all.
 
-============================  ==============================================================
-Target                        Input
-============================  ==============================================================
-``check-flat-bad``            the made-up hierarchy of ``tests/cases/flat_clock`` with the
-                              root clock wire of ``u_slice3`` at 120 kohm
-``check-flat-good``           the same hierarchy as drawn, which passes all four flat checks
-``check-slvt-bad``            ``tests/cases/cell_mix``, three of seven cells SLVT
-``check-hold-area-bad``       the same block, where three hold buffers are a third of the
-                              area
-``check-scan-bad``            the stitched slice netlist with the SI of flop 100 of chain
-                              1 tied low
-``check-reset-unknowns-bad``  the reset sequence with ``rst_n`` never asserted, and the
-                              RTL with the reset of ``rdo_last`` taken out of
-                              ``hiz_readout``
-``check-pins-bad``            the slice's LEF with the ``clk`` pin moved north by one M4
-                              track (0.048 um), and by one grid step (0.001 um)
-                              (``tests/cases/moved_pin``)
-``check-write-back-bad``      a bank controller in which both slots match a word that one
-                              slot holds (``tests/cases/both_slots``, the assertion
-                              ``one_copy_at_fill`` fails), and one that reopens a slot to a
-                              write-back while a fill still reads it
-                              (``tests/cases/reopened_slot``, a readout is wrong)
-============================  ==============================================================
+=====================================  ==============================================================
+Target                                 Input
+=====================================  ==============================================================
+``check-flat-bad``                     the made-up hierarchy of ``tests/cases/flat_clock`` with the
+                                       root clock wire of ``u_slice3`` at 120 kohm
+``check-flat-good``                    the same hierarchy as drawn, which passes all four flat checks
+``check-slvt-bad``                     ``tests/cases/cell_mix``, three of seven cells SLVT
+``check-hold-area-bad``                the same block, where three hold buffers are a third of the
+                                       area
+``check-spares-bad``                   the final slice database with the cells of its ``plane``
+                                       cluster removed (``tests/cases/missing_spare_cluster``)
+``check-scan-bad``                     the stitched slice netlist with the SI of flop 100 of chain
+                                       1 tied low
+``check-reset-unknowns-bad``           the reset sequence with ``rst_n`` never asserted, and the
+                                       RTL with the reset of ``rdo_last`` taken out of
+                                       ``hiz_readout``
+``check-reset-unknowns-netlist-bad``   the reset sequence with ``rst_n`` never asserted, on the
+                                       routed netlists
+``check-pins-bad``                     the slice's LEF with the ``clk`` pin moved north by one M4
+                                       track (0.048 um), and by one grid step (0.001 um)
+                                       (``tests/cases/moved_pin``)
+``check-write-back-bad``               a bank controller in which both slots match a word that one
+                                       slot holds (``tests/cases/both_slots``, the assertion
+                                       ``one_copy_at_fill`` fails), and one that reopens a slot to a
+                                       write-back while a fill still reads it
+                                       (``tests/cases/reopened_slot``, a readout is wrong)
+=====================================  ==============================================================
+
+Revision 0x02
+-------------
+
+A change in metal alone can move the timing, the scan chains and the reset
+behavior of the top, so ``make eco-checks`` runs those checks on the
+revision's top as its sign-off run wrote it (``build/signoff/hiz_eco/``, or
+``ECO_SIGNOFF``), with the base's slices:
+
+===================================  ===============================================
+Make target                          Check
+===================================  ===============================================
+``check-eco-flat-timing-M-C``        ``check-flat-timing`` in mode M (``func``,
+                                     ``shift``) at corner C (``SS``, ``FF``)
+``check-eco-scan``                   ``check-scan-hiz`` on the revision's netlist,
+                                     with the base's chain order
+``check-eco-reset-unknowns``         ``check-reset-unknowns-netlist`` on the
+                                     revision's netlist, with its patched package
+===================================  ===============================================
+
+Their logs are kept under ``build/checks/hiz_eco/``. The slice-level checks,
+the SLVT and hold-cell shares and the clock figures are not run again, since
+the revision keeps every cell and the clock tree of the base.

@@ -6,6 +6,7 @@ source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 source flow/settings/scan.tcl
+source flow/settings/spares.tcl
 source flow/measure.tcl
 source flow/scan_cells.tcl
 
@@ -461,15 +462,26 @@ foreach chain $chains {
     [expr {[llength $faults] == 0 ? "$length flops and $latches lock-up latches on $domain" : [lrange $faults 0 4]}]
 }
 
-# Every scan flop and latch on exactly one chain, and only the asynchronous reset flops off the chains
+# Every scan flop and latch on exactly one chain, and only the asynchronous reset flops off the chains.
+# Spare flops stay off the chains with their clocks tied.
 set off_chain {}
 set twice {}
+set spare_flops 0
+set spare_faults {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
     continue
   }
   set count [expr {[dict exists $on_chain [$inst getName]] ? [dict get $on_chain [$inst getName]] : 0}]
+  if {[is_spare $inst]} {
+    incr spare_flops
+    set clock [clock_port [$inst findITerm CLK]]
+    if {$count > 0 || $clock ne ""} {
+      lappend spare_faults "[$inst getName] on $count chains, clocked by [expr {$clock eq {} ? {nothing} : $clock}]"
+    }
+    continue
+  }
   if {$count == 0 && ![has_async_pin $master]} {
     lappend off_chain [$inst getName]
   } elseif {$count > 1} {
@@ -478,6 +490,8 @@ foreach inst [$block getInsts] {
 }
 judge chain_cover [expr {[llength $off_chain] == 0 && [llength $twice] == 0}] \
   "[dict size $on_chain] flops and latches on chains, [llength $off_chain] off them, [llength $twice] twice"
+judge spare_flops [expr {[llength $spare_faults] == 0}] \
+  [expr {[llength $spare_faults] == 0 ? "$spare_flops spare flops off the chains, clocks tied" : [lrange $spare_faults 0 4]}]
 
 if {$failures > 0} {
   puts "check: $failures checks failed"

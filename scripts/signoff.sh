@@ -8,24 +8,27 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 BUILD=${BUILD:-build}
 
 own_checks="check-reset-unknowns check-write-back check-scan-hiz_slice check-scan-hiz check-slvt-hiz_slice check-slvt-hiz
-  check-hold-area-hiz_slice check-hold-area-hiz check-pins-hiz_slice check-pins-hiz check-flat-timing-func-SS check-flat-timing-func-FF
+  check-hold-area-hiz_slice check-hold-area-hiz check-pins-hiz_slice check-pins-hiz check-spares-hiz_slice check-spares-hiz
+  check-flat-timing-func-SS check-flat-timing-func-FF
   check-flat-timing-shift-SS check-flat-timing-shift-FF check-clock-skew-SS check-clock-skew-FF
-  check-clock-insertion-SS check-clock-insertion-FF check-slice-latency"
+  check-clock-insertion-SS check-clock-insertion-FF check-slice-latency
+  check-eco-flat-timing-func-SS check-eco-flat-timing-func-FF check-eco-flat-timing-shift-SS
+  check-eco-flat-timing-shift-FF check-eco-scan check-eco-reset-unknowns"
 
 verdicts=()
 status=0
 mkdir -p "$BUILD/signoff"
 
-# Build every level to GDS and its views
+# Build every level to GDS and its views, and the revision's synthesis
 echo "signoff: build started $(date -u +%H:%M:%S)"
-if ! make handoff; then
+if ! make handoff synth-hiz_eco; then
   echo "signoff: FAIL, the build of the hand-off views failed"
   exit 1
 fi
 echo "signoff: build finished $(date -u +%H:%M:%S)"
 
-# Judge the slice, then the top on the slice's run
-for level in hiz_slice hiz; do
+# Judge the slice, then the top and its revision on the slice's run
+for level in hiz_slice hiz hiz_eco; do
   log="$BUILD/signoff/$level.log"
   echo "signoff: $level started $(date -u +%H:%M:%S)"
   signoff run "signoff/$level.toml" $SIGNOFF_FLAGS -j "$SIGNOFF_JOBS" > "$log" 2>&1
