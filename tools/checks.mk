@@ -104,6 +104,25 @@ check-scan-bad: $(SCAN_DIR)/cells.v
 	  --output $(CHECK_DIR)/cases/broken_chain.chains > /dev/null
 	$(call expect_failure,check-scan-hiz_slice,$(call scan_run,$(CHECK_DIR)/cases/broken_chain.v,$(CHECK_DIR)/cases/broken_chain.chains),$(CHECK_DIR)/cases/broken_chain.log,tests/cases/broken_chain/expected.txt)
 
+# The four-state run after reset on a routed top, with the slices' netlists
+# and the cells' models of the scan run
+RESET_NETLIST_TOP ?= $(BUILD)/signoff/hiz/layout/final.v
+RESET_NETLIST_SLICE ?= $(BUILD)/signoff/hiz_slice/layout/final.v
+RESET_PACKAGE ?= rtl/hiz_pkg.sv
+RESET_NETLIST_FILES = $(RESET_PACKAGE) $(RESET_NETLIST_TOP) $(RESET_NETLIST_SLICE) $(SCAN_DIR)/cells.v
+
+.PHONY: check-reset-unknowns-netlist check-reset-unknowns-netlist-bad
+check-reset-unknowns-netlist: $(SCAN_DIR)/cells.v
+	$(call require,$(RESET_NETLIST_FILES))
+	@mkdir -p $(RESET_DIR)
+	@echo "reset_unknowns: $(RESET_NETLIST_TOP) with $(RESET_NETLIST_SLICE)"
+	@$(call reset_run,,$(RESET_NETLIST_FILES)) 2>&1 | tee $(RESET_DIR)/netlist.log | $(CHECK_SHOW)
+	@grep -q '^reset_unknowns: PASS' $(RESET_DIR)/netlist.log
+
+check-reset-unknowns-netlist-bad: $(SCAN_DIR)/cells.v
+	$(call require,$(RESET_NETLIST_FILES))
+	$(call expect_failure,check-reset-unknowns-netlist,$(call reset_run,--no-assert +skip_core_reset,$(RESET_NETLIST_FILES)),$(RESET_DIR)/netlist_no_core_reset.log,tests/cases/no_core_reset/expected.txt)
+
 # SLVT share and hold buffer area of the latest layout database of each level
 layout_db = $(or $(LAYOUT_DB_$(1)),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.odb))))
 CELL_MIX_DB := $(CHECK_DIR)/cases/cell_mix.odb
@@ -156,6 +175,27 @@ check-pins-bad:
 	@python3 $(MOVED_PIN_CASE)/make_case.py --pin clk --dy 0.001 $(BUILD)/hiz_slice/views/hiz_slice.lef $(MOVED_PIN_DIR)/grid.lef
 	$(call expect_failure,check-pins-hiz_slice,$(call pin_check,hiz_slice,$(MOVED_PIN_DIR)/track.lef),$(MOVED_PIN_DIR)/track.log,$(MOVED_PIN_CASE)/expected_track.txt)
 	$(call expect_failure,check-pins-hiz_slice,$(call pin_check,hiz_slice,$(MOVED_PIN_DIR)/grid.lef),$(MOVED_PIN_DIR)/grid.log,$(MOVED_PIN_CASE)/expected_grid.txt)
+
+# Spare cell clusters of each level's final database
+SPARE_STAGE ?= 6_final
+SPARE_CASE := tests/cases/missing_spare_cluster
+SPARE_CASE_DB := $(CHECK_DIR)/cases/missing_spare_cluster.odb
+
+.PHONY: check-spares check-spares-bad
+check-spares: check-spares-hiz_slice check-spares-hiz
+
+check-spares-%:
+	$(call require,$(BUILD)/$*/$(SPARE_STAGE).odb)
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*/$(SPARE_STAGE).odb $(CHECK_RUN) scripts/spare_plan.tcl 2>&1 \
+	  | tee $(CHECK_DIR)/spares_$*.log | $(CHECK_SHOW)
+
+$(SPARE_CASE_DB): $(BUILD)/hiz_slice/$(SPARE_STAGE).odb $(SPARE_CASE)/make_case.tcl
+	@mkdir -p $(@D)
+	@CASE_INPUT=$< CASE_DB=$@ $(CHECK_RUN) $(SPARE_CASE)/make_case.tcl > $(@D)/missing_spare_cluster.log 2>&1
+
+check-spares-bad: $(SPARE_CASE_DB)
+	$(call expect_failure,check-spares,CHECK_LEVEL=hiz_slice CHECK_DB=$(SPARE_CASE_DB) $(CHECK_RUN) scripts/spare_plan.tcl,$(CHECK_DIR)/cases/spares.log,$(SPARE_CASE)/expected.txt)
 
 # Flat timing across both levels, from the netlists and parasitics that sign-off writes
 FLAT_TOP_NETLIST ?= $(BUILD)/signoff/hiz/layout/final.v
@@ -328,9 +368,9 @@ check-write-back-bad: $(BOTH_SLOTS_RTL) $(REOPENED_SLOT_RTL)
 	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/reopened_slot/run,$(REOPENED_SLOT_RTL)) ),$(WRITE_BACK_DIR)/reopened_slot.log,tests/cases/reopened_slot/expected.txt)
 
 # Every project check, and every bad case
-checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-pins check-flat
-check-cases: check-reset-unknowns-bad check-write-back-bad check-scan-bad check-slvt-bad check-hold-area-bad check-pins-bad \
-  check-flat-good check-flat-bad
+checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-pins check-spares check-flat
+check-cases: check-reset-unknowns-bad check-reset-unknowns-netlist-bad check-write-back-bad check-scan-bad check-slvt-bad \
+  check-hold-area-bad check-pins-bad check-spares-bad check-flat-good check-flat-bad
 
 # Slack at the slice boundary, flat against the slice's timing view, at SS and FF
 BOUNDARY := $(foreach view,flat abstract,$(foreach corner,SS FF,boundary-timing-$(view)-$(corner)))
