@@ -53,12 +53,16 @@ proc split_input_hold_loads {hold_margin need_bound setup_bound} {
 
     set short {}
     set long 0
+    # A load that starts a long path stays on the input's own net even when it
+    # misses hold, or the branch buffer would sit on that long path. In one
+    # build a branch in front of rdo_ready's NOR2 into the readout data enable
+    # left that path 7.7 ps of setup slack at the final stage.
     foreach iterm $loads {
       set pin [get_pins [iterm_name $iterm]]
-      if {[pin_slack $pin min] < $hold_margin - $need_bound} {
-        lappend short $iterm
-      } elseif {[pin_slack $pin max] < $setup_bound} {
+      if {[pin_slack $pin max] < $setup_bound} {
         set long 1
+      } elseif {[pin_slack $pin min] < $hold_margin - $need_bound} {
+        lappend short $iterm
       }
     }
     if {[llength $short] == 0 || !$long} {
