@@ -56,11 +56,12 @@ switch $level {
       mux AO22x1_ASAP7_75t_R 8
     }
 
-    # Seven clusters up the spine, in bands of about 34 um from the south end
+    # Seven clusters up the spine, in bands of about 34 um from the south end. The
+    # queue entries reach into the setup band, so they count there too.
     set spare_sites {
       queue {u_prim_queue} {100 0 160 34}
       walker {u_raster_walk} {100 34 160 67}
-      setup {u_raster_setup} {100 67 160 101}
+      setup {u_raster_setup u_prim_queue} {100 67 160 101}
       spine_south {u_spine} {100 101 160 134}
       readout {u_readout} {100 134 160 168}
       apb {u_apb_regs} {100 168 160 201}
