@@ -1,5 +1,5 @@
 diff --git a/tb/hiz_bench.sv b/tb/hiz_bench.sv
-index ee9abd0..b775c77 100644
+index ee9abd0..99ea6c5 100644
 --- a/tb/hiz_bench.sv
 +++ b/tb/hiz_bench.sv
 @@ -19,6 +19,18 @@ package hiz_bench_pkg;
@@ -292,7 +292,7 @@ index ee9abd0..b775c77 100644
        expect_status(STATUS_CORE_RESET, 1'b1, "core_reset in core reset");
        expect_status(STATUS_VALID, 1'b0, "valid in core reset");
        set_target(4, 4);
-@@ -2112,6 +2232,545 @@ package hiz_bench_pkg;
+@@ -2112,6 +2232,547 @@ package hiz_bench_pkg;
        run_read(full ? 32 : 8, full ? 128 : 32);
      endtask
  
@@ -329,7 +329,8 @@ index ee9abd0..b775c77 100644
 +    // SNAPSHOT write. The core copies the command a fixed number of its cycles after that
 +    // edge, and a lone primitive's latency does not change, so each step of the offset moves
 +    // the measurement one cycle across the copy. LAT_LAST in the copy shows on which side it
-+    // fell.
++    // fell. The window that the copy closes holds a longer latency, which must not reach the
++    // next window.
 +    task copy_cycle_sweep();
 +      snapshot_t earlier;
 +      snapshot_t copied;
@@ -376,7 +377,9 @@ index ee9abd0..b775c77 100644
 +      for (int offset = 0; offset <= span && (boundary < 0 || offset <= boundary + 4); offset++) begin
 +        send_behind_walk(32, 20, 1, 16'h3000);
 +        wait_idle();
-+        run_snapshot(earlier);
++        model.latency_measured(window_least, cycle - window_first_accept);
++        window_first_accept = -1;
++        window_least = 0;
 +
 +        // the lone primitive and the copy
 +        window_mode = WINDOW_MANUAL;
@@ -406,16 +409,15 @@ index ee9abd0..b775c77 100644
 +        read_counters(later);
 +        holding = later;
 +        latency = later.lat_last;
-+        if (latency < 1 || latency > LONE_LATENCY_LIMIT || latency == earlier.lat_last) begin
-+          fail($sformatf("offset %0d: lone primitive's latency %0d after %0d behind a walk", offset,
-+                         latency, earlier.lat_last));
++        if (latency < 1 || latency > LONE_LATENCY_LIMIT) begin
++          fail($sformatf("offset %0d: lone primitive's latency %0d", offset, latency));
 +        end
 +
 +        // place the latency in the window that LAT_LAST shows, and judge both windows
 +        in_new = copied.lat_last != latency;
-+        if (in_new && copied.lat_last != earlier.lat_last) begin
-+          fail($sformatf("offset %0d: LAT_LAST copied as %0d, neither %0d before nor %0d after",
-+                         offset, copied.lat_last, earlier.lat_last, latency));
++        if (in_new && copied.lat_last < walk_least) begin
++          fail($sformatf("offset %0d: LAT_LAST copied as %0d, neither the lone primitive's %0d nor at least %0d",
++                         offset, copied.lat_last, latency, walk_least));
 +        end
 +        if (in_new) begin
 +          closed_copy = model.snapshot_copy();
@@ -426,7 +428,7 @@ index ee9abd0..b775c77 100644
 +          closed_copy = model.snapshot_copy();
 +          closed_after = model.snapshot_copy();
 +        end
-+        last_copy_lat_last = earlier.lat_last;
++        last_copy_lat_last = -1;
 +        check_window(copied, closed_copy, $sformatf("copy with the lone primitive at offset %0d",
 +                                                   offset));
 +        check_window(later, closed_after, $sformatf("copy after the lone primitive at offset %0d",
@@ -838,7 +840,7 @@ index ee9abd0..b775c77 100644
  
      function new(virtual hiz_drive_if drive, virtual hiz_sense_if sense, real clk_period,
                   string test_name, int seed);
-@@ -2146,6 +2805,16 @@ package hiz_bench_pkg;
+@@ -2146,6 +2807,16 @@ package hiz_bench_pkg;
          "core_reset": test_core_reset();
          "apb_reset": test_apb_reset();
          "counters": test_counters();
