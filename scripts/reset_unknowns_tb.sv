@@ -64,6 +64,12 @@ module reset_unknowns_tb;
   always #0.5 clk = ~clk;
   always #2.5 apb_clk = ~apb_clk;
 
+  // Read the slices' flow control at their ports, which the RTL and a routed netlist both keep
+  wire [3:0] slice_ready = {dut.u_slice3.ready, dut.u_slice2.ready, dut.u_slice1.ready, dut.u_slice0.ready};
+  wire [3:0] slice_credit = {dut.u_slice3.credit, dut.u_slice2.credit, dut.u_slice1.credit, dut.u_slice0.credit};
+  wire [3:0] slice_ret_valid = {dut.u_slice3.ret_valid, dut.u_slice2.ret_valid, dut.u_slice1.ret_valid,
+                                dut.u_slice0.ret_valid};
+
   // Sample the top's control outputs, and the slices' flow control as the top sees it
   logic checking = 1'b0;
   int samples = 0;
@@ -88,9 +94,9 @@ module reset_unknowns_tb;
       judge("rdo_last", $isunknown(rdo_last), $sformatf("%b", rdo_last));
       judge("apb_pready", $isunknown(apb_pready), $sformatf("%b", apb_pready));
       judge("apb_pslverr", $isunknown(apb_pslverr), $sformatf("%b", apb_pslverr));
-      judge("slice ready", $isunknown(dut.slice_ready), $sformatf("%b", dut.slice_ready));
-      judge("slice credit", $isunknown(dut.slice_credit), $sformatf("%b", dut.slice_credit));
-      judge("slice ret_valid", $isunknown(dut.slice_ret_valid), $sformatf("%b", dut.slice_ret_valid));
+      judge("slice ready", $isunknown(slice_ready), $sformatf("%b", slice_ready));
+      judge("slice credit", $isunknown(slice_credit), $sformatf("%b", slice_credit));
+      judge("slice ret_valid", $isunknown(slice_ret_valid), $sformatf("%b", slice_ret_valid));
     end
   end
 
