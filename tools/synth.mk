@@ -46,10 +46,24 @@ hiz_MACRO_LIBS :=
 # that rule is off, and the crossings rest on the sign-off crossing check.
 hiz_CONTROL_RULE := off
 
+# Revision 0x02 of the top, from the patched copy of the sources. Its last
+# netlist is the one that the change in metal gives.
+hiz_eco_TOP := hiz
+hiz_eco_DESIGN := designs/hiz_eco.json
+hiz_eco_SDC := $(hiz_SDC)
+hiz_eco_RESETS := $(hiz_RESETS)
+hiz_eco_CLOCKS := $(hiz_CLOCKS)
+hiz_eco_BLACKBOX := $(hiz_BLACKBOX)
+hiz_eco_MACRO_LIBS := $(hiz_MACRO_LIBS)
+hiz_eco_CONTROL_RULE := $(hiz_CONTROL_RULE)
+
 # The last netlist of the layout flow, which is proved against the RTL
 hiz_slice_FLOW_NETLIST ?= $(BUILD)/hiz_slice/3_global_place.v
 hiz_FLOW_NETLIST ?= $(BUILD)/hiz/3_global_place.v
+hiz_eco_FLOW_NETLIST ?= $(BUILD)/hiz_eco/6_final.v
 
+# A level is its own top unless it names one
+synth_top = $(or $($(1)_TOP),$(1))
 synth_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $($(1)_DESIGN))
 synth_libs = $(call flavour_libs,$(SYNTH_VT)) $(call sequential_libs,R) $($(1)_MACRO_LIBS)
 flow_libs = $(call flavour_libs,R L SL) $(call sequential_libs,R L SL) $($(1)_MACRO_LIBS)
@@ -88,7 +102,7 @@ $(BUILD)/%/synth/inputs.sha: FORCE
 $(BUILD)/%/synth/1_synth.v: $(BUILD)/%/synth/inputs.sha
 	@echo "synth: $* with $(SYNTH_THREADS) threads and flavours $(SYNTH_VT)"
 	@rm -rf $(@D)/stages
-	@set -o pipefail; SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	@set -o pipefail; SYNTH_TOP=$(call synth_top,$*) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(call synth_libs,$*)" SYNTH_RTL="$(call synth_rtl,$*)" \
 	SYNTH_BLACKBOX="$($*_BLACKBOX)" SYNTH_RESETS="$($*_RESETS)" SYNTH_SDC=$($*_SDC) \
 	gatesyn --run-record $(@D)/synth.run.json tools/synth.tcl 2>&1 | tee $(@D)/synth.log
@@ -101,9 +115,9 @@ $(BUILD)/%/synth/1_synth.v: $(BUILD)/%/synth/inputs.sha
 # any value, as the RTL allows. eqcheck refuses paths through links and
 # inputs in its own folder, so each job runs in the real folder with its
 # inputs in in/.
-eq_ref = gatesyn ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach box,$($(1)_BLACKBOX),--blackbox $(box)) \
+eq_ref = gatesyn ref --top $(call synth_top,$(1)) $(foreach lib,$(2),--lib $(lib)) $(foreach box,$($(1)_BLACKBOX),--blackbox $(box)) \
   --findings $(3).findings -o $(3) $(4) $(call synth_rtl,$(1))
-eq_job = sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(call yaml_list,$(2))|" -e "s|@CLOCKS@|$(call yaml_list,$($(1)_CLOCKS))|" \
+eq_job = sed -e "s|@TOP@|$(call synth_top,$(1))|g" -e "s|@LIBS@|$(call yaml_list,$(2))|" -e "s|@CLOCKS@|$(call yaml_list,$($(1)_CLOCKS))|" \
   -e "s|@CONTROL_RULE@|$($(1)_CONTROL_RULE)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" \
   -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(5).findings && echo dont_care || echo free)|" $(3) > $(4)
 
