@@ -36,6 +36,8 @@ mkdir -p build/ci
 
 step "function hiz_slice" signoff_step build/ci/hiz_slice.function signoff/hiz_slice.toml --only "$CI_FUNCTION_CHECKS"
 step "function hiz" signoff_step build/ci/hiz.function signoff/hiz.toml --only "$CI_FUNCTION_CHECKS"
+step "patched sources of revision 0x02" make eco-src
+step "function hiz_eco" signoff_step build/ci/hiz_eco.function signoff/hiz_eco.toml --only "$CI_FUNCTION_CHECKS"
 step "slice through global placement" make ci-place
 step "equivalence of the placed slice netlist" make ci-equivalence
 step "floorplan and scan targets" make check-floorplan
