@@ -348,23 +348,32 @@ register and command behaves as described above.
 
 The low byte of ``ID`` (bits 7:0) is the revision. The base reads 0x01.
 
-``LAT_MAX`` gives the greatest first-update latency since the core copied the
-last ``SNAPSHOT``, or since the last core reset if no ``SNAPSHOT`` has been
-copied since then. The base gives the greatest since the last core reset.
+In the base, the core keeps the greatest first-update latency since the last
+core reset, and each ``SNAPSHOT`` copies it into ``LAT_MAX``. In revision 0x02
+the core keeps it over a window that each ``SNAPSHOT`` copy closes and a new
+one opens, so ``LAT_MAX`` gives the greatest latency between the core's copy
+of the previous ``SNAPSHOT`` (or the last core reset, if that came later) and
+the core's copy of the ``SNAPSHOT`` that loaded it.
 
-* The window restarts on the core cycle of the copy. A latency that is measured
-  on that cycle counts in the new window, and one measured on any earlier cycle
-  counts in the old one.
-* The ``SNAPSHOT`` loads the old window's greatest latency into the holding
-  copy of ``LAT_MAX``, as before. A ``SNAPSHOT`` that follows one with no latency
-  measured in between therefore reads 0 in ``LAT_MAX``.
+* A latency is taken in by the core three core cycles after the edge on which
+  its primitive's first quad landed in the last slice. One taken in on the
+  cycle of a copy counts in the window that the copy opens, and one taken in
+  earlier counts in the window that it closes. Neither the copy nor the
+  landing is seen at the ports, so a primitive whose first quad lands within
+  about four cycles of a copy can count in either window. Every latency
+  counts in exactly one window.
+* A ``SNAPSHOT`` that follows another with no latency taken in between reads
+  0 in ``LAT_MAX``.
 * ``LAT_LAST`` and the event counters count as before and are not restarted.
-* A core reset restarts the window, as in the base.
+* A core reset restarts the window, and leaves the holding copies as the last
+  ``SNAPSHOT`` left them, as in the base.
 
 A ``SNAPSHOT`` that an APB reset drops has no effect, with one exception. If
-the core copied it before the APB reset dropped the request, so that the core
-never acknowledged it, the window has still restarted at the copy. The old
-window's greatest latency is then lost, since the holding copy is not loaded
-and the APB reset returns it to 0. The next ``SNAPSHOT`` gives the greatest
-latency since that copy. Whether the core copied a dropped ``SNAPSHOT`` cannot
-be read from ``STATUS``.
+the core copied it before the APB reset dropped the request, the window has
+still restarted at the copy. The same holds for a ``SNAPSHOT`` that the core
+acknowledged but whose acknowledge the APB side had not yet seen when the APB
+reset came. In both cases the old window's greatest latency is lost, since
+the APB reset returns the holding copies to 0 and they are not loaded. The
+next ``SNAPSHOT`` gives the greatest latency since that copy. Whether the
+core copied a ``SNAPSHOT`` that an APB reset dropped cannot be read from
+``STATUS``.
