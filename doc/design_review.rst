@@ -13,6 +13,14 @@ plan and read the constraints and clock scripts only to pin down
 definitions. Its findings are R1.1-1 to R1.1-5. None of them fails a target; each was fixed in the
 specification's text.
 
+Release 1.2 adds spare cells, revision cells, held pins and revision 0x02,
+which is made from the base by a change in metal alone. Its plan was
+reviewed before the work, and the five cases that the plan already answered
+are R1.2-1 to R1.2-5. The specification's sections on revision cells, pins
+and spare cells, the interface of revision 0x02 and the revision's RTL patch
+were then reviewed by a pass that had only the requirements and those texts.
+Its findings are R1.2-6 to R1.2-10.
+
 The last column names the test or run that checks each fix. Its outcome is
 recorded with the runs, not here.
 
@@ -255,3 +263,112 @@ recorded with the runs, not here.
      - The specification gives that cost: 150 hold cells in the release 1.1
        build.
      - ``make hiz-hold-paths``, group of the early and the spine's taps.
+   * - R1.2-1
+     - The slice's bank registers stand along its pin channels, up to about
+       110 um up an 84 um macro edge, and no cluster may stand in a channel
+       or its mouth. A register near a channel's north end is then about
+       77 um from the nearest place for a cluster, so a 25 um rule for every
+       register cannot be met.
+     - medium
+     - The 25 um rule covers the registers outside the pin channels. The
+       channel registers are served by the cluster below each mouth, and
+       the spare plan gives their greatest distance (about 102 um).
+     - ``make check-spares-hiz_slice``: distance of every register, the
+       channel registers apart.
+   * - R1.2-2
+     - A ``SNAPSHOT`` is copied at cycle c, which restarts the ``LAT_MAX``
+       window, and an APB reset drops the request at c+2, before the
+       acknowledge. The holding copy is never loaded, so the old window's
+       greatest latency is never read, where the base would still show it.
+     - medium
+     - The interface of revision 0x02 says that the window restarts at the
+       copy and what a dropped ``SNAPSHOT`` loses.
+     - Revision 0x02 bench, run ``snapshot_apb_reset``: an APB reset at each
+       delay across a ``SNAPSHOT``'s handshake.
+   * - R1.2-3
+     - ``latency_max`` is 32 flops with a synchronous reset in each bit's D
+       logic, on reset nets shared with other registers. A new gate splits
+       a net, so a rule that only spare and revision cells may take new
+       connections forbids the change.
+     - high
+     - Every cell keeps its master and place, and existing cells' pins may
+       move only to nets that spare or revision cells drive. The revision's
+       run record lists each moved pin.
+     - Sign-off ``frozen`` and ``goals`` of the revision's configuration.
+   * - R1.2-4
+     - Hold-cell caps of 770 and 910 sat within the 100-cell spread between
+       runs, so spares and held pins alone could miss them.
+     - low
+     - Caps of 900 at the top and 1,000 in the slice, with the count by
+       cause.
+     - ``make hiz_slice-hold-causes hiz-hold-causes`` on the release run's
+       databases.
+   * - R1.2-5
+     - A pin table taken from a DEF came back 1 nm off in height on the
+       top's M7 pins, so an exact comparison of the LEF fails every build.
+     - medium
+     - The tables are generated from release 1.1's hand-off LEFs, and the
+       pins are drawn from both corners in whole database units. The check
+       compares in whole grid steps with no tolerance.
+     - ``make check-pins`` and its moved-pin case ``make check-pins-bad``.
+   * - R1.2-6
+     - An APB reset clears ``COMMAND``'s code in the very cycle of a
+       ``SNAPSHOT``'s copy. The restart of the ``LAT_MAX`` window is decided
+       from that APB register before the check window, so the 32 flops can
+       take the restart and the old value bit by bit, and the next
+       ``SNAPSHOT`` can read a value that no primitive had (13 can become
+       12).
+     - medium
+     - None in revision 0x02, whose window restarts at the core's copy. The
+       copy reads the code a fixed time after the synchronized request, as
+       the base's copy of the configuration does, and only an APB reset
+       whose clear reaches the copy edge within its setup time can split
+       it. The interface states the hazard. Restarting at the acknowledge
+       from the core's copied code would remove it and needs about ten spare
+       gates.
+     - Not tested. The bench's APB reset sweep steps by whole ``apb_clk``
+       cycles and cannot place a reset within the setup time of a ``clk``
+       edge.
+   * - R1.2-7
+     - The interface put the window boundary on the cycle in which a latency
+       is measured, which it never defined, and the copy cycle cannot be
+       seen at the ports. A primitive that lands two cycles before the copy
+       counts in the new window, where a scoreboard written from the text
+       would put it in the old one.
+     - medium
+     - The interface gives when a latency is taken in (three cycles after
+       its landing), a band of about four cycles around the copy in which a
+       latency can count in either window, and that every latency counts in
+       exactly one.
+     - Revision 0x02 bench, run ``snapshot_window``: a primitive stepped one
+       cycle at a time across the copy, checked against the model's bounds.
+   * - R1.2-8
+     - The first sentence on ``LAT_MAX`` gave the greatest latency since the
+       last copy, which reads 0 after two ``SNAPSHOT``\ s with a latency
+       between them, and the latency since a core reset, where the holding
+       copy keeps the last ``SNAPSHOT``'s value.
+     - low
+     - The window and the register are described apart: ``LAT_MAX`` gives
+       the greatest latency between the copy of the previous ``SNAPSHOT``
+       (or the last core reset) and the copy that loaded it.
+     - Revision 0x02 bench, run ``snapshot_window``, which checks each
+       window and a core reset between ``SNAPSHOT``\ s.
+   * - R1.2-9
+     - An APB reset after the core has acknowledged a ``SNAPSHOT`` but
+       before the APB side has seen the acknowledge also leaves the holding
+       copies unloaded, and the window has restarted, so the old window is
+       lost. The interface named only an unacknowledged ``SNAPSHOT``.
+     - low
+     - The interface names both cases.
+     - Revision 0x02 bench, run ``snapshot_apb_reset``, whose sweep runs past
+       the acknowledge.
+   * - R1.2-10
+     - A spare flop that an ECO takes would be a working flop on no scan
+       chain, and the checks exempt spare flops by name.
+     - medium
+     - An ECO that takes a spare flop joins it to a chain in the same change
+       (its scan input and enable moved in metal), or its record lists it
+       as an unscanned flop. Revision 0x02 takes no flop.
+     - Sign-off ``frozen`` keeps the clock tree's sinks, so a spare flop put
+       on the clock fails it unless listed; ``make check-eco-scan`` flushes
+       the revision's chains.

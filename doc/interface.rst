@@ -377,3 +377,10 @@ the APB reset returns the holding copies to 0 and they are not loaded. The
 next ``SNAPSHOT`` gives the greatest latency since that copy. Whether the
 core copied a ``SNAPSHOT`` that an APB reset dropped cannot be read from
 ``STATUS``.
+
+The core decides the restart from the command code that the APB side holds
+while the request is up, on the cycle of the copy. An APB reset whose clear
+of that code reaches the core within the setup time of the copy edge can
+therefore restart some bits of the window and not others. The ``LAT_MAX`` of
+the next ``SNAPSHOT`` can then read a value that no primitive had, once. Avoid
+an APB reset while a ``SNAPSHOT`` is pending if you need that reading.
