@@ -38,7 +38,17 @@ foreach {name modules region} $spare_sites {
   if {$count == 0} {
     error "spares: no registers of $modules in the region of cluster $name"
   }
-  lappend clusters [list $name [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+
+  # Take the middle of the region where the level asks for it. Up the top's
+  # spine the module means bunch up, and a register at the spine's edge
+  # between two such clusters fell 26 um from both.
+  if {$spare_centre_on_region} {
+    set centre_x [expr {($x0 + $x1) / 2}]
+    set centre_y [expr {($y0 + $y1) / 2}]
+  }
+  lappend clusters [list $name $centre_x $centre_y $count]
 }
 
 # Keep clusters off the macros with their halos and out of the placement blockages

@@ -19,6 +19,7 @@ set spare_tie_cell TIELOx1_ASAP7_75t_R
 # of the cluster's inverters giving the inverted select.
 switch $level {
   hiz_slice {
+    set spare_centre_on_region 0
     set spare_mix {
       flop SDFHx1_ASAP7_75t_R 6
       inv INVx1_ASAP7_75t_R 6
@@ -56,16 +57,19 @@ switch $level {
       mux AO22x1_ASAP7_75t_R 8
     }
 
-    # Seven clusters up the spine, in bands of about 34 um from the south end. The
-    # queue entries reach into the setup band, so they count there too.
+    # Seven clusters up the spine, each in the middle of a band of about 34 um
+    # across the spine's 31.4 um width, which leaves every register within
+    # 23.5 um of one. The modules named are the ones whose registers fill
+    # each band.
+    set spare_centre_on_region 1
     set spare_sites {
-      queue {u_prim_queue} {100 0 160 34}
-      walker {u_raster_walk} {100 34 160 67}
-      setup {u_raster_setup u_prim_queue} {100 67 160 101}
-      spine_south {u_spine} {100 101 160 134}
-      readout {u_readout} {100 134 160 168}
-      apb {u_apb_regs} {100 168 160 201}
-      spine_north {u_spine u_core_ctrl} {100 201 160 238}
+      queue {u_prim_queue} {115.344 0 146.772 34}
+      walker {u_raster_walk u_prim_queue} {115.344 34 146.772 67}
+      setup {u_raster_setup u_prim_queue} {115.344 67 146.772 101}
+      spine_south {u_spine} {115.344 101 146.772 134}
+      readout {u_readout} {115.344 134 146.772 168}
+      apb {u_apb_regs} {115.344 168 146.772 201}
+      spine_north {u_spine u_core_ctrl} {115.344 201 146.772 237.06}
     }
   }
 }
