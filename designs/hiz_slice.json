@@ -37,6 +37,7 @@
       "rtl/hiz_spine_pair.sv",
       "rtl/hiz_spine.sv",
       "rtl/hiz_readout.sv",
+      "rtl/hiz_revision.sv",
       "rtl/hiz_apb_regs.sv",
       "rtl/hiz_core_ctrl.sv",
       "rtl/hiz.sv",
