@@ -3,6 +3,7 @@
   "files": [
     "build/hiz_eco/src/rtl/hiz_pkg.sv",
     "build/hiz_eco/src/rtl/hiz_clock_gate.sv",
+    "build/hiz_eco/src/rtl/hiz_revision.sv",
     "build/hiz_eco/src/rtl/hiz_sram_256x128.sv",
     "build/hiz_eco/src/rtl/hiz_sram_256x64.sv",
     "build/hiz_eco/src/rtl/hiz_slice_port.sv",
@@ -68,7 +69,9 @@
       "+test=commands",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=snapshot_apb_reset",
       "+test=counters",
+      "+test=snapshot_window",
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
