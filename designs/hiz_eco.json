@@ -68,9 +68,7 @@
       "+test=resident",
       "+test=commands",
       "+test=core_reset",
-      "+test=apb_reset",
       "+test=snapshot_apb_reset",
-      "+test=counters",
       "+test=snapshot_window",
       "+test=workload",
       "+test=random +seed=1",

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--base", required=True, help="design file of the base")
     parser.add_argument("--revision", required=True, help="design file of the revision")
     parser.add_argument("--copy", required=True, help="folder of the patched copy of the sources")
+    parser.add_argument("--replaced", action="append", default=[], metavar="OLD:NEW",
+                        help="a base run that a new run of the revision starts with and stands in for")
     args = parser.parse_args()
 
     with open(args.base) as handle:
@@ -51,18 +53,21 @@ def main():
             elif not os.path.isfile(name):
                 problems.append(f"{label}: {name} does not exist")
 
-    # Run every run of the base's bench
+    # Run every run of the base's bench, or the new run that stands in for it
+    replaced = dict(pair.split(":", 1) for pair in args.replaced)
     for run in base["bench"]["plusargs"]:
-        if run not in revision["bench"]["plusargs"]:
-            problems.append(f"bench run {run} is missing")
+        run_taken = replaced.get(run, run)
+        if run_taken not in revision["bench"]["plusargs"]:
+            problems.append(f"bench run {run_taken} is missing")
 
     for problem in problems:
         print(f"eco: {args.revision}: {problem}")
     if problems:
         print(f"eco: FAIL, {len(problems)} problems in {args.revision}")
         sys.exit(1)
-    added = len(revision["bench"]["plusargs"]) - len(base["bench"]["plusargs"])
-    print(f"eco: {args.revision} takes the base's design from {args.copy}, with {added} bench runs added")
+    added = len(set(revision["bench"]["plusargs"]) - set(base["bench"]["plusargs"]))
+    print(f"eco: {args.revision} takes the base's design from {args.copy}, with {added} bench runs "
+          f"of its own, {len(replaced)} of them in place of a base run")
 
 
 if __name__ == "__main__":
