@@ -6,8 +6,63 @@ source flow/hiz/repair.tcl
 set clock_tree_built 1
 load_stage {SS FF}
 
-# Pin moves, each an instance, its pin and the net that the pin joins
-set pin_moves {}
+# Copy strobe of SNAPSHOT, the enable of the snapshot clock gate
+set copy u_core_ctrl.u_snapshot_gate._01_
+
+# Spare gates of the spine_north cluster, some 16 um north of the latency_max
+# logic. latency_max loads where remap11576, the AND of two terms, is high,
+# and keeps its value where remap11578, an OAI21, is high. Each AO22 with its
+# inputs paired is an OR of two nets. The copy ORs into both load terms (into
+# the high one with measured_valid and the reset) and into the A1 and B inputs
+# of the keep term, which clears it. The six bits and the top bit that take
+# the core reset straight leave the shared reset net for a NOR2 of the reset
+# (net10426, high in reset) and the copy. The copy strobe starts at the APB
+# command code, whose crossing is bounded at 1 ns, so each of its paths
+# passes one spare gate alone.
+set spare_moves [list \
+  [list spare_spine_north_nor0 A net10426] \
+  [list spare_spine_north_nor0 B $copy] \
+  [list spare_spine_north_nor0 Y u_core_ctrl.latency_max_keep] \
+  [list spare_spine_north_mux2 A1 net10426] \
+  [list spare_spine_north_mux2 A2 net10426] \
+  [list spare_spine_north_mux2 B1 $copy] \
+  [list spare_spine_north_mux2 B2 $copy] \
+  [list spare_spine_north_mux2 Y u_core_ctrl.latency_max_keep_n] \
+  [list spare_spine_north_mux0 A1 net11190] \
+  [list spare_spine_north_mux0 A2 net11190] \
+  [list spare_spine_north_mux0 B1 $copy] \
+  [list spare_spine_north_mux0 B2 $copy] \
+  [list spare_spine_north_mux0 Y u_core_ctrl.latency_max_hold_term] \
+  [list spare_spine_north_mux1 A1 u_core_ctrl._1332_] \
+  [list spare_spine_north_mux1 A2 $copy] \
+  [list spare_spine_north_mux1 B1 net11189] \
+  [list spare_spine_north_mux1 B2 net11189] \
+  [list spare_spine_north_mux1 Y u_core_ctrl.latency_max_load_high] \
+  [list spare_spine_north_mux3 A1 u_core_ctrl._1432_] \
+  [list spare_spine_north_mux3 A2 u_core_ctrl._1432_] \
+  [list spare_spine_north_mux3 B1 $copy] \
+  [list spare_spine_north_mux3 B2 $copy] \
+  [list spare_spine_north_mux3 Y u_core_ctrl.latency_max_load_low] \
+]
+
+# Existing pins onto the spares' nets, and the two revision bits onto their
+# other tie cells (bit 0 to its TIELO, bit 1 to its TIEHI)
+set existing_moves {
+  {u_core_ctrl._4066_ A2 u_core_ctrl.latency_max_keep}
+  {u_core_ctrl._4067_ A2 u_core_ctrl.latency_max_keep}
+  {u_core_ctrl._4068_ A2 u_core_ctrl.latency_max_keep}
+  {u_core_ctrl._4069_ A2 u_core_ctrl.latency_max_keep}
+  {u_core_ctrl._4073_ A2 u_core_ctrl.latency_max_keep}
+  {u_core_ctrl._4074_ A2 u_core_ctrl.latency_max_keep}
+  {u_core_ctrl._4098_ B2 u_core_ctrl.latency_max_keep}
+  {remap11578 A1 u_core_ctrl.latency_max_keep_n}
+  {remap11578 B u_core_ctrl.latency_max_hold_term}
+  {remap11576 A u_core_ctrl.latency_max_load_high}
+  {remap11576 B u_core_ctrl.latency_max_load_low}
+  {_4945_ A u_apb_regs.u_revision._01_}
+  {_4949_ A u_apb_regs.u_revision._07_}
+}
+set pin_moves [concat $spare_moves $existing_moves]
 
 # Record every cell's master and place, to compare after routing
 proc cell_places {} {
@@ -59,12 +114,45 @@ proc move_pin {inst_name pin_name net_name} {
   }
   set old_net [$iterm getNet]
   set old_name [expr {$old_net eq "NULL" ? "unconnected" : [$old_net getName]}]
+
+  # Other cells' pins may only join nets that a spare or revision cell drives
+  if {![is_spare $inst] && ![is_revision_cell $inst]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || !([is_spare $driver] || [is_revision_cell $driver])} {
+      error "eco: $inst_name/$pin_name may not join $net_name, which no spare or revision cell drives"
+    }
+  }
+
+  # The spare and revision cells and their ties are held, so release them for the change alone
+  set held {}
+  foreach object [list $inst $old_net $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
   if {$old_net ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
   puts "eco: $inst_name/$pin_name from $old_name to $net_name"
   return [list $old_net $net]
+}
+
+proc is_revision_cell {inst} {
+  return [string match u_apb_regs.u_revision.* [$inst getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
 # Reconnect, and take the wires off every net whose pins changed
