@@ -155,6 +155,52 @@ proc net_driver {net} {
   return NULL
 }
 
+# Whether an instance's output reaches the D pin of a register matching a
+# pattern within some levels of logic
+proc feeds_register {inst pattern levels} {
+  set frontier [list $inst]
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set load_inst [$load getInst]
+          if {[[$load getMTerm] getName] eq "D" && [string match $pattern [$load_inst getName]]} {
+            return 1
+          }
+          lappend next $load_inst
+        }
+      }
+    }
+    set frontier [lsort -unique $next]
+  }
+  return 0
+}
+
+# The cell names come from the base's repair and synthesis, so check that
+# each one still plays its part before anything moves: the core controller's
+# cells feed latency_max, and each ID reader takes its bit from a revision
+# tie cell
+foreach move $existing_moves {
+  lassign $move inst_name pin_name
+  set inst [[block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name in this base"
+  }
+  set old_net [[$inst findITerm $pin_name] getNet]
+  if {[string match u_apb_regs.u_revision.* [lindex $move 2]]} {
+    set driver [net_driver $old_net]
+    if {$driver eq "NULL" || ![is_revision_cell $driver]} {
+      error "eco: $inst_name/$pin_name takes no revision bit in this base"
+    }
+  } elseif {![feeds_register $inst u_core_ctrl.latency_max* 3]} {
+    error "eco: $inst_name does not feed latency_max in this base"
+  }
+}
+
 # Reconnect, and take the wires off every net whose pins changed
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
