@@ -166,3 +166,10 @@ The whole sign-off run of the revision was not made, so ``power``, ``ir``,
 ``grid``, ``macros``, ``size``, ``corners``, ``levels`` and ``record`` were
 not run on it, and neither was ``make signoff``. The slice was not judged
 again, since its layout is the base's.
+
+The pin list names cells and nets of the base of e5e6141, several of them
+made by its repair (``remap11576``, ``net10426``). A base that is built
+again, for example after the top's spare clusters move, gives other names.
+The script then stops before it moves a pin, and the list must be derived
+again from that base. A named cell that no longer feeds ``latency_max`` was
+seen to stop it.
