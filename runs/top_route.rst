@@ -94,14 +94,14 @@ at FF by around 10 ps, and the 386 primitive inputs by up to 57 ps, since
 their budget counts from the mean arrival and their registers are late in the
 tree. Hold cells by run:
 
-==========================================  =========  ============
-Hold repair                                 Cells      Share of area
-==========================================  =========  ============
-after the tree and on the routes, BUFx2/4   7,151      12.2%
-on the routes only, BUFx2/4                 5,364      9.2%
-on the routes only, with the kit's HB cells 5,318      7.2%
-final, with the ECO                         6,014      8.2%
-==========================================  =========  ============
+============================================  =========  ============
+Hold repair                                   Cells      Share of area
+============================================  =========  ============
+after the tree and on the routes, BUFx2/4     7,151      12.2%
+on the routes only, BUFx2/4                   5,364      9.2%
+on the routes only, with the kit's HB cells   5,318      7.2%
+final, with the ECO                           6,014      8.2%
+============================================  =========  ============
 
 Hold is no longer repaired after the tree, because the placement's estimate
 put the clock arrivals some 10% off and the cells set by it were wasted.
