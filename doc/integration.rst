@@ -304,6 +304,30 @@ views are written the same way, one corner a session and without a driving
 cell on the clock. They were not compared against flat timing in a chip, so
 check flat any path of yours into or out of the block with a few ps of slack.
 
+Revision 0x02
+-------------
+
+Revision 0x02 reads 0x48495A02 in ``ID`` and restarts the window of
+``LAT_MAX`` at each ``SNAPSHOT`` (*Seiad-HIZ interface*, section Revision
+0x02). It is made from the base by a change in metal alone, so only these
+views change:
+
+==================================  ==========================================
+View                                Path
+==================================  ==========================================
+GDS                                 ``build/hiz_eco/6_final.gds``
+netlist                             ``build/hiz_eco/views/hiz.v``
+SPEF, per corner                    ``build/hiz_eco/views/hiz.SS.spef``,
+                                    ``hiz.TT.spef``, ``hiz.FF.spef``
+==================================  ==========================================
+
+``make handoff`` writes them beside the base's. The LEF is the base's and
+unchanged, since the pins and the outline are held. The Liberty and SDC views
+are the base's too. The change adds no port and moves no port register, and
+the ``ID`` bits that it changes are read through the same multiplexer, so
+the boundary arcs are those of the base. They were not written again for the
+revision. The slices, their views and their GDS are the base's.
+
 Known limits
 ------------
 
