@@ -253,3 +253,31 @@ Into a slice, hold FF   +42.98 ps    +42.05 ps    -0.93 ps
 Out of a slice, hold    +23.53 ps    +25.07 ps    +1.54 ps
 FF
 ======================  ===========  ===========  ==========
+
+Recorded whole runs of release 1.2, 21 and 22 December
+------------------------------------------------------
+
+The release 1.2 base, built with eight layout threads from the release 1.1
+build folder, and revision 0x02 made from its routed top. Each level was
+run whole with ``--record``, the slice first, which renewed
+``runs/signoff.csv``. The slice's first whole run on this build failed its
+bench and the checks that need it, because the slice's bench did not list
+the revision wrapper (run record of the release 1.2 base). The revision's
+first whole run found its patched sources not yet made, since they are made
+by ``make signoff`` and not by ``make handoff`` alone. Both were run again:
+
+.. code-block:: text
+
+   SIGNOFF PASS hiz_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hiz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  frozen       7 of 7 items passed, 84 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS hiz_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The project's own checks, all 27, passed on what these runs extracted. The
+base read setup +49.1 ps in the slice and +57.2 ps at the top at SS, hold
++5.6 ps and +10.0 ps at FF, flat +44.4 ps and +8.6 ps. The revision read
++57.2 ps and +10.0 ps, flat the same, with no cell added, moved, removed or
+resized and 15 nets routed again. Its setup in scan shift at SS fell from the
+base's +651.7 ps to +526.5 ps, which stays open. The block draws 134.8 mW on
+the sustained workload in both (an estimate), the spares' leakage included.
