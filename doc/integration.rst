@@ -35,7 +35,7 @@ From release 1.1 on, the pins are held. Every later revision draws them from
 a table written from release 1.1's LEF, and its own LEF is checked against
 that table shape for shape, so the LEF that you took for release 1.1 stays
 valid and you do not need to take it again. In the pin-table run (commit
-1879a6d, both levels rebuilt to their views) the LEF of the block and that of
+09ee173, both levels rebuilt to their views) the LEF of the block and that of
 the slice matched their tables in every pin, 646 of 646 and 300 of 300
 (*Seiad-HIZ specification*, section Pins).
 

@@ -970,7 +970,7 @@ costs a path at a pin its margin, you must recover it in placement or in the
 clock tree, not by moving the pin. ``make check-pins`` holds each built LEF
 to its table (*Seiad-HIZ project checks*, section Held pins).
 
-In the pin-table run (commit 1879a6d, ``make hiz_slice-handoff hiz-handoff``
+In the pin-table run (commit 09ee173, ``make hiz_slice-handoff hiz-handoff``
 with four layout threads from the release 1.1 build, then ``signoff run
 --only slack,clocks,electrical`` on each level and ``make check-flat`` on what
 those runs extracted) both LEFs matched their tables, and the slice's layout
@@ -1084,7 +1084,7 @@ Channel registers, farthest             102.3 um           none
 Slice utilization at scan stitching     56.55%             not a target
 ======================================  =================  =================
 
-The figures come from the spare cell build of commit 8743e91 (run record of
+The figures come from the spare cell build of commit ca97be1 (run record of
 spare cells), read by ``make check-spares`` on each final database, and the
 utilization from ``make check-floorplan`` on the slice's stitched database. The share is taken of
 every cell but macros, taps and fillers, spares included (0.8 to 1.5%

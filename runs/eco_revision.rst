@@ -3,7 +3,7 @@ Revision 0x02 in metal
 
 Revision 0x02 is made on the final routed top of release 1.2, whose spare
 clusters stand in the middle of their bands, by ``eco/revision.tcl`` at
-commit 91fb161. The script moves 30 pins on the base's final database,
+commit 0d0f39f. The script moves 30 pins on the base's final database,
 routes the 15 nets whose pins changed again, and leaves every other net, cell
 and place as the base built them. The base's finish stage then wrote the
 final DEF, netlist and GDS. Every figure below comes from this run, made with
@@ -155,7 +155,7 @@ NOR2x1. Its detail was not read, and no trial to win the loss back was made.
 Trials not kept
 ---------------
 
-None on this base. On the earlier base of commit e5e6141 the script used five
+None on this base. On the earlier base of commit fbd0853 the script used five
 gates of ``spine_north``, and a form with a spare inverter after the NOR2
 lost 47 ps more of shift setup than the AO22 that was kept. Here the load
 term is ORed on both AND2 inputs with the same AO22 form, which needs no

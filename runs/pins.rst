@@ -19,7 +19,7 @@ grid of 0.001 um. The top's clock tree stage no longer moves pins.
 The run
 -------
 
-The pin-table run is commit 1879a6d, built with ``make hiz_slice-handoff
+The pin-table run is commit 09ee173, built with ``make hiz_slice-handoff
 hiz-handoff`` and four layout threads in a build folder that held the
 release 1.1 build, so that every layout stage ran again from the floorplan
 on, and the netlists of synthesis were reused. Each level was then judged

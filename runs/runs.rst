@@ -50,22 +50,22 @@ hiz_slice   5963e8f    sign-off        +36.4 ps     0     +4.4 ps  none         
 hiz         5963e8f    sign-off        +49.3 ps     0     +9.2 ps  none         0             4,436.3     ``signoff.rst``
 hiz_slice   6fd590a    release         +36.4 ps     0     +4.4 ps  none         0             4,197.4     ``signoff.rst``
 hiz         6fd590a    release         +49.3 ps     0     +9.2 ps  none         0             4,436.3     ``signoff.rst``
-hiz_slice   1879a6d    views, timing   +36.4 ps     0     +4.4 ps  none         0             4,197.4     ``pins.rst``
-hiz         1879a6d    views, timing   +53.6 ps     0     +10.5    none         0             4,428.9     ``pins.rst``
+hiz_slice   09ee173    views, timing   +36.4 ps     0     +4.4 ps  none         0             4,197.4     ``pins.rst``
+hiz         09ee173    views, timing   +53.6 ps     0     +10.5    none         0             4,428.9     ``pins.rst``
                                                           ps
-hiz_slice   7c98795    sign-off,       +44.1 ps     0     +5.5 ps  none after   0             4,275.2     ``branch_and_swap.rst``
+hiz_slice   9ee01f1    sign-off,       +44.1 ps     0     +5.5 ps  none after   0             4,275.2     ``branch_and_swap.rst``
                        slack and                                   one full                   (flow)
                        clocks                                      route
-hiz         7c98795    final stage     +4.9 ps      0     +12.1    none         0             4,420.9     ``branch_and_swap.rst``
+hiz         9ee01f1    final stage     +4.9 ps      0     +12.1    none         0             4,420.9     ``branch_and_swap.rst``
                                                           ps                                  (flow)
 hiz_slice   spares     sign-off        +45.6 ps     0     +4.4 ps  none         0             4,233.3     ``spares.rst``
-            8743e91    checks
+            ca97be1    checks
 hiz         spares,    final stage     +7.7 ps      0     +10.9    2 edges on   0             4,476.8     ``spares.rst``
             first                                         ps       first route
 hiz         spares     sign-off        +52.0 ps     0     +10.6    2 edges on   0             4,412.9     ``spares.rst``
-            8743e91    checks                             ps       first route
+            ca97be1    checks                             ps       first route
 hiz_eco     0x02 on    sign-off,       +50.5 ps     0     +6.7 ps  none         0             4,428       ``eco_revision.rst``
-            e5e6141    slack and                                                              (base's)
+            fbd0853    slack and                                                              (base's)
                        clocks
 hiz_slice   release    sign-off        +49.1 ps     0     +5.6 ps  none         0             4,257.2     ``signoff.rst``
             1.2 base
@@ -100,7 +100,7 @@ levels, a flat skew of 38.5 ps at SS and 35.6 ps at FF, an insertion of
 449.2 ps at SS and 292.2 ps at FF, and a slice latency of 178.3 ps in all
 four placements, 0.1 ps apart.
 
-The rows of commit 1879a6d are the pin-table run: both levels rebuilt to
+The rows of commit 09ee173 are the pin-table run: both levels rebuilt to
 their views and judged by the sign-off command's slack, clock and electrical
 checks alone, with DRC markers from the router's own final check. Its flat
 checks gave the same setup and hold as release 1.1, +36.4 ps at SS and

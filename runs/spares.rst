@@ -4,7 +4,7 @@ Spare cells
 Both levels now carry seven clusters of spare cells, placed by the flow after
 global placement (*Seiad-HIZ specification*, section Spare cells). The
 spare cell build ran ``make hiz_slice-handoff`` and ``make hiz-handoff`` on
-commit 8743e91 from the release 1.1 build folder, so every stage from the
+commit ca97be1 from the release 1.1 build folder, so every stage from the
 floorplan on was run again. Sign-off's ``slack``, ``clocks``, ``electrical``
 and ``placement`` checks then ran on each level (``signoff run
 signoff/<level>.toml --only slack,clocks,electrical,placement``), the slice
