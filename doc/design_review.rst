@@ -372,3 +372,28 @@ recorded with the runs, not here.
      - Sign-off ``frozen`` keeps the clock tree's sinks, so a spare flop put
        on the clock fails it unless listed; ``make check-eco-scan`` flushes
        the revision's chains.
+
+Existing pins that revision 0x02 moved
+--------------------------------------
+
+R1.2-3 asks that every pin of an existing cell that the change in metal moves
+is listed. On the release 1.2 base, ``eco/revision.tcl`` moved these 12, each
+onto a net that a spare or revision cell drives (run record of revision 0x02
+in metal, recorded whole run of release 1.2):
+
+==========================  ====  ==========================================
+Cell                        Pin   New net, and its driver
+==========================  ====  ==========================================
+``remap11513``              A     ``latency_max_load_a``, an AO22 spare
+``remap11513``              B     ``latency_max_load_b``, an AO22 spare
+``u_core_ctrl._4070_``      B     ``latency_max_clear``, an AO22 spare
+``u_core_ctrl._4066_``      A2    ``latency_max_keep``, a NOR2 spare
+``u_core_ctrl._4067_``      A2    ``latency_max_keep``
+``u_core_ctrl._4068_``      A2    ``latency_max_keep``
+``u_core_ctrl._4069_``      A2    ``latency_max_keep``
+``u_core_ctrl._4073_``      A2    ``latency_max_keep``
+``u_core_ctrl._4074_``      A2    ``latency_max_keep``
+``u_core_ctrl._4098_``      B2    ``latency_max_keep``
+``_4945_``                  A     ID bit 0, its revision TIELO cell
+``_4949_``                  A     ID bit 1, its revision TIEHI cell
+==========================  ====  ==========================================
