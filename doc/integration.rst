@@ -11,9 +11,9 @@ connect, time, power and program the block.
 
 The block is signed off, and its known limits stand at the end of this page.
 Each measured figure names the run that gave it. The *release run* is
-``make signoff`` with the release bars on commit 6fd590a (*Seiad-HIZ*,
-section Release 1.1), which rebuilds both levels, signs off the slice and
-then the top, and runs the project's own checks. The *release flat checks*
+``make signoff`` with the release bars on commit 91f712b (*Seiad-HIZ*,
+section Release 1.2), which rebuilds both levels and revision 0x02, signs
+off the slice, the top and the revision, and runs the project's own checks. The *release flat checks*
 are its flat checks (``make check-flat``) on the netlists and parasitics of
 both levels' sign-off runs.
 
@@ -64,27 +64,27 @@ The block has two clocks with no phase relation between them.
 ===========  ==========  ============================================  ===========================
 Clock        Period      Use                                           Mean insertion at SS
 ===========  ==========  ============================================  ===========================
-``clk``      1.000 ns    core, primitive port, readout port            396 ps
-``apb_clk``  5.000 ns    APB registers                                 212 ps
+``clk``      1.000 ns    core, primitive port, readout port            399 ps
+``apb_clk``  5.000 ns    APB registers                                 200 ps
 ===========  ==========  ============================================  ===========================
 
 The mean insertions in the table are those of the top's sign-off in the
-release run, over all of the core's registers. The slices' registers and the
-spine's stand near 401 ps, and the primitive port's registers and queue
-entries, about 2,000 of them, near 383 ps, which pulls the mean to 396 ps. The
+release run, over all of the core's registers. The primitive port's
+registers and queue entries, about 2,000 of them, stand about 20 ps ahead of
+the slices' and the spine's registers, which pulls the mean down. The
 port budgets count from the register nearest that mean. ``clk`` enters at the middle of the south edge. A trunk climbs
 the spine to the middle of the die and splits into equal branches to the four
-slice clock pins, which it reaches 222.8 to 223.4 ps after the port at SS.
-Each slice adds 178.3 ps to the mean of its registers and SRAM clock pins in
+slice clock pins, which it reaches 224.4 to 225.2 ps after the port at SS.
+Each slice adds 182.6 ps to the mean of its registers and SRAM clock pins in
 all four placements, within 0.1 ps, and the spine's registers are balanced to
 the same mean, except the primitive port's registers and queue entries, which
-lead it by about 20 ps. The latest core sink is 449.2 ps after the port at SS
-and 292.2 ps at FF, and the skew over every core flop and SRAM clock pin is
-38.5 ps at SS and 35.6 ps at FF. These figures come from the release flat checks. ``apb_clk`` serves
+lead it by about 20 ps. The latest core sink is 453.9 ps after the port at SS
+and 298.9 ps at FF, and the skew over every core flop and SRAM clock pin is
+46.1 ps at SS and 43.2 ps at FF. These figures come from the release flat checks. ``apb_clk`` serves
 only the APB registers at the south end of the spine.
 
 Drive each clock port directly from your tree. The block's registers see the
-clock about 396 ps after the ``clk`` port, so allow for that insertion when you
+clock about 399 ps after the ``clk`` port, so allow for that insertion when you
 balance your tree against the block. The timing views carry the built delays,
 so time the ports against them and not against ideal clocks. The command
 handshake needs ``clk`` to run while a command is pending, and an ``apb_clk``
@@ -142,15 +142,15 @@ inside each slice, because the drops of the two levels add.
 ==========================  =======  ======================  ===============================
 Drop                        Limit    Measured                Run
 ==========================  =======  ======================  ===============================
-slice, from its M6 pins     1.5%     0.31% VDD, 0.39% VSS    release sign-off of the slice
-top, from the M9 pins       1.5%     1.35% VDD, 1.32% VSS    release sign-off of the top
+slice, from its M6 pins     1.5%     0.42%, the worse rail   release sign-off of the slice
+top, from the M9 pins       1.5%     1.35%, the worse rail   release sign-off of the top
 ==========================  =======  ======================  ===============================
 
 The drop of your grid up to the M9 pins comes on top, and you must budget it
 on your side. The slice's drop analysis counts each ``fakeram_256x128`` at
 3 mW and each ``fakeram_256x64`` at 2 mW, as the specification assumes. On
-the sustained workload each slice draws 32.09 mW at TT, 28.1 mW of it in its
-SRAMs, and the top's own logic 6.5 mW, so the block draws about 135 mW
+the sustained workload each slice draws 32.10 mW at TT, 28.1 mW of it in its
+SRAMs, and the top's own logic 6.4 mW, so the block draws about 135 mW
 (release sign-off of the slice and of the top). The top's power and IR drop
 count each slice at 32.09 mW. The SRAM figures rest on the macros' typical-only
 views and are estimates.
@@ -345,5 +345,14 @@ These limits hold for the delivered block.
   inversion, and your test program can treat each chain as the plain shift
   register of the chain table.
 
-The release run left nothing open: the sign-off pending list is empty, and
-both levels read ``SIGNOFF PASS``.
+* Revision 0x02's setup in scan shift at SS reads +526.5 ps against the
+  base's +651.7 ps, on the path from the APB command code into ``LAT_MAX``
+  that the change adds. It is positive at every corner and listed as the
+  project's own open item.
+* In revision 0x02, an APB reset that reaches the core within the setup time
+  of a ``SNAPSHOT``'s copy edge can leave the next ``LAT_MAX`` reading wrong
+  once (*Seiad-HIZ interface*, section Revision 0x02).
+
+In the release run the slice, the top and revision 0x02 read ``SIGNOFF
+PASS`` with the release bars. The sign-off pending list holds only the
+project's own row for the revision's scan-shift setup.

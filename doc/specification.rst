@@ -1078,15 +1078,16 @@ mouth and the channel is near the router's capacity.
 Figure                                  ``hiz_slice``      ``hiz``
 ======================================  =================  =================
 Clusters, cells                         7, 336             7, 336
-Spare area, share of the cell area      42.3 um2, 1.00%    44.0 um2, 1.00%
-Farthest register from a centre         23.2 um            23.8 um
+Spare area, share of the cell area      42.3 um2, 0.99%    44.0 um2, 0.99%
+Farthest register from a centre         23.2 um            22.2 um
 Channel registers, farthest             102.3 um           none
 Slice utilization at scan stitching     56.55%             not a target
 ======================================  =================  =================
 
-The figures come from the spare cell build of commit ca97be1 (run record of
-spare cells), read by ``make check-spares`` on each final database, and the
-utilization from ``make check-floorplan`` on the slice's stitched database. The share is taken of
+The figures come from the release run of release 1.2 (commit 91f712b), read
+by ``make check-spares`` on each final database, and the utilization from
+``make check-floorplan`` on the slice's stitched database of the same build.
+The share is taken of
 every cell but macros, taps and fillers, spares included (0.8 to 1.5%
 allowed). In the slice 631 channel registers are served by ``resident_west``
 (farthest 101.6 um) and 656 by ``bank_south`` (farthest 102.3 um), each

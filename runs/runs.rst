@@ -67,12 +67,11 @@ hiz         spares     sign-off        +52.0 ps     0     +10.6    2 edges on   
 hiz_eco     0x02 on    sign-off,       +50.5 ps     0     +6.7 ps  none         0             4,428       ``eco_revision.rst``
             fbd0853    slack and                                                              (base's)
                        clocks
-hiz_slice   release    sign-off        +49.1 ps     0     +5.6 ps  none         0             4,257.2     ``signoff.rst``
-            1.2 base
-hiz         release    sign-off        +57.2 ps     0     +10.0    none         0             4,421.3     ``signoff.rst``
-            1.2 base                                      ps
-hiz_eco     revision   sign-off        +57.2 ps     0     +10.0    none         0             4,421.3     ``signoff.rst``
-            0x02                                          ps
+hiz_slice   91f712b    release         +49.1 ps     0     +5.6 ps  none         0             4,257.2     ``signoff.rst``
+hiz         91f712b    release         +57.2 ps     0     +10.0    none         0             4,421.3     ``signoff.rst``
+                                                          ps
+hiz_eco     91f712b    release         +57.2 ps     0     +10.0    none         0             4,421.3     ``signoff.rst``
+                                                          ps
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -105,3 +104,10 @@ their views and judged by the sign-off command's slack, clock and electrical
 checks alone, with DRC markers from the router's own final check. Its flat
 checks gave the same setup and hold as release 1.1, +36.4 ps at SS and
 +7.0 ps at FF, and a flat skew of 42.8 ps at SS.
+
+The rows of commit 91f712b are the release run of release 1.2, whose layouts
+equal those of the recorded whole runs before it. Its flat checks gave setup
++44.4 ps at SS and hold +8.6 ps at FF for the base and for revision 0x02, a
+flat skew of 46.1 ps at SS and 43.2 ps at FF, an insertion of 453.9 ps at SS
+and 298.9 ps at FF, and a slice latency of 182.6 ps in all four placements,
+0.1 ps apart.

@@ -281,3 +281,31 @@ base read setup +49.1 ps in the slice and +57.2 ps at the top at SS, hold
 resized and 15 nets routed again. Its setup in scan shift at SS fell from the
 base's +651.7 ps to +526.5 ps, which stays open. The block draws 134.8 mW on
 the sustained workload in both (an estimate), the spares' leakage included.
+
+Release run on commit 91f712b, 22 December, 00:47
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 91f712b
+with an empty build folder: release 1.2, the base with spare cells, revision
+cells and held pins, and revision 0x02 made from its routed top, with the
+figures of the recorded whole runs. The build took 5 minutes and the whole
+run 50, and every layout file (the three GDS and DEF, the LEFs and the
+slice's Liberty) came out byte for byte as in the recorded runs:
+
+.. code-block:: text
+
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz: SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_eco: SIGNOFF PASS hiz_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: own checks 27 passed, 0 failed
+
+With the release bars nothing of the sign-off command may be open, and all
+three passed them, with the figures of the recorded runs: setup +49.1 ps,
++57.2 ps and +57.2 ps at SS, hold +5.6 ps, +10.0 ps and +10.0 ps at FF,
+flat +44.4 ps and +8.6 ps for the base and the revision alike, 134.8 mW for
+the block. The project's own row ``eco-shift-setup`` stays in
+``signoff/pending``, which the command does not judge: the revision's setup
+in scan shift at SS is +526.5 ps against the base's +651.7 ps. The top's LEF
+is byte for byte that of release 1.1. The top's surviving mutant is again
+the stuck ``start`` of slice 2's plane evaluator, at the base and in the
+revision.
