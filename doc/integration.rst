@@ -298,8 +298,8 @@ estimates.
 The slice's timing views were checked once against flat timing in the top
 (``make boundary-timing``, on the layouts of the release run). On the paths
 that cross the slice boundary the view reads within 5 ps of the flat figure:
-setup at SS -1.7 ps into a slice and -3.2 ps out of it, hold at FF -0.9 ps
-into a slice and +1.5 ps out of it (view less flat). The block's own timing
+setup at SS +1.0 ps into a slice and -3.4 ps out of it, hold at FF -1.1 ps
+into a slice and +1.1 ps out of it (view less flat). The block's own timing
 views are written the same way, one corner a session and without a driving
 cell on the clock. They were not compared against flat timing in a chip, so
 check flat any path of yours into or out of the block with a few ps of slack.

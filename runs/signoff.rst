@@ -309,3 +309,18 @@ in scan shift at SS is +526.5 ps against the base's +651.7 ps. The top's LEF
 is byte for byte that of release 1.1. The top's surviving mutant is again
 the stuck ``start`` of slice 2's plane evaluator, at the base and in the
 revision.
+
+On these layouts ``make boundary-timing`` read the slice's timing view within
+5 ps of flat timing at the slice boundary:
+
+======================  ===========  ===========  ==========
+Path                    Flat         View         View less
+                                                  flat
+======================  ===========  ===========  ==========
+Into a slice, setup SS  +486.83 ps   +487.81 ps   +0.98 ps
+Out of a slice, setup   +149.39 ps   +145.96 ps   -3.43 ps
+SS
+Into a slice, hold FF   +22.60 ps    +21.49 ps    -1.11 ps
+Out of a slice, hold    +31.97 ps    +33.10 ps    +1.13 ps
+FF
+======================  ===========  ===========  ==========
