@@ -237,6 +237,22 @@ check-clock-insertion-%:
 check-slice-latency:
 	$(call flat_run,slice_latency,func,SS)
 
+# SRAM clock lead over the register mean in each placement, at SS
+.PHONY: check-sram-lead
+check-sram-lead:
+	$(call flat_run,sram_lead,func,SS)
+
+# The same with slice 3's SRAM clock trunk made slow, which must fail
+SRAM_LEAD_CASE := tests/cases/slow_sram_branch
+$(CHECK_DIR)/cases/slow_sram_branch.spef: $(FLAT_SLICE_SPEF_SS) $(SRAM_LEAD_CASE)/make_case.py
+	@mkdir -p $(@D)
+	@python3 $(SRAM_LEAD_CASE)/make_case.py $< $@
+
+.PHONY: check-sram-lead-bad
+check-sram-lead-bad: $(CHECK_DIR)/cases/slow_sram_branch.spef
+	$(call expect_failure,check-sram-lead,$(MAKE) --no-print-directory check-sram-lead FLAT_NAME=cases/sram_lead_bad \
+	  FLAT_SLICE_SPEF_BY_INSTANCE="u_slice3 $(CHECK_DIR)/cases/slow_sram_branch.spef",$(CHECK_DIR)/cases/sram_lead_bad.log,$(SRAM_LEAD_CASE)/expected.txt)
+
 # Preview of the flat checks on the placed databases, with parasitics estimated from placement
 PREVIEW_DIR := $(CHECK_DIR)/preview
 PREVIEW_BUILD ?= $(BUILD)
@@ -368,9 +384,9 @@ check-write-back-bad: $(BOTH_SLOTS_RTL) $(REOPENED_SLOT_RTL)
 	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/reopened_slot/run,$(REOPENED_SLOT_RTL)) ),$(WRITE_BACK_DIR)/reopened_slot.log,tests/cases/reopened_slot/expected.txt)
 
 # Every project check, and every bad case
-checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-pins check-spares check-flat
+checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-pins check-spares check-flat check-sram-lead
 check-cases: check-reset-unknowns-bad check-reset-unknowns-netlist-bad check-write-back-bad check-scan-bad check-slvt-bad \
-  check-hold-area-bad check-pins-bad check-spares-bad check-flat-good check-flat-bad
+  check-hold-area-bad check-pins-bad check-spares-bad check-flat-good check-flat-bad check-sram-lead-bad
 
 # Slack at the slice boundary, flat against the slice's timing view, at SS and FF
 BOUNDARY := $(foreach view,flat abstract,$(foreach corner,SS FF,boundary-timing-$(view)-$(corner)))
