@@ -26,6 +26,9 @@ Make target                 Limit                            Reads
 ``check-clock-insertion``   600 ps at SS and FF              the same, ``func`` mode
 ``check-slice-latency``     200 ps in each placement,        the same, and the top's DEF
                             spread under 25 ps, at SS
+``check-sram-lead``         SRAM clock pins 10 to 20 ps      the same, ``func`` mode
+                            ahead of the register mean in
+                            each placement, at SS
 ``check-slvt``              32% of the logic cells           the latest database of each level
 ``check-hold-area``         under 10% of the                 the latest database of each level
                             standard-cell area
@@ -262,6 +265,9 @@ Target                                 Input
 ``check-pins-bad``                     the slice's LEF with the ``clk`` pin moved north by one M4
                                        track (0.048 um), and by one grid step (0.001 um)
                                        (``tests/cases/moved_pin``)
+``check-sram-lead-bad``                the built slice parasitics with slice 3's SRAM clock
+                                       trunk at 20 kohm a segment
+                                       (``tests/cases/slow_sram_branch``)
 ``check-write-back-bad``               a bank controller in which both slots match a word that one
                                        slot holds (``tests/cases/both_slots``, the assertion
                                        ``one_copy_at_fill`` fails), and one that reopens a slot to a

@@ -832,8 +832,9 @@ the timing tables of the sign-off run. The skew inside a slice and the SRAM
 clock lead are measured by the slice's own flow on its extracted parasitics.
 The clock tree stage stops when the SRAM branch misses its band at
 placement, and the ECO trims the branch again on the extracted parasitics.
-The final stage prints each channel's lead and whether it lies in the band,
-but no check fails the build on either final figure. The IR drop limit is
+The final stage prints each channel's lead and whether it lies in the band.
+``make check-sram-lead`` holds the lead to the same band in every placement
+of the slice in the top, on the sign-off parasitics of both levels. The IR drop limit is
 shared out because the drops of the two levels add, and the top's share is
 the other 1.5%, from its M9 pins.
 
