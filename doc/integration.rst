@@ -11,7 +11,7 @@ connect, time, power and program the block.
 
 The block is signed off, and its known limits stand at the end of this page.
 Each measured figure names the run that gave it. The *release run* is
-``make signoff`` with the release bars on commit 91f712b (*Seiad-HIZ*,
+``make signoff`` with the release bars on commit ecd05a2 (*Seiad-HIZ*,
 section Release 1.2), which rebuilds both levels and revision 0x02, signs
 off the slice, the top and the revision, and runs the project's own checks. The *release flat checks*
 are its flat checks (``make check-flat``) on the netlists and parasitics of

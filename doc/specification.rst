@@ -1085,7 +1085,7 @@ Channel registers, farthest             102.3 um           none
 Slice utilization at scan stitching     56.55%             not a target
 ======================================  =================  =================
 
-The figures come from the release run of release 1.2 (commit 91f712b), read
+The figures come from the release run of release 1.2 (commit ecd05a2), read
 by ``make check-spares`` on each final database, and the utilization from
 ``make check-floorplan`` on the slice's stitched database of the same build.
 The share is taken of

@@ -105,8 +105,9 @@ checks alone, with DRC markers from the router's own final check. Its flat
 checks gave the same setup and hold as release 1.1, +36.4 ps at SS and
 +7.0 ps at FF, and a flat skew of 42.8 ps at SS.
 
-The rows of commit 91f712b are the release run of release 1.2, whose layouts
-equal those of the recorded whole runs before it. Its flat checks gave setup
+The rows of commit 91f712b are the first release run of release 1.2, whose
+layouts equal those of the recorded whole runs before it and of the release
+run on commit ecd05a2, which added only the SRAM lead check. Its flat checks gave setup
 +44.4 ps at SS and hold +8.6 ps at FF for the base and for revision 0x02, a
 flat skew of 46.1 ps at SS and 43.2 ps at FF, an insertion of 453.9 ps at SS
 and 298.9 ps at FF, and a slice latency of 182.6 ps in all four placements,

@@ -324,3 +324,22 @@ Into a slice, hold FF   +22.60 ps    +21.49 ps    -1.11 ps
 Out of a slice, hold    +31.97 ps    +33.10 ps    +1.13 ps
 FF
 ======================  ===========  ===========  ==========
+
+Release run on commit ecd05a2, 22 December, 01:43
+-------------------------------------------------
+
+The same as the run on commit 91f712b, with ``make check-sram-lead`` among
+the own checks. The build took 4 minutes and the whole run 52, and every
+layout file came out byte for byte as in the run on 91f712b:
+
+.. code-block:: text
+
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz: SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_eco: SIGNOFF PASS hiz_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: own checks 28 passed, 0 failed
+
+The SRAM clock lead read 14.5 ps in all four placements. On the build of the
+run on 91f712b, ``make check-cases`` refused every bad case, the new ones of
+the pin tables, the spare plan, the reset check on routed netlists and the
+SRAM lead included, and passed the good flat case. This is release 1.2.
