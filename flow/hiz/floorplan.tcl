@@ -61,9 +61,15 @@ proc spine_width_for {tap_area} {
   return [expr {($cell_area + $scan_growth + $tap_area) / $spine_utilization / $die_height}]
 }
 set area_width [spine_width_for 0.0]
-set spine_width [snap_up [expr {max($area_width, $pin_width) + 2 * $macro_halo_x}] $site_width]
-puts [format "floorplan: spine %.3f um wide; cells need %.1f um, %d south pins need %.1f um" \
-        $spine_width $area_width [expr {[llength $south_ports] + 1}] $pin_width]
+puts [format "floorplan: cells need a spine of %.1f um, %d south pins need %.1f um; the frozen spine is %.3f um" \
+        $area_width [expr {[llength $south_ports] + 1}] $pin_width $frozen_spine_width]
+set spine_width $frozen_spine_width
+set spine_utilization_at_start [expr {$spine_utilization * $area_width / ($spine_width - 2 * $macro_halo_x)}]
+puts [format "floorplan: spine %.3f um wide, %.2f%% of its rows at the start, at most %.0f%%" \
+        $spine_width [expr {100.0 * $spine_utilization_at_start}] [expr {100.0 * $max_utilization}]]
+if {$pin_width + 2 * $macro_halo_x > $spine_width || $spine_utilization_at_start > $max_utilization} {
+  error "floorplan: the frozen spine cannot hold the cells or the pins"
+}
 
 # Die, rows and tracks
 set die_width [expr {2 * $slice_width + $spine_width}]

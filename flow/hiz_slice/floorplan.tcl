@@ -92,15 +92,21 @@ set rows [core_rows 0.0]
 build_outline $rows
 set taps [tap_area]
 set rows [core_rows $taps]
-if {$rows > $frozen_rows} {
-  error "floorplan: the cells need $rows rows, more than the $frozen_rows of the frozen outline"
-}
 puts "floorplan: the cells need $rows rows, the frozen outline has $frozen_rows"
 set rows $frozen_rows
 remove_taps
 build_outline $rows
 puts [format "floorplan: core %.3f x %.3f um, %d rows, taps %.1f um2" \
         $core_width [expr {$rows * $row_height}] $rows [tap_area]]
+
+# Stop a netlist that the frozen outline cannot hold within the utilization bound
+set free_area [expr {$core_width * $rows * $row_height - $macro_area}]
+set utilization [expr {($cell_area + $scan_growth + [tap_area]) / $free_area}]
+puts [format "floorplan: %.2f%% of the free area at the start, at most %.0f%%" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $max_utilization}]]
+if {$utilization > $max_utilization} {
+  error "floorplan: the cells need more than the frozen outline holds"
+}
 
 # Report where each macro stands
 foreach inst [concat $depth_macros $state_macros] {

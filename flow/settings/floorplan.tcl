@@ -54,5 +54,13 @@ switch $level {
 
     # Slices abut one another and the spine
     set slice_channel 0.0
+
+    # The die was frozen with the RTL, with the spine that its cells then
+    # needed at the slices' utilization. A later netlist keeps that width.
+    set frozen_spine_width 31.428
   }
 }
+
+# Utilization at the start of placement that the frozen outlines may reach,
+# the bound that the floorplan check holds the slice to
+set max_utilization 0.57
