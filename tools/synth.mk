@@ -26,8 +26,8 @@ flavour_libs = $(foreach vt,$(1),\
 sequential_libs = $(foreach vt,$(1),$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 SYNTH_SRAM_LIBS := $(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram_256x64.lib
 
-# Levels
-SYNTH_LEVELS := hiz_slice hiz
+# Levels of the grade that make builds
+SYNTH_LEVELS := hiz_slice$(GRADE_SUFFIX) hiz$(GRADE_SUFFIX)
 hiz_slice_DESIGN := designs/hiz_slice.json
 hiz_slice_SDC := constraints/hiz_slice.func.sdc
 hiz_slice_RESETS := rst_n
@@ -57,17 +57,41 @@ hiz_eco_BLACKBOX := $(hiz_BLACKBOX)
 hiz_eco_MACRO_LIBS := $(hiz_MACRO_LIBS)
 hiz_eco_CONTROL_RULE := $(hiz_CONTROL_RULE)
 
+# The 1.2 GHz grade
+# Its logic cells come from LVT and SLVT, and RVT is left to registers, clock
+# gates and tie cells. With RVT logic as well, the slice's cell area grew by
+# 65 um2 at 833 ps and the start of placement reached 57.5%, over its bound
+# of 57%.
+define grade_level
+$(1)_1200_TOP := $(1)
+$(1)_1200_DESIGN := designs/$(1)_1200.json
+$(1)_1200_SDC := $$($(1)_SDC)
+$(1)_1200_RESETS := $$($(1)_RESETS)
+$(1)_1200_CLOCKS := $$($(1)_CLOCKS)
+$(1)_1200_BLACKBOX := $$($(1)_BLACKBOX)
+$(1)_1200_MACRO_LIBS := $$($(1)_MACRO_LIBS)
+$(1)_1200_CONTROL_RULE := $$($(1)_CONTROL_RULE)
+$(1)_1200_GRADE := 1200
+$(1)_1200_REGISTER_ONLY_VT := R
+endef
+$(eval $(call grade_level,hiz_slice))
+$(eval $(call grade_level,hiz))
+
 # The last netlist of the layout flow, which is proved against the RTL
 hiz_slice_FLOW_NETLIST ?= $(BUILD)/hiz_slice/3_global_place.v
 hiz_FLOW_NETLIST ?= $(BUILD)/hiz/3_global_place.v
 hiz_eco_FLOW_NETLIST ?= $(BUILD)/hiz_eco/6_final.v
+hiz_slice_1200_FLOW_NETLIST ?= $(BUILD)/hiz_slice_1200/3_global_place.v
+hiz_1200_FLOW_NETLIST ?= $(BUILD)/hiz_1200/3_global_place.v
 
 # A level is its own top unless it names one
 synth_top = $(or $($(1)_TOP),$(1))
 synth_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $($(1)_DESIGN))
 synth_libs = $(call flavour_libs,$(SYNTH_VT)) $(call sequential_libs,R) $($(1)_MACRO_LIBS)
 flow_libs = $(call flavour_libs,R L SL) $(call sequential_libs,R L SL) $($(1)_MACRO_LIBS)
-synth_settings = $(1) $(SYNTH_VT) $($(1)_RESETS) $($(1)_BLACKBOX)
+synth_grade = $(or $($(1)_GRADE),1000)
+synth_settings = $(1) $(SYNTH_VT) $($(1)_RESETS) $($(1)_BLACKBOX) grade $(call synth_grade,$(1)) \
+  register only $($(1)_REGISTER_ONLY_VT)
 
 .PHONY: synth equivalence-synth equivalence-flow FORCE
 .PRECIOUS: $(BUILD)/%/synth/inputs.sha $(BUILD)/%/synth/1_synth.v $(BUILD)/%/synth/eq/passed $(BUILD)/%/synth/flow_eq/passed
@@ -86,7 +110,7 @@ equivalence-%-flow: $(BUILD)/%/synth/flow_eq/passed
 
 # Landing checks place the slice alone, so they prove its placed netlist
 .PHONY: ci-equivalence
-ci-equivalence: equivalence-hiz_slice-flow
+ci-equivalence: equivalence-hiz_slice$(GRADE_SUFFIX)-flow
 
 # Stamp the inputs by content
 # The stamp is rewritten only when the hash changes, so a touched file or a
@@ -100,11 +124,13 @@ $(BUILD)/%/synth/inputs.sha: FORCE
 
 # Synthesize one level
 $(BUILD)/%/synth/1_synth.v: $(BUILD)/%/synth/inputs.sha
-	@echo "synth: $* with $(SYNTH_THREADS) threads and flavours $(SYNTH_VT)"
+	@echo "synth: $* at grade $(call synth_grade,$*) with $(SYNTH_THREADS) threads and flavours $(SYNTH_VT)\
+	  $(if $($*_REGISTER_ONLY_VT),($($*_REGISTER_ONLY_VT) for registers alone))"
 	@rm -rf $(@D)/stages
 	@set -o pipefail; SYNTH_TOP=$(call synth_top,$*) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(call synth_libs,$*)" SYNTH_RTL="$(call synth_rtl,$*)" \
 	SYNTH_BLACKBOX="$($*_BLACKBOX)" SYNTH_RESETS="$($*_RESETS)" SYNTH_SDC=$($*_SDC) \
+	SYNTH_REGISTER_ONLY_VT="$($*_REGISTER_ONLY_VT)" HIZ_GRADE=$(call synth_grade,$*) \
 	gatesyn --run-record $(@D)/synth.run.json tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 	@python3 scripts/cell_report.py $@ --depth 2 -o $(@D)/cell_report_depth2.txt > /dev/null
 	@python3 scripts/cell_report.py $@ -o $(@D)/cell_report.txt --max-slvt $(SYNTH_MAX_SLVT_PCT)

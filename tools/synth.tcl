@@ -14,7 +14,19 @@ foreach library $::env(SYNTH_LIBS) {
 # this design, and the scan flops are swapped in by the layout flow. The
 # fractional sizes are barred as in the platform, because placement has no
 # sites for some of them.
-set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set barred {DFFHQx4_* DFFLQ* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Bar the logic cells of the flavours that the grade leaves to registers,
+# clock gates and tie cells
+foreach flavour $::env(SYNTH_REGISTER_ONLY_VT) {
+  foreach cell [get_lib_cells */*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![string match {DFF*} $name] && ![string match {ICG*} $name] && ![string match {TIE*} $name]} {
+      lappend barred $name
+    }
+  }
+}
+set_dont_use $barred
 
 # Read the design
 foreach box $::env(SYNTH_BLACKBOX) {
