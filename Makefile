@@ -10,6 +10,15 @@ CONSTRAINTS ?= constraints
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
+# Speed grade, 1000 or 1200 MHz
+# The 1.2 GHz grade builds into folders of its own, named with the suffix _1200.
+GRADE ?= 1000
+ifneq ($(filter-out 1000 1200,$(GRADE))$(words $(GRADE)),1)
+$(error GRADE must be 1000 or 1200, not '$(GRADE)')
+endif
+GRADE_SUFFIX := $(if $(filter 1200,$(GRADE)),_1200)
+level_dir = $(BUILD)/$(1)$(GRADE_SUFFIX)
+
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/checks.mk
@@ -19,12 +28,12 @@ OPENROAD ?= openroad
 all: place
 
 # Layout inputs of each level
-netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/1_synth.v)
+netlist = $(or $(NETLIST_$(1)),$(call level_dir,$(1))/synth/1_synth.v)
 func_sdc = $(CONSTRAINTS)/$(1).func.sdc
-SLICE_VIEWS := $(BUILD)/hiz_slice/views
+SLICE_VIEWS := $(call level_dir,hiz_slice)/views
 SLICE_LEF := $(SLICE_VIEWS)/hiz_slice.lef
 SLICE_LIB := $(SLICE_VIEWS)/hiz_slice.SS.lib
-SLICE_GDS := $(BUILD)/hiz_slice/6_final.gds
+SLICE_GDS := $(call level_dir,hiz_slice)/6_final.gds
 level_inputs = $(call netlist,$(1)) $(call func_sdc,$(1)) \
   $(if $(filter hiz,$(1)),$(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/hiz_slice.FF.lib)
 
@@ -32,8 +41,9 @@ FLOW_COMMON := flow/common.tcl flow/measure.tcl flow/settings/platform.tcl flow/
   flow/settings/route.tcl flow/settings/spares.tcl $(PNR_HOOKS)
 
 # Environment of every layout step (level, and a folder other than the level's own)
-flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(or $(2),$(1)) FLOW_NETLIST=$(call netlist,$(1)) \
+flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(or $(2),$(1)$(GRADE_SUFFIX)) FLOW_NETLIST=$(call netlist,$(1)) \
   FLOW_SDC=$(call func_sdc,$(1)) FLOW_THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(PNR_HOOKS) \
+  HIZ_GRADE=$(GRADE) \
   $(if $(filter hiz,$(1)),SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_GDS=$(SLICE_GDS))
 
 # Lines of a step's log shown while it runs
@@ -43,38 +53,38 @@ PROGRESS := awk '/^(flow|area|floorplan|pdn|scan|spares|place|cts|route|eco|timi
 # target name, and the folder when it is not the level's own.
 # The stage reruns when the sum of its inputs changes, whatever the file dates say.
 define layout_stage
-$(BUILD)/$(or $(7),$(1))/$(2).sha256: $(4) $(3) $(5) $(call level_inputs,$(1)) $(FLOW_COMMON) FORCE
+$(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/$(2).sha256: $(4) $(3) $(5) $(call level_inputs,$(1)) $(FLOW_COMMON) FORCE
 	@mkdir -p $$(@D)
 	@{ echo "$$(PNR_VERSION) $(PLATFORM_DIR)"; sha256sum $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BUILD)/$(or $(7),$(1))/$(2).odb: $(BUILD)/$(or $(7),$(1))/$(2).sha256
-	@mkdir -p $(BUILD)/$(or $(7),$(1))/logs
-	@echo "flow: $(or $(7),$(1)) $(2) started at $$$$(date +%T)"
+$(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/$(2).odb: $(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/$(2).sha256
+	@mkdir -p $(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/logs
+	@echo "flow: $(or $(7),$(1)$(GRADE_SUFFIX)) $(2) started at $$$$(date +%T)"
 	@$(call flow_env,$(1),$(7)) FLOW_INPUT=$(4) FLOW_OUTPUT=$$@ \
-	  $$(PNR_RUN) $(3) 2>&1 | tee $(BUILD)/$(or $(7),$(1))/logs/$(2).log | $$(PROGRESS)
+	  $$(PNR_RUN) $(3) 2>&1 | tee $(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/logs/$(2).log | $$(PROGRESS)
 	@test -f $$@
-	@echo "flow: $(or $(7),$(1)) $(2) finished at $$$$(date +%T)"
+	@echo "flow: $(or $(7),$(1)$(GRADE_SUFFIX)) $(2) finished at $$$$(date +%T)"
 
 .PHONY: $(or $(7),$(1))-$(6)
-$(or $(7),$(1))-$(6): $(BUILD)/$(or $(7),$(1))/$(2).odb
+$(or $(7),$(1))-$(6): $(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/$(2).odb
 endef
 
 define layout_level
 $(call layout_stage,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,,flow/scan_cells.tcl flow/pin_table.tcl flow/pins/$(1).pins,floorplan)
-$(call layout_stage,$(1),2_2_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/2_1_floorplan.odb,flow/settings/pdn.tcl,pdn)
-$(call layout_stage,$(1),2_3_scan_swap,flow/scan_swap.tcl,$(BUILD)/$(1)/2_2_pdn.odb,flow/scan_cells.tcl flow/settings/scan.tcl,scan_swap)
-$(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(BUILD)/$(1)/2_3_scan_swap.odb,flow/settings/place.tcl flow/spare_cells.tcl $(wildcard flow/$(1)/revision_cells.tcl),global_place)
-$(call layout_stage,$(1),3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/3_1_global_place.odb,flow/scan_cells.tcl flow/settings/scan.tcl,scan_stitch)
-$(call layout_stage,$(1),3_3_detailed_place,flow/detailed_place.tcl,$(BUILD)/$(1)/3_2_scan_stitch.odb,flow/settings/place.tcl,detailed_place)
+$(call layout_stage,$(1),2_2_pdn,flow/$(1)/pdn.tcl,$(call level_dir,$(1))/2_1_floorplan.odb,flow/settings/pdn.tcl,pdn)
+$(call layout_stage,$(1),2_3_scan_swap,flow/scan_swap.tcl,$(call level_dir,$(1))/2_2_pdn.odb,flow/scan_cells.tcl flow/settings/scan.tcl,scan_swap)
+$(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(call level_dir,$(1))/2_3_scan_swap.odb,flow/settings/place.tcl flow/spare_cells.tcl $(wildcard flow/$(1)/revision_cells.tcl),global_place)
+$(call layout_stage,$(1),3_2_scan_stitch,flow/scan_stitch.tcl,$(call level_dir,$(1))/3_1_global_place.odb,flow/scan_cells.tcl flow/settings/scan.tcl,scan_stitch)
+$(call layout_stage,$(1),3_3_detailed_place,flow/detailed_place.tcl,$(call level_dir,$(1))/3_2_scan_stitch.odb,flow/settings/place.tcl,detailed_place)
 
-$(BUILD)/$(1)/3_global_place.def $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/3_2_scan_stitch.odb
+$(call level_dir,$(1))/3_global_place.def $(call level_dir,$(1))/scan_chains.txt: $(call level_dir,$(1))/3_2_scan_stitch.odb
 	@test -f $$@
-$(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/3_3_detailed_place.odb
+$(call level_dir,$(1))/3_place.def: $(call level_dir,$(1))/3_3_detailed_place.odb
 	@test -f $$@
 
 .PHONY: $(1)-place
-$(1)-place: $(BUILD)/$(1)/3_3_detailed_place.odb $(BUILD)/$(1)/3_place.def
+$(1)-place: $(call level_dir,$(1))/3_3_detailed_place.odb $(call level_dir,$(1))/3_place.def
 endef
 
 $(eval $(call layout_level,hiz_slice))
@@ -94,28 +104,28 @@ eco_stage = $(if $(wildcard flow/$(1)/eco.tcl),6_1_eco,5_2_detailed_route)
 level_scripts = $(wildcard flow/$(1)/*.tcl) $(wildcard flow/settings/$(1)_*.tcl)
 
 define backend_level
-$(call layout_stage,$(1),4_1_cts,flow/$(1)/cts.tcl,$(BUILD)/$(1)/3_3_detailed_place.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),cts)
-$(call layout_stage,$(1),4_2_hold,flow/$(1)/hold.tcl,$(BUILD)/$(1)/4_1_cts.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),hold)
-$(call layout_stage,$(1),5_1_global_route,flow/$(1)/global_route.tcl,$(BUILD)/$(1)/$(call hold_stage,$(1)).odb,$(CTS_INPUTS) $(call level_scripts,$(1)),global_route)
-$(call layout_stage,$(1),5_2_detailed_route,flow/$(1)/detailed_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),detailed_route)
-$(call layout_stage,$(1),6_1_eco,flow/$(1)/eco.tcl,$(BUILD)/$(1)/5_2_detailed_route.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),eco)
-$(call layout_stage,$(1),6_final,flow/$(1)/finish.tcl,$(BUILD)/$(1)/$(call eco_stage,$(1)).odb,$(CTS_INPUTS) $(call level_scripts,$(1)),final)
+$(call layout_stage,$(1),4_1_cts,flow/$(1)/cts.tcl,$(call level_dir,$(1))/3_3_detailed_place.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),cts)
+$(call layout_stage,$(1),4_2_hold,flow/$(1)/hold.tcl,$(call level_dir,$(1))/4_1_cts.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),hold)
+$(call layout_stage,$(1),5_1_global_route,flow/$(1)/global_route.tcl,$(call level_dir,$(1))/$(call hold_stage,$(1)).odb,$(CTS_INPUTS) $(call level_scripts,$(1)),global_route)
+$(call layout_stage,$(1),5_2_detailed_route,flow/$(1)/detailed_route.tcl,$(call level_dir,$(1))/5_1_global_route.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),detailed_route)
+$(call layout_stage,$(1),6_1_eco,flow/$(1)/eco.tcl,$(call level_dir,$(1))/5_2_detailed_route.odb,$(CTS_INPUTS) $(call level_scripts,$(1)),eco)
+$(call layout_stage,$(1),6_final,flow/$(1)/finish.tcl,$(call level_dir,$(1))/$(call eco_stage,$(1)).odb,$(CTS_INPUTS) $(call level_scripts,$(1)),final)
 
-$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.layouts: $(BUILD)/$(1)/6_final.odb
+$(call level_dir,$(1))/6_final.def $(call level_dir,$(1))/6_final.v $(call level_dir,$(1))/6_final.layouts: $(call level_dir,$(1))/6_final.odb
 	@test -f $$@
 
 # Stream the routed DEF with the cells' own layouts
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.layouts flow/gds.py $(if $(filter hiz,$(1)),$(SLICE_GDS))
+$(call level_dir,$(1))/6_final.gds: $(call level_dir,$(1))/6_final.def $(call level_dir,$(1))/6_final.layouts flow/gds.py $(if $(filter hiz,$(1)),$(SLICE_GDS))
 	@echo "flow: $(1) GDS"
-	@$$(PYTHON) flow/gds.py --def $(BUILD)/$(1)/6_final.def --top $(1) --layouts $(BUILD)/$(1)/6_final.layouts \
-	  --tech $$(KLAYOUT_TECH) --output $$@ 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+	@$$(PYTHON) flow/gds.py --def $(call level_dir,$(1))/6_final.def --top $(1) --layouts $(call level_dir,$(1))/6_final.layouts \
+	  --tech $$(KLAYOUT_TECH) --output $$@ 2>&1 | tee $(call level_dir,$(1))/logs/gds.log
 	@test -f $$@
 
 .PHONY: $(1)-clock $(1)-route $(1)-finish $(1)-gds
-$(1)-clock: $(BUILD)/$(1)/$(call hold_stage,$(1)).odb
-$(1)-route: $(BUILD)/$(1)/5_2_detailed_route.odb
-$(1)-finish: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v
-$(1)-gds: $(BUILD)/$(1)/6_final.gds
+$(1)-clock: $(call level_dir,$(1))/$(call hold_stage,$(1)).odb
+$(1)-route: $(call level_dir,$(1))/5_2_detailed_route.odb
+$(1)-finish: $(call level_dir,$(1))/6_final.def $(call level_dir,$(1))/6_final.v
+$(1)-gds: $(call level_dir,$(1))/6_final.gds
 endef
 
 $(eval $(call backend_level,hiz_slice))
@@ -130,7 +140,7 @@ cts: $(foreach level,$(LEVELS),$(level)-clock)
 route: $(foreach level,$(LEVELS),$(level)-route)
 finish: $(foreach level,$(LEVELS),$(level)-finish)
 gds: $(foreach level,$(LEVELS),$(level)-gds)
-handoff: $(foreach level,$(LEVELS),$(level)-handoff) hiz_eco-handoff
+handoff: $(foreach level,$(LEVELS),$(level)-handoff) $(if $(filter 1000,$(GRADE)),hiz_eco-handoff)
 
 # Hand-off views of a level from its final database, each from a session of its
 # own: the abstract, parasitics, the netlist, the constraints of each mode, and a
@@ -140,8 +150,8 @@ VIEW_CORNERS := SS FF TT
 VIEW_MODES := func shift
 VIEW_STAGE_hiz_slice ?= 6_final
 VIEW_STAGE_hiz ?= 6_final
-view_dir = $(BUILD)/$(1)/views
-view_db = $(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb
+view_dir = $(call level_dir,$(1))/views
+view_db = $(call level_dir,$(1))/$(VIEW_STAGE_$(1)).odb
 view_files = $(call view_dir,$(1))/$(1).lef $(call view_dir,$(1))/$(1).v \
   $(foreach corner,$(VIEW_CORNERS),$(call view_dir,$(1))/$(1).$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(call view_dir,$(1))/$(1).$(mode).sdc) \
@@ -150,7 +160,7 @@ view_files = $(call view_dir,$(1))/$(1).lef $(call view_dir,$(1))/$(1).v \
 # Kind of view, output file
 view_run = $(call flow_env,$(1)) FLOW_INPUT=$(call view_db,$(1)) FLOW_OUTPUT=$(3) VIEW_KIND=$(2) \
   VIEW_SPEF=$(call view_dir,$(1))/$(1).SS.spef $(PNR_RUN) flow/$(1)/views.tcl 2>&1 \
-  | tee $(BUILD)/$(1)/logs/views_$(2).log | $(PROGRESS)
+  | tee $(call level_dir,$(1))/logs/views_$(2).log | $(PROGRESS)
 
 define views_level
 $(call view_dir,$(1))/views.sha256: $(call view_db,$(1)) flow/$(1)/views.tcl $(CONSTRAINTS)/$(1).func.sdc \
@@ -190,11 +200,18 @@ $(call view_dir,$(1))/$(1).%.lib: $(call view_dir,$(1))/$(1).SS.spef
 
 .PHONY: $(1)-views $(1)-handoff
 $(1)-views: $(call view_files,$(1))
-$(1)-handoff: $(call view_files,$(1)) $(BUILD)/$(1)/6_final.gds
+$(1)-handoff: $(call view_files,$(1)) $(call level_dir,$(1))/6_final.gds
 endef
 
 $(eval $(call views_level,hiz_slice))
 $(eval $(call views_level,hiz))
+
+# Revision 0x02 exists for the 1.0 GHz grade alone
+ECO_TARGETS := eco eco-src eco-checks hiz_eco-gds hiz_eco-views hiz_eco-handoff synth-hiz_eco \
+  equivalence-hiz_eco-synth equivalence-hiz_eco-flow equivalence-hiz_eco-frozen check-eco-scan check-eco-reset-unknowns \
+  $(foreach mode,func shift,$(foreach corner,SS FF,check-eco-flat-timing-$(mode)-$(corner)))
+
+ifeq ($(GRADE),1000)
 
 # Revision 0x02 of the top, made from the base's routed database by a change
 # in metal alone. The base's sources and scripts stay as they are. The
@@ -305,69 +322,84 @@ check-eco-scan:
 check-eco-reset-unknowns: $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory check-reset-unknowns-netlist $(eco_check_vars)
 
+else
+
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS):
+	@echo "make: $@ is a target of revision 0x02, which exists for GRADE=1000 alone"
+	@exit 1
+
+endif
+
 .PHONY: slice-views
 slice-views: hiz_slice-views
 
-# Hold cells of a saved stage by cause (HOLD_STAGE, default the final one)
+# Hold cells of a saved stage by cause (HOLD_STAGE, default the final one),
+# and each run of hold cells traced along its path, with the launch and
+# capture taps, the skew and the derates, summed by module, by pair of taps
+# and by pair of clock gates
 HOLD_STAGE ?= 6_final
-.PHONY: hiz_slice-hold-causes hiz-hold-causes
-hiz_slice-hold-causes hiz-hold-causes: %-hold-causes: $(BUILD)/%/$(HOLD_STAGE).odb
-	@$(call flow_env,$*) FLOW_INPUT=$< $(PNR_RUN) flow/hold_report.tcl 2>&1 | tee $(BUILD)/$*/logs/hold_causes_$(HOLD_STAGE).log \
-	  | grep -E '^(timing|hold):'
 
-# Each run of hold cells of a saved stage traced along its path, with the
-# launch and capture taps, the skew and the derates, summed by module, by
-# pair of taps and by pair of clock gates
-.PHONY: hiz_slice-hold-paths hiz-hold-paths
-hiz_slice-hold-paths hiz-hold-paths: %-hold-paths: $(BUILD)/%/$(HOLD_STAGE).odb
-	@$(call flow_env,$*) FLOW_INPUT=$< $(PNR_RUN) flow/hold_paths.tcl 2>&1 | tee $(BUILD)/$*/logs/hold_paths_$(HOLD_STAGE).log \
-	  | grep -E '^hold:'
+define hold_reports
+.PHONY: $(1)-hold-causes $(1)-hold-paths
+$(1)-hold-causes: $(call level_dir,$(1))/$(HOLD_STAGE).odb
+	@$(call flow_env,$(1)) FLOW_INPUT=$$< $$(PNR_RUN) flow/hold_report.tcl 2>&1 \
+	  | tee $(call level_dir,$(1))/logs/hold_causes_$(HOLD_STAGE).log | grep -E '^(timing|hold):'
+
+$(1)-hold-paths: $(call level_dir,$(1))/$(HOLD_STAGE).odb
+	@$(call flow_env,$(1)) FLOW_INPUT=$$< $$(PNR_RUN) flow/hold_paths.tcl 2>&1 \
+	  | tee $(call level_dir,$(1))/logs/hold_paths_$(HOLD_STAGE).log | grep -E '^hold:'
+endef
+
+$(eval $(call hold_reports,hiz_slice))
+$(eval $(call hold_reports,hiz))
 
 # Layout pictures
 IMAGE_WIDTH ?= 1200
 $(BUILD)/%/layout.png: $(BUILD)/%/3_place.def flow/image.tcl
 	@echo "flow: $* picture"
-	@FLOW_LEVEL=$* FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
+	@FLOW_LEVEL=$(patsubst %_1200,%,$*) FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
 	@test -f $@
 
 $(BUILD)/%/final.png: $(BUILD)/%/6_final.def flow/image.tcl
 	@echo "flow: $* routed picture"
-	@FLOW_LEVEL=$* FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
+	@FLOW_LEVEL=$(patsubst %_1200,%,$*) FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/final_image.log 2>&1
 	@test -f $@
 
 .PHONY: images
-images: $(BUILD)/hiz_slice/layout.png $(BUILD)/hiz/layout.png
+images: $(call level_dir,hiz_slice)/layout.png $(call level_dir,hiz)/layout.png
 
 # Floorplan and scan targets of a placed level
 CHECK_LEVEL ?= hiz_slice
-CHECK_DB ?= $(BUILD)/$(CHECK_LEVEL)/3_2_scan_stitch.odb
-CHECK_CHAINS ?= $(BUILD)/$(CHECK_LEVEL)/scan_chains.txt
+CHECK_DB ?= $(call level_dir,$(CHECK_LEVEL))/3_2_scan_stitch.odb
+CHECK_CHAINS ?= $(call level_dir,$(CHECK_LEVEL))/scan_chains.txt
 check_env = $(call flow_env,$(1)) CHECK_DB=$(2) CHECK_CHAINS=$(3)
 
 .PHONY: check-floorplan check-floorplan-fails ci-place
 check-floorplan: $(CHECK_DB) $(CHECK_CHAINS)
 	@$(call check_env,$(CHECK_LEVEL),$(CHECK_DB),$(CHECK_CHAINS)) \
-	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(CHECK_LEVEL)/logs/check_floorplan.log | $(PROGRESS)
+	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(call level_dir,$(CHECK_LEVEL))/logs/check_floorplan.log | $(PROGRESS)
 
 # The check must refuse a slice whose state macro was turned by 90 degrees
 BAD_CASE := tests/cases/rotated_state_macro
-check-floorplan-fails: $(BUILD)/hiz_slice/3_2_scan_stitch.odb $(BUILD)/hiz_slice/scan_chains.txt
-	@mkdir -p $(BUILD)/cases
-	@$(call flow_env,hiz_slice) FLOW_INPUT=$(BUILD)/hiz_slice/3_2_scan_stitch.odb \
-	  FLOW_OUTPUT=$(BUILD)/cases/rotated_state_macro.odb \
-	  $(PNR_RUN) $(BAD_CASE)/make_case.tcl > $(BUILD)/cases/make_case.log 2>&1
-	@if $(call check_env,hiz_slice,$(BUILD)/cases/rotated_state_macro.odb,$(BUILD)/hiz_slice/scan_chains.txt) \
-	    $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/cases/check.log 2>&1; then \
+BAD_CASE_DIR := $(BUILD)/cases$(GRADE_SUFFIX)
+check-floorplan-fails: $(call level_dir,hiz_slice)/3_2_scan_stitch.odb $(call level_dir,hiz_slice)/scan_chains.txt
+	@mkdir -p $(BAD_CASE_DIR)
+	@$(call flow_env,hiz_slice) FLOW_INPUT=$(call level_dir,hiz_slice)/3_2_scan_stitch.odb \
+	  FLOW_OUTPUT=$(BAD_CASE_DIR)/rotated_state_macro.odb \
+	  $(PNR_RUN) $(BAD_CASE)/make_case.tcl > $(BAD_CASE_DIR)/make_case.log 2>&1
+	@if $(call check_env,hiz_slice,$(BAD_CASE_DIR)/rotated_state_macro.odb,$(call level_dir,hiz_slice)/scan_chains.txt) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD_CASE_DIR)/check.log 2>&1; then \
 	  echo "check: the floorplan check passed a bad case"; exit 1; \
 	fi
-	@while read -r line; do grep -F "$$line" $(BUILD)/cases/check.log || \
+	@while read -r line; do grep -F "$$line" $(BAD_CASE_DIR)/check.log || \
 	  { echo "check: the bad case did not give: $$line"; exit 1; }; done < $(BAD_CASE)/expected.txt
 	@echo "check: the floorplan check refused the bad case as expected"
 
 # Slice through scan stitching, for the landing checks
-ci-place: $(BUILD)/hiz_slice/3_global_place.def $(BUILD)/hiz_slice/scan_chains.txt
+ci-place: $(call level_dir,hiz_slice)/3_global_place.def $(call level_dir,hiz_slice)/scan_chains.txt
 
 # Every level to GDS and its views, a recorded sign-off run of each level,
 # then the project's own checks
@@ -382,9 +414,11 @@ ci:
 	@CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
 
 # Picture of the assembled top for the README, drawn from its GDS
+# The 1.2 GHz grade's picture stays in its build folder.
 PYTHON_EXE ?= python3
+PICTURE := $(if $(GRADE_SUFFIX),$(call level_dir,hiz)/picture.png,doc/layout.png)
 .PHONY: picture
-picture: doc/layout.png
-doc/layout.png: $(BUILD)/hiz/6_final.gds flow/hiz/picture.py
+picture: $(PICTURE)
+$(PICTURE): $(call level_dir,hiz)/6_final.gds flow/hiz/picture.py
 	@PICTURE_GDS=$< PICTURE_PNG=$@ PICTURE_WIDTH=700 PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  $(PYTHON_EXE) flow/hiz/picture.py

@@ -2,8 +2,22 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+set speed_grade [expr {[info exists ::env(HIZ_GRADE)] ? $::env(HIZ_GRADE) : 1000}]
+switch $speed_grade {
+  1000 {
+    set clk_period 1000
+  }
+  1200 {
+    set clk_period 833
+  }
+  default {
+    error "hiz.func.sdc: no speed grade $speed_grade"
+  }
+}
+
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -72,7 +86,7 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # Clock domain crossings
 # The clocks are asynchronous. Every crossing ends in a two-flop synchronizer
 # or in a register loaded under a synchronized enable while its source holds
-# still, so each is bounded to one core period and has no hold check.
+# still, so each is bounded to 1 ns and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

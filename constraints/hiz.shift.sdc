@@ -58,7 +58,7 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # Clock domain crossings
 # The clocks stay asynchronous in test. Functional crossings end in two-flop
 # synchronizers or in registers loaded under a synchronized enable, so each is
-# bounded to the functional core period and has no hold check.
+# bounded to 1 ns, as in functional mode, and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

@@ -2,8 +2,27 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# At 1.2 GHz the slice keeps 250 ps of a spine output path, well above the
+# 160 ps that its side took on the release 1.2 layouts, and the top gets the
+# rest.
+set speed_grade [expr {[info exists ::env(HIZ_GRADE)] ? $::env(HIZ_GRADE) : 1000}]
+switch $speed_grade {
+  1000 {
+    set clk_period 1000
+    set spine_output_delay 450
+  }
+  1200 {
+    set clk_period 833
+    set spine_output_delay 553
+  }
+  default {
+    error "hiz_slice.func.sdc: no speed grade $speed_grade"
+  }
+}
+
 # Clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -29,15 +48,14 @@ if {![info exists timing_views] || !$timing_views} {
 set_load 5 [all_outputs]
 
 # Spine ports
-# The top owns 450 ps of each cycle on the spine side: from its launching
-# register to a slice input, and from a slice output to its capturing
-# register. Both levels count from the same mean clock arrival, so a slice
-# port path keeps 1000 - 450 - 30 = 520 ps inside the slice. The top's
+# The top owns 450 ps of each cycle from its launching register to a slice
+# input, and the grade's output delay from a slice output to its capturing
+# register. Both levels count from the same mean clock arrival. The top's
 # fastest path is taken as zero delay after the mean arrival, so every
 # minimum delay is 0 and the slice meets hold at its inputs by itself.
 set spine_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
 set spine [at_mean_arrival clk]
 set_input_delay {*}$spine -max 450 $spine_inputs
 set_input_delay {*}$spine -min 0 $spine_inputs
-set_output_delay {*}$spine -max 450 [all_outputs]
+set_output_delay {*}$spine -max $spine_output_delay [all_outputs]
 set_output_delay {*}$spine -min 0 [all_outputs]

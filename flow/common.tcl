@@ -8,6 +8,9 @@ file mkdir $report_dir
 
 set_thread_count $::env(FLOW_THREADS)
 
+# Speed grade, which the settings may switch on
+set grade [expr {[info exists ::env(HIZ_GRADE)] ? $::env(HIZ_GRADE) : 1000}]
+
 source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
