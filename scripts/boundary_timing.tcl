@@ -71,11 +71,20 @@ proc boundary_slack {side direction} {
   return [list $slack $start $end]
 }
 
+# Judge the flat design, and print the view's figures beside it
 set side [expr {$corner eq "FF" ? "min" : "max"}]
+set name [expr {$side eq "min" ? "hold" : "setup"}]
+set failures 0
 foreach direction {input output} {
   lassign [boundary_slack $side $direction] slack start end
-  set name [expr {$side eq "min" ? "hold" : "setup"}]
   puts [format "$check: %-8s %-6s %-5s %9.2f ps, from %s to %s" $view $direction $name $slack $start $end]
   figure boundary_${view}_${direction}_${name}_${corner}_ps [format %.2f $slack]
+  if {$view eq "flat" && $slack < 0} {
+    puts [format "$check: FAIL %s %s slack %.2f ps at %s, below 0" $direction $name $slack $corner]
+    incr failures
+  }
+}
+if {$view eq "flat"} {
+  verdict $check $failures "flat $name slack at the slice boundary at $corner, limit 0 ps"
 }
 puts "$check: PASS, boundary slack read from the $view design at $corner"

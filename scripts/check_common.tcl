@@ -16,6 +16,35 @@ proc require_env {check name} {
   return $::env($name)
 }
 
+# The specification's limits of the checks, by speed grade
+# The 1.2 GHz grade takes the 1.0 GHz limits until it is given its own.
+set check_limits {
+  1000 {
+    slice_latency_ps 200.0
+    slice_latency_spread_ps 25.0
+    sram_lead_min_ps 10.0
+    sram_lead_max_ps 20.0
+    clock_skew_ps 100.0
+    clock_insertion_ps 600.0
+    hold_area_pct 10.0
+    slvt_pct 32.0
+  }
+  1200 {}
+}
+
+proc check_limit {name} {
+  global check_limits
+  set grade [expr {[info exists ::env(HIZ_GRADE)] ? $::env(HIZ_GRADE) : 1000}]
+  if {![dict exists $check_limits $grade]} {
+    puts "check: FAIL, cannot run: no limits for speed grade $grade"
+    exit 1
+  }
+  if {[dict exists $check_limits $grade $name]} {
+    return [dict get $check_limits $grade $name]
+  }
+  return [dict get $check_limits 1000 $name]
+}
+
 proc figure {name value} {
   puts "FIGURE $name $value"
 }

@@ -6,7 +6,7 @@ source scripts/flat_design.tcl
 source scripts/clock_sinks.tcl
 
 # The specification's limit from the clk port to any core sink, late arrival, in ps
-set limit 600.0
+set limit [check_limit clock_insertion_ps]
 
 set sinks [lsort -real -index 2 [clock_sinks clk]]
 set latest [lindex $sinks end]

@@ -6,7 +6,7 @@ source scripts/flat_design.tcl
 source scripts/clock_sinks.tcl
 
 # The specification's limit over all core-clock flops and SRAM clock pins, in ps
-set limit 100.0
+set limit [check_limit clock_skew_ps]
 
 set sinks [clock_sinks clk]
 set earliest [lindex $sinks 0]

@@ -7,7 +7,7 @@ set database [require_env hold CHECK_DB]
 require_file hold $database
 
 # The specification's limit, in percent of the standard-cell area
-set limit 10.0
+set limit [check_limit hold_area_pct]
 
 # Names of the cells that hold repair and the SRAM input delays add
 set patterns {hold*}

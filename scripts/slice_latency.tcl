@@ -8,8 +8,8 @@ source scripts/flat_design.tcl
 source scripts/clock_sinks.tcl
 
 # The specification's budget from the slice clock pin to the mean of its sinks, and the spread allowed between placements, in ps
-set budget 200.0
-set spread_limit 25.0
+set budget [check_limit slice_latency_ps]
+set spread_limit [check_limit slice_latency_spread_ps]
 
 # Read each slice's orientation from the top's layout
 set orient_names {N R0 FN MY S R180 FS MX W R90 FW MXR90 E R270 FE MYR90}

@@ -7,7 +7,7 @@ set database [require_env slvt CHECK_DB]
 require_file slvt $database
 
 # The specification's limit, in percent of the logic cells
-set limit 32.0
+set limit [check_limit slvt_pct]
 
 puts "slvt: $level, [file tail $database]"
 read_db $database

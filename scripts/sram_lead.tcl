@@ -6,8 +6,8 @@ source scripts/flat_design.tcl
 source scripts/clock_sinks.tcl
 
 # The specification's band for the SRAM clock pins ahead of the register mean, at SS, in ps
-set lead_min 10.0
-set lead_max 20.0
+set lead_min [check_limit sram_lead_min_ps]
+set lead_max [check_limit sram_lead_max_ps]
 
 # Compare each slice's SRAM clock pins with its registers
 set sinks [clock_sinks clk]
