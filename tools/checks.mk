@@ -1,12 +1,13 @@
 # Project checks beyond sign-off
 
 SIM ?= poppy
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECK_THREADS ?= 4
 
-# A run that hangs is ended and fails
+# A run that hangs is ended and fails. The grade picks the constraints and
+# the limits of the checks.
 CHECK_TIMEOUT ?= 3600
-CHECK_RUN = timeout $(CHECK_TIMEOUT) $(PNR) -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_RUN = HIZ_GRADE=$(GRADE) timeout $(CHECK_TIMEOUT) $(PNR) -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_SHOW := grep --line-buffered -E '^(FIGURE|[a-z_]+: )'
 KIT_MODELS := $(PLATFORM_DIR)/verilog
 # The kit's SRAM models OR a written word into the old one, so runs take the project's
@@ -59,10 +60,10 @@ check-reset-unknowns-bad: $(UNRESET_RTL)
 
 # Scan shift through every chain of a stitched netlist
 SCAN_DIR := $(CHECK_DIR)/scan
-SCAN_NETLIST_hiz_slice ?= $(BUILD)/hiz_slice/3_global_place.v
-SCAN_CHAINS_hiz_slice ?= $(BUILD)/hiz_slice/scan_chains.txt
-SCAN_NETLIST_hiz ?= $(BUILD)/hiz/3_global_place.v
-SCAN_CHAINS_hiz ?= $(BUILD)/hiz/scan_chains.txt
+SCAN_NETLIST_hiz_slice ?= $(call level_dir,hiz_slice)/3_global_place.v
+SCAN_CHAINS_hiz_slice ?= $(call level_dir,hiz_slice)/scan_chains.txt
+SCAN_NETLIST_hiz ?= $(call level_dir,hiz)/3_global_place.v
+SCAN_CHAINS_hiz ?= $(call level_dir,hiz)/scan_chains.txt
 SCAN_CELL_FILES := $(addprefix $(KIT_MODELS)/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 
@@ -106,8 +107,8 @@ check-scan-bad: $(SCAN_DIR)/cells.v
 
 # The four-state run after reset on a routed top, with the slices' netlists
 # and the cells' models of the scan run
-RESET_NETLIST_TOP ?= $(BUILD)/signoff/hiz/layout/final.v
-RESET_NETLIST_SLICE ?= $(BUILD)/signoff/hiz_slice/layout/final.v
+RESET_NETLIST_TOP ?= $(BUILD)/signoff/hiz$(GRADE_SUFFIX)/layout/final.v
+RESET_NETLIST_SLICE ?= $(BUILD)/signoff/hiz_slice$(GRADE_SUFFIX)/layout/final.v
 RESET_PACKAGE ?= rtl/hiz_pkg.sv
 RESET_NETLIST_FILES = $(RESET_PACKAGE) $(RESET_NETLIST_TOP) $(RESET_NETLIST_SLICE) $(SCAN_DIR)/cells.v
 
@@ -124,7 +125,7 @@ check-reset-unknowns-netlist-bad: $(SCAN_DIR)/cells.v
 	$(call expect_failure,check-reset-unknowns-netlist,$(call reset_run,--no-assert +skip_core_reset,$(RESET_NETLIST_FILES)),$(RESET_DIR)/netlist_no_core_reset.log,tests/cases/no_core_reset/expected.txt)
 
 # SLVT share and hold buffer area of the latest layout database of each level
-layout_db = $(or $(LAYOUT_DB_$(1)),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.odb))))
+layout_db = $(or $(LAYOUT_DB_$(1)),$(lastword $(sort $(wildcard $(call level_dir,$(1))/[0-9]_*.odb))))
 CELL_MIX_DB := $(CHECK_DIR)/cases/cell_mix.odb
 
 $(CELL_MIX_DB): tests/cases/cell_mix/cell_mix.v tests/cases/cell_mix/make_db.tcl
@@ -137,13 +138,13 @@ check-slvt: check-slvt-hiz_slice check-slvt-hiz
 check-hold-area: check-hold-area-hiz_slice check-hold-area-hiz
 
 check-slvt-%:
-	@test -n "$(call layout_db,$*)" || { echo "check: FAIL, cannot run: no layout database in $(BUILD)/$*"; exit 1; }
+	@test -n "$(call layout_db,$*)" || { echo "check: FAIL, cannot run: no layout database in $(call level_dir,$*)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_LEVEL=$* CHECK_DB=$(call layout_db,$*) $(CHECK_RUN) scripts/slvt_share.tcl 2>&1 \
 	  | tee $(CHECK_DIR)/slvt_$*.log | $(CHECK_SHOW)
 
 check-hold-area-%:
-	@test -n "$(call layout_db,$*)" || { echo "check: FAIL, cannot run: no layout database in $(BUILD)/$*"; exit 1; }
+	@test -n "$(call layout_db,$*)" || { echo "check: FAIL, cannot run: no layout database in $(call level_dir,$*)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_LEVEL=$* CHECK_DB=$(call layout_db,$*) $(CHECK_RUN) scripts/hold_buffer_area.tcl 2>&1 \
 	  | tee $(CHECK_DIR)/hold_area_$*.log | $(CHECK_SHOW)
@@ -163,16 +164,17 @@ check-pins: check-pins-hiz_slice check-pins-hiz
 
 check-pins-hiz_slice check-pins-hiz: check-pins-%:
 	@mkdir -p $(CHECK_DIR)
-	@$(call pin_check,$*,$(BUILD)/$*/views/$*.lef) 2>&1 | tee $(CHECK_DIR)/pins_$*.log | $(CHECK_SHOW)
+	@$(call pin_check,$*,$(call level_dir,$*)/views/$*.lef) 2>&1 | tee $(CHECK_DIR)/pins_$*.log | $(CHECK_SHOW)
 
 # The slice's LEF with its clock pin moved by one M4 track, and by one grid step
 MOVED_PIN_CASE := tests/cases/moved_pin
 MOVED_PIN_DIR := $(CHECK_DIR)/cases/moved_pin
+MOVED_PIN_LEF := $(call level_dir,hiz_slice)/views/hiz_slice.lef
 check-pins-bad:
-	$(call require,$(BUILD)/hiz_slice/views/hiz_slice.lef)
+	$(call require,$(MOVED_PIN_LEF))
 	@mkdir -p $(MOVED_PIN_DIR)
-	@python3 $(MOVED_PIN_CASE)/make_case.py --pin clk --dy 0.048 $(BUILD)/hiz_slice/views/hiz_slice.lef $(MOVED_PIN_DIR)/track.lef
-	@python3 $(MOVED_PIN_CASE)/make_case.py --pin clk --dy 0.001 $(BUILD)/hiz_slice/views/hiz_slice.lef $(MOVED_PIN_DIR)/grid.lef
+	@python3 $(MOVED_PIN_CASE)/make_case.py --pin clk --dy 0.048 $(MOVED_PIN_LEF) $(MOVED_PIN_DIR)/track.lef
+	@python3 $(MOVED_PIN_CASE)/make_case.py --pin clk --dy 0.001 $(MOVED_PIN_LEF) $(MOVED_PIN_DIR)/grid.lef
 	$(call expect_failure,check-pins-hiz_slice,$(call pin_check,hiz_slice,$(MOVED_PIN_DIR)/track.lef),$(MOVED_PIN_DIR)/track.log,$(MOVED_PIN_CASE)/expected_track.txt)
 	$(call expect_failure,check-pins-hiz_slice,$(call pin_check,hiz_slice,$(MOVED_PIN_DIR)/grid.lef),$(MOVED_PIN_DIR)/grid.log,$(MOVED_PIN_CASE)/expected_grid.txt)
 
@@ -185,12 +187,12 @@ SPARE_CASE_DB := $(CHECK_DIR)/cases/missing_spare_cluster.odb
 check-spares: check-spares-hiz_slice check-spares-hiz
 
 check-spares-%:
-	$(call require,$(BUILD)/$*/$(SPARE_STAGE).odb)
+	$(call require,$(call level_dir,$*)/$(SPARE_STAGE).odb)
 	@mkdir -p $(CHECK_DIR)
-	@CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*/$(SPARE_STAGE).odb $(CHECK_RUN) scripts/spare_plan.tcl 2>&1 \
+	@CHECK_LEVEL=$* CHECK_DB=$(call level_dir,$*)/$(SPARE_STAGE).odb $(CHECK_RUN) scripts/spare_plan.tcl 2>&1 \
 	  | tee $(CHECK_DIR)/spares_$*.log | $(CHECK_SHOW)
 
-$(SPARE_CASE_DB): $(BUILD)/hiz_slice/$(SPARE_STAGE).odb $(SPARE_CASE)/make_case.tcl
+$(SPARE_CASE_DB): $(call level_dir,hiz_slice)/$(SPARE_STAGE).odb $(SPARE_CASE)/make_case.tcl
 	@mkdir -p $(@D)
 	@CASE_INPUT=$< CASE_DB=$@ $(CHECK_RUN) $(SPARE_CASE)/make_case.tcl > $(@D)/missing_spare_cluster.log 2>&1
 
@@ -198,13 +200,15 @@ check-spares-bad: $(SPARE_CASE_DB)
 	$(call expect_failure,check-spares,CHECK_LEVEL=hiz_slice CHECK_DB=$(SPARE_CASE_DB) $(CHECK_RUN) scripts/spare_plan.tcl,$(CHECK_DIR)/cases/spares.log,$(SPARE_CASE)/expected.txt)
 
 # Flat timing across both levels, from the netlists and parasitics that sign-off writes
-FLAT_TOP_NETLIST ?= $(BUILD)/signoff/hiz/layout/final.v
-FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/hiz_slice/layout/final.v
-FLAT_TOP_DEF ?= $(BUILD)/hiz/6_final.def
-FLAT_TOP_SPEF_SS ?= $(BUILD)/signoff/hiz/parasitics/SS.spef
-FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/hiz/parasitics/FF.spef
-FLAT_SLICE_SPEF_SS ?= $(BUILD)/signoff/hiz_slice/parasitics/SS.spef
-FLAT_SLICE_SPEF_FF ?= $(BUILD)/signoff/hiz_slice/parasitics/FF.spef
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/hiz$(GRADE_SUFFIX)
+FLAT_SLICE_SIGNOFF ?= $(BUILD)/signoff/hiz_slice$(GRADE_SUFFIX)
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_SIGNOFF)/layout/final.v
+FLAT_TOP_DEF ?= $(call level_dir,hiz)/6_final.def
+FLAT_TOP_SPEF_SS ?= $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef
+FLAT_SLICE_SPEF_SS ?= $(FLAT_SLICE_SIGNOFF)/parasitics/SS.spef
+FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_SIGNOFF)/parasitics/FF.spef
 FLAT_SDC_func ?= constraints/hiz.func.sdc
 FLAT_SDC_shift ?= constraints/hiz.shift.sdc
 FLAT_NAME ?= flat
@@ -261,17 +265,17 @@ PREVIEW_NETLIST ?= 3_global_place
 
 .PHONY: check-flat-preview
 check-flat-preview:
-	$(call require,$(foreach level,hiz hiz_slice,$(PREVIEW_BUILD)/$(level)/$(PREVIEW_STAGE).odb \
-	  $(PREVIEW_BUILD)/$(level)/$(PREVIEW_NETLIST).v) $(PREVIEW_BUILD)/hiz/$(PREVIEW_NETLIST).def)
+	$(call require,$(foreach level,hiz hiz_slice,$(PREVIEW_BUILD)/$(level)$(GRADE_SUFFIX)/$(PREVIEW_STAGE).odb \
+	  $(PREVIEW_BUILD)/$(level)$(GRADE_SUFFIX)/$(PREVIEW_NETLIST).v) $(PREVIEW_BUILD)/hiz$(GRADE_SUFFIX)/$(PREVIEW_NETLIST).def)
 	@mkdir -p $(PREVIEW_DIR)
 	@for level in hiz hiz_slice; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(PREVIEW_BUILD)/$$level/$(PREVIEW_STAGE).odb \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(PREVIEW_BUILD)/$$level$(GRADE_SUFFIX)/$(PREVIEW_STAGE).odb \
 	  CHECK_SPEF=$(PREVIEW_DIR)/$$level.spef $(CHECK_RUN) scripts/estimate_spef.tcl 2>&1 \
 	  | tee $(PREVIEW_DIR)/$${level}_spef.log | $(CHECK_SHOW) || exit 1; done
 	$(MAKE) --no-print-directory -k check-flat FLAT_NAME=preview \
-	  FLAT_TOP_NETLIST=$(PREVIEW_BUILD)/hiz/$(PREVIEW_NETLIST).v \
-	  FLAT_SLICE_NETLIST=$(PREVIEW_BUILD)/hiz_slice/$(PREVIEW_NETLIST).v \
-	  FLAT_TOP_DEF=$(PREVIEW_BUILD)/hiz/$(PREVIEW_NETLIST).def \
+	  FLAT_TOP_NETLIST=$(PREVIEW_BUILD)/hiz$(GRADE_SUFFIX)/$(PREVIEW_NETLIST).v \
+	  FLAT_SLICE_NETLIST=$(PREVIEW_BUILD)/hiz_slice$(GRADE_SUFFIX)/$(PREVIEW_NETLIST).v \
+	  FLAT_TOP_DEF=$(PREVIEW_BUILD)/hiz$(GRADE_SUFFIX)/$(PREVIEW_NETLIST).def \
 	  FLAT_TOP_SPEF_SS=$(PREVIEW_DIR)/hiz.spef FLAT_TOP_SPEF_FF=$(PREVIEW_DIR)/hiz.spef \
 	  FLAT_SLICE_SPEF_SS=$(PREVIEW_DIR)/hiz_slice.spef FLAT_SLICE_SPEF_FF=$(PREVIEW_DIR)/hiz_slice.spef
 
@@ -384,16 +388,39 @@ check-write-back-bad: $(BOTH_SLOTS_RTL) $(REOPENED_SLOT_RTL)
 	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/reopened_slot/run,$(REOPENED_SLOT_RTL)) ),$(WRITE_BACK_DIR)/reopened_slot.log,tests/cases/reopened_slot/expected.txt)
 
 # Every project check, and every bad case
-checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-pins check-spares check-flat check-sram-lead
+checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-pins check-spares check-flat check-sram-lead \
+  boundary-timing
 check-cases: check-reset-unknowns-bad check-reset-unknowns-netlist-bad check-write-back-bad check-scan-bad check-slvt-bad \
-  check-hold-area-bad check-pins-bad check-spares-bad check-flat-good check-flat-bad check-sram-lead-bad
+  check-hold-area-bad check-pins-bad check-spares-bad check-flat-good check-flat-bad check-sram-lead-bad boundary-timing-bad
 
 # Slack at the slice boundary, flat against the slice's timing view, at SS and FF
+# The flat slack must be 0 or more, setup at SS and hold at FF, both into and
+# out of the slices. The view's slack is printed beside it. Every part runs
+# before the target gives its verdict.
 BOUNDARY := $(foreach view,flat abstract,$(foreach corner,SS FF,boundary-timing-$(view)-$(corner)))
+BOUNDARY_NAME ?= boundary
+BOUNDARY_SLICE_VIEWS ?= $(call level_dir,hiz_slice)/views
 .PHONY: boundary-timing $(BOUNDARY)
-boundary-timing: $(BOUNDARY)
+boundary-timing:
+	@failed=""; for part in $(BOUNDARY); do $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
+	  if [ -n "$$failed" ]; then echo "boundary_timing: FAIL in$$failed"; exit 1; fi; \
+	  echo "boundary_timing: PASS, flat slack at the slice boundary 0 or more at SS and FF"
+
 $(BOUNDARY): boundary-timing-%:
-	@mkdir -p $(CHECK_DIR)/boundary
-	@BOUNDARY_VIEW=$(word 1,$(subst -, ,$*)) BOUNDARY_SLICE_LIB=$(BUILD)/hiz_slice/views/hiz_slice.$(word 2,$(subst -, ,$*)).lib \
-	  $(call flat_env,boundary_timing,func,$(word 2,$(subst -, ,$*))) FLAT_REPORTS=$(CHECK_DIR)/boundary \
-	  $(CHECK_RUN) scripts/boundary_timing.tcl 2>&1 | tee $(CHECK_DIR)/boundary/$*.log | $(CHECK_SHOW)
+	@mkdir -p $(CHECK_DIR)/$(BOUNDARY_NAME)
+	@BOUNDARY_VIEW=$(word 1,$(subst -, ,$*)) BOUNDARY_SLICE_LIB=$(BOUNDARY_SLICE_VIEWS)/hiz_slice.$(word 2,$(subst -, ,$*)).lib \
+	  $(call flat_env,boundary_timing,func,$(word 2,$(subst -, ,$*))) FLAT_REPORTS=$(CHECK_DIR)/$(BOUNDARY_NAME) \
+	  $(CHECK_RUN) scripts/boundary_timing.tcl 2>&1 | tee $(CHECK_DIR)/$(BOUNDARY_NAME)/$*.log | $(CHECK_SHOW)
+
+# The made-up hierarchy with the output wire of every slice at 1 Mohm,
+# which must fail flat setup out of the slices
+SLOW_OUTPUT_CASE := tests/cases/slow_slice_output
+$(CHECK_DIR)/cases/slice_slow_output.spef: $(FLAT_CASE)/slice.spef
+	@mkdir -p $(@D)
+	@sed -e 's/^2 q:1 q 20$$/2 q:1 q 1000000/' $< > $@
+	@! cmp -s $< $@ || { echo "check: the output wire of the case was not changed"; rm $@; exit 1; }
+
+.PHONY: boundary-timing-bad
+boundary-timing-bad: $(CHECK_DIR)/cases/slice_slow_output.spef
+	$(call expect_failure,boundary-timing,$(MAKE) --no-print-directory boundary-timing-flat-SS $(flat_case) \
+	  BOUNDARY_NAME=cases/boundary_bad FLAT_SLICE_SPEF_SS=$(CHECK_DIR)/cases/slice_slow_output.spef,$(CHECK_DIR)/cases/boundary_bad.log,$(SLOW_OUTPUT_CASE)/expected.txt)
