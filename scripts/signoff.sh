@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels
+# Sign-off of both levels in both speed grades
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,63 +7,78 @@ SIGNOFF_FLAGS=${SIGNOFF_FLAGS:---record}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 BUILD=${BUILD:-build}
 
-own_checks="check-reset-unknowns check-write-back check-scan-hiz_slice check-scan-hiz check-slvt-hiz_slice check-slvt-hiz
+# Own checks of every grade, and those of revision 0x02, which the 1.0 GHz grade alone has
+grade_checks="check-reset-unknowns check-write-back check-scan-hiz_slice check-scan-hiz check-slvt-hiz_slice check-slvt-hiz
   check-hold-area-hiz_slice check-hold-area-hiz check-pins-hiz_slice check-pins-hiz check-spares-hiz_slice check-spares-hiz
   check-flat-timing-func-SS check-flat-timing-func-FF
   check-flat-timing-shift-SS check-flat-timing-shift-FF check-clock-skew-SS check-clock-skew-FF
-  check-clock-insertion-SS check-clock-insertion-FF check-slice-latency check-sram-lead
-  check-eco-flat-timing-func-SS check-eco-flat-timing-func-FF check-eco-flat-timing-shift-SS
+  check-clock-insertion-SS check-clock-insertion-FF check-slice-latency check-sram-lead boundary-timing"
+eco_checks="check-eco-flat-timing-func-SS check-eco-flat-timing-func-FF check-eco-flat-timing-shift-SS
   check-eco-flat-timing-shift-FF check-eco-scan check-eco-reset-unknowns"
 
 verdicts=()
 status=0
 mkdir -p "$BUILD/signoff"
 
-# Build every level to GDS and its views, and the revision's synthesis
+# Build every level of both grades to GDS and its views, and the revision's synthesis
 echo "signoff: build started $(date -u +%H:%M:%S)"
 if ! make handoff synth-hiz_eco; then
-  echo "signoff: FAIL, the build of the hand-off views failed"
+  echo "signoff: FAIL, the build of the 1.0 GHz hand-off views failed"
+  exit 1
+fi
+if ! make GRADE=1200 handoff; then
+  echo "signoff: FAIL, the build of the 1.2 GHz hand-off views failed"
   exit 1
 fi
 echo "signoff: build finished $(date -u +%H:%M:%S)"
 
-# Judge the slice, then the top and its revision on the slice's run
-for level in hiz_slice hiz hiz_eco; do
-  log="$BUILD/signoff/$level.log"
-  echo "signoff: $level started $(date -u +%H:%M:%S)"
-  signoff run "signoff/$level.toml" $SIGNOFF_FLAGS -j "$SIGNOFF_JOBS" > "$log" 2>&1
+# Judge each slice before the tops that read its run
+for config in hiz_slice hiz hiz_eco hiz_slice_1200 hiz_1200; do
+  log="$BUILD/signoff/$config.log"
+  echo "signoff: $config started $(date -u +%H:%M:%S)"
+  signoff run "signoff/$config.toml" $SIGNOFF_FLAGS -j "$SIGNOFF_JOBS" > "$log" 2>&1
   code=$?
   line=$(grep -E '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
   verdict=$(echo "$line" | cut -d' ' -f1-2)
-  verdicts+=("$level: ${line:-no verdict, exit $code}")
-  echo "signoff: $level: ${line:-no verdict, exit $code}"
+  verdicts+=("$config: ${line:-no verdict, exit $code}")
+  echo "signoff: $config: ${line:-no verdict, exit $code}"
   grep -E '^(FAIL|OPEN|ERROR)' "$log" | head -n 40
   if [ "$verdict" != "SIGNOFF PASS" ] || [ $code -ne 0 ]; then
     status=1
   fi
 done
 
-# Run the project's own checks on what sign-off wrote
-passed=0
-failed=0
+# Run the project's own checks of each grade on what sign-off wrote
+summaries=()
 failures=()
-for check in $own_checks; do
-  if make --no-print-directory "$check" > "$BUILD/signoff/$check.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "signoff: $check: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$check")
-    echo "signoff: $check: FAIL"
-    tail -n 5 "$BUILD/signoff/$check.log"
+for grade in 1000 1200; do
+  checks="$grade_checks"
+  logs="$BUILD/signoff/checks_$grade"
+  if [ "$grade" = 1000 ]; then
+    checks="$grade_checks $eco_checks"
   fi
+  mkdir -p "$logs"
+  passed=0
+  failed=0
+  for check in $checks; do
+    if make --no-print-directory GRADE=$grade "$check" > "$logs/$check.log" 2>&1; then
+      passed=$((passed + 1))
+      echo "signoff: $check at $grade MHz: pass"
+    else
+      failed=$((failed + 1))
+      failures+=("$check at $grade MHz")
+      echo "signoff: $check at $grade MHz: FAIL"
+      tail -n 5 "$logs/$check.log"
+    fi
+  done
+  summaries+=("own checks at $grade MHz: $passed passed, $failed failed")
 done
 
 # Summary
 printf 'signoff: %s\n' "${verdicts[@]}"
-if [ $failed -ne 0 ]; then
+if [ ${#failures[@]} -ne 0 ]; then
   printf 'signoff: own check failed: %s\n' "${failures[@]}"
   status=1
 fi
-echo "signoff: own checks $passed passed, $failed failed"
+printf 'signoff: %s\n' "${summaries[@]}"
 exit $status
