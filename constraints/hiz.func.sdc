@@ -7,9 +7,11 @@ set speed_grade [expr {[info exists ::env(HIZ_GRADE)] ? $::env(HIZ_GRADE) : 1000
 switch $speed_grade {
   1000 {
     set clk_period 1000
+    set scan_port_delay 400
   }
   1200 {
     set clk_period 833
+    set scan_port_delay 334
   }
   default {
     error "hiz.func.sdc: no speed grade $speed_grade"
@@ -60,16 +62,18 @@ set_output_delay {*}$apb -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslv
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan chains
-# Chains 0 to 18 are clocked by clk and chain 19 by apb_clk.
+# Chains 0 to 18 are clocked by clk and chain 19 by apb_clk. The chains
+# shift only at 10 ns, so in functional mode the core chains keep 40% of the
+# clk period outside, the least that the limits allow.
 set core_chains {}
 set core_chain_ends {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_chains "scan_in\[$chain\]"
   lappend core_chain_ends "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 400 [get_ports $core_chains]
+set_input_delay {*}$core -max $scan_port_delay [get_ports $core_chains]
 set_input_delay {*}$core -min 0 [get_ports $core_chains]
-set_output_delay {*}$core -max 400 [get_ports $core_chain_ends]
+set_output_delay {*}$core -max $scan_port_delay [get_ports $core_chain_ends]
 set_output_delay {*}$core -min 0 [get_ports $core_chain_ends]
 set_input_delay {*}$apb -max 2000 [get_ports {scan_in[19]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]

@@ -5,7 +5,7 @@ source /opt/signoff/sdc.tcl
 # Speed grade
 # At 1.2 GHz the slice keeps 250 ps of a spine output path, well above the
 # 160 ps that its side took on the release 1.2 layouts, and the top gets the
-# rest.
+# rest. Scan outputs keep the 1.0 GHz budget (below).
 set speed_grade [expr {[info exists ::env(HIZ_GRADE)] ? $::env(HIZ_GRADE) : 1000}]
 switch $speed_grade {
   1000 {
@@ -57,5 +57,13 @@ set spine_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
 set spine [at_mean_arrival clk]
 set_input_delay {*}$spine -max 450 $spine_inputs
 set_input_delay {*}$spine -min 0 $spine_inputs
-set_output_delay {*}$spine -max $spine_output_delay [all_outputs]
-set_output_delay {*}$spine -min 0 [all_outputs]
+set spine_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
+set_output_delay {*}$spine -max $spine_output_delay $spine_outputs
+set_output_delay {*}$spine -min 0 $spine_outputs
+
+# Scan outputs
+# In functional mode scan_out follows the last flop of its chain, wherever
+# the chain ends, so it keeps 450 ps outside in both grades. The top's scan
+# ports keep 334 ps outside at 833 ps, which leaves 116 ps for its wires.
+set_output_delay {*}$spine -max 450 [get_ports scan_out*]
+set_output_delay {*}$spine -min 0 [get_ports scan_out*]

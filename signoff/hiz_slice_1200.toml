@@ -16,14 +16,64 @@ name = "shift"
 sdc = ["constraints/hiz_slice.shift.sdc"]
 vars = { HIZ_GRADE = "1200" }
 
-# Spine ports in functional mode
-# The top keeps 450 ps of a spine input path and 553 ps of a spine output
-# path, and its fastest path is taken as zero delay after the mean clock
-# arrival, so the minimum delays are 0.
+# Spine and scan ports in functional mode
+# The top keeps 450 ps of a spine input path, and its fastest path is taken
+# as zero delay after the mean clock arrival, so the minimum delays are 0.
+# Scan outputs keep 450 ps outside as at 1.0 GHz.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Spine outputs in functional mode, where the top keeps 553 ps of the path
+[[timing.port]]
+name = "credit"
+modes = ["func"]
+output_ns = [0.0, 0.553]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ready"
+modes = ["func"]
+output_ns = [0.0, 0.553]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "landed_first"
+modes = ["func"]
+output_ns = [0.0, 0.553]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "hit"
+modes = ["func"]
+output_ns = [0.0, 0.553]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "miss"
+modes = ["func"]
+output_ns = [0.0, 0.553]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cmd_done"
+modes = ["func"]
+output_ns = [0.0, 0.553]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
 output_ns = [0.0, 0.553]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
