@@ -127,9 +127,13 @@ proc read_constraints {} {
 }
 
 # Repair hold with the kit's hold buffers as well
-proc repair_hold {margin {missed_only 0}} {
+proc repair_hold {margin {missed_only 0} {setup_guard 0.0}} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin {*}[expr {$missed_only ? [tool_hold_missed_options] : {}}]
+  set options [expr {$missed_only ? [tool_hold_missed_options] : {}}]
+  if {$setup_guard > 0.0} {
+    lappend options -setup_margin $setup_guard
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
   set_dont_use $::hold_cells
 }
 

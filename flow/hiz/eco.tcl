@@ -48,7 +48,7 @@ swap_slvt_by_slack $slvt_swap_slack
 # those that the delay cells were just tuned to, and nothing moves them later.
 repair_timing -setup -setup_margin $top_eco_setup_margin
 split_input_hold_loads $top_eco_hold_margin $split_need_bound $split_setup_bound
-repair_hold $top_eco_hold_margin 1
+repair_hold $top_eco_hold_margin 1 $top_eco_hold_setup_guard
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $drc_report -verbose 1

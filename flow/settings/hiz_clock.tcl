@@ -19,8 +19,10 @@ set trunk_rule trunk_2s
 # clock pins. The spine's leaves are delayed to the pin arrival plus this
 # figure. The flat clock analysis of the routed slice behind the trunk gives
 # 178 ps, where the slice's own run reads 198 ps, since there its clock port
-# has the constraints' driving cell.
-set slice_latency 178.0
+# has the constraints' driving cell. The 1.2 GHz slice read 182 ps, and with
+# 178 ps the top registers stood 8 ps ahead of the slices' mean, which the
+# readout port's input paths lost at 833 ps.
+set slice_latency [expr {$grade == 1200 ? 182.0 : 178.0}]
 
 # Leaf trees of the spine and of apb_clk
 set leaf_max_skew 10.0

@@ -16,6 +16,13 @@ set top_eco_setup_margin 45.0
 # 12 ps leave some 10 ps at the final stage, as at release 1.0.
 set top_eco_hold_margin 12.0
 
+# At 833 ps hold repair put a hold cell on rdo_ready's path into the
+# readout's row count, which left that path 0.7 ps short in flat timing. At
+# the 1.2 GHz grade hold repair keeps 25 ps of setup slack on every path that
+# it pads, the 11 ps by which flat timing read that path worse than the top's
+# own and a margin.
+set top_eco_hold_setup_guard [expr {$grade == 1200 ? 25.0 : 0.0}]
+
 # An input's loads that miss hold by more than the need bound go behind a
 # buffer of their own where another load of the input has less setup slack
 # than the setup bound
