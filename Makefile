@@ -354,6 +354,25 @@ endef
 $(eval $(call hold_reports,hiz_slice))
 $(eval $(call hold_reports,hiz))
 
+# Worst setup path of each class at a saved stage (CLASS_STAGE, default the
+# placed one, with ideal clocks), and the SLVT cells of the final stage by the
+# class of their worst path
+CLASS_STAGE ?= 3_3_detailed_place
+
+define class_reports
+.PHONY: $(1)-path-classes $(1)-slvt-classes
+$(1)-path-classes: $(call level_dir,$(1))/$(CLASS_STAGE).odb
+	@$(call flow_env,$(1)) FLOW_INPUT=$$< $$(PNR_RUN) flow/path_classes.tcl 2>&1 \
+	  | tee $(call level_dir,$(1))/logs/path_classes_$(CLASS_STAGE).log | grep -E '^timing:'
+
+$(1)-slvt-classes: $(call level_dir,$(1))/6_final.odb
+	@$(call flow_env,$(1)) FLOW_INPUT=$$< $$(PNR_RUN) flow/slvt_classes.tcl 2>&1 \
+	  | tee $(call level_dir,$(1))/logs/slvt_classes.log | grep -E '^timing:'
+endef
+
+$(eval $(call class_reports,hiz_slice))
+$(eval $(call class_reports,hiz))
+
 # Layout pictures
 IMAGE_WIDTH ?= 1200
 $(BUILD)/%/layout.png: $(BUILD)/%/3_place.def flow/image.tcl
