@@ -75,8 +75,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after placement"
 
-# Activity for power from the sustained workload
+# Activity for power from the sustained workload. Each slice draws the power
+# of the fast slice's own sign-off run on the same workload (38.64 mW at TT
+# and 1.2 GHz, its SRAMs included) through the top's grid, so the top's IR
+# drop from its M9 pins counts it too.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+macro_mw = { hiz_slice = 38.64 }
