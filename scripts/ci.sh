@@ -46,6 +46,16 @@ step "early hiz_slice" signoff_step build/ci/hiz_slice.early signoff/hiz_slice.t
 step "synthesis of the top" make synth-hiz
 step "early hiz" signoff_step build/ci/hiz.early signoff/hiz.toml --early build/hiz/synth/1_synth.v
 
+# The 1.2 GHz grade
+step "design descriptions of the 1.2 GHz grade" python3 scripts/grade_design.py --check
+step "lock hiz_slice_1200" signoff_step build/ci/hiz_slice_1200.lock signoff/hiz_slice_1200.toml --only lock
+step "lock hiz_1200" signoff_step build/ci/hiz_1200.lock signoff/hiz_1200.toml --only lock
+step "1.2 GHz slice through global placement" make GRADE=1200 ci-place
+step "early hiz_slice_1200" signoff_step build/ci/hiz_slice_1200.early signoff/hiz_slice_1200.toml \
+  --early build/hiz_slice_1200/3_global_place.def
+step "synthesis of the 1.2 GHz top" make GRADE=1200 synth-hiz_1200
+step "early hiz_1200" signoff_step build/ci/hiz_1200.early signoff/hiz_1200.toml --early build/hiz_1200/synth/1_synth.v
+
 if [ $failed -ne 0 ]; then
   printf 'ci: failed: %s\n' "${failures[@]}"
 fi
