@@ -3,9 +3,9 @@ Seiad-HIZ specification
 
 Seiad-HIZ builds the low-resolution depth buffer (HiZ) that the render pass
 of a mobile GPU uses to reject occluded fragments before shading. It sits in
-the binning path, is built in ASAP7 and runs at 1.0 GHz. A render target of up
-to 2048x1024 pixels is divided into 256x128 blocks of 8x8 pixels, or 128x64
-quads of 2x2 blocks. Every triangle arrives on the primitive port with its
+the binning path, is built in ASAP7 and runs at 1.0 GHz, or at 1.2 GHz in
+its faster speed grade. A render target of up to 2048x1024 pixels is divided
+into 256x128 blocks of 8x8 pixels, or 128x64 quads of 2x2 blocks. Every triangle arrives on the primitive port with its
 edge equations, depth plane, depth range, bounding box in quads and compare
 direction. For each block that the triangle fully covers, the builder takes
 the triangle's farthest depth over the block, rounds it away from the viewer
@@ -1115,6 +1115,9 @@ Level              Share of the static drop   Measured from
 The SRAMs are counted at 3 mW per 256x128 and 2 mW per 256x64, which is 14 mW
 in each slice.
 
+The 1.2 GHz speed grade splits the limit differently and counts the SRAMs at
+more power (section The 1.2 GHz speed grade).
+
 Sizing
 ------
 
@@ -1224,3 +1227,378 @@ acknowledge between the APB side and the core with both resets. ``make
 model`` runs them outside CI. What each model checks, what it found, what its
 writer had to decide and what it leaves out is recorded in *Seiad-HIZ protocol
 models*.
+
+The 1.2 GHz speed grade
+-----------------------
+
+The 1.2 GHz speed grade is the same block with ``clk`` at 0.833 ns, in the
+same outline. Its RTL, function, interface and pins are those of the 1.0 GHz
+grade, and so are the modules, the clocks (``clk`` and ``apb_clk``), the
+modes (``func`` and ``shift``) and the port names. Every target of the
+1.0 GHz grade stays as it is, and the 1.0 GHz layouts do not change when the
+grade is built. Revision 0x02 exists for the 1.0 GHz grade alone.
+
+You choose the grade with one make variable, ``GRADE=1200`` (the default is
+1000), for example ``make GRADE=1200 handoff``. The stage scripts and the
+constraints are shared. The environment variable ``HIZ_GRADE`` carries the
+grade into synthesis, layout, the project's checks and sign-off, and the
+constraints take the period and the slice's output delay from it.
+
+=====================  ========================================  ========================================
+Item                   1.0 GHz grade                             1.2 GHz grade
+=====================  ========================================  ========================================
+Sign-off               ``signoff/hiz_slice.toml``,               ``signoff/hiz_slice_1200.toml``,
+configurations         ``signoff/hiz.toml``                      ``signoff/hiz_1200.toml``
+Locked limits          ``signoff/hiz_slice.limits.toml``,        ``signoff/hiz_slice_1200.limits.toml``,
+                       ``signoff/hiz.limits.toml``               ``signoff/hiz_1200.limits.toml``
+Build folders          ``build/hiz_slice/``, ``build/hiz/``      ``build/hiz_slice_1200/``,
+                                                                 ``build/hiz_1200/``
+=====================  ========================================  ========================================
+
+Clocks and port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked limits of the grade fix the figures below. Each is derived in its
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Figure
+     - 1.2 GHz grade
+     - Derivation
+   * - ``clk`` period
+     - 0.833 ns
+     - 1/1.2 GHz, rounded down to a whole picosecond.
+   * - Setup and hold uncertainty
+     - 30 ps and 10 ps
+     - They cover the clock source's jitter and a margin for the tree, which
+       do not shrink with the period. They are now 3.6% and 1.2% of the
+       period.
+   * - ``apb_clk`` period
+     - 5.000 ns, unchanged
+     - The APB clock belongs to the system bus. The command handshake needs
+       an ``apb_clk`` period longer than three ``clk`` periods, which are
+       2.5 ns.
+   * - Scan shift
+     - 10.0 ns on both clocks, unchanged
+     - The shift rate is set by the tester, not by the functional clock.
+   * - ``prim_*`` budget
+     - 500 ps outside, 303 ps inside after the uncertainty
+     - The wires between the block's pins and the sender are as long in the
+       same slot, so the outside keeps its 500 ps, which is now 60% of the
+       period. That leaves 833 - 500 - 30 = 303 ps inside.
+   * - ``rdo_*`` budget
+     - 450 ps outside, 353 ps inside
+     - The same reason, 54% of the period, leaving 833 - 450 - 30 = 353 ps.
+   * - ``apb_p*`` budget
+     - 2.0 ns, 40% of 5 ns
+     - ``apb_clk`` is unchanged. A path from an APB input to ``apb_prdata``
+       or ``apb_pslverr`` keeps 1.0 ns inside.
+   * - Scan ports in ``func``
+     - bits 0 to 18: 400 ps outside, 403 ps inside; bit 19: 2.0 ns
+     - The constraints keep the 1.0 GHz grade's 400 ps. The limits ask for at
+       least 40% of the period, 333 ps.
+   * - Every port in ``shift``
+     - 4.0 ns, 40% of 10 ns
+     - Unchanged.
+   * - Crossings and asynchronous resets
+     - bounded to 1 ns, as before
+     - 1 ns is 1.2 periods at 833 ps. Qualified data stays safe because the
+       core copies it at least three core periods, 2.5 ns, after the
+       request can first be captured.
+   * - Port registers against the mean arrival
+     - within 41.7 ps at every corner
+     - Sign-off holds them within 5% of the period. The release run of
+       release 1.2 read 19.7 ps at the top and 13.4 ps in the slice at SS.
+
+A budget given as a share of the period would take 83 ps from the sender of
+the primitive port (50% of 833 ps against 500 ps) and 75 ps from the receiver
+of the readout port (45% against 450 ps), on wires that are as long as
+before (*Seiad-HIZ design review*, R1.3-1).
+
+The primitive port's registers keep their early tap, 15 to 25 ps ahead of
+the slices' mean, and each ``prim_data`` input keeps about one hold cell, which
+stands on the input's setup path. At the first placement of the grade the
+primitive port had +87.5 ps. The lead over the reference register (12.3 ps at
+SS in the release 1.1 build) and one ``HB1xp67`` hold cell (41.6 ps at SS in
+the run record of the SRAM branch trim and SLVT swap) leave about +33.6 ps.
+Two hold cells for each input, as in release 1.0 before the early tap, would
+not fit.
+
+At the top, the loads of ``rdo_ready`` that need hold delay take a branch of
+their own, and neither that branch's buffer nor a hold cell may stand on the
+paths from ``rdo_ready`` into the readout's ``reserved`` count. In one top
+build after release 1.1 such a buffer and hold cell cost that path 81.7 ps
+(40.1 and 41.6 ps, run record of the SRAM branch trim and SLVT swap), while
+the readout port had +88.4 ps at the first placement of the grade (R1.3-6).
+
+Slice budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's budgets of the grade are derived from the boundary measured on
+the release 1.2 layouts, not scaled from the 1.0 GHz figures. In each
+direction, the slice's side and the top's side together must fit in the
+period less the setup uncertainty, 833 - 30 = 803 ps.
+
+Out of a slice, the release run of release 1.2 read +149.39 ps of flat setup
+at SS, so the same path would have about -17.6 ps at 833 ps. Every spine
+output comes from a register beside its pin. On those layouts the slice's side
+of the worst path (``u_slice0/u_bank.ret_valid_q`` to
+``u_readout.g_slot[0].even_stored``) is 159.3 ps from its register's clock: a
+clock-to-output of 91.4 ps, an inverter of 17.6 ps and the output buffer of
+50.3 ps. The top's side is about 617 ps to the capturing register's D pin and
+39 ps of setup. It is the readout's return-valid enable of the 128-bit stored
+words, a fanout of about 100 loads driven through four buffers in series. The
+pair of runs of release 1.0 had already shown the top's side at about 544 ps
+(the slice's own sign-off read +274.1 ps at 450 ps outside, so its side took
+245.9 ps, and the flat reading was +180.2 ps), against the 450 ps that the
+slice's budget gave the top. The outputs therefore keep 553 ps outside, and
+the slice keeps 803 - 553 = 250 ps, which leaves 90 ps above its 159.3 ps for
+register skew and placement. The top must bring its side under 553 ps. Its own
+timing asks for this, because it reads the slice's output arrival from the
+slice's timing view.
+
+The slice's ``scan_out`` ports are the exception. Each comes from the last
+flop of a chain, which stands wherever the chain ends. In the release run of
+release 1.2 the slice's worst output path ran from
+``u_resident.g_merge[11].depth_q[58]`` to ``scan_out[2]`` with +182.1 ps at
+450 ps outside, so the slice's side took 337.9 ps. At 250 ps that is
+-87.9 ps, and the top's path from ``u_slice0/scan_out[2]`` to its own
+``scan_out[2]`` (+92.3 ps with 400 ps outside) would read -74.7 ps. In the
+grade's build, the scan stitch therefore ends each of the slice's chains on a
+flop in the port registers' strip along the spine edge, so that ``scan_out``
+too comes from a register beside its pin. The chains keep their lengths. The
+top's side of that path, from a slice pin up the spine to the north end, took
+about 130 ps in the same run (an estimate from the figures above), so the
+top's scan port path fits in its 403 ps even when the slice takes all of its
+250 ps (R1.3-5).
+
+Into a slice, the flat setup at SS was +486.8 ps in the same run, about
++319.8 ps at 833 ps. The top's side is about 372 ps from the spine register's
+clock to the slice pin, and the slice's side, a hold buffer and the capture
+register's setup, about 170 ps. The inputs keep 450 ps outside, which leaves
+78 ps on the top's side, and the slice keeps 833 - 30 - 450 = 353 ps, 183 ps
+more than its side takes. The least delays stay zero, so the slice meets hold
+at its inputs by itself, as in the 1.0 GHz grade.
+
+======================  =====  =========================================  ================================
+Budget                  Mode   Limit of the grade                         Slice keeps
+======================  =====  =========================================  ================================
+Spine inputs,           func   input delay 0 to 450 ps                    353 ps
+``scan_in``
+Spine outputs,          func   output delay 0 to 553 ps                   250 ps
+``scan_out``
+Every input and output  shift  input and output delay 0 to 4.0 ns         6.0 ns
+Port registers          both   clock within 5% of the period of the       n/a
+                               mean arrival (41.7 ps in func)
+Clock latency           func   200 ps at most from the clock pin to the   n/a
+                               mean of the registers and SRAM clock
+                               pins, SS, in every placement
+Latency spread          func   under 25 ps between the four placements    n/a
+Skew inside             func   40 ps at SS, registers and SRAM clock      n/a
+                               pins together
+SRAM clock lead         func   10 to 20 ps ahead of the register mean     n/a
+                               at SS, aimed at 15 ps
+IR drop share           both   1.0% per rail from the M6 supply pins      n/a
+======================  =====  =========================================  ================================
+
+The signal layers, supply and signal pins, slice orientation and macro
+orientation are those of the 1.0 GHz grade.
+
+Clock trees of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree and its cells are those of the 1.0 GHz grade, and the slice keeps its
+latency budget of 200 ps. Release 1.2 measured 182.6 ps in every placement,
+with a spread of 0.1 ps. No term of the insertion derivation depends on the
+period: the latest slice sink still arrives at 230 + 200 + 40 = 470 ps, under
+the 600 ps limit, and the flat skew derivation (80 to 95 ps) is unchanged.
+The first slice flow of the grade, on placement estimates, put the register
+mean 218.8 ps after its own clock port with the constraints' driving cell. The
+slice flow of the release run of release 1.2 read 219.4 ps at the same stage,
+and that slice measured 182.6 ps in the top after extraction.
+
+The SRAM clock branch keeps its band of 10 to 20 ps ahead of the register
+mean at SS, aimed at 15 ps. Its derivation (section Clock trees) rests on hold
+at FF, on the skew budget and on the 0.57 ratio of clock buffer delay between
+FF and SS, and none of these depends on the period. The lead costs setup only
+on the paths into the SRAMs, and at the first placement of the grade (ideal
+clocks) the worst SRAM write path had +490.7 ps and the worst SRAM read path
++287.7 ps. The first slice flow of the grade put the three channels 13.2 to
+15.2 ps ahead at the tree and 18.6 ps ahead on routed wires.
+
+Power and IR drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drops of the two levels still add to 3% per rail, but the limit is
+split afresh, because the top's grid carries the four slices' current.
+
+=================  =========================  ===========================================
+Level              Share of the static drop   Measured from
+=================  =========================  ===========================================
+``hiz_slice``      1.0%                       its M6 supply pins
+``hiz``            2.0%                       its M9 supply pins to the slices' pins
+=================  =========================  ===========================================
+
+Static drop scales with the current that the grid carries, and the dynamic
+power scales with the clock. Release 1.2 read 0.42% in the slice and 1.35% at
+the top at 1.0 GHz, so the grade is expected near 0.42 x 1.2 = 0.51% in the
+slice and 1.35 x 1.2 = 1.62% at the top. The top would miss the 1.5% share of
+the 1.0 GHz grade. The top's 2.0% holds while the block draws less than about
+2.0 / 1.35 x 134.8 = 200 mW on the sustained workload, which is about 48 mW a
+slice beside the top's own 7.7 mW. A slice scaled with the clock draws about
+38.5 mW, so about 9.5 mW a slice are left for the leakage of the grade's LVT
+and SLVT logic.
+
+The SRAMs are counted at 3.6 mW per 256x128 and 2.4 mW per 256x64, the
+1.0 GHz figures of 3 and 2 mW scaled with the clock, which is 16.8 mW in each
+slice. The top's power and IR drop take each slice's power from the grade's
+own slice sign-off run on the same workload, `(release run)` mW, and not the
+1.0 GHz slice's 32.09 mW. With 32.09 mW the top's drop would read about
+1.36% where about 1.62% is expected (R1.3-3). Power is reported at 1.2 GHz
+with the leakage of the SLVT cells that the layout keeps.
+
+Synthesis and utilization of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are synthesized at 833 ps. The outline is frozen: the slice keeps
+its 434 rows and the top its 31.428 um spine (die 262.116 x 237.060 um,
+slices 115.344 x 118.260 um). A netlist stops at the floorplan only if the
+start of placement would pass 57%, the floorplan check's bound. That leaves
+about 32 um2 (0.8% of the cell area) above the base's 56.55%.
+
+With the 1.0 GHz grade's flavours (logic from RVT, LVT and SLVT) the slice's
+cell area at the floorplan grew by 65 um2, from 3490.8 to 3555.8 um2, and the
+start of placement reached 57.47%. The grade therefore takes its logic cells
+from LVT and SLVT only, and keeps RVT for registers, clock gates and tie
+cells. The slice's cell area at the floorplan is then 3484.1 um2, below the
+1.0 GHz grade's, and the start of placement 56.46%, which leaves about 38 um2
+under the bound. The top grows by 34 um2 by synthesis' own count (3449.0 to
+3483.3 um2), and its spine starts placement at `(release run)`. The layout's
+SLVT swap still returns to LVT every SLVT logic cell that keeps 60 ps of setup
+slack.
+
+Timing is closed with the threshold voltage, placement and the clock tree
+before any cell is upsized, because upsizing is what grows the area in the
+fixed outline. ``RESIDENT_WORDS`` stays 13. At the first synthesis the step
+from 13 to 14 words cost about 2,000 cells (run record of the first
+synthesis), about 4 points of slice utilization.
+
+The first placement of the grade, at SS on placement parasitics with ideal
+clocks, gave these worst setup slacks. The slice used the 1.0 GHz output
+budget of 450 ps, and the top the 1.0 GHz slice's timing view.
+
+=========================  ========================  ============================================================
+Path class                 Worst setup slack         Path or note
+=========================  ========================  ============================================================
+slice, SRAM read           +287.7 ps
+slice, SRAM write          +490.7 ps
+slice, plane evaluator     +51.0 ps
+slice, merge loop          +58.6 ps                  ``u_plane.depth_q`` to ``u_resident.g_merge[10].depth_q``
+slice, bank controller     +60.4 ps
+slice, inputs              +204.5 ps
+slice, outputs             +115.2 ps                 with 450 ps outside
+top, queue                 +93.1 ps
+top, rasterizer setup      +126.4 ps
+top, walker                -5.5 ps                   ``u_raster_setup.triangle`` to ``u_raster_walk.base_sum``,
+                                                     within 5% of the period (41.7 ps)
+top, spine                 +23.2 ps
+top, readout               +30.5 ps
+top, into slices           +393.4 ps
+top, out of slices         +147.9 ps                 ``u_slice1/ret_valid`` to ``u_readout.g_slot[0]``
+top, primitive port        +87.5 ps
+top, readout port          +88.4 ps
+top, APB                   +753.0 ps
+top, crossings             +623.7 and +753.0 ps      one for each direction
+=========================  ========================  ============================================================
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade is signed off when both of its levels read ``SIGNOFF PASS`` and
+every project check passes with ``GRADE=1200``, in the same ``make signoff``
+run as the 1.0 GHz grade. The measured figures come from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 24 22 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Check
+   * - Setup slack at SS, extracted, 5% OCV
+     - 0 ps or more
+     - slice `(release run)`, top `(release run)`
+     - sign-off of each level
+   * - Hold slack, every corner
+     - 0 ps or more
+     - slice `(release run)`, top `(release run)`
+     - sign-off of each level
+   * - Flat setup and hold, both levels
+     - 0 ps or more
+     - `(release run)`
+     - ``check-flat-timing``
+   * - Slice boundary, flat setup and hold
+     - 0 ps or more
+     - `(release run)`
+     - ``boundary-timing``
+   * - Flat skew, all flops and SRAM clock pins
+     - 100 ps at most
+     - `(release run)`
+     - ``check-clock-skew``
+   * - Insertion, ``clk`` port to any sink
+     - 600 ps at most
+     - `(release run)`
+     - ``check-clock-insertion``
+   * - Slice latency in the four placements
+     - 200 ps, spread under 25 ps
+     - `(release run)`
+     - ``check-slice-latency``
+   * - SRAM clock lead over the register mean
+     - 10 to 20 ps at SS
+     - `(release run)`
+     - ``check-sram-lead``
+   * - Hold buffers, share of cell area
+     - under 10%
+     - `(release run)`
+     - ``check-hold-area``
+   * - SLVT cells
+     - 32% at most, only where a path needs them
+     - `(release run)`
+     - ``check-slvt``
+   * - Static IR drop
+     - slice 1.0%, top 2.0%
+     - `(release run)`
+     - sign-off of each level
+   * - Outline, die area
+     - 13,641 um2 slice, 62,144 um2 top
+     - `(release run)`
+     - sign-off goals
+   * - Pins against the pin tables of both levels
+     - every pin exact
+     - `(release run)`
+     - ``check-pins``
+   * - Spare and revision cells as in the base
+     - 0.8 to 1.5% of the cell area, every register but the channel
+       registers within 25 um of a cluster
+     - `(release run)`
+     - ``check-spares``
+   * - Slice utilization at the start of placement
+     - 57% at most
+     - `(release run)`
+     - ``check-floorplan``
+   * - Rate while updates hit resident words
+     - 0.98 quads a cycle
+     - `(release run)`
+     - bench, run workload
+   * - First-update latency, no contention
+     - 12 cycles at most
+     - `(release run)`
+     - bench, run latency
+   * - Power on the sustained workload at 1.2 GHz, with SLVT leakage
+     - reported, an estimate
+     - slice `(release run)`, block `(release run)`
+     - sign-off of each level
