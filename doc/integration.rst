@@ -7,7 +7,9 @@ readout port. You receive it as one hard block, ``hiz``, which contains four
 placed copies of the slice partition ``hiz_slice`` and 20 SRAM macros. Its
 ports and registers are specified in *Seiad-HIZ interface*, and its budgets
 and floorplan in *Seiad-HIZ specification*. This page tells you how to place,
-connect, time, power and program the block.
+connect, time, power and program the block. The block also comes in a
+1.2 GHz speed grade with the same outline and pins (section The 1.2 GHz speed
+grade).
 
 The block is signed off, and its known limits stand at the end of this page.
 Each measured figure names the run that gave it. The *release run* is
@@ -327,6 +329,113 @@ are the base's too. The change adds no port and moves no port register, and
 the ``ID`` bits that it changes are read through the same multiplexer, so
 the boundary arcs are those of the base. They were not written again for the
 revision. The slices, their views and their GDS are the base's.
+
+The 1.2 GHz speed grade
+-----------------------
+
+The 1.2 GHz grade is the same block with ``clk`` at 0.833 ns. Its function,
+ports, registers, reset and software sequences, scan modes and outline are
+those described above, and it reads the same ``ID`` (0x48495A01) as the
+1.0 GHz base, so no register tells the two grades apart. Revision 0x02 is
+made for the 1.0 GHz grade alone. The grade's budgets are derived in
+*Seiad-HIZ specification*, section The 1.2 GHz speed grade.
+
+The grade shares the 1.0 GHz grade's LEF. Both grades draw their pins from
+the same pin tables and keep the same outline, and ``make GRADE=1200
+check-pins`` holds the grade's LEFs to those tables, so the LEF that you took
+for release 1.1 serves both grades. In the grade's release run both LEFs
+matched their tables in `(release run)` pins.
+
+Your side of each port budget keeps its time, so it is a larger share of the
+shorter cycle.
+
+=============================  ===========  ===============================  =====================
+Ports                          Clock        Your share of the cycle          The block's share,
+                                                                             after uncertainty
+=============================  ===========  ===============================  =====================
+``prim_*``                     ``clk``      500 ps, 60% of 833 ps            303 ps
+``rdo_*``                      ``clk``      450 ps, 54% of 833 ps            353 ps
+``apb_p*``                     ``apb_clk``  2.0 ns, 40% of 5 ns              2.97 ns
+scan bits 0 to 18 in func      ``clk``      400 ps                           403 ps
+scan bit 19 in func            ``apb_clk``  2.0 ns                           2.97 ns
+every port in shift            both         4.0 ns, 40% of 10 ns             5.97 ns
+=============================  ===========  ===============================  =====================
+
+``apb_clk`` stays at 5.000 ns, which is longer than three ``clk`` periods
+(2.5 ns) as the command handshake requires. Scan shift stays at 10.0 ns on
+both clocks. Crossings and the asynchronous resets keep their 1 ns bound. In
+the grade's release run the mean insertion of ``clk`` at SS was
+`(release run)` ps, and the latest core sink was `(release run)` ps after the
+port.
+
+``make GRADE=1200 handoff`` writes the grade's views beside the 1.0 GHz
+grade's, with the same file names in the grade's build folders. The slice's
+views serve the assembly of the grade's top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - View
+     - Path
+     - Against the 1.0 GHz grade
+   * - GDS
+     - ``build/hiz_1200/6_final.gds``
+     - differs, from the grade's own netlist and layout
+   * - LEF
+     - ``build/hiz_1200/views/hiz.lef``
+     - the same pins and outline
+   * - Liberty
+     - ``build/hiz_1200/views/hiz.SS.lib``, ``hiz.TT.lib``, ``hiz.FF.lib``
+     - differs, timed at 0.833 ns with the grade's cells
+   * - netlist
+     - ``build/hiz_1200/views/hiz.v``
+     - differs
+   * - SPEF
+     - ``build/hiz_1200/views/hiz.SS.spef``, ``hiz.TT.spef``, ``hiz.FF.spef``
+     - differs
+   * - SDC, func
+     - ``build/hiz_1200/views/hiz.func.sdc``
+     - differs in the period of ``clk``
+   * - SDC, shift
+     - ``build/hiz_1200/views/hiz.shift.sdc``
+     - the 1.0 GHz grade's constraints, read on the grade's design
+   * - scan chains
+     - ``build/hiz_1200/scan_chains.txt``, ``build/hiz_slice_1200/scan_chains.txt``
+     - differ in order and in their lock-up latches
+   * - slice views
+     - ``build/hiz_slice_1200/views``, ``build/hiz_slice_1200/6_final.gds``
+     - differ, and the slice's functional constraints give its outputs 553 ps outside
+
+Time a 1.2 GHz part with the grade's Liberty views only. The views of the
+1.0 GHz grade carry its own timing, and its SS view from the release run
+states a minimum period of 963.5 ps on ``clk``, which fails at 833 ps. Your
+pattern tool must read the grade's own chain files, since the chains follow
+the grade's placement.
+
+The static IR drop limit is split afresh, because the top's grid carries the
+four slices' current: 1.0% inside each slice from its M6 pins and 2.0% for
+the top from the M9 pins to the slices' pins, 3% in all as before. The slice's
+drop analysis counts each ``fakeram_256x128`` at 3.6 mW and each
+``fakeram_256x64`` at 2.4 mW, the 1.0 GHz figures scaled with the clock.
+
+=============================  =======  ====================  =================================
+Figure                         Limit    Measured              Run
+=============================  =======  ====================  =================================
+IR drop, slice, from M6 pins   1.0%     `(release run)`       grade's release sign-off of the
+                                                              slice
+IR drop, top, from M9 pins     2.0%     `(release run)`       grade's release sign-off of the
+                                                              top
+Power of one slice             none     `(release run)` mW    grade's release sign-off of the
+                                                              slice
+Power of the block             none     `(release run)` mW    grade's release sign-off of the
+                                                              top
+=============================  =======  ====================  =================================
+
+The top's power and IR drop count each slice at the power of the grade's own
+slice sign-off run on the sustained workload. Power is reported at 1.2 GHz
+with the leakage of the SLVT cells that the layout keeps, and like every power
+figure on this page it is an estimate.
 
 Known limits
 ------------
