@@ -397,3 +397,195 @@ Cell                        Pin   New net, and its driver
 ``_4945_``                  A     ID bit 0, its revision TIELO cell
 ``_4949_``                  A     ID bit 1, its revision TIEHI cell
 ==========================  ====  ==========================================
+
+Release 1.3 plan: the 1.2 GHz speed grade
+-----------------------------------------
+
+Release 1.3 adds a 1.2 GHz speed grade of the same block in the same
+footprint (*Seiad-HIZ specification*, section The 1.2 GHz speed grade). Its
+plan had one review pass over the requirements, the release 1.2 project and
+the grade's plan, which recomputed the budgets at 833 ps and read the release
+run of release 1.2 where a figure of the plan needed checking. R1.3-1 to
+R1.3-4 are the cases that the plan already answered. R1.3-5 and R1.3-6 are the
+pass's own findings, and both changed the specification's section on the
+grade. Each topic that holds has one row with the numbers that show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1.3-1
+     - Port budgets kept as shares of the period, 50% on the primitive port
+       and 45% on the readout port, give 416.5 ps and 375 ps outside at
+       833 ps. That takes 83 ps from the sender of primitives and 75 ps from
+       the receiver of the readout, in the same slot with wires as long as
+       before.
+     - high
+     - The outside keeps 500 ps and 450 ps (60% and 54% of the period), and
+       the block keeps 303 ps and 353 ps after the uncertainty.
+     - The grade's sign-off ``sdc`` check of the constraints against its
+       limits, and its slack checks on the port paths.
+   * - R1.3-2
+     - With the 1.0 GHz grade's boundary, the worst path out of a slice into
+       the spine (+149.39 ps flat at SS on the release 1.2 layouts) reads
+       about -17.6 ps at 833 ps. Release 1.0's pair of runs already put the
+       top's side at about 544 ps against the 450 ps that the slice's budget
+       gave it, and on release 1.2 it is about 656 ps (617 ps to the D pin and
+       39 ps of setup).
+     - high
+     - The slice's budgets follow the measured sides within 803 ps. Outputs
+       keep 553 ps outside, and the slice keeps 250 ps, 90 ps above the
+       159.3 ps that its side takes. Inputs keep 450 ps outside and 353 ps
+       inside. The top brings its side of the return-valid enable (about 100
+       loads through four buffers in series) under 553 ps.
+     - ``make GRADE=1200 boundary-timing``, an own check of the grade that
+       fails on a negative flat slack, and the first placement's path
+       classes (slice outputs, out of slices).
+   * - R1.3-3
+     - The top's power and IR drop read with the 1.0 GHz slice's 32.09 mW
+       give about 1.36% (the top's own 6.45 mW scaled to 7.7 mW), where about
+       1.35 x 1.2 = 1.62% is expected at 1.2 GHz. The check would pass a drop
+       0.26 points below the real one.
+     - medium
+     - The top takes each slice's power from the grade's own slice sign-off
+       run on the same workload.
+     - The grade's sign-off ``power`` and ``ir`` figures of the top beside
+       the fast slice's power, in its release run.
+   * - R1.3-4
+     - The outline is fixed, so the slice may grow only about 32 um2 (0.8%
+       of the cell area) above the base's 56.55% before its start of
+       placement passes 57%. Synthesized at 833 ps with logic from RVT, LVT
+       and SLVT, it grew by 65 um2 to 57.47%. At the first synthesis the step
+       from 13 to 14 resident words cost about 2,000 cells, about 4 points.
+     - high
+     - Logic from LVT and SLVT only, with RVT for registers, clock gates and
+       tie cells (56.46%, about 38 um2 under the bound). ``RESIDENT_WORDS``
+       stays 13, timing closes with the threshold voltage, placement and the
+       tree before upsizing, and a netlist that would pass 57% stops at the
+       floorplan.
+     - ``make GRADE=1200 check-floorplan`` on the grade's placed slice.
+   * - R1.3-5
+     - The 250 ps that the slice keeps for an output assumes a register
+       beside its pin, but ``scan_out`` comes from the last flop of a chain.
+       In the release run of release 1.2 the slice's worst output path ran
+       from ``u_resident.g_merge[11].depth_q[58]`` to ``scan_out[2]`` with
+       +182.1 ps at 450 ps outside, so its side took 337.9 ps. In the grade
+       that reads 250 - 337.9 = -87.9 ps in the slice's sign-off, and the
+       top's path from ``u_slice0/scan_out[2]`` to its port (+92.3 ps with
+       400 ps outside) reads -74.7 ps at 833 ps.
+     - high
+     - In the grade's build the scan stitch ends each of the slice's chains
+       on a flop in the port registers' strip along the spine edge, with the
+       chain lengths unchanged. The specification names ``scan_out`` as the
+       exception that this rule closes, and gives the top's side of the
+       path (about 130 ps, which fits in 403 ps with the slice's 250 ps).
+     - The grade's slice sign-off, ``output_setup`` in func at SS over every
+       output, the grade's top sign-off on the ``scan_out`` ports in func,
+       and ``make GRADE=1200 check-scan-hiz_slice`` and
+       ``check-scan-hiz``, which flush every chain.
+   * - R1.3-6
+     - The readout port has +88.4 ps at the grade's first placement, with
+       ideal clocks. In a top build after release 1.1 the hold repair put a
+       branch buffer and a hold cell on the path from ``rdo_ready`` into the
+       readout's ``reserved`` count, 40.1 and 41.6 ps at SS. The same at
+       833 ps leaves about 6.7 ps for the clock tree and extraction.
+     - medium
+     - The specification now requires that the loads of ``rdo_ready`` that
+       need hold delay take a branch of their own, and that neither its
+       buffer nor a hold cell stands on the paths into ``reserved``.
+     - The grade's top sign-off, setup at SS on the ``rdo_ready`` paths, and
+       ``make GRADE=1200 hiz-hold-paths``, which traces each run of hold
+       cells to its path.
+   * - R1.3-7
+     - Port budgets. The primitive port keeps 303 ps inside and had +87.5 ps
+       at the first placement, the readout port 353 ps and +88.4 ps, and the
+       APB port +753.0 ps on an unchanged ``apb_clk``. The scan ports in func
+       keep 400 ps outside, at least the 333 ps (40%) that the limits ask.
+       The bound on port registers falls from 50 ps to 41.7 ps (5% of the
+       period), where release 1.2 read 19.7 ps at the top and 13.4 ps in the
+       slice.
+     - none
+     - No fault found.
+     - The grade's sign-off ``clocks`` (port skew) and slack checks on the
+       port paths.
+   * - R1.3-8
+     - Slice inputs at the boundary. The flat setup into a slice was
+       +486.8 ps on the release 1.2 layouts, about +319.8 ps at 833 ps. The
+       top's side takes about 372 ps of its 450 ps and the slice's side about
+       170 ps of its 353 ps. Hold with zero least delays rests on the top
+       registers standing within 20 ps of the slices' mean, under the
+       clock-to-output of an RVT flop at FF (37 ps for the bank registers),
+       and the registers stay RVT.
+     - none
+     - No fault found.
+     - ``make GRADE=1200 boundary-timing`` (into a slice, setup at SS and
+       hold at FF) and the grade's slice sign-off, hold at FF.
+   * - R1.3-9
+     - IR drop, SRAM power and the slices' power. Scaled with the clock from
+       release 1.2, the slice reads about 0.42 x 1.2 = 0.51% of its 1.0% and
+       the top 1.62% of its 2.0%. The top's share holds up to about 200 mW
+       for the block, about 48 mW a slice, where a slice scaled with the
+       clock draws about 38.5 mW. The SRAMs count 16.8 mW a slice at 3.6 and
+       2.4 mW. The 1.0 GHz split would fail, since 1.62% exceeds 1.5%.
+     - none
+     - No fault found. The split of 1.0% and 2.0% is the answer to the last
+       case.
+     - The grade's sign-off ``ir`` of each level and the slice's power, in
+       its release run.
+   * - R1.3-10
+     - Hold with LVT and SLVT logic and at the SRAM inputs. The bank
+       registers stay RVT, so a balanced SRAM input still needs about
+       55 + 10 - 37 = 28 ps at FF. In release 1.2 the slice's 764 hold cells
+       took 1.50% of its cell area and the top's 887 took 1.41%, so the 10%
+       bound allows about six times as many. Faster logic at FF adds hold
+       cells, and only a count past about six times release 1.2's would
+       fail the bound.
+     - none
+     - No fault found.
+     - ``make GRADE=1200 check-hold-area-hiz_slice`` and
+       ``check-hold-area-hiz``, hold at every corner in the grade's
+       sign-off, and ``make GRADE=1200 hiz_slice-hold-causes`` for the count
+       by cause.
+   * - R1.3-11
+     - Hold at the spine's early clock. Each ``prim_data`` input keeps about
+       one hold cell on its setup path. At the first placement the primitive
+       port had +87.5 ps, and the early tap's lead over the reference
+       register (12.3 ps at SS) with one ``HB1xp67`` (41.6 ps) leaves about
+       +33.6 ps. Two hold cells an input, as before the early tap, would
+       leave about -8 ps.
+     - none
+     - No fault found while the early tap stays. The specification states
+       the margin.
+     - The grade's top sign-off, setup at SS on the ``prim_*`` paths, and
+       ``make GRADE=1200 hiz-hold-paths`` for the hold cells at the inputs.
+   * - R1.3-12
+     - Slice latency and the SRAM band at 833 ps. No term of the insertion
+       derivation (230 + 200 + 40 = 470 ps of 600 ps) or of the band's
+       derivation (hold at FF, the skew budget, the 0.57 ratio) depends on
+       the period. The grade's first slice flow read 218.8 ps at the tree,
+       where release 1.2's read 219.4 ps at that stage and 182.6 ps in the
+       top. Its SRAM channels led by 13.2 to 15.2 ps at the tree and 18.6 ps
+       routed, and the worst SRAM write path has +490.7 ps against a lead of
+       at most 20 ps.
+     - none
+     - No fault found.
+     - ``make GRADE=1200 check-slice-latency`` and ``check-sram-lead``,
+       and the grade's slice flow, final stage.
+   * - R1.3-13
+     - Scan shift and the crossings. Shift stays at 10 ns with 4.0 ns
+       outside, and the top's shift setup was +651.7 ps at SS in release
+       1.2. Crossings keep their 1 ns bound, 1.2 periods at 833 ps. The core
+       copies qualified data at least three core periods (2.5 ns) after the
+       request can first be captured. The check window of four core cycles
+       against the synchronizer's three counts in core cycles, and the
+       ``apb_clk`` period of 5 ns exceeds three core periods (2.5 ns).
+     - none
+     - No fault found.
+     - The grade's top sign-off ``crossings`` and slack in shift, ``make
+       GRADE=1200 check-scan-hiz``, and the bench runs ``commands`` and
+       ``apb_reset`` in the grade's sign-off.

@@ -1235,8 +1235,8 @@ The 1.2 GHz speed grade is the same block with ``clk`` at 0.833 ns, in the
 same outline. Its RTL, function, interface and pins are those of the 1.0 GHz
 grade, and so are the modules, the clocks (``clk`` and ``apb_clk``), the
 modes (``func`` and ``shift``) and the port names. Every target of the
-1.0 GHz grade stays as it is, and the 1.0 GHz layouts do not change when the
-grade is built. Revision 0x02 exists for the 1.0 GHz grade alone.
+1.0 GHz grade stays as it is, and the grade builds into folders of its own
+beside the 1.0 GHz builds. Revision 0x02 exists for the 1.0 GHz grade alone.
 
 You choose the grade with one make variable, ``GRADE=1200`` (the default is
 1000), for example ``make GRADE=1200 handoff``. The stage scripts and the
@@ -1273,8 +1273,8 @@ row.
      - 1/1.2 GHz, rounded down to a whole picosecond.
    * - Setup and hold uncertainty
      - 30 ps and 10 ps
-     - They cover the clock source's jitter and a margin for the tree, which
-       do not shrink with the period. They are now 3.6% and 1.2% of the
+     - They stand for the clock source's jitter and a fixed margin, which do
+       not shrink with the period. They are now 3.6% and 1.2% of the
        period.
    * - ``apb_clk`` period
      - 5.000 ns, unchanged
