@@ -479,11 +479,15 @@ grade. Each topic that holds has one row with the numbers that show it.
        top's path from ``u_slice0/scan_out[2]`` to its port (+92.3 ps with
        400 ps outside) reads -74.7 ps at 833 ps.
      - high
-     - In the grade's build the scan stitch ends each of the slice's chains
-       on a flop in the port registers' strip along the spine edge, with the
-       chain lengths unchanged. The specification names ``scan_out`` as the
-       exception that this rule closes, and gives the top's side of the
-       path (about 130 ps, which fits in 403 ps with the slice's 250 ps).
+     - ``scan_out`` keeps 450 ps outside in both grades, so the slice keeps
+       353 ps for it, and only the spine outputs take 553 ps, each by its own
+       port entry in the grade's sign-off configuration. In functional mode
+       the top's core scan ports keep 40% of the period outside, the least
+       that the limits allow (334 ps at 833 ps), which leaves the top 116 ps
+       for its wires. The chains shift only at 10 ns. (The fix first
+       written here, ending each chain beside the spine edge, was not taken.
+       A grade build with 553 ps on ``scan_out`` read -21 ps in the slice,
+       and one with 400 ps at the top's scan ports -4.5 ps at the top.)
      - The grade's slice sign-off, ``output_setup`` in func at SS over every
        output, the grade's top sign-off on the ``scan_out`` ports in func,
        and ``make GRADE=1200 check-scan-hiz_slice`` and
@@ -495,17 +499,21 @@ grade. Each topic that holds has one row with the numbers that show it.
        readout's ``reserved`` count, 40.1 and 41.6 ps at SS. The same at
        833 ps leaves about 6.7 ps for the clock tree and extraction.
      - medium
-     - The specification now requires that the loads of ``rdo_ready`` that
-       need hold delay take a branch of their own, and that neither its
-       buffer nor a hold cell stands on the paths into ``reserved``.
-     - The grade's top sign-off, setup at SS on the ``rdo_ready`` paths, and
-       ``make GRADE=1200 hiz-hold-paths``, which traces each run of hold
-       cells to its path.
+     - At the grade the top's only hold repair keeps 25 ps of setup slack
+       on every path that it pads, so no hold cell stands on a path into the
+       readout that would fall below it, and the spine's leaves aim at the
+       fast slice's latency of 182 ps so that the readout registers are not
+       clocked early. A grade build without either read -0.66 ps of flat
+       setup on ``rdo_ready`` to ``u_readout.out_row[2]``, with a 50 ps hold
+       cell on it (run record of closing the 1.2 GHz grade).
+     - The grade's top sign-off, setup at SS on the ``rdo_ready`` paths,
+       ``make GRADE=1200 check-flat-timing-func-SS``, and ``make GRADE=1200
+       hiz-hold-paths``, which traces each run of hold cells to its path.
    * - R1.3-7
      - Port budgets. The primitive port keeps 303 ps inside and had +87.5 ps
        at the first placement, the readout port 353 ps and +88.4 ps, and the
        APB port +753.0 ps on an unchanged ``apb_clk``. The scan ports in func
-       keep 400 ps outside, at least the 333 ps (40%) that the limits ask.
+       keep 334 ps outside, at least the 333.2 ps (40%) that the limits ask.
        The bound on port registers falls from 50 ps to 41.7 ps (5% of the
        period), where release 1.2 read 19.7 ps at the top and 13.4 ps in the
        slice.

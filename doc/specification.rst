@@ -1297,9 +1297,11 @@ row.
      - ``apb_clk`` is unchanged. A path from an APB input to ``apb_prdata``
        or ``apb_pslverr`` keeps 1.0 ns inside.
    * - Scan ports in ``func``
-     - bits 0 to 18: 400 ps outside, 403 ps inside; bit 19: 2.0 ns
-     - The constraints keep the 1.0 GHz grade's 400 ps. The limits ask for at
-       least 40% of the period, 333 ps.
+     - bits 0 to 18: 334 ps outside, 469 ps inside; bit 19: 2.0 ns
+     - The chains shift only at 10 ns, so in functional mode the core
+       chains keep 40% of the ``clk`` period outside, the least that the
+       limits allow: 400 ps at 1.0 GHz and 334 ps (333.2 ps rounded up) at
+       833 ps.
    * - Every port in ``shift``
      - 4.0 ns, 40% of 10 ns
      - Unchanged.
@@ -1327,12 +1329,12 @@ the run record of the SRAM branch trim and SLVT swap) leave about +33.6 ps.
 Two hold cells for each input, as in release 1.0 before the early tap, would
 not fit.
 
-At the top, the loads of ``rdo_ready`` that need hold delay take a branch of
-their own, and neither that branch's buffer nor a hold cell may stand on the
-paths from ``rdo_ready`` into the readout's ``reserved`` count. In one top
-build after release 1.1 such a buffer and hold cell cost that path 81.7 ps
-(40.1 and 41.6 ps, run record of the SRAM branch trim and SLVT swap), while
-the readout port had +88.4 ps at the first placement of the grade (R1.3-6).
+At the top, hold repair keeps 25 ps of setup slack on every path that it
+pads, so that no hold cell lands on a readout input path that it would bring
+below that. The figure is the 11 ps by which flat timing read ``rdo_ready``'s
+path into the readout's row count worse than the top's own timing, and a
+margin. A grade build without it put a 50 ps hold cell on that path and read
+-0.66 ps flat (R1.3-6).
 
 Slice budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1364,16 +1366,11 @@ The slice's ``scan_out`` ports are the exception. Each comes from the last
 flop of a chain, which stands wherever the chain ends. In the release run of
 release 1.2 the slice's worst output path ran from
 ``u_resident.g_merge[11].depth_q[58]`` to ``scan_out[2]`` with +182.1 ps at
-450 ps outside, so the slice's side took 337.9 ps. At 250 ps that is
--87.9 ps, and the top's path from ``u_slice0/scan_out[2]`` to its own
-``scan_out[2]`` (+92.3 ps with 400 ps outside) would read -74.7 ps. In the
-grade's build, the scan stitch therefore ends each of the slice's chains on a
-flop in the port registers' strip along the spine edge, so that ``scan_out``
-too comes from a register beside its pin. The chains keep their lengths. The
-top's side of that path, from a slice pin up the spine to the north end, took
-about 130 ps in the same run (an estimate from the figures above), so the
-top's scan port path fits in its 403 ps even when the slice takes all of its
-250 ps (R1.3-5).
+450 ps outside, so the slice's side took 337.9 ps, which 250 ps would not
+hold. ``scan_out`` therefore keeps 450 ps outside in both grades, and the
+slice keeps 353 ps for it. At the top the path continues to a core scan
+port, which keeps 334 ps outside in functional mode, so the top has
+803 - 353 - 334 = 116 ps for its wires (R1.3-5).
 
 Into a slice, the flat setup at SS was +486.8 ps in the same run, about
 +319.8 ps at 833 ps. The top's side is about 372 ps from the spine register's
@@ -1388,8 +1385,8 @@ Budget                  Mode   Limit of the grade                         Slice 
 ======================  =====  =========================================  ================================
 Spine inputs,           func   input delay 0 to 450 ps                    353 ps
 ``scan_in``
-Spine outputs,          func   output delay 0 to 553 ps                   250 ps
-``scan_out``
+Spine outputs           func   output delay 0 to 553 ps                   250 ps
+``scan_out``            func   output delay 0 to 450 ps                   353 ps
 Every input and output  shift  input and output delay 0 to 4.0 ns         6.0 ns
 Port registers          both   clock within 5% of the period of the       n/a
                                mean arrival (41.7 ps in func)
@@ -1419,6 +1416,12 @@ The first slice flow of the grade, on placement estimates, put the register
 mean 218.8 ps after its own clock port with the constraints' driving cell. The
 slice flow of the release run of release 1.2 read 219.4 ps at the same stage,
 and that slice measured 182.6 ps in the top after extraction.
+
+At the top the spine's leaves aim at the slice pins' arrival plus the
+slice's latency in the top. That is 178 ps at 1.0 GHz and 182 ps at the
+grade, whose slice read 181.9 ps in the flat analysis of its first routed
+build. With 178 ps the top registers' mean stood 8 ps ahead of the slices',
+which the readout port's input paths lost.
 
 The SRAM clock branch keeps its band of 10 to 20 ps ahead of the register
 mean at SS, aimed at 15 ps. Its derivation (section Clock trees) rests on hold
@@ -1487,31 +1490,31 @@ from 13 to 14 words cost about 2,000 cells (run record of the first
 synthesis), about 4 points of slice utilization.
 
 The first placement of the grade, at SS on placement parasitics with ideal
-clocks, gave these worst setup slacks. The slice used the 1.0 GHz output
-budget of 450 ps, and the top the 1.0 GHz slice's timing view.
+clocks, gave these worst setup slacks (``make GRADE=1200
+<level>-path-classes``, run record of the first placement of the 1.2 GHz
+grade). Both levels were within 5% of the period (41.7 ps) before the tree.
 
 =========================  ========================  ============================================================
 Path class                 Worst setup slack         Path or note
 =========================  ========================  ============================================================
-slice, SRAM read           +287.7 ps
-slice, SRAM write          +490.7 ps
-slice, plane evaluator     +51.0 ps
-slice, merge loop          +58.6 ps                  ``u_plane.depth_q`` to ``u_resident.g_merge[10].depth_q``
-slice, bank controller     +60.4 ps
-slice, inputs              +204.5 ps
-slice, outputs             +115.2 ps                 with 450 ps outside
-top, queue                 +93.1 ps
-top, rasterizer setup      +126.4 ps
-top, walker                -5.5 ps                   ``u_raster_setup.triangle`` to ``u_raster_walk.base_sum``,
-                                                     within 5% of the period (41.7 ps)
-top, spine                 +23.2 ps
-top, readout               +30.5 ps
-top, into slices           +393.4 ps
-top, out of slices         +147.9 ps                 ``u_slice1/ret_valid`` to ``u_readout.g_slot[0]``
-top, primitive port        +87.5 ps
-top, readout port          +88.4 ps
-top, APB                   +753.0 ps
-top, crossings             +623.7 and +753.0 ps      one for each direction
+slice, SRAM read           +256.4 ps
+slice, SRAM write          +493.6 ps
+slice, plane evaluator     +46.6 ps                  ``u_port.queued`` to ``u_plane.product_x_q[36]``
+slice, merge loop          +57.0 ps                  ``u_resident.stage9_valid`` to ``u_resident.entry_dirty[0]``
+slice, bank controller     +65.7 ps
+slice, inputs              +218.8 ps
+slice, outputs             +58.5 ps                  ``u_resident.miss_q`` to ``miss``, 553 ps outside
+top, queue                 +101.8 ps
+top, rasterizer setup      +61.6 ps
+top, walker                +23.7 ps                  ``u_raster_walk.base_carry`` to ``u_raster_walk.quad_full``
+top, spine                 +71.8 ps
+top, readout               +51.6 ps                  ``rdo_ready`` to ``u_readout.reserved[2]``
+top, into slices           +362.0 ps
+top, out of slices         +186.3 ps                 ``u_slice0/ret_valid`` to ``u_readout.g_slot[2]``
+top, primitive port        +101.8 ps
+top, readout port          +100.8 ps
+top, APB                   +742.6 ps
+top, crossings             +645.3 and +742.6 ps      one for each direction
 =========================  ========================  ============================================================
 
 Targets of the grade
