@@ -48,8 +48,12 @@ step "early hiz" signoff_step build/ci/hiz.early signoff/hiz.toml --early build/
 
 # The 1.2 GHz grade
 step "design descriptions of the 1.2 GHz grade" python3 scripts/grade_design.py --check
-step "lock hiz_slice_1200" signoff_step build/ci/hiz_slice_1200.lock signoff/hiz_slice_1200.toml --only lock
-step "lock hiz_1200" signoff_step build/ci/hiz_1200.lock signoff/hiz_1200.toml --only lock
+
+# Lock and design of both grade configurations. The design check runs beside
+# the lock, because a run whose lock has no copy to compare judges nothing
+# and fails.
+step "lock hiz_slice_1200" signoff_step build/ci/hiz_slice_1200.lock signoff/hiz_slice_1200.toml --only lock,design
+step "lock hiz_1200" signoff_step build/ci/hiz_1200.lock signoff/hiz_1200.toml --only lock,design
 step "1.2 GHz slice through global placement" make GRADE=1200 ci-place
 step "early hiz_slice_1200" signoff_step build/ci/hiz_slice_1200.early signoff/hiz_slice_1200.toml \
   --early build/hiz_slice_1200/3_global_place.def
