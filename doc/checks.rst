@@ -44,10 +44,27 @@ Make target                 Limit                            Reads
 ``check-pins``              every pin of the level's table,  each level's hand-off LEF and its
                             same layer and rectangle,        pin table
                             none extra
+``boundary-timing``         flat slack of at least 0 ps on   the flat inputs above, and the
+                            the paths into and out of the    slice's timing view per corner
+                            slices, setup at SS, hold at FF
 ==========================  ===============================  ====================================
 
 ``make checks`` runs them all. Each one keeps its log under
 ``build/checks/``. The rules are in ``tools/checks.mk``.
+
+With ``GRADE=1200`` every check reads the 1.2 GHz grade's builds and sign-off
+runs (``build/hiz_slice_1200``, ``build/hiz_1200``,
+``build/signoff/hiz_slice_1200`` and ``build/signoff/hiz_1200``), sets
+``HIZ_GRADE`` for the constraints, and keeps its logs under
+``build/checks_1200/``. The pin check holds the grade's LEFs to the same pin
+tables. The limits are the same in both grades.
+
+``boundary-timing`` also prints the slack through the slice's timing view
+beside the flat figure, which shows how far the top's own sign-off can be
+trusted at the boundary, but only the flat figure is judged. Its bad case
+(``make boundary-timing-bad``, in ``make check-cases``) is the made-up
+hierarchy of ``tests/cases/flat_clock`` with the slices' output wire made
+slow (``tests/cases/slow_slice_output``).
 
 Flat timing and clock arrival
 -----------------------------
