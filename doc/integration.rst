@@ -344,7 +344,8 @@ The grade shares the 1.0 GHz grade's LEF. Both grades draw their pins from
 the same pin tables and keep the same outline, and ``make GRADE=1200
 check-pins`` holds the grade's LEFs to those tables, so the LEF that you took
 for release 1.1 serves both grades. In the grade's release run both LEFs
-matched their tables in `(release run)` pins.
+matched their tables in every pin (300 and 646), and each came out byte for
+byte as the 1.0 GHz grade's.
 
 Your side of each port budget keeps its time, so it is a larger share of the
 shorter cycle.
@@ -364,9 +365,9 @@ every port in shift            both         4.0 ns, 40% of 10 ns             5.9
 ``apb_clk`` stays at 5.000 ns, which is longer than three ``clk`` periods
 (2.5 ns) as the command handshake requires. Scan shift stays at 10.0 ns on
 both clocks. Crossings and the asynchronous resets keep their 1 ns bound. In
-the grade's release run the mean insertion of ``clk`` at SS was
-`(release run)` ps, and the latest core sink was `(release run)` ps after the
-port.
+the grade's release run the slices' registers took ``clk`` 411.5 ps after
+the port on average at SS, the top's 403.9 ps, and the latest core sink
+454.2 ps.
 
 ``make GRADE=1200 handoff`` writes the grade's views beside the 1.0 GHz
 grade's, with the same file names in the grade's build folders. The slice's
@@ -422,13 +423,13 @@ drop analysis counts each ``fakeram_256x128`` at 3.6 mW and each
 =============================  =======  ====================  =================================
 Figure                         Limit    Measured              Run
 =============================  =======  ====================  =================================
-IR drop, slice, from M6 pins   1.0%     `(release run)`       grade's release sign-off of the
+IR drop, slice, from M6 pins   1.0%     0.50%                 grade's release sign-off of the
                                                               slice
-IR drop, top, from M9 pins     2.0%     `(release run)`       grade's release sign-off of the
+IR drop, top, from M9 pins     2.0%     1.63%                 grade's release sign-off of the
                                                               top
-Power of one slice             none     `(release run)` mW    grade's release sign-off of the
+Power of one slice             none     38.64 mW              grade's release sign-off of the
                                                               slice
-Power of the block             none     `(release run)` mW    grade's release sign-off of the
+Power of the block             none     162.5 mW              grade's release sign-off of the
                                                               top
 =============================  =======  ====================  =================================
 

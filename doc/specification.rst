@@ -1458,7 +1458,7 @@ and SLVT logic.
 The SRAMs are counted at 3.6 mW per 256x128 and 2.4 mW per 256x64, the
 1.0 GHz figures of 3 and 2 mW scaled with the clock, which is 16.8 mW in each
 slice. The top's power and IR drop take each slice's power from the grade's
-own slice sign-off run on the same workload, `(release run)` mW, and not the
+own slice sign-off run on the same workload, 38.64 mW in its release run, and not the
 1.0 GHz slice's 32.09 mW. With 32.09 mW the top's drop would read about
 1.36% where about 1.62% is expected (R1.3-3). Power is reported at 1.2 GHz
 with the leakage of the SLVT cells that the layout keeps.
@@ -1479,7 +1479,7 @@ from LVT and SLVT only, and keeps RVT for registers, clock gates and tie
 cells. The slice's cell area at the floorplan is then 3484.1 um2, below the
 1.0 GHz grade's, and the start of placement 56.46%, which leaves about 38 um2
 under the bound. The top grows by 34 um2 by synthesis' own count (3449.0 to
-3483.3 um2), and its spine starts placement at `(release run)`. The layout's
+3483.3 um2), and its spine starts placement at 56.40%. The layout's
 SLVT swap still returns to LVT every SLVT logic cell that keeps 60 ps of setup
 slack.
 
@@ -1522,86 +1522,68 @@ Targets of the grade
 
 The grade is signed off when both of its levels read ``SIGNOFF PASS`` and
 every project check passes with ``GRADE=1200``, in the same ``make signoff``
-run as the 1.0 GHz grade. The measured figures come from that run.
+run as the 1.0 GHz grade. The measured figures of that run are in the
+README's table of targets and in the run record of the sign-off runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 24 22 22
+   :widths: 40 32 28
 
    * - Target
      - Limit
-     - Measured
      - Check
    * - Setup slack at SS, extracted, 5% OCV
      - 0 ps or more
-     - slice `(release run)`, top `(release run)`
      - sign-off of each level
    * - Hold slack, every corner
      - 0 ps or more
-     - slice `(release run)`, top `(release run)`
      - sign-off of each level
    * - Flat setup and hold, both levels
      - 0 ps or more
-     - `(release run)`
      - ``check-flat-timing``
    * - Slice boundary, flat setup and hold
      - 0 ps or more
-     - `(release run)`
      - ``boundary-timing``
    * - Flat skew, all flops and SRAM clock pins
      - 100 ps at most
-     - `(release run)`
      - ``check-clock-skew``
    * - Insertion, ``clk`` port to any sink
      - 600 ps at most
-     - `(release run)`
      - ``check-clock-insertion``
    * - Slice latency in the four placements
      - 200 ps, spread under 25 ps
-     - `(release run)`
      - ``check-slice-latency``
    * - SRAM clock lead over the register mean
      - 10 to 20 ps at SS
-     - `(release run)`
      - ``check-sram-lead``
    * - Hold buffers, share of cell area
      - under 10%
-     - `(release run)`
      - ``check-hold-area``
    * - SLVT cells
      - 32% at most, only where a path needs them
-     - `(release run)`
      - ``check-slvt``
    * - Static IR drop
      - slice 1.0%, top 2.0%
-     - `(release run)`
      - sign-off of each level
    * - Outline, die area
      - 13,641 um2 slice, 62,144 um2 top
-     - `(release run)`
      - sign-off goals
    * - Pins against the pin tables of both levels
      - every pin exact
-     - `(release run)`
      - ``check-pins``
    * - Spare and revision cells as in the base
      - 0.8 to 1.5% of the cell area, every register but the channel
        registers within 25 um of a cluster
-     - `(release run)`
      - ``check-spares``
    * - Slice utilization at the start of placement
      - 57% at most
-     - `(release run)`
      - ``check-floorplan``
    * - Rate while updates hit resident words
      - 0.98 quads a cycle
-     - `(release run)`
      - bench, run workload
    * - First-update latency, no contention
      - 12 cycles at most
-     - `(release run)`
      - bench, run latency
    * - Power on the sustained workload at 1.2 GHz, with SLVT leakage
      - reported, an estimate
-     - slice `(release run)`, block `(release run)`
      - sign-off of each level
