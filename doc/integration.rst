@@ -338,7 +338,10 @@ ports, registers, reset and software sequences, scan modes and outline are
 those described above, and it reads the same ``ID`` (0x48495A01) as the
 1.0 GHz base, so no register tells the two grades apart. Revision 0x02 is
 made for the 1.0 GHz grade alone. The grade's budgets are derived in
-*Seiad-HIZ specification*, section The 1.2 GHz speed grade.
+*Seiad-HIZ specification*, section The 1.2 GHz speed grade. Its sign-off
+configurations read ``designs/hiz_slice_1200.json`` and
+``designs/hiz_1200.json``, which ``scripts/grade_design.py`` writes from the
+1.0 GHz grade's design descriptions with ``clk`` at 0.833 ns.
 
 The grade shares the 1.0 GHz grade's LEF. Both grades draw their pins from
 the same pin tables and keep the same outline, and ``make GRADE=1200
@@ -357,7 +360,7 @@ Ports                          Clock        Your share of the cycle          The
 ``prim_*``                     ``clk``      500 ps, 60% of 833 ps            303 ps
 ``rdo_*``                      ``clk``      450 ps, 54% of 833 ps            353 ps
 ``apb_p*``                     ``apb_clk``  2.0 ns, 40% of 5 ns              2.97 ns
-scan bits 0 to 18 in func      ``clk``      400 ps                           403 ps
+scan bits 0 to 18 in func      ``clk``      334 ps, 40% of 833 ps            469 ps
 scan bit 19 in func            ``apb_clk``  2.0 ns                           2.97 ns
 every port in shift            both         4.0 ns, 40% of 10 ns             5.97 ns
 =============================  ===========  ===============================  =====================
