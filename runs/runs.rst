@@ -7,9 +7,9 @@ both with extracted parasitics. Synthesis slack is with ideal clocks and
 fan-out wire estimates before any repair, and placement slack with ideal
 clocks after repair. Area is the standard-cell area.
 
-==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
+==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 Level       Netlist    Stage reached   Setup slack  TNS   Hold     Overflow     DRC markers   Area (um2)  Record
-==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
+==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 hiz_slice   12 to 14   synthesis       -31 ps       n/a   n/a      n/a          n/a           n/a         ``first_synthesis.rst``
             words
 hiz         first      synthesis       -102 ps      n/a   n/a      n/a          n/a           3,449       ``first_synthesis.rst``
@@ -72,7 +72,19 @@ hiz         91f712b    release         +57.2 ps     0     +10.0    none         
                                                           ps
 hiz_eco     91f712b    release         +57.2 ps     0     +10.0    none         0             4,421.3     ``signoff.rst``
                                                           ps
-==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ========================
+hiz_slice   1.2 GHz,   detailed place  +44.4 ps     0     n/a      n/a          n/a           4,252.6     ``grade_first_placement.rst``
+            RVT logic
+hiz_slice   1.2 GHz    detailed place  +46.6 ps     0     n/a      n/a          n/a           4,223.8     ``grade_first_placement.rst``
+hiz         1.2 GHz    detailed place  +23.7 ps     0     n/a      n/a          n/a           4,341.5     ``grade_first_placement.rst``
+hiz         1.2 GHz    flat checks     -0.66 ps     -0.7  +25.6    none         0             4,612.8     ``grade_closure.rst``
+            first                      flat                        ps                         (flow)
+            routed
+hiz         1.2 GHz    final stage     -4.5 ps      -9.6  +12.1    none         0             4,603.2     ``grade_closure.rst``
+            400 ps                                                 ps                         (flow)
+            scan ports
+hiz_slice   1.2 GHz    sign-off        +36.3 ps     0     +3.3 ps  none         0             4,324.5     ``signoff.rst``
+hiz         1.2 GHz    sign-off        +31.9 ps     0     +9.2 ps  none         0             4,551.5     ``signoff.rst``
+==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
 the clock tree and routing scripts as they stood then, and its slack figures

@@ -17,6 +17,24 @@ hiz,setup_slack_ns,0.057215
 hiz,synth_cells,21248
 hiz,timed_endpoints,28441
 hiz,wire_length_um,233030
+hiz_1200,bench_cycles,5839
+hiz_1200,bench_first_update_latency,10
+hiz_1200,bench_hit_quads_per_cycle,1
+hiz_1200,bench_workload_end_ns,4146.7
+hiz_1200,bench_workload_start_ns,934.6
+hiz_1200,cell_area_um2,4551.5
+hiz_1200,core_area_um2,7040.68
+hiz_1200,die_area_um2,62137.2
+hiz_1200,excepted_endpoints,952
+hiz_1200,exceptions,16
+hiz_1200,hold_slack_ns,0.009169
+hiz_1200,max_delays_ns,1
+hiz_1200,period_ns,0.833
+hiz_1200,power_mw,162.539
+hiz_1200,setup_slack_ns,0.031888
+hiz_1200,synth_cells,21588
+hiz_1200,timed_endpoints,28441
+hiz_1200,wire_length_um,236023
 hiz_eco,bench_cycles,5882
 hiz_eco,bench_first_update_latency,10
 hiz_eco,bench_hit_quads_per_cycle,1
@@ -52,3 +70,20 @@ hiz_slice,setup_slack_ns,0.049064
 hiz_slice,synth_cells,23505
 hiz_slice,timed_endpoints,22846
 hiz_slice,wire_length_um,234290
+hiz_slice_1200,bench_cycles,5839
+hiz_slice_1200,bench_first_update_latency,10
+hiz_slice_1200,bench_hit_quads_per_cycle,1
+hiz_slice_1200,bench_workload_end_ns,4146.7
+hiz_slice_1200,bench_workload_start_ns,934.6
+hiz_slice_1200,cell_area_um2,4324.46
+hiz_slice_1200,core_area_um2,13389.5
+hiz_slice_1200,die_area_um2,13640.6
+hiz_slice_1200,excepted_endpoints,0
+hiz_slice_1200,exceptions,2
+hiz_slice_1200,hold_slack_ns,0.003272
+hiz_slice_1200,period_ns,0.833
+hiz_slice_1200,power_mw,38.6402
+hiz_slice_1200,setup_slack_ns,0.036281
+hiz_slice_1200,synth_cells,23520
+hiz_slice_1200,timed_endpoints,22846
+hiz_slice_1200,wire_length_um,232842

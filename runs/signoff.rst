@@ -343,3 +343,54 @@ The SRAM clock lead read 14.5 ps in all four placements. On the build of the
 run on 91f712b, ``make check-cases`` refused every bad case, the new ones of
 the pin tables, the spare plan, the reset check on routed netlists and the
 SRAM lead included, and passed the good flat case. This is release 1.2.
+
+Recorded whole runs of the 1.2 GHz grade, 22 December
+-----------------------------------------------------
+
+The grade built with eight layout threads by ``make GRADE=1200 handoff``, its
+slice and then its top run whole with ``--record``, which added their rows to
+``runs/signoff.csv``. The first whole runs of both levels, without
+``--record``, failed only the ``record`` check, and the top's ``levels``
+check with it, because the slice's run had read FAIL:
+
+.. code-block:: text
+
+   SIGNOFF PASS hiz_slice_1200: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hiz_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check is not applicable in a work tree without a locked copy beside
+it. The slice read setup +36.3 ps at SS and hold +3.3 ps at FF, the top
++31.9 ps and +9.2 ps, at a period of 0.833 ns. The slice draws 38.64 mW and
+the block 162.5 mW on the sustained workload (estimates), and the static
+drop is 0.50% in the slice and 1.63% at the top. The top's DRC took 20 of its
+minutes.
+
+Every project check of the grade passed on what these runs extracted
+(``make GRADE=1200 <check>``): flat setup +22.7 ps at SS and hold +8.2 ps at
+FF, flat skew 38.0 ps, insertion 454.2 ps, slice latency 185.5 ps with a
+spread of 0.1 ps, SRAM lead 13.6 ps in every placement, hold cells 1.40% and
+1.15% of the cell area, SLVT 9.34% and 8.89%, every pin as in the tables,
+spares 0.98% and 0.97%, start of placement 56.73%, scan flush through every
+chain and no unknown output after reset. At the slice boundary:
+
+======================  ===========  ===========  ==========
+Path                    Flat         View         View less
+                                                  flat
+======================  ===========  ===========  ==========
+Into a slice, setup SS  +304.42 ps   +306.36 ps   +1.94 ps
+Out of a slice, setup   +111.11 ps   +105.45 ps   -5.66 ps
+SS
+Into a slice, hold FF   +37.28 ps    +35.75 ps    -1.53 ps
+Out of a slice, hold    +36.90 ps    +39.32 ps    +2.42 ps
+FF
+======================  ===========  ===========  ==========
+
+The path out of a slice that would have read about -17.6 ps at 833 ps with
+the 1.0 GHz grade's layout now has +111.1 ps flat: the top's side of the
+return-valid enable was repaired against the grade's timing view.
+
+With the same flow files, ``make handoff synth-hiz_eco`` rebuilt the
+1.0 GHz grade and revision 0x02, and both netlists, the slice's and top's DEF,
+GDS, LEF and Liberty, and the revision's DEF and GDS came out byte for byte as
+in the release run of release 1.2. The grade's two LEFs are byte for byte the
+1.0 GHz grade's.
