@@ -81,7 +81,8 @@ hiz         1.2 GHz    flat checks     -0.66 ps     -0.7  +25.6    none         
             routed
 hiz         1.2 GHz    final stage     -4.5 ps      -9.6  +12.1    none         0             4,603.2     ``grade_closure.rst``
             400 ps                                                 ps                         (flow)
-            scan ports
+            at scan
+            ports
 hiz_slice   1.2 GHz    sign-off        +36.3 ps     0     +3.3 ps  none         0             4,324.5     ``signoff.rst``
 hiz         1.2 GHz    sign-off        +31.9 ps     0     +9.2 ps  none         0             4,551.5     ``signoff.rst``
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
@@ -124,3 +125,11 @@ run on commit ecd05a2, which added only the SRAM lead check. Its flat checks gav
 flat skew of 46.1 ps at SS and 43.2 ps at FF, an insertion of 453.9 ps at SS
 and 298.9 ps at FF, and a slice latency of 182.6 ps in all four placements,
 0.1 ps apart.
+
+The rows marked 1.2 GHz are runs of the 1.2 GHz grade (``make GRADE=1200``).
+Its first routed top met timing in the flow and in sign-off's timing group,
+and missed only in flat timing across both levels, so its row gives the flat
+figures. Its sign-off rows are the recorded whole runs, whose flat checks gave
+setup +22.7 ps at SS and hold +8.2 ps at FF, a flat skew of 38.0 ps at SS and
+31.9 ps at FF, an insertion of 454.2 ps at SS and a slice latency of 185.5 ps
+in all four placements, 0.1 ps apart.
