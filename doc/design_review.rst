@@ -408,7 +408,9 @@ the grade's plan, which recomputed the budgets at 833 ps and read the release
 run of release 1.2 where a figure of the plan needed checking. R1.3-1 to
 R1.3-4 are the cases that the plan already answered. R1.3-5 and R1.3-6 are the
 pass's own findings, and both changed the specification's section on the
-grade. Each topic that holds has one row with the numbers that show it.
+grade. The pass ran beside the grade's first layout trials, and both findings
+were closed in the flow as their rows say. Each topic that holds has one row
+with the numbers that show it.
 
 .. list-table::
    :header-rows: 1
