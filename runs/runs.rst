@@ -85,6 +85,15 @@ hiz         1.2 GHz    final stage     -4.5 ps      -9.6  +12.1    none         
             ports
 hiz_slice   1.2 GHz    sign-off        +36.3 ps     0     +3.3 ps  none         0             4,324.5     ``signoff.rst``
 hiz         1.2 GHz    sign-off        +31.9 ps     0     +9.2 ps  none         0             4,551.5     ``signoff.rst``
+hiz_slice   0d27d78    release         +49.1 ps     0     +5.6 ps  none         0             4,257.2     ``signoff.rst``
+hiz         0d27d78    release         +57.2 ps     0     +10.0    none         0             4,421.3     ``signoff.rst``
+                                                          ps
+hiz_eco     0d27d78    release         +57.2 ps     0     +10.0    none         0             4,421.3     ``signoff.rst``
+                                                          ps
+hiz_slice   0d27d78,   release         +36.3 ps     0     +3.3 ps  none         0             4,324.5     ``signoff.rst``
+            1.2 GHz
+hiz         0d27d78,   release         +31.9 ps     0     +9.2 ps  none         0             4,551.5     ``signoff.rst``
+            1.2 GHz
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with

@@ -394,3 +394,33 @@ With the same flow files, ``make handoff synth-hiz_eco`` rebuilt the
 GDS, LEF and Liberty, and the revision's DEF and GDS came out byte for byte as
 in the release run of release 1.2. The grade's two LEFs are byte for byte the
 1.0 GHz grade's.
+
+Release run on commit 0d27d78, 22 December, 05:01
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 0d27d78
+with an empty build folder: release 1.3, both levels of both grades and
+revision 0x02. The build took 11 minutes and the whole run 97, of which the
+two tops' DRC took about 20 minutes each. Every layout file came out byte for
+byte as in the grade's recorded runs, and the 1.0 GHz grade's and the
+revision's as in release 1.2:
+
+.. code-block:: text
+
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz: SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_eco: SIGNOFF PASS hiz_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: hiz_slice_1200: SIGNOFF PASS hiz_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_1200: SIGNOFF PASS hiz_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: own checks at 1000 MHz: 29 passed, 0 failed
+   signoff: own checks at 1200 MHz: 23 passed, 0 failed
+
+The 1.0 GHz grade read the figures of release 1.2, the boundary check among
+its own checks now (flat out of a slice +149.39 ps at SS). The 1.2 GHz grade
+read setup +36.3 ps in the slice and +31.9 ps at the top at SS, hold +3.3 ps
+and +9.2 ps at FF, flat +22.7 ps and +8.2 ps, and the boundary figures of its
+recorded runs. The project's row ``eco-shift-setup`` stays in
+``signoff/pending``, which the command does not judge. On the same commit
+``make check-cases`` refused all 17 bad cases and passed the good flat case,
+and the landing checks passed from a clean clone with no ``HOME`` set
+(18 passed, 14.0 minutes). This is release 1.3.
