@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Design descriptions of the 1.2 GHz grade.
+"""Design descriptions of the 1.2 GHz grade and of the derivative.
 
-This script writes designs/hiz_slice_1200.json and designs/hiz_1200.json from
-the 1.0 GHz grade's designs/hiz_slice.json and design.json. Edit those and
-run it again; never edit its output by hand. With --check it writes nothing
-and fails when a committed file differs from what it would write.
+This script writes designs/hiz_slice_1200.json and designs/hiz_1200.json, and
+the derivative's designs/hiz_slice_wide.json and designs/hiz_wide.json, from
+the base's designs/hiz_slice.json and design.json. Edit those and run it
+again; never edit its output by hand. With --check it writes nothing and fails
+when a committed file differs from what it would write.
 """
 
 import argparse
@@ -13,24 +14,47 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CLOCK_NS = {"clk": 0.833}
+GRADE_CLOCK_NS = {"clk": 0.833}
+
+# The derivative's depth bank wrapper stands in for the base's, in the RTL
+# and in the bench's file lists alike
+WIDE_FILES = {"rtl/hiz_sram_256x128.sv": "rtl/wide/hiz_sram_256x128.sv"}
+
+# Output, base, clock periods, file replacements
 LEVELS = {
-    "designs/hiz_slice_1200.json": "designs/hiz_slice.json",
-    "designs/hiz_1200.json": "design.json",
+    "designs/hiz_slice_1200.json": ("designs/hiz_slice.json", GRADE_CLOCK_NS, {}),
+    "designs/hiz_1200.json": ("design.json", GRADE_CLOCK_NS, {}),
+    "designs/hiz_slice_wide.json": ("designs/hiz_slice.json", {}, WIDE_FILES),
+    "designs/hiz_wide.json": ("design.json", {}, WIDE_FILES),
 }
 
 
-def grade_design(base):
+def replace_files(files, replacements, base, found):
+    for index, name in enumerate(files):
+        if name in replacements:
+            files[index] = replacements[name]
+            found.add(name)
+
+
+def grade_design(base, clock_ns, replacements):
     design = json.loads(base.read_text())
     found = set()
     for clock in design["clocks"]:
-        if clock["port"] in CLOCK_NS:
-            clock["period_ns"] = CLOCK_NS[clock["port"]]
-            clock["target_ns"] = CLOCK_NS[clock["port"]]
+        if clock["port"] in clock_ns:
+            clock["period_ns"] = clock_ns[clock["port"]]
+            clock["target_ns"] = clock_ns[clock["port"]]
             found.add(clock["port"])
-    missing = set(CLOCK_NS) - found
+    missing = set(clock_ns) - found
     if missing:
         raise SystemExit(f"grade_design: {base} has no clock {', '.join(sorted(missing))}")
+
+    # Swap files in the design's list and in the bench's
+    found = set()
+    replace_files(design["files"], replacements, base, found)
+    replace_files(design.get("bench", {}).get("files", []), replacements, base, found)
+    missing = set(replacements) - found
+    if missing:
+        raise SystemExit(f"grade_design: {base} lists no {', '.join(sorted(missing))}")
     return json.dumps(design, indent=2) + "\n"
 
 
@@ -40,8 +64,8 @@ def main():
     args = parser.parse_args()
 
     stale = 0
-    for output, base in LEVELS.items():
-        text = grade_design(ROOT / base)
+    for output, (base, clock_ns, replacements) in LEVELS.items():
+        text = grade_design(ROOT / base, clock_ns, replacements)
         path = ROOT / output
         if args.check:
             if not path.is_file() or path.read_text() != text:

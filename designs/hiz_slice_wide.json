@@ -1,0 +1,89 @@
+{
+  "top": "hiz_slice",
+  "files": [
+    "rtl/hiz_pkg.sv",
+    "rtl/hiz_clock_gate.sv",
+    "rtl/wide/hiz_sram_256x128.sv",
+    "rtl/hiz_sram_256x64.sv",
+    "rtl/hiz_slice_port.sv",
+    "rtl/hiz_plane_eval.sv",
+    "rtl/hiz_resident_buffer.sv",
+    "rtl/hiz_bank_ctrl.sv",
+    "rtl/hiz_slice_ctrl.sv",
+    "rtl/hiz_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hiz_tb",
+    "instance": "dut.u_slice0",
+    "files": [
+      "rtl/hiz_sync2.sv",
+      "rtl/hiz_reset_sync.sv",
+      "rtl/hiz_prim_queue.sv",
+      "rtl/hiz_raster_setup.sv",
+      "rtl/hiz_raster_walk.sv",
+      "rtl/hiz_spine_pair.sv",
+      "rtl/hiz_spine.sv",
+      "rtl/hiz_readout.sv",
+      "rtl/hiz_revision.sv",
+      "rtl/hiz_apb_regs.sv",
+      "rtl/hiz_core_ctrl.sv",
+      "rtl/hiz.sv",
+      "model/hiz_model.sv",
+      "tb/hiz_stimulus.sv",
+      "tb/hiz_bench_if.sv",
+      "tb/hiz_bench.sv",
+      "tb/hiz_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=latency",
+      "+test=frame",
+      "+test=update",
+      "+test=resident",
+      "+test=commands",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=counters",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +full"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hiz_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/hiz_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
