@@ -1,13 +1,13 @@
 # Project checks beyond sign-off
 
 SIM ?= poppy
-CHECK_DIR := $(BUILD)/checks$(GRADE_SUFFIX)
+CHECK_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
 CHECK_THREADS ?= 4
 
 # A run that hangs is ended and fails. The grade picks the constraints and
 # the limits of the checks.
 CHECK_TIMEOUT ?= 3600
-CHECK_RUN = HIZ_GRADE=$(GRADE) timeout $(CHECK_TIMEOUT) $(PNR) -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_RUN = HIZ_GRADE=$(GRADE) HIZ_VARIANT=$(VARIANT) timeout $(CHECK_TIMEOUT) $(PNR) -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_SHOW := grep --line-buffered -E '^(FIGURE|[a-z_]+: )'
 KIT_MODELS := $(PLATFORM_DIR)/verilog
 # The kit's SRAM models OR a written word into the old one, so runs take the project's
@@ -107,8 +107,8 @@ check-scan-bad: $(SCAN_DIR)/cells.v
 
 # The four-state run after reset on a routed top, with the slices' netlists
 # and the cells' models of the scan run
-RESET_NETLIST_TOP ?= $(BUILD)/signoff/hiz$(GRADE_SUFFIX)/layout/final.v
-RESET_NETLIST_SLICE ?= $(BUILD)/signoff/hiz_slice$(GRADE_SUFFIX)/layout/final.v
+RESET_NETLIST_TOP ?= $(BUILD)/signoff/hiz$(LEVEL_SUFFIX)/layout/final.v
+RESET_NETLIST_SLICE ?= $(BUILD)/signoff/hiz_slice$(LEVEL_SUFFIX)/layout/final.v
 RESET_PACKAGE ?= rtl/hiz_pkg.sv
 RESET_NETLIST_FILES = $(RESET_PACKAGE) $(RESET_NETLIST_TOP) $(RESET_NETLIST_SLICE) $(SCAN_DIR)/cells.v
 
@@ -157,7 +157,7 @@ check-hold-area-bad: $(CELL_MIX_DB)
 
 # Pins of each level's hand-off LEF against its pin table
 PIN_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-pin_check = python3 scripts/pin_table.py check --level $(1) --lef $(2) --table flow/pins/$(1).pins --tech-lef $(PIN_TECH_LEF)
+pin_check = python3 scripts/pin_table.py check --level $(1) --lef $(2) --table $(call pin_table,$(1)) --tech-lef $(PIN_TECH_LEF)
 
 .PHONY: check-pins check-pins-hiz_slice check-pins-hiz check-pins-bad
 check-pins: check-pins-hiz_slice check-pins-hiz
@@ -200,8 +200,8 @@ check-spares-bad: $(SPARE_CASE_DB)
 	$(call expect_failure,check-spares,CHECK_LEVEL=hiz_slice CHECK_DB=$(SPARE_CASE_DB) $(CHECK_RUN) scripts/spare_plan.tcl,$(CHECK_DIR)/cases/spares.log,$(SPARE_CASE)/expected.txt)
 
 # Flat timing across both levels, from the netlists and parasitics that sign-off writes
-FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/hiz$(GRADE_SUFFIX)
-FLAT_SLICE_SIGNOFF ?= $(BUILD)/signoff/hiz_slice$(GRADE_SUFFIX)
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/hiz$(LEVEL_SUFFIX)
+FLAT_SLICE_SIGNOFF ?= $(BUILD)/signoff/hiz_slice$(LEVEL_SUFFIX)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_SIGNOFF)/layout/final.v
 FLAT_TOP_DEF ?= $(call level_dir,hiz)/6_final.def
@@ -265,17 +265,17 @@ PREVIEW_NETLIST ?= 3_global_place
 
 .PHONY: check-flat-preview
 check-flat-preview:
-	$(call require,$(foreach level,hiz hiz_slice,$(PREVIEW_BUILD)/$(level)$(GRADE_SUFFIX)/$(PREVIEW_STAGE).odb \
-	  $(PREVIEW_BUILD)/$(level)$(GRADE_SUFFIX)/$(PREVIEW_NETLIST).v) $(PREVIEW_BUILD)/hiz$(GRADE_SUFFIX)/$(PREVIEW_NETLIST).def)
+	$(call require,$(foreach level,hiz hiz_slice,$(PREVIEW_BUILD)/$(level)$(LEVEL_SUFFIX)/$(PREVIEW_STAGE).odb \
+	  $(PREVIEW_BUILD)/$(level)$(LEVEL_SUFFIX)/$(PREVIEW_NETLIST).v) $(PREVIEW_BUILD)/hiz$(LEVEL_SUFFIX)/$(PREVIEW_NETLIST).def)
 	@mkdir -p $(PREVIEW_DIR)
 	@for level in hiz hiz_slice; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(PREVIEW_BUILD)/$$level$(GRADE_SUFFIX)/$(PREVIEW_STAGE).odb \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(PREVIEW_BUILD)/$$level$(LEVEL_SUFFIX)/$(PREVIEW_STAGE).odb \
 	  CHECK_SPEF=$(PREVIEW_DIR)/$$level.spef $(CHECK_RUN) scripts/estimate_spef.tcl 2>&1 \
 	  | tee $(PREVIEW_DIR)/$${level}_spef.log | $(CHECK_SHOW) || exit 1; done
 	$(MAKE) --no-print-directory -k check-flat FLAT_NAME=preview \
-	  FLAT_TOP_NETLIST=$(PREVIEW_BUILD)/hiz$(GRADE_SUFFIX)/$(PREVIEW_NETLIST).v \
-	  FLAT_SLICE_NETLIST=$(PREVIEW_BUILD)/hiz_slice$(GRADE_SUFFIX)/$(PREVIEW_NETLIST).v \
-	  FLAT_TOP_DEF=$(PREVIEW_BUILD)/hiz$(GRADE_SUFFIX)/$(PREVIEW_NETLIST).def \
+	  FLAT_TOP_NETLIST=$(PREVIEW_BUILD)/hiz$(LEVEL_SUFFIX)/$(PREVIEW_NETLIST).v \
+	  FLAT_SLICE_NETLIST=$(PREVIEW_BUILD)/hiz_slice$(LEVEL_SUFFIX)/$(PREVIEW_NETLIST).v \
+	  FLAT_TOP_DEF=$(PREVIEW_BUILD)/hiz$(LEVEL_SUFFIX)/$(PREVIEW_NETLIST).def \
 	  FLAT_TOP_SPEF_SS=$(PREVIEW_DIR)/hiz.spef FLAT_TOP_SPEF_FF=$(PREVIEW_DIR)/hiz.spef \
 	  FLAT_SLICE_SPEF_SS=$(PREVIEW_DIR)/hiz_slice.spef FLAT_SLICE_SPEF_FF=$(PREVIEW_DIR)/hiz_slice.spef
 

@@ -27,7 +27,7 @@ sequential_libs = $(foreach vt,$(1),$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_
 SYNTH_SRAM_LIBS := $(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram_256x64.lib
 
 # Levels of the grade that make builds
-SYNTH_LEVELS := hiz_slice$(GRADE_SUFFIX) hiz$(GRADE_SUFFIX)
+SYNTH_LEVELS := hiz_slice$(LEVEL_SUFFIX) hiz$(LEVEL_SUFFIX)
 hiz_slice_DESIGN := designs/hiz_slice.json
 hiz_slice_SDC := constraints/hiz_slice.func.sdc
 hiz_slice_RESETS := rst_n
@@ -77,12 +77,31 @@ endef
 $(eval $(call grade_level,hiz_slice))
 $(eval $(call grade_level,hiz))
 
+# The wide derivative, at 1.0 GHz
+# Its slice takes the depth bank wrapper of two 256x64 macros. The top's
+# RTL is the base's, with the slice as a black box.
+define variant_level
+$(1)_wide_TOP := $(1)
+$(1)_wide_DESIGN := designs/$(1)_wide.json
+$(1)_wide_SDC := $$($(1)_SDC)
+$(1)_wide_RESETS := $$($(1)_RESETS)
+$(1)_wide_CLOCKS := $$($(1)_CLOCKS)
+$(1)_wide_BLACKBOX := $$($(1)_BLACKBOX)
+$(1)_wide_MACRO_LIBS := $$($(1)_MACRO_LIBS)
+$(1)_wide_CONTROL_RULE := $$($(1)_CONTROL_RULE)
+$(1)_wide_VARIANT := wide
+endef
+$(eval $(call variant_level,hiz_slice))
+$(eval $(call variant_level,hiz))
+
 # The last netlist of the layout flow, which is proved against the RTL
 hiz_slice_FLOW_NETLIST ?= $(BUILD)/hiz_slice/3_global_place.v
 hiz_FLOW_NETLIST ?= $(BUILD)/hiz/3_global_place.v
 hiz_eco_FLOW_NETLIST ?= $(BUILD)/hiz_eco/6_final.v
 hiz_slice_1200_FLOW_NETLIST ?= $(BUILD)/hiz_slice_1200/3_global_place.v
 hiz_1200_FLOW_NETLIST ?= $(BUILD)/hiz_1200/3_global_place.v
+hiz_slice_wide_FLOW_NETLIST ?= $(BUILD)/hiz_slice_wide/3_global_place.v
+hiz_wide_FLOW_NETLIST ?= $(BUILD)/hiz_wide/3_global_place.v
 
 # A level is its own top unless it names one
 synth_top = $(or $($(1)_TOP),$(1))
@@ -90,8 +109,9 @@ synth_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 synth_libs = $(call flavour_libs,$(SYNTH_VT)) $(call sequential_libs,R) $($(1)_MACRO_LIBS)
 flow_libs = $(call flavour_libs,R L SL) $(call sequential_libs,R L SL) $($(1)_MACRO_LIBS)
 synth_grade = $(or $($(1)_GRADE),1000)
+synth_variant = $(or $($(1)_VARIANT),base)
 synth_settings = $(1) $(SYNTH_VT) $($(1)_RESETS) $($(1)_BLACKBOX) grade $(call synth_grade,$(1)) \
-  register only $($(1)_REGISTER_ONLY_VT)
+  register only $($(1)_REGISTER_ONLY_VT)$(if $($(1)_VARIANT), variant $($(1)_VARIANT))
 
 .PHONY: synth equivalence-synth equivalence-flow FORCE
 .PRECIOUS: $(BUILD)/%/synth/inputs.sha $(BUILD)/%/synth/1_synth.v $(BUILD)/%/synth/eq/passed $(BUILD)/%/synth/flow_eq/passed
@@ -110,7 +130,7 @@ equivalence-%-flow: $(BUILD)/%/synth/flow_eq/passed
 
 # Landing checks place the slice alone, so they prove its placed netlist
 .PHONY: ci-equivalence
-ci-equivalence: equivalence-hiz_slice$(GRADE_SUFFIX)-flow
+ci-equivalence: equivalence-hiz_slice$(LEVEL_SUFFIX)-flow
 
 # Stamp the inputs by content
 # The stamp is rewritten only when the hash changes, so a touched file or a
@@ -130,7 +150,7 @@ $(BUILD)/%/synth/1_synth.v: $(BUILD)/%/synth/inputs.sha
 	@set -o pipefail; SYNTH_TOP=$(call synth_top,$*) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(call synth_libs,$*)" SYNTH_RTL="$(call synth_rtl,$*)" \
 	SYNTH_BLACKBOX="$($*_BLACKBOX)" SYNTH_RESETS="$($*_RESETS)" SYNTH_SDC=$($*_SDC) \
-	SYNTH_REGISTER_ONLY_VT="$($*_REGISTER_ONLY_VT)" HIZ_GRADE=$(call synth_grade,$*) \
+	SYNTH_REGISTER_ONLY_VT="$($*_REGISTER_ONLY_VT)" HIZ_GRADE=$(call synth_grade,$*) HIZ_VARIANT=$(call synth_variant,$*) \
 	gatesyn --run-record $(@D)/synth.run.json tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 	@python3 scripts/cell_report.py $@ --depth 2 -o $(@D)/cell_report_depth2.txt > /dev/null
 	@python3 scripts/cell_report.py $@ -o $(@D)/cell_report.txt --max-slvt $(SYNTH_MAX_SLVT_PCT)
