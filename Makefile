@@ -16,8 +16,23 @@ GRADE ?= 1000
 ifneq ($(filter-out 1000 1200,$(GRADE))$(words $(GRADE)),1)
 $(error GRADE must be 1000 or 1200, not '$(GRADE)')
 endif
-GRADE_SUFFIX := $(if $(filter 1200,$(GRADE)),_1200)
-level_dir = $(BUILD)/$(1)$(GRADE_SUFFIX)
+
+# Derivative, base or wide
+# The wide derivative fits a 140 um slot, with each depth bank built from two
+# 256x64 macros. It exists at 1.0 GHz alone and builds into folders named with
+# the suffix _wide.
+VARIANT ?= base
+ifneq ($(filter-out base wide,$(VARIANT))$(words $(VARIANT)),1)
+$(error VARIANT must be base or wide, not '$(VARIANT)')
+endif
+ifeq ($(VARIANT)-$(GRADE),wide-1200)
+$(error the wide derivative is built at GRADE=1000 alone)
+endif
+LEVEL_SUFFIX := $(if $(filter 1200,$(GRADE)),_1200)$(if $(filter wide,$(VARIANT)),_wide)
+level_dir = $(BUILD)/$(1)$(LEVEL_SUFFIX)
+
+# Pin tables of the level's outline
+pin_table = flow/pins/$(1)$(if $(filter wide,$(VARIANT)),_wide).pins
 
 -include tools/synth.mk
 -include tools/pnr.mk
@@ -41,9 +56,9 @@ FLOW_COMMON := flow/common.tcl flow/measure.tcl flow/settings/platform.tcl flow/
   flow/settings/route.tcl flow/settings/spares.tcl $(PNR_HOOKS)
 
 # Environment of every layout step (level, and a folder other than the level's own)
-flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(or $(2),$(1)$(GRADE_SUFFIX)) FLOW_NETLIST=$(call netlist,$(1)) \
+flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(or $(2),$(1)$(LEVEL_SUFFIX)) FLOW_NETLIST=$(call netlist,$(1)) \
   FLOW_SDC=$(call func_sdc,$(1)) FLOW_THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(PNR_HOOKS) \
-  HIZ_GRADE=$(GRADE) \
+  HIZ_GRADE=$(GRADE) HIZ_VARIANT=$(VARIANT) \
   $(if $(filter hiz,$(1)),SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_GDS=$(SLICE_GDS))
 
 # Lines of a step's log shown while it runs
@@ -53,25 +68,25 @@ PROGRESS := awk '/^(flow|area|floorplan|pdn|scan|spares|place|cts|route|eco|timi
 # target name, and the folder when it is not the level's own.
 # The stage reruns when the sum of its inputs changes, whatever the file dates say.
 define layout_stage
-$(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/$(2).sha256: $(4) $(3) $(5) $(call level_inputs,$(1)) $(FLOW_COMMON) FORCE
+$(BUILD)/$(or $(7),$(1)$(LEVEL_SUFFIX))/$(2).sha256: $(4) $(3) $(5) $(call level_inputs,$(1)) $(FLOW_COMMON) FORCE
 	@mkdir -p $$(@D)
 	@{ echo "$$(PNR_VERSION) $(PLATFORM_DIR)"; sha256sum $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/$(2).odb: $(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/$(2).sha256
-	@mkdir -p $(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/logs
-	@echo "flow: $(or $(7),$(1)$(GRADE_SUFFIX)) $(2) started at $$$$(date +%T)"
+$(BUILD)/$(or $(7),$(1)$(LEVEL_SUFFIX))/$(2).odb: $(BUILD)/$(or $(7),$(1)$(LEVEL_SUFFIX))/$(2).sha256
+	@mkdir -p $(BUILD)/$(or $(7),$(1)$(LEVEL_SUFFIX))/logs
+	@echo "flow: $(or $(7),$(1)$(LEVEL_SUFFIX)) $(2) started at $$$$(date +%T)"
 	@$(call flow_env,$(1),$(7)) FLOW_INPUT=$(4) FLOW_OUTPUT=$$@ \
-	  $$(PNR_RUN) $(3) 2>&1 | tee $(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/logs/$(2).log | $$(PROGRESS)
+	  $$(PNR_RUN) $(3) 2>&1 | tee $(BUILD)/$(or $(7),$(1)$(LEVEL_SUFFIX))/logs/$(2).log | $$(PROGRESS)
 	@test -f $$@
-	@echo "flow: $(or $(7),$(1)$(GRADE_SUFFIX)) $(2) finished at $$$$(date +%T)"
+	@echo "flow: $(or $(7),$(1)$(LEVEL_SUFFIX)) $(2) finished at $$$$(date +%T)"
 
 .PHONY: $(or $(7),$(1))-$(6)
-$(or $(7),$(1))-$(6): $(BUILD)/$(or $(7),$(1)$(GRADE_SUFFIX))/$(2).odb
+$(or $(7),$(1))-$(6): $(BUILD)/$(or $(7),$(1)$(LEVEL_SUFFIX))/$(2).odb
 endef
 
 define layout_level
-$(call layout_stage,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,,flow/scan_cells.tcl flow/pin_table.tcl flow/pins/$(1).pins,floorplan)
+$(call layout_stage,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,,flow/scan_cells.tcl flow/pin_table.tcl $(wildcard $(call pin_table,$(1))),floorplan)
 $(call layout_stage,$(1),2_2_pdn,flow/$(1)/pdn.tcl,$(call level_dir,$(1))/2_1_floorplan.odb,flow/settings/pdn.tcl,pdn)
 $(call layout_stage,$(1),2_3_scan_swap,flow/scan_swap.tcl,$(call level_dir,$(1))/2_2_pdn.odb,flow/scan_cells.tcl flow/settings/scan.tcl,scan_swap)
 $(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(call level_dir,$(1))/2_3_scan_swap.odb,flow/settings/place.tcl flow/spare_cells.tcl $(wildcard flow/$(1)/revision_cells.tcl),global_place)
@@ -140,7 +155,7 @@ cts: $(foreach level,$(LEVELS),$(level)-clock)
 route: $(foreach level,$(LEVELS),$(level)-route)
 finish: $(foreach level,$(LEVELS),$(level)-finish)
 gds: $(foreach level,$(LEVELS),$(level)-gds)
-handoff: $(foreach level,$(LEVELS),$(level)-handoff) $(if $(filter 1000,$(GRADE)),hiz_eco-handoff)
+handoff: $(foreach level,$(LEVELS),$(level)-handoff) $(if $(filter 1000-base,$(GRADE)-$(VARIANT)),hiz_eco-handoff)
 
 # Hand-off views of a level from its final database, each from a session of its
 # own: the abstract, parasitics, the netlist, the constraints of each mode, and a
@@ -211,7 +226,7 @@ ECO_TARGETS := eco eco-src eco-checks hiz_eco-gds hiz_eco-views hiz_eco-handoff 
   equivalence-hiz_eco-synth equivalence-hiz_eco-flow equivalence-hiz_eco-frozen check-eco-scan check-eco-reset-unknowns \
   $(foreach mode,func shift,$(foreach corner,SS FF,check-eco-flat-timing-$(mode)-$(corner)))
 
-ifeq ($(GRADE),1000)
+ifeq ($(GRADE)-$(VARIANT),1000-base)
 
 # Revision 0x02 of the top, made from the base's routed database by a change
 # in metal alone. The base's sources and scripts stay as they are. The
@@ -326,7 +341,7 @@ else
 
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS):
-	@echo "make: $@ is a target of revision 0x02, which exists for GRADE=1000 alone"
+	@echo "make: $@ is a target of revision 0x02, which exists for the base at GRADE=1000 alone"
 	@exit 1
 
 endif
@@ -377,13 +392,13 @@ $(eval $(call class_reports,hiz))
 IMAGE_WIDTH ?= 1200
 $(BUILD)/%/layout.png: $(BUILD)/%/3_place.def flow/image.tcl
 	@echo "flow: $* picture"
-	@FLOW_LEVEL=$(patsubst %_1200,%,$*) FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
+	@FLOW_LEVEL=$(patsubst %_wide,%,$(patsubst %_1200,%,$*)) FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
 	@test -f $@
 
 $(BUILD)/%/final.png: $(BUILD)/%/6_final.def flow/image.tcl
 	@echo "flow: $* routed picture"
-	@FLOW_LEVEL=$(patsubst %_1200,%,$*) FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
+	@FLOW_LEVEL=$(patsubst %_wide,%,$(patsubst %_1200,%,$*)) FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/final_image.log 2>&1
 	@test -f $@
 
@@ -403,7 +418,7 @@ check-floorplan: $(CHECK_DB) $(CHECK_CHAINS)
 
 # The check must refuse a slice whose state macro was turned by 90 degrees
 BAD_CASE := tests/cases/rotated_state_macro
-BAD_CASE_DIR := $(BUILD)/cases$(GRADE_SUFFIX)
+BAD_CASE_DIR := $(BUILD)/cases$(LEVEL_SUFFIX)
 check-floorplan-fails: $(call level_dir,hiz_slice)/3_2_scan_stitch.odb $(call level_dir,hiz_slice)/scan_chains.txt
 	@mkdir -p $(BAD_CASE_DIR)
 	@$(call flow_env,hiz_slice) FLOW_INPUT=$(call level_dir,hiz_slice)/3_2_scan_stitch.odb \
@@ -452,7 +467,7 @@ ci:
 # Picture of the assembled top for the README, drawn from its GDS
 # The 1.2 GHz grade's picture stays in its build folder.
 PYTHON_EXE ?= python3
-PICTURE := $(if $(GRADE_SUFFIX),$(call level_dir,hiz)/picture.png,doc/layout.png)
+PICTURE := $(if $(LEVEL_SUFFIX),$(call level_dir,hiz)/picture.png,doc/layout.png)
 .PHONY: picture
 picture: $(PICTURE)
 $(PICTURE): $(call level_dir,hiz)/6_final.gds flow/hiz/picture.py

@@ -311,7 +311,7 @@ proc tune_sram_branch {clock scene} {
   resize_branch_delay $stages $groups $scene $aim $window resized
 
   # Each channel at its leaf, twice, since the leaves share the trunk
-  set cells [concat $sram_branch_buffers [list $sram_branch_leaf BUFx12f_ASAP7_75t_SL]]
+  set cells $::sram_branch_leaf_cells
   foreach pass {1 2} {
     dict for {leaf group} [branch_groups] {
       set head $leaf
@@ -322,7 +322,11 @@ proc tune_sram_branch {clock scene} {
         set head [add_branch_stage $head $name [inst_location $leaf]]
         lappend added $head
         refresh_branch_parasitics
-        lassign [size_branch_cells [list $head] $sram_branch_buffers [list $group] $scene $aim $window] cell arrival
+
+        # Size the new stage and the leaf together. One stage of the smallest
+        # buffer adds about 19 ps, more than the band is wide, so a stage
+        # sized alone can carry a channel from just before the band to past it.
+        lassign [size_branch_cells [list $head $leaf] $cells [list $group] $scene $aim $window] cell arrival
         incr stage
       }
       puts [format "cts: SRAM leaf %s, pass %d: %d pins at %.1f ps" $leaf $pass [llength $group] $arrival]

@@ -11,6 +11,12 @@ set_thread_count $::env(FLOW_THREADS)
 # Speed grade, which the settings may switch on
 set grade [expr {[info exists ::env(HIZ_GRADE)] ? $::env(HIZ_GRADE) : 1000}]
 
+# Derivative, base or wide (the 140 um slot, depth banks of two 256x64 macros)
+set variant [expr {[info exists ::env(HIZ_VARIANT)] ? $::env(HIZ_VARIANT) : "base"}]
+if {$variant ni {base wide}} {
+  error "flow: no derivative named $variant"
+}
+
 source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl

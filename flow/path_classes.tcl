@@ -49,14 +49,23 @@ proc slice_pins {direction} {
 # Classes by level: name, then the arguments that pick its paths
 switch $level {
   hiz_slice {
+    set srams [concat [cells_named u_bank.*u_macro] [cells_named u_bank.*u_macro_*]]
     set classes [list \
-      sram_read [list -from [cells_named u_bank.*u_macro]] \
-      sram_write [list -to [cells_named u_bank.*u_macro]] \
+      sram_read [list -from $srams] \
+      sram_write [list -to $srams] \
       plane_evaluator [list -to [cells_named u_plane.*]] \
       merge_loop [list -to [cells_named u_resident.*]] \
       bank_controller [list -to [cells_named u_bank.*]] \
       slice_inputs [list -from [functional_ports input]] \
       slice_outputs [list -to [functional_ports output]]]
+
+    # The wide derivative's west pair stands farthest from the ports
+    if {$variant eq "wide"} {
+      set far_pair [cells_named {u_bank.g_bank[0].u_depth.u_macro_*}]
+      lappend classes \
+        far_pair_read [list -from $far_pair] \
+        far_pair_write [list -to $far_pair]
+    }
   }
   hiz {
     set classes [list \

@@ -13,6 +13,11 @@ proc table_dbu {text where} {
   return $whole
 }
 
+# Table of the level's outline
+proc level_pin_table {} {
+  return flow/pins/$::level[expr {$::variant eq "wide" ? "_wide" : ""}].pins
+}
+
 proc place_pins_from_table {table} {
   set handle [open $table]
   set rows [split [read $handle] "\n"]

@@ -16,6 +16,9 @@ proc require_env {check name} {
   return $::env($name)
 }
 
+# Derivative of the level under check, which the flow's settings switch on
+set variant [expr {[info exists ::env(HIZ_VARIANT)] ? $::env(HIZ_VARIANT) : "base"}]
+
 # The specification's limits of the checks, by speed grade
 # The 1.2 GHz grade takes the 1.0 GHz limits until it is given its own.
 set check_limits {

@@ -2,6 +2,7 @@
 
 set level $::env(FLOW_LEVEL)
 set platform_dir $::env(PLATFORM_DIR)
+set variant [expr {[info exists ::env(HIZ_VARIANT)] ? $::env(HIZ_VARIANT) : "base"}]
 source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
@@ -196,11 +197,26 @@ proc macros_of {master_name} {
   return [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $found]
 }
 if {$level eq "hiz_slice"} {
-  set depth [macros_of fakeram_256x128]
-  set state [macros_of fakeram_256x64]
-  judge macro_count [expr {[llength $depth] == 4 && [llength $state] == 1}] "[llength $depth] depth, [llength $state] state"
+  if {$variant eq "wide"} {
+    set depth {}
+    set state {}
+    foreach inst [macros_of fakeram_256x64] {
+      if {[string match *u_state.* [$inst getName]]} {
+        lappend state $inst
+      } else {
+        lappend depth $inst
+      }
+    }
+    set depth_count 8
+  } else {
+    set depth [macros_of fakeram_256x128]
+    set state [macros_of fakeram_256x64]
+    set depth_count 4
+  }
+  judge macro_count [expr {[llength $depth] == $depth_count && [llength $state] == 1}] "[llength $depth] depth, [llength $state] state"
   set orients [lmap inst [concat $depth $state] {$inst getOrient}]
-  judge macro_row_orientation [expr {$orients eq {MY R0 MY R0 MY}}] "west to east $orients"
+  set wanted_orients [concat [lrepeat [expr {$depth_count / 2}] MY R0] MY]
+  judge macro_row_orientation [expr {$orients eq $wanted_orients}] "west to east $orients"
   foreach inst [concat $depth $state] {
     set gap [um [expr {[$core yMax] - [[$inst getBBox] yMax]}]]
     judge "north_edge [$inst getName]" [expr {$gap < $row_height}] [format "%.3f um below the core's north edge" $gap]

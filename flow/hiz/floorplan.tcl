@@ -61,14 +61,20 @@ proc spine_width_for {tap_area} {
   return [expr {($cell_area + $scan_growth + $tap_area) / $spine_utilization / $die_height}]
 }
 set area_width [spine_width_for 0.0]
-puts [format "floorplan: cells need a spine of %.1f um, %d south pins need %.1f um; the frozen spine is %.3f um" \
-        $area_width [expr {[llength $south_ports] + 1}] $pin_width $frozen_spine_width]
-set spine_width $frozen_spine_width
+if {[info exists frozen_spine_width]} {
+  puts [format "floorplan: cells need a spine of %.1f um, %d south pins need %.1f um; the frozen spine is %.3f um" \
+          $area_width [expr {[llength $south_ports] + 1}] $pin_width $frozen_spine_width]
+  set spine_width $frozen_spine_width
+} else {
+  set spine_width [snap_up [expr {max($area_width, $pin_width) + 2 * $macro_halo_x}] $site_width]
+  puts [format "floorplan: cells need a spine of %.1f um, %d south pins need %.1f um; the spine is %.3f um" \
+          $area_width [expr {[llength $south_ports] + 1}] $pin_width $spine_width]
+}
 set spine_utilization_at_start [expr {$spine_utilization * $area_width / ($spine_width - 2 * $macro_halo_x)}]
 puts [format "floorplan: spine %.3f um wide, %.2f%% of its rows at the start, at most %.0f%%" \
         $spine_width [expr {100.0 * $spine_utilization_at_start}] [expr {100.0 * $max_utilization}]]
 if {$pin_width + 2 * $macro_halo_x > $spine_width || $spine_utilization_at_start > $max_utilization} {
-  error "floorplan: the frozen spine cannot hold the cells or the pins"
+  error "floorplan: the spine cannot hold the cells or the pins"
 }
 
 # Die, rows and tracks
@@ -93,10 +99,31 @@ foreach inst $slices location [list [list 0 0] [list $east_x 0] [list 0 $north_y
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Draw the pins of release 1.1 from the level's table. They no longer follow
-# the slices' pins, so the hand-off LEF stays as it is between revisions.
+# Draw the pins from the level's table. They no longer follow the slices'
+# pins, so the hand-off LEF stays as it is between revisions. An outline
+# without a table yet takes the clock at the middle of the spine's south end
+# and the other ports at the two ends of the spine, and its table is then
+# written from the abstract.
 source flow/pin_table.tcl
-place_pins_from_table flow/pins/$level.pins
+if {[file exists [level_pin_table]]} {
+  place_pins_from_table [level_pin_table]
+} else {
+  puts "floorplan: no pin table [level_pin_table], pins placed at the ends of the spine"
+  set north_ports {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match rdo_* $name] || [string match scan_* $name]} {
+      lappend north_ports $name
+    }
+  }
+  set spine_span [format "%.3f-%.3f" [expr {$slice_width + $macro_halo_x}] [expr {$east_x - $macro_halo_x}]]
+  place_pin -pin_name clk -layer [lindex $spine_pin_layers 0] -location [list [expr {$die_width / 2.0}] 0] \
+    -force_to_die_boundary
+  set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_span
+  set_io_pin_constraint -pin_names $north_ports -region top:$spine_span
+  place_pins -hor_layers M4 -ver_layers $spine_pin_layers -min_distance $pin_pitch_tracks -min_distance_in_tracks \
+    -exclude left:* -exclude right:*
+}
 
 report_area floorplan
 save_stage

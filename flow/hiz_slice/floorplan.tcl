@@ -16,10 +16,32 @@ puts [format "floorplan: cells %.1f um2, scan flops add %.1f um2, macros %.1f um
         $cell_area $scan_growth $macro_area]
 
 # Find the macros by master
-set depth_macros [instances_of fakeram_256x128]
-set state_macros [instances_of fakeram_256x64]
-if {[llength $depth_macros] != 4 || [llength $state_macros] != 1} {
-  error "floorplan: expected four depth macros and one state macro, found [llength $depth_macros] and [llength $state_macros]"
+# The wide derivative builds each depth bank from a low and a high half, which
+# face each other across one pin channel, in the order of the bank names.
+if {$variant eq "wide"} {
+  set depth_macros {}
+  set state_macros {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_of fakeram_256x64]] {
+    if {[string match *u_state.* [$inst getName]]} {
+      lappend state_macros $inst
+    } elseif {[string match *u_macro_low [$inst getName]]} {
+      lappend depth_macros $inst
+    }
+  }
+  set paired {}
+  foreach inst $depth_macros {
+    set name [regsub {u_macro_low$} [$inst getName] u_macro_high]
+    lappend paired $inst [[block] findInst $name]
+  }
+  set depth_macros $paired
+  set depth_count 8
+} else {
+  set depth_macros [instances_of fakeram_256x128]
+  set state_macros [instances_of fakeram_256x64]
+  set depth_count 4
+}
+if {[llength $depth_macros] != $depth_count || [llength $state_macros] != 1 || "NULL" in $depth_macros} {
+  error "floorplan: expected $depth_count depth macros and one state macro, found [llength $depth_macros] and [llength $state_macros]"
 }
 set depth_master [[lindex $depth_macros 0] getMaster]
 set state_master [[lindex $state_macros 0] getMaster]
@@ -27,10 +49,15 @@ set depth_width [microns [$depth_master getWidth]]
 set depth_height [microns [$depth_master getHeight]]
 set state_width [microns [$state_master getWidth]]
 
-# Lay the macro row out from west to east: two facing pairs, then the state macro
+# Lay the macro row out from west to east: the facing pairs, then the state macro
+set row_gaps [list 0.0]
+for {set index 1} {$index < $depth_count} {incr index} {
+  lappend row_gaps [expr {$index % 2 ? $pin_channel : $macro_back_gap}]
+}
+lappend row_gaps $macro_back_gap
 set row_x {}
 set x 0.0
-foreach gap [list 0.0 $pin_channel $macro_back_gap $pin_channel $macro_back_gap] {
+foreach gap $row_gaps {
   set x [snap_up [expr {$x + $gap}] $site_width]
   lappend row_x $x
   set x [expr {$x + $depth_width}]
@@ -67,8 +94,8 @@ proc build_outline {rows} {
   }
 
   # Left macro of each pair is mirrored so that its pins face the shared channel
-  set orients {MY R0 MY R0}
-  foreach inst $depth_macros x [lrange $row_x 0 3] orient $orients {
+  set orients [lrepeat [expr {[llength $depth_macros] / 2}] MY R0]
+  foreach inst $depth_macros x [lrange $row_x 0 end-1] orient $orients {
     set y [snap_down [expr {$core_top - [microns [[$inst getMaster] getHeight]]}] $macro_step_y]
     place_macro -macro_name [$inst getName] -location [list [expr {$core_margin + $x}] $y] \
       -orientation $orient -exact
@@ -128,9 +155,19 @@ foreach {west east} $depth_macros {
   puts [format "floorplan: channel mouth (%.3f, %.3f) to (%.3f, %.3f) kept free in global placement" {*}$region]
 }
 
-# Draw the pins of release 1.1 from the level's table
+# Draw the pins from the level's table. An outline without a table yet takes
+# the clock at the middle of the east edge and every other port on that edge,
+# and its table is then written from the abstract.
 source flow/pin_table.tcl
-place_pins_from_table flow/pins/$level.pins
+if {[file exists [level_pin_table]]} {
+  place_pins_from_table [level_pin_table]
+} else {
+  puts "floorplan: no pin table [level_pin_table], pins placed on the east edge"
+  set die [[block] getDieArea]
+  place_pin -pin_name clk -layer M4 -location [list [microns [$die xMax]] [expr {[microns [$die yMax]] / 2.0}]] \
+    -force_to_die_boundary
+  place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude top:* -exclude bottom:* -corner_avoidance 1.0
+}
 
 # Predict utilization once the flops are swapped
 set summary [report_area floorplan]

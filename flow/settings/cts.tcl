@@ -31,6 +31,16 @@ set sram_branch_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_
   BUFx8_ASAP7_75t_SL}
 set sram_branch_leaf BUFx6f_ASAP7_75t_SL
 set sram_branch_strong BUFx12f_ASAP7_75t_SL
+set sram_branch_leaf_cells [concat $sram_branch_buffers [list $sram_branch_leaf BUFx12f_ASAP7_75t_SL]]
+
+# The wide derivative's five channels lie along 170 um of trunk, and before
+# their leaves are sized they arrive 22 ps apart. The leaves' sizes move a
+# channel in steps of several ps and a delay stage by 19 ps, which left one
+# channel 0.2 ps ahead of the band and then 8 ps behind it. The LVT twins of
+# the leaf sizes give the steps in between.
+if {$variant eq "wide"} {
+  lappend sram_branch_leaf_cells BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+}
 
 # Branch of the port registers. The inputs have no least delay after the
 # mean clock arrival, and the reference register's early clock path against

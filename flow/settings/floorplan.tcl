@@ -40,6 +40,15 @@ switch $level {
     # slice's abstract take as given. A later netlist that needs fewer rows
     # keeps them, and one that needs more stops the floorplan.
     set frozen_rows 434
+
+    # The wide derivative stands its slice on the top's slice grid of 2.16 um:
+    # 246 rows and a margin of one row give a die 66.96 um tall. With the
+    # base's margin of two rows, 245 rows leave under 10 um2 below the
+    # utilization bound, and 246 make the slice step off the grid.
+    if {$variant eq "wide"} {
+      set core_margin 0.27
+      set frozen_rows 246
+    }
   }
   hiz {
     # The spine takes the width that its cells need at the slices' utilization,
@@ -58,6 +67,11 @@ switch $level {
     # The die was frozen with the RTL, with the spine that its cells then
     # needed at the slices' utilization. A later netlist keeps that width.
     set frozen_spine_width 31.428
+
+    # The wide derivative takes the spine that its cells need
+    if {$variant eq "wide"} {
+      unset frozen_spine_width
+    }
   }
 }
 

@@ -40,6 +40,15 @@ if {$level eq "hiz"} {
   lappend route_adjustments M7 0.15
 }
 
+# The wide derivative's slice is three times as wide as it is tall, and its
+# data runs east and west between the port strip, the band of logic and the
+# channels. Its horizontal layers carried 47 to 54% of their tracks in the
+# first global route against 21 to 42% on the vertical ones, and M6 is the
+# only horizontal layer over the macro row, so M4 and M6 keep 5%.
+if {$level eq "hiz_slice" && $variant eq "wide"} {
+  set route_adjustments {M2 0.45 M3 0.20 M4 0.05 M5 0.10 M6 0.05}
+}
+
 # Hold repair may take the kit's hold buffers, which give more delay for
 # their area than plain buffers. Every other step leaves them alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
