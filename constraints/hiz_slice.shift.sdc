@@ -13,8 +13,14 @@ set_timing_derate -late 1.05
 
 # SRAM derate
 # The fakeram views are typical only, so their delays get 10% either way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+# The wide derivative has no 256x128 macro, whose view is then not read.
+if {[info exists ::env(HIZ_VARIANT)] && $::env(HIZ_VARIANT) eq "wide"} {
+  set sram_cells [get_lib_cells */fakeram_256x64]
+} else {
+  set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+}
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Test controls
 # The chains shift with scan_en high.

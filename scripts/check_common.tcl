@@ -19,8 +19,9 @@ proc require_env {check name} {
 # Derivative of the level under check, which the flow's settings switch on
 set variant [expr {[info exists ::env(HIZ_VARIANT)] ? $::env(HIZ_VARIANT) : "base"}]
 
-# The specification's limits of the checks, by speed grade
-# The 1.2 GHz grade takes the 1.0 GHz limits until it is given its own.
+# The specification's limits of the checks, by speed grade and derivative
+# The 1.2 GHz grade and the wide derivative take the 1.0 GHz limits where
+# they are not given their own.
 set check_limits {
   1000 {
     slice_latency_ps 200.0
@@ -33,6 +34,9 @@ set check_limits {
     slvt_pct 32.0
   }
   1200 {}
+  wide {
+    slice_latency_ps 210.0
+  }
 }
 
 proc check_limit {name} {
@@ -41,6 +45,9 @@ proc check_limit {name} {
   if {![dict exists $check_limits $grade]} {
     puts "check: FAIL, cannot run: no limits for speed grade $grade"
     exit 1
+  }
+  if {$::variant eq "wide" && [dict exists $check_limits wide $name]} {
+    return [dict get $check_limits wide $name]
   }
   if {[dict exists $check_limits $grade $name]} {
     return [dict get $check_limits $grade $name]

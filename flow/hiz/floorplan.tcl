@@ -117,12 +117,23 @@ if {[file exists [level_pin_table]]} {
     }
   }
   set spine_span [format "%.3f-%.3f" [expr {$slice_width + $macro_halo_x}] [expr {$east_x - $macro_halo_x}]]
+
+  # Keep the pins off the M5 and M7 supply straps that the grid will draw
+  # along the spine's ends, with 0.2 um to spare on each side
+  source flow/settings/pdn.tcl
+  set strap_excludes {}
+  foreach {offset width spacing pitch} [list $m5_offset $m5_width $m5_spacing $m5_pitch $m7_offset $m7_width $m7_spacing $m7_pitch] {
+    for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch}]} {
+      set span [format "%.3f-%.3f" [expr {$x - 0.2}] [expr {$x + 2 * $width + $spacing + 0.2}]]
+      lappend strap_excludes -exclude bottom:$span -exclude top:$span
+    }
+  }
   place_pin -pin_name clk -layer [lindex $spine_pin_layers 0] -location [list [expr {$die_width / 2.0}] 0] \
     -force_to_die_boundary
   set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_span
   set_io_pin_constraint -pin_names $north_ports -region top:$spine_span
   place_pins -hor_layers M4 -ver_layers $spine_pin_layers -min_distance $pin_pitch_tracks -min_distance_in_tracks \
-    -exclude left:* -exclude right:*
+    -exclude left:* -exclude right:* {*}$strap_excludes
 }
 
 report_area floorplan

@@ -24,6 +24,12 @@ set trunk_rule trunk_2s
 # readout port's input paths lost at 833 ps.
 set slice_latency [expr {$grade == 1200 ? 182.0 : 178.0}]
 
+# The wide derivative's slice reads 226.7 ps in its own run, against 207.9 ps
+# for the base, whose flat figure is 29.9 ps lower
+if {$variant eq "wide"} {
+  set slice_latency 197.0
+}
+
 # Leaf trees of the spine and of apb_clk
 set leaf_max_skew 10.0
 set tap_cell BUFx10_ASAP7_75t_SL
