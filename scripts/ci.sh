@@ -60,6 +60,15 @@ step "early hiz_slice_1200" signoff_step build/ci/hiz_slice_1200.early signoff/h
 step "synthesis of the 1.2 GHz top" make GRADE=1200 synth-hiz_1200
 step "early hiz_1200" signoff_step build/ci/hiz_1200.early signoff/hiz_1200.toml --early build/hiz_1200/synth/1_synth.v
 
+# The wide derivative, at 1.0 GHz
+step "lock hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.lock signoff/hiz_slice_wide.toml --only lock,design
+step "lock hiz_wide" signoff_step build/ci/hiz_wide.lock signoff/hiz_wide.toml --only lock,design
+step "wide slice through global placement" make VARIANT=wide ci-place
+step "early hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.early signoff/hiz_slice_wide.toml \
+  --early build/hiz_slice_wide/3_global_place.def
+step "synthesis of the wide top" make VARIANT=wide synth-hiz_wide
+step "early hiz_wide" signoff_step build/ci/hiz_wide.early signoff/hiz_wide.toml --early build/hiz_wide/synth/1_synth.v
+
 if [ $failed -ne 0 ]; then
   printf 'ci: failed: %s\n' "${failures[@]}"
 fi

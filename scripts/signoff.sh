@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels in both speed grades
+# Sign-off of both levels in both speed grades and the wide derivative
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,10 +30,23 @@ if ! make GRADE=1200 handoff; then
   echo "signoff: FAIL, the build of the 1.2 GHz hand-off views failed"
   exit 1
 fi
+if ! make VARIANT=wide handoff; then
+  echo "signoff: FAIL, the build of the wide derivative's hand-off views failed"
+  exit 1
+fi
 echo "signoff: build finished $(date -u +%H:%M:%S)"
 
+# The released netlists and layouts must come out byte for byte as in release 1.3
+if make --no-print-directory check-released > "$BUILD/signoff/check-released.log" 2>&1; then
+  echo "signoff: check-released: pass"
+else
+  echo "signoff: check-released: FAIL"
+  grep -v ': OK$' "$BUILD/signoff/check-released.log" | tail -n 20
+  status=1
+fi
+
 # Judge each slice before the tops that read its run
-for config in hiz_slice hiz hiz_eco hiz_slice_1200 hiz_1200; do
+for config in hiz_slice hiz hiz_eco hiz_slice_1200 hiz_1200 hiz_slice_wide hiz_wide; do
   log="$BUILD/signoff/$config.log"
   echo "signoff: $config started $(date -u +%H:%M:%S)"
   signoff run "signoff/$config.toml" $SIGNOFF_FLAGS -j "$SIGNOFF_JOBS" > "$log" 2>&1
@@ -48,30 +61,32 @@ for config in hiz_slice hiz hiz_eco hiz_slice_1200 hiz_1200; do
   fi
 done
 
-# Run the project's own checks of each grade on what sign-off wrote
+# Run the project's own checks of each build on what sign-off wrote
 summaries=()
 failures=()
-for grade in 1000 1200; do
+for build in 1000 1200 wide; do
   checks="$grade_checks"
-  logs="$BUILD/signoff/checks_$grade"
-  if [ "$grade" = 1000 ]; then
-    checks="$grade_checks $eco_checks"
-  fi
+  logs="$BUILD/signoff/checks_$build"
+  case $build in
+    1000) settings="GRADE=1000"; label="at 1000 MHz"; checks="$grade_checks $eco_checks" ;;
+    1200) settings="GRADE=1200"; label="at 1200 MHz" ;;
+    wide) settings="VARIANT=wide"; label="of the wide derivative" ;;
+  esac
   mkdir -p "$logs"
   passed=0
   failed=0
   for check in $checks; do
-    if make --no-print-directory GRADE=$grade "$check" > "$logs/$check.log" 2>&1; then
+    if make --no-print-directory $settings "$check" > "$logs/$check.log" 2>&1; then
       passed=$((passed + 1))
-      echo "signoff: $check at $grade MHz: pass"
+      echo "signoff: $check $label: pass"
     else
       failed=$((failed + 1))
-      failures+=("$check at $grade MHz")
-      echo "signoff: $check at $grade MHz: FAIL"
+      failures+=("$check $label")
+      echo "signoff: $check $label: FAIL"
       tail -n 5 "$logs/$check.log"
     fi
   done
-  summaries+=("own checks at $grade MHz: $passed passed, $failed failed")
+  summaries+=("own checks $label: $passed passed, $failed failed")
 done
 
 # Summary
