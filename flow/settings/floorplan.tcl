@@ -45,9 +45,15 @@ switch $level {
     # 246 rows and a margin of one row give a die 66.96 um tall. With the
     # base's margin of two rows, 245 rows leave under 10 um2 below the
     # utilization bound, and 246 make the slice step off the grid.
+    #
+    # Its netlist came out of synthesis 60.6 um2 larger than the base's, with
+    # the same logic drawn in another order, and its cells with the spares
+    # stood at 57.25% after the first global placement. The east strip takes
+    # 26 more sites, which brings them to 56.5% within the die area goal.
     if {$variant eq "wide"} {
       set core_margin 0.27
       set frozen_rows 246
+      set east_strip 11.556
     }
   }
   hiz {

@@ -47,19 +47,19 @@ switch $level {
     # The wide derivative's logic lies in a band 23 um deep under a row of
     # macros 191.7 um long, and in the east strip beside the state macro.
     # Centred on the middle of its region, each of six clusters along the band
-    # reaches every register of a region 33.7 um wide within 21 um, and a
+    # reaches every register of a region 33.9 um wide within 21 um, and a
     # seventh serves the strip.
     if {$variant eq "wide"} {
       set spare_centre_on_region 1
       set slice_modules {u_port u_plane u_resident u_bank u_ctrl}
       set spare_sites [list \
-        band_west $slice_modules {0 0 33.7 24} \
-        band_second $slice_modules {33.7 0 67.4 24} \
-        band_third $slice_modules {67.4 0 101.1 24} \
-        band_fourth $slice_modules {101.1 0 134.8 24} \
-        band_fifth $slice_modules {134.8 0 168.5 24} \
-        band_east $slice_modules {168.5 0 202.2 24} \
-        strip_east $slice_modules {191.7 24 202.2 67}]
+        band_west $slice_modules {0 0 33.93 24} \
+        band_second $slice_modules {33.93 0 67.86 24} \
+        band_third $slice_modules {67.86 0 101.79 24} \
+        band_fourth $slice_modules {101.79 0 135.72 24} \
+        band_fifth $slice_modules {135.72 0 169.65 24} \
+        band_east $slice_modules {169.65 0 203.58 24} \
+        strip_east $slice_modules {191.7 24 203.58 67}]
     }
   }
   hiz {
@@ -98,7 +98,7 @@ switch $level {
       set top_modules {u_prim_queue u_raster_setup u_raster_walk u_spine u_readout u_apb_regs u_core_ctrl}
       set spare_sites {}
       foreach {band y0 y1} {south 0 33.48 lower 33.48 66.96 upper 66.96 100.44 north 100.44 133.92} {
-        foreach {column x0 x1} {west 202.176 229.311 east 229.311 256.446} {
+        foreach {column x0 x1} {west 203.58 230.715 east 230.715 257.85} {
           lappend spare_sites ${band}_$column $top_modules [list $x0 $y0 $x1 $y1]
         }
       }
