@@ -1587,3 +1587,314 @@ README's table of targets and in the run record of the sign-off runs.
    * - Power on the sustained workload at 1.2 GHz, with SLVT leakage
      - reported, an estimate
      - sign-off of each level
+
+The wide derivative
+-------------------
+
+The wide derivative is the same block for a second product whose slot is at
+most 140 um tall. Each 256x128 depth bank is built from two
+``fakeram_256x64`` macros (16.72 x 42 um, half the height of the
+``fakeram_256x128``), which share the address, chip enable and write enable.
+``u_macro_low`` holds bits 63 to 0 of the word and ``u_macro_high`` bits 127
+to 64. Only the memories and the outline change. The function, the ports, the
+1.0 GHz clock and the targets stay as they are, only the slice's latency
+budget is derived again, and the nine macros of a slice cover the same
+6,320 um2 as the base's five.
+
+You choose the derivative with ``VARIANT=wide`` (the default is ``base``),
+for example ``make VARIANT=wide handoff``. Make refuses it together with
+``GRADE=1200``. The variable reaches synthesis, layout, the project's checks
+and sign-off as ``HIZ_VARIANT``, and the settings of the shared stage scripts
+switch on it (``flow/settings/floorplan.tcl``, ``spares.tcl``, ``cts.tcl``
+and ``route.tcl``). The bank wrapper of the derivative is
+``rtl/wide/hiz_sram_256x128.sv``, and ``scripts/grade_design.py`` writes its
+design descriptions from the base's.
+
+=====================  ========================================  ========================================
+Item                   Base                                      Wide derivative
+=====================  ========================================  ========================================
+Design descriptions    ``designs/hiz_slice.json``,               ``designs/hiz_slice_wide.json``,
+                       ``design.json``                           ``designs/hiz_wide.json``
+Sign-off               ``signoff/hiz_slice.toml``,               ``signoff/hiz_slice_wide.toml``,
+configurations         ``signoff/hiz.toml``                      ``signoff/hiz_wide.toml``
+Locked limits          ``signoff/hiz_slice.limits.toml``,        ``signoff/hiz_slice_wide.limits.toml``,
+                       ``signoff/hiz.limits.toml``               ``signoff/hiz_wide.limits.toml``
+Build folders          ``build/hiz_slice/``, ``build/hiz/``      ``build/hiz_slice_wide/``,
+                                                                 ``build/hiz_wide/``
+Die area               13,641 um2 slice, 62,144 um2 top          the same
+Die height             not limited                               70 um slice, 140 um top
+Static IR drop share   1.5% slice, 1.5% top                      1.0% slice, 2.0% top
+SRAM power for IR      3 mW per 256x128, 2 mW per 256x64,        2 mW per 256x64, 18 mW a slice
+drop                   14 mW a slice
+Slice latency budget   200 ps                                    210 ps (section Clock trees of the
+                                                                 derivative)
+=====================  ========================================  ========================================
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a slice, drawn R0 with its spine edge east, the nine macros stand in one
+row along the north edge. From west to east come the four banks, each a
+facing pair with its low half mirrored (MY) and its high half R0, so that both
+halves' pins face the pair's pin channel. The pairs stand back to back, and
+the state macro stands MY at the east end with its pins facing the east strip.
+The logic lies in the band under the row and in the east strip.
+
+The floorplan script lays the row out by the base's rules: a pin channel of
+10.152 um inside a pair, a back gap of 0.05 um between pairs and before the
+state macro, and each macro's origin snapped up to the 0.054 um site grid.
+Since 16.72 um is not a whole number of sites, the channels come out
+10.172 um wide and the back gaps 0.074 um. The east strip is 11.556 um, 26
+sites more than the base's 10.152 um (see below).
+
+=========================  ====================  ====================================================
+Figure                     Derivative            Derivation
+=========================  ====================  ====================================================
+Macro row                  191.464 um            9 x 16.72 + 4 x 10.172 + 4 x 0.074
+Core width                 203.040 um            191.464 + 11.556, snapped up to the site grid
+Core height                66.420 um             246 rows of 0.27 um
+Die                        203.580 x 66.960 um,  a margin of one row (0.27 um) on every side,
+                           13,631.7 um2          9.3 um2 under the limit
+Macro row's south edge     24.672 um             core top 66.69 less 42, snapped down to the
+                                                 0.048 um M4 grid
+Rows under the macros      23.3 um               24.402 um of core less the 1.08 um halo
+=========================  ====================  ====================================================
+
+The row count and the margin are set by the top. Two slices stack on each
+side of the spine, and the top's floorplan stands the north slices on the
+least common multiple of the 0.27 um rows and the slice's 0.048 um M4 pin
+pitch, 2.16 um, so that every row meets its site and every pin its track. A
+slice height off that grid moves the north slices up to the next step.
+
+===============  ===========  =============  ===============  =================================
+Rows, margin     Die height   2.16 um steps  Slice die area   Outcome
+===============  ===========  =============  ===============  =================================
+244, 0.54 um     66.96 um     31             13,667.9 um2     over the die area limit
+245, 0.54 um     67.23 um     31.125         13,723.0 um2     over the limit, off the grid
+246, 0.27 um     66.96 um     31             13,631.7 um2     55.81% at the start
+247, 0.27 um     67.23 um     31.125         13,686.7 um2     over the limit, off the grid
+===============  ===========  =============  ===============  =================================
+
+Only 246 rows with a margin of one row meet the grid and the die area limit.
+Off the grid, the north slices would stand at 69.12 um and the top's die
+would be 136.35 um tall. Even with the first build's narrower core
+(201.636 um), 245 rows and the base's margin would have made the top
+62,555 um2, over its limit.
+
+The first build of the derivative had the base's east strip. Its cells took
+3551.4 um2, the scan flops added 386.0 um2 and the taps 61.9 um2, which
+started placement at 56.55% of 201.636 x 66.420 - 6320.2 = 7072.5 um2, but
+with the spare cells and the lock-up latches the floorplan check read 57.25%
+on the stitched design, over its bound of 57%. With 26 more sites the free
+area is 203.040 x 66.420 - 6320.2 = 7165.7 um2, and the second build started
+at 55.81% and stood at 56.50% (4048.7 um2) after stitching. The bound leaves
+35.8 um2 above that, 0.9% of the cell area, and the die area limit leaves
+room for no more than two further sites across.
+
+The top stacks two slices of 66.96 um, so its die is 133.92 um tall. The
+derivative keeps no frozen spine. The top's floorplan takes the width that
+the cells need at 56%, (cells + scan flops) / 0.56 / die height, or the width
+that the 471 south pins need at every second track of M5 and M7,
+471 / (1 / 0.096 + 1 / 0.128) = 25.8 um, whichever is more. It adds two halos
+of 0.864 um and snaps the sum up to the site grid. The top's netlist is the
+base's (3452.2 um2 at synthesis, and 487.5 um2 more with scan flops), so the
+cells need (3452.2 + 487.5) / 0.56 / 133.92 = 52.53 um, and the spine is
+54.270 um wide at 55.99% of its rows, as the first floorplan of the
+derivative's top measured. The die is 2 x 203.580 + 54.270 = 461.430 um
+wide, 61,794.7 um2, 349 um2 under the limit.
+
+Because the spine is not frozen, a larger netlist widens it rather than
+filling it past 57%, and the die area limit binds first. The widest spine
+under 62,144 um2 is 56.862 um, which holds 4,135 um2 of cells at 56%, about
+195 um2 (5%) more than now.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice has the base's 298 signal pins on M4 along its east edge, which is
+66.96 um long instead of 118.26 um. At the kit's M4 pitch of 0.048 um the
+edge has 1,395 tracks against 2,464, so the pins take one track in 4.7
+instead of one in 8.3 and leave 1,097 tracks (79%) free. Behind the pins every
+port's wire runs west on M4 or M6, the only horizontal layers over the macro
+row. The first global route of the derivative used 47 to 54% of the
+horizontal layers' tracks and 21 to 42% of the vertical ones, so the slice
+keeps only 5% of M4 and M6 back for the router's detours.
+
+The top's pins stand at the two ends of the spine on M5 and M7, at every
+second track, inside the halos and 0.2 um clear of the M5 and M7 supply
+straps. The 52.542 um between the halos then give about 313 positions on M5
+and 234 on M7 at each end. The south end takes 471 of them and the north end
+173, the ports of the base (section Pins).
+
+The derivative has its own pin tables, ``flow/pins/hiz_slice_wide.pins`` and
+``flow/pins/hiz_wide.pins``, which ``scripts/pin_table.py`` writes once from
+the first abstract of each level at this outline. Until then the floorplan
+places the pins by rule: the slice's ``clk`` at the middle of its east edge
+and the other ports along that edge, the top's ``clk`` at the middle of the
+spine's south end and the other ports at the spine's two ends. Once a table
+exists, ``make check-pins`` holds the level to it as in the base.
+
+Wires to the far pair
+~~~~~~~~~~~~~~~~~~~~~
+
+The ports and the clock pin stand on the east edge, so the long wires run east
+and west. The farthest pair (bank 0, x 0.27 to 43.88 um, channel at 17.0 to
+27.2 um) is about 180 um from the spine edge, against about 100 um in the
+base. The delays below are a static timing estimate at SS of a chain of SLVT
+buffers on a wire with the platform's mean M4 and M5 values (19.8 ohm/um,
+0.181 fF/um, distributed), from the first buffer's input with a 30 ps slew
+to the far pin.
+
+=============  ==========================  ===============  ==============
+Wire           Repeaters                   Delay            Slew at the
+                                                            far pin
+=============  ==========================  ===============  ==============
+100 um, base   ``BUFx6f``, 2 of 50 um      57.9 ps          28.7 ps
+180 um         ``BUFx6f``, 1 of 180 um     76.9 ps          167.7 ps
+180 um         ``BUFx6f``, 2 of 90 um      83.2 ps          57.6 ps
+180 um         ``BUFx6f``, 3 of 60 um      95.4 ps          34.6 ps
+180 um         ``BUFx4f``, 4 of 45 um      124.2 ps         32.2 ps
+=============  ==========================  ===============  ==============
+
+A crossing of the slice with clean slews costs about 95 ps, 40 ps more than
+in the base and a tenth of the cycle, and every crossing starts and ends at a
+register. Each bank has its own enable, write, address and write-data
+registers (``u_bank.g_bank[n]``), which drive only its two macros. The read
+data of every bank meets in one read register (``read_data``), and the return
+register (``ret_data_q``) takes it for the port. Each pair's address, write
+data and read data thus cross the slice once, and no port's budget reaches
+the far pair.
+
+In the first placement of the derivative each bank's ``bank_wdata`` stood in
+its pair's channel (medians at x 24.4, 65.5, 109.1 and 149.0 um). The placer
+put the nine control registers of banks 0 to 2 together by bank 2's channel
+(x 107.9 to 112.1 um), beside the row logic that loads them, so their wires to
+the far pair are about 90 um long. ``read_data`` spread over x 18.6 to
+130.9 um and ``ret_data_q`` over 144.1 to 162.6 um. At SS with ideal clocks
+and placement parasitics, that placement read +455.5 ps on the far pair's
+read paths (bank 0's ``u_macro_high/rd_out[42]`` to ``read_data[106]``) and
++645.5 ps on its write paths (bank 0's ``bank_ce`` to ``u_macro_low/ce_in``).
+It found no path from an input to the far pair or from the far pair to an
+output.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grids are the base's (section Power grid and IR drop), drawn over the new
+outlines. The slice's counts come from the power grid of the derivative's
+second build, and the top's are derived for a die of 461.430 x 133.920 um.
+
+=====================  ===============  ================  ==================  ==================
+Straps                 Pitch, offset    Direction         Derivative, each    Base, each net
+                                                          net
+=====================  ===============  ================  ==================  ==================
+Slice M5               5.4, 3.18 um     vertical          37 VDD, 38 VSS      21
+Slice M6, the pins     5.4, 0.513 um    horizontal        13, 203.040 um      22, 114.264 um
+                                                          long                long
+Top M7                 5.4, 1.0 um      vertical          86, of which 38     49, of which 21
+                                                          over each slice     or 22 per slice
+Top M8                 20, 4.0 um       horizontal        7                   12
+Top M9, the pins       20, 4.0 um       vertical          23                  13
+=====================  ===============  ================  ==================  ==================
+
+The top's M7 straps run over the whole die. Over each slice instance the top's
+grid puts a row of M6 to M7 vias (0.078 um cut pitch) wherever an M7 strap
+crosses a slice's M6 pin of the same net. Each of the 13 pins of a net is
+crossed by 38 straps, which makes 494 via rows a net for each slice, against
+about 470 in the base.
+
+The limit of 3% a rail is split 1.0% in the slice and 2.0% at the top, as in
+the 1.2 GHz grade, because nine 256x64 macros count 18 mW a slice against
+14 mW and the top's grid carries all four slices' current. Scaled from the
+base's release 1.2 readings by power alone, the slice would read about
+0.42 x 36.1 / 32.1 = 0.47% and the top about 1.35 x 150.8 / 134.8 = 1.51%,
+over the base's 1.5% share. These are estimates, since the grids' shapes
+differ from the base's.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters, their cells and their rules are the base's (section Spare
+cells). Only the sites change, and each cluster is centred on the middle of
+its region and takes the registers of every module of its level.
+
+In the slice six clusters stand along the band under the macro row, on
+regions 33.93 um wide and 24 um tall, and a seventh in the east strip beside
+the state macro, on a region 11.88 x 43 um. A register in a corner is
+(16.97^2 + 12^2)^0.5 = 20.8 um from a band cluster's centre and
+(5.94^2 + 21.5^2)^0.5 = 22.3 um from the strip's. The registers in the pin
+channels remain the exception, served from the band below each mouth.
+
+At the top a row of the spine ends 54.270 / 2 - 0.864 = 26.3 um from the
+centre line, so the base's single column of clusters down the middle would
+leave a ``desc_*`` register at a row's end past the 25 um reach. The spine
+therefore takes two columns of four clusters, on regions 27.135 um wide and
+33.48 um tall, which bring every register within
+(13.57^2 + 16.74^2)^0.5 = 21.5 um of a centre. The eight clusters take about
+50 um2, about 1.1% of the top's cell area (an estimate).
+
+Clock trees of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees and the SRAM branch are the base's (section Clock trees). The
+slice's clock pin still stands at the middle of its spine edge, but its
+farthest sink is now about 204 + 33 = 237 um of wire away, against about
+174 um in the base. The first clock tree of the derivative's slice, in its own
+run with the constraints' driving cell at the port, read as follows at the
+hold stage.
+
+==================================  ==============================  ==============================
+Figure                              Base, release 1.2 slice flow    Derivative, first build
+==================================  ==============================  ==============================
+Registers at SS                     203.6 to 228.2 ps, mean 219.4   211.1 to 245.6 ps, mean 234.1
+SRAM clock pins at SS               204.8 to 208.6 ps, 12.8 ps      214.4 to 220.1 ps, 17.1 ps
+                                    ahead of the mean               ahead of the mean
+Skew inside the slice, SS and FF    24.6 ps, 23.8 ps                34.5 ps, 26.6 ps
+Register mean and SRAM lead at FF   132.5 ps, 7.4 ps                149.3 ps, 13.6 ps
+Register mean at SS, final          207.9 ps                        226.7 ps
+SRAM channels                       three                           five, 14.9 to 19.5 ps ahead
+                                                                    when the tree was built
+==================================  ==============================  ==============================
+
+* The base slice's latency in the top lies 29.9 ps under its own run's final
+  mean (178.0 against 207.9 ps). The derivative's tree is 18.8 ps later, so
+  its latency in the top is expected near 226.7 - 29.9 = 197 ps, which the
+  top's spine leaves aim at. A budget of 200 ps would leave 3 ps for the
+  spread between placements and the top's extraction, so the derivative's
+  slice latency budget is 210 ps.
+* The latest slice sink then arrives at 230 + 210 + 40 = 480 ps at most,
+  which leaves 120 ps under the 600 ps limit. The flat skew does not depend
+  on the latency and stays 40 + 10 + 10 + 20 = 80 ps at the planned spreads.
+* The skew inside the slice, 34.5 ps at SS, is within its 40 ps.
+* The top's trunk from ``clk`` to the die's centre is 67 um instead of
+  118.5 um, and each branch runs about 27 um across and 33.5 um up or down to
+  its slice pin, against about 75 um in the base.
+
+=========================================  ===========================  ==================================
+Figure                                     Budget                       Derivative
+=========================================  ===========================  ==================================
+Top ``clk`` port to each slice clock pin   220 ps, the four within      figure from the first clock tree
+                                           10 ps
+Slice latency in the four placements       210 ps, spread under 25 ps   figure from the first clock tree
+Flat skew at SS and FF                     within 100 ps, 90 ps         figure from the first clock tree
+                                           planned
+Insertion at SS                            at most 600 ps               figure from the first clock tree
+=========================================  ===========================  ==================================
+
+The SRAM branch keeps its band of 10 to 20 ps ahead of the register mean at
+SS, aimed at 15 ps.
+
+* The upper bound is still half of the slice's 40 ps. In the first tree the
+  registers spread 23.0 ps ahead of their mean, and the earliest SRAM pin
+  (214.4 ps) stood 3.3 ps after the earliest register.
+* FF kept 13.6 ps of the 17.1 ps lead. The lead costs setup only into the
+  SRAMs, whose paths kept +419.9 ps or more in the first placement.
+* Hold at the SRAM inputs is met by delay cells as before. The enable, write
+  and address of a bank now reach two macros of 74 inputs each, so a slice
+  has 9 x 74 = 666 SRAM inputs against 626, and the budget at two cells an
+  input is 1,332 delay cells (an estimate).
+* The nine macros form five channels (the four pairs and the state macro)
+  along about 170 um of the branch's trunk. Before their leaves were sized
+  they arrived 22 ps apart, and a leaf's size moves a channel in steps of
+  several ps. The derivative's leaves may therefore also take the LVT twins
+  of the leaf sizes (``BUFx4f``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``).
