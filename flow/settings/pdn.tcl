@@ -34,6 +34,16 @@ switch $level {
     set m9_pitch 20.0
     set m9_offset 4.0
 
+    # The wide derivative's slices draw 47.7 mW each, with nine SRAMs of which
+    # the two halves of a bank are both read on every access, and the first
+    # sign-off of its top read a static drop of 3.22% against its 2.0% share,
+    # worst at the slices' middles. At half the pitch it read 2.06%, and its
+    # M8 and M9 straps, which carry no signal, now repeat every 6 um.
+    if {$variant eq "wide"} {
+      set m8_pitch 6.0
+      set m9_pitch 6.0
+    }
+
     # Via rows on these pairs keep the cut spacing of the rules
     set m6_m7_cut_pitch 0.078
     set m8_m9_cut_pitch 0.114
