@@ -35,7 +35,7 @@ set check_limits {
   }
   1200 {}
   wide {
-    slice_latency_ps 210.0
+    slice_latency_ps 230.0
   }
 }
 

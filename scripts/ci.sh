@@ -64,6 +64,7 @@ step "early hiz_1200" signoff_step build/ci/hiz_1200.early signoff/hiz_1200.toml
 step "lock hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.lock signoff/hiz_slice_wide.toml --only lock,design
 step "lock hiz_wide" signoff_step build/ci/hiz_wide.lock signoff/hiz_wide.toml --only lock,design
 step "wide slice through global placement" make VARIANT=wide ci-place
+step "floorplan and scan targets of the wide slice" make VARIANT=wide check-floorplan
 step "early hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.early signoff/hiz_slice_wide.toml \
   --early build/hiz_slice_wide/3_global_place.def
 step "synthesis of the wide top" make VARIANT=wide synth-hiz_wide

@@ -12,7 +12,8 @@ grade_checks="check-reset-unknowns check-write-back check-scan-hiz_slice check-s
   check-hold-area-hiz_slice check-hold-area-hiz check-pins-hiz_slice check-pins-hiz check-spares-hiz_slice check-spares-hiz
   check-flat-timing-func-SS check-flat-timing-func-FF
   check-flat-timing-shift-SS check-flat-timing-shift-FF check-clock-skew-SS check-clock-skew-FF
-  check-clock-insertion-SS check-clock-insertion-FF check-slice-latency check-sram-lead boundary-timing"
+  check-clock-insertion-SS check-clock-insertion-FF check-slice-latency check-sram-lead boundary-timing
+  check-floorplan"
 eco_checks="check-eco-flat-timing-func-SS check-eco-flat-timing-func-FF check-eco-flat-timing-shift-SS
   check-eco-flat-timing-shift-FF check-eco-scan check-eco-reset-unknowns"
 

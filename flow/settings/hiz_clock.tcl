@@ -24,10 +24,11 @@ set trunk_rule trunk_2s
 # readout port's input paths lost at 833 ps.
 set slice_latency [expr {$grade == 1200 ? 182.0 : 178.0}]
 
-# The wide derivative's slice reads 226.7 ps in its own run, against 207.9 ps
-# for the base, whose flat figure is 29.9 ps lower
+# The flat clock analysis of the wide derivative's routed slice behind the
+# trunk gives 219.9 ps. Its own run reads 236.9 ps, so the base's difference
+# of 29.9 ps between the two does not carry over.
 if {$variant eq "wide"} {
-  set slice_latency 197.0
+  set slice_latency 220.0
 }
 
 # Leaf trees of the spine and of apb_clk
