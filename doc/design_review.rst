@@ -19,7 +19,10 @@ reviewed before the work, and the five cases that the plan already answered
 are R1.2-1 to R1.2-5. The specification's sections on revision cells, pins
 and spare cells, the interface of revision 0x02 and the revision's RTL patch
 were then reviewed by a pass that had only the requirements and those texts.
-Its findings are R1.2-6 to R1.2-10.
+Its findings are R1.2-6 to R1.2-10. The plan of the wide derivative for a
+140 um slot had one pass beside its first layout builds, whose answered
+cases are W1 to W4 and whose own findings are W5 to W13 (section Wide
+derivative plan: the 140 um slot).
 
 The last column names the test or run that checks each fix. Its outcome is
 recorded with the runs, not here.
@@ -599,3 +602,234 @@ with the numbers that show it.
      - The grade's top sign-off ``crossings`` and slack in shift, ``make
        GRADE=1200 check-scan-hiz``, and the bench runs ``commands`` and
        ``apb_reset`` in the grade's sign-off.
+
+Wide derivative plan: the 140 um slot
+-------------------------------------
+
+The wide derivative is the same block for a slot at most 140 um tall, with
+each depth bank built from two 256x64 macros (*Seiad-HIZ specification*,
+section The wide derivative). Its plan had one review pass over the
+requirements and that section. The pass was held beside the derivative's
+first layout builds, not before them. It read the floorplan, spare and clock
+settings, the limits of the project's checks, the layout and check logs of
+the derivative's builds and the sign-off runs of both its levels on the
+second build only to pin down a figure. The second build is that of commit
+4809886, with the wider east strip. W1 to W4 are cases that the plan already answered. W5 to W13 are the
+pass's own findings. W10 changed the specification's section on the
+derivative's pins. W5 to W9 were open when the pass ended and are now
+closed as their rows say. Each topic
+that holds has one row with the numbers that show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - With the base's margin of two rows, a slice of 245 rows is 67.23 um
+       tall. The top stands its north slices on the 2.16 um grid of rows and
+       M4 tracks, so they step up to 69.12 um and the top is 136.35 um tall.
+       Within 62,144 um2 the spine may then be at most 50.3 um wide, and the
+       top's 3,937 um2 of cells start at 59.4% in it, so the floorplan
+       stops. A spine that holds them at 57% makes the die about
+       62,400 um2.
+     - high
+     - The slice's height lands on the top's slice grid: 246 rows with a
+       margin of one row, 66.96 um. The specification derives both outlines
+       from the floorplan scripts' rules before placement.
+     - ``make VARIANT=wide check-floorplan`` (see W7), and the die area and
+       die height goals of both levels' sign-off.
+   * - W2
+     - At 245 rows the slice's free area is 7,018 um2, and the base's
+       3,998 um2 at the start read 56.96% in it. One more spare cluster
+       (about 6 um2) or any added register stops the floorplan.
+     - medium
+     - The outline of W1 leaves headroom below 57%, and the specification
+       states each level's headroom. The derivative's synthesized cells came
+       out 60.6 um2 above the base's, and at 246 rows the check read 57.25%
+       after global placement. The east strip took 26 more sites, which
+       brought the slice to 56.50%, 35.8 um2 under the bound.
+     - ``make VARIANT=wide check-floorplan`` on the slice's stitched
+       database (see W7).
+   * - W3
+     - The base puts each top spare cluster in the middle of a band across
+       the spine. In a spine of 54 um a ``desc_*`` register at a row's end
+       is about 26 um from the centre line, past the 25 um reach at any
+       band height, and narrow bands would need about 17 clusters, 2.4% of
+       the cell area.
+     - medium
+     - The cluster plan is derived for each level's shape. The spine takes
+       two columns of four clusters, each centred on a region 27.135 um wide
+       and 33.48 um tall (``flow/settings/spares.tcl``).
+     - ``make VARIANT=wide check-spares-hiz``. Its bad case, ``make
+       check-spares-bad``, exists for the base alone: it removes the base
+       slice's ``plane`` cluster, which the derivative's slice does not
+       have. No bad case of the derivative's plan exists.
+   * - W4
+     - A register stage on the farthest pair's read data in the shared bank
+       controller adds about 47 um2. It takes the base slice to 57.21% and
+       the 1.2 GHz slice to 57.39%, past the frozen outline's stop, and it
+       changes the layers on which revision 0x02 was drawn.
+     - high
+     - Nothing that the derivative needs changes the base's netlists. A
+       derivative RTL change stands only where the derivative's design
+       descriptions read it, and ``make signoff`` shows the base's netlists
+       and layouts byte for byte as release 1.3's.
+     - ``make check-released``, which ``make signoff`` runs after the build,
+       against the 36 digests of release 1.3.
+   * - W5
+     - The plan puts the base slice's latency in the top 29.9 ps under its
+       own run's final mean (178.0 against 207.9 ps). But 178.0 ps is the
+       spine leaves' aim, set from release 1.1's flat figure. The slice whose
+       own run reads 207.9 ps (release 1.2, whose layouts release 1.3 keeps)
+       measured 182.6 ps in every placement, 25.3 ps under, and release 1.1
+       read 178.3 against 196.9 ps, 18.6 ps under. The derivative's first
+       build read 226.7 ps and its second build 236.9 ps at the final stage,
+       so the latency in the top is expected at 211.6 to 218.3 ps, over the
+       210 ps budget. The top's leaves aim at 197 ps, and its final stage
+       puts the top registers' mean at 414.2 ps against an assumed slices'
+       mean of 417.0 ps. Against the expected mean (431.6 to 438.3 ps) the
+       top registers would stand 17 to 24 ps ahead, where the flat skew and
+       hold at the slice inputs count on 20 ps.
+     - high
+     - Fixed in the specification's section Clock trees of the derivative.
+       The flat analysis of the first routed top read 219.9 ps in all four
+       placements and failed the 210 ps budget. The spine leaves now aim at
+       220 ps, and the budget is derived again from the longer tree as
+       230 ps. Insertion does not bind: the top's latest sink, 474.8 ps at 197 ps,
+       moves to about 489 to 496 ps, and a budget of 220 ps would give
+       230 + 220 + 40 = 490 ps, 110 ps under the 600 ps limit.
+     - ``make VARIANT=wide check-slice-latency``, ``check-clock-skew-SS`` and
+       ``check-clock-insertion-SS``. Not run by this pass: the top's sign-off
+       run had written no parasitics when it was read.
+   * - W6
+     - The plan scales the base top's drop of 1.35% by power to 1.51%,
+       counting each slice at 32.1 + 4 = 36.1 mW from the SRAM power that
+       is assumed for IR drop. The top counts each slice with the power of
+       the slice's own sign-off run, and the derivative slice's run reads
+       47.69 mW. The kit's views charge every clock edge of a 256x64 macro
+       the same energy as one of a 256x128 macro, and the slice has nine
+       macros against five. The block then draws 197 mW, and the top's
+       sign-off ``ir`` failed with 3.22% on VDD and 3.08% on VSS (22.5 mV at
+       ``u_slice3``), against its share of 2.0% and over the whole 3%. By
+       power alone it would read about 1.35 x 197.2 / 134.8 = 1.97%. The
+       slice's own drop read 0.39%, within its 1.0%.
+     - high
+     - Fixed in the flow and in the specification's section Power grid of
+       the derivative. The derivative's top repeats its M8 and M9 straps
+       every 6 um instead of 20 um (22 M8 straps a net, 76 and 77 M9 pins).
+       Its recorded sign-off run read 1.72% on VDD and 1.65% on VSS. The
+       split of 1.0% and 2.0% is the locked limit and stays.
+     - The derivative top's sign-off ``ir``, and ``power`` in the slice's
+       sign-off.
+   * - W7
+     - W1 and W2 rest on the floorplan check, but the landing checks run
+       ``make check-floorplan`` and ``check-floorplan-fails`` for the base
+       alone, and ``make signoff`` runs no floorplan check in any build. The
+       floorplan stage's own stop counts cells, scan flops and taps, not the
+       spares and lock-up latches. The derivative's first build passed it at
+       56.55% while the check read 57.25% on the stitched design, so a
+       netlist between the two would land, and ``make signoff`` would not
+       see it.
+     - medium
+     - Fixed. The landing checks run ``make VARIANT=wide check-floorplan``
+       after the derivative's slice is placed, and ``make signoff`` runs
+       ``check-floorplan`` in every build. The bad case
+       (``check-floorplan-fails``) still runs on the base alone.
+     - ``make VARIANT=wide check-floorplan``, which exists and read 56.50%
+       with every item passed on the second build, and ``make VARIANT=wide
+       check-floorplan-fails`` (base only).
+   * - W8
+     - The plan budgets two delay cells at each of the 666 SRAM inputs,
+       1,332 cells, but the 1.0 GHz targets cap the slice at 1,000 hold
+       cells (R1.2-4), so the plan's own budget breaks the cap. The second
+       build holds 932 in the slice (658 at the SRAM inputs), 68 under the
+       cap, where R1.2-4 found about 100 cells of spread between runs. The
+       top holds 876, 24 under its cap of 900. The slice's hold cells take
+       about 76 um2, 1.7% of its cell area, so the 10% bound is not at
+       risk.
+     - medium
+     - Fixed in the specification's section Clock trees of the derivative,
+       which holds the derivative to the same caps and to about one cell an
+       SRAM input. The slice stays 68 under its cap. The top, with its
+       spine leaves aimed at the measured 220 ps (W5), holds 1,011, over its
+       cap of 900, which stays open.
+     - ``make VARIANT=wide hiz_slice-hold-causes`` and ``hiz-hold-causes``
+       give the counts. No check judges a cap, as in the base.
+       ``check-hold-area-hiz_slice`` judges the share.
+   * - W9
+     - The plan quotes the first build's SRAM lead at FF, 13.6 ps of
+       17.1 ps. The second build kept 4.3 ps at FF of 15.0 ps at the hold
+       stage and 5.8 ps of 14.4 ps at the final stage, against the base's
+       7.4 of 12.8 ps and 11.3 of 17.2 ps. The LVT leaves, on two of the
+       five channels, are not the cause: in the kit's views an LVT leaf
+       takes 0.58 to 0.59 of its SS delay at FF and its SLVT twin 0.61 to
+       0.62, so the LVT leaf moves its channel a little earlier at FF. The
+       branch kept about 63% of its delay at FF and the registers 61%. A
+       balanced SRAM input then needs about 55 + 10 - 37 - 4.3 = 24 ps at
+       FF, within the two cells' 28 ps, and hold is met (+3.8 ps at FF in
+       the flow).
+     - low
+     - Fixed in the specification's text, which quotes the final stage's
+       lead at FF and says that no check holds it. The band at SS held in every channel
+       (10.7 to 18.3 ps at the final stage).
+     - The slice flow's final stage, which prints the lead at SS and FF,
+       ``make VARIANT=wide check-sram-lead`` (SS only), and hold at FF in
+       the slice's sign-off (+5.0 ps in its run on the second build).
+   * - W10
+     - The spine's rule takes 471 / (1 / 0.096 + 1 / 0.128) = 25.8 um for
+       the south pins, but the 0.2 um clearance around each M5 and M7 strap
+       pair leaves about 313 of 547 positions on M5 and 234 of 410 on M7 in
+       the 52.542 um between the halos. The pins alone need about 45 um. The
+       cells' 52.53 um sets the spine, so the shortfall shows only if the
+       cells shrink by 14%, and the rule's own check would not see it.
+     - low
+     - The specification's section on the derivative's pins states the
+       clearance's share and the width that the pins need. A pin table
+       exists for the outline, so the floorplan stops on any change of the
+       die in any case.
+     - ``make VARIANT=wide check-pins``: 300 of 300 and 646 of 646 pins on
+       the second build. No check compares the rule with the clearance.
+   * - W11
+     - Outline, grid and die areas. The row is 9 x 16.72 + 4 x 10.172 +
+       4 x 0.074 = 191.464 um, the core 191.464 + 11.556 snapped to
+       203.040 um, and the die 203.580 x 66.960 um, 13,631.7 um2, 9.3 um2
+       under the limit, room for two more sites of 3.6 um2. 66.96 um is 31
+       steps of 2.16 um, the least common multiple of the 0.27 um rows and
+       the 0.048 um M4 pitch, so the north slices' rows and M4 pins meet the
+       top's rows and tracks. The top is 461.430 x 133.920 um, 61,794.7 um2,
+       349 um2 under its limit and 6.08 um under the slot. The straps follow
+       the outlines: 13 slice M6 pins a net, 38 M7 straps over each slice,
+       494 via rows a net.
+     - none
+     - No fault found.
+     - Sign-off goals of die area and height of both levels, ``make
+       VARIANT=wide check-pins`` and ``check-floorplan``.
+   * - W12
+     - Wires to the far pair. Its channel (x 17.0 to 27.2 um) is about
+       180 um from the spine edge at 203.58 um, and a crossing with clean
+       slews costs about 95 ps. Every crossing starts and ends at a
+       register, and no port's budget reaches the pair. The second build's
+       placement read +483.2 ps on the far pair's read paths and +648.9 ps
+       on its write paths, with ideal clocks.
+     - none
+     - No fault found.
+     - ``make VARIANT=wide hiz_slice-path-classes`` (classes
+       ``far_pair_read`` and ``far_pair_write``), and setup at SS in the
+       slice's sign-off.
+   * - W13
+     - Spare reach. A register in the corner of a band region (33.93 x
+       24 um) is (16.97^2 + 12^2)^0.5 = 20.8 um from its centre, one in the
+       strip region (11.88 x 43 um) 22.3 um, and one in a spine region
+       (27.135 x 33.48 um) 21.5 um. The spares take 42.3 um2 in the slice
+       and 50.3 um2 at the top, within 0.8 to 1.5% of the cell area at both
+       levels. The spare check, on the builds before the second one, read
+       21.4 um in the slice and 21.2 um at the top.
+     - none
+     - No fault found.
+     - ``make VARIANT=wide check-spares-hiz_slice`` and
+       ``check-spares-hiz``.

@@ -441,6 +441,104 @@ slice sign-off run on the sustained workload. Power is reported at 1.2 GHz
 with the leakage of the SLVT cells that the layout keeps, and like every power
 figure on this page it is an estimate.
 
+The wide derivative
+-------------------
+
+The wide derivative is the block for a slot at most 140 um tall. Each
+256x128 depth bank is built from two ``fakeram_256x64`` macros that share the
+address and enables, one holding bits 63 to 0 of the word and the other bits
+127 to 64, so a slice holds nine macros and the block 36. The ports, function,
+registers, clocks, modes, reset and software sequences and the timing budgets
+at the ports are the base's, as described above. The derivative reads the
+base's ``ID`` (0x48495A01), so no register tells the two apart. It exists at
+1.0 GHz alone, and revision 0x02 is not made for it. Its floorplan and budgets
+are derived in *Seiad-HIZ specification*, section The wide derivative.
+
+You choose the derivative with ``make VARIANT=wide`` (the default is
+``base``). Make refuses it together with ``GRADE=1200``. It builds into
+``build/hiz_slice_wide/`` and ``build/hiz_wide/``, and
+``make VARIANT=wide handoff`` writes its views there with the base's file
+names.
+
+The slice is 203.580 x 66.960 um and the block 461.430 x 133.920 um. Two
+slices stand on each side of a spine 54.270 um wide, the west ones R0 and the
+east ones mirrored (MY). The port groups keep their ends of the spine, with
+``clk``, ``apb_clk``, the resets, ``prim_*`` and ``apb_p*`` at the south end
+and ``rdo_*`` and ``scan_*`` at the north end. ``clk`` stands at the middle
+of the south edge (x = 230.700 um), and every signal pin lies within
+x = 204.4 to 256.8 um. The positions differ from the base's, so take them
+from the derivative's LEF. Its pin tables are ``flow/pins/hiz_slice_wide.pins``
+and ``flow/pins/hiz_wide.pins``, and ``make VARIANT=wide check-pins`` holds
+each level's LEF to its table.
+
+=============================  ==========================  ============================
+Pins                           Layer and place             Count
+=============================  ==========================  ============================
+slice signals                  M4, east edge               298
+slice ``VDD``, ``VSS``         M6 straps                   13, 13
+block signals, south           M5 and M7, spine's end      471 (269 on M5, 202 on M7)
+block signals, north           M5 and M7, spine's end      173 (103 on M5, 70 on M7)
+block ``VDD``, ``VSS``         M9 straps over the die      76, 77
+=============================  ==========================  ============================
+
+The block's supply pins are M9 straps, 1.6 um wide, which repeat every 6 um
+for each net over the full height of the die, against 20 um in the base, and
+an M8 mesh of the same width and pitch lies under them. Connect every M9 pin
+to your grid. M7 straps, 0.544 um wide at a 5.4 um pitch, reach down to the
+slices' supply pins, which are 13 M6 straps of each net, 0.288 um wide at a
+5.4 um pitch across the slice. The static IR drop limit is still 3% per rail
+from the M9 pins, split 1.0% inside each slice and 2.0% for the top, and the
+slice's drop analysis counts each ``fakeram_256x64`` at 2 mW.
+
+======================  ==========================================  ==========================================
+View                    Path                                        Made from
+======================  ==========================================  ==========================================
+GDS                     ``build/hiz_wide/6_final.gds``              the derivative's own netlist and layout,
+                                                                    with the slices' GDS merged in
+LEF                     ``build/hiz_wide/views/hiz.lef``            the outline and pins above
+Liberty                 ``build/hiz_wide/views/hiz.SS.lib``,        one timing model per corner, in func
+                        ``hiz.TT.lib``, ``hiz.FF.lib``
+netlist                 ``build/hiz_wide/views/hiz.v``              the final database
+SPEF                    ``build/hiz_wide/views/hiz.SS.spef``,       one extraction, as in the base
+                        ``hiz.TT.spef``, ``hiz.FF.spef``
+SDC                     ``build/hiz_wide/views/hiz.func.sdc``,      the base's constraints, read on the
+                        ``hiz.shift.sdc``                           derivative's design
+scan chains             ``build/hiz_wide/scan_chains.txt``,         the derivative's placement
+                        ``build/hiz_slice_wide/scan_chains.txt``
+slice views             ``build/hiz_slice_wide/views``,             the same kinds, named ``hiz_slice``
+                        ``build/hiz_slice_wide/6_final.gds``
+======================  ==========================================  ==========================================
+
+Time the derivative with its own Liberty views, and let your pattern tool
+read its own chain files. The slice's views serve the assembly of the
+derivative's top, and you do not need them.
+
+=============================  ================================  ======================================
+Item                           Base                              Wide derivative
+=============================  ================================  ======================================
+Depth bank memories            one ``fakeram_256x128``           two ``fakeram_256x64``
+Macros in a slice, the block   5, 20                             9, 36
+Slice outline                  115.344 x 118.260 um              203.580 x 66.960 um
+Block outline                  262.116 x 237.060 um              461.430 x 133.920 um
+Die height goal                none                              70 um slice, 140 um block
+IR drop share                  1.5% slice, 1.5% top              1.0% slice, 2.0% top
+SRAM power for IR drop         3 mW per 256x128,                 2 mW per 256x64
+                               2 mW per 256x64
+Supply pins                    13 ``VDD``, 13 ``VSS`` on M9,     76 ``VDD``, 77 ``VSS`` on M9,
+                               22 of each on M6 in a slice       13 of each on M6 in a slice
+M8 and M9 pitch                20 um                             6 um
+Pin tables                     ``flow/pins/hiz_slice.pins``,     ``flow/pins/hiz_slice_wide.pins``,
+                               ``flow/pins/hiz.pins``            ``flow/pins/hiz_wide.pins``
+Spare clusters                 7 in the slice, 7 in one column   7 in the slice, 8 in two columns
+                               up the spine                      of four up the spine
+Slice latency budget           200 ps                            230 ps
+Depth bank wrapper             ``rtl/hiz_sram_256x128.sv``       ``rtl/wide/hiz_sram_256x128.sv``
+Design descriptions            ``designs/hiz_slice.json``,       ``designs/hiz_slice_wide.json``,
+                               ``design.json``                   ``designs/hiz_wide.json``
+Sign-off configurations        ``signoff/hiz_slice.toml``,       ``signoff/hiz_slice_wide.toml``,
+                               ``signoff/hiz.toml``              ``signoff/hiz_wide.toml``
+=============================  ================================  ======================================
+
 Known limits
 ------------
 

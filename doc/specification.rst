@@ -1626,7 +1626,7 @@ Die height             not limited                               70 um slice, 14
 Static IR drop share   1.5% slice, 1.5% top                      1.0% slice, 2.0% top
 SRAM power for IR      3 mW per 256x128, 2 mW per 256x64,        2 mW per 256x64, 18 mW a slice
 drop                   14 mW a slice
-Slice latency budget   200 ps                                    210 ps (section Clock trees of the
+Slice latency budget   200 ps                                    230 ps (section Clock trees of the
                                                                  derivative)
 =====================  ========================================  ========================================
 
@@ -1726,6 +1726,13 @@ straps. The 52.542 um between the halos then give about 313 positions on M5
 and 234 on M7 at each end. The south end takes 471 of them and the north end
 173, the ports of the base (section Pins).
 
+The clearance around the straps takes about 43% of the 547 positions on M5
+and 410 on M7 that the tracks alone would give, so the south end's pins need
+about 45 um between the halos. The floorplan's rule of 25.8 um counts no
+strap. The spine holds the pins only because its cells set its width, and a
+netlist about 14% smaller would leave them short of positions
+(*Seiad-HIZ design review*, W10).
+
 The derivative has its own pin tables, ``flow/pins/hiz_slice_wide.pins`` and
 ``flow/pins/hiz_wide.pins``, which ``scripts/pin_table.py`` writes once from
 the first abstract of each level at this outline. Until then the floorplan
@@ -1793,8 +1800,8 @@ Slice M6, the pins     5.4, 0.513 um    horizontal        13, 203.040 um      22
                                                           long                long
 Top M7                 5.4, 1.0 um      vertical          86, of which 38     49, of which 21
                                                           over each slice     or 22 per slice
-Top M8                 20, 4.0 um       horizontal        7                   12
-Top M9, the pins       20, 4.0 um       vertical          23                  13
+Top M8                 6, 4.0 um        horizontal        22                  12
+Top M9, the pins       6, 4.0 um        vertical          76 VDD, 77 VSS      13
 =====================  ===============  ================  ==================  ==================
 
 The top's M7 straps run over the whole die. Over each slice instance the top's
@@ -1810,6 +1817,14 @@ base's release 1.2 readings by power alone, the slice would read about
 0.42 x 36.1 / 32.1 = 0.47% and the top about 1.35 x 150.8 / 134.8 = 1.51%,
 over the base's 1.5% share. These are estimates, since the grids' shapes
 differ from the base's.
+
+The slice's own sign-off then read 47.69 mW, not 36.1 mW, because the
+macros' Liberty views charge a 256x64 macro the access power of a 256x128
+one and a depth access reads both halves of its bank. With the base's M8 and
+M9 pitch of 20 um the top read a static drop of 3.22%, worst at the slices'
+middles. The derivative's top therefore repeats its M8 and M9 straps every
+6 um. Those layers carry no signal. The sign-off figures of both levels are in
+the README.
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1856,14 +1871,19 @@ SRAM channels                       three                           five, 14.9 t
                                                                     when the tree was built
 ==================================  ==============================  ==============================
 
-* The base slice's latency in the top lies 29.9 ps under its own run's final
-  mean (178.0 against 207.9 ps). The derivative's tree is 18.8 ps later, so
-  its latency in the top is expected near 226.7 - 29.9 = 197 ps, which the
-  top's spine leaves aim at. A budget of 200 ps would leave 3 ps for the
-  spread between placements and the top's extraction, so the derivative's
-  slice latency budget is 210 ps.
-* The latest slice sink then arrives at 230 + 210 + 40 = 480 ps at most,
-  which leaves 120 ps under the 600 ps limit. The flat skew does not depend
+* The slice's latency in the top cannot be read off its own run. The base
+  slice's lies 29.9 ps under its own run's final mean (178.0 against
+  207.9 ps), but the derivative's lay 17.0 ps under it (219.9 against
+  236.9 ps) in the flat analysis of its first routed top, whose spine leaves
+  had aimed at 197 ps on the base's difference. The spine's leaves now aim at
+  220 ps.
+* The slice's tree reaches 63 um more wire than the base's and takes one more
+  buffer level, about 20 ps at SS, and the longer wire adds about 10 ps. The
+  derivative's slice latency budget is therefore the base's 200 ps plus
+  30 ps, 230 ps. The first budget of 210 ps rested on the base's difference
+  above and was missed by the first routed top (219.9 ps).
+* The latest slice sink then arrives at 230 + 230 + 40 = 500 ps at most,
+  which leaves 100 ps under the 600 ps limit. The flat skew does not depend
   on the latency and stays 40 + 10 + 10 + 20 = 80 ps at the planned spreads.
 * The skew inside the slice, 34.5 ps at SS, is within its 40 ps.
 * The top's trunk from ``clk`` to the die's centre is 67 um instead of
@@ -1875,7 +1895,7 @@ Figure                                     Budget                       Derivati
 =========================================  ===========================  ==================================
 Top ``clk`` port to each slice clock pin   220 ps, the four within      figure from the first clock tree
                                            10 ps
-Slice latency in the four placements       210 ps, spread under 25 ps   figure from the first clock tree
+Slice latency in the four placements       230 ps, spread under 25 ps   figure from the first clock tree
 Flat skew at SS and FF                     within 100 ps, 90 ps         figure from the first clock tree
                                            planned
 Insertion at SS                            at most 600 ps               figure from the first clock tree
@@ -1887,12 +1907,20 @@ SS, aimed at 15 ps.
 * The upper bound is still half of the slice's 40 ps. In the first tree the
   registers spread 23.0 ps ahead of their mean, and the earliest SRAM pin
   (214.4 ps) stood 3.3 ps after the earliest register.
-* FF kept 13.6 ps of the 17.1 ps lead. The lead costs setup only into the
+* FF kept 13.6 ps of the 17.1 ps lead in the first tree, but the final
+  stage of the slice flow on the final outline keeps only 5.8 ps of 14.4 ps
+  at FF (the base 11.3 of 17.2 ps). No check holds the lead at FF, and hold
+  at FF is met by the delay cells. The lead costs setup only into the
   SRAMs, whose paths kept +419.9 ps or more in the first placement.
 * Hold at the SRAM inputs is met by delay cells as before. The enable, write
   and address of a bank now reach two macros of 74 inputs each, so a slice
   has 9 x 74 = 666 SRAM inputs against 626, and the budget at two cells an
-  input is 1,332 delay cells (an estimate).
+  input is 1,332 delay cells (an estimate). The caps of the 1.0 GHz grade,
+  1,000 hold cells in the slice and 900 at the top, hold for the derivative
+  as well, so hold repair must keep about one cell an SRAM input. The final
+  stage of the slice flow holds 658 at the SRAM inputs and 932 in all. The
+  top holds 1,011 with its spine leaves aimed at 220 ps, over its cap, which
+  stays open (README, Open items).
 * The nine macros form five channels (the four pairs and the state macro)
   along about 170 um of the branch's trunk. Before their leaves were sized
   they arrived 22 ps apart, and a leaf's size moves a channel in steps of

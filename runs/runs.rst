@@ -94,6 +94,25 @@ hiz_slice   0d27d78,   release         +36.3 ps     0     +3.3 ps  none         
             1.2 GHz
 hiz         0d27d78,   release         +31.9 ps     0     +9.2 ps  none         0             4,551.5     ``signoff.rst``
             1.2 GHz
+hiz_slice   wide,      detailed place  +52.3 ps     0     n/a      n/a          n/a           4,237.2     ``wide_derivative.rst``
+            first
+            outline
+hiz_slice   wide       clock tree,     n/a          n/a   n/a      n/a          n/a           n/a         ``wide_derivative.rst``
+                       stopped
+hiz_slice   wide       global route,   n/a          n/a   n/a      17 edges     n/a           n/a         ``wide_derivative.rst``
+                       stopped
+hiz_slice   wide       sign-off,       +23.2 ps     0     +6.7 ps  none         0             4,342.8     ``wide_derivative.rst``
+                       sdc failed
+hiz         wide       detailed route  n/a          n/a   n/a      none         44            n/a         ``wide_derivative.rst``
+hiz_slice   wide,      detailed place  +44.9 ps     0     n/a      n/a          n/a           n/a         ``wide_derivative.rst``
+            final
+            outline
+hiz_slice   wide       sign-off        +38.7 ps     0     +5.0 ps  none         0             4,341.0     ``signoff.rst``
+hiz         wide       sign-off, ir    n/a          n/a   n/a      none         n/a           n/a         ``wide_derivative.rst``
+                       failed
+hiz         wide       flat checks     met          0     met      none         0             n/a         ``wide_derivative.rst``
+hiz         wide       sign-off        +47.4 ps     0     +11.4    none         0             4,349.1     ``signoff.rst``
+                                                          ps
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -134,6 +153,12 @@ run on commit ecd05a2, which added only the SRAM lead check. Its flat checks gav
 flat skew of 46.1 ps at SS and 43.2 ps at FF, an insertion of 453.9 ps at SS
 and 298.9 ps at FF, and a slice latency of 182.6 ps in all four placements,
 0.1 ps apart.
+
+The rows marked wide are runs of the wide derivative (``make VARIANT=wide``),
+in the order of its run record. Its first outline had the base's east strip;
+the final one is 26 sites wider. The flat checks row is the top whose slice
+latency read 219.9 ps against the first budget of 210 ps, with flat setup
+and hold met at SS and FF. Its sign-off rows are the recorded whole runs.
 
 The rows marked 1.2 GHz are runs of the 1.2 GHz grade (``make GRADE=1200``).
 Its first routed top met timing in the flow and in sign-off's timing group,

@@ -87,3 +87,38 @@ hiz_slice_1200,setup_slack_ns,0.036281
 hiz_slice_1200,synth_cells,23520
 hiz_slice_1200,timed_endpoints,22846
 hiz_slice_1200,wire_length_um,232842
+hiz_slice_wide,bench_cycles,5882
+hiz_slice_wide,bench_first_update_latency,10
+hiz_slice_wide,bench_hit_quads_per_cycle,1
+hiz_slice_wide,bench_workload_end_ns,5082
+hiz_slice_wide,bench_workload_start_ns,1082
+hiz_slice_wide,cell_area_um2,4341.02
+hiz_slice_wide,core_area_um2,13485.9
+hiz_slice_wide,die_area_um2,13631.7
+hiz_slice_wide,excepted_endpoints,0
+hiz_slice_wide,exceptions,2
+hiz_slice_wide,hold_slack_ns,0.005031
+hiz_slice_wide,period_ns,1
+hiz_slice_wide,power_mw,47.6915
+hiz_slice_wide,setup_slack_ns,0.038715
+hiz_slice_wide,synth_cells,24690
+hiz_slice_wide,timed_endpoints,22926
+hiz_slice_wide,wire_length_um,259465
+hiz_wide,bench_cycles,5882
+hiz_wide,bench_first_update_latency,10
+hiz_wide,bench_hit_quads_per_cycle,1
+hiz_wide,bench_workload_end_ns,5082
+hiz_wide,bench_workload_start_ns,1082
+hiz_wide,cell_area_um2,4349.13
+hiz_wide,core_area_um2,7036.42
+hiz_wide,die_area_um2,61794.7
+hiz_wide,excepted_endpoints,952
+hiz_wide,exceptions,16
+hiz_wide,hold_slack_ns,0.011439
+hiz_wide,max_delays_ns,1
+hiz_wide,period_ns,1
+hiz_wide,power_mw,197.077
+hiz_wide,setup_slack_ns,0.04735
+hiz_wide,synth_cells,21248
+hiz_wide,timed_endpoints,28441
+hiz_wide,wire_length_um,182632

@@ -424,3 +424,27 @@ recorded runs. The project's row ``eco-shift-setup`` stays in
 ``make check-cases`` refused all 17 bad cases and passed the good flat case,
 and the landing checks passed from a clean clone with no ``HOME`` set
 (18 passed, 14.0 minutes). This is release 1.3.
+
+Recorded whole runs of the wide derivative, 22 December
+-------------------------------------------------------
+
+``signoff run --record`` on each level of the wide derivative, with the
+slice's run first, since the top takes each slice's power from it. The rows
+are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS hiz_slice_wide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hiz_wide: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice read setup +38.7 ps at SS and hold +5.0 ps at FF, a static drop of
+0.39% and 47.69 mW; the top +47.4 ps and +11.4 ps, 1.72% and 197.1 mW for the
+block, a die of 61,795 um2 and 133.92 um tall. The project's own checks of
+the derivative (``make VARIANT=wide`` with the list of ``make signoff``) all
+passed on those runs: flat setup and hold in both modes at SS and FF, a flat
+skew of 44.0 ps at SS and 35.6 ps at FF, an insertion of 489.3 ps at SS, a
+slice latency of 220.0 to 220.1 ps in the four placements against its budget
+of 230 ps, and an SRAM lead of 14.3 to 14.4 ps. The top's 1,011 hold cells
+exceed the project's cap of 900, which no check judges (run record of the
+wide derivative). An earlier run of the top, with the M8 and M9 mesh at
+20 um, failed the static drop check and was stopped.
