@@ -465,9 +465,10 @@ ci:
 	@CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
 
 # Picture of the assembled top for the README, drawn from its GDS
-# The 1.2 GHz grade's picture stays in its build folder.
+# The 1.2 GHz grade's picture stays in its build folder, and the wide
+# derivative's stands beside the base's.
 PYTHON_EXE ?= python3
-PICTURE := $(if $(LEVEL_SUFFIX),$(call level_dir,hiz)/picture.png,doc/layout.png)
+PICTURE := $(if $(filter wide,$(VARIANT)),doc/layout_wide.png,$(if $(LEVEL_SUFFIX),$(call level_dir,hiz)/picture.png,doc/layout.png))
 .PHONY: picture
 picture: $(PICTURE)
 $(PICTURE): $(call level_dir,hiz)/6_final.gds flow/hiz/picture.py

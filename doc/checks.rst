@@ -59,6 +59,16 @@ runs (``build/hiz_slice_1200``, ``build/hiz_1200``,
 ``build/checks_1200/``. The pin check holds the grade's LEFs to the same pin
 tables. The limits are the same in both grades.
 
+With ``VARIANT=wide`` every check reads the wide derivative's builds and
+sign-off runs (``build/hiz_slice_wide``, ``build/hiz_wide`` and their runs in
+``build/signoff/``) and writes its logs to ``build/checks_wide/``. The pin
+check holds its LEFs to its own tables (``flow/pins/hiz_slice_wide.pins`` and
+``flow/pins/hiz_wide.pins``), the spare check to its own cluster plan, and
+the slice latency check to its budget of 230 ps. Every other limit is the
+1.0 GHz grade's. ``make check-released`` holds the 36 netlists, layouts and
+views of release 1.3 to the digests in ``runs/release13.sha256``, and
+``make signoff`` runs it after its build.
+
 ``boundary-timing`` also prints the slack through the slice's timing view
 beside the flat figure, which shows how far the top's own sign-off can be
 trusted at the boundary, but only the flat figure is judged. Its bad case
