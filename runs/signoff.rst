@@ -448,3 +448,33 @@ of 230 ps, and an SRAM lead of 14.3 to 14.4 ps. The top's 1,011 hold cells
 exceed the project's cap of 900, which no check judges (run record of the
 wide derivative). An earlier run of the top, with the M8 and M9 mesh at
 20 um, failed the static drop check and was stopped.
+
+Release run on commit f7e15b2, 22 December, 20:34
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit f7e15b2
+with an empty build folder. The build took 14 minutes and the run 138
+minutes in all. ``make check-released`` passed on all 36 files of release
+1.3, and every layout of the wide derivative came out byte for byte as in
+its recorded runs.
+
+.. code-block:: text
+
+   signoff: check-released: pass
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz: SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_eco: SIGNOFF PASS hiz_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: hiz_slice_1200: SIGNOFF PASS hiz_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_1200: SIGNOFF PASS hiz_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_slice_wide: SIGNOFF PASS hiz_slice_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_wide: SIGNOFF PASS hiz_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: own checks at 1000 MHz: 30 passed, 0 failed
+   signoff: own checks at 1200 MHz: 24 passed, 0 failed
+   signoff: own checks of the wide derivative: 24 passed, 0 failed
+
+The base's and the revision's figures are those of release 1.3. The
+derivative read the figures of its recorded runs (section Recorded whole
+runs of the wide derivative). The rows ``eco-shift-setup`` and
+``wide-top-hold-cells`` stay in ``signoff/pending``, which the command does
+not judge. The landing checks passed from a clean clone of the same commit
+with no ``HOME`` set (25 passed, 16.2 minutes). This is release 1.4.
