@@ -22,7 +22,10 @@ were then reviewed by a pass that had only the requirements and those texts.
 Its findings are R1.2-6 to R1.2-10. The plan of the wide derivative for a
 140 um slot had one pass beside its first layout builds, whose answered
 cases are W1 to W4 and whose own findings are W5 to W13 (section Wide
-derivative plan: the 140 um slot).
+derivative plan: the 140 um slot). The plan of revision 0x03 had one pass
+before its ECO script was written. Its answered cases are R1.5-1 to R1.5-4
+and its own findings R1.5-5 to R1.5-7 (section Revision 0x03 plan: one
+restart decision).
 
 The last column names the test or run that checks each fix. Its outcome is
 recorded with the runs, not here.
@@ -833,3 +836,121 @@ that holds has one row with the numbers that show it.
      - No fault found.
      - ``make VARIANT=wide check-spares-hiz_slice`` and
        ``check-spares-hiz``.
+
+Revision 0x03 plan: one restart decision
+----------------------------------------
+
+Revision 0x03 is a second change in metal on the 1.0 GHz base, made on
+revision 0x02's routed top (*Seiad-HIZ specification*, section Metal-only
+ECOs). It takes the restart of the ``LAT_MAX`` window once, from the core's
+copy of the command code on the cycle after the copy, and loads the holding
+copies on the same edge. R1.5-1 to R1.5-4 are cases that the plan already
+answered. The plan and the revision's RTL patch then had one review pass
+before the ECO script was written. The pass read the requirements, the
+plan, the specification's sections on revision cells, spare cells and
+metal-only ECOs, the interface, rows R1.2-1 to R1.2-10, both revisions' RTL
+and revision 0x02's ECO script. It simulated the core controller alone
+under an assertion-enabled simulator with a ``SNAPSHOT`` copied on one edge,
+a latency taken in on each of five edges around it and an APB reset stand-in
+at each of ten cycles. It did not run synthesis, the layout, timing or the
+project's bench. Its findings are R1.5-5 to R1.5-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1.5-1
+     - The restart is decoded from ``code`` on the cycle after the copy while
+       the snapshot clock gate still loads the holding copies at the copy
+       edge. With ``latency_max`` at 10 and a latency of 13 taken in on the
+       copy's cycle, the ``SNAPSHOT`` reads 10, the register takes 13 and is
+       then restarted to 0, so 13 is in no window. Back-to-back one-quad
+       primitives overwrite ``measured`` on every cycle, so it cannot be
+       recovered.
+     - high
+     - The holding copies and the restart take effect on one edge. The
+       snapshot clock gate's enable moves onto the restart strobe, so both
+       happen one cycle after the copy.
+     - Revision 0x03 bench, run ``snapshot_window`` (the copy-cycle sweep) on
+       the revision's RTL and on its netlists in sign-off.
+   * - R1.5-2
+     - The ``apb`` cluster stands 7 um from the snapshot clock gate, so the
+       nearest leaf of a spare flop there can be a leaf of the gated
+       snapshot clock, which ticks only at copies. A flop that samples the
+       copy strobe on it never falls, and the window restarts on every
+       cycle. A flop that samples a decode on the cycle after the copy never
+       rises.
+     - high
+     - A spare flop that the change takes is clocked from a leaf that no
+       clock gate drives, and the run record names it. Revision 0x03 takes
+       no flop.
+     - Sign-off ``frozen`` (``clock_tree`` with no exception) and ``make
+       check-eco3-scan``.
+   * - R1.5-3
+     - Release 1.4's digests differ from release 1.3's only in the wide
+       derivative's files. Work on the derivative may change both of its
+       levels, so holding them to release 1.4's digests would fail ``make
+       signoff`` where that work succeeds.
+     - medium
+     - ``make check-released`` holds both grades and revision 0x02. The
+       derivative's rebuilt levels are recorded by new ``--record`` runs.
+     - ``make check-released`` in the release run.
+   * - R1.5-4
+     - Returning ``spare_apb_nor0`` to its tie net would leave the seven pins
+       that it drives in revision 0x02 undriven unless they go back to
+       ``net10631``. That net is driven by a base inverter, and the rule on
+       moved pins allows a move only onto a net that a spare or revision
+       cell drives.
+     - medium
+     - A pin may go back to the net that it had in the base. ``frozen`` and
+       the goals judge against the base. Revision 0x03 keeps every gate that
+       revision 0x02 took, so no pin returns for a spare, and the ID bit
+       that returns to its base tie cell is listed with the moved pins.
+     - Sign-off ``frozen`` and ``goals`` of the revision's configuration,
+       and the run record's list of moved pins.
+   * - R1.5-5
+     - A latency taken in on the copy's cycle counts in the new window in
+       revision 0x02 and in the old one in revision 0x03. In the pass's
+       simulation with the copy on edge 24, a latency of 16 taken in on
+       edge 24 read 0 and then 16 in revision 0x02 and 16 and then 0 in
+       revision 0x03. The interface, the model's comment and the bench's
+       probe state the revision 0x02 boundary, and the plan gave no band.
+     - medium
+     - The interface's section Revision 0x03 gives the boundary on the
+       restart edge and the band exactly, both from the copy and from the
+       ports. The bench's model and probe take the restart cycle.
+     - Revision 0x03 bench, runs ``snapshot_window`` and
+       ``snapshot_apb_reset``, which fail on revision 0x02's RTL.
+   * - R1.5-6
+     - Every holding copy is now taken one edge later, so ``PRIMS``,
+       ``QUADS``, ``HITS``, ``MISSES`` and ``LAT_LAST`` include one more
+       cycle of events than in revision 0x02 (``QUADS`` read 19 against 20
+       in the pass's simulation). The base's text says that the counters are
+       copied on the cycle of the copy.
+     - low
+     - The interface's section Revision 0x03 says that all holding copies
+       are taken on the core edge after the copy. The difference cannot be
+       seen at the ports, since the copy is not.
+     - Revision 0x03 bench, every run that reads a counter, against the
+       model.
+   * - R1.5-7
+     - An APB reset that clears ``command_code`` within the setup time of
+       the copy edge can leave ``code[2]`` metastable. The restart is
+       combinational from ``code`` and reaches the 32 bits over three spare
+       paths and the clock gate's enable, so a late resolution could still
+       split them. The split now needs metastability that lasts about the
+       slack of the path from ``code`` to ``latency_max`` instead of a clear
+       within the setup time.
+     - low
+     - None in revision 0x03, whose decision is held in ``code`` as the
+       change allows. The interface states the residual with the path's
+       slack. A spare flop that registered the restart would shorten it
+       further and would need a clock leaf, a scan link and a ``frozen``
+       exception.
+     - Not tested. No simulation here can place a clear within the setup
+       time of a ``clk`` edge, or hold a register metastable.
