@@ -387,11 +387,35 @@ check-write-back-bad: $(BOTH_SLOTS_RTL) $(REOPENED_SLOT_RTL)
 	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/both_slots/run,$(BOTH_SLOTS_RTL)) ),$(WRITE_BACK_DIR)/both_slots.log,tests/cases/both_slots/expected.txt)
 	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/reopened_slot/run,$(REOPENED_SLOT_RTL)) ),$(WRITE_BACK_DIR)/reopened_slot.log,tests/cases/reopened_slot/expected.txt)
 
+# Registers of other domains whose data, enable or reset cone reaches an APB
+# register, on a routed top with the slices as their timing view. Revision
+# 0x02 restarts LAT_MAX from the APB command code, so its netlist, which
+# exists for the base at 1.0 GHz alone, is the bad case.
+APB_CONE_DIR := $(CHECK_DIR)/apb_cone
+APB_CONE_NETLIST ?= $(call level_dir,hiz)/6_final.v
+APB_CONE_SLICE_LIB ?= $(call level_dir,hiz_slice)/views/hiz_slice.SS.lib
+APB_CONE_BAD_NETLIST ?= $(BUILD)/hiz_eco/6_final.v
+APB_CONE_BAD_SLICE_LIB ?= $(BUILD)/hiz_slice/views/hiz_slice.SS.lib
+APB_CONE_SDC ?= $(CONSTRAINTS)/hiz.func.sdc
+
+# Netlist, slice timing view, list of registers
+apb_cone_run = PLATFORM_DIR=$(PLATFORM_DIR) APB_CONE_NETLIST=$(1) APB_CONE_SLICE_LIB=$(2) APB_CONE_LIST=$(3) \
+  APB_CONE_SDC=$(APB_CONE_SDC) $(CHECK_RUN) scripts/apb_cone.tcl
+
+.PHONY: check-apb-cone check-apb-cone-bad
+check-apb-cone:
+	@mkdir -p $(APB_CONE_DIR)
+	@$(call apb_cone_run,$(APB_CONE_NETLIST),$(APB_CONE_SLICE_LIB),$(APB_CONE_DIR)/registers.txt) 2>&1 | tee $(APB_CONE_DIR)/run.log | $(CHECK_SHOW)
+
+check-apb-cone-bad:
+	$(call expect_failure,check-apb-cone,$(call apb_cone_run,$(APB_CONE_BAD_NETLIST),$(APB_CONE_BAD_SLICE_LIB),$(CHECK_DIR)/cases/apb_cone_revision02.txt),$(CHECK_DIR)/cases/apb_cone_revision02.log,tests/cases/snapshot_restart/expected.txt)
+
 # Every project check, and every bad case
 checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-pins check-spares check-flat check-sram-lead \
-  boundary-timing
+  boundary-timing check-apb-cone
 check-cases: check-reset-unknowns-bad check-reset-unknowns-netlist-bad check-write-back-bad check-scan-bad check-slvt-bad \
-  check-hold-area-bad check-pins-bad check-spares-bad check-flat-good check-flat-bad check-sram-lead-bad boundary-timing-bad
+  check-hold-area-bad check-pins-bad check-spares-bad check-flat-good check-flat-bad check-sram-lead-bad boundary-timing-bad \
+  check-apb-cone-bad
 
 # Slack at the slice boundary, flat against the slice's timing view, at SS and FF
 # The flat slack must be 0 or more, setup at SS and hold at FF, both into and

@@ -57,6 +57,16 @@ hiz_eco_BLACKBOX := $(hiz_BLACKBOX)
 hiz_eco_MACRO_LIBS := $(hiz_MACRO_LIBS)
 hiz_eco_CONTROL_RULE := $(hiz_CONTROL_RULE)
 
+# Revision 0x03, from its own patched copy
+hiz_eco3_TOP := hiz
+hiz_eco3_DESIGN := designs/hiz_eco3.json
+hiz_eco3_SDC := $(hiz_SDC)
+hiz_eco3_RESETS := $(hiz_RESETS)
+hiz_eco3_CLOCKS := $(hiz_CLOCKS)
+hiz_eco3_BLACKBOX := $(hiz_BLACKBOX)
+hiz_eco3_MACRO_LIBS := $(hiz_MACRO_LIBS)
+hiz_eco3_CONTROL_RULE := $(hiz_CONTROL_RULE)
+
 # The 1.2 GHz grade
 # Its logic cells come from LVT and SLVT, and RVT is left to registers, clock
 # gates and tie cells. With RVT logic as well, the slice's cell area grew by
@@ -98,6 +108,7 @@ $(eval $(call variant_level,hiz))
 hiz_slice_FLOW_NETLIST ?= $(BUILD)/hiz_slice/3_global_place.v
 hiz_FLOW_NETLIST ?= $(BUILD)/hiz/3_global_place.v
 hiz_eco_FLOW_NETLIST ?= $(BUILD)/hiz_eco/6_final.v
+hiz_eco3_FLOW_NETLIST ?= $(BUILD)/hiz_eco3/6_final.v
 hiz_slice_1200_FLOW_NETLIST ?= $(BUILD)/hiz_slice_1200/3_global_place.v
 hiz_1200_FLOW_NETLIST ?= $(BUILD)/hiz_1200/3_global_place.v
 hiz_slice_wide_FLOW_NETLIST ?= $(BUILD)/hiz_slice_wide/3_global_place.v
