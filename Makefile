@@ -155,7 +155,7 @@ cts: $(foreach level,$(LEVELS),$(level)-clock)
 route: $(foreach level,$(LEVELS),$(level)-route)
 finish: $(foreach level,$(LEVELS),$(level)-finish)
 gds: $(foreach level,$(LEVELS),$(level)-gds)
-handoff: $(foreach level,$(LEVELS),$(level)-handoff) $(if $(filter 1000-base,$(GRADE)-$(VARIANT)),hiz_eco-handoff)
+handoff: $(foreach level,$(LEVELS),$(level)-handoff) $(if $(filter 1000-base,$(GRADE)-$(VARIANT)),hiz_eco-handoff hiz_eco3-handoff)
 
 # Hand-off views of a level from its final database, each from a session of its
 # own: the abstract, parasitics, the netlist, the constraints of each mode, and a
@@ -221,10 +221,14 @@ endef
 $(eval $(call views_level,hiz_slice))
 $(eval $(call views_level,hiz))
 
-# Revision 0x02 exists for the 1.0 GHz grade alone
+# Revisions 0x02 and 0x03 exist for the 1.0 GHz grade alone
 ECO_TARGETS := eco eco-src eco-checks hiz_eco-gds hiz_eco-views hiz_eco-handoff synth-hiz_eco \
   equivalence-hiz_eco-synth equivalence-hiz_eco-flow equivalence-hiz_eco-frozen check-eco-scan check-eco-reset-unknowns \
   $(foreach mode,func shift,$(foreach corner,SS FF,check-eco-flat-timing-$(mode)-$(corner)))
+ECO_TARGETS += eco3 eco3-src eco3-checks hiz_eco3-gds hiz_eco3-views hiz_eco3-handoff synth-hiz_eco3 \
+  equivalence-hiz_eco3-synth equivalence-hiz_eco3-flow equivalence-hiz_eco3-frozen check-eco3-scan check-eco3-reset-unknowns \
+  check-eco3-apb-cone \
+  $(foreach mode,func shift,$(foreach corner,SS FF,check-eco3-flat-timing-$(mode)-$(corner)))
 
 ifeq ($(GRADE)-$(VARIANT),1000-base)
 
@@ -337,11 +341,116 @@ check-eco-scan:
 check-eco-reset-unknowns: $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory check-reset-unknowns-netlist $(eco_check_vars)
 
+
+# Revision 0x03 of the top, a second change in metal made from revision
+# 0x02's routed database. Its sources are a copy with the patches of eco/
+# and then those of eco/revision3/ applied, in name order.
+ECO3_DIR := $(BUILD)/hiz_eco3
+ECO3_SRC := $(ECO3_DIR)/src
+ECO3_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/revision3/*.patch))
+
+$(ECO3_DIR)/src.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum; \
+	   sha256sum $(ECO3_PATCHES) design.json designs/hiz_eco3.json scripts/eco_design.py; \
+	   echo "$(ECO_REPLACED_RUNS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3_SRC)/patched: $(ECO3_DIR)/src.sha256
+	@echo "eco: copy rtl, tb and model into $(ECO3_SRC), $(words $(ECO3_PATCHES)) patches"
+	@rm -rf $(ECO3_SRC)
+	@mkdir -p $(ECO3_SRC)
+	@cp -r rtl tb model $(ECO3_SRC)/
+	@for patch in $(ECO3_PATCHES); do \
+	  echo "eco: apply $$patch"; \
+	  patch -d $(ECO3_SRC) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch || \
+	    { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py --base design.json --revision designs/hiz_eco3.json --copy $(ECO3_SRC) \
+	  $(foreach pair,$(ECO_REPLACED_RUNS),--replaced $(pair))
+	@touch $@
+
+$(BUILD)/hiz_eco3/synth/inputs.sha: $(ECO3_SRC)/patched
+
+.PHONY: eco3-src
+eco3-src: $(ECO3_SRC)/patched
+
+# The revision's stages: the pin changes on revision 0x02's final database,
+# then the base's fill and final views
+$(eval $(call layout_stage,hiz,6_1_eco,eco/revision3/revision.tcl,$(ECO_DIR)/6_final.odb,$(CTS_INPUTS) $(call level_scripts,hiz),eco,hiz_eco3))
+$(eval $(call layout_stage,hiz,6_final,flow/hiz/finish.tcl,$(ECO3_DIR)/6_1_eco.odb,$(CTS_INPUTS) $(call level_scripts,hiz),final,hiz_eco3))
+
+$(ECO3_DIR)/6_final.def $(ECO3_DIR)/6_final.v $(ECO3_DIR)/6_final.layouts: $(ECO3_DIR)/6_final.odb
+	@test -f $@
+
+$(ECO3_DIR)/6_final.gds: $(ECO3_DIR)/6_final.def $(ECO3_DIR)/6_final.layouts flow/gds.py $(SLICE_GDS)
+	@echo "flow: hiz_eco3 GDS"
+	@$(PYTHON) flow/gds.py --def $(ECO3_DIR)/6_final.def --top hiz --layouts $(ECO3_DIR)/6_final.layouts \
+	  --tech $(KLAYOUT_TECH) --output $@ 2>&1 | tee $(ECO3_DIR)/logs/gds.log
+	@test -f $@
+
+# Hand-off views of the revision, beside revision 0x02's
+ECO3_VIEWS := $(ECO3_DIR)/views
+ECO3_VIEW_FILES := $(ECO3_VIEWS)/hiz.v $(foreach corner,$(VIEW_CORNERS),$(ECO3_VIEWS)/hiz.$(corner).spef)
+eco3_view_run = $(call flow_env,hiz,hiz_eco3) FLOW_INPUT=$(ECO3_DIR)/6_final.odb FLOW_OUTPUT=$(2) VIEW_KIND=$(1) \
+  VIEW_SPEF=$(ECO3_VIEWS)/hiz.SS.spef $(PNR_RUN) flow/hiz/views.tcl 2>&1 \
+  | tee $(ECO3_DIR)/logs/views_$(1).log | $(PROGRESS)
+
+$(ECO3_VIEWS)/views.sha256: $(ECO3_DIR)/6_final.odb flow/hiz/views.tcl flow/hiz_slice/views.tcl $(FLOW_COMMON) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(PNR_VERSION) $(PLATFORM_DIR)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3_VIEWS)/hiz.SS.spef: $(ECO3_VIEWS)/views.sha256
+	@echo "flow: hiz_eco3 parasitics"
+	@$(call eco3_view_run,spef,$@)
+	@test -f $@
+
+$(ECO3_VIEWS)/hiz.TT.spef $(ECO3_VIEWS)/hiz.FF.spef: $(ECO3_VIEWS)/hiz.SS.spef
+	@cp $< $@
+
+$(ECO3_VIEWS)/hiz.v: $(ECO3_VIEWS)/views.sha256
+	@echo "flow: hiz_eco3 netlist"
+	@$(call eco3_view_run,netlist,$@)
+	@test -f $@
+
+.PHONY: hiz_eco3-gds hiz_eco3-views hiz_eco3-handoff
+hiz_eco3-gds: $(ECO3_DIR)/6_final.gds
+hiz_eco3-views: $(ECO3_VIEW_FILES)
+hiz_eco3-handoff: $(ECO3_VIEW_FILES) $(ECO3_DIR)/6_final.gds
+
+# The own checks that a change in metal can move, on the revision's top as
+# its sign-off run wrote it
+ECO3_SIGNOFF ?= $(BUILD)/signoff/hiz_eco3
+ECO3_CHECK_DIR := $(BUILD)/checks/hiz_eco3
+eco3_check_vars = CHECK_DIR=$(ECO3_CHECK_DIR) FLAT_TOP_NETLIST=$(ECO3_SIGNOFF)/layout/final.v \
+  FLAT_TOP_DEF=$(ECO3_DIR)/6_final.def FLAT_TOP_SPEF_SS=$(ECO3_SIGNOFF)/parasitics/SS.spef \
+  FLAT_TOP_SPEF_FF=$(ECO3_SIGNOFF)/parasitics/FF.spef SCAN_NETLIST_hiz=$(ECO3_SIGNOFF)/layout/final.v \
+  RESET_NETLIST_TOP=$(ECO3_SIGNOFF)/layout/final.v RESET_PACKAGE=$(ECO3_SRC)/rtl/hiz_pkg.sv
+
+ECO3_FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,check-eco3-flat-timing-$(mode)-$(corner)))
+.PHONY: eco3 eco3-checks check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone $(ECO3_FLAT_TIMING)
+eco3: synth-hiz_eco3 hiz_eco3-handoff
+eco3-checks: $(ECO3_FLAT_TIMING) check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-apb-cone-bad
+
+$(ECO3_FLAT_TIMING): check-eco3-%:
+	@$(MAKE) --no-print-directory check-$* $(eco3_check_vars)
+
+check-eco3-scan:
+	@$(MAKE) --no-print-directory check-scan-hiz $(eco3_check_vars)
+
+check-eco3-reset-unknowns: $(ECO3_SRC)/patched
+	@$(MAKE) --no-print-directory check-reset-unknowns-netlist $(eco3_check_vars)
+
+# No latency_max bit may take its restart from an APB register
+check-eco3-apb-cone:
+	@$(MAKE) --no-print-directory check-apb-cone $(eco3_check_vars) APB_CONE_NETLIST=$(ECO3_SIGNOFF)/layout/final.v
+
 else
 
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS):
-	@echo "make: $@ is a target of revision 0x02, which exists for the base at GRADE=1000 alone"
+	@echo "make: $@ is a target of a revision of the base, which exists at GRADE=1000 alone"
 	@exit 1
 
 endif

@@ -5,8 +5,9 @@ Sign-off judges each level on its own. The checks on this page cover the
 targets that it does not measure: timing and clock arrival across both levels
 at once, the share of SLVT cells and of hold buffers, the spare cell plan, a
 scan shift through every chain, a four-state simulation after reset, the
-write-back cases that the sign-off bench cannot watch, and each level's pins
-against its pin table. Each one prints its
+write-back cases that the sign-off bench cannot watch, each level's pins
+against its pin table, and the core registers that take an APB register into
+their logic directly. Each one prints its
 progress, a ``FIGURE`` line for every figure it measures and a last line with
 ``PASS`` or ``FAIL``, and leaves with exit code 0 only on a pass. A check that
 cannot run fails. A missing input, an unread report line, a cell without a
@@ -47,6 +48,9 @@ Make target                 Limit                            Reads
 ``boundary-timing``         flat slack of at least 0 ps on   the flat inputs above, and the
                             the paths into and out of the    slice's timing view per corner
                             slices, setup at SS, hold at FF
+``check-apb-cone``          no ``u_core_ctrl.latency_max``   a routed top netlist, the
+                            bit whose logic reaches an APB   functional SDC and the slice's SS
+                            register                         timing view
 ==========================  ===============================  ====================================
 
 ``make checks`` runs them all. Each one keeps its log under
@@ -264,6 +268,53 @@ nearest the channel's mouth. The check requires that cluster within 25 um of
 the mouth and prints the channel registers' greatest distance to it, which
 no limit bounds.
 
+Registers fed from APB
+----------------------
+
+``check-apb-cone`` lists every register outside the APB domain whose data,
+enable or reset logic reaches a register on ``apb_clk`` with no other register
+between. It links a routed top netlist (``APB_CONE_NETLIST``, by default
+``build/hiz/6_final.v``) with the slices as their SS timing view, reads the
+clocks from ``constraints/hiz.func.sdc`` and sorts the registers by the clock
+that reaches them. From the outputs of every register on ``apb_clk`` it then
+walks forward over the cells' combinational arcs, on the connections alone,
+so the constraints' constant on ``scan_en`` and ``scan_mode`` cuts no path.
+The walk stops at every register, latch and clock gate. Note that the kit's
+flops have no enable or synchronous reset pin, so those reach the ``D`` pin
+and are listed as data. An endpoint on a set or clear pin is listed as reset.
+An endpoint on a clock gate counts as the enable of every register that the
+gate clocks, through further gates. The scan input and scan enable of a scan
+flop are test paths and are not followed, which the check prints.
+
+The check fails when any ``u_core_ctrl.latency_max`` bit is listed. The other
+entries are the qualified crossings and are printed for the record:
+
+=====================================  ==================================================
+Registers                              Reached from
+=====================================  ==================================================
+``u_core_ctrl.code[2:0]``,             ``u_apb_regs.command_code[2:0]``, at the copy
+``command_refused``, ``hold`` and
+``u_prim_queue.prim_ready``
+``u_core_ctrl.command_depth[15:0]``,   the clear settings and the target size, at the
+``command_dir``, ``readout_width``,    copy
+``readout_height``
+``u_core_ctrl.snapshot[191:0]`` and    ``u_apb_regs.command_code[2:0]``, through the
+a scan lock-up latch                   enable of ``u_snapshot_gate``
+``u_core_ctrl.u_request_sync.meta``    ``u_apb_regs.command_request``
+=====================================  ==================================================
+
+On the routed top of release 1.4 the check lists 230 bits and passes, and on
+that release's revision 0x02 it lists 262 and fails on the 32 bits of
+``LAT_MAX`` (``make check-apb-cone`` and ``make check-apb-cone-bad`` on the
+release's build folders). Registers on ``apb_clk`` that reach each other are
+counted and not listed. The list goes to
+``build/checks/apb_cone/registers.txt``, one bit a line with its clock, the
+kind of logic and its APB sources, and the log lists one bus a line. The
+check fails with ``FAIL, cannot run`` when an input or library is missing,
+the netlist does not read or link, a net has no driver, the constraints lack
+a clock, or it finds no register, no register on ``apb_clk`` or on ``clk``, or
+no ``u_core_ctrl.latency_max`` bit.
+
 Bad cases
 ---------
 
@@ -295,6 +346,10 @@ Target                                 Input
 ``check-sram-lead-bad``                the built slice parasitics with slice 3's SRAM clock
                                        trunk at 20 kohm a segment
                                        (``tests/cases/slow_sram_branch``)
+``check-apb-cone-bad``                 the routed top of revision 0x02, in which spare gates take
+                                       ``u_apb_regs.command_code`` into the ``D`` logic of all 32
+                                       ``u_core_ctrl.latency_max`` bits, which the check must list
+                                       exactly (``tests/cases/snapshot_restart``)
 ``check-write-back-bad``               a bank controller in which both slots match a word that one
                                        slot holds (``tests/cases/both_slots``, the assertion
                                        ``one_copy_at_fill`` fails), and one that reopens a slot to a

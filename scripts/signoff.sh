@@ -7,7 +7,7 @@ SIGNOFF_FLAGS=${SIGNOFF_FLAGS:---record}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 BUILD=${BUILD:-build}
 
-# Own checks of every grade, and those of revision 0x02, which the 1.0 GHz grade alone has
+# Own checks of every grade, and those of revisions 0x02 and 0x03, which the 1.0 GHz grade alone has
 grade_checks="check-reset-unknowns check-write-back check-scan-hiz_slice check-scan-hiz check-slvt-hiz_slice check-slvt-hiz
   check-hold-area-hiz_slice check-hold-area-hiz check-pins-hiz_slice check-pins-hiz check-spares-hiz_slice check-spares-hiz
   check-flat-timing-func-SS check-flat-timing-func-FF
@@ -15,15 +15,17 @@ grade_checks="check-reset-unknowns check-write-back check-scan-hiz_slice check-s
   check-clock-insertion-SS check-clock-insertion-FF check-slice-latency check-sram-lead boundary-timing
   check-floorplan"
 eco_checks="check-eco-flat-timing-func-SS check-eco-flat-timing-func-FF check-eco-flat-timing-shift-SS
-  check-eco-flat-timing-shift-FF check-eco-scan check-eco-reset-unknowns"
+  check-eco-flat-timing-shift-FF check-eco-scan check-eco-reset-unknowns
+  check-eco3-flat-timing-func-SS check-eco3-flat-timing-func-FF check-eco3-flat-timing-shift-SS
+  check-eco3-flat-timing-shift-FF check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-apb-cone-bad"
 
 verdicts=()
 status=0
 mkdir -p "$BUILD/signoff"
 
-# Build every level of both grades to GDS and its views, and the revision's synthesis
+# Build every level of both grades to GDS and its views, and the revisions' synthesis
 echo "signoff: build started $(date -u +%H:%M:%S)"
-if ! make handoff synth-hiz_eco; then
+if ! make handoff synth-hiz_eco synth-hiz_eco3; then
   echo "signoff: FAIL, the build of the 1.0 GHz hand-off views failed"
   exit 1
 fi
@@ -47,7 +49,7 @@ else
 fi
 
 # Judge each slice before the tops that read its run
-for config in hiz_slice hiz hiz_eco hiz_slice_1200 hiz_1200 hiz_slice_wide hiz_wide; do
+for config in hiz_slice hiz hiz_eco hiz_eco3 hiz_slice_1200 hiz_1200 hiz_slice_wide hiz_wide; do
   log="$BUILD/signoff/$config.log"
   echo "signoff: $config started $(date -u +%H:%M:%S)"
   signoff run "signoff/$config.toml" $SIGNOFF_FLAGS -j "$SIGNOFF_JOBS" > "$log" 2>&1

@@ -1,0 +1,104 @@
+include = "signoff/hiz_eco3.limits.toml"
+design = "designs/hiz_eco3.json"
+
+# The top is about 32,000 cells with four hardened slices, so every tool gets
+# twice its usual time
+patience = 2
+
+[files]
+synth = "build/hiz_eco3/synth/1_synth.v"
+def = "build/hiz_eco3/6_final.def"
+gds = "build/hiz_eco3/6_final.gds"
+
+# Revision 0x03 is a second change in metal, made on revision 0x02's routed
+# top, and is judged against the base's
+[frozen]
+start = "build/hiz/6_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "revision 0x03 changes metal alone, as revision 0x02 did. Every cell keeps its master and place, the new logic takes spare and revision cells that the base already holds, and only signal wires change, so the pins, outline, ports and clock tree stay as the base built them"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hiz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hiz.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The base's hardened slice, unchanged by the revision
+[[macro]]
+name = "hiz_slice"
+lef = "build/hiz_slice/views/hiz_slice.lef"
+gds = "build/hiz_slice/6_final.gds"
+lib = { slow = "build/hiz_slice/views/hiz_slice.SS.lib", typical = "build/hiz_slice/views/hiz_slice.TT.lib", fast = "build/hiz_slice/views/hiz_slice.FF.lib" }
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+reason = "outside reset pins, each taken in by reset synchronizers of the domains that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.command_request", "u_core_ctrl.command_ack", "u_core_ctrl.contents_valid", "u_core_ctrl.core_busy", "u_spine.slices_up"]
+reason = "the four-phase command request and acknowledge, and the status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_code", "u_apb_regs.target_width", "u_apb_regs.target_height", "u_apb_regs.clear_depth", "u_apb_regs.clear_dir"]
+reason = "command code and configuration, held while the request is up and copied by the core a fixed time after it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.snapshot", "u_core_ctrl.command_refused"]
+reason = "the refusal flag, held from the copy, and the snapshot counters, loaded on the cycle after it, both at least three cycles before the acknowledge rises and taken by the APB side once it sees the synchronized acknowledge"
+
+# Inputs that the design never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "prim_data[383]"]
+reason = "the interface ignores the byte offset of the APB address, no register has bits 31:24, and bit 383 of a primitive is reserved"
+
+# Lock-up latches of the scan chains, one in each link that passes from one
+# clock gate's flops to another's
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches in the scan links between clock gates; each holds its bit for half a cycle in shift and lies on no functional path"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after placement"
+
+# Activity for power from the sustained workload, with each slice at the
+# power of its own sign-off run (32.09 mW at TT, its SRAMs included)
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+macro_mw = { hiz_slice = 32.09 }
+
+# A change in metal alone adds, moves, removes and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
