@@ -38,6 +38,8 @@ step "function hiz_slice" signoff_step build/ci/hiz_slice.function signoff/hiz_s
 step "function hiz" signoff_step build/ci/hiz.function signoff/hiz.toml --only "$CI_FUNCTION_CHECKS"
 step "patched sources of revision 0x02" make eco-src
 step "function hiz_eco" signoff_step build/ci/hiz_eco.function signoff/hiz_eco.toml --only "$CI_FUNCTION_CHECKS"
+step "patched sources of revision 0x03" make eco3-src
+step "function hiz_eco3" signoff_step build/ci/hiz_eco3.function signoff/hiz_eco3.toml --only "$CI_FUNCTION_CHECKS"
 step "slice through global placement" make ci-place
 step "equivalence of the placed slice netlist" make ci-equivalence
 step "floorplan and scan targets" make check-floorplan
