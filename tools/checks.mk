@@ -167,6 +167,8 @@ check-pins-hiz_slice check-pins-hiz: check-pins-%:
 	@$(call pin_check,$*,$(call level_dir,$*)/views/$*.lef) 2>&1 | tee $(CHECK_DIR)/pins_$*.log | $(CHECK_SHOW)
 
 # The slice's LEF with its clock pin moved by one M4 track, and by one grid step
+# The wide derivative's slice has pin tables and expected lines of its own.
+CASE_SUFFIX := $(if $(filter wide,$(VARIANT)),_wide)
 MOVED_PIN_CASE := tests/cases/moved_pin
 MOVED_PIN_DIR := $(CHECK_DIR)/cases/moved_pin
 MOVED_PIN_LEF := $(call level_dir,hiz_slice)/views/hiz_slice.lef
@@ -175,8 +177,22 @@ check-pins-bad:
 	@mkdir -p $(MOVED_PIN_DIR)
 	@python3 $(MOVED_PIN_CASE)/make_case.py --pin clk --dy 0.048 $(MOVED_PIN_LEF) $(MOVED_PIN_DIR)/track.lef
 	@python3 $(MOVED_PIN_CASE)/make_case.py --pin clk --dy 0.001 $(MOVED_PIN_LEF) $(MOVED_PIN_DIR)/grid.lef
-	$(call expect_failure,check-pins-hiz_slice,$(call pin_check,hiz_slice,$(MOVED_PIN_DIR)/track.lef),$(MOVED_PIN_DIR)/track.log,$(MOVED_PIN_CASE)/expected_track.txt)
-	$(call expect_failure,check-pins-hiz_slice,$(call pin_check,hiz_slice,$(MOVED_PIN_DIR)/grid.lef),$(MOVED_PIN_DIR)/grid.log,$(MOVED_PIN_CASE)/expected_grid.txt)
+	$(call expect_failure,check-pins-hiz_slice,$(call pin_check,hiz_slice,$(MOVED_PIN_DIR)/track.lef),$(MOVED_PIN_DIR)/track.log,$(MOVED_PIN_CASE)/expected_track$(CASE_SUFFIX).txt)
+	$(call expect_failure,check-pins-hiz_slice,$(call pin_check,hiz_slice,$(MOVED_PIN_DIR)/grid.lef),$(MOVED_PIN_DIR)/grid.log,$(MOVED_PIN_CASE)/expected_grid$(CASE_SUFFIX).txt)
+
+# The wide top's LEF without the first of its M9 VDD straps
+ifeq ($(VARIANT),wide)
+DROPPED_STRAP_CASE := tests/cases/dropped_strap
+DROPPED_STRAP_DIR := $(CHECK_DIR)/cases/dropped_strap
+DROPPED_STRAP_LEF := $(call level_dir,hiz)/views/hiz.lef
+.PHONY: check-pins-bad-hiz
+check-pins-bad: check-pins-bad-hiz
+check-pins-bad-hiz:
+	$(call require,$(DROPPED_STRAP_LEF))
+	@mkdir -p $(DROPPED_STRAP_DIR)
+	@python3 $(DROPPED_STRAP_CASE)/make_case.py --pin VDD --port 1 $(DROPPED_STRAP_LEF) $(DROPPED_STRAP_DIR)/hiz.lef
+	$(call expect_failure,check-pins-hiz,$(call pin_check,hiz,$(DROPPED_STRAP_DIR)/hiz.lef),$(DROPPED_STRAP_DIR)/check.log,$(DROPPED_STRAP_CASE)/expected.txt)
+endif
 
 # Spare cell clusters of each level's final database
 SPARE_STAGE ?= 6_final
@@ -192,12 +208,28 @@ check-spares-%:
 	@CHECK_LEVEL=$* CHECK_DB=$(call level_dir,$*)/$(SPARE_STAGE).odb $(CHECK_RUN) scripts/spare_plan.tcl 2>&1 \
 	  | tee $(CHECK_DIR)/spares_$*.log | $(CHECK_SHOW)
 
+# The slice without its plane cluster, or the wide slice without its east strip cluster
 $(SPARE_CASE_DB): $(call level_dir,hiz_slice)/$(SPARE_STAGE).odb $(SPARE_CASE)/make_case.tcl
 	@mkdir -p $(@D)
-	@CASE_INPUT=$< CASE_DB=$@ $(CHECK_RUN) $(SPARE_CASE)/make_case.tcl > $(@D)/missing_spare_cluster.log 2>&1
+	@CASE_INPUT=$< CASE_DB=$@ CASE_CLUSTER=$(if $(CASE_SUFFIX),strip_east,plane) \
+	  $(CHECK_RUN) $(SPARE_CASE)/make_case.tcl > $(@D)/missing_spare_cluster.log 2>&1
 
 check-spares-bad: $(SPARE_CASE_DB)
-	$(call expect_failure,check-spares,CHECK_LEVEL=hiz_slice CHECK_DB=$(SPARE_CASE_DB) $(CHECK_RUN) scripts/spare_plan.tcl,$(CHECK_DIR)/cases/spares.log,$(SPARE_CASE)/expected.txt)
+	$(call expect_failure,check-spares,CHECK_LEVEL=hiz_slice CHECK_DB=$(SPARE_CASE_DB) $(CHECK_RUN) scripts/spare_plan.tcl,$(CHECK_DIR)/cases/spares.log,$(SPARE_CASE)/expected$(CASE_SUFFIX).txt)
+
+# The wide top without the east cluster of its lower band
+ifeq ($(VARIANT),wide)
+SPARE_TOP_CASE_DB := $(CHECK_DIR)/cases/missing_spare_cluster_hiz.odb
+$(SPARE_TOP_CASE_DB): $(call level_dir,hiz)/$(SPARE_STAGE).odb $(SPARE_CASE)/make_case.tcl
+	@mkdir -p $(@D)
+	@CASE_INPUT=$< CASE_DB=$@ CASE_CLUSTER=lower_east \
+	  $(CHECK_RUN) $(SPARE_CASE)/make_case.tcl > $(@D)/missing_spare_cluster_hiz.log 2>&1
+
+.PHONY: check-spares-bad-hiz
+check-spares-bad: check-spares-bad-hiz
+check-spares-bad-hiz: $(SPARE_TOP_CASE_DB)
+	$(call expect_failure,check-spares,CHECK_LEVEL=hiz CHECK_DB=$(SPARE_TOP_CASE_DB) $(CHECK_RUN) scripts/spare_plan.tcl,$(CHECK_DIR)/cases/spares_hiz.log,$(SPARE_CASE)/expected_wide_hiz.txt)
+endif
 
 # Flat timing across both levels, from the netlists and parasitics that sign-off writes
 FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/hiz$(LEVEL_SUFFIX)
