@@ -525,21 +525,31 @@ check-floorplan: $(CHECK_DB) $(CHECK_CHAINS)
 	@$(call check_env,$(CHECK_LEVEL),$(CHECK_DB),$(CHECK_CHAINS)) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(call level_dir,$(CHECK_LEVEL))/logs/check_floorplan.log | $(PROGRESS)
 
-# The check must refuse a slice whose state macro was turned by 90 degrees
-BAD_CASE := tests/cases/rotated_state_macro
+# The check must refuse a slice whose state macro was turned by 90 degrees.
+# In the wide derivative it must refuse a slice with one depth macro
+# mirrored, and a top with an east slice left unmirrored.
 BAD_CASE_DIR := $(BUILD)/cases$(LEVEL_SUFFIX)
-check-floorplan-fails: $(call level_dir,hiz_slice)/3_2_scan_stitch.odb $(call level_dir,hiz_slice)/scan_chains.txt
-	@mkdir -p $(BAD_CASE_DIR)
-	@$(call flow_env,hiz_slice) FLOW_INPUT=$(call level_dir,hiz_slice)/3_2_scan_stitch.odb \
-	  FLOW_OUTPUT=$(BAD_CASE_DIR)/rotated_state_macro.odb \
-	  $(PNR_RUN) $(BAD_CASE)/make_case.tcl > $(BAD_CASE_DIR)/make_case.log 2>&1
-	@if $(call check_env,hiz_slice,$(BAD_CASE_DIR)/rotated_state_macro.odb,$(call level_dir,hiz_slice)/scan_chains.txt) \
-	    $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD_CASE_DIR)/check.log 2>&1; then \
+FLOORPLAN_CASE_hiz_slice := tests/cases/$(if $(filter wide,$(VARIANT)),mirrored_depth_macro,rotated_state_macro)
+FLOORPLAN_CASE_hiz := tests/cases/unmirrored_slice
+FLOORPLAN_CASE_LEVELS := hiz_slice $(if $(filter wide,$(VARIANT)),hiz)
+floorplan_case_dir = $(BAD_CASE_DIR)/$(notdir $(FLOORPLAN_CASE_$(1)))
+
+.PHONY: check-floorplan-fails-hiz_slice check-floorplan-fails-hiz
+check-floorplan-fails: $(foreach level,$(FLOORPLAN_CASE_LEVELS),check-floorplan-fails-$(level))
+
+check-floorplan-fails-hiz_slice check-floorplan-fails-hiz: check-floorplan-fails-%: \
+  $(call level_dir,%)/3_2_scan_stitch.odb $(call level_dir,%)/scan_chains.txt
+	@mkdir -p $(call floorplan_case_dir,$*)
+	@$(call flow_env,$*) FLOW_INPUT=$(call level_dir,$*)/3_2_scan_stitch.odb \
+	  FLOW_OUTPUT=$(call floorplan_case_dir,$*)/case.odb \
+	  $(PNR_RUN) $(FLOORPLAN_CASE_$*)/make_case.tcl > $(call floorplan_case_dir,$*)/make_case.log 2>&1
+	@if $(call check_env,$*,$(call floorplan_case_dir,$*)/case.odb,$(call level_dir,$*)/scan_chains.txt) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(call floorplan_case_dir,$*)/check.log 2>&1; then \
 	  echo "check: the floorplan check passed a bad case"; exit 1; \
 	fi
-	@while read -r line; do grep -F "$$line" $(BAD_CASE_DIR)/check.log || \
-	  { echo "check: the bad case did not give: $$line"; exit 1; }; done < $(BAD_CASE)/expected.txt
-	@echo "check: the floorplan check refused the bad case as expected"
+	@while read -r line; do grep -F "$$line" $(call floorplan_case_dir,$*)/check.log || \
+	  { echo "check: the bad case did not give: $$line"; exit 1; }; done < $(FLOORPLAN_CASE_$*)/expected.txt
+	@echo "check: the floorplan check refused the bad case $(notdir $(FLOORPLAN_CASE_$*)) as expected"
 
 # Slice through scan stitching, for the landing checks
 ci-place: $(call level_dir,hiz_slice)/3_global_place.def $(call level_dir,hiz_slice)/scan_chains.txt

@@ -69,9 +69,11 @@ sign-off runs (``build/hiz_slice_wide``, ``build/hiz_wide`` and their runs in
 check holds its LEFs to its own tables (``flow/pins/hiz_slice_wide.pins`` and
 ``flow/pins/hiz_wide.pins``), the spare check to its own cluster plan, and
 the slice latency check to its budget of 230 ps. Every other limit is the
-1.0 GHz grade's. ``make check-released`` holds the 36 netlists, layouts and
-views of release 1.3 to the digests in ``runs/release13.sha256``, and
-``make signoff`` runs it after its build.
+1.0 GHz grade's. The bad cases of the pin, spare and floorplan checks then
+run on the derivative's own layouts (see Bad cases).
+``make check-released`` holds the 36 netlists, layouts and views of release
+1.3 to the digests in ``runs/release13.sha256``, and ``make signoff`` runs
+it after its build.
 
 ``boundary-timing`` also prints the slack through the slice's timing view
 beside the flat figure, which shows how far the top's own sign-off can be
@@ -356,6 +358,45 @@ Target                                 Input
                                        write-back while a fill still reads it
                                        (``tests/cases/reopened_slot``, a readout is wrong)
 =====================================  ==============================================================
+
+The floorplan check (``make check-floorplan``, ``scripts/check_floorplan.tcl``)
+has its bad case in the Makefile. ``make check-floorplan-fails`` turns the
+slice's state macro by 90 degrees (``tests/cases/rotated_state_macro``) and
+must see ``macro_row_orientation`` fail. The landing checks run it.
+
+With ``VARIANT=wide`` the pin, spare and floorplan cases take the
+derivative's layouts, slice and top, and expected lines of their own. The
+slice's depth banks are pairs of 256x64 macros, and the top's supply pins
+are those of its denser M9 mesh, so the cases are built on those features:
+
+=====================================  ==============================================================
+Target (``make VARIANT=wide``)         Input
+=====================================  ==============================================================
+``check-pins-bad``                     the slice's LEF with the ``clk`` pin moved north by one M4
+                                       track and by one grid step, as for the base
+                                       (``expected_track_wide.txt``, ``expected_grid_wide.txt``), and
+                                       the top's LEF without its first M9 ``VDD`` strap
+                                       (``tests/cases/dropped_strap``)
+``check-spares-bad``                   the final slice database without its ``strip_east`` cluster,
+                                       and the final top database without its ``lower_east`` cluster
+                                       (``tests/cases/missing_spare_cluster``, ``expected_wide.txt``,
+                                       ``expected_wide_hiz.txt``)
+``check-floorplan-fails``              the stitched slice database with the upper macro of bank 1
+                                       mirrored in place, so that its pins face away from the pin
+                                       channel (``tests/cases/mirrored_depth_macro``), and the
+                                       stitched top database with ``u_slice1`` turned back to R0 on
+                                       the east of the spine (``tests/cases/unmirrored_slice``)
+=====================================  ==============================================================
+
+The floorplan and pin cases fail on the one item that they break, and the
+spare cases on the missing cluster and on the reach of the registers that it
+served. The top's cases run as ``check-pins-bad-hiz``,
+``check-spares-bad-hiz`` and ``check-floorplan-fails-hiz``, and the slice's
+floorplan case as ``check-floorplan-fails-hiz_slice``. ``make VARIANT=wide check-cases`` runs
+the pin and spare cases with the others. The landing checks run the slice's
+floorplan case after the derivative's slice is placed, and ``make signoff``
+runs all three targets among the derivative's own checks, since only it
+builds the final layouts and views that they read.
 
 Revision 0x02
 -------------

@@ -668,10 +668,9 @@ that holds has one row with the numbers that show it.
      - The cluster plan is derived for each level's shape. The spine takes
        two columns of four clusters, each centred on a region 27.135 um wide
        and 33.48 um tall (``flow/settings/spares.tcl``).
-     - ``make VARIANT=wide check-spares-hiz``. Its bad case, ``make
-       check-spares-bad``, exists for the base alone: it removes the base
-       slice's ``plane`` cluster, which the derivative's slice does not
-       have. No bad case of the derivative's plan exists.
+     - ``make VARIANT=wide check-spares-hiz``, and its bad case ``make
+       VARIANT=wide check-spares-bad``, which removes the top's
+       ``lower_east`` cluster and the slice's ``strip_east`` cluster.
    * - W4
      - A register stage on the farthest pair's read data in the shared bank
        controller adds about 47 um2. It takes the base slice to 57.21% and
@@ -741,11 +740,12 @@ that holds has one row with the numbers that show it.
      - medium
      - Fixed. The landing checks run ``make VARIANT=wide check-floorplan``
        after the derivative's slice is placed, and ``make signoff`` runs
-       ``check-floorplan`` in every build. The bad case
-       (``check-floorplan-fails``) still runs on the base alone.
+       ``check-floorplan`` in every build. The derivative has bad cases of
+       its own, a slice with one depth macro mirrored and a top with an east
+       slice left unmirrored.
      - ``make VARIANT=wide check-floorplan``, which exists and read 56.50%
        with every item passed on the second build, and ``make VARIANT=wide
-       check-floorplan-fails`` (base only).
+       check-floorplan-fails``.
    * - W8
      - The plan budgets two delay cells at each of the 666 SRAM inputs,
        1,332 cells, but the 1.0 GHz targets cap the slice at 1,000 hold

@@ -67,6 +67,7 @@ step "lock hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.lock signoff/hiz
 step "lock hiz_wide" signoff_step build/ci/hiz_wide.lock signoff/hiz_wide.toml --only lock,design
 step "wide slice through global placement" make VARIANT=wide ci-place
 step "floorplan and scan targets of the wide slice" make VARIANT=wide check-floorplan
+step "floorplan check refuses a mirrored depth macro" make VARIANT=wide check-floorplan-fails-hiz_slice
 step "early hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.early signoff/hiz_slice_wide.toml \
   --early build/hiz_slice_wide/3_global_place.def
 step "synthesis of the wide top" make VARIANT=wide synth-hiz_wide

@@ -19,6 +19,10 @@ eco_checks="check-eco-flat-timing-func-SS check-eco-flat-timing-func-FF check-ec
   check-eco3-flat-timing-func-SS check-eco3-flat-timing-func-FF check-eco3-flat-timing-shift-SS
   check-eco3-flat-timing-shift-FF check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-apb-cone-bad"
 
+# Bad cases of the wide derivative's floorplan, pin and spare checks. They read
+# its final layouts and views, which no landing check builds.
+wide_cases="check-floorplan-fails check-pins-bad check-spares-bad"
+
 verdicts=()
 status=0
 mkdir -p "$BUILD/signoff"
@@ -73,7 +77,7 @@ for build in 1000 1200 wide; do
   case $build in
     1000) settings="GRADE=1000"; label="at 1000 MHz"; checks="$grade_checks $eco_checks" ;;
     1200) settings="GRADE=1200"; label="at 1200 MHz" ;;
-    wide) settings="VARIANT=wide"; label="of the wide derivative" ;;
+    wide) settings="VARIANT=wide"; label="of the wide derivative"; checks="$grade_checks $wide_cases" ;;
   esac
   mkdir -p "$logs"
   passed=0
