@@ -329,12 +329,16 @@ recorded with the runs, not here.
        copy reads the code a fixed time after the synchronized request, as
        the base's copy of the configuration does, and only an APB reset
        whose clear reaches the copy edge within its setup time can split
-       it. The interface states the hazard. Restarting at the acknowledge
-       from the core's copied code would remove it and needs about ten spare
-       gates.
-     - Not tested. The bench's APB reset sweep steps by whole ``apb_clk``
-       cycles and cannot place a reset within the setup time of a ``clk``
-       edge.
+       it. The interface states the hazard. Revision 0x03 takes the restart
+       once, from the core's copied code on the cycle after the copy, with
+       the holding copies on the same edge (section Revision 0x03 plan: one
+       restart decision). Its residual is R1.5-7.
+     - No test places the clear inside the setup time. The bench's APB reset sweep steps by whole
+       ``apb_clk`` cycles and cannot place a reset within the setup time of
+       a ``clk`` edge. For revision 0x03, ``make check-eco3-apb-cone`` shows
+       that no ``latency_max`` bit reads an APB register (all 32 do in
+       revision 0x02), and its bench runs ``snapshot_window`` and
+       ``snapshot_apb_reset`` check every ``LAT_MAX`` read.
    * - R1.2-7
      - The interface put the window boundary on the cycle in which a latency
        is measured, which it never defined, and the copy cycle cannot be
@@ -374,7 +378,9 @@ recorded with the runs, not here.
      - medium
      - An ECO that takes a spare flop joins it to a chain in the same change
        (its scan input and enable moved in metal), or its record lists it
-       as an unscanned flop. Revision 0x02 takes no flop.
+       as an unscanned flop. Revisions 0x02 and 0x03 take no flop. The
+       specification's section Metal-only ECOs now also gives the clock
+       leaf and the ``frozen`` exception that a taken flop needs (R1.5-2).
      - Sign-off ``frozen`` keeps the clock tree's sinks, so a spare flop put
        on the clock fails it unless listed; ``make check-eco-scan`` flushes
        the revision's chains.

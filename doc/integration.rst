@@ -330,6 +330,29 @@ the ``ID`` bits that it changes are read through the same multiplexer, so
 the boundary arcs are those of the base. They were not written again for the
 revision. The slices, their views and their GDS are the base's.
 
+Revision 0x03
+-------------
+
+Revision 0x03 reads 0x48495A03 in ``ID``. It takes the restart of the
+``LAT_MAX`` window from the core's own copy of the command code, on the cycle
+after the copy, and loads the holding copies on the same edge (*Seiad-HIZ
+interface*, section Revision 0x03). It is made from revision 0x02 by a second
+change in metal, so again only the top's GDS, netlist and parasitics change:
+
+==================================  ==========================================
+View                                Path
+==================================  ==========================================
+GDS                                 ``build/hiz_eco3/6_final.gds``
+netlist                             ``build/hiz_eco3/views/hiz.v``
+SPEF, per corner                    ``build/hiz_eco3/views/hiz.SS.spef``,
+                                    ``hiz.TT.spef``, ``hiz.FF.spef``
+==================================  ==========================================
+
+``make handoff`` writes them beside revision 0x02's. The LEF, Liberty and SDC
+views are the base's, for the reasons given for revision 0x02, and the
+slices, their views and their GDS are the base's. The revision's sign-off
+configuration is ``signoff/hiz_eco3.toml``.
+
 The 1.2 GHz speed grade
 -----------------------
 
@@ -563,6 +586,8 @@ These limits hold for the delivered block.
 * In revision 0x02, an APB reset that reaches the core within the setup time
   of a ``SNAPSHOT``'s copy edge can leave the next ``LAT_MAX`` reading wrong
   once (*Seiad-HIZ interface*, section Revision 0x02).
+* Revision 0x03 takes that decision once, from the core's copy of the code,
+  and its sign-off slacks, scan-shift setup included, are the base's.
 
 In the release run the slice, the top and revision 0x02 read ``SIGNOFF
 PASS`` with the release bars. The sign-off pending list holds only the

@@ -384,3 +384,62 @@ of that code reaches the core within the setup time of the copy edge can
 therefore restart some bits of the window and not others. The ``LAT_MAX`` of
 the next ``SNAPSHOT`` can then read a value that no primitive had, once. Avoid
 an APB reset while a ``SNAPSHOT`` is pending if you need that reading.
+
+Revision 0x03
+-------------
+
+Revision 0x03 is made from revision 0x02 by a second change in metal. It
+reads 0x48495A03 in ``ID``. It keeps revision 0x02's window of ``LAT_MAX``
+and moves both the restart of the window and the loading of the holding
+copies one core cycle later, onto the cycle after the core's copy of a
+``SNAPSHOT``. Every other port, register and command behaves as in revision
+0x02.
+
+The core decides the restart once, from its own copy of the command code. In
+revision 0x02 the decision read the code that the APB side holds, and could
+be split bit by bit by an APB reset at the copy. Here every bit of the
+window and every holding copy take the same decision on the same edge.
+
+The window works as follows. Edges are rising edges of ``clk``, and the copy
+edge is the one at the end of the core's copy cycle.
+
+* A latency is taken in three edges after the edge on which its primitive's
+  first quad landed in the last slice. One taken in on the copy edge or
+  earlier counts in the window that the ``SNAPSHOT`` reads. One taken in on
+  the edge after the copy, or later, is in the next window. Every latency
+  counts in exactly one window.
+* ``PRIMS``, ``QUADS``, ``HITS``, ``MISSES``, ``LAT_LAST`` and ``LAT_MAX`` are
+  all copied on the edge after the copy, so each holds one cycle more of
+  events than in revision 0x02. ``PRIMS`` counts the primitives accepted up
+  to the edge before the copy edge.
+* A ``SNAPSHOT`` that follows another with no latency taken in between reads
+  0 in ``LAT_MAX``. ``LAT_LAST`` and the event counters are not restarted.
+* A core reset restarts the window and leaves the holding copies as the last
+  ``SNAPSHOT`` left them.
+
+The copy is not seen at the ports. For a ``COMMAND`` write to an idle core,
+count the ``clk`` edges after the ``apb_clk`` edge that completes the write,
+the first of them being edge 1. The copy edge is edge 5, or edge 6 when the
+request reaches the core's synchronizer within its setup time. A primitive
+whose first quad lands in the last slice on edge 2 or earlier counts in the
+window that this ``SNAPSHOT`` reads. One that lands on edge 4 or later counts
+in the next window, and one that lands on edge 3 can count in either. The
+band is therefore one edge wide, one edge later than in revision 0x02.
+
+An APB reset across a ``SNAPSHOT``'s handshake behaves as in revision 0x02.
+A ``SNAPSHOT`` that an APB reset drops before the core's copy has no effect.
+Once the core has copied it, the window restarts on the next edge whatever
+the request does, and if the APB reset comes before the APB side has seen
+the acknowledge, the old window's greatest latency is lost, together with a
+latency taken in on the copy edge. The next ``SNAPSHOT`` gives the greatest
+latency since the restart.
+
+One case is better than in revision 0x02, and one is not reached by any
+simulation here. An APB reset whose clear of the command code reaches the
+core within the setup time of the copy edge can leave the core's copy of the
+code unresolved, but the one decision taken from it can no longer restart
+some bits of the window and not others, unless that copy stays unresolved
+for about the slack of its path to ``LAT_MAX``'s register, given in the
+specification's section Metal-only ECOs. No simulation here places a clear,
+or a request, within the setup time of a ``clk`` edge, because every
+simulator here is zero-delay.

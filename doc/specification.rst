@@ -1201,20 +1201,68 @@ An ECO must keep to these rules:
 * Every cell keeps its master and its place. None is added, moved, removed or
   resized, and the fill stays as it is.
 * A pin of an existing cell may move only to a net that a spare or revision
-  cell drives. A gate that is put into a path therefore splits the net that
-  it cuts, and every other reader stays on the old net.
+  cell drives, or back to the net that it had in the base. A gate that is put
+  into a path therefore splits the net that it cuts, and every other reader
+  stays on the old net. ``frozen`` and the goals judge every revision against
+  the base, so a pin that returns to its base net is no change to them.
+* A spare gate that an earlier revision took and a later one no longer needs
+  is returned to its cluster's tie net, and every existing pin that it drove
+  goes back to the net that it had in the base.
 * Every existing pin that moves is listed in the revision's run record and in
   the design review.
 * The slices, their views and their GDS are the base's.
 * A spare flop that an ECO takes is joined to a scan chain in the same
   change, its scan input and enable moved in metal, or the record lists it as
-  a flop off the chains.
+  a flop off the chains. Its clock pin goes on the nearest leaf net of the
+  core clock tree that no clock gate drives, and the record names that net.
+  The revision's ``[frozen]`` table then names that flop alone in the
+  ``except`` of ``clock_tree``, with the reason.
 * A change that does not fit the spares near its logic stays open with its
   figure and cause, and the spare plan is not redrawn for it.
 
 Every sign-off slack of the revision must be 0 ps or more and within 5 ps of
 the base's. Its own goals allow no cell to be added, moved, removed or
 resized.
+
+Two revisions exist. Both change the top alone, and the slices, the LEF and
+the timing views are the base's.
+
+=========  ==========================  =============================================  ==============================
+Revision   Made from                   Patches and ECO stage                          Sign-off configuration
+=========  ==========================  =============================================  ==============================
+0x02       the base's routed top       ``eco/*.patch``, ``eco/revision.tcl``          ``signoff/hiz_eco.toml``
+0x03       revision 0x02's routed top  ``eco/*.patch`` then                           ``signoff/hiz_eco3.toml``
+                                       ``eco/revision3/*.patch``,
+                                       ``eco/revision3/revision.tcl``
+=========  ==========================  =============================================  ==============================
+
+Revision 0x02 restarts the ``LAT_MAX`` window at the core's copy of a
+``SNAPSHOT``. Its restart reads the command code that the APB side holds, and
+its spare gates carry that decision to the data inputs of all 32
+``latency_max`` registers, so an APB reset whose clear reaches the copy edge
+within the registers' setup time can split it bit by bit. Revision 0x03
+decides the restart once, from the core's own copy of the code, on the cycle
+after the copy (``handshake == CHECK && wait_count == 0 && code ==
+CMD_SNAPSHOT``). The snapshot clock gate takes the same strobe, so the holding
+copies are loaded on the edge on which the window restarts. Every
+``latency_max`` bit then takes its restart from logic whose inputs are all
+registers of the core's domain, and the only path from an APB register to
+them passes ``code``, which the copy samples. The interface's section
+Revision 0x03 gives the new window boundary.
+
+In metal, four spares of the ``apb`` cluster decode the restart from the
+handshake, wait counter and code registers and from two existing gates that
+already decode them (CHECK's upper bits and ``code != CMD_SNAPSHOT``): two
+AO22 gates with their second pair left on the tie net as AND gates, a NAND2
+and a NOR2. The snapshot clock gate's enable and the five pins of revision
+0x02's spares that read the old copy strobe move onto the restart, and the
+old strobe keeps its driver with no load. The revision takes no flop and
+returns no spare. ``ID`` reads 0x48495A03. ``make eco3`` builds it into
+``build/hiz_eco3/``, and ``make check-eco3-apb-cone`` lists every register
+whose data, enable or reset cone reaches an APB register without passing a
+register of the core's domain. It passes when no ``latency_max`` bit is
+listed, and its bad case is revision 0x02's routed netlist, on which all 32
+are.
 
 Protocol models
 ---------------
