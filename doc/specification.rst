@@ -1257,7 +1257,10 @@ AO22 gates with their second pair left on the tie net as AND gates, a NAND2
 and a NOR2. The snapshot clock gate's enable and the five pins of revision
 0x02's spares that read the old copy strobe move onto the restart, and the
 old strobe keeps its driver with no load. The revision takes no flop and
-returns no spare. ``ID`` reads 0x48495A03. ``make eco3`` builds it into
+returns no spare. ``ID`` reads 0x48495A03. The path from ``code`` to
+``latency_max`` has +444.2 ps of setup slack at SS in flat timing, and a
+metastable ``code`` would have to stay unresolved that long to split the
+restart (run record of revision 0x03 in metal). ``make eco3`` builds it into
 ``build/hiz_eco3/``, and ``make check-eco3-apb-cone`` lists every register
 whose data, enable or reset cone reaches an APB register without passing a
 register of the core's domain. It passes when no ``latency_max`` bit is

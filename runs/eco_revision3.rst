@@ -9,7 +9,11 @@ wrote the final DEF, netlist and GDS. The figures below come from this
 build: ``make eco3`` and the revision's recorded whole sign-off run
 (``signoff run signoff/hiz_eco3.toml --record``), and from a first sign-off
 run of the same layout with ``--only logic,timing,layout,decks``. Both runs
-gave the same slacks.
+gave the same slacks. The recorded run passed 29 checks and failed
+``levels`` alone, because its build folder held no sign-off run of the base
+slice, whose GDS the top places. The base slice's run of the release 1.4
+release run, of the same GDS, was then copied in for the project's own
+checks (``make eco3-checks``), which all passed.
 
 Change
 ------
