@@ -104,11 +104,6 @@ endef
 $(eval $(call variant_level,hiz_slice))
 $(eval $(call variant_level,hiz))
 
-# The derivative's slice keeps the better of two draws. Each depth bank loads
-# its address and enables with two macro pins, and with that load the first
-# draw came out 60.6 um2 over the base's slice from the same logic.
-hiz_slice_wide_TRIES := 2
-
 # The last netlist of the layout flow, which is proved against the RTL
 hiz_slice_FLOW_NETLIST ?= $(BUILD)/hiz_slice/3_global_place.v
 hiz_FLOW_NETLIST ?= $(BUILD)/hiz/3_global_place.v
@@ -127,7 +122,7 @@ flow_libs = $(call flavour_libs,R L SL) $(call sequential_libs,R L SL) $($(1)_MA
 synth_grade = $(or $($(1)_GRADE),1000)
 synth_variant = $(or $($(1)_VARIANT),base)
 synth_settings = $(1) $(SYNTH_VT) $($(1)_RESETS) $($(1)_BLACKBOX) grade $(call synth_grade,$(1)) \
-  register only $($(1)_REGISTER_ONLY_VT)$(if $($(1)_VARIANT), variant $($(1)_VARIANT))$(if $($(1)_TRIES), tries $($(1)_TRIES))
+  register only $($(1)_REGISTER_ONLY_VT)$(if $($(1)_VARIANT), variant $($(1)_VARIANT))
 
 .PHONY: synth equivalence-synth equivalence-flow FORCE
 .PRECIOUS: $(BUILD)/%/synth/inputs.sha $(BUILD)/%/synth/1_synth.v $(BUILD)/%/synth/eq/passed $(BUILD)/%/synth/flow_eq/passed
@@ -166,8 +161,7 @@ $(BUILD)/%/synth/1_synth.v: $(BUILD)/%/synth/inputs.sha
 	@set -o pipefail; SYNTH_TOP=$(call synth_top,$*) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(call synth_libs,$*)" SYNTH_RTL="$(call synth_rtl,$*)" \
 	SYNTH_BLACKBOX="$($*_BLACKBOX)" SYNTH_RESETS="$($*_RESETS)" SYNTH_SDC=$($*_SDC) \
-	SYNTH_REGISTER_ONLY_VT="$($*_REGISTER_ONLY_VT)" SYNTH_TRIES=$(or $($*_TRIES),1) \
-	HIZ_GRADE=$(call synth_grade,$*) HIZ_VARIANT=$(call synth_variant,$*) \
+	SYNTH_REGISTER_ONLY_VT="$($*_REGISTER_ONLY_VT)" HIZ_GRADE=$(call synth_grade,$*) HIZ_VARIANT=$(call synth_variant,$*) \
 	gatesyn --run-record $(@D)/synth.run.json tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 	@python3 scripts/cell_report.py $@ --depth 2 -o $(@D)/cell_report_depth2.txt > /dev/null
 	@python3 scripts/cell_report.py $@ -o $(@D)/cell_report.txt --max-slvt $(SYNTH_MAX_SLVT_PCT)

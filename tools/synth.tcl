@@ -60,12 +60,8 @@ if {[llength $revision] > 0} {
 # Read the constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build, from more than one draw where the level asks for it
-if {$::env(SYNTH_TRIES) > 1} {
-  synthesize -tries $::env(SYNTH_TRIES) -stages $out/stages
-} else {
-  synthesize -stages $out/stages
-}
+# Build
+synthesize -stages $out/stages
 
 # Write the reports
 report_results > $out/synth_results.txt
