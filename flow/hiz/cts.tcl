@@ -90,7 +90,11 @@ foreach row [lsort -real [dict keys $pin_rows]] {
 # path down to the tap, where halves of the spine on taps of their own shared
 # it only to the middle, and 5% of the two halves' own latency at FF stood in
 # every hold check between them.
-set feed_net [clock_buffer clk_feed_spine $trunk_cell $center_x [expr {$center_y + 1.0}] $center_net]
+set tap_feed_net $center_net
+for {set index 1} {$index <= $shared_delay_cells} {incr index} {
+  set tap_feed_net [clock_buffer clk_feed_shared_$index $delay_cell $center_x [expr {$center_y + 3.0}] $tap_feed_net]
+}
+set feed_net [clock_buffer clk_feed_spine $trunk_cell $center_x [expr {$center_y + 1.0}] $tap_feed_net]
 set leaf_net [clock_buffer clk_leaf_spine $tap_cell $center_x [expr {$center_y + 2.0}] $feed_net]
 foreach iterm $spine_sinks {
   $iterm connect $leaf_net
@@ -102,7 +106,7 @@ puts [format "cts: spine: %d sinks on one tap at the middle of the die" [llength
 # cells set their lead alone
 if {[llength $early_sinks] > 0} {
   lassign [centre [lmap iterm $early_sinks {pin_location $iterm}]] early_x early_y
-  set port_feed_net [clock_buffer clk_feed_port $trunk_cell $center_x [expr {$center_y - 1.0}] $center_net]
+  set port_feed_net [clock_buffer clk_feed_port $trunk_cell $center_x [expr {$center_y - 1.0}] $tap_feed_net]
   set port_line_net [buffer_line clk_port_line $port_feed_net $center_x $center_y $early_x $early_y $trunk_step $trunk_cell]
   set early_net [clock_buffer clk_early_port $tap_cell $early_x $early_y $port_line_net]
   foreach iterm $early_sinks {

@@ -47,9 +47,10 @@ switch $level {
     # utilization bound, and 246 make the slice step off the grid.
     #
     # Its netlist came out of synthesis 60.6 um2 larger than the base's, with
-    # the same logic drawn in another order, and its cells with the spares
-    # stood at 57.25% after the first global placement. The east strip takes
-    # 26 more sites, which brings them to 56.5% within the die area goal.
+    # the same logic drawn anew under the load of the shared macro pins, and
+    # its cells with the spares stood at 57.25% after the first global
+    # placement. The east strip takes 26 more sites, which brings them to
+    # 56.5% within the die area goal.
     if {$variant eq "wide"} {
       set core_margin 0.27
       set frozen_rows 246

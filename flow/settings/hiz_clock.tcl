@@ -31,6 +31,14 @@ if {$variant eq "wide"} {
   set slice_latency 220.0
 }
 
+# Delay cells that both taps share ahead of their feeds. Hold checks between
+# the two taps keep 5% of each tap's own latency at FF, and the derivative's
+# taps stand behind 11 and 9 delay cells, so its taps share 8 of them.
+set shared_delay_cells 0
+if {$variant eq "wide"} {
+  set shared_delay_cells 8
+}
+
 # Leaf trees of the spine and of apb_clk
 set leaf_max_skew 10.0
 set tap_cell BUFx10_ASAP7_75t_SL
