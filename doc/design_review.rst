@@ -661,7 +661,10 @@ that holds has one row with the numbers that show it.
        states each level's headroom. The derivative's synthesized cells came
        out 60.6 um2 above the base's, and at 246 rows the check read 57.25%
        after global placement. The east strip took 26 more sites, which
-       brought the slice to 56.50%, 35.8 um2 under the bound.
+       brought the slice to 56.50%, 35.8 um2 under the bound. The 60.6 um2
+       come from the load of the shared macro pins on synthesis' draw; a
+       second draw recovered them but broke the slice's hold cap, and was
+       not kept (run record of the wide derivative).
      - ``make VARIANT=wide check-floorplan`` on the slice's stitched
        database (see W7).
    * - W3
@@ -765,8 +768,9 @@ that holds has one row with the numbers that show it.
      - Fixed in the specification's section Clock trees of the derivative,
        which holds the derivative to the same caps and to about one cell an
        SRAM input. The slice stays 68 under its cap. The top, with its
-       spine leaves aimed at the measured 220 ps (W5), holds 1,011, over its
-       cap of 900, which stays open.
+       spine leaves aimed at the measured 220 ps (W5), held 1,011, over its
+       cap of 900. With its two clock taps sharing 8 delay cells it holds
+       844 (run record of the derivative top's hold cells).
      - ``make VARIANT=wide hiz_slice-hold-causes`` and ``hiz-hold-causes``
        give the counts. No check judges a cap, as in the base.
        ``check-hold-area-hiz_slice`` judges the share.

@@ -1740,7 +1740,14 @@ on the stitched design, over its bound of 57%. With 26 more sites the free
 area is 203.040 x 66.420 - 6320.2 = 7165.7 um2, and the second build started
 at 55.81% and stood at 56.50% (4048.7 um2) after stitching. The bound leaves
 35.8 um2 above that, 0.9% of the cell area, and the die area limit leaves
-room for no more than two further sites across.
+9.3 um2, room for no more than two further sites across.
+
+The 60.6 um2 do not come from the constraints or the wrapper's text. Each
+depth bank's address and enables drive two macro pins, and that load makes
+synthesis draw the resident buffer anew, within its usual 2% either way
+(run record of the wide derivative, section The slice's extra area). A
+second draw would have recovered 61.9 um2 but held 1,135 hold cells in the
+slice, over its cap of 1,000, so the first draw and its headroom stay.
 
 The top stacks two slices of 66.96 um, so its die is 133.92 um tall. The
 derivative keeps no frozen spine. The top's floorplan takes the width that
@@ -1952,6 +1959,19 @@ Flat skew at SS and FF                     within 100 ps, 90 ps         figure f
 Insertion at SS                            at most 600 ps               figure from the first clock tree
 =========================================  ===========================  ==================================
 
+The early tap of the primitive port and the spine's tap of the top stand
+behind chains of delay cells that set their aims, 11 and 9 cells long in
+the derivative. A hold check between the two taps, such as a path from a
+queue entry on the early tap into a triangle register on the spine's tap,
+keeps the 5% derate of both chains at FF, about 29 ps, and with chains of
+their own the top's hold repair put 422 cells on such paths. The
+derivative's taps therefore share their first 8 delay cells after the die's
+centre, and each keeps the rest (3 in front of the spine's tap, 1 in front
+of the early tap) to reach its aim. The shared cells give back about 9 ps
+of derate at FF, and the top held 844 hold cells in all, 270 of them on
+functional paths (run record of the derivative top's hold cells). The
+base's taps share none.
+
 The SRAM branch keeps its band of 10 to 20 ps ahead of the register mean at
 SS, aimed at 15 ps.
 
@@ -1970,8 +1990,7 @@ SS, aimed at 15 ps.
   1,000 hold cells in the slice and 900 at the top, hold for the derivative
   as well, so hold repair must keep about one cell an SRAM input. The final
   stage of the slice flow holds 658 at the SRAM inputs and 932 in all. The
-  top holds 1,011 with its spine leaves aimed at 220 ps, over its cap, which
-  stays open (README, Open items).
+  top holds 844, with its two taps sharing delay cells (below).
 * The nine macros form five channels (the four pairs and the state macro)
   along about 170 um of the branch's trunk. Before their leaves were sized
   they arrived 22 ps apart, and a leaf's size moves a channel in steps of

@@ -14,10 +14,11 @@ First placement
 
 Synthesis of the derivative's slice gave 24,699 cells and 3422.9 um2 of
 standard cells, against 23,510 cells and 3362.3 um2 for the base. Only the
-bank wrapper differs, but synthesis takes the gates in the order of the text,
-and the new wrapper drew the resident buffer (14,264 cells against 13,402)
-and the SLVT share (20.0% against 10.1%) anew. The top's netlist is the
-base's, since it reads the slice as a black box.
+bank wrapper differs, and it drew the resident buffer (14,264 cells against
+13,402) and the SLVT share (20.0% against 10.1%) anew. The cause is the
+load of the wrapper's shared pins, not the order of its text (section The
+slice's extra area). The top's netlist is the base's, since it reads the
+slice as a black box.
 
 The first floorplan, with the base's east strip of 10.152 um, gave a slice of
 202.176 x 66.960 um that started placement at 56.55%::
@@ -222,8 +223,72 @@ held 876 (450 at the port inputs), but its registers then stood 23 to 28 ps
 ahead of the slices' mean, outside the clock plan's 20 ps. Aimed at the
 measured 220 ps they stand 4.9 ps ahead, and the port inputs, timed from the
 clock port, take 118 more cells. The share of the cell area is 1.77%, within
-10%. Only this one change of aim was tried; the port branch's lead and an
-aim between the two were not. The miss stays in ``signoff/pending``.
+10%. Only this one change of aim was tried in this build. Three more
+attempts followed, and the one kept brings the top to 844 cells (run record
+of the derivative top's hold cells).
+
+The slice's extra area
+----------------------
+
+Both slices' netlists were summed by unit from the cells' Liberty areas.
+Three quarters of the 60.6 um2 lie in the resident buffer, whose merge and
+select logic synthesis mapped in other forms.
+
+=================  ===========  ===========  ========  ====================
+Unit               Base         Derivative   Change    SLVT cells, base
+                                                       and derivative
+=================  ===========  ===========  ========  ====================
+``u_resident``     1849.4 um2   1894.9 um2   +45.5     1,769 and 3,685
+``u_plane``        287.9 um2    294.7 um2    +6.8      344 and 840
+``u_bank``         701.0 um2    707.2 um2    +6.2      34 and 30
+slice's own        92.1 um2     93.9 um2     +1.9      211 and 375
+``u_port``         552.5 um2    552.8 um2    +0.3      6 and 11
+=================  ===========  ===========  ========  ====================
+
+AO22 (+35.2 um2), INV (+31.4), OAI22, AO221, AO331, OR2 and AOI21 grew and
+OA222 (-19.1), OA22 (-18.7), AO332, OAI21 and OA331 shrank. The latest path
+of synthesis' layout estimate is the same in both, from ``u_port``'s
+``queued`` through its fan-out inverters into the plane multiplier, met with
+2 ps to spare in the base and 0 ps in the derivative.
+
+Synthesis runs outside the repository, each reproducing the released
+netlists first, set the cause apart:
+
+==============================================================  ============
+Run                                                             Area
+==============================================================  ============
+Base, as released                                               9682.5 um2
+Derivative, as released                                         9743.1 um2
+Derivative RTL with the base's SRAM derate                      9743.1 um2
+Derivative with its two macros swapped in the wrapper's text    9743.1 um2
+Base with its macro instance renamed                            9682.5 um2
+Derivative with one thread                                      9743.1 um2
+Derivative, macros' address, enable and write enable pins       9683.8 um2
+at half their capacitance (5 to 2.5 fF)
+Derivative, clock pin alone at half its capacitance             9743.1 um2
+Derivative, eight other draws of synthesis                      9620.4 to
+                                                                9700.8 um2
+==============================================================  ============
+
+Areas include the 6191.7 um2 of the macros. Neither the constraints nor the
+order of the text move the result. Each depth bank's address, chip enable
+and write enable drive two macro pins (10 fF) instead of one (5 fF), and
+with that load halved the area comes back within 1.3 um2 of the base's.
+Those nets start at the bank registers and have about 750 ps of slack, so
+the load does not make them critical. It changes a timing figure, and
+synthesis then draws its cells anew, within about 2% either way. The
+released draw lies above all eight others.
+
+Synthesis' own option of keeping the better of two draws (``-tries 2``,
+for the derivative's slice alone) gave 9681.3 um2 and 3489.5 um2 of standard
+cells, and the floorplan check read 55.64% after stitching, 97.6 um2 under
+the 57% bound. Every other level's netlist came out byte for byte the same.
+The layout of that netlist was signed off (``SIGNOFF PASS``, setup +17.8 ps,
+hold +7.3 ps), but it held 1,135 hold cells in the slice against the
+project's cap of 1,000 (SRAM inputs 619, functional 361, port inputs 132,
+scan 22, unloaded 1, against 658, 112, 137, 25 for the released slice), and
+its wires were 6.8% longer. It was not kept, and the released draw stays,
+with 35.8 um2 under the 57% bound and 9.3 um2 under the die area limit.
 
 Base unchanged
 --------------
