@@ -32,14 +32,44 @@ signoff_step() {
   [ $status -eq 0 ] && tail -n 1 "$out.log" | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
+# Start a check in the background, and tally it when the rest has run
+background_names=()
+background_pids=()
+background_step() {
+  local name="$1"
+  shift
+  local index=${#background_names[@]}
+  echo "ci: $name: start in the background $(date -u +%H:%M:%S)"
+  ( "$@" > "build/ci/background_$index.out" 2>&1 ) &
+  background_names+=("$name")
+  background_pids+=($!)
+}
+
+finish_background() {
+  local index
+  for index in "${!background_names[@]}"; do
+    step "${background_names[$index]}" wait_background "$index"
+  done
+}
+
+wait_background() {
+  wait "${background_pids[$1]}"
+  local status=$?
+  cat "build/ci/background_$1.out"
+  return $status
+}
+
 mkdir -p build/ci
+
+# The function checks of the two revisions run beside the layout steps,
+# since they share no file with them and each takes several minutes
+step "patched sources of revision 0x02" make eco-src
+step "patched sources of revision 0x03" make eco3-src
+background_step "function hiz_eco" signoff_step build/ci/hiz_eco.function signoff/hiz_eco.toml --only "$CI_FUNCTION_CHECKS"
+background_step "function hiz_eco3" signoff_step build/ci/hiz_eco3.function signoff/hiz_eco3.toml --only "$CI_FUNCTION_CHECKS"
 
 step "function hiz_slice" signoff_step build/ci/hiz_slice.function signoff/hiz_slice.toml --only "$CI_FUNCTION_CHECKS"
 step "function hiz" signoff_step build/ci/hiz.function signoff/hiz.toml --only "$CI_FUNCTION_CHECKS"
-step "patched sources of revision 0x02" make eco-src
-step "function hiz_eco" signoff_step build/ci/hiz_eco.function signoff/hiz_eco.toml --only "$CI_FUNCTION_CHECKS"
-step "patched sources of revision 0x03" make eco3-src
-step "function hiz_eco3" signoff_step build/ci/hiz_eco3.function signoff/hiz_eco3.toml --only "$CI_FUNCTION_CHECKS"
 step "slice through global placement" make ci-place
 step "equivalence of the placed slice netlist" make ci-equivalence
 step "floorplan and scan targets" make check-floorplan
@@ -72,6 +102,8 @@ step "early hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.early signoff/h
   --early build/hiz_slice_wide/3_global_place.def
 step "synthesis of the wide top" make VARIANT=wide synth-hiz_wide
 step "early hiz_wide" signoff_step build/ci/hiz_wide.early signoff/hiz_wide.toml --early build/hiz_wide/synth/1_synth.v
+
+finish_background
 
 if [ $failed -ne 0 ]; then
   printf 'ci: failed: %s\n' "${failures[@]}"
