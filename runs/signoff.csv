@@ -53,6 +53,24 @@ hiz_eco,setup_slack_ns,0.057218
 hiz_eco,synth_cells,21392
 hiz_eco,timed_endpoints,28441
 hiz_eco,wire_length_um,233214
+hiz_eco3,bench_cycles,5882
+hiz_eco3,bench_first_update_latency,10
+hiz_eco3,bench_hit_quads_per_cycle,1
+hiz_eco3,bench_workload_end_ns,5082
+hiz_eco3,bench_workload_start_ns,1082
+hiz_eco3,cell_area_um2,4421.27
+hiz_eco3,core_area_um2,7040.68
+hiz_eco3,die_area_um2,62137.2
+hiz_eco3,excepted_endpoints,948
+hiz_eco3,exceptions,16
+hiz_eco3,hold_slack_ns,0.01002
+hiz_eco3,max_delays_ns,1
+hiz_eco3,period_ns,1
+hiz_eco3,power_mw,134.808
+hiz_eco3,setup_slack_ns,0.057209
+hiz_eco3,synth_cells,21264
+hiz_eco3,timed_endpoints,28441
+hiz_eco3,wire_length_um,233276
 hiz_slice,bench_cycles,5882
 hiz_slice,bench_first_update_latency,10
 hiz_slice,bench_hit_quads_per_cycle,1
@@ -109,16 +127,16 @@ hiz_wide,bench_first_update_latency,10
 hiz_wide,bench_hit_quads_per_cycle,1
 hiz_wide,bench_workload_end_ns,5082
 hiz_wide,bench_workload_start_ns,1082
-hiz_wide,cell_area_um2,4349.13
+hiz_wide,cell_area_um2,4335.06
 hiz_wide,core_area_um2,7036.42
 hiz_wide,die_area_um2,61794.7
 hiz_wide,excepted_endpoints,952
 hiz_wide,exceptions,16
-hiz_wide,hold_slack_ns,0.011439
+hiz_wide,hold_slack_ns,0.010689
 hiz_wide,max_delays_ns,1
 hiz_wide,period_ns,1
-hiz_wide,power_mw,197.077
-hiz_wide,setup_slack_ns,0.04735
+hiz_wide,power_mw,197.065
+hiz_wide,setup_slack_ns,0.055134
 hiz_wide,synth_cells,21248
 hiz_wide,timed_endpoints,28441
-hiz_wide,wire_length_um,182632
+hiz_wide,wire_length_um,182447

@@ -95,7 +95,7 @@ Sign-off
 --------
 
 The top of attempt 4 on the released slice was signed off with ``--record``
-(``SIGNOFF PASS``, setup +55.1 ps at SS, hold +10.7 ps at FF, 196.5 mW), and
+(``SIGNOFF PASS``, setup +55.1 ps at SS, hold +10.7 ps at FF, 197.1 mW for the block), and
 the derivative's own checks passed on that run. Flat figures on sign-off
 parasitics: skew 44.0 ps at SS and 36.0 ps at FF, insertion 487.5 ps at SS,
 slice latency 220.0 to 220.2 ps (spread 0.2 ps), SRAM lead 14.3 to 14.4 ps,
