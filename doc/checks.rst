@@ -420,3 +420,15 @@ Make target                          Check
 Their logs are kept under ``build/checks/hiz_eco/``. The slice-level checks,
 the SLVT and hold-cell shares and the clock figures are not run again, since
 the revision keeps every cell and the clock tree of the base.
+
+Revision 0x03
+-------------
+
+``make eco3-checks`` runs the same checks on revision 0x03's top as its
+sign-off run wrote it (``build/signoff/hiz_eco3/``, or ``ECO3_SIGNOFF``), as
+``check-eco3-flat-timing-M-C``, ``check-eco3-scan`` and
+``check-eco3-reset-unknowns``, and adds ``check-eco3-apb-cone``, the check of
+registers fed from APB on the revision's netlist, with its bad case
+``check-apb-cone-bad`` on revision 0x02's routed netlist. The revision adds
+no clock sink, so the clock figures are not run again. Their logs are kept
+under ``build/checks/hiz_eco3/``.
