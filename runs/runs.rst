@@ -113,6 +113,21 @@ hiz         wide       sign-off, ir    n/a          n/a   n/a      none         
 hiz         wide       flat checks     met          0     met      none         0             n/a         ``wide_derivative.rst``
 hiz         wide       sign-off        +47.4 ps     0     +11.4    none         0             4,349.1     ``signoff.rst``
                                                           ps
+hiz_slice   wide,      sign-off        +17.8 ps     0     +7.3 ps  none         0             4,277.4     ``wide_derivative.rst``
+            second
+            draw
+hiz         wide,      final stage     +40.0 ps     0     +12.1    none         0             n/a         ``wide_top_hold.rst``
+            second                                        ps
+            draw
+hiz         wide,      final stage     +46.0 ps     0     +12.0    none         0             n/a         ``wide_top_hold.rst``
+            lead 24                                       ps
+hiz         wide,      final stage     +46.2 ps     0     +12.3    none         0             n/a         ``wide_top_hold.rst``
+            HB4xp67                                       ps
+hiz         wide,      sign-off        +55.1 ps     0     +10.7    none         0             4,335.1     ``signoff.rst``
+            shared                                        ps
+            taps
+hiz         revision   sign-off        +57.2 ps     0     +10.0    none         0             4,421.3     ``eco_revision3.rst``
+            0x03                                          ps
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -159,6 +174,14 @@ in the order of its run record. Its first outline had the base's east strip;
 the final one is 26 sites wider. The flat checks row is the top whose slice
 latency read 219.9 ps against the first budget of 210 ps, with flat setup
 and hold met at SS and FF. Its sign-off rows are the recorded whole runs.
+
+The last six rows are the work of release 1.5. The slice of the second
+synthesis draw was signed off but held 1,135 hold cells, over its cap, and
+the top built on it (773 hold cells) was not signed off. The three top rows
+after it are attempts at the top's hold cells on the released slice, of
+which the shared taps were kept, and the revision 0x03 row is its recorded
+whole run, which failed only ``levels`` for want of a slice run in its build
+folder.
 
 The rows marked 1.2 GHz are runs of the 1.2 GHz grade (``make GRADE=1200``).
 Its first routed top met timing in the flow and in sign-off's timing group,

@@ -478,3 +478,33 @@ runs of the wide derivative). The rows ``eco-shift-setup`` and
 ``wide-top-hold-cells`` stay in ``signoff/pending``, which the command does
 not judge. The landing checks passed from a clean clone of the same commit
 with no ``HOME`` set (25 passed, 16.2 minutes). This is release 1.4.
+
+Recorded whole runs of release 1.5, 23 December
+-----------------------------------------------
+
+``signoff run --record`` on revision 0x03, on the wide derivative's slice
+from a second synthesis draw, and on the derivative's top with its two clock
+taps sharing delay cells. The rows are in ``runs/signoff.csv``, where the
+derivative slice's rows are again those of its released draw.
+
+.. code-block:: text
+
+   SIGNOFF FAIL hiz_eco3 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS hiz_slice_wide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hiz_wide: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Revision 0x03 read setup +57.2 ps at SS and hold +10.0 ps at FF, and setup
+in scan shift at SS +651.7 ps, each within 0.2 ps of the base's. Its one
+failure, ``levels``, came from a build folder that held no sign-off run of
+the base slice, whose GDS the top places (``no run of its own has judged
+this GDS``); the release run signs off the slice first. Its own checks
+(``make eco3-checks``) passed on this run with the base slice's run of the
+release 1.4 release run.
+
+The slice of the second draw read setup +17.8 ps and hold +7.3 ps, but held
+1,135 hold cells against the project's cap of 1,000, and was not kept (run
+record of the wide derivative). The derivative's top, on the released slice,
+read setup +55.1 ps and hold +10.7 ps, a static drop within its 2.0% share
+and 197.1 mW for the block, with 844 hold cells. The project's own checks of
+the derivative passed on it (run record of the derivative top's hold
+cells).
