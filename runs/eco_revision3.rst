@@ -78,7 +78,9 @@ output that drives nothing.
 Rerouted nets
 -------------
 
-The router routed the 13 nets again with no violation. Layers are from
+The router routed the 13 nets again with no violation. Against the base,
+sign-off's goals count 22 nets rerouted and no cell added, moved, removed or
+resized (release run of release 1.5). Layers are from
 ``reports/6_1_eco_nets.txt`` of the revision's build.
 
 =============================================  ====================  ==========================
