@@ -128,6 +128,11 @@ hiz         wide,      sign-off        +55.1 ps     0     +10.7    none         
             taps
 hiz         revision   sign-off        +57.2 ps     0     +10.0    none         0             4,421.3     ``eco_revision3.rst``
             0x03                                          ps
+hiz         958cd90,   release         +57.2 ps     0     +10.0    none         0             4,421.3     ``signoff.rst``
+            revision                                      ps
+            0x03
+hiz         958cd90,   release         +55.1 ps     0     +10.7    none         0             4,335.1     ``signoff.rst``
+            wide                                          ps
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -175,7 +180,8 @@ the final one is 26 sites wider. The flat checks row is the top whose slice
 latency read 219.9 ps against the first budget of 210 ps, with flat setup
 and hold met at SS and FF. Its sign-off rows are the recorded whole runs.
 
-The last six rows are the work of release 1.5. The slice of the second
+The six rows before the last two are the work of release 1.5, and the last
+two are its release run, whose other levels read as in release 1.4. The slice of the second
 synthesis draw was signed off but held 1,135 hold cells, over its cap, and
 the top built on it (773 hold cells) was not signed off. The three top rows
 after it are attempts at the top's hold cells on the released slice, of

@@ -508,3 +508,37 @@ read setup +55.1 ps and hold +10.7 ps, a static drop within its 2.0% share
 and 197.1 mW for the block, with 844 hold cells. The project's own checks of
 the derivative passed on it (run record of the derivative top's hold
 cells).
+
+Release run on commit 958cd90, 23 December, 01:52
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 958cd90
+with an empty build folder. The build took 12 minutes and the run 149
+minutes in all. ``make check-released`` passed on all 36 files of release
+1.3, and the layouts of revision 0x03 and of both derivative levels came out
+byte for byte as in their recorded runs.
+
+.. code-block:: text
+
+   signoff: check-released: pass
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz: SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_eco: SIGNOFF PASS hiz_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: hiz_eco3: SIGNOFF PASS hiz_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: hiz_slice_1200: SIGNOFF PASS hiz_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_1200: SIGNOFF PASS hiz_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_slice_wide: SIGNOFF PASS hiz_slice_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_wide: SIGNOFF PASS hiz_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: own checks at 1000 MHz: 38 passed, 0 failed
+   signoff: own checks at 1200 MHz: 24 passed, 0 failed
+   signoff: own checks of the wide derivative: 27 passed, 0 failed
+
+Revision 0x03 read setup +57.2 ps at SS, hold +10.0 ps at FF and scan-shift
+setup +651.7 ps at SS, each within 0.2 ps of the base's, with no cell added,
+moved, removed or resized and 22 nets rerouted against the base. Its own
+checks gave flat +44.4 ps at SS and +8.6 ps at FF, 20 chains flushed, no
+unknown control output after reset, and no ``latency_max`` bit fed from an
+APB register, and the check's bad case listed all 32 on revision 0x02. The
+derivative's top read +55.1 ps and +10.7 ps with 844 hold cells. The
+project's row ``eco-shift-setup`` of revision 0x02 stays in
+``signoff/pending``, which the command does not judge. This is release 1.5.
