@@ -587,7 +587,9 @@ These limits hold for the delivered block.
   of a ``SNAPSHOT``'s copy edge can leave the next ``LAT_MAX`` reading wrong
   once (*Seiad-HIZ interface*, section Revision 0x02).
 * Revision 0x03 takes that decision once, from the core's copy of the code,
-  and its sign-off slacks, scan-shift setup included, are the base's.
+  and its sign-off slacks, scan-shift setup included, lie within 0.2 ps of
+  the base's (release run of release 1.5, on commit 958cd90, in which all
+  eight configurations read ``SIGNOFF PASS``).
 
 In the release run the slice, the top and revision 0x02 read ``SIGNOFF
 PASS`` with the release bars. The sign-off pending list holds only the
