@@ -554,22 +554,24 @@ check-floorplan-fails-hiz_slice check-floorplan-fails-hiz: check-floorplan-fails
 # Slice through scan stitching, for the landing checks
 ci-place: $(call level_dir,hiz_slice)/3_global_place.def $(call level_dir,hiz_slice)/scan_chains.txt
 
-# Netlists, layouts and views of release 1.3, which later work must leave as
+# Netlists, layouts and views of release 1.5, which later work must leave as
 # they are. The digests were written from a clean build of that release.
-RELEASED_DIRS := hiz_slice hiz hiz_slice_1200 hiz_1200
+RELEASED_DIRS := hiz_slice hiz hiz_slice_1200 hiz_1200 hiz_slice_wide hiz_wide
+RELEASED_REVISIONS := hiz_eco hiz_eco3
 RELEASED_FILES := $(foreach dir,$(RELEASED_DIRS),$(dir)/synth/1_synth.v $(dir)/6_final.v $(dir)/6_final.def \
   $(dir)/6_final.gds $(foreach view,lef SS.lib TT.lib FF.lib,$(dir)/views/$(if $(filter hiz_slice%,$(dir)),hiz_slice,hiz).$(view))) \
-  hiz_eco/synth/1_synth.v hiz_eco/6_final.v hiz_eco/6_final.def hiz_eco/6_final.gds
-RELEASE_DIGESTS := runs/release13.sha256
+  $(foreach dir,$(RELEASED_REVISIONS),$(dir)/synth/1_synth.v $(dir)/6_final.v $(dir)/6_final.def $(dir)/6_final.gds \
+  $(dir)/views/hiz.v)
+RELEASE_DIGESTS := runs/release15.sha256
 .PHONY: release-digests check-released
 release-digests:
-	@{ echo "# Digests of release 1.3 (commit 0d27d78), written by make release-digests from a clean build"; \
+	@{ echo "# Digests of release 1.5 (commit 958cd90), written by make release-digests from a clean build"; \
 	   cd $(BUILD) && sha256sum $(RELEASED_FILES); } > $(RELEASE_DIGESTS).new
 	@mv $(RELEASE_DIGESTS).new $(RELEASE_DIGESTS)
 check-released:
-	@echo "check: $(words $(RELEASED_FILES)) files of release 1.3 against $(RELEASE_DIGESTS)"
+	@echo "check: $(words $(RELEASED_FILES)) files of release 1.5 against $(RELEASE_DIGESTS)"
 	@grep -v '^#' $(RELEASE_DIGESTS) | (cd $(BUILD) && sha256sum --strict -c -)
-	@echo "check: every netlist, layout and view of release 1.3 is unchanged"
+	@echo "check: every netlist, layout and view of release 1.5 is unchanged"
 
 # Every level to GDS and its views, a recorded sign-off run of each level,
 # then the project's own checks
