@@ -520,22 +520,24 @@ CHECK_DB ?= $(call level_dir,$(CHECK_LEVEL))/3_2_scan_stitch.odb
 CHECK_CHAINS ?= $(call level_dir,$(CHECK_LEVEL))/scan_chains.txt
 check_env = $(call flow_env,$(1)) CHECK_DB=$(2) CHECK_CHAINS=$(3)
 
-.PHONY: check-floorplan check-floorplan-fails ci-place
+.PHONY: check-floorplan check-floorplan-hiz_slice check-floorplan-hiz check-floorplan-fails ci-place
 check-floorplan: $(CHECK_DB) $(CHECK_CHAINS)
 	@$(call check_env,$(CHECK_LEVEL),$(CHECK_DB),$(CHECK_CHAINS)) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(call level_dir,$(CHECK_LEVEL))/logs/check_floorplan.log | $(PROGRESS)
 
-# The check must refuse a slice whose state macro was turned by 90 degrees.
-# In the wide derivative it must refuse a slice with one depth macro
-# mirrored, and a top with an east slice left unmirrored.
+check-floorplan-hiz_slice check-floorplan-hiz: check-floorplan-%:
+	@$(MAKE) --no-print-directory check-floorplan CHECK_LEVEL=$*
+
+# The check must refuse a top with an east slice left unmirrored, and a
+# slice whose state macro was turned by 90 degrees. In the wide derivative
+# the slice's case is one depth macro mirrored instead.
 BAD_CASE_DIR := $(BUILD)/cases$(LEVEL_SUFFIX)
 FLOORPLAN_CASE_hiz_slice := tests/cases/$(if $(filter wide,$(VARIANT)),mirrored_depth_macro,rotated_state_macro)
 FLOORPLAN_CASE_hiz := tests/cases/unmirrored_slice
-FLOORPLAN_CASE_LEVELS := hiz_slice $(if $(filter wide,$(VARIANT)),hiz)
 floorplan_case_dir = $(BAD_CASE_DIR)/$(notdir $(FLOORPLAN_CASE_$(1)))
 
 .PHONY: check-floorplan-fails-hiz_slice check-floorplan-fails-hiz
-check-floorplan-fails: $(foreach level,$(FLOORPLAN_CASE_LEVELS),check-floorplan-fails-$(level))
+check-floorplan-fails: check-floorplan-fails-hiz_slice check-floorplan-fails-hiz
 
 check-floorplan-fails-hiz_slice check-floorplan-fails-hiz: check-floorplan-fails-%: \
   $(call level_dir,%)/3_2_scan_stitch.odb $(call level_dir,%)/scan_chains.txt

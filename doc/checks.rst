@@ -3,8 +3,9 @@ Seiad-HIZ project checks
 
 Sign-off judges each level on its own. The checks on this page cover the
 targets that it does not measure: timing and clock arrival across both levels
-at once, the share of SLVT cells and of hold buffers, the spare cell plan, a
-scan shift through every chain, a four-state simulation after reset, the
+at once, the share of SLVT cells, the share and count of hold cells, the
+spare cell plan, a scan shift through every chain, a four-state simulation
+after reset, the
 write-back cases that the sign-off bench cannot watch, each level's pins
 against its pin table, and the core registers that take an APB register into
 their logic directly. Each one prints its
@@ -15,7 +16,9 @@ model or a design that does not link ends it with ``FAIL, cannot run``, and a
 run that takes longer than an hour (``CHECK_TIMEOUT``, in seconds) is ended.
 
 The limits are the specification's (*Seiad-HIZ specification*, sections Test,
-Clock trees and Sizing).
+Clock trees and Sizing). The caps on hold cells are those that its section
+Clock trees of the derivative gives for the 1.0 GHz grade, and they hold for
+every build.
 
 ==========================  ===============================  ====================================
 Make target                 Limit                            Reads
@@ -32,7 +35,9 @@ Make target                 Limit                            Reads
                             each placement, at SS
 ``check-slvt``              32% of the logic cells           the latest database of each level
 ``check-hold-area``         under 10% of the                 the latest database of each level
-                            standard-cell area
+                            standard-cell area, and at most
+                            1,000 hold cells in a slice and
+                            900 at the top
 ``check-spares``            spare area 0.8 to 1.5% of the    the final database of each level
                             standard-cell area, every
                             register within 25 um of a
@@ -162,12 +167,18 @@ but macros, fillers, decaps, taps and end caps. A cell whose name shows no
 flavour stops the check.
 
 ``check-hold-area-hiz_slice`` and ``check-hold-area-hiz`` add up the area of
-the hold cells and divide it by the area of all logic cells. Hold cells are
-found by instance name. The default pattern ``hold*`` takes the buffers that
-hold repair inserts. The delay cells that the layout flow places in the pin
-channels must be named to match, or be added with
-``HOLD_CELL_PATTERNS="hold* PATTERN"``. A database with no hold cell at all has
-not been through hold repair, so the check fails there rather than report 0%.
+the hold cells and divide it by the area of all logic cells, and count the
+hold cells against the level's cap: 1,000 in a slice and 900 at the top. Both
+must pass. The log gives the count by cell, a ``FIGURE`` line for the share
+(``hold_buffer_area_pct_LEVEL``) and for the count (``hold_cells_LEVEL``), and
+a ``pass`` or ``FAIL`` line for each of the two. Hold cells are found by
+instance name. The default pattern ``hold*`` takes the buffers that hold
+repair inserts, and it is the rule by which the flow's own hold reports
+(``make hiz_slice-hold-causes``) count them, so both give the same count. The
+delay cells that the layout flow places in the pin channels must be named to
+match, or be added with ``HOLD_CELL_PATTERNS="hold* PATTERN"``, which the
+count then takes too. A database with no hold cell at all has not been
+through hold repair, so the check fails there rather than report 0%.
 
 Spare cells are logic cells here, so their area and count stand in both
 denominators. They are RVT and their names never match ``hold*``.
@@ -331,8 +342,11 @@ Target                                 Input
                                        root clock wire of ``u_slice3`` at 120 kohm
 ``check-flat-good``                    the same hierarchy as drawn, which passes all four flat checks
 ``check-slvt-bad``                     ``tests/cases/cell_mix``, three of seven cells SLVT
-``check-hold-area-bad``                the same block, where three hold buffers are a third of the
-                                       area
+``check-hold-area-bad``                the same block judged as a slice, where three hold buffers are
+                                       a third of the area and the count passes, and each level's
+                                       latest database with unplaced ``HB1xp67`` hold buffers added
+                                       to one over its cap, 1,001 in the slice and 901 at the top,
+                                       where the share passes (``tests/cases/extra_hold_cells``)
 ``check-spares-bad``                   the final slice database with the cells of its ``plane``
                                        cluster removed (``tests/cases/missing_spare_cluster``)
 ``check-scan-bad``                     the stitched slice netlist with the SI of flop 100 of chain
@@ -360,14 +374,25 @@ Target                                 Input
 =====================================  ==============================================================
 
 The floorplan check (``make check-floorplan``, ``scripts/check_floorplan.tcl``)
-has its bad case in the Makefile. ``make check-floorplan-fails`` turns the
-slice's state macro by 90 degrees (``tests/cases/rotated_state_macro``) and
-must see ``macro_row_orientation`` fail. The landing checks run it.
+reads the stitched database of the level that ``CHECK_LEVEL`` names, the
+slice by default. ``make check-floorplan-hiz_slice`` and
+``check-floorplan-hiz`` run it on each level, and ``make signoff`` runs both
+in every build. Its bad cases are in the Makefile. ``make
+check-floorplan-fails`` turns the slice's state macro by 90 degrees
+(``tests/cases/rotated_state_macro``), which must fail
+``macro_row_orientation``, and turns ``u_slice1`` back to R0 in place on the
+east of the spine (``tests/cases/unmirrored_slice``), which must fail
+``slice_orientation u_slice1`` and nothing else. The slices of every top are
+placed by the same rule, so the top's case is the same in both grades and in
+the derivative. ``make signoff`` runs both cases in every build. The landing
+checks place the slice alone, so they run the slice's case only
+(``make check-floorplan-fails-hiz_slice``).
 
 With ``VARIANT=wide`` the pin, spare and floorplan cases take the
-derivative's layouts, slice and top, and expected lines of their own. The
-slice's depth banks are pairs of 256x64 macros, and the top's supply pins
-are those of its denser M9 mesh, so the cases are built on those features:
+derivative's layouts, slice and top, and all but the top's floorplan case
+have expected lines of their own. The slice's depth banks are pairs of
+256x64 macros, and the top's supply pins are those of its denser M9 mesh, so
+the cases are built on those features:
 
 =====================================  ==============================================================
 Target (``make VARIANT=wide``)         Input
@@ -383,9 +408,8 @@ Target (``make VARIANT=wide``)         Input
                                        ``expected_wide_hiz.txt``)
 ``check-floorplan-fails``              the stitched slice database with the upper macro of bank 1
                                        mirrored in place, so that its pins face away from the pin
-                                       channel (``tests/cases/mirrored_depth_macro``), and the
-                                       stitched top database with ``u_slice1`` turned back to R0 on
-                                       the east of the spine (``tests/cases/unmirrored_slice``)
+                                       channel (``tests/cases/mirrored_depth_macro``), and the top's
+                                       case of the base (``tests/cases/unmirrored_slice``)
 =====================================  ==============================================================
 
 The floorplan and pin cases fail on the one item that they break, and the
@@ -395,7 +419,7 @@ served. The top's cases run as ``check-pins-bad-hiz``,
 floorplan case as ``check-floorplan-fails-hiz_slice``. ``make VARIANT=wide check-cases`` runs
 the pin and spare cases with the others. The landing checks run the slice's
 floorplan case after the derivative's slice is placed, and ``make signoff``
-runs all three targets among the derivative's own checks, since only it
+runs the pin and spare cases among the derivative's own checks, since only it
 builds the final layouts and views that they read.
 
 Revision 0x02

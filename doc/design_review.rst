@@ -772,8 +772,8 @@ that holds has one row with the numbers that show it.
        cap of 900. With its two clock taps sharing 8 delay cells it holds
        844 (run record of the derivative top's hold cells).
      - ``make VARIANT=wide hiz_slice-hold-causes`` and ``hiz-hold-causes``
-       give the counts. No check judges a cap, as in the base.
-       ``check-hold-area-hiz_slice`` judges the share.
+       give the counts. ``make VARIANT=wide check-hold-area`` judges the
+       share and both caps, as in the base.
    * - W9
      - The plan quotes the first build's SRAM lead at FF, 13.6 ps of
        17.1 ps. The second build kept 4.3 ps at FF of 15.0 ps at the hold

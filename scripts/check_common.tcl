@@ -31,6 +31,8 @@ set check_limits {
     clock_skew_ps 100.0
     clock_insertion_ps 600.0
     hold_area_pct 10.0
+    hold_cells_slice 1000
+    hold_cells_top 900
     slvt_pct 32.0
   }
   1200 {}

@@ -73,7 +73,7 @@ step "function hiz" signoff_step build/ci/hiz.function signoff/hiz.toml --only "
 step "slice through global placement" make ci-place
 step "equivalence of the placed slice netlist" make ci-equivalence
 step "floorplan and scan targets" make check-floorplan
-step "floorplan check refuses a turned macro" make check-floorplan-fails
+step "floorplan check refuses a turned macro" make check-floorplan-fails-hiz_slice
 step "early hiz_slice" signoff_step build/ci/hiz_slice.early signoff/hiz_slice.toml --early build/hiz_slice/3_global_place.def
 step "synthesis of the top" make synth-hiz
 step "early hiz" signoff_step build/ci/hiz.early signoff/hiz.toml --early build/hiz/synth/1_synth.v

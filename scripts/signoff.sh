@@ -13,15 +13,15 @@ grade_checks="check-reset-unknowns check-write-back check-scan-hiz_slice check-s
   check-flat-timing-func-SS check-flat-timing-func-FF
   check-flat-timing-shift-SS check-flat-timing-shift-FF check-clock-skew-SS check-clock-skew-FF
   check-clock-insertion-SS check-clock-insertion-FF check-slice-latency check-sram-lead boundary-timing
-  check-floorplan"
+  check-floorplan-hiz_slice check-floorplan-hiz check-floorplan-fails check-hold-area-bad"
 eco_checks="check-eco-flat-timing-func-SS check-eco-flat-timing-func-FF check-eco-flat-timing-shift-SS
   check-eco-flat-timing-shift-FF check-eco-scan check-eco-reset-unknowns
   check-eco3-flat-timing-func-SS check-eco3-flat-timing-func-FF check-eco3-flat-timing-shift-SS
   check-eco3-flat-timing-shift-FF check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-apb-cone-bad"
 
-# Bad cases of the wide derivative's floorplan, pin and spare checks. They read
-# its final layouts and views, which no landing check builds.
-wide_cases="check-floorplan-fails check-pins-bad check-spares-bad"
+# Bad cases of the wide derivative's pin and spare checks. They read its final
+# layouts and views, which no landing check builds.
+wide_cases="check-pins-bad check-spares-bad"
 
 verdicts=()
 status=0

@@ -1,4 +1,4 @@
-# Wide top with an east slice left unmirrored
+# Top with an east slice left unmirrored
 
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
