@@ -124,7 +124,7 @@ check-reset-unknowns-netlist-bad: $(SCAN_DIR)/cells.v
 	$(call require,$(RESET_NETLIST_FILES))
 	$(call expect_failure,check-reset-unknowns-netlist,$(call reset_run,--no-assert +skip_core_reset,$(RESET_NETLIST_FILES)),$(RESET_DIR)/netlist_no_core_reset.log,tests/cases/no_core_reset/expected.txt)
 
-# SLVT share and hold buffer area of the latest layout database of each level
+# SLVT share, and hold buffer area and count, of the latest layout database of each level
 layout_db = $(or $(LAYOUT_DB_$(1)),$(lastword $(sort $(wildcard $(call level_dir,$(1))/[0-9]_*.odb))))
 CELL_MIX_DB := $(CHECK_DIR)/cases/cell_mix.odb
 
@@ -152,8 +152,28 @@ check-hold-area-%:
 check-slvt-bad: $(CELL_MIX_DB)
 	$(call expect_failure,check-slvt,CHECK_LEVEL=cell_mix CHECK_DB=$(CELL_MIX_DB) $(CHECK_RUN) scripts/slvt_share.tcl,$(CHECK_DIR)/cases/slvt.log,tests/cases/cell_mix/expected_slvt.txt)
 
-check-hold-area-bad: $(CELL_MIX_DB)
-	$(call expect_failure,check-hold-area,CHECK_LEVEL=cell_mix CHECK_DB=$(CELL_MIX_DB) $(CHECK_RUN) scripts/hold_buffer_area.tcl,$(CHECK_DIR)/cases/hold_area.log,tests/cases/cell_mix/expected_hold.txt)
+# The made-up block is judged as a slice, so that its three hold cells pass
+# the count and its share alone fails
+check-hold-area-bad: $(CELL_MIX_DB) check-hold-area-bad-hiz_slice check-hold-area-bad-hiz
+	$(call expect_failure,check-hold-area,CHECK_LEVEL=hiz_slice CHECK_DB=$(CELL_MIX_DB) $(CHECK_RUN) scripts/hold_buffer_area.tcl,$(CHECK_DIR)/cases/hold_area.log,tests/cases/cell_mix/expected_hold.txt)
+
+# Each level's latest database with hold cells added to one over its cap.
+# The counts are typed in here, not read from the check, so that a cap
+# raised in the check lets the case pass and is seen.
+HOLD_COUNT_CASE := tests/cases/extra_hold_cells
+HOLD_COUNT_CELLS_hiz_slice := 1001
+HOLD_COUNT_CELLS_hiz := 901
+hold_count_db = $(CHECK_DIR)/cases/extra_hold_cells_$(1).odb
+
+.PHONY: check-hold-area-bad-hiz_slice check-hold-area-bad-hiz
+check-hold-area-bad-hiz_slice check-hold-area-bad-hiz: check-hold-area-bad-%:
+	@test -n "$(call layout_db,$*)" || { echo "check: FAIL, cannot run: no layout database in $(call level_dir,$*)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/cases
+	@CASE_INPUT=$(call layout_db,$*) CASE_DB=$(call hold_count_db,$*) CASE_HOLD_CELLS=$(HOLD_COUNT_CELLS_$*) \
+	  $(CHECK_RUN) $(HOLD_COUNT_CASE)/make_case.tcl > $(CHECK_DIR)/cases/extra_hold_cells_$*.log 2>&1 \
+	  || { tail -n 5 $(CHECK_DIR)/cases/extra_hold_cells_$*.log; echo "check: FAIL, cannot run: the case of $* was not written"; exit 1; }
+	@grep '^case:' $(CHECK_DIR)/cases/extra_hold_cells_$*.log
+	$(call expect_failure,check-hold-area-$*,CHECK_LEVEL=$* CHECK_DB=$(call hold_count_db,$*) $(CHECK_RUN) scripts/hold_buffer_area.tcl,$(CHECK_DIR)/cases/hold_count_$*.log,$(HOLD_COUNT_CASE)/expected_$*.txt)
 
 # Pins of each level's hand-off LEF against its pin table
 PIN_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -202,10 +222,11 @@ SPARE_CASE_DB := $(CHECK_DIR)/cases/missing_spare_cluster.odb
 .PHONY: check-spares check-spares-bad
 check-spares: check-spares-hiz_slice check-spares-hiz
 
+spare_db = $(or $(SPARE_DB_$(1)),$(call level_dir,$(1))/$(SPARE_STAGE).odb)
 check-spares-%:
-	$(call require,$(call level_dir,$*)/$(SPARE_STAGE).odb)
+	$(call require,$(call spare_db,$*))
 	@mkdir -p $(CHECK_DIR)
-	@CHECK_LEVEL=$* CHECK_DB=$(call level_dir,$*)/$(SPARE_STAGE).odb $(CHECK_RUN) scripts/spare_plan.tcl 2>&1 \
+	@CHECK_LEVEL=$* CHECK_DB=$(call spare_db,$*) $(CHECK_RUN) scripts/spare_plan.tcl 2>&1 \
 	  | tee $(CHECK_DIR)/spares_$*.log | $(CHECK_SHOW)
 
 # The slice without its plane cluster, or the wide slice without its east strip cluster
