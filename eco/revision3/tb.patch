@@ -1,7 +1,7 @@
-Revision 0x03, bench: ID 0x48495A03, and the LAT_MAX window and holding copies placed one edge after the SNAPSHOT copy, with a primitive and an APB reset stepped across the copy and the restart
+Revision 0x03, bench: ID 0x48495A03, and the LAT_MAX window and holding copies placed one edge after the SNAPSHOT copy, with a primitive and an APB reset stepped across the copy and the restart from APB edges clear of the core clock's edges
 
 diff --git a/tb/hiz_bench.sv b/tb/hiz_bench.sv
-index 99ea6c5..5a85c0c 100644
+index 99ea6c5..8872ab9 100644
 --- a/tb/hiz_bench.sv
 +++ b/tb/hiz_bench.sv
 @@ -19,9 +19,9 @@ package hiz_bench_pkg;
@@ -28,7 +28,15 @@ index 99ea6c5..5a85c0c 100644
    longint copied_snapshot_drops = 0;
  
    class hiz_bench;
-@@ -116,7 +117,7 @@ package hiz_bench_pkg;
+@@ -71,6 +72,7 @@ package hiz_bench_pkg;
+     string test_name;
+     int seed;
+     longint cycle = 0;
++    realtime clk_rise_time = 0.0;
+     int errors = 0;
+     bit core_reset_done = 1'b0;
+     hiz_state model;
+@@ -116,7 +118,7 @@ package hiz_bench_pkg;
      longint longest_pending = 0;
      int reset_status_reads = 0;
  
@@ -37,7 +45,7 @@ index 99ea6c5..5a85c0c 100644
      bit revision_checks = 1'b0;
      int window_mode = WINDOW_UNKNOWN;
      longint window_first_accept = -1;
-@@ -124,6 +125,8 @@ package hiz_bench_pkg;
+@@ -124,6 +126,8 @@ package hiz_bench_pkg;
      longint walk_least = 0;
      longint last_copy_lat_last = -1;
      longint ready_low_cycles = 0;
@@ -46,7 +54,11 @@ index 99ea6c5..5a85c0c 100644
  
      // Reporting
  
-@@ -171,6 +174,9 @@ package hiz_bench_pkg;
+@@ -168,9 +172,13 @@ package hiz_bench_pkg;
+       forever begin
+         @(posedge drive.clk);
+         cycle++;
++        clk_rise_time = $realtime;
          taken = (drive.prim_valid === 1'b1) && (sense.prim_ready === 1'b1);
          if (drive.rst_n === 1'b1 && sense.prim_ready === 1'b0) begin
            ready_low_cycles++;
@@ -56,7 +68,7 @@ index 99ea6c5..5a85c0c 100644
          end
          check_core_reset();
          take_primitive(taken);
-@@ -677,7 +683,7 @@ package hiz_bench_pkg;
+@@ -677,7 +685,7 @@ package hiz_bench_pkg;
        if (in_flight) begin
          model.latencies_unknown();
        end
@@ -65,7 +77,7 @@ index 99ea6c5..5a85c0c 100644
        if (in_flight) begin
          model.latencies_unknown();
        end
-@@ -685,7 +691,7 @@ package hiz_bench_pkg;
+@@ -685,7 +693,7 @@ package hiz_bench_pkg;
      endfunction
  
      // Check LAT_MAX against the window that the copy closed, and LAT_LAST against the copy
@@ -74,7 +86,7 @@ index 99ea6c5..5a85c0c 100644
      function void check_window(snapshot_t values, latency_window_t closed, string what);
        if (revision_checks) begin
          if (!lat_max_allowed(closed, values.lat_max)) begin
-@@ -817,12 +823,12 @@ package hiz_bench_pkg;
+@@ -817,12 +825,12 @@ package hiz_bench_pkg;
  
      // Checks used by several tests
  
@@ -90,7 +102,7 @@ index 99ea6c5..5a85c0c 100644
        end
      endtask
  
-@@ -2232,7 +2238,7 @@ package hiz_bench_pkg;
+@@ -2232,7 +2240,7 @@ package hiz_bench_pkg;
        run_read(full ? 32 : 8, full ? 128 : 32);
      endtask
  
@@ -99,7 +111,7 @@ index 99ea6c5..5a85c0c 100644
  
      // Queue a one-quad primitive right behind a full cover of the given quads. The walk takes
      // one quad a cycle, so the second primitive's latency is at least the walk still ahead at
-@@ -2261,163 +2267,245 @@ package hiz_bench_pkg;
+@@ -2261,163 +2269,292 @@ package hiz_bench_pkg;
        check_counters(values, what);
      endtask
  
@@ -111,16 +123,62 @@ index 99ea6c5..5a85c0c 100644
 -    // next window.
 -    task copy_cycle_sweep();
 -      snapshot_t earlier;
++    // Wait for an APB edge at least an eighth of a core period from every rising core edge.
++    // Unless the APB period is a whole number of core periods, the phase between the clocks
++    // moves by a few picoseconds each APB cycle, and where an APB edge of the handshake falls
++    // next to a core edge the copy moves one core cycle against the write's first edge.
++    // Every write that is placed against a timed copy edge therefore starts at such an edge,
++    // and the phase stays clear for the 16 APB cycles that the write, the lone primitive and
++    // the APB reset take. A phase that does not move is the same for every write, so it is
++    // taken as it comes.
++    task apb_edge_clear_of_clk();
++      realtime margin;
++      realtime phase;
++      realtime last_phase;
++      realtime drift;
++      margin = clk_period / 8.0;
++      last_phase = -1.0;
++      for (int edges = 0; edges < 1000; edges++) begin
++        @(posedge drive.apb_clk);
++        phase = $realtime - clk_rise_time;
++        if (last_phase >= 0.0) begin
++          drift = phase - last_phase;
++          if (drift > clk_period / 2.0) begin
++            drift -= clk_period;
++          end
++          if (drift < -clk_period / 2.0) begin
++            drift += clk_period;
++          end
++          if (drift < 0.0) begin
++            drift = -drift;
++          end
++          if (16.0 * drift >= margin) begin
++            fail($sformatf("the clock phase moves %0.4f ns an APB cycle, too fast to keep a handshake clear of the core edges",
++                           drift));
++            return;
++          end
++          if (drift < 0.0005) begin
++            return;
++          end
++        end
++        if (phase >= margin && phase <= clk_period - margin) begin
++          return;
++        end
++        last_phase = phase;
++      end
++      fail("no APB edge came clear of the core clock's rising edges");
++    endtask
++
 +    // Copy edge of a command written from an APB edge on an idle core, in core cycles after
 +    // that edge, and the fall of pending after the write. A FLUSH holds prim_ready low from
 +    // its copy edge, so the first edge that finds it low is the one after. The handshake is
-+    // the same for every code.
++    // the same for every code, and for every APB edge clear of the core edges.
 +    task time_copy_edge(output longint copy_offset, output longint pending_after_write);
 +      longint start;
 +      wait_idle();
 +      wait_not_busy(400);
 +      hold_prims();
-+      @(posedge drive.apb_clk);
++      apb_edge_clear_of_clk();
 +      start = cycle;
 +      ready_fall_cycle = -1;
 +      ready_fall_watch = 1'b1;
@@ -138,13 +196,13 @@ index 99ea6c5..5a85c0c 100644
 +      end
 +    endtask
 +
-+    // Write a SNAPSHOT from an APB edge and offer a lone primitive a given number of core
-+    // cycles after that edge
++    // Write a SNAPSHOT from an APB edge clear of the core edges and offer a lone primitive a
++    // given number of core cycles after that edge
 +    task snapshot_with_lone(input int offset, input bit [15:0] depth, output longint start,
 +                            output longint accept_edge);
 +      accept_cycles.delete();
 +      log_accept_cycles = 1'b1;
-+      @(posedge drive.apb_clk);
++      apb_edge_clear_of_clk();
 +      start = cycle;
 +      fork
 +        reg_write(REG_COMMAND, 32'(CMD_SNAPSHOT), 1'b0);
@@ -185,8 +243,7 @@ index 99ea6c5..5a85c0c 100644
 -      bit previous_new;
 +      bit counted;
 +      string where;
- 
--      // time the handshake of an idle core from the write's first APB edge
++
 +      if (behind_walk) begin
 +        send_behind_walk(32, 20, 1, 16'h3000);
 +        wait_idle();
@@ -194,7 +251,8 @@ index 99ea6c5..5a85c0c 100644
 +        window_first_accept = -1;
 +        window_least = 0;
 +      end
-+
+ 
+-      // time the handshake of an idle core from the write's first APB edge
 +      // the lone primitive and the copy
 +      window_mode = WINDOW_MANUAL;
 +      snapshot_with_lone(offset, 16'h0100, start, accept_edge);
@@ -205,13 +263,9 @@ index 99ea6c5..5a85c0c 100644
 -      wait_not_busy(400);
 +
 +      // a second copy with nothing in flight
-       hold_prims();
--      @(posedge drive.apb_clk);
--      start = cycle;
-       reg_write(REG_COMMAND, 32'(CMD_SNAPSHOT), 1'b0);
-       wait_not_pending();
--      span = cycle - start;
--      void'(close_window());
++      hold_prims();
++      reg_write(REG_COMMAND, 32'(CMD_SNAPSHOT), 1'b0);
++      wait_not_pending();
 +      release_prims();
 +      read_counters(later);
 +      holding = later;
@@ -265,7 +319,8 @@ index 99ea6c5..5a85c0c 100644
 +    // A lone primitive stepped one core cycle at a time across a SNAPSHOT's copy, first
 +    // behind a window that holds a longer latency, with its latency taken in from before the
 +    // copy edge to after the restart edge, then with its acceptance stepped across the copy
-+    // edge. The copy edge is timed by a FLUSH written from the same APB phase.
++    // edge. The copy edge is timed by a FLUSH written, as every write of the sweep is, from
++    // an APB edge clear of the core edges.
 +    task copy_cycle_sweep();
 +      snapshot_t earlier;
 +      latency_window_t closed;
@@ -287,9 +342,13 @@ index 99ea6c5..5a85c0c 100644
 +                     copy_offset, pending_after_write));
 +
 +      // start from a window with nothing in it
-+      hold_prims();
-+      reg_write(REG_COMMAND, 32'(CMD_SNAPSHOT), 1'b0);
-+      wait_not_pending();
+       hold_prims();
+-      @(posedge drive.apb_clk);
+-      start = cycle;
+       reg_write(REG_COMMAND, 32'(CMD_SNAPSHOT), 1'b0);
+       wait_not_pending();
+-      span = cycle - start;
+-      void'(close_window());
 +      closed = close_window();
        release_prims();
        read_counters(earlier);
@@ -466,7 +525,7 @@ index 99ea6c5..5a85c0c 100644
        expect_id(REG_ID, "ID");
        expect_id(REG_ID | 12'h002, "ID at byte address 2");
  
-@@ -2496,7 +2584,7 @@ package hiz_bench_pkg;
+@@ -2496,7 +2633,7 @@ package hiz_bench_pkg;
        end
        run_clear(16'hFFFF, DIR_LESS);
  
@@ -475,7 +534,7 @@ index 99ea6c5..5a85c0c 100644
        copy_cycle_sweep();
        window_mode = WINDOW_UNKNOWN;
        drain_and_check("after the windows");
-@@ -2540,10 +2628,10 @@ package hiz_bench_pkg;
+@@ -2540,10 +2677,10 @@ package hiz_bench_pkg;
        end
      endtask
  
@@ -490,7 +549,7 @@ index 99ea6c5..5a85c0c 100644
      task snapshot_reset_point(input int delay, output bit restarted);
        snapshot_t follow;
        hiz_state continued;
-@@ -2565,7 +2653,7 @@ package hiz_bench_pkg;
+@@ -2565,7 +2702,7 @@ package hiz_bench_pkg;
        hold_prims();
        continued = model.copy();
        copied = model.copy();
@@ -499,7 +558,7 @@ index 99ea6c5..5a85c0c 100644
        continued.latency_measured(1, LONE_LATENCY_LIMIT);
        copied.latency_measured(1, LONE_LATENCY_LIMIT);
        reg_write(REG_COMMAND, 32'(CMD_SNAPSHOT), 1'b0);
-@@ -2573,8 +2661,8 @@ package hiz_bench_pkg;
+@@ -2573,8 +2710,8 @@ package hiz_bench_pkg;
        release_prims();
        read_counters(follow);
        holding = follow;
@@ -510,7 +569,7 @@ index 99ea6c5..5a85c0c 100644
        restarted = 1'b0;
        if (follow.lat_max == follow.lat_last && lat_max_allowed(closed_copied, follow.lat_max)) begin
          model = copied;
-@@ -2626,12 +2714,140 @@ package hiz_bench_pkg;
+@@ -2626,12 +2763,140 @@ package hiz_bench_pkg;
        window_mode = WINDOW_BOUNDED;
      endtask
  
@@ -546,7 +605,7 @@ index 99ea6c5..5a85c0c 100644
 +      // the write, the lone primitive and the APB reset
 +      accept_cycles.delete();
 +      log_accept_cycles = 1'b1;
-+      @(posedge drive.apb_clk);
++      apb_edge_clear_of_clk();
 +      start = cycle;
 +      fork
 +        begin
@@ -652,7 +711,7 @@ index 99ea6c5..5a85c0c 100644
        int step;
        int restarted_count;
        int tries;
-@@ -2664,11 +2880,11 @@ package hiz_bench_pkg;
+@@ -2664,11 +2929,11 @@ package hiz_bench_pkg;
        reg_write(REG_COMMAND, 32'(CMD_SNAPSHOT), 1'b0);
        wait_not_pending();
        span = cycle - command_cycle + 10;
@@ -666,7 +725,7 @@ index 99ea6c5..5a85c0c 100644
        step = int'((span + 11) / 12);
        note($sformatf("SNAPSHOT behind a CLEAR ends within %0d cycles of its write, coarse step %0d",
                       span, step));
-@@ -2751,6 +2967,37 @@ package hiz_bench_pkg;
+@@ -2751,6 +3016,37 @@ package hiz_bench_pkg;
          end
        end
  
