@@ -104,11 +104,35 @@ endef
 $(eval $(call variant_level,hiz_slice))
 $(eval $(call variant_level,hiz))
 
+# Revision 0x03 in the 1.2 GHz grade and the wide derivative, from the same
+# patched copy with each product's own settings
+hiz_eco3_1200_TOP := hiz
+hiz_eco3_1200_DESIGN := designs/hiz_eco3_1200.json
+hiz_eco3_1200_SDC := $(hiz_SDC)
+hiz_eco3_1200_RESETS := $(hiz_RESETS)
+hiz_eco3_1200_CLOCKS := $(hiz_CLOCKS)
+hiz_eco3_1200_BLACKBOX := $(hiz_BLACKBOX)
+hiz_eco3_1200_MACRO_LIBS := $(hiz_MACRO_LIBS)
+hiz_eco3_1200_CONTROL_RULE := $(hiz_CONTROL_RULE)
+hiz_eco3_1200_GRADE := 1200
+hiz_eco3_1200_REGISTER_ONLY_VT := R
+hiz_eco3_wide_TOP := hiz
+hiz_eco3_wide_DESIGN := designs/hiz_eco3_wide.json
+hiz_eco3_wide_SDC := $(hiz_SDC)
+hiz_eco3_wide_RESETS := $(hiz_RESETS)
+hiz_eco3_wide_CLOCKS := $(hiz_CLOCKS)
+hiz_eco3_wide_BLACKBOX := $(hiz_BLACKBOX)
+hiz_eco3_wide_MACRO_LIBS := $(hiz_MACRO_LIBS)
+hiz_eco3_wide_CONTROL_RULE := $(hiz_CONTROL_RULE)
+hiz_eco3_wide_VARIANT := wide
+
 # The last netlist of the layout flow, which is proved against the RTL
 hiz_slice_FLOW_NETLIST ?= $(BUILD)/hiz_slice/3_global_place.v
 hiz_FLOW_NETLIST ?= $(BUILD)/hiz/3_global_place.v
 hiz_eco_FLOW_NETLIST ?= $(BUILD)/hiz_eco/6_final.v
 hiz_eco3_FLOW_NETLIST ?= $(BUILD)/hiz_eco3/6_final.v
+hiz_eco3_1200_FLOW_NETLIST ?= $(BUILD)/hiz_eco3_1200/6_final.v
+hiz_eco3_wide_FLOW_NETLIST ?= $(BUILD)/hiz_eco3_wide/6_final.v
 hiz_slice_1200_FLOW_NETLIST ?= $(BUILD)/hiz_slice_1200/3_global_place.v
 hiz_1200_FLOW_NETLIST ?= $(BUILD)/hiz_1200/3_global_place.v
 hiz_slice_wide_FLOW_NETLIST ?= $(BUILD)/hiz_slice_wide/3_global_place.v
