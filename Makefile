@@ -155,7 +155,7 @@ cts: $(foreach level,$(LEVELS),$(level)-clock)
 route: $(foreach level,$(LEVELS),$(level)-route)
 finish: $(foreach level,$(LEVELS),$(level)-finish)
 gds: $(foreach level,$(LEVELS),$(level)-gds)
-handoff: $(foreach level,$(LEVELS),$(level)-handoff) $(if $(filter 1000-base,$(GRADE)-$(VARIANT)),hiz_eco-handoff hiz_eco3-handoff)
+handoff: $(foreach level,$(LEVELS),$(level)-handoff) $(if $(filter 1000-base,$(GRADE)-$(VARIANT)),hiz_eco-handoff) hiz_eco3-handoff
 
 # Hand-off views of a level from its final database, each from a session of its
 # own: the abstract, parasitics, the netlist, the constraints of each mode, and a
@@ -221,14 +221,10 @@ endef
 $(eval $(call views_level,hiz_slice))
 $(eval $(call views_level,hiz))
 
-# Revisions 0x02 and 0x03 exist for the 1.0 GHz grade alone
+# Revision 0x02 exists for the 1.0 GHz grade alone
 ECO_TARGETS := eco eco-src eco-checks hiz_eco-gds hiz_eco-views hiz_eco-handoff synth-hiz_eco \
   equivalence-hiz_eco-synth equivalence-hiz_eco-flow equivalence-hiz_eco-frozen check-eco-scan check-eco-reset-unknowns \
   $(foreach mode,func shift,$(foreach corner,SS FF,check-eco-flat-timing-$(mode)-$(corner)))
-ECO_TARGETS += eco3 eco3-src eco3-checks hiz_eco3-gds hiz_eco3-views hiz_eco3-handoff synth-hiz_eco3 \
-  equivalence-hiz_eco3-synth equivalence-hiz_eco3-flow equivalence-hiz_eco3-frozen check-eco3-scan check-eco3-reset-unknowns \
-  check-eco3-apb-cone \
-  $(foreach mode,func shift,$(foreach corner,SS FF,check-eco3-flat-timing-$(mode)-$(corner)))
 
 ifeq ($(GRADE)-$(VARIANT),1000-base)
 
@@ -342,21 +338,38 @@ check-eco-reset-unknowns: $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory check-reset-unknowns-netlist $(eco_check_vars)
 
 
-# Revision 0x03 of the top, a second change in metal made from revision
-# 0x02's routed database. Its sources are a copy with the patches of eco/
-# and then those of eco/revision3/ applied, in name order.
-ECO3_DIR := $(BUILD)/hiz_eco3
-ECO3_SRC := $(ECO3_DIR)/src
-ECO3_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/revision3/*.patch))
+else
 
-$(ECO3_DIR)/src.sha256: FORCE
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS):
+	@echo "make: $@ is a target of a revision of the base, which exists at GRADE=1000 alone"
+	@exit 1
+
+endif
+
+# Revision 0x03 of the top. In the 1.0 GHz grade it is a second change in
+# metal, made from revision 0x02's routed database. In the 1.2 GHz grade and
+# the wide derivative it is an all-layer change made from the product's own
+# routed base top. Every product takes the same sources: a copy with the
+# patches of eco/ and then those of eco/revision3/ applied, in name order.
+ECO3_LEVEL := hiz_eco3$(LEVEL_SUFFIX)
+ECO3_DIR := $(BUILD)/$(ECO3_LEVEL)
+ECO3_SRC := $(BUILD)/hiz_eco3/src
+ECO3_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/revision3/*.patch))
+ECO_REPLACED_RUNS ?= +test=counters:+test=snapshot_window +test=apb_reset:+test=snapshot_apb_reset
+
+# Design file of each product and of its revision 0x03
+ECO3_DESIGNS := design.json:designs/hiz_eco3.json designs/hiz_1200.json:designs/hiz_eco3_1200.json \
+  designs/hiz_wide.json:designs/hiz_eco3_wide.json
+
+$(BUILD)/hiz_eco3/src.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum; \
-	   sha256sum $(ECO3_PATCHES) design.json designs/hiz_eco3.json scripts/eco_design.py; \
+	   sha256sum $(ECO3_PATCHES) $(subst :, ,$(ECO3_DESIGNS)) scripts/eco_design.py; \
 	   echo "$(ECO_REPLACED_RUNS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO3_SRC)/patched: $(ECO3_DIR)/src.sha256
+$(ECO3_SRC)/patched: $(BUILD)/hiz_eco3/src.sha256
 	@echo "eco: copy rtl, tb and model into $(ECO3_SRC), $(words $(ECO3_PATCHES)) patches"
 	@rm -rf $(ECO3_SRC)
 	@mkdir -p $(ECO3_SRC)
@@ -366,33 +379,40 @@ $(ECO3_SRC)/patched: $(ECO3_DIR)/src.sha256
 	  patch -d $(ECO3_SRC) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch || \
 	    { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
 	done
-	@python3 scripts/eco_design.py --base design.json --revision designs/hiz_eco3.json --copy $(ECO3_SRC) \
-	  $(foreach pair,$(ECO_REPLACED_RUNS),--replaced $(pair))
+	@for pair in $(ECO3_DESIGNS); do \
+	  python3 scripts/eco_design.py --base $${pair%%:*} --revision $${pair#*:} --copy $(ECO3_SRC) \
+	    $(foreach pair,$(ECO_REPLACED_RUNS),--replaced $(pair)) || exit 1; \
+	done
 	@touch $@
 
-$(BUILD)/hiz_eco3/synth/inputs.sha: $(ECO3_SRC)/patched
+$(BUILD)/hiz_eco3/synth/inputs.sha $(BUILD)/hiz_eco3_1200/synth/inputs.sha $(BUILD)/hiz_eco3_wide/synth/inputs.sha: $(ECO3_SRC)/patched
 
 .PHONY: eco3-src
 eco3-src: $(ECO3_SRC)/patched
 
-# The revision's stages: the pin changes on revision 0x02's final database,
-# then the base's fill and final views
+# The revision's stages: the change on its start database, then the base's
+# fill and final views
+ifeq ($(GRADE)-$(VARIANT),1000-base)
 $(eval $(call layout_stage,hiz,6_1_eco,eco/revision3/revision.tcl,$(ECO_DIR)/6_final.odb,$(CTS_INPUTS) $(call level_scripts,hiz),eco,hiz_eco3))
-$(eval $(call layout_stage,hiz,6_final,flow/hiz/finish.tcl,$(ECO3_DIR)/6_1_eco.odb,$(CTS_INPUTS) $(call level_scripts,hiz),final,hiz_eco3))
+else
+$(eval $(call layout_stage,hiz,6_1_eco,eco/revision3/all_layer.tcl,$(call level_dir,hiz)/6_final.odb,$(CTS_INPUTS) $(call level_scripts,hiz),eco,$(ECO3_LEVEL)))
+endif
+$(eval $(call layout_stage,hiz,6_final,flow/hiz/finish.tcl,$(ECO3_DIR)/6_1_eco.odb,$(CTS_INPUTS) $(call level_scripts,hiz),final,$(ECO3_LEVEL)))
 
 $(ECO3_DIR)/6_final.def $(ECO3_DIR)/6_final.v $(ECO3_DIR)/6_final.layouts: $(ECO3_DIR)/6_final.odb
 	@test -f $@
 
 $(ECO3_DIR)/6_final.gds: $(ECO3_DIR)/6_final.def $(ECO3_DIR)/6_final.layouts flow/gds.py $(SLICE_GDS)
-	@echo "flow: hiz_eco3 GDS"
+	@echo "flow: $(ECO3_LEVEL) GDS"
 	@$(PYTHON) flow/gds.py --def $(ECO3_DIR)/6_final.def --top hiz --layouts $(ECO3_DIR)/6_final.layouts \
 	  --tech $(KLAYOUT_TECH) --output $@ 2>&1 | tee $(ECO3_DIR)/logs/gds.log
 	@test -f $@
 
-# Hand-off views of the revision, beside revision 0x02's
+# Hand-off views of the revision, beside the base's. The abstract stays the
+# base's, and so do the timing views in the 1.0 GHz grade.
 ECO3_VIEWS := $(ECO3_DIR)/views
 ECO3_VIEW_FILES := $(ECO3_VIEWS)/hiz.v $(foreach corner,$(VIEW_CORNERS),$(ECO3_VIEWS)/hiz.$(corner).spef)
-eco3_view_run = $(call flow_env,hiz,hiz_eco3) FLOW_INPUT=$(ECO3_DIR)/6_final.odb FLOW_OUTPUT=$(2) VIEW_KIND=$(1) \
+eco3_view_run = $(call flow_env,hiz,$(ECO3_LEVEL)) FLOW_INPUT=$(ECO3_DIR)/6_final.odb FLOW_OUTPUT=$(2) VIEW_KIND=$(1) \
   VIEW_SPEF=$(ECO3_VIEWS)/hiz.SS.spef $(PNR_RUN) flow/hiz/views.tcl 2>&1 \
   | tee $(ECO3_DIR)/logs/views_$(1).log | $(PROGRESS)
 
@@ -402,7 +422,7 @@ $(ECO3_VIEWS)/views.sha256: $(ECO3_DIR)/6_final.odb flow/hiz/views.tcl flow/hiz_
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO3_VIEWS)/hiz.SS.spef: $(ECO3_VIEWS)/views.sha256
-	@echo "flow: hiz_eco3 parasitics"
+	@echo "flow: $(ECO3_LEVEL) parasitics"
 	@$(call eco3_view_run,spef,$@)
 	@test -f $@
 
@@ -410,7 +430,7 @@ $(ECO3_VIEWS)/hiz.TT.spef $(ECO3_VIEWS)/hiz.FF.spef: $(ECO3_VIEWS)/hiz.SS.spef
 	@cp $< $@
 
 $(ECO3_VIEWS)/hiz.v: $(ECO3_VIEWS)/views.sha256
-	@echo "flow: hiz_eco3 netlist"
+	@echo "flow: $(ECO3_LEVEL) netlist"
 	@$(call eco3_view_run,netlist,$@)
 	@test -f $@
 
@@ -419,21 +439,26 @@ hiz_eco3-gds: $(ECO3_DIR)/6_final.gds
 hiz_eco3-views: $(ECO3_VIEW_FILES)
 hiz_eco3-handoff: $(ECO3_VIEW_FILES) $(ECO3_DIR)/6_final.gds
 
-# The own checks that a change in metal can move, on the revision's top as
-# its sign-off run wrote it
-ECO3_SIGNOFF ?= $(BUILD)/signoff/hiz_eco3
-ECO3_CHECK_DIR := $(BUILD)/checks/hiz_eco3
+# The own checks of the product's top, on the revision's top as its sign-off
+# run wrote it
+ECO3_SIGNOFF ?= $(BUILD)/signoff/$(ECO3_LEVEL)
+ECO3_CHECK_DIR := $(BUILD)/checks/$(ECO3_LEVEL)
 eco3_check_vars = CHECK_DIR=$(ECO3_CHECK_DIR) FLAT_TOP_NETLIST=$(ECO3_SIGNOFF)/layout/final.v \
   FLAT_TOP_DEF=$(ECO3_DIR)/6_final.def FLAT_TOP_SPEF_SS=$(ECO3_SIGNOFF)/parasitics/SS.spef \
   FLAT_TOP_SPEF_FF=$(ECO3_SIGNOFF)/parasitics/FF.spef SCAN_NETLIST_hiz=$(ECO3_SIGNOFF)/layout/final.v \
   RESET_NETLIST_TOP=$(ECO3_SIGNOFF)/layout/final.v RESET_PACKAGE=$(ECO3_SRC)/rtl/hiz_pkg.sv
 
 ECO3_FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,check-eco3-flat-timing-$(mode)-$(corner)))
-.PHONY: eco3 eco3-checks check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone $(ECO3_FLAT_TIMING)
-eco3: synth-hiz_eco3 hiz_eco3-handoff
+ECO3_FLAT_CLOCK := $(foreach corner,SS FF,check-eco3-clock-skew-$(corner) check-eco3-clock-insertion-$(corner))
+.PHONY: eco3 eco3-checks check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-eco3-hold-area \
+  check-eco3-spares $(ECO3_FLAT_TIMING) $(ECO3_FLAT_CLOCK)
+eco3: synth-$(ECO3_LEVEL) hiz_eco3-handoff
 eco3-checks: $(ECO3_FLAT_TIMING) check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-apb-cone-bad
+ifneq ($(GRADE)-$(VARIANT),1000-base)
+eco3-checks: $(ECO3_FLAT_CLOCK) check-eco3-hold-area check-eco3-spares check-eco3-refusal eco3-frozen-check
+endif
 
-$(ECO3_FLAT_TIMING): check-eco3-%:
+$(ECO3_FLAT_TIMING) $(ECO3_FLAT_CLOCK): check-eco3-%:
 	@$(MAKE) --no-print-directory check-$* $(eco3_check_vars)
 
 check-eco3-scan:
@@ -446,14 +471,37 @@ check-eco3-reset-unknowns: $(ECO3_SRC)/patched
 check-eco3-apb-cone:
 	@$(MAKE) --no-print-directory check-apb-cone $(eco3_check_vars) APB_CONE_NETLIST=$(ECO3_SIGNOFF)/layout/final.v
 
-else
+# The frozen table's exceptions and the cell goals of the all-layer change,
+# written from its stage's record, and the record's copy under runs/
+ECO3_FROZEN_REASON := revision 0x03 adds cells on free and filler sites and removes the copy strobe gate that it leaves with no load, so the removed gate and the fillers under the new cells are the only start cells missing. Every other cell keeps its master, place and orientation, and the pins, outline, ports and clock tree stay as the base built them
+eco3_frozen = python3 scripts/eco_frozen.py --record $(ECO3_DIR)/reports/6_1_eco_cells.txt \
+  --config signoff/$(ECO3_LEVEL).toml --copy runs/eco_all_layer/$(ECO3_LEVEL)_cells.txt \
+  --start $(call level_dir,hiz)/6_final.def --reason "$(ECO3_FROZEN_REASON)"
+.PHONY: eco3-frozen eco3-frozen-check
+eco3-frozen eco3-frozen-check: $(ECO3_DIR)/6_1_eco.odb
+eco3-frozen:
+	@$(eco3_frozen)
+eco3-frozen-check:
+	@$(eco3_frozen) --check
 
-.PHONY: $(ECO_TARGETS)
-$(ECO_TARGETS):
-	@echo "make: $@ is a target of a revision of the base, which exists at GRADE=1000 alone"
-	@exit 1
+# The all-layer change must refuse a database that is not a base top, such as
+# its own result, and leave no database behind
+.PHONY: check-eco3-refusal
+check-eco3-refusal: $(ECO3_DIR)/6_final.odb
+	@mkdir -p $(ECO3_CHECK_DIR)
+	@if $(call flow_env,hiz,$(ECO3_LEVEL)) FLOW_INPUT=$< FLOW_OUTPUT=$(ECO3_CHECK_DIR)/refused.odb \
+	    $(PNR_RUN) eco/revision3/all_layer.tcl > $(ECO3_CHECK_DIR)/refusal.log 2>&1; then \
+	  echo "check: FAIL, the all-layer change ran on its own result"; exit 1; \
+	fi
+	@grep -F "ID reads revision 0x03, not 0x01" $(ECO3_CHECK_DIR)/refusal.log || \
+	  { echo "check: FAIL, the all-layer change stopped for another reason"; tail -n 5 $(ECO3_CHECK_DIR)/refusal.log; exit 1; }
+	@test ! -e $(ECO3_CHECK_DIR)/refused.odb || { echo "check: FAIL, the refused run left a database"; exit 1; }
+	@echo "check: the all-layer change refused revision 0x03's top and changed nothing"
 
-endif
+# Hold cells and spare clusters of the all-layer change's top
+check-eco3-hold-area check-eco3-spares: check-eco3-%: $(ECO3_DIR)/6_final.odb
+	@$(MAKE) --no-print-directory check-$*-hiz LAYOUT_DB_hiz=$(ECO3_DIR)/6_final.odb SPARE_DB_hiz=$(ECO3_DIR)/6_final.odb \
+	  CHECK_DIR=$(ECO3_CHECK_DIR)
 
 .PHONY: slice-views
 slice-views: hiz_slice-views

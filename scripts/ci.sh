@@ -79,7 +79,7 @@ step "synthesis of the top" make synth-hiz
 step "early hiz" signoff_step build/ci/hiz.early signoff/hiz.toml --early build/hiz/synth/1_synth.v
 
 # The 1.2 GHz grade
-step "design descriptions of the 1.2 GHz grade" python3 scripts/grade_design.py --check
+step "design descriptions of the grade, the derivative and revision 0x03" python3 scripts/grade_design.py --check
 
 # Lock and design of both grade configurations. The design check runs beside
 # the lock, because a run whose lock has no copy to compare judges nothing
@@ -91,6 +91,7 @@ step "early hiz_slice_1200" signoff_step build/ci/hiz_slice_1200.early signoff/h
   --early build/hiz_slice_1200/3_global_place.def
 step "synthesis of the 1.2 GHz top" make GRADE=1200 synth-hiz_1200
 step "early hiz_1200" signoff_step build/ci/hiz_1200.early signoff/hiz_1200.toml --early build/hiz_1200/synth/1_synth.v
+step "lock hiz_eco3_1200" signoff_step build/ci/hiz_eco3_1200.lock signoff/hiz_eco3_1200.toml --only lock,design
 
 # The wide derivative, at 1.0 GHz
 step "lock hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.lock signoff/hiz_slice_wide.toml --only lock,design
@@ -102,6 +103,7 @@ step "early hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.early signoff/h
   --early build/hiz_slice_wide/3_global_place.def
 step "synthesis of the wide top" make VARIANT=wide synth-hiz_wide
 step "early hiz_wide" signoff_step build/ci/hiz_wide.early signoff/hiz_wide.toml --early build/hiz_wide/synth/1_synth.v
+step "lock hiz_eco3_wide" signoff_step build/ci/hiz_eco3_wide.lock signoff/hiz_eco3_wide.toml --only lock,design
 
 finish_background
 
