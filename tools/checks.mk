@@ -440,6 +440,65 @@ check-write-back-bad: $(BOTH_SLOTS_RTL) $(REOPENED_SLOT_RTL)
 	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/both_slots/run,$(BOTH_SLOTS_RTL)) ),$(WRITE_BACK_DIR)/both_slots.log,tests/cases/both_slots/expected.txt)
 	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/reopened_slot/run,$(REOPENED_SLOT_RTL)) ),$(WRITE_BACK_DIR)/reopened_slot.log,tests/cases/reopened_slot/expected.txt)
 
+# Read cycle of the plane evaluator's depth in every slice, in each bench run
+# of the slice's sign-off, with a checker bound into the four slices. The proof
+# of the evaluator's start mutant assumes this read cycle, and the bench
+# itself keeps to the ports, so sign-off's runs cannot check it.
+PLANE_READ_DIR := $(CHECK_DIR)/plane_read
+PLANE_READ_BENCH := model/hiz_model.sv tb/hiz_stimulus.sv tb/hiz_bench_if.sv tb/hiz_bench.sv tb/hiz_tb.sv \
+  formal/hiz_plane_read_check.sv
+PLANE_READ_DESIGN := designs/hiz_slice.json
+plane_read_plusargs = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(PLANE_READ_DESIGN)
+
+# Run folder, defines, bench runs (one set of plusargs a line), RTL if not the design's
+plane_read_run = rm -rf $(1) && mkdir -p $(1) && $(3) | { failed=0; runs=0; \
+  while read -r plusargs; do \
+    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); log=$(1)/$$name.log; runs=$$((runs + 1)); \
+    timeout $(CHECK_TIMEOUT) $(SIM) sim --top hiz_tb --seed 1 --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps $(2) \
+      $(SRAM_MODELS) $(or $(4),$(RESET_RTL)) $(PLANE_READ_BENCH) $(RTL_CELL_MODELS) $$plusargs > $$log 2>&1; code=$$?; \
+    bound=$$(grep -c '^plane_read: checker bound in hiz_tb\.dut\.u_slice[0-3]\.' $$log); \
+    judged=$$(grep -c '^plane_read: hiz_tb\.dut\.u_slice[0-3]\.u_plane_read_check: [0-9]* starts' $$log); \
+    starts=$$(awk '/^plane_read: hiz_tb\.dut\.u_slice[0-3]\.u_plane_read_check: [0-9]+ starts/ {sum += $$3} END {print sum + 0}' $$log); \
+    if grep -q 'plane_read: FAIL' $$log; then \
+      grep -m 4 'plane_read: FAIL' $$log; echo "plane_read: $$name: FAIL, see $$log"; failed=$$((failed + 1)); \
+    elif [ $$code -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+      grep -m 4 -E 'rror|Scope:|BENCH FAIL' $$log; echo "plane_read: $$name: FAIL, the run ended with exit $$code and no BENCH PASS, see $$log"; \
+      failed=$$((failed + 1)); \
+    elif [ "$$bound" -ne 4 ] || [ "$$judged" -ne 4 ]; then \
+      echo "plane_read: $$name: FAIL, cannot run: $$bound checkers bound and $$judged reported, where 4 were expected"; \
+      failed=$$((failed + 1)); \
+    elif [ "$$starts" -eq 0 ]; then \
+      echo "plane_read: $$name: FAIL, no slice started an update, so nothing was judged"; failed=$$((failed + 1)); \
+    else \
+      echo "plane_read: $$name: pass, $$starts starts over four slices"; \
+    fi; \
+  done; \
+  if [ $$runs -eq 0 ]; then echo "plane_read: FAIL, cannot run: no bench run in $(PLANE_READ_DESIGN)"; exit 1; fi; \
+  if [ $$failed -ne 0 ]; then echo "plane_read: FAIL in $$failed of $$runs runs"; exit 1; fi; \
+  echo "plane_read: PASS, depth read exactly 3 cycles after each start, and start only while offered, in $$runs runs"; }
+
+.PHONY: check-plane-read check-plane-read-bad
+check-plane-read:
+	$(call require,$(RESET_RTL) $(PLANE_READ_BENCH) $(PLANE_READ_DESIGN) $(SRAM_MODELS))
+	@mkdir -p $(PLANE_READ_DIR)
+	@$(call plane_read_run,$(PLANE_READ_DIR)/design,,$(plane_read_plusargs)) 2>&1 | tee $(PLANE_READ_DIR)/design.log
+
+# The checker with the read taken one cycle early and one cycle late, and a
+# slice whose evaluator starts on every head that it consumes, commands too,
+# each on the latency run alone
+PLANE_READ_CASE := tests/cases/plane_read
+PLANE_START_RTL := $(PLANE_READ_DIR)/start_on_consume/rtl/hiz_slice.sv
+$(PLANE_START_RTL): rtl/hiz_slice.sv
+	@mkdir -p $(@D)
+	@sed 's/^    \.start       (consume \&\& head_update),$$/    .start       (consume),/' $< > $@
+	@! cmp -s $< $@ || { echo "check: no start of the plane evaluator found in $<"; rm $@; exit 1; }
+
+check-plane-read-bad: $(PLANE_START_RTL)
+	$(call require,$(RESET_RTL) $(PLANE_READ_BENCH) $(SRAM_MODELS))
+	$(call expect_failure,check-plane-read,( $(call plane_read_run,$(PLANE_READ_DIR)/early,+define+PLANE_READ_DELAY=2,echo +test=latency) ),$(PLANE_READ_DIR)/early.log,$(PLANE_READ_CASE)/expected_early.txt)
+	$(call expect_failure,check-plane-read,( $(call plane_read_run,$(PLANE_READ_DIR)/late,+define+PLANE_READ_DELAY=4,echo +test=latency) ),$(PLANE_READ_DIR)/late.log,$(PLANE_READ_CASE)/expected_late.txt)
+	$(call expect_failure,check-plane-read,( $(call plane_read_run,$(PLANE_READ_DIR)/start_on_consume/run,,echo +test=latency,$(patsubst rtl/hiz_slice.sv,$(PLANE_START_RTL),$(RESET_RTL))) ),$(PLANE_READ_DIR)/start_on_consume.log,$(PLANE_READ_CASE)/expected_start.txt)
+
 # Registers of other domains whose data, enable or reset cone reaches an APB
 # register, on a routed top with the slices as their timing view. Revision
 # 0x02 restarts LAT_MAX from the APB command code, so its netlist, which
@@ -464,9 +523,9 @@ check-apb-cone-bad:
 	$(call expect_failure,check-apb-cone,$(call apb_cone_run,$(APB_CONE_BAD_NETLIST),$(APB_CONE_BAD_SLICE_LIB),$(CHECK_DIR)/cases/apb_cone_revision02.txt),$(CHECK_DIR)/cases/apb_cone_revision02.log,tests/cases/snapshot_restart/expected.txt)
 
 # Every project check, and every bad case
-checks: check-reset-unknowns check-write-back check-scan check-slvt check-hold-area check-pins check-spares check-flat check-sram-lead \
+checks: check-reset-unknowns check-write-back check-plane-read check-scan check-slvt check-hold-area check-pins check-spares check-flat check-sram-lead \
   boundary-timing check-apb-cone
-check-cases: check-reset-unknowns-bad check-reset-unknowns-netlist-bad check-write-back-bad check-scan-bad check-slvt-bad \
+check-cases: check-reset-unknowns-bad check-reset-unknowns-netlist-bad check-write-back-bad check-plane-read-bad check-scan-bad check-slvt-bad \
   check-hold-area-bad check-pins-bad check-spares-bad check-flat-good check-flat-bad check-sram-lead-bad boundary-timing-bad \
   check-apb-cone-bad
 
