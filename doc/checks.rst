@@ -5,10 +5,10 @@ Sign-off judges each level on its own. The checks on this page cover the
 targets that it does not measure: timing and clock arrival across both levels
 at once, the share of SLVT cells, the share and count of hold cells, the
 spare cell plan, a scan shift through every chain, a four-state simulation
-after reset, the
-write-back cases that the sign-off bench cannot watch, each level's pins
-against its pin table, and the core registers that take an APB register into
-their logic directly. Each one prints its
+after reset, the write-back cases and the read cycle of the plane evaluator's
+depth, which the sign-off bench cannot watch, each level's pins against its
+pin table, and the core registers that take an APB register into their logic
+directly. Each one prints its
 progress, a ``FIGURE`` line for every figure it measures and a last line with
 ``PASS`` or ``FAIL``, and leaves with exit code 0 only on a pass. A check that
 cannot run fails. A missing input, an unread report line, a cell without a
@@ -47,6 +47,10 @@ Make target                 Limit                            Reads
 ``check-reset-unknowns``    no unknown control output        the RTL of ``design.json``
 ``check-write-back``        both write-back cases reached,   the RTL, the testbench and the
                             readouts correct                 write-back watcher
+``check-plane-read``        depth read exactly 3 cycles      the RTL, the testbench, the slice's
+                            after each start, and a start    bench runs and the read checker
+                            only while offered, in every
+                            slice and bench run
 ``check-pins``              every pin of the level's table,  each level's hand-off LEF and its
                             same layer and rectangle,        pin table
                             none extra
@@ -261,6 +265,34 @@ same cycle. The bench fails when either count stays 0, and the check fails
 unless the run ends with ``BENCH PASS``. The sign-off bench keeps to the
 ports, so it cannot show that these cases are reached.
 
+Read cycle of the plane evaluator
+---------------------------------
+
+``check-plane-read`` runs each bench run of the slice's sign-off (the
+plusargs of ``designs/hiz_slice.json``, twelve runs) in four states with a
+checker (``formal/hiz_plane_read_check.sv``) bound into every slice. The
+checker takes ``start`` and ``offered`` at the pins of ``u_plane`` and the
+read at ``stage9_valid`` of ``u_resident``, and asserts on every cycle from
+the first reset edge on:
+
+======================  ======================================================
+Assertion               Holds
+======================  ======================================================
+``start_offered``       ``start`` is never high while ``offered`` is low
+``read_after_start``    ``stage9_valid`` equals ``start`` of exactly 3 cycles
+                        before, through a chain that reset clears at the clock
+                        edge as it clears the buffer's stage valids
+======================  ======================================================
+
+These are the assumptions of ``make prove-plane-mutant``, the proof that the
+evaluator's start mutant gives the same depth in every cycle in which the
+buffer reads it. Each run passes when it ends with ``BENCH PASS`` and no
+assertion fails, and when all four checkers report at the end with at least
+one start among them. A run in which fewer than four checkers bind fails with
+``FAIL, cannot run``. The twelve runs take about 20 s together. The sign-off
+bench may not bind into the design, so its own runs, which use another
+simulator, do not carry these assertions.
+
 Spare cells
 -----------
 
@@ -371,6 +403,11 @@ Target                                 Input
                                        ``one_copy_at_fill`` fails), and one that reopens a slot to a
                                        write-back while a fill still reads it
                                        (``tests/cases/reopened_slot``, a readout is wrong)
+``check-plane-read-bad``               the latency run with the checker's read taken 2 and 4 cycles
+                                       after the start (``read_after_start`` fails), and with a
+                                       slice whose evaluator starts on every head that it consumes,
+                                       commands too (``start_offered`` fails)
+                                       (``tests/cases/plane_read``)
 =====================================  ==============================================================
 
 The floorplan check (``make check-floorplan``, ``scripts/check_floorplan.tcl``)

@@ -25,3 +25,18 @@ model-mutants:
 	for n in $(SPINE_MUTANTS); do $(MODEL_RUN) formal/spine_messages.m $(MODEL_BUILD) $$n 1 || failed=1; done; \
 	for n in $(COMMAND_MUTANTS); do $(MODEL_RUN) formal/spine_messages.m $(MODEL_BUILD) $$n 2 || failed=1; done; \
 	exit $$failed
+
+# Plane evaluator against its start held high, under the slice's read
+PROOF_BUILD ?= $(BUILD)/formal
+PROOF_RUN := formal/run_proof.sh formal/plane_mutant.sby
+
+.PHONY: prove-plane-mutant prove-plane-mutant-bad
+
+prove-plane-mutant:
+	@$(PROOF_RUN) proof $(PROOF_BUILD)
+
+# Read one cycle early and one late, and expect a counterexample for each
+prove-plane-mutant-bad:
+	@failed=0; \
+	for task in early_read late_read; do $(PROOF_RUN) $$task $(PROOF_BUILD) FAIL || failed=1; done; \
+	exit $$failed

@@ -19,6 +19,12 @@ eco_checks="check-eco-flat-timing-func-SS check-eco-flat-timing-func-FF check-ec
   check-eco-flat-timing-shift-FF check-eco-scan check-eco-reset-unknowns
   check-eco3-flat-timing-func-SS check-eco3-flat-timing-func-FF check-eco3-flat-timing-shift-SS
   check-eco3-flat-timing-shift-FF check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-apb-cone-bad"
+# Read cycle of the plane evaluator, with its bad cases. It runs on the RTL,
+# whose evaluator, resident buffer and slice are the same files in every
+# build (the wide derivative changes only the depth bank's SRAM wrapper), so
+# the 1.0 GHz build alone runs it.
+rtl_checks="check-plane-read check-plane-read-bad"
+
 all_layer_checks="check-eco3-flat-timing-func-SS check-eco3-flat-timing-func-FF check-eco3-flat-timing-shift-SS
   check-eco3-flat-timing-shift-FF check-eco3-clock-skew-SS check-eco3-clock-skew-FF check-eco3-clock-insertion-SS
   check-eco3-clock-insertion-FF check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-eco3-hold-area
@@ -80,7 +86,7 @@ for build in 1000 1200 wide; do
   checks="$grade_checks"
   logs="$BUILD/signoff/checks_$build"
   case $build in
-    1000) settings="GRADE=1000"; label="at 1000 MHz"; checks="$grade_checks $eco_checks" ;;
+    1000) settings="GRADE=1000"; label="at 1000 MHz"; checks="$grade_checks $rtl_checks $eco_checks" ;;
     1200) settings="GRADE=1200"; label="at 1200 MHz"; checks="$grade_checks $all_layer_checks" ;;
     wide) settings="VARIANT=wide"; label="of the wide derivative"; checks="$grade_checks $wide_cases $all_layer_checks" ;;
   esac
