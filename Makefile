@@ -455,7 +455,8 @@ ECO3_FLAT_CLOCK := $(foreach corner,SS FF,check-eco3-clock-skew-$(corner) check-
 eco3: synth-$(ECO3_LEVEL) hiz_eco3-handoff
 eco3-checks: $(ECO3_FLAT_TIMING) check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-apb-cone-bad
 ifneq ($(GRADE)-$(VARIANT),1000-base)
-eco3-checks: $(ECO3_FLAT_CLOCK) check-eco3-hold-area check-eco3-spares check-eco3-refusal eco3-frozen-check
+eco3-checks: $(ECO3_FLAT_CLOCK) check-eco3-hold-area check-eco3-spares check-eco3-refusal eco3-frozen-check \
+  check-eco3-refusal-bad eco3-frozen-check-bad
 endif
 
 $(ECO3_FLAT_TIMING) $(ECO3_FLAT_CLOCK): check-eco3-%:
@@ -474,7 +475,7 @@ check-eco3-apb-cone:
 # The frozen table's exceptions and the cell goals of the all-layer change,
 # written from its stage's record, and the record's copy under runs/
 ECO3_FROZEN_REASON := revision 0x03 adds cells on free and filler sites and removes the copy strobe gate that it leaves with no load, so the removed gate and the fillers under the new cells are the only start cells missing. Every other cell keeps its master, place and orientation, and the pins, outline, ports and clock tree stay as the base built them
-eco3_frozen = python3 scripts/eco_frozen.py --record $(ECO3_DIR)/reports/6_1_eco_cells.txt \
+eco3_frozen = python3 scripts/eco_frozen.py --record $(ECO3_DIR)/reports/6_1_eco_cells.txt --nets $(ECO3_DIR)/reports/6_1_eco_nets.txt \
   --config signoff/$(ECO3_LEVEL).toml --copy runs/eco_all_layer/$(ECO3_LEVEL)_cells.txt \
   --start $(call level_dir,hiz)/6_final.def --reason "$(ECO3_FROZEN_REASON)"
 .PHONY: eco3-frozen eco3-frozen-check
@@ -485,18 +486,47 @@ eco3-frozen-check:
 	@$(eco3_frozen) --check
 
 # The all-layer change must refuse a database that is not a base top, such as
-# its own result, and leave no database behind
-.PHONY: check-eco3-refusal
-check-eco3-refusal: $(ECO3_DIR)/6_final.odb
-	@mkdir -p $(ECO3_CHECK_DIR)
-	@if $(call flow_env,hiz,$(ECO3_LEVEL)) FLOW_INPUT=$< FLOW_OUTPUT=$(ECO3_CHECK_DIR)/refused.odb \
+# its own result, and leave no database behind. Its bad case hands it the
+# base top, which it must change, so the check must fail there.
+ECO3_REFUSAL_DB ?= $(ECO3_DIR)/6_final.odb
+.PHONY: check-eco3-refusal check-eco3-refusal-bad eco3-frozen-check-bad
+check-eco3-refusal: $(ECO3_REFUSAL_DB)
+	@mkdir -p $(ECO3_CHECK_DIR)/flow/reports
+	@rm -f $(ECO3_CHECK_DIR)/refused.odb
+	@if $(call flow_env,hiz,$(patsubst $(BUILD)/%,%,$(ECO3_CHECK_DIR))/flow) FLOW_INPUT=$< FLOW_OUTPUT=$(ECO3_CHECK_DIR)/refused.odb \
 	    $(PNR_RUN) eco/revision3/all_layer.tcl > $(ECO3_CHECK_DIR)/refusal.log 2>&1; then \
-	  echo "check: FAIL, the all-layer change ran on its own result"; exit 1; \
+	  echo "check: FAIL, the all-layer change ran on $<"; exit 1; \
 	fi
 	@grep -F "ID reads revision 0x03, not 0x01" $(ECO3_CHECK_DIR)/refusal.log || \
 	  { echo "check: FAIL, the all-layer change stopped for another reason"; tail -n 5 $(ECO3_CHECK_DIR)/refusal.log; exit 1; }
 	@test ! -e $(ECO3_CHECK_DIR)/refused.odb || { echo "check: FAIL, the refused run left a database"; exit 1; }
 	@echo "check: the all-layer change refused revision 0x03's top and changed nothing"
+
+check-eco3-refusal-bad: $(call level_dir,hiz)/6_final.odb
+	@if $(MAKE) --no-print-directory check-eco3-refusal ECO3_REFUSAL_DB=$< ECO3_CHECK_DIR=$(ECO3_CHECK_DIR)/bad \
+	    > $(ECO3_CHECK_DIR)/refusal_bad.log 2>&1; then \
+	  echo "check: FAIL, check-eco3-refusal passed on the base top"; exit 1; \
+	fi
+	@grep -F "check: FAIL, the all-layer change ran on" $(ECO3_CHECK_DIR)/refusal_bad.log
+	@echo "check: check-eco3-refusal failed on the base top as expected"
+
+# The frozen table's check must fail on a configuration whose except list
+# lost its removed cell
+eco3-frozen-check-bad: $(ECO3_DIR)/6_1_eco.odb
+	@mkdir -p $(ECO3_CHECK_DIR)/damaged
+	@grep -v '^  "u_core_ctrl.u_snapshot_gate' signoff/$(ECO3_LEVEL).toml > $(ECO3_CHECK_DIR)/damaged/$(ECO3_LEVEL).toml
+	@cp runs/eco_all_layer/$(ECO3_LEVEL)_cells.txt runs/eco_all_layer/$(ECO3_LEVEL)_nets.txt $(ECO3_CHECK_DIR)/damaged/
+	@if python3 scripts/eco_frozen.py --record $(ECO3_DIR)/reports/6_1_eco_cells.txt --nets $(ECO3_DIR)/reports/6_1_eco_nets.txt \
+	    --config $(ECO3_CHECK_DIR)/damaged/$(ECO3_LEVEL).toml --copy $(ECO3_CHECK_DIR)/damaged/$(ECO3_LEVEL)_cells.txt \
+	    --start $(call level_dir,hiz)/6_final.def --reason "$(ECO3_FROZEN_REASON)" --check \
+	    > $(ECO3_CHECK_DIR)/damaged/check.log 2>&1; then \
+	  echo "check: FAIL, eco3-frozen-check passed a damaged configuration"; exit 1; \
+	fi
+	@cat $(ECO3_CHECK_DIR)/damaged/check.log
+	@grep -q "damaged/$(ECO3_LEVEL).toml differs" $(ECO3_CHECK_DIR)/damaged/check.log && \
+	  ! grep -q "_cells.txt differs\|_nets.txt differs" $(ECO3_CHECK_DIR)/damaged/check.log || \
+	  { echo "check: FAIL, the damaged configuration failed for another reason"; exit 1; }
+	@echo "check: eco3-frozen-check refused the damaged configuration as expected"
 
 # Hold cells and spare clusters of the all-layer change's top
 check-eco3-hold-area check-eco3-spares: check-eco3-%: $(ECO3_DIR)/6_final.odb

@@ -3,9 +3,11 @@
 
 The ECO stage writes reports/6_1_eco_cells.txt with one line for each cell
 that it adds, removes or fills, and each filler that it takes. This script
-copies that record into runs/ and writes, between the marker lines of the
-configuration, the [frozen] table's except list (each removed cell and taken
-filler) and the goals on cells added and removed. With --check it writes
+copies that record, and the stage's list of the nets that it routed again,
+into runs/ and writes, between the marker lines of the
+configuration, the [frozen] table's except list (each removed cell) and the
+goals on cells added and removed. Sign-off's frozen check does not count a
+filler as a start cell, so the taken fillers stand in the record alone. With --check it writes
 nothing and fails when a committed file differs from what it would write.
 """
 
@@ -42,9 +44,9 @@ def frozen_block(kinds, start, reason):
     lines = [BEGIN, "[frozen]", f"start = {toml_string(start)}",
              'keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]',
              f"reason = {toml_string(reason)}",
-             f"# {len(removed)} removed cells and {len(fillers)} taken fillers",
+             f"# {len(removed)} removed cells; the {len(fillers)} taken fillers are no start cells of the check",
              "except = ["]
-    lines += [f"  {toml_string(name)}," for name in removed + fillers]
+    lines += [f"  {toml_string(name)}," for name in removed]
     lines += ["]", ""]
     lines += [f"# {len(kinds['added'])} new cells and {len(kinds['fill'])} fillers in the gaps",
               "[[goal]]", 'figure = "cells_added"', f"max = {added}", "",
@@ -59,6 +61,7 @@ def main():
     parser.add_argument("--record", required=True, type=Path, help="the ECO stage's reports/6_1_eco_cells.txt")
     parser.add_argument("--config", required=True, type=Path, help="sign-off configuration with the marker lines")
     parser.add_argument("--copy", required=True, type=Path, help="copy of the record under runs/")
+    parser.add_argument("--nets", type=Path, help="the ECO stage's reports/6_1_eco_nets.txt, copied beside the record")
     parser.add_argument("--start", required=True, help="the product's base routed DEF")
     parser.add_argument("--reason", required=True, help="reason of the frozen table")
     parser.add_argument("--check", action="store_true", help="write nothing, fail on a difference")
@@ -74,8 +77,13 @@ def main():
     copy = ("# The ECO stage's record of " + args.config.stem + ", copied by scripts/eco_frozen.py\n"
             + args.record.read_text())
 
+    outputs = [(args.config, config), (args.copy, copy)]
+    if args.nets:
+        outputs.append((args.copy.with_name(args.copy.name.replace("_cells", "_nets")),
+                        "# Nets that the ECO stage of " + args.config.stem + " routed again, copied by scripts/eco_frozen.py\n"
+                        + args.nets.read_text()))
     problems = []
-    for path, wanted in ((args.config, config), (args.copy, copy)):
+    for path, wanted in outputs:
         if args.check:
             if not path.exists() or path.read_text() != wanted:
                 problems.append(f"{path} differs from what the record gives")

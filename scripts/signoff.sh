@@ -19,11 +19,12 @@ eco_checks="check-eco-flat-timing-func-SS check-eco-flat-timing-func-FF check-ec
   check-eco-flat-timing-shift-FF check-eco-scan check-eco-reset-unknowns
   check-eco3-flat-timing-func-SS check-eco3-flat-timing-func-FF check-eco3-flat-timing-shift-SS
   check-eco3-flat-timing-shift-FF check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-apb-cone-bad"
-# Read cycle of the plane evaluator, with its bad cases. It runs on the RTL,
+# The proof of the surviving mutant and the read cycle of the plane evaluator
+# that it assumes, with their bad cases. They run on the RTL,
 # whose evaluator, resident buffer and slice are the same files in every
 # build (the wide derivative changes only the depth bank's SRAM wrapper), so
 # the 1.0 GHz build alone runs it.
-rtl_checks="check-plane-read check-plane-read-bad"
+rtl_checks="check-plane-read check-plane-read-bad prove-plane-mutant prove-plane-mutant-bad"
 
 all_layer_checks="check-eco3-flat-timing-func-SS check-eco3-flat-timing-func-FF check-eco3-flat-timing-shift-SS
   check-eco3-flat-timing-shift-FF check-eco3-clock-skew-SS check-eco3-clock-skew-FF check-eco3-clock-insertion-SS
