@@ -80,9 +80,10 @@ check holds its LEFs to its own tables (``flow/pins/hiz_slice_wide.pins`` and
 the slice latency check to its budget of 230 ps. Every other limit is the
 1.0 GHz grade's. The bad cases of the pin, spare and floorplan checks then
 run on the derivative's own layouts (see Bad cases).
-``make check-released`` holds the 36 netlists, layouts and views of release
-1.3 to the digests in ``runs/release13.sha256``, and ``make signoff`` runs
-it after its build.
+``make check-released`` holds the 58 netlists, layouts and views of release
+1.5 (both grades, the derivative, and revisions 0x02 and 0x03 of the 1.0 GHz
+grade) to the digests in ``runs/release15.sha256``, written from a clean
+build of that release, and ``make signoff`` runs it after its build.
 
 ``boundary-timing`` also prints the slack through the slice's timing view
 beside the flat figure, which shows how far the top's own sign-off can be
@@ -485,11 +486,74 @@ the revision keeps every cell and the clock tree of the base.
 Revision 0x03
 -------------
 
-``make eco3-checks`` runs the same checks on revision 0x03's top as its
-sign-off run wrote it (``build/signoff/hiz_eco3/``, or ``ECO3_SIGNOFF``), as
-``check-eco3-flat-timing-M-C``, ``check-eco3-scan`` and
+In the 1.0 GHz grade, ``make eco3-checks`` runs the same checks on revision
+0x03's top as its sign-off run wrote it (``build/signoff/hiz_eco3/``, or
+``ECO3_SIGNOFF``), as ``check-eco3-flat-timing-M-C``, ``check-eco3-scan`` and
 ``check-eco3-reset-unknowns``, and adds ``check-eco3-apb-cone``, the check of
 registers fed from APB on the revision's netlist, with its bad case
-``check-apb-cone-bad`` on revision 0x02's routed netlist. The revision adds
-no clock sink, so the clock figures are not run again. Their logs are kept
-under ``build/checks/hiz_eco3/``.
+``check-apb-cone-bad`` on revision 0x02's routed netlist. The revision adds no
+clock sink, so the clock figures are not run again. Their logs are kept under
+``build/checks/hiz_eco3/``.
+
+Revision 0x03 in all layers
+---------------------------
+
+In the 1.2 GHz grade and the wide derivative, revision 0x03 is a change in
+all layers on the product's base top. It places new cells, removes one and
+routes nets again, so besides the checks of revision 0x03 above its top also
+runs the clock, hold cell and spare checks, a check that the change refuses
+its own result, and a check of its sign-off configuration against its
+record. ``make GRADE=1200 eco3-checks`` and ``make VARIANT=wide eco3-checks``
+run them on the revision's top as its sign-off run wrote it
+(``build/signoff/hiz_eco3_1200/`` or ``build/signoff/hiz_eco3_wide/``, or
+``ECO3_SIGNOFF``) with the product's slices, and on its final database
+(``build/hiz_eco3_1200/6_final.odb`` or ``build/hiz_eco3_wide/6_final.odb``).
+``make signoff`` runs them in both builds.
+
+===================================  ===============================================
+Make target                          Check
+===================================  ===============================================
+``check-eco3-flat-timing-M-C``       ``check-flat-timing`` in mode M (``func``,
+                                     ``shift``) at corner C (``SS``, ``FF``)
+``check-eco3-clock-skew-C``          ``check-clock-skew`` at SS and FF, 100 ps
+``check-eco3-clock-insertion-C``     ``check-clock-insertion`` at SS and FF,
+                                     600 ps
+``check-eco3-scan``                  ``check-scan-hiz`` on the revision's netlist,
+                                     with the product base's chain order
+``check-eco3-reset-unknowns``        ``check-reset-unknowns-netlist`` on the
+                                     revision's netlist, with its patched package
+``check-eco3-apb-cone``              ``check-apb-cone`` on the revision's netlist
+``check-eco3-hold-area``             ``check-hold-area-hiz`` on the final database,
+                                     under 10% of the area and at most 900 hold
+                                     cells
+``check-eco3-spares``                ``check-spares-hiz`` on the final database,
+                                     every cluster whole
+``check-eco3-refusal``               the change run on its own final database
+                                     must stop before the first change
+``eco3-frozen-check``                the configuration's ``[frozen]`` table and
+                                     cell goals, and the record's copy under
+                                     ``runs/eco_all_layer/``, as the stage's
+                                     record gives them
+===================================  ===============================================
+
+``check-eco3-refusal`` runs ``eco/revision3/all_layer.tcl`` on the revision's
+``6_final.odb``. It passes only when the stage fails, its log holds ``ID
+reads revision 0x03, not 0x01``, and no database was written. A run that goes
+through, that stops for another reason or that leaves a database fails the
+check.
+
+``eco3-frozen-check`` runs ``scripts/eco_frozen.py --check`` on the stage's
+record (``build/hiz_eco3_<product>/reports/6_1_eco_cells.txt``). The script
+writes the ``except`` list and the bounds on cells added and removed between
+two marker lines of the configuration, and with ``--check`` writes nothing
+and fails when the configuration or the record's copy differs from what the
+record gives. Sign-off's ``frozen`` check does not count a filler as a start
+cell, so the taken fillers stand in the record and not in ``except``
+(*Seiad-HIZ specification*, section All-layer ECOs).
+
+Their logs are kept under ``build/checks/hiz_eco3_1200/`` and
+``build/checks/hiz_eco3_wide/``. ``make eco3-checks`` also runs
+``check-apb-cone-bad`` on revision 0x02's routed netlist, as in the 1.0 GHz
+grade, and ``make signoff`` runs that case in the 1.0 GHz build. Neither
+``check-eco3-refusal`` nor ``eco3-frozen-check`` has a bad case under
+``tests/cases/``, and no record shows either of them failing on a bad input.

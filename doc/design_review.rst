@@ -25,7 +25,11 @@ cases are W1 to W4 and whose own findings are W5 to W13 (section Wide
 derivative plan: the 140 um slot). The plan of revision 0x03 had one pass
 before its ECO script was written. Its answered cases are R1.5-1 to R1.5-4
 and its own findings R1.5-5 to R1.5-7 (section Revision 0x03 plan: one
-restart decision).
+restart decision). Release 1.6 gives revision 0x03 to the 1.2 GHz grade and
+the wide derivative by a change in all layers. The cases that came with its
+work request are R1.6-1 to R1.6-4, and the findings of its one pass, which
+ran before the ECO script was written, are R1.6-5 to R1.6-8 (section Release
+1.6 plan: revision 0x03 in all layers).
 
 The last column names the test or run that checks each fix. Its outcome is
 recorded with the runs, not here.
@@ -964,3 +968,131 @@ project's bench. Its findings are R1.5-5 to R1.5-7.
        exception.
      - Not tested. No simulation here can place a clear within the setup
        time of a ``clk`` edge, or hold a register metastable.
+
+Release 1.6 plan: revision 0x03 in all layers
+---------------------------------------------
+
+Release 1.6 gives revision 0x03 to the 1.2 GHz grade and the wide derivative.
+Neither has revision 0x02, so each takes the revision from its own routed
+base top by a change in all layers (*Seiad-HIZ specification*, section
+All-layer ECOs). R1.6-1 to R1.6-4 are cases that came with the work request,
+and the plan answered each of them. The plan then had one review pass, which
+ran before the ECO script was written. It worked concrete cases through the
+plan on both products' routed netlists. Its findings are R1.6-5 to R1.6-8,
+and each fix is now part of the stage and of the specification's section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1.6-1
+     - The change moves the one load of ``ID`` bit 1 from its low tie cell
+       to its high one, which leaves the low cell with no load. A rule that
+       removes every base cell left with no load would take that cell, and a
+       later revision could no longer set the bit back in metal.
+     - medium
+     - Tie cells are never removed. A base cell left with no load is removed
+       unless it is a spare, one of the 16 revision tie cells or a register,
+       and the stage stops when the top holds fewer than 16 tie cells, before
+       the change and after it.
+     - The stage's count of tie cells on both products, and ``make
+       GRADE=1200 check-eco3-spares`` and ``make VARIANT=wide
+       check-eco3-spares`` on each result.
+   * - R1.6-2
+     - Fillers put into the gaps under the default names take the names of
+       the base's fillers, so a new filler can carry the name of a taken one
+       at another site, and the record would show a base cell moved.
+     - medium
+     - The stage fills the gaps itself, under its own prefix
+       ``eco3_fill_``, before the finish stage.
+     - Sign-off goals of each product's configuration and ``make
+       eco3-frozen-check``. Sign-off's ``frozen`` check does not count
+       fillers, so it does not see their names.
+   * - R1.6-3
+     - One design description for revision 0x03 would run the revision's
+       bench at 1.0 ns in every product, so the grade's revision would never
+       be simulated at 0.833 ns, and the derivative's would be simulated
+       without its own depth bank wrapper.
+     - high
+     - Each product's revision has its own description
+       (``designs/hiz_eco3_1200.json``, ``designs/hiz_eco3_wide.json``),
+       written from the product's own over the one patched copy. At
+       0.833 ns the run ``snapshot_apb_reset`` first failed with a false
+       mismatch (``LAT_MAX 10, LAT_LAST 10, expected 0 after the restart``),
+       and that failure was analysed first. The bench had placed the copy a
+       fixed number of core cycles after the write's first APB edge, which
+       holds only when 5 ns is a whole number of core periods. The simulator
+       applies 0.834 ns, the phase moves 4 ps each APB cycle, and an APB
+       edge next to a core edge moved the count by one. Writes now start
+       from an APB edge at least an eighth of a core period from every core
+       edge (``apb_edge_clear_of_clk`` in ``eco/revision3/tb.patch``), and
+       the task fails when the phase moves 1/128 of a core period or more
+       each APB cycle (seen to fail at ``+period_ns=0.85``).
+     - The bench and ``levels`` checks of each product's sign-off run
+       (``hiz_eco3``, ``hiz_eco3_1200``, ``hiz_eco3_wide``).
+   * - R1.6-4
+     - ``check-hold-area`` judged only the share of the area, so a top
+       whose hold cells passed its cap of 900 would still pass it.
+     - medium
+     - ``check-hold-area`` judges the count against the specification's
+       caps (1,000 in a slice, 900 at the top) beside the share, in every
+       build, and each revision top runs it as ``check-eco3-hold-area``.
+     - ``make check-hold-area-bad`` in every build
+       (``tests/cases/extra_hold_cells``, one cell over the cap at each
+       level), and ``check-eco3-hold-area``.
+   * - R1.6-5
+     - The plan takes the reset term from the core reset's buffer tree, but
+       the tree has inverters: 25 of its 32 nets in the grade and 14 of 19
+       in the derivative are active low, and in both the tree net nearest
+       the new logic is active low. On that net the restart fires only in
+       reset. With ``latency_max`` at 0x480C0A6F, no reset, ``handshake`` in
+       CHECK, ``wait_count`` 0, ``code`` ``SNAPSHOT`` and ``measured_valid``
+       0, revision 0x03 gives 0 and the change would keep the value. 1,098
+       of 4,000 random vectors mismatched.
+     - high
+     - The reset term follows only non-inverting buffers from the output of
+       the gate behind the reset synchronizer's second stage (7 nets in the
+       grade, 5 in the derivative).
+     - Sign-off ``equiv`` and ``rtl`` of each product's configuration, and
+       the revision's bench.
+   * - R1.6-6
+     - The plan's ``NOR4`` exists in the kit only as ``NOR4xp25`` and
+       ``NOR4xp75``, which the flow's dont-use list bars, and ``NOR4xp25``
+       misses the 320 ps transition limit at SS with the planned load.
+     - medium
+     - ``restart_n`` is a ``NAND2x1`` of the two decode halves, and each
+       group's ``hold_n`` an ``OR2x2`` of ``restart_n`` and the reset.
+     - Sign-off ``electrical`` of each product's configuration.
+   * - R1.6-7
+     - Both tie cells of ``ID`` bit 1 and their nets are ``dont_touch``, so
+       the move of the bit's load fails (``ODB-0372``).
+     - medium
+     - The stage releases ``dont_touch`` for that one move and sets it
+       again.
+     - The stage's read-back of ``ID`` 0x03 and of 16 tie cells, and
+       sign-off ``frozen`` and ``equiv``.
+   * - R1.6-8
+     - With every existing cell held and the fillers in place,
+       ``detailed_placement`` counts the fillers as fixed and cannot part
+       two new cells that chose one site (``DPL-0036``).
+     - low
+     - The stage chooses the sites one cell at a time, marks them taken and
+       removes the fillers under each cell before legalization.
+     - The stage's ``check_placement`` and its stop on any changed existing
+       cell, and sign-off ``placement``.
+
+The pass found these sound: the equations against the patched RTL, by hand
+and with 4,000 random vectors per product through the real cones (no
+mismatch with the correct reset net), the polarity of each register's
+``QN``, the reset gate, the single load of the copy strobe and the margin of
+the clock gate's enable. Scan holds as well, since the clock gate's test
+enable and the ``SE`` and ``SI`` pins of ``latency_max`` are untouched. Before
+the change the ``latency_max`` data paths had at least +73.3 ps of setup at
+SS in the grade and +130.6 ps in the derivative, and at least +45.9 ps and
++41.5 ps of hold at FF. The pass did not check routing, DRC, extraction,
+timing after the change, the TT corner or shift mode.

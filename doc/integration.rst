@@ -336,8 +336,9 @@ Revision 0x03
 Revision 0x03 reads 0x48495A03 in ``ID``. It takes the restart of the
 ``LAT_MAX`` window from the core's own copy of the command code, on the cycle
 after the copy, and loads the holding copies on the same edge (*Seiad-HIZ
-interface*, section Revision 0x03). It is made from revision 0x02 by a second
-change in metal, so again only the top's GDS, netlist and parasitics change:
+interface*, section Revision 0x03). In the 1.0 GHz grade it is made from
+revision 0x02 by a second change in metal, so again only the top's GDS,
+netlist and parasitics change:
 
 ==================================  ==========================================
 View                                Path
@@ -353,6 +354,43 @@ views are the base's, for the reasons given for revision 0x02, and the
 slices, their views and their GDS are the base's. The revision's sign-off
 configuration is ``signoff/hiz_eco3.toml``.
 
+The 1.2 GHz grade and the wide derivative take revision 0x03 from their own
+bases, by a change in all layers. It places 76 new cells on free and filler
+sites of the top, removes one gate, and routes again only the nets that it
+changed (*Seiad-HIZ specification*, section All-layer ECOs). Every other cell
+keeps its master, place and orientation, and the pins, outline, ports, supply
+grid and clock tree are the base's. Because cells are added, a part of
+revision 0x03 in these products needs every layer made anew, not the metal
+alone. Of your views, the top's GDS, netlist and parasitics change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - View
+     - 1.2 GHz grade
+     - Wide derivative
+   * - GDS
+     - ``build/hiz_eco3_1200/6_final.gds``
+     - ``build/hiz_eco3_wide/6_final.gds``
+   * - netlist
+     - ``build/hiz_eco3_1200/views/hiz.v``
+     - ``build/hiz_eco3_wide/views/hiz.v``
+   * - SPEF, per corner
+     - ``build/hiz_eco3_1200/views/hiz.SS.spef``, ``hiz.TT.spef``,
+       ``hiz.FF.spef``
+     - ``build/hiz_eco3_wide/views/hiz.SS.spef``, ``hiz.TT.spef``,
+       ``hiz.FF.spef``
+
+``make GRADE=1200 handoff`` and ``make VARIANT=wide handoff`` write them
+beside the views of the product's base. The LEF is the product base's and
+unchanged, and so are the slices, their views and their GDS, since the
+change touches the top alone. It adds no port, no register and no clock
+sink, so the product base's Liberty and SDC views and its chain files stand
+for the revision, as for revision 0x02. The timing views were not written
+again for the revision. The sign-off configurations are
+``signoff/hiz_eco3_1200.toml`` and ``signoff/hiz_eco3_wide.toml``.
+
 The 1.2 GHz speed grade
 -----------------------
 
@@ -360,7 +398,8 @@ The 1.2 GHz grade is the same block with ``clk`` at 0.833 ns. Its function,
 ports, registers, reset and software sequences, scan modes and outline are
 those described above, and it reads the same ``ID`` (0x48495A01) as the
 1.0 GHz base, so no register tells the two grades apart. Revision 0x02 is
-made for the 1.0 GHz grade alone. The grade's budgets are derived in
+made for the 1.0 GHz grade alone, and revision 0x03 for both grades (section
+Revision 0x03). The grade's budgets are derived in
 *Seiad-HIZ specification*, section The 1.2 GHz speed grade. Its sign-off
 configurations read ``designs/hiz_slice_1200.json`` and
 ``designs/hiz_1200.json``, which ``scripts/grade_design.py`` writes from the
@@ -474,7 +513,8 @@ address and enables, one holding bits 63 to 0 of the word and the other bits
 registers, clocks, modes, reset and software sequences and the timing budgets
 at the ports are the base's, as described above. The derivative reads the
 base's ``ID`` (0x48495A01), so no register tells the two apart. It exists at
-1.0 GHz alone, and revision 0x02 is not made for it. Its floorplan and budgets
+1.0 GHz alone, and revision 0x02 is not made for it, but revision 0x03 is
+(section Revision 0x03). Its floorplan and budgets
 are derived in *Seiad-HIZ specification*, section The wide derivative.
 
 You choose the derivative with ``make VARIANT=wide`` (the default is

@@ -388,12 +388,31 @@ an APB reset while a ``SNAPSHOT`` is pending if you need that reading.
 Revision 0x03
 -------------
 
-Revision 0x03 is made from revision 0x02 by a second change in metal. It
-reads 0x48495A03 in ``ID``. It keeps revision 0x02's window of ``LAT_MAX``
-and moves both the restart of the window and the loading of the holding
-copies one core cycle later, onto the cycle after the core's copy of a
-``SNAPSHOT``. Every other port, register and command behaves as in revision
-0x02.
+In the 1.0 GHz grade, revision 0x03 is made from revision 0x02 by a second
+change in metal. It reads 0x48495A03 in ``ID``. It keeps revision 0x02's
+window of ``LAT_MAX`` and moves both the restart of the window and the
+loading of the holding copies one core cycle later, onto the cycle after the
+core's copy of a ``SNAPSHOT``. Every other port, register and command
+behaves as in revision 0x02.
+
+The 1.2 GHz grade and the wide derivative never had revision 0x02. Each
+takes revision 0x03 straight from its base, by a change in all layers, and
+its revision 0x03 reads the same ``ID`` and behaves exactly as this section
+describes: the window of ``LAT_MAX``, the edge on which the holding copies
+are loaded, the band around the copy and the cases of an APB reset are the
+same in all three products. The edges are counted in ``clk`` edges, so the
+counts below hold at 0.833 ns as well. ``ID`` therefore tells the revisions
+apart, not the products.
+
+================  ========  ====================================================
+``ID``            Revision  Products that read it
+================  ========  ====================================================
+0x48495A01        base      the 1.0 GHz grade, the 1.2 GHz grade, the wide
+                            derivative
+0x48495A02        0x02      the 1.0 GHz grade alone
+0x48495A03        0x03      the 1.0 GHz grade, the 1.2 GHz grade, the wide
+                            derivative
+================  ========  ====================================================
 
 The core decides the restart once, from its own copy of the command code. In
 revision 0x02 the decision read the code that the APB side holds, and could
@@ -440,6 +459,9 @@ core within the setup time of the copy edge can leave the core's copy of the
 code unresolved, but the one decision taken from it can no longer restart
 some bits of the window and not others, unless that copy stays unresolved
 for about the slack of its path to ``LAT_MAX``'s register, given in the
-specification's section Metal-only ECOs. No simulation here places a clear,
-or a request, within the setup time of a ``clk`` edge, because every
+specification's section Metal-only ECOs. In the 1.2 GHz grade and the wide
+derivative that path runs through the new cells of the all-layer change, so
+its slack is at least the least setup slack through them, which the
+specification's section All-layer ECOs gives. No simulation here places a
+clear, or a request, within the setup time of a ``clk`` edge, because every
 simulator here is zero-delay.

@@ -1224,8 +1224,8 @@ Every sign-off slack of the revision must be 0 ps or more and within 5 ps of
 the base's. Its own goals allow no cell to be added, moved, removed or
 resized.
 
-Two revisions exist. Both change the top alone, and the slices, the LEF and
-the timing views are the base's.
+The 1.0 GHz grade has two revisions in metal. Both change the top alone,
+and the slices, the LEF and the timing views are the base's.
 
 =========  ==========================  =============================================  ==============================
 Revision   Made from                   Patches and ECO stage                          Sign-off configuration
@@ -1267,6 +1267,147 @@ register of the core's domain. It passes when no ``latency_max`` bit is
 listed, and its bad case is revision 0x02's routed netlist, on which all 32
 are.
 
+All-layer ECOs
+--------------
+
+The 1.2 GHz grade and the wide derivative never took revision 0x02, so each
+takes revision 0x03 straight from its own base. The change adds and removes
+cells, so it is made in all layers, on the product's final routed top. The
+RTL, testbench and model changes are those of the 1.0 GHz grade's revision
+0x03. Make applies ``eco/*.patch`` and then ``eco/revision3/*.patch`` once,
+to the copy ``build/hiz_eco3/src``, which all three products read, and the
+restart decision is the one of section Metal-only ECOs.
+
+One stage, ``eco/revision3/all_layer.tcl``, serves both products. Make runs it
+as stage ``6_1_eco`` of the revision's build folder on the product's
+``6_final.odb`` (``make GRADE=1200 eco3`` or ``make VARIANT=wide eco3``), and
+then the base's finish stage (``flow/hiz/finish.tcl``), the GDS merge and the
+views.
+
+An all-layer ECO must keep to these rules:
+
+* The stage starts from the product's final routed top and finds every cell,
+  pin and net that it changes by query, by register name and by connection.
+  It refuses a database that is not a base top. Unless ``ID`` reads 0x01 from
+  the revision cells, all 16 revision tie cells are present and no cell
+  carries the stage's prefixes, it stops before the first change and writes
+  no database.
+* The slices with their views and GDS, the LEF, the pins, the pin order, the
+  outline, the ports, the supply grid and the clock tree stay as the base
+  built them. Every existing cell keeps its master, place and orientation.
+  All of them are held while the new cells are legalized, and the stage
+  stops if any has changed. Every spare cluster stays whole.
+* New cells are library cells. Each is placed on the nearest free or
+  filler-only sites to the cells that it joins, within 40 rows, and the
+  fillers under it are removed. No decap or tap cell gives up its site. The
+  gaps that are left are filled again under the stage's own prefix
+  (``eco3_fill_``) before the finish stage, so that no new filler takes the
+  name of a base filler.
+* New hold cells are named ``hold*`` (the stage uses ``hold_eco3_``), so that
+  ``check-hold-area`` counts them against the top's cap of 900.
+* A base cell that the change leaves with no load is removed, and so is each
+  driver that the removal leaves with none, unless it is a spare, one of the
+  16 revision tie cells or a register.
+* Timing is repaired only by new cells on the changed nets or by sizing the
+  new cells.
+* Only the nets whose pins changed lose their wires and are routed again.
+* Every removed and added cell, every taken filler and every moved pin is
+  listed in the product's run record, which counts the cells added, removed
+  and resized as sign-off's figures ``cells_added``, ``cells_removed`` and
+  ``cells_resized`` give them. The stage writes the list to
+  ``reports/6_1_eco_cells.txt``, and ``scripts/eco_frozen.py`` copies it to
+  ``runs/eco_all_layer/``.
+
+Each product's revision has its own sign-off configuration with the locked
+limits of the product's top. Its equivalence compares the routed netlist with
+the patched RTL synthesized with the product's settings (synthesis levels
+``hiz_eco3_1200`` and ``hiz_eco3_wide``). Its bench reads the design
+description that ``scripts/eco_design.py`` writes from the product's own, so
+the grade's bench runs at 0.833 ns. The ``[frozen]`` table starts from the
+product's base routed DEF and keeps the placement, pins, pin order, outline,
+ports and clock tree. The goals allow no moved and no resized cell and bound
+the cells added and removed. ``scripts/eco_frozen.py`` writes the ``except``
+list and those bounds from the stage's record, and ``make eco3-frozen-check``
+fails when a configuration differs from what the record gives.
+
+Note that sign-off's ``frozen`` check does not count a filler as a start
+cell. Run with the grade's taken fillers in ``except``, it reported all 245
+as ``frozen.except names that match no change``. Each configuration's
+``except`` therefore names the removed cell alone, and the taken fillers
+stand in the run record.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+The change decodes the restart from the inverted outputs (``QN``) of the
+core's registers, ``handshake == CHECK && wait_count == 0 && code ==
+CMD_SNAPSHOT``, and gives each ``latency_max`` bit a new data input. The 32
+bits are split by place into four groups of eight, and each group has its
+own two select gates. The new cells are named ``eco3_*`` and their nets
+``eco3_net_*``.
+
+==========================  =====  ===========  ==============================================
+Cells                       Count  Kind         Output
+==========================  =====  ===========  ==============================================
+``eco3_restart_upper``      1      ``AND5x1``   AND of ``QN`` of ``handshake[2]``,
+                                                ``wait_count[1:0]`` and ``code[1:0]``
+``eco3_restart_lower``      1      ``NOR3x1``   NOR of ``QN`` of ``handshake[1:0]`` and
+                                                ``code[2]``
+``eco3_restart``            1      ``AND2x2``   restart = upper AND lower, to the snapshot
+                                                clock gate's ``ENA``
+``eco3_restart_n``          1      ``NAND2x1``  restart_n = NOT (upper AND lower)
+``eco3_hold_n0`` to ``3``   4      ``OR2x2``    hold_n = restart_n OR reset, which is
+                                                NOT (restart AND NOT reset)
+``eco3_take_n0`` to ``3``   4      ``OR2x2``    take_n = hold_n OR ``QN`` of ``measured_valid``
+``eco3_new0`` to ``31``     32     ``NOR2x1``   new[i] = NOR of take_n and ``QN`` of
+                                                ``measured[i]``
+``eco3_bit0`` to ``31``     32     ``AO21x1``   (hold_n AND the old ``D`` net of
+                                                ``latency_max[i]``) OR new[i], to
+                                                ``latency_max[i]/D``
+==========================  =====  ===========  ==============================================
+
+While ``restart && !reset`` holds, which is on the cycle after the copy,
+each ``latency_max`` bit thus takes ``measured_valid && measured[i]``. On
+every other cycle, in reset included, it takes its base next state. The
+reset term is high in reset. It is taken from the buffer tree of the gate
+behind the second stage of the core reset synchronizer, following only
+non-inverting buffers, because the tree also has inverters and most of its
+nets are active low. Each group takes the net of that part of the tree
+nearest to its registers. The 76 cells add no register.
+
+The base's copy strobe (``u_core_ctrl.u_snapshot_gate._02_``, an ``AND2x2``)
+is left with no load once the snapshot clock gate takes the restart, and is
+removed. Its inputs keep other loads, so no other cell goes with it. The
+change moves 34 pins: the ``D`` pins of the 32 ``latency_max`` registers, the
+snapshot clock gate's ``ENA``, and the one load of ``ID`` bit 1, from the net
+of its low tie cell to that of its high tie cell. Both tie cells of every bit
+stay, and the ``dont_touch`` of the bit's cells and nets is released for that
+one move and set again.
+
+=============================  ==================================  ==================================
+Item                           1.2 GHz grade                       Wide derivative
+=============================  ==================================  ==================================
+Start database                 ``build/hiz_1200/6_final.odb``      ``build/hiz_wide/6_final.odb``
+Build folder                   ``build/hiz_eco3_1200/``            ``build/hiz_eco3_wide/``
+Sign-off configuration         ``signoff/hiz_eco3_1200.toml``      ``signoff/hiz_eco3_wide.toml``
+Cells added                    76                                  76
+Cells removed                  1                                   1
+Fillers taken, added           245, 26                             256, 42
+Pins moved                     34                                  34
+Nets routed again              154                                 154
+Non-inverting reset nets       7                                   5
+Flavour of the new cells       LVT                                 RVT
+=============================  ==================================  ==================================
+
+The counts come from each stage's record and log. The router left no
+violation in either product, and the final DRC check of the routing found no
+marker. On the flow's own extraction at the final stage, each product reads
+the same worst slacks as its base: setup +29.1 ps at SS and hold +11.7 ps at
+FF in the grade, +46.1 ps and +12.2 ps in the derivative. On the paths
+through the new cells the stage read at least +33.9 ps of setup at SS and
++40.2 ps of hold at FF in the grade, and +69.3 ps and +40.7 ps in the
+derivative. No hold or setup repair was needed.
+
 Protocol models
 ---------------
 
@@ -1287,7 +1428,9 @@ same outline. Its RTL, function, interface and pins are those of the 1.0 GHz
 grade, and so are the modules, the clocks (``clk`` and ``apb_clk``), the
 modes (``func`` and ``shift``) and the port names. Every target of the
 1.0 GHz grade stays as it is, and the grade builds into folders of its own
-beside the 1.0 GHz builds. Revision 0x02 exists for the 1.0 GHz grade alone.
+beside the 1.0 GHz builds. Revision 0x02 exists for the 1.0 GHz grade alone,
+and the grade takes revision 0x03 by a change in all layers (section
+All-layer ECOs).
 
 You choose the grade with one make variable, ``GRADE=1200`` (the default is
 1000), for example ``make GRADE=1200 handoff``. The stage scripts and the
@@ -1659,7 +1802,8 @@ and sign-off as ``HIZ_VARIANT``, and the settings of the shared stage scripts
 switch on it (``flow/settings/floorplan.tcl``, ``spares.tcl``, ``cts.tcl``
 and ``route.tcl``). The bank wrapper of the derivative is
 ``rtl/wide/hiz_sram_256x128.sv``, and ``scripts/grade_design.py`` writes its
-design descriptions from the base's.
+design descriptions from the base's. The derivative takes revision 0x03 as
+the 1.2 GHz grade does (section All-layer ECOs).
 
 =====================  ========================================  ========================================
 Item                   Base                                      Wide derivative
