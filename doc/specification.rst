@@ -1322,8 +1322,8 @@ Each product's revision has its own sign-off configuration with the locked
 limits of the product's top. Its equivalence compares the routed netlist with
 the patched RTL synthesized with the product's settings (synthesis levels
 ``hiz_eco3_1200`` and ``hiz_eco3_wide``). Its bench reads the design
-description that ``scripts/eco_design.py`` writes from the product's own, so
-the grade's bench runs at 0.833 ns. The ``[frozen]`` table starts from the
+description that ``scripts/grade_design.py`` writes from the product's own,
+so the grade's bench runs at 0.833 ns. The ``[frozen]`` table starts from the
 product's base routed DEF and keeps the placement, pins, pin order, outline,
 ports and clock tree. The goals allow no moved and no resized cell and bound
 the cells added and removed. ``scripts/eco_frozen.py`` writes the ``except``

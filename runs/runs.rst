@@ -133,6 +133,14 @@ hiz         958cd90,   release         +57.2 ps     0     +10.0    none         
             0x03
 hiz         958cd90,   release         +55.1 ps     0     +10.7    none         0             4,335.1     ``signoff.rst``
             wide                                          ps
+hiz         1.2 GHz,   sign-off        +31.9 ps     0     +9.2 ps  none         0             4,558.2     ``eco_all_layer.rst``
+            revision
+            0x03, all
+            layers
+hiz         wide,      sign-off        +55.2 ps     0     +10.7    none         0             4,341.7     ``eco_all_layer.rst``
+            revision                                      ps
+            0x03, all
+            layers
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -196,3 +204,8 @@ figures. Its sign-off rows are the recorded whole runs, whose flat checks gave
 setup +22.7 ps at SS and hold +8.2 ps at FF, a flat skew of 38.0 ps at SS and
 31.9 ps at FF, an insertion of 454.2 ps at SS and a slice latency of 185.5 ps
 in all four placements, 0.1 ps apart.
+
+The two rows of revision 0x03 in all layers are the recorded whole runs of
+the grade's and the derivative's revision tops, each a change of 76 cells on
+its product's released base top.
+

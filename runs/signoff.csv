@@ -71,6 +71,42 @@ hiz_eco3,setup_slack_ns,0.057209
 hiz_eco3,synth_cells,21264
 hiz_eco3,timed_endpoints,28441
 hiz_eco3,wire_length_um,233276
+hiz_eco3_1200,bench_cycles,5839
+hiz_eco3_1200,bench_first_update_latency,10
+hiz_eco3_1200,bench_hit_quads_per_cycle,1
+hiz_eco3_1200,bench_workload_end_ns,4146.7
+hiz_eco3_1200,bench_workload_start_ns,934.6
+hiz_eco3_1200,cell_area_um2,4558.16
+hiz_eco3_1200,core_area_um2,7040.68
+hiz_eco3_1200,die_area_um2,62137.2
+hiz_eco3_1200,excepted_endpoints,948
+hiz_eco3_1200,exceptions,16
+hiz_eco3_1200,hold_slack_ns,0.009169
+hiz_eco3_1200,max_delays_ns,1
+hiz_eco3_1200,period_ns,0.833
+hiz_eco3_1200,power_mw,162.54
+hiz_eco3_1200,setup_slack_ns,0.031889
+hiz_eco3_1200,synth_cells,21526
+hiz_eco3_1200,timed_endpoints,28441
+hiz_eco3_1200,wire_length_um,236359
+hiz_eco3_wide,bench_cycles,5882
+hiz_eco3_wide,bench_first_update_latency,10
+hiz_eco3_wide,bench_hit_quads_per_cycle,1
+hiz_eco3_wide,bench_workload_end_ns,5082
+hiz_eco3_wide,bench_workload_start_ns,1082
+hiz_eco3_wide,cell_area_um2,4341.72
+hiz_eco3_wide,core_area_um2,7036.42
+hiz_eco3_wide,die_area_um2,61794.7
+hiz_eco3_wide,excepted_endpoints,948
+hiz_eco3_wide,exceptions,16
+hiz_eco3_wide,hold_slack_ns,0.010684
+hiz_eco3_wide,max_delays_ns,1
+hiz_eco3_wide,period_ns,1
+hiz_eco3_wide,power_mw,197.065
+hiz_eco3_wide,setup_slack_ns,0.05515
+hiz_eco3_wide,synth_cells,21264
+hiz_eco3_wide,timed_endpoints,28441
+hiz_eco3_wide,wire_length_um,182800
 hiz_slice,bench_cycles,5882
 hiz_slice,bench_first_update_latency,10
 hiz_slice,bench_hit_quads_per_cycle,1

@@ -542,3 +542,30 @@ APB register, and the check's bad case listed all 32 on revision 0x02. The
 derivative's top read +55.1 ps and +10.7 ps with 844 hold cells. The
 project's row ``eco-shift-setup`` of revision 0x02 stays in
 ``signoff/pending``, which the command does not judge. This is release 1.5.
+
+Revision 0x03 in all layers, 23 December, 06:28
+-----------------------------------------------
+
+The recorded whole runs of ``signoff/hiz_eco3_1200.toml`` and
+``signoff/hiz_eco3_wide.toml`` (``--record``), side by side in the main
+build folder, on the layouts of commit 0992531 with the ``[frozen]`` table
+and goals of the next commit. Each took 32 minutes, of which DRC took 31.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 87 s
+   PASS  equiv        6 of 6 items passed, 362 s
+   PASS  bench        16 of 16 items passed, 514 s
+   PASS  rtl          6 of 6 items passed, 584 s
+   PASS  drc          3 of 3 items passed, 1877 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS hiz_eco3_1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS hiz_eco3_wide: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The grade's revision read setup +31.9 ps at SS and hold +9.2 ps at FF, and
+the derivative's +55.2 ps and +10.7 ps, each within 0.9 ps of its base in
+every mode and corner, with 76 cells added, 1 removed and none moved or
+resized (run record of revision 0x03 in all layers). ``record`` reads N/A on
+a run that writes its rows. Two runs of the grade before these failed on the
+net names and on the fillers in ``except``, as that record tells.
+

@@ -6,7 +6,7 @@ that it adds, removes or fills, and each filler that it takes. This script
 copies that record, and the stage's list of the nets that it routed again,
 into runs/ and writes, between the marker lines of the
 configuration, the [frozen] table's except list (each removed cell) and the
-goals on cells added and removed. Sign-off's frozen check does not count a
+goals on cells added and removed, which sign-off counts without fillers. Sign-off's frozen check does not count a
 filler as a start cell, so the taken fillers stand in the record alone. With --check it writes
 nothing and fails when a committed file differs from what it would write.
 """
@@ -40,7 +40,7 @@ def toml_string(text):
 def frozen_block(kinds, start, reason):
     removed = [fields[0] for fields in kinds["removed"]]
     fillers = [fields[0] for fields in kinds["filler"]]
-    added = len(kinds["added"]) + len(kinds["fill"])
+    added = len(kinds["added"])
     lines = [BEGIN, "[frozen]", f"start = {toml_string(start)}",
              'keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]',
              f"reason = {toml_string(reason)}",
@@ -48,9 +48,10 @@ def frozen_block(kinds, start, reason):
              "except = ["]
     lines += [f"  {toml_string(name)}," for name in removed]
     lines += ["]", ""]
-    lines += [f"# {len(kinds['added'])} new cells and {len(kinds['fill'])} fillers in the gaps",
+    lines += [f"# {added} new cells and {len(removed)} removed, as the record names them; the"
+              f" {len(kinds['fill'])} fillers in the gaps and the {len(fillers)} taken count in neither figure",
               "[[goal]]", 'figure = "cells_added"', f"max = {added}", "",
-              "[[goal]]", 'figure = "cells_removed"', f"max = {len(removed) + len(fillers)}", "",
+              "[[goal]]", 'figure = "cells_removed"', f"max = {len(removed)}", "",
               "[[goal]]", 'figure = "cells_moved"', "max = 0", "",
               "[[goal]]", 'figure = "cells_resized"', "max = 0", END]
     return "\n".join(lines) + "\n"

@@ -99,14 +99,14 @@ except = [
   "u_core_ctrl.u_snapshot_gate._02_",
 ]
 
-# 76 new cells and 26 fillers in the gaps
+# 76 new cells and 1 removed, as the record names them; the 26 fillers in the gaps and the 245 taken count in neither figure
 [[goal]]
 figure = "cells_added"
-max = 102
+max = 76
 
 [[goal]]
 figure = "cells_removed"
-max = 246
+max = 1
 
 [[goal]]
 figure = "cells_moved"

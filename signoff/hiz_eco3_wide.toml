@@ -94,14 +94,14 @@ except = [
   "u_core_ctrl.u_snapshot_gate._02_",
 ]
 
-# 76 new cells and 42 fillers in the gaps
+# 76 new cells and 1 removed, as the record names them; the 42 fillers in the gaps and the 256 taken count in neither figure
 [[goal]]
 figure = "cells_added"
-max = 118
+max = 76
 
 [[goal]]
 figure = "cells_removed"
-max = 257
+max = 1
 
 [[goal]]
 figure = "cells_moved"
