@@ -26,8 +26,8 @@ derivative plan: the 140 um slot). The plan of revision 0x03 had one pass
 before its ECO script was written. Its answered cases are R1.5-1 to R1.5-4
 and its own findings R1.5-5 to R1.5-7 (section Revision 0x03 plan: one
 restart decision). Release 1.6 gives revision 0x03 to the 1.2 GHz grade and
-the wide derivative by a change in all layers. The cases that came with its
-work request are R1.6-1 to R1.6-4, and the findings of its one pass, which
+the wide derivative by a change in all layers. R1.6-1 to R1.6-4 are cases that
+its plan already answered, and the findings of its one pass, which
 ran before the ECO script was written, are R1.6-5 to R1.6-8 (section Release
 1.6 plan: revision 0x03 in all layers).
 
@@ -975,8 +975,7 @@ Release 1.6 plan: revision 0x03 in all layers
 Release 1.6 gives revision 0x03 to the 1.2 GHz grade and the wide derivative.
 Neither has revision 0x02, so each takes the revision from its own routed
 base top by a change in all layers (*Seiad-HIZ specification*, section
-All-layer ECOs). R1.6-1 to R1.6-4 are cases that came with the work request,
-and the plan answered each of them. The plan then had one review pass, which
+All-layer ECOs). R1.6-1 to R1.6-4 are cases that the plan already answered. The plan then had one review pass, which
 ran before the ECO script was written. It worked concrete cases through the
 plan on both products' routed netlists. Its findings are R1.6-5 to R1.6-8,
 and each fix is now part of the stage and of the specification's section.

@@ -569,3 +569,36 @@ resized (run record of revision 0x03 in all layers). ``record`` reads N/A on
 a run that writes its rows. Two runs of the grade before these failed on the
 net names and on the fillers in ``except``, as that record tells.
 
+Release 1.6, 23 December, 07:03
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit f79de66
+with an empty build folder. The build took 19 minutes (beside a landing
+check run) and the run 190 minutes in all. ``make check-released`` passed on
+all 58 files of release 1.5, and both all-layer revisions came out byte for
+byte as in their recorded runs.
+
+.. code-block:: text
+
+   signoff: check-released: pass
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz: SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_eco: SIGNOFF PASS hiz_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: hiz_eco3: SIGNOFF PASS hiz_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: hiz_slice_1200: SIGNOFF PASS hiz_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_1200: SIGNOFF PASS hiz_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_eco3_1200: SIGNOFF PASS hiz_eco3_1200: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: hiz_slice_wide: SIGNOFF PASS hiz_slice_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_wide: SIGNOFF PASS hiz_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_eco3_wide: SIGNOFF PASS hiz_eco3_wide: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: own checks at 1000 MHz: 45 passed, 0 failed
+   signoff: own checks at 1200 MHz: 42 passed, 0 failed
+   signoff: own checks of the wide derivative: 44 passed, 0 failed
+
+The grade's revision 0x03 read setup +31.9 ps at SS and hold +9.2 ps at FF,
+the derivative's +55.2 ps and +10.7 ps, each within 0.9 ps of its base in
+both modes and at every corner, with 76 cells added, 1 removed, none moved
+or resized, and 159 and 158 nets rerouted. The project's row
+``eco-shift-setup`` of revision 0x02 stays in ``signoff/pending``, which the
+command does not judge. This is release 1.6.
+
