@@ -155,7 +155,7 @@ cts: $(foreach level,$(LEVELS),$(level)-clock)
 route: $(foreach level,$(LEVELS),$(level)-route)
 finish: $(foreach level,$(LEVELS),$(level)-finish)
 gds: $(foreach level,$(LEVELS),$(level)-gds)
-handoff: $(foreach level,$(LEVELS),$(level)-handoff) $(if $(filter 1000-base,$(GRADE)-$(VARIANT)),hiz_eco-handoff) hiz_eco3-handoff
+handoff: $(foreach level,$(LEVELS),$(level)-handoff)
 
 # Hand-off views of a level from its final database, each from a session of its
 # own: the abstract, parasitics, the netlist, the constraints of each mode, and a
@@ -221,317 +221,32 @@ endef
 $(eval $(call views_level,hiz_slice))
 $(eval $(call views_level,hiz))
 
-# Revision 0x02 exists for the 1.0 GHz grade alone
-ECO_TARGETS := eco eco-src eco-checks hiz_eco-gds hiz_eco-views hiz_eco-handoff synth-hiz_eco \
-  equivalence-hiz_eco-synth equivalence-hiz_eco-flow equivalence-hiz_eco-frozen check-eco-scan check-eco-reset-unknowns \
-  $(foreach mode,func shift,$(foreach corner,SS FF,check-eco-flat-timing-$(mode)-$(corner)))
+# Bench and model of the current revision. The locked bench and model test
+# revision 0x01's function, so each revision's bench and model changes are
+# applied to a copy, in the order of the revisions. The copy is made again
+# when a source or a patch changes by content.
+BENCH_SRC := $(BUILD)/bench
+BENCH_PATCHES := bench/revision2.tb.patch bench/revision2.model.patch bench/revision3.tb.patch \
+  bench/revision3.model.patch bench/revision4.tb.patch
 
-ifeq ($(GRADE)-$(VARIANT),1000-base)
-
-# Revision 0x02 of the top, made from the base's routed database by a change
-# in metal alone. The base's sources and scripts stay as they are. The
-# revision's RTL and bench are a copy of rtl/, tb/ and model/ with the patches
-# of eco/ applied in name order, made again when a source or a patch changes
-# by content. Its synthesis takes that copy through designs/hiz_eco.json.
-ECO_DIR := $(BUILD)/hiz_eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-# Sign-off takes at most twelve bench runs, so each new run of the revision
-# starts with the base run that it stands in for
-ECO_REPLACED_RUNS := +test=counters:+test=snapshot_window +test=apb_reset:+test=snapshot_apb_reset
-
-$(ECO_DIR)/src.sha256: FORCE
+$(BENCH_SRC)/src.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum; \
-	   sha256sum $(ECO_PATCHES) design.json designs/hiz_eco.json scripts/eco_design.py; \
-	   echo "$(ECO_REPLACED_RUNS)"; } > $@.new
+	@{ find tb model -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $(BENCH_PATCHES); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_SRC)/patched: $(ECO_DIR)/src.sha256
-	@echo "eco: copy rtl, tb and model into $(ECO_SRC), $(words $(ECO_PATCHES)) patches"
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb model $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: apply $$patch"; \
-	  patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch || \
-	    { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
-	done
-	@python3 scripts/eco_design.py --base design.json --revision designs/hiz_eco.json --copy $(ECO_SRC) \
-	  $(foreach pair,$(ECO_REPLACED_RUNS),--replaced $(pair))
-	@touch $@
-
-$(BUILD)/hiz_eco/synth/inputs.sha: $(ECO_SRC)/patched
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/patched
-
-# The revision's stages: the pin changes on the base's final database, then
-# the base's fill and final views
-$(eval $(call layout_stage,hiz,6_1_eco,eco/revision.tcl,$(BUILD)/hiz/6_final.odb,$(CTS_INPUTS) $(call level_scripts,hiz),eco,hiz_eco))
-$(eval $(call layout_stage,hiz,6_final,flow/hiz/finish.tcl,$(ECO_DIR)/6_1_eco.odb,$(CTS_INPUTS) $(call level_scripts,hiz),final,hiz_eco))
-
-$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.layouts: $(ECO_DIR)/6_final.odb
-	@test -f $@
-
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.layouts flow/gds.py $(SLICE_GDS)
-	@echo "flow: hiz_eco GDS"
-	@$(PYTHON) flow/gds.py --def $(ECO_DIR)/6_final.def --top hiz --layouts $(ECO_DIR)/6_final.layouts \
-	  --tech $(KLAYOUT_TECH) --output $@ 2>&1 | tee $(ECO_DIR)/logs/gds.log
-	@test -f $@
-
-# Hand-off views of the revision. The abstract, the timing views and the
-# constraints are the base's, since a change in metal alone keeps the outline,
-# the pins and the clock tree.
-ECO_VIEWS := $(ECO_DIR)/views
-ECO_VIEW_FILES := $(ECO_VIEWS)/hiz.v $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/hiz.$(corner).spef)
-eco_view_run = $(call flow_env,hiz,hiz_eco) FLOW_INPUT=$(ECO_DIR)/6_final.odb FLOW_OUTPUT=$(2) VIEW_KIND=$(1) \
-  VIEW_SPEF=$(ECO_VIEWS)/hiz.SS.spef $(PNR_RUN) flow/hiz/views.tcl 2>&1 \
-  | tee $(ECO_DIR)/logs/views_$(1).log | $(PROGRESS)
-
-$(ECO_VIEWS)/views.sha256: $(ECO_DIR)/6_final.odb flow/hiz/views.tcl flow/hiz_slice/views.tcl $(FLOW_COMMON) FORCE
-	@mkdir -p $(@D)
-	@{ echo "$(PNR_VERSION) $(PLATFORM_DIR)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_VIEWS)/hiz.SS.spef: $(ECO_VIEWS)/views.sha256
-	@echo "flow: hiz_eco parasitics"
-	@$(call eco_view_run,spef,$@)
-	@test -f $@
-
-$(ECO_VIEWS)/hiz.TT.spef $(ECO_VIEWS)/hiz.FF.spef: $(ECO_VIEWS)/hiz.SS.spef
-	@cp $< $@
-
-$(ECO_VIEWS)/hiz.v: $(ECO_VIEWS)/views.sha256
-	@echo "flow: hiz_eco netlist"
-	@$(call eco_view_run,netlist,$@)
-	@test -f $@
-
-.PHONY: hiz_eco-gds hiz_eco-views hiz_eco-handoff
-hiz_eco-gds: $(ECO_DIR)/6_final.gds
-hiz_eco-views: $(ECO_VIEW_FILES)
-hiz_eco-handoff: $(ECO_VIEW_FILES) $(ECO_DIR)/6_final.gds
-
-# The project's own checks that a change in metal can move, on the revision's
-# top as its sign-off run wrote it: flat timing with the base's slices, the
-# scan flush and the four-state run after reset
-ECO_SIGNOFF ?= $(BUILD)/signoff/hiz_eco
-ECO_CHECK_DIR := $(BUILD)/checks/hiz_eco
-eco_check_vars = CHECK_DIR=$(ECO_CHECK_DIR) FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
-  FLAT_TOP_DEF=$(ECO_DIR)/6_final.def FLAT_TOP_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef \
-  FLAT_TOP_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef SCAN_NETLIST_hiz=$(ECO_SIGNOFF)/layout/final.v \
-  RESET_NETLIST_TOP=$(ECO_SIGNOFF)/layout/final.v RESET_PACKAGE=$(ECO_SRC)/rtl/hiz_pkg.sv
-
-ECO_FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,check-eco-flat-timing-$(mode)-$(corner)))
-.PHONY: eco eco-checks check-eco-scan check-eco-reset-unknowns $(ECO_FLAT_TIMING)
-eco: synth-hiz_eco hiz_eco-handoff
-eco-checks: $(ECO_FLAT_TIMING) check-eco-scan check-eco-reset-unknowns
-
-$(ECO_FLAT_TIMING): check-eco-%:
-	@$(MAKE) --no-print-directory check-$* $(eco_check_vars)
-
-check-eco-scan:
-	@$(MAKE) --no-print-directory check-scan-hiz $(eco_check_vars)
-
-check-eco-reset-unknowns: $(ECO_SRC)/patched
-	@$(MAKE) --no-print-directory check-reset-unknowns-netlist $(eco_check_vars)
-
-
-else
-
-.PHONY: $(ECO_TARGETS)
-$(ECO_TARGETS):
-	@echo "make: $@ is a target of a revision of the base, which exists at GRADE=1000 alone"
-	@exit 1
-
-endif
-
-# Revision 0x03 of the top. In the 1.0 GHz grade it is a second change in
-# metal, made from revision 0x02's routed database. In the 1.2 GHz grade and
-# the wide derivative it is an all-layer change made from the product's own
-# routed base top. Every product takes the same sources: a copy with the
-# patches of eco/ and then those of eco/revision3/ applied, in name order.
-ECO3_LEVEL := hiz_eco3$(LEVEL_SUFFIX)
-ECO3_DIR := $(BUILD)/$(ECO3_LEVEL)
-ECO3_SRC := $(BUILD)/hiz_eco3/src
-ECO3_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/revision3/*.patch))
-ECO_REPLACED_RUNS ?= +test=counters:+test=snapshot_window +test=apb_reset:+test=snapshot_apb_reset
-
-# Design file of each product and of its revision 0x03
-ECO3_DESIGNS := design.json:designs/hiz_eco3.json designs/hiz_1200.json:designs/hiz_eco3_1200.json \
-  designs/hiz_wide.json:designs/hiz_eco3_wide.json
-
-$(BUILD)/hiz_eco3/src.sha256: FORCE
-	@mkdir -p $(@D)
-	@{ find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum; \
-	   sha256sum $(ECO3_PATCHES) $(subst :, ,$(ECO3_DESIGNS)) scripts/eco_design.py; \
-	   echo "$(ECO_REPLACED_RUNS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO3_SRC)/patched: $(BUILD)/hiz_eco3/src.sha256
-	@echo "eco: copy rtl, tb and model into $(ECO3_SRC), $(words $(ECO3_PATCHES)) patches"
-	@rm -rf $(ECO3_SRC)
-	@mkdir -p $(ECO3_SRC)
-	@cp -r rtl tb model $(ECO3_SRC)/
-	@for patch in $(ECO3_PATCHES); do \
-	  echo "eco: apply $$patch"; \
-	  patch -d $(ECO3_SRC) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch || \
-	    { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
-	done
-	@for pair in $(ECO3_DESIGNS); do \
-	  python3 scripts/eco_design.py --base $${pair%%:*} --revision $${pair#*:} --copy $(ECO3_SRC) \
-	    $(foreach pair,$(ECO_REPLACED_RUNS),--replaced $(pair)) || exit 1; \
+$(BENCH_SRC)/patched: $(BENCH_SRC)/src.sha256
+	@echo "bench: copy tb and model into $(BENCH_SRC), $(words $(BENCH_PATCHES)) patches"
+	@rm -rf $(BENCH_SRC)/tb $(BENCH_SRC)/model
+	@cp -r tb model $(BENCH_SRC)/
+	@for patch in $(BENCH_PATCHES); do \
+	  echo "bench: apply $$patch"; \
+	  patch -d $(BENCH_SRC) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch || \
+	    { echo "bench: FAIL, $$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
 
-$(BUILD)/hiz_eco3/synth/inputs.sha $(BUILD)/hiz_eco3_1200/synth/inputs.sha $(BUILD)/hiz_eco3_wide/synth/inputs.sha: $(ECO3_SRC)/patched
-
-.PHONY: eco3-src
-eco3-src: $(ECO3_SRC)/patched
-
-# The revision's stages: the change on its start database, then the base's
-# fill and final views
-ifeq ($(GRADE)-$(VARIANT),1000-base)
-$(eval $(call layout_stage,hiz,6_1_eco,eco/revision3/revision.tcl,$(ECO_DIR)/6_final.odb,$(CTS_INPUTS) $(call level_scripts,hiz),eco,hiz_eco3))
-else
-$(eval $(call layout_stage,hiz,6_1_eco,eco/revision3/all_layer.tcl,$(call level_dir,hiz)/6_final.odb,$(CTS_INPUTS) $(call level_scripts,hiz),eco,$(ECO3_LEVEL)))
-endif
-$(eval $(call layout_stage,hiz,6_final,flow/hiz/finish.tcl,$(ECO3_DIR)/6_1_eco.odb,$(CTS_INPUTS) $(call level_scripts,hiz),final,$(ECO3_LEVEL)))
-
-$(ECO3_DIR)/6_final.def $(ECO3_DIR)/6_final.v $(ECO3_DIR)/6_final.layouts: $(ECO3_DIR)/6_final.odb
-	@test -f $@
-
-$(ECO3_DIR)/6_final.gds: $(ECO3_DIR)/6_final.def $(ECO3_DIR)/6_final.layouts flow/gds.py $(SLICE_GDS)
-	@echo "flow: $(ECO3_LEVEL) GDS"
-	@$(PYTHON) flow/gds.py --def $(ECO3_DIR)/6_final.def --top hiz --layouts $(ECO3_DIR)/6_final.layouts \
-	  --tech $(KLAYOUT_TECH) --output $@ 2>&1 | tee $(ECO3_DIR)/logs/gds.log
-	@test -f $@
-
-# Hand-off views of the revision, beside the base's. The abstract stays the
-# base's, and so do the timing views in the 1.0 GHz grade.
-ECO3_VIEWS := $(ECO3_DIR)/views
-ECO3_VIEW_FILES := $(ECO3_VIEWS)/hiz.v $(foreach corner,$(VIEW_CORNERS),$(ECO3_VIEWS)/hiz.$(corner).spef)
-eco3_view_run = $(call flow_env,hiz,$(ECO3_LEVEL)) FLOW_INPUT=$(ECO3_DIR)/6_final.odb FLOW_OUTPUT=$(2) VIEW_KIND=$(1) \
-  VIEW_SPEF=$(ECO3_VIEWS)/hiz.SS.spef $(PNR_RUN) flow/hiz/views.tcl 2>&1 \
-  | tee $(ECO3_DIR)/logs/views_$(1).log | $(PROGRESS)
-
-$(ECO3_VIEWS)/views.sha256: $(ECO3_DIR)/6_final.odb flow/hiz/views.tcl flow/hiz_slice/views.tcl $(FLOW_COMMON) FORCE
-	@mkdir -p $(@D)
-	@{ echo "$(PNR_VERSION) $(PLATFORM_DIR)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO3_VIEWS)/hiz.SS.spef: $(ECO3_VIEWS)/views.sha256
-	@echo "flow: $(ECO3_LEVEL) parasitics"
-	@$(call eco3_view_run,spef,$@)
-	@test -f $@
-
-$(ECO3_VIEWS)/hiz.TT.spef $(ECO3_VIEWS)/hiz.FF.spef: $(ECO3_VIEWS)/hiz.SS.spef
-	@cp $< $@
-
-$(ECO3_VIEWS)/hiz.v: $(ECO3_VIEWS)/views.sha256
-	@echo "flow: $(ECO3_LEVEL) netlist"
-	@$(call eco3_view_run,netlist,$@)
-	@test -f $@
-
-.PHONY: hiz_eco3-gds hiz_eco3-views hiz_eco3-handoff
-hiz_eco3-gds: $(ECO3_DIR)/6_final.gds
-hiz_eco3-views: $(ECO3_VIEW_FILES)
-hiz_eco3-handoff: $(ECO3_VIEW_FILES) $(ECO3_DIR)/6_final.gds
-
-# The own checks of the product's top, on the revision's top as its sign-off
-# run wrote it
-ECO3_SIGNOFF ?= $(BUILD)/signoff/$(ECO3_LEVEL)
-ECO3_CHECK_DIR := $(BUILD)/checks/$(ECO3_LEVEL)
-eco3_check_vars = CHECK_DIR=$(ECO3_CHECK_DIR) FLAT_TOP_NETLIST=$(ECO3_SIGNOFF)/layout/final.v \
-  FLAT_TOP_DEF=$(ECO3_DIR)/6_final.def FLAT_TOP_SPEF_SS=$(ECO3_SIGNOFF)/parasitics/SS.spef \
-  FLAT_TOP_SPEF_FF=$(ECO3_SIGNOFF)/parasitics/FF.spef SCAN_NETLIST_hiz=$(ECO3_SIGNOFF)/layout/final.v \
-  RESET_NETLIST_TOP=$(ECO3_SIGNOFF)/layout/final.v RESET_PACKAGE=$(ECO3_SRC)/rtl/hiz_pkg.sv
-
-ECO3_FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,check-eco3-flat-timing-$(mode)-$(corner)))
-ECO3_FLAT_CLOCK := $(foreach corner,SS FF,check-eco3-clock-skew-$(corner) check-eco3-clock-insertion-$(corner))
-.PHONY: eco3 eco3-checks check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-eco3-hold-area \
-  check-eco3-spares $(ECO3_FLAT_TIMING) $(ECO3_FLAT_CLOCK)
-eco3: synth-$(ECO3_LEVEL) hiz_eco3-handoff
-eco3-checks: $(ECO3_FLAT_TIMING) check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-apb-cone-bad
-ifneq ($(GRADE)-$(VARIANT),1000-base)
-eco3-checks: $(ECO3_FLAT_CLOCK) check-eco3-hold-area check-eco3-spares check-eco3-refusal eco3-frozen-check \
-  check-eco3-refusal-bad eco3-frozen-check-bad
-endif
-
-$(ECO3_FLAT_TIMING) $(ECO3_FLAT_CLOCK): check-eco3-%:
-	@$(MAKE) --no-print-directory check-$* $(eco3_check_vars)
-
-check-eco3-scan:
-	@$(MAKE) --no-print-directory check-scan-hiz $(eco3_check_vars)
-
-check-eco3-reset-unknowns: $(ECO3_SRC)/patched
-	@$(MAKE) --no-print-directory check-reset-unknowns-netlist $(eco3_check_vars)
-
-# No latency_max bit may take its restart from an APB register
-check-eco3-apb-cone:
-	@$(MAKE) --no-print-directory check-apb-cone $(eco3_check_vars) APB_CONE_NETLIST=$(ECO3_SIGNOFF)/layout/final.v
-
-# The frozen table's exceptions and the cell goals of the all-layer change,
-# written from its stage's record, and the record's copy under runs/
-ECO3_FROZEN_REASON := revision 0x03 adds cells on free and filler sites and removes the copy strobe gate that it leaves with no load, so the removed gate and the fillers under the new cells are the only start cells missing. Every other cell keeps its master, place and orientation, and the pins, outline, ports and clock tree stay as the base built them
-eco3_frozen = python3 scripts/eco_frozen.py --record $(ECO3_DIR)/reports/6_1_eco_cells.txt --nets $(ECO3_DIR)/reports/6_1_eco_nets.txt \
-  --config signoff/$(ECO3_LEVEL).toml --copy runs/eco_all_layer/$(ECO3_LEVEL)_cells.txt \
-  --start $(call level_dir,hiz)/6_final.def --reason "$(ECO3_FROZEN_REASON)"
-.PHONY: eco3-frozen eco3-frozen-check
-eco3-frozen eco3-frozen-check: $(ECO3_DIR)/6_1_eco.odb
-eco3-frozen:
-	@$(eco3_frozen)
-eco3-frozen-check:
-	@$(eco3_frozen) --check
-
-# The all-layer change must refuse a database that is not a base top, such as
-# its own result, and leave no database behind. Its bad case hands it the
-# base top, which it must change, so the check must fail there.
-ECO3_REFUSAL_DB ?= $(ECO3_DIR)/6_final.odb
-.PHONY: check-eco3-refusal check-eco3-refusal-bad eco3-frozen-check-bad
-check-eco3-refusal: $(ECO3_REFUSAL_DB)
-	@mkdir -p $(ECO3_CHECK_DIR)/flow/reports
-	@rm -f $(ECO3_CHECK_DIR)/refused.odb
-	@if $(call flow_env,hiz,$(patsubst $(BUILD)/%,%,$(ECO3_CHECK_DIR))/flow) FLOW_INPUT=$< FLOW_OUTPUT=$(ECO3_CHECK_DIR)/refused.odb \
-	    $(PNR_RUN) eco/revision3/all_layer.tcl > $(ECO3_CHECK_DIR)/refusal.log 2>&1; then \
-	  echo "check: FAIL, the all-layer change ran on $<"; exit 1; \
-	fi
-	@grep -F "ID reads revision 0x03, not 0x01" $(ECO3_CHECK_DIR)/refusal.log || \
-	  { echo "check: FAIL, the all-layer change stopped for another reason"; tail -n 5 $(ECO3_CHECK_DIR)/refusal.log; exit 1; }
-	@test ! -e $(ECO3_CHECK_DIR)/refused.odb || { echo "check: FAIL, the refused run left a database"; exit 1; }
-	@echo "check: the all-layer change refused revision 0x03's top and changed nothing"
-
-check-eco3-refusal-bad: $(call level_dir,hiz)/6_final.odb
-	@if $(MAKE) --no-print-directory check-eco3-refusal ECO3_REFUSAL_DB=$< ECO3_CHECK_DIR=$(ECO3_CHECK_DIR)/bad \
-	    > $(ECO3_CHECK_DIR)/refusal_bad.log 2>&1; then \
-	  echo "check: FAIL, check-eco3-refusal passed on the base top"; exit 1; \
-	fi
-	@grep -F "check: FAIL, the all-layer change ran on" $(ECO3_CHECK_DIR)/refusal_bad.log
-	@echo "check: check-eco3-refusal failed on the base top as expected"
-
-# The frozen table's check must fail on a configuration whose except list
-# lost its removed cell
-eco3-frozen-check-bad: $(ECO3_DIR)/6_1_eco.odb
-	@mkdir -p $(ECO3_CHECK_DIR)/damaged
-	@grep -v '^  "u_core_ctrl.u_snapshot_gate' signoff/$(ECO3_LEVEL).toml > $(ECO3_CHECK_DIR)/damaged/$(ECO3_LEVEL).toml
-	@cp runs/eco_all_layer/$(ECO3_LEVEL)_cells.txt runs/eco_all_layer/$(ECO3_LEVEL)_nets.txt $(ECO3_CHECK_DIR)/damaged/
-	@if python3 scripts/eco_frozen.py --record $(ECO3_DIR)/reports/6_1_eco_cells.txt --nets $(ECO3_DIR)/reports/6_1_eco_nets.txt \
-	    --config $(ECO3_CHECK_DIR)/damaged/$(ECO3_LEVEL).toml --copy $(ECO3_CHECK_DIR)/damaged/$(ECO3_LEVEL)_cells.txt \
-	    --start $(call level_dir,hiz)/6_final.def --reason "$(ECO3_FROZEN_REASON)" --check \
-	    > $(ECO3_CHECK_DIR)/damaged/check.log 2>&1; then \
-	  echo "check: FAIL, eco3-frozen-check passed a damaged configuration"; exit 1; \
-	fi
-	@cat $(ECO3_CHECK_DIR)/damaged/check.log
-	@grep -q "damaged/$(ECO3_LEVEL).toml differs" $(ECO3_CHECK_DIR)/damaged/check.log && \
-	  ! grep -q "_cells.txt differs\|_nets.txt differs" $(ECO3_CHECK_DIR)/damaged/check.log || \
-	  { echo "check: FAIL, the damaged configuration failed for another reason"; exit 1; }
-	@echo "check: eco3-frozen-check refused the damaged configuration as expected"
-
-# Hold cells and spare clusters of the all-layer change's top
-check-eco3-hold-area check-eco3-spares: check-eco3-%: $(ECO3_DIR)/6_final.odb
-	@$(MAKE) --no-print-directory check-$*-hiz LAYOUT_DB_hiz=$(ECO3_DIR)/6_final.odb SPARE_DB_hiz=$(ECO3_DIR)/6_final.odb \
-	  CHECK_DIR=$(ECO3_CHECK_DIR)
+.PHONY: bench-src
+bench-src: $(BENCH_SRC)/patched
 
 .PHONY: slice-views
 slice-views: hiz_slice-views
@@ -634,24 +349,20 @@ check-floorplan-fails-hiz_slice check-floorplan-fails-hiz: check-floorplan-fails
 # Slice through scan stitching, for the landing checks
 ci-place: $(call level_dir,hiz_slice)/3_global_place.def $(call level_dir,hiz_slice)/scan_chains.txt
 
-# Netlists, layouts and views of release 1.5, which later work must leave as
-# they are. The digests were written from a clean build of that release.
-RELEASED_DIRS := hiz_slice hiz hiz_slice_1200 hiz_1200 hiz_slice_wide hiz_wide
-RELEASED_REVISIONS := hiz_eco hiz_eco3
+# Netlists, layouts and views of the slices of release 1.5, which later work
+# must leave as they are. The digests were written from a clean build of that
+# release, and the tops' lines stand for layouts that revision 0x04 replaced.
+RELEASED_DIRS := hiz_slice hiz_slice_1200 hiz_slice_wide
 RELEASED_FILES := $(foreach dir,$(RELEASED_DIRS),$(dir)/synth/1_synth.v $(dir)/6_final.v $(dir)/6_final.def \
-  $(dir)/6_final.gds $(foreach view,lef SS.lib TT.lib FF.lib,$(dir)/views/$(if $(filter hiz_slice%,$(dir)),hiz_slice,hiz).$(view))) \
-  $(foreach dir,$(RELEASED_REVISIONS),$(dir)/synth/1_synth.v $(dir)/6_final.v $(dir)/6_final.def $(dir)/6_final.gds \
-  $(dir)/views/hiz.v)
+  $(dir)/6_final.gds $(foreach view,lef SS.lib TT.lib FF.lib,$(dir)/views/hiz_slice.$(view)))
 RELEASE_DIGESTS := runs/release15.sha256
-.PHONY: release-digests check-released
-release-digests:
-	@{ echo "# Digests of release 1.5 (commit 958cd90), written by make release-digests from a clean build"; \
-	   cd $(BUILD) && sha256sum $(RELEASED_FILES); } > $(RELEASE_DIGESTS).new
-	@mv $(RELEASE_DIGESTS).new $(RELEASE_DIGESTS)
+.PHONY: check-released
 check-released:
 	@echo "check: $(words $(RELEASED_FILES)) files of release 1.5 against $(RELEASE_DIGESTS)"
-	@grep -v '^#' $(RELEASE_DIGESTS) | (cd $(BUILD) && sha256sum --strict -c -)
-	@echo "check: every netlist, layout and view of release 1.5 is unchanged"
+	@for file in $(RELEASED_FILES); do grep -q "  $$file$$" $(RELEASE_DIGESTS) || \
+	  { echo "check: FAIL, $(RELEASE_DIGESTS) holds no digest of $$file"; exit 1; }; done
+	@grep -v '^#' $(RELEASE_DIGESTS) | grep -E '  ($(subst $(eval) ,|,$(RELEASED_FILES)))$$' | (cd $(BUILD) && sha256sum --strict -c -)
+	@echo "check: every netlist, layout and view of the slices of release 1.5 is unchanged"
 
 # Every level to GDS and its views, a recorded sign-off run of each level,
 # then the project's own checks

@@ -52,11 +52,11 @@
   "bench": {
     "top": "hiz_tb",
     "files": [
-      "model/hiz_model.sv",
-      "tb/hiz_stimulus.sv",
-      "tb/hiz_bench_if.sv",
-      "tb/hiz_bench.sv",
-      "tb/hiz_tb.sv"
+      "build/bench/model/hiz_model.sv",
+      "build/bench/tb/hiz_stimulus.sv",
+      "build/bench/tb/hiz_bench_if.sv",
+      "build/bench/tb/hiz_bench.sv",
+      "build/bench/tb/hiz_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -68,8 +68,8 @@
       "+test=resident",
       "+test=commands",
       "+test=core_reset",
-      "+test=apb_reset",
-      "+test=counters",
+      "+test=snapshot_apb_reset",
+      "+test=snapshot_window",
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
@@ -77,7 +77,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/hiz_model.sv",
+  "model": "build/bench/model/hiz_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

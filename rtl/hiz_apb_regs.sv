@@ -36,6 +36,7 @@ module hiz_apb_regs
   logic       alive_sync;
   logic       valid_sync;
   logic       busy_sync;
+  logic       core_reset_view;
   logic       core_reset;
   logic       pending;
   logic       dropped;
@@ -96,7 +97,18 @@ module hiz_apb_regs
 
   // The reset pin itself is watched as well as the alive level, because a
   // core held in reset with clk stopped never clears its own registers.
-  assign core_reset = !core_reset_seen_n || !alive_sync;
+  // STATUS shows this view at once. The pin's part is set asynchronously, so
+  // the refusal, the request and dropped decide from one registered copy, and
+  // a master never sees apb_pslverr disagree with the request.
+  assign core_reset_view = !core_reset_seen_n || !alive_sync;
+
+  always_ff @(posedge apb_clk) begin
+    if (!reset_n) begin
+      core_reset <= 1'b1;
+    end else begin
+      core_reset <= core_reset_view;
+    end
+  end
 
   // decode the access
   assign access = apb_psel && apb_penable;
@@ -195,8 +207,9 @@ module hiz_apb_regs
   end
 
   // Load the holding copies when the acknowledge of a SNAPSHOT is seen. The
-  // core wrote its snapshot registers at the copy, well before it raised the
-  // acknowledge, and leaves them alone until the next request.
+  // core wrote its snapshot registers on the cycle after the copy, well
+  // before it raised the acknowledge, and leaves them alone until the next
+  // request.
   assign holding_load = acknowledge_seen && command_code == CMD_SNAPSHOT;
   assign holding_enable = holding_load || !reset_n;
 
@@ -231,9 +244,9 @@ module hiz_apb_regs
       end
       REG_STATUS[11:2]: begin
         read_data[STATUS_PENDING] = pending;
-        read_data[STATUS_CORE_RESET] = core_reset;
-        read_data[STATUS_VALID] = valid_sync && !core_reset;
-        read_data[STATUS_BUSY] = busy_sync && !core_reset;
+        read_data[STATUS_CORE_RESET] = core_reset_view;
+        read_data[STATUS_VALID] = valid_sync && !core_reset_view;
+        read_data[STATUS_BUSY] = busy_sync && !core_reset_view;
         read_data[STATUS_DROPPED] = dropped;
         read_data[STATUS_REFUSED] = refused;
       end

@@ -81,10 +81,12 @@ module hiz_core_ctrl
   logic                  request_sync;
   handshake_t            handshake;
   logic [1:0]            wait_count;
+  logic                  ahead_now;
   logic                  copy_now;
   logic                  ack_now;
   logic                  discard_now;
   logic [2:0]            code;
+  logic [2:0]            code_ahead;
   logic                  code_holds;
   logic                  hold;
   logic                  hold_release;
@@ -94,6 +96,7 @@ module hiz_core_ctrl
   logic                  clear_or_flush_issue;
   logic [3:0][1:0]       outstanding;
   logic                  outstanding_zero;
+  logic                  snapshot_restart;
   logic                  snapshot_clk;
 
   logic [31:0]           prims;
@@ -129,6 +132,7 @@ module hiz_core_ctrl
   );
 
   // step the handshake
+  assign ahead_now = handshake == DELAY && request_sync && wait_count == 2'(COPY_DELAY - 2);
   assign copy_now = handshake == DELAY && request_sync && wait_count == 2'(COPY_DELAY - 1);
   assign ack_now = handshake == CHECK && request_sync && wait_count == 2'(CHECK_CYCLES - 1);
   assign discard_now = handshake == CHECK && !request_sync;
@@ -203,9 +207,19 @@ module hiz_core_ctrl
     end
   end
 
+  // Copy the code once more one edge ahead of the copy, so that the hold
+  // that starts at the copy is decided from a register of this domain. An
+  // APB reset that changes the code between the two copies drops the
+  // request, and the check window then discards the command and the hold.
+  always_ff @(posedge clk) begin
+    if (ahead_now) begin
+      code_ahead <= command_code;
+    end
+  end
+
   // Stop taking primitives from the copy until the command's descriptors
   // are in the channel. SNAPSHOT has none and a refused READ sends none.
-  assign code_holds = command_code != CMD_SNAPSHOT && !(command_code == CMD_READ && !contents_valid);
+  assign code_holds = code_ahead != CMD_SNAPSHOT && !(code_ahead == CMD_READ && !contents_valid);
 
   always_comb begin
     hold_release = discard_now;
@@ -394,19 +408,32 @@ module hiz_core_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       latency_last <= 32'd0;
-      latency_max <= 32'd0;
     end else if (measured_valid) begin
       latency_last <= measured;
-      if (measured > latency_max) begin
-        latency_max <= measured;
-      end
     end
   end
 
-  // load snapshots at the copy
+  // Restart the window of the greatest latency on the cycle after a
+  // SNAPSHOT copy. A latency measured on that cycle is the first of the new
+  // window, and one measured on the copy's own cycle is the last of the old.
+  always_ff @(posedge clk) begin
+    if (!rst_n || (snapshot_restart && !measured_valid)) begin
+      latency_max <= 32'd0;
+    end else if (measured_valid && (snapshot_restart || measured > latency_max)) begin
+      latency_max <= measured;
+    end
+  end
+
+  // Decide the restart from the core's own copy of the code, on the first
+  // cycle of CHECK. The APB side's code can be cleared by an APB reset at any
+  // time, and one decision here keeps the 32 bits and the holding copies
+  // together.
+  assign snapshot_restart = handshake == CHECK && wait_count == 2'd0 && code == CMD_SNAPSHOT;
+
+  // load snapshots with the restart
   hiz_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (copy_now && command_code == CMD_SNAPSHOT),
+    .enable      (snapshot_restart),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
@@ -442,6 +469,13 @@ module hiz_core_ctrl
   // check the latency queue bounds
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(latency_push && latency_full));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) latency_pop |-> latency_count != 5'd0);
+
+  // check the window restarts once, on the cycle after a SNAPSHOT copy
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) snapshot_restart |=> latency_max == $past(measured_valid ? measured : 32'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) snapshot_restart |-> $past(copy_now && command_code == CMD_SNAPSHOT));
+
+  // check a command only runs when both copies of its code agree
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) ack_now |-> code == code_ahead);
 
   // check completions match requests
   for (genvar slice = 0; slice < 4; slice++) begin : g_done_check

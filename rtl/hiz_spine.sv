@@ -57,6 +57,7 @@ module hiz_spine
 );
 
   localparam int CREDIT_WIDTH = 4;
+  localparam int SETTLE_EDGES = 3;
 
   logic                           issue;
   logic                           can_issue;
@@ -64,6 +65,8 @@ module hiz_spine
   logic [3:0][CREDIT_WIDTH-1:0]   credits_next;
   logic [3:0]                     credit;
   logic [3:0]                     ready;
+  logic [1:0]                     settle_count;
+  logic                           settled;
   logic [3:0]                     armed;
   logic [3:0]                     landed_view;
   logic [3:0]                     hit_view;
@@ -106,13 +109,24 @@ module hiz_spine
     end
   end
 
-  // The slices leave reset a few cycles after the top, so a ready seen high
-  // right after the top's reset may be stale. Wait to see each ready low
-  // before trusting it high.
+  // The slice reset passes three registers after the top's, so the pair
+  // registers sample the slices' old status for two edges after the top's
+  // reset, however short the reset was. Take a ready seen low as the reset's
+  // only from the third edge on, and trust it high only after that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= 2'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  assign settled = settle_count == 2'(SETTLE_EDGES);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 4'b0000;
-    end else begin
+    end else if (settled) begin
       armed <= armed | ~ready;
     end
   end

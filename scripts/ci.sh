@@ -61,15 +61,12 @@ wait_background() {
 
 mkdir -p build/ci
 
-# The function checks of the two revisions run beside the layout steps,
-# since they share no file with them and each takes several minutes
-step "patched sources of revision 0x02" make eco-src
-step "patched sources of revision 0x03" make eco3-src
-background_step "function hiz_eco" signoff_step build/ci/hiz_eco.function signoff/hiz_eco.toml --only "$CI_FUNCTION_CHECKS"
-background_step "function hiz_eco3" signoff_step build/ci/hiz_eco3.function signoff/hiz_eco3.toml --only "$CI_FUNCTION_CHECKS"
+# The function checks run beside the layout steps, since they share no file
+# with them and each takes several minutes
+step "bench and model of the revision" make bench-src
+background_step "function hiz_slice" signoff_step build/ci/hiz_slice.function signoff/hiz_slice.toml --only "$CI_FUNCTION_CHECKS"
+background_step "function hiz" signoff_step build/ci/hiz.function signoff/hiz.toml --only "$CI_FUNCTION_CHECKS"
 
-step "function hiz_slice" signoff_step build/ci/hiz_slice.function signoff/hiz_slice.toml --only "$CI_FUNCTION_CHECKS"
-step "function hiz" signoff_step build/ci/hiz.function signoff/hiz.toml --only "$CI_FUNCTION_CHECKS"
 step "slice through global placement" make ci-place
 step "equivalence of the placed slice netlist" make ci-equivalence
 step "floorplan and scan targets" make check-floorplan
@@ -79,7 +76,7 @@ step "synthesis of the top" make synth-hiz
 step "early hiz" signoff_step build/ci/hiz.early signoff/hiz.toml --early build/hiz/synth/1_synth.v
 
 # The 1.2 GHz grade
-step "design descriptions of the grade, the derivative and revision 0x03" python3 scripts/grade_design.py --check
+step "design descriptions of the grade and the derivative" python3 scripts/grade_design.py --check
 
 # Lock and design of both grade configurations. The design check runs beside
 # the lock, because a run whose lock has no copy to compare judges nothing
@@ -91,7 +88,6 @@ step "early hiz_slice_1200" signoff_step build/ci/hiz_slice_1200.early signoff/h
   --early build/hiz_slice_1200/3_global_place.def
 step "synthesis of the 1.2 GHz top" make GRADE=1200 synth-hiz_1200
 step "early hiz_1200" signoff_step build/ci/hiz_1200.early signoff/hiz_1200.toml --early build/hiz_1200/synth/1_synth.v
-step "lock hiz_eco3_1200" signoff_step build/ci/hiz_eco3_1200.lock signoff/hiz_eco3_1200.toml --only lock,design
 
 # The wide derivative, at 1.0 GHz
 step "lock hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.lock signoff/hiz_slice_wide.toml --only lock,design
@@ -103,7 +99,6 @@ step "early hiz_slice_wide" signoff_step build/ci/hiz_slice_wide.early signoff/h
   --early build/hiz_slice_wide/3_global_place.def
 step "synthesis of the wide top" make VARIANT=wide synth-hiz_wide
 step "early hiz_wide" signoff_step build/ci/hiz_wide.early signoff/hiz_wide.toml --early build/hiz_wide/synth/1_synth.v
-step "lock hiz_eco3_wide" signoff_step build/ci/hiz_eco3_wide.lock signoff/hiz_eco3_wide.toml --only lock,design
 
 finish_background
 

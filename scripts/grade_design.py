@@ -3,13 +3,9 @@
 
 This script writes designs/hiz_slice_1200.json and designs/hiz_1200.json, and
 the derivative's designs/hiz_slice_wide.json and designs/hiz_wide.json, from
-the base's designs/hiz_slice.json and design.json. It then writes revision
-0x03 of the grade and of the derivative, designs/hiz_eco3_1200.json and
-designs/hiz_eco3_wide.json, from those two products' descriptions, changed as
-designs/hiz_eco3.json changes design.json. Edit the base's files or
-designs/hiz_eco3.json and run it again; never edit its output by hand. With
---check it writes nothing and fails when a committed file differs from what it
-would write.
+the base's designs/hiz_slice.json and design.json. Edit the base's files and
+run it again; never edit its output by hand. With --check it writes nothing
+and fails when a committed file differs from what it would write.
 """
 
 import argparse
@@ -32,15 +28,6 @@ LEVELS = {
     "designs/hiz_wide.json": ("design.json", {}, WIDE_FILES),
 }
 
-
-# Revision 0x03 of each product, over the one patched copy of the sources
-REVISION_BASE = "design.json"
-REVISION = "designs/hiz_eco3.json"
-REVISION_COPY = "build/hiz_eco3/src/"
-REVISION_LEVELS = {
-    "designs/hiz_eco3_1200.json": "designs/hiz_1200.json",
-    "designs/hiz_eco3_wide.json": "designs/hiz_wide.json",
-}
 
 
 def replace_files(files, replacements, base, found):
@@ -72,47 +59,14 @@ def grade_design(base, clock_ns, replacements):
     return json.dumps(design, indent=2) + "\n"
 
 
-def revise(design, runs):
-    design = json.loads(json.dumps(design))
-    design["files"] = [REVISION_COPY + name for name in design["files"]]
-    design["bench"]["files"] = [REVISION_COPY + name for name in design["bench"]["files"]]
-    design["model"] = REVISION_COPY + design["model"]
-    design["bench"]["plusargs"] = [runs.get(run, run) for run in design["bench"]["plusargs"]]
-    return design
-
-
-def revision_runs():
-    base = json.loads((ROOT / REVISION_BASE).read_text())
-    revision = json.loads((ROOT / REVISION).read_text())
-
-    # Pair each replaced run with the base run in its place
-    base_runs = base["bench"]["plusargs"]
-    revision_runs = revision["bench"]["plusargs"]
-    if len(base_runs) != len(revision_runs):
-        raise SystemExit(f"grade_design: {REVISION} has {len(revision_runs)} bench runs, "
-                         f"{REVISION_BASE} {len(base_runs)}")
-    runs = {old: new for old, new in zip(base_runs, revision_runs) if old != new}
-
-    # The revision must be the base over the copy with those runs, and nothing else
-    if revise(base, runs) != revision:
-        raise SystemExit(f"grade_design: {REVISION} is not {REVISION_BASE} over {REVISION_COPY} "
-                         f"with its bench runs replaced, so its change can't be carried over")
-    return runs
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="compare with the committed files, write nothing")
     args = parser.parse_args()
 
-    # Products first, then their revisions from the products' new text
     outputs = {}
     for output, (base, clock_ns, replacements) in LEVELS.items():
         outputs[output] = (base, grade_design(ROOT / base, clock_ns, replacements))
-    runs = revision_runs()
-    for output, product in REVISION_LEVELS.items():
-        design = revise(json.loads(outputs[product][1]), runs)
-        outputs[output] = (f"{product} and {REVISION}", json.dumps(design, indent=2) + "\n")
 
     stale = 0
     for output, (base, text) in outputs.items():

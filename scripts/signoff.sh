@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels in both speed grades and the wide derivative, and of every revision
+# Sign-off of both levels in both speed grades and the wide derivative
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,29 +7,23 @@ SIGNOFF_FLAGS=${SIGNOFF_FLAGS:---record}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 BUILD=${BUILD:-build}
 
-# Own checks of every build, those of revision 0x02, which the 1.0 GHz grade
-# alone has, and those of revision 0x03 in each product
+# Own checks of every build
 grade_checks="check-reset-unknowns check-write-back check-scan-hiz_slice check-scan-hiz check-slvt-hiz_slice check-slvt-hiz
   check-hold-area-hiz_slice check-hold-area-hiz check-pins-hiz_slice check-pins-hiz check-spares-hiz_slice check-spares-hiz
   check-flat-timing-func-SS check-flat-timing-func-FF
   check-flat-timing-shift-SS check-flat-timing-shift-FF check-clock-skew-SS check-clock-skew-FF
   check-clock-insertion-SS check-clock-insertion-FF check-slice-latency check-sram-lead boundary-timing
-  check-floorplan-hiz_slice check-floorplan-hiz check-floorplan-fails check-hold-area-bad"
-eco_checks="check-eco-flat-timing-func-SS check-eco-flat-timing-func-FF check-eco-flat-timing-shift-SS
-  check-eco-flat-timing-shift-FF check-eco-scan check-eco-reset-unknowns
-  check-eco3-flat-timing-func-SS check-eco3-flat-timing-func-FF check-eco3-flat-timing-shift-SS
-  check-eco3-flat-timing-shift-FF check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-apb-cone-bad"
+  check-floorplan-hiz_slice check-floorplan-hiz check-floorplan-fails check-hold-area-bad
+  check-reset-unknowns-netlist check-apb-cone check-reset-view"
+# Bad cases of the checks on the top's cones. They synthesize a changed copy
+# of the RTL, which is the same in every build, so the 1.0 GHz build alone runs them.
+cone_cases="check-apb-cone-bad check-reset-view-bad"
 # The proof of the surviving mutant and the read cycle of the plane evaluator
 # that it assumes, with their bad cases. They run on the RTL,
 # whose evaluator, resident buffer and slice are the same files in every
 # build (the wide derivative changes only the depth bank's SRAM wrapper), so
 # the 1.0 GHz build alone runs it.
 rtl_checks="check-plane-read check-plane-read-bad prove-plane-mutant prove-plane-mutant-bad"
-
-all_layer_checks="check-eco3-flat-timing-func-SS check-eco3-flat-timing-func-FF check-eco3-flat-timing-shift-SS
-  check-eco3-flat-timing-shift-FF check-eco3-clock-skew-SS check-eco3-clock-skew-FF check-eco3-clock-insertion-SS
-  check-eco3-clock-insertion-FF check-eco3-scan check-eco3-reset-unknowns check-eco3-apb-cone check-eco3-hold-area
-  check-eco3-spares check-eco3-refusal eco3-frozen-check"
 
 # Bad cases of the wide derivative's pin and spare checks. They read its final
 # layouts and views, which no landing check builds.
@@ -39,23 +33,23 @@ verdicts=()
 status=0
 mkdir -p "$BUILD/signoff"
 
-# Build every level of every product to GDS and its views, the revisions among them, and the revisions' synthesis
+# Build every level of every product to GDS and its views, and the bench of the revision
 echo "signoff: build started $(date -u +%H:%M:%S)"
-if ! make handoff synth-hiz_eco synth-hiz_eco3; then
+if ! make bench-src handoff; then
   echo "signoff: FAIL, the build of the 1.0 GHz hand-off views failed"
   exit 1
 fi
-if ! make GRADE=1200 handoff synth-hiz_eco3_1200; then
+if ! make GRADE=1200 handoff; then
   echo "signoff: FAIL, the build of the 1.2 GHz hand-off views failed"
   exit 1
 fi
-if ! make VARIANT=wide handoff synth-hiz_eco3_wide; then
+if ! make VARIANT=wide handoff; then
   echo "signoff: FAIL, the build of the wide derivative's hand-off views failed"
   exit 1
 fi
 echo "signoff: build finished $(date -u +%H:%M:%S)"
 
-# The released netlists and layouts must come out byte for byte as in release 1.5
+# The slices' netlists and layouts must come out byte for byte as in release 1.5
 if make --no-print-directory check-released > "$BUILD/signoff/check-released.log" 2>&1; then
   echo "signoff: check-released: pass"
 else
@@ -65,7 +59,7 @@ else
 fi
 
 # Judge each slice before the tops that read its run
-for config in hiz_slice hiz hiz_eco hiz_eco3 hiz_slice_1200 hiz_1200 hiz_eco3_1200 hiz_slice_wide hiz_wide hiz_eco3_wide; do
+for config in hiz_slice hiz hiz_slice_1200 hiz_1200 hiz_slice_wide hiz_wide; do
   log="$BUILD/signoff/$config.log"
   echo "signoff: $config started $(date -u +%H:%M:%S)"
   signoff run "signoff/$config.toml" $SIGNOFF_FLAGS -j "$SIGNOFF_JOBS" > "$log" 2>&1
@@ -87,9 +81,9 @@ for build in 1000 1200 wide; do
   checks="$grade_checks"
   logs="$BUILD/signoff/checks_$build"
   case $build in
-    1000) settings="GRADE=1000"; label="at 1000 MHz"; checks="$grade_checks $rtl_checks $eco_checks" ;;
-    1200) settings="GRADE=1200"; label="at 1200 MHz"; checks="$grade_checks $all_layer_checks" ;;
-    wide) settings="VARIANT=wide"; label="of the wide derivative"; checks="$grade_checks $wide_cases $all_layer_checks" ;;
+    1000) settings="GRADE=1000"; label="at 1000 MHz"; checks="$grade_checks $rtl_checks $cone_cases" ;;
+    1200) settings="GRADE=1200"; label="at 1200 MHz" ;;
+    wide) settings="VARIANT=wide"; label="of the wide derivative"; checks="$grade_checks $wide_cases" ;;
   esac
   mkdir -p "$logs"
   passed=0
