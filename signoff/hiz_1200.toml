@@ -46,15 +46,25 @@ scheme = "synchroniser"
 from = ["u_apb_regs.command_request", "u_core_ctrl.command_ack", "u_core_ctrl.contents_valid", "u_core_ctrl.core_busy", "u_spine.slices_up"]
 reason = "the four-phase command request and acknowledge, and the status levels, each through a two-flop synchronizer"
 
+# The code and the configuration may reach the core's copies alone. An APB
+# reset changes them while the request is still seen high, so no other
+# register may decide from them.
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.command_code", "u_apb_regs.target_width", "u_apb_regs.target_height", "u_apb_regs.clear_depth", "u_apb_regs.clear_dir"]
-reason = "command code and configuration, held while the request is up and copied by the core a fixed time after it sees the synchronized request"
+from = ["u_apb_regs.command_code"]
+to = ["u_core_ctrl.code_ahead", "u_core_ctrl.code", "u_core_ctrl.command_refused"]
+reason = "command code, held while the request is up and copied by the core one edge ahead of the copy and at the copy, a fixed time after it sees the synchronized request. An APB reset that changes it drops the request, which the core sees within its check window, so it discards the copies and the command before the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.target_width", "u_apb_regs.target_height", "u_apb_regs.clear_depth", "u_apb_regs.clear_dir"]
+to = ["u_core_ctrl.readout_width", "u_core_ctrl.readout_height", "u_core_ctrl.command_depth", "u_core_ctrl.command_dir"]
+reason = "configuration, held while the request is up and copied by the core at the copy. An APB reset that changes it drops the request, and the core discards the copy with the command"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_ctrl.snapshot", "u_core_ctrl.command_refused"]
-reason = "snapshot counters and the refusal flag, held from the copy and taken by the APB side once it sees the synchronized acknowledge"
+reason = "the refusal flag, held from the copy, and the snapshot counters, loaded on the cycle after it, both at least three cycles before the acknowledge rises and taken by the APB side once it sees the synchronized acknowledge"
 
 # Inputs that the design never reads
 [[allow]]
