@@ -31,6 +31,9 @@ endif
 LEVEL_SUFFIX := $(if $(filter 1200,$(GRADE)),_1200)$(if $(filter wide,$(VARIANT)),_wide)
 level_dir = $(BUILD)/$(1)$(LEVEL_SUFFIX)
 
+# Bench and model of the current revision, patched by make bench-src
+BENCH_SRC := $(BUILD)/bench
+
 # Pin tables of the level's outline
 pin_table = flow/pins/$(1)$(if $(filter wide,$(VARIANT)),_wide).pins
 
@@ -179,7 +182,7 @@ view_run = $(call flow_env,$(1)) FLOW_INPUT=$(call view_db,$(1)) FLOW_OUTPUT=$(3
 
 define views_level
 $(call view_dir,$(1))/views.sha256: $(call view_db,$(1)) flow/$(1)/views.tcl $(CONSTRAINTS)/$(1).func.sdc \
-    $(CONSTRAINTS)/$(1).shift.sdc $(FLOW_COMMON) FORCE
+    $(CONSTRAINTS)/$(1).shift.sdc $(FLOW_COMMON) $(if $(filter hiz,$(1)),$(SLICE_VIEWS)/hiz_slice.TT.lib) FORCE
 	@mkdir -p $$(@D)
 	@{ echo "$$(PNR_VERSION) $(PLATFORM_DIR)"; sha256sum $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -225,7 +228,6 @@ $(eval $(call views_level,hiz))
 # revision 0x01's function, so each revision's bench and model changes are
 # applied to a copy, in the order of the revisions. The copy is made again
 # when a source or a patch changes by content.
-BENCH_SRC := $(BUILD)/bench
 BENCH_PATCHES := bench/revision2.tb.patch bench/revision2.model.patch bench/revision3.tb.patch \
   bench/revision3.model.patch bench/revision4.tb.patch
 
