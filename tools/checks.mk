@@ -401,10 +401,12 @@ check-part-select:
 
 # Write-back cases of the resident run, with a watcher bound into every bank
 # controller to show that the port sequences reach them. The bench itself keeps
-# to the ports, so sign-off's runs cannot show it.
+# to the ports, so sign-off's runs cannot show it. The runs take the bench of
+# the revision, which make bench-src patches in $(BENCH_SRC), because the
+# locked bench expects revision 0x01's LAT_MAX.
 WRITE_BACK_DIR := $(CHECK_DIR)/write_back
-WRITE_BACK_BENCH := model/hiz_model.sv tb/hiz_stimulus.sv tb/hiz_bench_if.sv tb/hiz_bench.sv tb/hiz_tb.sv \
-  tb/probes/hiz_slot_watch.sv
+WRITE_BACK_BENCH = $(addprefix $(BENCH_SRC)/,model/hiz_model.sv tb/hiz_stimulus.sv tb/hiz_bench_if.sv tb/hiz_bench.sv \
+  tb/hiz_tb.sv tb/probes/hiz_slot_watch.sv)
 write_back_rtl = $(patsubst rtl/hiz_bank_ctrl.sv,$(2),$(RESET_RTL))
 
 # Run folder, bank controller
@@ -419,7 +421,7 @@ write_back_run = rm -rf $(1) && mkdir -p $(1) \
   && echo "write_back: PASS, both cases reached and their readouts checked"
 
 .PHONY: check-write-back check-write-back-bad
-check-write-back:
+check-write-back: bench-src
 	$(call require,$(RESET_RTL) $(WRITE_BACK_BENCH) scripts/sram_models.v)
 	@$(call write_back_run,$(WRITE_BACK_DIR)/design,rtl/hiz_bank_ctrl.sv)
 
@@ -436,17 +438,19 @@ $(REOPENED_SLOT_RTL): rtl/hiz_bank_ctrl.sv
 	@sed 's/read1_slot == write_slot/read1_slot != write_slot/' $< > $@
 	@! cmp -s $< $@ || { echo "check: no slot guard found in $<"; rm $@; exit 1; }
 
-check-write-back-bad: $(BOTH_SLOTS_RTL) $(REOPENED_SLOT_RTL)
+check-write-back-bad: bench-src $(BOTH_SLOTS_RTL) $(REOPENED_SLOT_RTL)
+	$(call require,$(RESET_RTL) $(WRITE_BACK_BENCH) $(SRAM_MODELS))
 	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/both_slots/run,$(BOTH_SLOTS_RTL)) ),$(WRITE_BACK_DIR)/both_slots.log,tests/cases/both_slots/expected.txt)
 	$(call expect_failure,check-write-back,( $(call write_back_run,$(WRITE_BACK_DIR)/reopened_slot/run,$(REOPENED_SLOT_RTL)) ),$(WRITE_BACK_DIR)/reopened_slot.log,tests/cases/reopened_slot/expected.txt)
 
 # Read cycle of the plane evaluator's depth in every slice, in each bench run
 # of the slice's sign-off, with a checker bound into the four slices. The proof
 # of the evaluator's start mutant assumes this read cycle, and the bench
-# itself keeps to the ports, so sign-off's runs cannot check it.
+# itself keeps to the ports, so sign-off's runs cannot check it. The bench is
+# the revision's, as for the write-back cases.
 PLANE_READ_DIR := $(CHECK_DIR)/plane_read
-PLANE_READ_BENCH := model/hiz_model.sv tb/hiz_stimulus.sv tb/hiz_bench_if.sv tb/hiz_bench.sv tb/hiz_tb.sv \
-  formal/hiz_plane_read_check.sv
+PLANE_READ_BENCH = $(addprefix $(BENCH_SRC)/,model/hiz_model.sv tb/hiz_stimulus.sv tb/hiz_bench_if.sv tb/hiz_bench.sv \
+  tb/hiz_tb.sv) formal/hiz_plane_read_check.sv
 PLANE_READ_DESIGN := designs/hiz_slice.json
 plane_read_plusargs = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(PLANE_READ_DESIGN)
 
@@ -478,7 +482,7 @@ plane_read_run = rm -rf $(1) && mkdir -p $(1) && $(3) | { failed=0; runs=0; \
   echo "plane_read: PASS, depth read exactly 3 cycles after each start, and start only while offered, in $$runs runs"; }
 
 .PHONY: check-plane-read check-plane-read-bad
-check-plane-read:
+check-plane-read: bench-src
 	$(call require,$(RESET_RTL) $(PLANE_READ_BENCH) $(PLANE_READ_DESIGN) $(SRAM_MODELS))
 	@mkdir -p $(PLANE_READ_DIR)
 	@$(call plane_read_run,$(PLANE_READ_DIR)/design,,$(plane_read_plusargs)) 2>&1 | tee $(PLANE_READ_DIR)/design.log
@@ -493,21 +497,44 @@ $(PLANE_START_RTL): rtl/hiz_slice.sv
 	@sed 's/^    \.start       (consume \&\& head_update),$$/    .start       (consume),/' $< > $@
 	@! cmp -s $< $@ || { echo "check: no start of the plane evaluator found in $<"; rm $@; exit 1; }
 
-check-plane-read-bad: $(PLANE_START_RTL)
+check-plane-read-bad: bench-src $(PLANE_START_RTL)
 	$(call require,$(RESET_RTL) $(PLANE_READ_BENCH) $(SRAM_MODELS))
 	$(call expect_failure,check-plane-read,( $(call plane_read_run,$(PLANE_READ_DIR)/early,+define+PLANE_READ_DELAY=2,echo +test=latency) ),$(PLANE_READ_DIR)/early.log,$(PLANE_READ_CASE)/expected_early.txt)
 	$(call expect_failure,check-plane-read,( $(call plane_read_run,$(PLANE_READ_DIR)/late,+define+PLANE_READ_DELAY=4,echo +test=latency) ),$(PLANE_READ_DIR)/late.log,$(PLANE_READ_CASE)/expected_late.txt)
 	$(call expect_failure,check-plane-read,( $(call plane_read_run,$(PLANE_READ_DIR)/start_on_consume/run,,echo +test=latency,$(patsubst rtl/hiz_slice.sv,$(PLANE_START_RTL),$(RESET_RTL))) ),$(PLANE_READ_DIR)/start_on_consume.log,$(PLANE_READ_CASE)/expected_start.txt)
 
+# Bad cases of the checks on the top's cones: the top synthesized from a copy
+# of rtl/ with the case's patch applied. The copy is made again when a source
+# or the patch changes by content, and it is the same in every build.
+CONE_CASES := apb_code_restart unregistered_reset_view
+case_netlist = $(BUILD)/case_$(1)/synth/1_synth.v
+.PRECIOUS: $(BUILD)/case_%/src.sha256 $(BUILD)/case_%/src/patched
+
+$(BUILD)/case_%/src.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ find rtl -type f | LC_ALL=C sort | xargs sha256sum; sha256sum tests/cases/$*/rtl.patch; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/case_%/src/patched: $(BUILD)/case_%/src.sha256
+	@echo "case: copy rtl into $(@D), apply tests/cases/$*/rtl.patch"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r rtl $(@D)/
+	@patch -d $(@D) -p1 --batch --forward --no-backup-if-mismatch --quiet < tests/cases/$*/rtl.patch \
+	  || { echo "case: FAIL, cannot run: tests/cases/$*/rtl.patch does not apply"; exit 1; }
+	@touch $@
+
+$(foreach case,$(CONE_CASES),$(BUILD)/case_$(case)/synth/inputs.sha): $(BUILD)/case_%/synth/inputs.sha: $(BUILD)/case_%/src/patched
+
 # Registers of other domains whose data, enable or reset cone reaches an APB
-# register, on a routed top with the slices as their timing view. Revision
-# 0x02 restarts LAT_MAX from the APB command code, so its netlist, which
-# exists for the base at 1.0 GHz alone, is the bad case.
+# register, on a routed top with the slices as their timing view. The bad
+# case restarts LAT_MAX from the APB command code at the copy, as revision
+# 0x02 did.
 APB_CONE_DIR := $(CHECK_DIR)/apb_cone
 APB_CONE_NETLIST ?= $(call level_dir,hiz)/6_final.v
 APB_CONE_SLICE_LIB ?= $(call level_dir,hiz_slice)/views/hiz_slice.SS.lib
-APB_CONE_BAD_NETLIST ?= $(BUILD)/hiz_eco/6_final.v
-APB_CONE_BAD_SLICE_LIB ?= $(BUILD)/hiz_slice/views/hiz_slice.SS.lib
+APB_CONE_BAD_NETLIST ?= $(call case_netlist,apb_code_restart)
+APB_CONE_BAD_SLICE_LIB ?= $(APB_CONE_SLICE_LIB)
 APB_CONE_SDC ?= $(CONSTRAINTS)/hiz.func.sdc
 
 # Netlist, slice timing view, list of registers
@@ -519,15 +546,35 @@ check-apb-cone:
 	@mkdir -p $(APB_CONE_DIR)
 	@$(call apb_cone_run,$(APB_CONE_NETLIST),$(APB_CONE_SLICE_LIB),$(APB_CONE_DIR)/registers.txt) 2>&1 | tee $(APB_CONE_DIR)/run.log | $(CHECK_SHOW)
 
-check-apb-cone-bad:
-	$(call expect_failure,check-apb-cone,$(call apb_cone_run,$(APB_CONE_BAD_NETLIST),$(APB_CONE_BAD_SLICE_LIB),$(CHECK_DIR)/cases/apb_cone_revision02.txt),$(CHECK_DIR)/cases/apb_cone_revision02.log,tests/cases/snapshot_restart/expected.txt)
+check-apb-cone-bad: $(APB_CONE_BAD_NETLIST)
+	$(call expect_failure,check-apb-cone,$(call apb_cone_run,$(APB_CONE_BAD_NETLIST),$(APB_CONE_BAD_SLICE_LIB),$(CHECK_DIR)/cases/apb_code_restart.txt),$(CHECK_DIR)/cases/apb_code_restart.log,tests/cases/apb_code_restart/expected.txt)
+
+# Logic that the APB domain's view of the core reset reaches, on a routed top.
+# Only the registered view and STATUS reads may take the synchronizer's
+# output, because rst_n clears it asynchronously at any point of an access.
+RESET_VIEW_DIR := $(CHECK_DIR)/reset_view
+RESET_VIEW_NETLIST ?= $(call level_dir,hiz)/6_final.v
+RESET_VIEW_SLICE_LIB ?= $(call level_dir,hiz_slice)/views/hiz_slice.SS.lib
+RESET_VIEW_BAD_NETLIST ?= $(call case_netlist,unregistered_reset_view)
+
+# Netlist, slice timing view
+reset_view_run = PLATFORM_DIR=$(PLATFORM_DIR) RESET_VIEW_NETLIST=$(1) RESET_VIEW_SLICE_LIB=$(2) \
+  $(CHECK_RUN) scripts/reset_view_cone.tcl
+
+.PHONY: check-reset-view check-reset-view-bad
+check-reset-view:
+	@mkdir -p $(RESET_VIEW_DIR)
+	@$(call reset_view_run,$(RESET_VIEW_NETLIST),$(RESET_VIEW_SLICE_LIB)) 2>&1 | tee $(RESET_VIEW_DIR)/run.log | $(CHECK_SHOW)
+
+check-reset-view-bad: $(RESET_VIEW_BAD_NETLIST)
+	$(call expect_failure,check-reset-view,$(call reset_view_run,$(RESET_VIEW_BAD_NETLIST),$(RESET_VIEW_SLICE_LIB)),$(CHECK_DIR)/cases/unregistered_reset_view.log,tests/cases/unregistered_reset_view/expected.txt)
 
 # Every project check, and every bad case
 checks: check-reset-unknowns check-write-back check-plane-read check-scan check-slvt check-hold-area check-pins check-spares check-flat check-sram-lead \
-  boundary-timing check-apb-cone
+  boundary-timing check-apb-cone check-reset-view
 check-cases: check-reset-unknowns-bad check-reset-unknowns-netlist-bad check-write-back-bad check-plane-read-bad check-scan-bad check-slvt-bad \
   check-hold-area-bad check-pins-bad check-spares-bad check-flat-good check-flat-bad check-sram-lead-bad boundary-timing-bad \
-  check-apb-cone-bad
+  check-apb-cone-bad check-reset-view-bad
 
 # Slack at the slice boundary, flat against the slice's timing view, at SS and FF
 # The flat slack must be 0 or more, setup at SS and hold at FF, both into and

@@ -46,27 +46,6 @@ hiz_MACRO_LIBS :=
 # that rule is off, and the crossings rest on the sign-off crossing check.
 hiz_CONTROL_RULE := off
 
-# Revision 0x02 of the top, from the patched copy of the sources. Its last
-# netlist is the one that the change in metal gives.
-hiz_eco_TOP := hiz
-hiz_eco_DESIGN := designs/hiz_eco.json
-hiz_eco_SDC := $(hiz_SDC)
-hiz_eco_RESETS := $(hiz_RESETS)
-hiz_eco_CLOCKS := $(hiz_CLOCKS)
-hiz_eco_BLACKBOX := $(hiz_BLACKBOX)
-hiz_eco_MACRO_LIBS := $(hiz_MACRO_LIBS)
-hiz_eco_CONTROL_RULE := $(hiz_CONTROL_RULE)
-
-# Revision 0x03, from its own patched copy
-hiz_eco3_TOP := hiz
-hiz_eco3_DESIGN := designs/hiz_eco3.json
-hiz_eco3_SDC := $(hiz_SDC)
-hiz_eco3_RESETS := $(hiz_RESETS)
-hiz_eco3_CLOCKS := $(hiz_CLOCKS)
-hiz_eco3_BLACKBOX := $(hiz_BLACKBOX)
-hiz_eco3_MACRO_LIBS := $(hiz_MACRO_LIBS)
-hiz_eco3_CONTROL_RULE := $(hiz_CONTROL_RULE)
-
 # The 1.2 GHz grade
 # Its logic cells come from LVT and SLVT, and RVT is left to registers, clock
 # gates and tie cells. With RVT logic as well, the slice's cell area grew by
@@ -104,43 +83,33 @@ endef
 $(eval $(call variant_level,hiz_slice))
 $(eval $(call variant_level,hiz))
 
-# Revision 0x03 in the 1.2 GHz grade and the wide derivative, from the same
-# patched copy with each product's own settings
-hiz_eco3_1200_TOP := hiz
-hiz_eco3_1200_DESIGN := designs/hiz_eco3_1200.json
-hiz_eco3_1200_SDC := $(hiz_SDC)
-hiz_eco3_1200_RESETS := $(hiz_RESETS)
-hiz_eco3_1200_CLOCKS := $(hiz_CLOCKS)
-hiz_eco3_1200_BLACKBOX := $(hiz_BLACKBOX)
-hiz_eco3_1200_MACRO_LIBS := $(hiz_MACRO_LIBS)
-hiz_eco3_1200_CONTROL_RULE := $(hiz_CONTROL_RULE)
-hiz_eco3_1200_GRADE := 1200
-hiz_eco3_1200_REGISTER_ONLY_VT := R
-hiz_eco3_wide_TOP := hiz
-hiz_eco3_wide_DESIGN := designs/hiz_eco3_wide.json
-hiz_eco3_wide_SDC := $(hiz_SDC)
-hiz_eco3_wide_RESETS := $(hiz_RESETS)
-hiz_eco3_wide_CLOCKS := $(hiz_CLOCKS)
-hiz_eco3_wide_BLACKBOX := $(hiz_BLACKBOX)
-hiz_eco3_wide_MACRO_LIBS := $(hiz_MACRO_LIBS)
-hiz_eco3_wide_CONTROL_RULE := $(hiz_CONTROL_RULE)
-hiz_eco3_wide_VARIANT := wide
+# Bad cases of the checks on the top's cones
+# Each is the top's RTL with one change, synthesized with the top's settings
+# from a copy of rtl/ that checks.mk patches in the case's own folder.
+define case_level
+$(1)_TOP := hiz
+$(1)_DESIGN := $$(hiz_DESIGN)
+$(1)_RTL = $$(patsubst rtl/%,$(BUILD)/$(1)/src/rtl/%,$$(call synth_rtl,hiz))
+$(1)_SDC := $$(hiz_SDC)
+$(1)_RESETS := $$(hiz_RESETS)
+$(1)_BLACKBOX := $$(hiz_BLACKBOX)
+$(1)_MACRO_LIBS := $$(hiz_MACRO_LIBS)
+endef
+$(eval $(call case_level,case_apb_code_restart))
+$(eval $(call case_level,case_unregistered_reset_view))
 
 # The last netlist of the layout flow, which is proved against the RTL
 hiz_slice_FLOW_NETLIST ?= $(BUILD)/hiz_slice/3_global_place.v
 hiz_FLOW_NETLIST ?= $(BUILD)/hiz/3_global_place.v
-hiz_eco_FLOW_NETLIST ?= $(BUILD)/hiz_eco/6_final.v
-hiz_eco3_FLOW_NETLIST ?= $(BUILD)/hiz_eco3/6_final.v
-hiz_eco3_1200_FLOW_NETLIST ?= $(BUILD)/hiz_eco3_1200/6_final.v
-hiz_eco3_wide_FLOW_NETLIST ?= $(BUILD)/hiz_eco3_wide/6_final.v
 hiz_slice_1200_FLOW_NETLIST ?= $(BUILD)/hiz_slice_1200/3_global_place.v
 hiz_1200_FLOW_NETLIST ?= $(BUILD)/hiz_1200/3_global_place.v
 hiz_slice_wide_FLOW_NETLIST ?= $(BUILD)/hiz_slice_wide/3_global_place.v
 hiz_wide_FLOW_NETLIST ?= $(BUILD)/hiz_wide/3_global_place.v
 
-# A level is its own top unless it names one
+# A level is its own top and takes the files of its design description,
+# unless it names others
 synth_top = $(or $($(1)_TOP),$(1))
-synth_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $($(1)_DESIGN))
+synth_rtl = $(or $($(1)_RTL),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $($(1)_DESIGN)))
 synth_libs = $(call flavour_libs,$(SYNTH_VT)) $(call sequential_libs,R) $($(1)_MACRO_LIBS)
 flow_libs = $(call flavour_libs,R L SL) $(call sequential_libs,R L SL) $($(1)_MACRO_LIBS)
 synth_grade = $(or $($(1)_GRADE),1000)
