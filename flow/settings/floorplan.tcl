@@ -73,11 +73,10 @@ switch $level {
 
     # The die was frozen with the RTL, with the spine that its cells then
     # needed at the slices' utilization. A later netlist keeps that width.
+    # The wide derivative's spine is the one that its first netlist needed.
     set frozen_spine_width 31.428
-
-    # The wide derivative takes the spine that its cells need
     if {$variant eq "wide"} {
-      unset frozen_spine_width
+      set frozen_spine_width 54.270
     }
   }
 }

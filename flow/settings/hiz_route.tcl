@@ -13,8 +13,11 @@ set top_eco_setup_margin 45.0
 
 # Hold is repaired once, in the ECO on extracted wires, and only where a path
 # misses the margin. The rerouting and the fill after it took about 2 ps, so
-# 12 ps leave some 10 ps at the final stage, as at release 1.0.
-set top_eco_hold_margin 12.0
+# 12 ps leave some 10 ps at the final stage, as at release 1.0. The wide
+# derivative's queue entries hang on the early tap about 20 ps ahead of the
+# triangle registers that they feed, and at 12 ps some 380 of those paths,
+# which meet hold without a cell, took one each, so its top aims at 8 ps.
+set top_eco_hold_margin [expr {$variant eq "wide" ? 8.0 : 12.0}]
 
 # At 833 ps hold repair put a hold cell on rdo_ready's path into the
 # readout's row count, which left that path 0.7 ps short in flat timing. At
