@@ -60,6 +60,11 @@ Make target                 Limit                            Reads
 ``check-apb-cone``          no ``u_core_ctrl.latency_max``   a routed top netlist, the
                             bit whose logic reaches an APB   functional SDC and the slice's SS
                             register                         timing view
+``check-reset-view``        the output of                    a routed top netlist and the
+                            ``u_core_reset_apb_sync``        slice's SS timing view
+                            reaches no logic but its copy
+                            ``u_apb_regs.core_reset`` and
+                            the STATUS read
 ==========================  ===============================  ====================================
 
 ``make checks`` runs them all. Each one keeps its log under
@@ -80,10 +85,11 @@ check holds its LEFs to its own tables (``flow/pins/hiz_slice_wide.pins`` and
 the slice latency check to its budget of 230 ps. Every other limit is the
 1.0 GHz grade's. The bad cases of the pin, spare and floorplan checks then
 run on the derivative's own layouts (see Bad cases).
-``make check-released`` holds the 58 netlists, layouts and views of release
-1.5 (both grades, the derivative, and revisions 0x02 and 0x03 of the 1.0 GHz
-grade) to the digests in ``runs/release15.sha256``, written from a clean
-build of that release, and ``make signoff`` runs it after its build.
+``make check-released`` holds the 24 netlists, layouts and views of the three
+slices of release 1.5 (both grades and the derivative) to the digests in
+``runs/release15.sha256``, written from a clean build of that release, and
+``make signoff`` runs it after its build. The file's other lines are those of
+the tops and revisions that revision 0x04 replaced.
 
 ``boundary-timing`` also prints the slack through the slice's timing view
 beside the flat figure, which shows how far the top's own sign-off can be
@@ -266,6 +272,12 @@ same cycle. The bench fails when either count stays 0, and the check fails
 unless the run ends with ``BENCH PASS``. The sign-off bench keeps to the
 ports, so it cannot show that these cases are reached.
 
+Both this check and the next run the revision's testbench and model, which
+``make bench-src`` copies from the locked files and patches into
+``build/bench/``. The locked bench fails on revision 0x04, because it expects
+revision 0x01's ``LAT_MAX`` (``LAT_MAX 0 below LAT_LAST 10`` in the resident
+run).
+
 Read cycle of the plane evaluator
 ---------------------------------
 
@@ -338,21 +350,18 @@ entries are the qualified crossings and are printed for the record:
 =====================================  ==================================================
 Registers                              Reached from
 =====================================  ==================================================
-``u_core_ctrl.code[2:0]``,             ``u_apb_regs.command_code[2:0]``, at the copy
-``command_refused``, ``hold`` and
-``u_prim_queue.prim_ready``
+``u_core_ctrl.code[2:0]``,             ``u_apb_regs.command_code[2:0]``, at the copy and
+``code_ahead[2:0]``,                   one edge ahead of it
+``command_refused``
 ``u_core_ctrl.command_depth[15:0]``,   the clear settings and the target size, at the
 ``command_dir``, ``readout_width``,    copy
 ``readout_height``
-``u_core_ctrl.snapshot[191:0]`` and    ``u_apb_regs.command_code[2:0]``, through the
-a scan lock-up latch                   enable of ``u_snapshot_gate``
 ``u_core_ctrl.u_request_sync.meta``    ``u_apb_regs.command_request``
 =====================================  ==================================================
 
-On the routed top of release 1.4 the check lists 230 bits and passes, and on
-that release's revision 0x02 it lists 262 and fails on the 32 bits of
-``LAT_MAX`` (``make check-apb-cone`` and ``make check-apb-cone-bad`` on the
-release's build folders). Registers on ``apb_clk`` that reach each other are
+On the routed 1.0 GHz top of revision 0x04 the check lists 38 bits and
+passes, and on its bad case it lists 262 and fails on the 32 bits of
+``LAT_MAX``. Registers on ``apb_clk`` that reach each other are
 counted and not listed. The list goes to
 ``build/checks/apb_cone/registers.txt``, one bit a line with its clock, the
 kind of logic and its APB sources, and the log lists one bus a line. The
@@ -360,6 +369,34 @@ check fails with ``FAIL, cannot run`` when an input or library is missing,
 the netlist does not read or link, a net has no driver, the constraints lack
 a clock, or it finds no register, no register on ``apb_clk`` or on ``clk``, or
 no ``u_core_ctrl.latency_max`` bit.
+
+Core-reset view
+---------------
+
+``check-reset-view`` finds the logic that the APB domain's view of the core
+reset feeds. It links a routed top netlist (``RESET_VIEW_NETLIST``, by
+default ``build/hiz/6_final.v``) with the slices as their SS timing view and
+walks forward from both stages of ``u_core_reset_apb_sync`` in the same way as
+``check-apb-cone``. Because ``rst_n`` clears the synchronizer asynchronously,
+the view may reach only the data input of ``u_apb_regs.core_reset``, which
+registers it once on ``apb_clk``, the ``apb_prdata`` bits of the STATUS read
+and the synchronizer's own second stage. Any other endpoint fails the check,
+whether it is ``apb_pslverr`` or another port, a register's data or reset
+pin, a clock gate's enable or a macro pin. The log lists every endpoint as
+``allowed`` or ``unregistered`` with the stage that reaches it, and the
+``FIGURE`` lines give the endpoints (``reset_view_endpoints``), the read bits
+(``reset_view_read_bits``) and the failing ones (``reset_view_unregistered``).
+
+The check fails with ``FAIL, cannot run`` when an input is missing, the
+netlist does not read or link, a net has no driver, no register of
+``u_core_reset_apb_sync`` is found or the walk reaches no endpoint. A netlist
+without a ``u_apb_regs.core_reset`` register fails on its unregistered
+endpoints, or with ``FAIL, cannot run`` when it has none. On the routed
+1.0 GHz top of revision 0x04 the view reaches 5 endpoints and the check
+passes. On the routed 1.0 GHz base top built from the release 1.6 RTL it
+reaches 42 and fails on 38: ``apb_pslverr`` and 37 APB registers, among them
+``command_request`` and ``dropped``, since the refusal also gates the write
+enable of every configuration register.
 
 Bad cases
 ---------
@@ -395,10 +432,17 @@ Target                                 Input
 ``check-sram-lead-bad``                the built slice parasitics with slice 3's SRAM clock
                                        trunk at 20 kohm a segment
                                        (``tests/cases/slow_sram_branch``)
-``check-apb-cone-bad``                 the routed top of revision 0x02, in which spare gates take
-                                       ``u_apb_regs.command_code`` into the ``D`` logic of all 32
-                                       ``u_core_ctrl.latency_max`` bits, which the check must list
-                                       exactly (``tests/cases/snapshot_restart``)
+``check-apb-cone-bad``                 the top synthesized from ``rtl/`` with the restart of
+                                       ``LAT_MAX`` and the snapshot gate's enable decoded at the copy
+                                       from ``u_apb_regs.command_code``, as in revision 0x02, which
+                                       takes it into the ``D`` logic of all 32
+                                       ``u_core_ctrl.latency_max`` bits that the check must list
+                                       exactly (``tests/cases/apb_code_restart``)
+``check-reset-view-bad``               the top synthesized from ``rtl/`` with the refusal, the request
+                                       and ``dropped`` decided from the unregistered view again, on
+                                       which the check must name ``apb_pslverr``,
+                                       ``u_apb_regs.command_request`` and ``u_apb_regs.dropped``
+                                       (``tests/cases/unregistered_reset_view``)
 ``check-write-back-bad``               a bank controller in which both slots match a word that one
                                        slot holds (``tests/cases/both_slots``, the assertion
                                        ``one_copy_at_fill`` fails), and one that reopens a slot to a
@@ -410,6 +454,10 @@ Target                                 Input
                                        commands too (``start_offered`` fails)
                                        (``tests/cases/plane_read``)
 =====================================  ==============================================================
+
+The two cone cases are synthesized, not laid out, from a copy of ``rtl/`` in
+``build/case_<case>/src/`` with the case's ``rtl.patch`` applied. They take
+the top's settings at 1.0 GHz, so every build can make them.
 
 The floorplan check (``make check-floorplan``, ``scripts/check_floorplan.tcl``)
 reads the stitched database of the level that ``CHECK_LEVEL`` names, the
@@ -459,101 +507,3 @@ the pin and spare cases with the others. The landing checks run the slice's
 floorplan case after the derivative's slice is placed, and ``make signoff``
 runs the pin and spare cases among the derivative's own checks, since only it
 builds the final layouts and views that they read.
-
-Revision 0x02
--------------
-
-A change in metal alone can move the timing, the scan chains and the reset
-behavior of the top, so ``make eco-checks`` runs those checks on the
-revision's top as its sign-off run wrote it (``build/signoff/hiz_eco/``, or
-``ECO_SIGNOFF``), with the base's slices:
-
-===================================  ===============================================
-Make target                          Check
-===================================  ===============================================
-``check-eco-flat-timing-M-C``        ``check-flat-timing`` in mode M (``func``,
-                                     ``shift``) at corner C (``SS``, ``FF``)
-``check-eco-scan``                   ``check-scan-hiz`` on the revision's netlist,
-                                     with the base's chain order
-``check-eco-reset-unknowns``         ``check-reset-unknowns-netlist`` on the
-                                     revision's netlist, with its patched package
-===================================  ===============================================
-
-Their logs are kept under ``build/checks/hiz_eco/``. The slice-level checks,
-the SLVT and hold-cell shares and the clock figures are not run again, since
-the revision keeps every cell and the clock tree of the base.
-
-Revision 0x03
--------------
-
-In the 1.0 GHz grade, ``make eco3-checks`` runs the same checks on revision
-0x03's top as its sign-off run wrote it (``build/signoff/hiz_eco3/``, or
-``ECO3_SIGNOFF``), as ``check-eco3-flat-timing-M-C``, ``check-eco3-scan`` and
-``check-eco3-reset-unknowns``, and adds ``check-eco3-apb-cone``, the check of
-registers fed from APB on the revision's netlist, with its bad case
-``check-apb-cone-bad`` on revision 0x02's routed netlist. The revision adds no
-clock sink, so the clock figures are not run again. Their logs are kept under
-``build/checks/hiz_eco3/``.
-
-Revision 0x03 in all layers
----------------------------
-
-In the 1.2 GHz grade and the wide derivative, revision 0x03 is a change in
-all layers on the product's base top. It places new cells, removes one and
-routes nets again, so besides the checks of revision 0x03 above its top also
-runs the clock, hold cell and spare checks, a check that the change refuses
-its own result, and a check of its sign-off configuration against its
-record. ``make GRADE=1200 eco3-checks`` and ``make VARIANT=wide eco3-checks``
-run them on the revision's top as its sign-off run wrote it
-(``build/signoff/hiz_eco3_1200/`` or ``build/signoff/hiz_eco3_wide/``, or
-``ECO3_SIGNOFF``) with the product's slices, and on its final database
-(``build/hiz_eco3_1200/6_final.odb`` or ``build/hiz_eco3_wide/6_final.odb``).
-``make signoff`` runs them in both builds.
-
-===================================  ===============================================
-Make target                          Check
-===================================  ===============================================
-``check-eco3-flat-timing-M-C``       ``check-flat-timing`` in mode M (``func``,
-                                     ``shift``) at corner C (``SS``, ``FF``)
-``check-eco3-clock-skew-C``          ``check-clock-skew`` at SS and FF, 100 ps
-``check-eco3-clock-insertion-C``     ``check-clock-insertion`` at SS and FF,
-                                     600 ps
-``check-eco3-scan``                  ``check-scan-hiz`` on the revision's netlist,
-                                     with the product base's chain order
-``check-eco3-reset-unknowns``        ``check-reset-unknowns-netlist`` on the
-                                     revision's netlist, with its patched package
-``check-eco3-apb-cone``              ``check-apb-cone`` on the revision's netlist
-``check-eco3-hold-area``             ``check-hold-area-hiz`` on the final database,
-                                     under 10% of the area and at most 900 hold
-                                     cells
-``check-eco3-spares``                ``check-spares-hiz`` on the final database,
-                                     every cluster whole
-``check-eco3-refusal``               the change run on its own final database
-                                     must stop before the first change
-``eco3-frozen-check``                the configuration's ``[frozen]`` table and
-                                     cell goals, and the record's copy under
-                                     ``runs/eco_all_layer/``, as the stage's
-                                     record gives them
-===================================  ===============================================
-
-``check-eco3-refusal`` runs ``eco/revision3/all_layer.tcl`` on the revision's
-``6_final.odb``. It passes only when the stage fails, its log holds ``ID
-reads revision 0x03, not 0x01``, and no database was written. A run that goes
-through, that stops for another reason or that leaves a database fails the
-check.
-
-``eco3-frozen-check`` runs ``scripts/eco_frozen.py --check`` on the stage's
-record (``build/hiz_eco3_<product>/reports/6_1_eco_cells.txt``). The script
-writes the ``except`` list and the bounds on cells added and removed between
-two marker lines of the configuration, and with ``--check`` writes nothing
-and fails when the configuration or the record's copy differs from what the
-record gives. Sign-off's ``frozen`` check does not count a filler as a start
-cell, so the taken fillers stand in the record and not in ``except``
-(*Seiad-HIZ specification*, section All-layer ECOs).
-
-Their logs are kept under ``build/checks/hiz_eco3_1200/`` and
-``build/checks/hiz_eco3_wide/``. ``make eco3-checks`` also runs
-``check-apb-cone-bad`` on revision 0x02's routed netlist, as in the 1.0 GHz
-grade, and ``make signoff`` runs that case in the 1.0 GHz build. Neither
-``check-eco3-refusal`` nor ``eco3-frozen-check`` has a bad case under
-``tests/cases/``, and no record shows either of them failing on a bad input.

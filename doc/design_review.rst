@@ -29,7 +29,9 @@ restart decision). Release 1.6 gives revision 0x03 to the 1.2 GHz grade and
 the wide derivative by a change in all layers. R1.6-1 to R1.6-4 are cases that
 its plan already answered, and the findings of its one pass, which
 ran before the ECO script was written, are R1.6-5 to R1.6-8 (section Release
-1.6 plan: revision 0x03 in all layers).
+1.6 plan: revision 0x03 in all layers). F1.6-1 to F1.6-3 are faults found in
+the release 1.6 RTL, which revision 0x04 mends (section Revision 0x04: faults
+of the release 1.6 RTL).
 
 The last column names the test or run that checks each fix. Its outcome is
 recorded with the runs, not here.
@@ -935,7 +937,7 @@ project's bench. Its findings are R1.5-5 to R1.5-7.
        revision 0x03. The interface, the model's comment and the bench's
        probe state the revision 0x02 boundary, and the plan gave no band.
      - medium
-     - The interface's section Revision 0x03 gives the boundary on the
+     - The interface's section Snapshots gives the boundary on the
        restart edge and the band exactly, both from the copy and from the
        ports. The bench's model and probe take the restart cycle.
      - Revision 0x03 bench, runs ``snapshot_window`` and
@@ -947,7 +949,7 @@ project's bench. Its findings are R1.5-5 to R1.5-7.
        in the pass's simulation). The base's text says that the counters are
        copied on the cycle of the copy.
      - low
-     - The interface's section Revision 0x03 says that all holding copies
+     - The interface's section Snapshots says that all holding copies
        are taken on the core edge after the copy. The difference cannot be
        seen at the ports, since the copy is not.
      - Revision 0x03 bench, every run that reads a counter, against the
@@ -1095,3 +1097,95 @@ the change the ``latency_max`` data paths had at least +73.3 ps of setup at
 SS in the grade and +130.6 ps in the derivative, and at least +45.9 ps and
 +41.5 ps of hold at FF. The pass did not check routing, DRC, extraction,
 timing after the change, the TT corner or shift mode.
+
+Revision 0x04: faults of the release 1.6 RTL
+--------------------------------------------
+
+Revision 0x04 is a new layout of each product's top from the RTL, which now
+carries revision 0x03's function and the fixes below (*Seiad-HIZ
+specification*, sections Command handshake, Resets and Metal-only ECOs). Each
+row is a fault of the release 1.6 RTL with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1.6-1
+     - A core reset shorter than a ``clk`` period, ``rst_n`` asserted and
+       released with ``clk`` stopped, or ``rst_n`` rising before the first
+       ``clk`` edge at power-up. The top's synchronized reset lasts two
+       edges, and the slice reset passes three registers (``reset_stage_n``
+       in the spine, ``slice_rst_n`` in the pair, the slice's own reset
+       register), so for two edges after the top's reset the pair registers
+       sample the slices' old ``ready``, ``credit``, ``landed_first``,
+       ``hit``, ``miss`` and ``cmd_done``. ``armed`` was met by the reset
+       value of the pair's ``ready`` register, so ``slices_up`` rose on edge
+       4 while the slices were in reset up to edge 5. Stale pulses reached
+       the credits, the latency queue, the counters and the count of
+       outstanding commands: a ``CLEAR`` never finished, ``LAT_LAST`` read
+       4294966440 and the credits rose above the FIFO depth.
+     - high
+     - A two-bit settle count in the spine, which the top's reset clears.
+       ``armed`` takes a ``ready`` seen low only once the count has reached
+       three edges after the top's reset, when the pair register holds a
+       ``ready`` sampled after the slice reset has acted. A core reset of any
+       width empties the block.
+     - Bench, run ``core_reset`` at 1.0 ns and 0.833 ns: two sweeps of
+       ``rst_n`` pulses that no ``clk`` edge sees, each followed by a
+       ``CLEAR``, an isolated primitive's latency and a readout. On the
+       release 1.6 RTL it fails on the assertion of ``latency_pop`` in the
+       core controller.
+   * - F1.6-2
+     - ``prim_ready`` and the accept hold were decoded from the APB domain's
+       ``command_code`` at the copy edge. An APB reset in the cycle before
+       the copy edge can change that code while the core's request
+       synchronizer still reads high, so the ``D`` inputs of the
+       ``prim_ready`` register, which also enables the port register's clock
+       gate, and of the hold register could change inside their setup
+       window.
+     - medium
+     - The core copies the code once more, one ``clk`` edge ahead of the
+       copy (``code_ahead``, enabled from the synchronized request), and the
+       hold that starts at the copy is decided from that register and
+       ``contents_valid``. The port timing is unchanged, and ``prim_ready``
+       is held from the copy for ``CLEAR``, ``FLUSH`` and a ``READ`` with
+       valid contents, never for ``SNAPSHOT`` or a refused ``READ``. The
+       snapshot clock gate takes its enable from the restart that is decoded
+       from ``code`` on the cycle after the copy. An APB reset
+       that changes the code between the two copies drops the request, which
+       the core sees within its check window, so the command and the hold
+       are discarded before the acknowledge. The crossing entries let the
+       code reach only ``code_ahead``, ``code`` and ``command_refused``, and
+       the configuration only ``readout_width``, ``readout_height``,
+       ``command_depth`` and ``command_dir``.
+     - Sign-off ``crossings`` with the restricted entries in each top's
+       configuration. On the 1.0 GHz base top built from the release 1.6
+       RTL it fails with 9 unlisted crossings from ``u_apb_regs.command_code`` to ``u_core_ctrl.hold``,
+       ``u_core_ctrl.u_snapshot_gate.u_cell.ENA`` and
+       ``u_prim_queue.prim_ready``.
+   * - F1.6-3
+     - ``apb_pslverr`` and the command request were decided from the
+       asynchronously set core-reset view (``!core_reset_seen_n ||
+       !alive_sync``), ``core_reset_seen_n`` being the output of the reset
+       synchronizer in the APB domain that ``rst_n`` clears asynchronously.
+       A ``COMMAND`` write completing about 1 ns after ``rst_n`` falls could
+       have its request refused while the master sampled ``apb_pslverr``
+       low, so the command was lost with no sign.
+     - high
+     - The view is registered once on ``apb_clk`` (reset value 1 on an APB
+       reset), and ``apb_pslverr``, the request and ``dropped`` decide from
+       that register. ``STATUS.core_reset`` and the masking of ``valid`` and
+       ``busy`` still show the view at once. A ``COMMAND`` write that
+       completes in the first ``apb_clk`` cycle after ``rst_n`` falls can
+       then be taken without ``apb_pslverr``, and the core reset drops its
+       request with ``dropped`` set (*Seiad-HIZ interface*, section Resets).
+     - ``make check-reset-view``, structural on the final netlist: the
+       synchronizer's output reaches no register but that copy and does not
+       reach ``apb_pslverr``. It fails on the 1.0 GHz base top built from
+       the release 1.6 RTL (38 endpoints), and its bad case is the top
+       synthesized with the fix taken out (``make check-reset-view-bad``).

@@ -167,11 +167,12 @@ inside the block, so your release need not be timed to the clocks.
 
 For the core domain:
 
-1. Start ``clk`` before you release ``rst_n``, and keep it running while
-   ``rst_n`` is low. Most of the core's flops reset synchronously, so a reset
-   taken while ``clk`` is stopped empties the block only once ``clk`` starts.
-   ``prim_ready``, ``rdo_valid`` and ``STATUS.core_reset`` follow the fall of
-   ``rst_n`` at once, with or without ``clk``.
+1. ``rst_n`` may also rise with ``clk`` stopped. The core then leaves reset a
+   few cycles after ``clk`` starts. Most of the core's flops reset
+   synchronously, so a reset taken while ``clk`` is stopped empties the block
+   only once ``clk`` starts. ``prim_ready``, ``rdo_valid`` and
+   ``STATUS.core_reset`` follow the fall of ``rst_n`` at once, with or
+   without ``clk``.
 2. Release ``rst_n`` and allow 4 ``clk`` cycles before the first transfer.
    ``prim_ready`` and ``rdo_valid`` stay low until the core is out of reset in
    every slice.
@@ -306,101 +307,32 @@ views are written the same way, one corner a session and without a driving
 cell on the clock. They were not compared against flat timing in a chip, so
 check flat any path of yours into or out of the block with a few ps of slack.
 
-Revision 0x02
--------------
+Revisions
+---------
 
-Revision 0x02 reads 0x48495A02 in ``ID`` and restarts the window of
-``LAT_MAX`` at each ``SNAPSHOT`` (*Seiad-HIZ interface*, section Revision
-0x02). It is made from the base by a change in metal alone, so only these
-views change:
+Every product reads revision 0x04 in ``ID`` (0x48495A04, *Seiad-HIZ
+interface*, section Revisions). Its top is a new layout of each product,
+built from the RTL with no ECO, and its slices keep their release 1.6
+layouts. The hand-off views of revision 0x04 are therefore the ones that
+``make handoff`` writes for the top of each product: those of section
+Hand-off views for the 1.0 GHz grade, and those of sections The 1.2 GHz
+speed grade and The wide derivative with ``GRADE=1200`` and
+``VARIANT=wide``. No separate revision views are written.
 
-==================================  ==========================================
-View                                Path
-==================================  ==========================================
-GDS                                 ``build/hiz_eco/6_final.gds``
-netlist                             ``build/hiz_eco/views/hiz.v``
-SPEF, per corner                    ``build/hiz_eco/views/hiz.SS.spef``,
-                                    ``hiz.TT.spef``, ``hiz.FF.spef``
-==================================  ==========================================
-
-``make handoff`` writes them beside the base's. The LEF is the base's and
-unchanged, since the pins and the outline are held. The Liberty and SDC views
-are the base's too. The change adds no port and moves no port register, and
-the ``ID`` bits that it changes are read through the same multiplexer, so
-the boundary arcs are those of the base. They were not written again for the
-revision. The slices, their views and their GDS are the base's.
-
-Revision 0x03
--------------
-
-Revision 0x03 reads 0x48495A03 in ``ID``. It takes the restart of the
-``LAT_MAX`` window from the core's own copy of the command code, on the cycle
-after the copy, and loads the holding copies on the same edge (*Seiad-HIZ
-interface*, section Revision 0x03). In the 1.0 GHz grade it is made from
-revision 0x02 by a second change in metal, so again only the top's GDS,
-netlist and parasitics change:
-
-==================================  ==========================================
-View                                Path
-==================================  ==========================================
-GDS                                 ``build/hiz_eco3/6_final.gds``
-netlist                             ``build/hiz_eco3/views/hiz.v``
-SPEF, per corner                    ``build/hiz_eco3/views/hiz.SS.spef``,
-                                    ``hiz.TT.spef``, ``hiz.FF.spef``
-==================================  ==========================================
-
-``make handoff`` writes them beside revision 0x02's. The LEF, Liberty and SDC
-views are the base's, for the reasons given for revision 0x02, and the
-slices, their views and their GDS are the base's. The revision's sign-off
-configuration is ``signoff/hiz_eco3.toml``.
-
-The 1.2 GHz grade and the wide derivative take revision 0x03 from their own
-bases, by a change in all layers. It places 76 new cells on free and filler
-sites of the top, removes one gate, and routes again only the nets that it
-changed (*Seiad-HIZ specification*, section All-layer ECOs). Every other cell
-keeps its master, place and orientation, and the pins, outline, ports, supply
-grid and clock tree are the base's. Because cells are added, a part of
-revision 0x03 in these products needs every layer made anew, not the metal
-alone. Of your views, the top's GDS, netlist and parasitics change:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * - View
-     - 1.2 GHz grade
-     - Wide derivative
-   * - GDS
-     - ``build/hiz_eco3_1200/6_final.gds``
-     - ``build/hiz_eco3_wide/6_final.gds``
-   * - netlist
-     - ``build/hiz_eco3_1200/views/hiz.v``
-     - ``build/hiz_eco3_wide/views/hiz.v``
-   * - SPEF, per corner
-     - ``build/hiz_eco3_1200/views/hiz.SS.spef``, ``hiz.TT.spef``,
-       ``hiz.FF.spef``
-     - ``build/hiz_eco3_wide/views/hiz.SS.spef``, ``hiz.TT.spef``,
-       ``hiz.FF.spef``
-
-``make GRADE=1200 handoff`` and ``make VARIANT=wide handoff`` write them
-beside the views of the product's base. The LEF is the product base's and
-unchanged, and so are the slices, their views and their GDS, since the
-change touches the top alone. It adds no port, no register and no clock
-sink, so the product base's Liberty and SDC views and its chain files stand
-for the revision, as for revision 0x02. The timing views were not written
-again for the revision. The sign-off configurations are
-``signoff/hiz_eco3_1200.toml`` and ``signoff/hiz_eco3_wide.toml``.
+In every product the outline and the pins are those of release 1.6, from
+the same pin tables, and ``make check-pins`` holds each LEF to them. Earlier
+revisions (0x02 and 0x03) were changes of the release 1.x tops, and their
+views are built at commit 310a0f8 (release 1.6).
 
 The 1.2 GHz speed grade
 -----------------------
 
 The 1.2 GHz grade is the same block with ``clk`` at 0.833 ns. Its function,
 ports, registers, reset and software sequences, scan modes and outline are
-those described above, and it reads the same ``ID`` (0x48495A01) as the
-1.0 GHz base, so no register tells the two grades apart. Revision 0x02 is
-made for the 1.0 GHz grade alone, and revision 0x03 for both grades (section
-Revision 0x03). The grade's budgets are derived in
-*Seiad-HIZ specification*, section The 1.2 GHz speed grade. Its sign-off
+those described above, and it reads the same ``ID`` (0x48495A04) as the
+1.0 GHz grade, so no register tells the two grades apart. The grade's
+budgets are derived in *Seiad-HIZ specification*, section The 1.2 GHz speed
+grade. Its sign-off
 configurations read ``designs/hiz_slice_1200.json`` and
 ``designs/hiz_1200.json``, which ``scripts/grade_design.py`` writes from the
 1.0 GHz grade's design descriptions with ``clk`` at 0.833 ns.
@@ -512,10 +444,9 @@ address and enables, one holding bits 63 to 0 of the word and the other bits
 127 to 64, so a slice holds nine macros and the block 36. The ports, function,
 registers, clocks, modes, reset and software sequences and the timing budgets
 at the ports are the base's, as described above. The derivative reads the
-base's ``ID`` (0x48495A01), so no register tells the two apart. It exists at
-1.0 GHz alone, and revision 0x02 is not made for it, but revision 0x03 is
-(section Revision 0x03). Its floorplan and budgets
-are derived in *Seiad-HIZ specification*, section The wide derivative.
+base's ``ID`` (0x48495A04), so no register tells the two apart. It exists at
+1.0 GHz alone. Its floorplan and budgets are derived in *Seiad-HIZ
+specification*, section The wide derivative.
 
 You choose the derivative with ``make VARIANT=wide`` (the default is
 ``base``). Make refuses it together with ``GRADE=1200``. It builds into
@@ -618,19 +549,12 @@ These limits hold for the delivered block.
   leaves the flops of one clock gate. They add no shift cycle and no
   inversion, and your test program can treat each chain as the plain shift
   register of the chain table.
+* An APB reset whose clear of the command code reaches the core within the
+  setup time of a ``SNAPSHOT``'s copy edge can leave the next ``LAT_MAX``
+  reading wrong once, but only if the core's copy of the code stays
+  unresolved for about the setup slack of its path to ``LAT_MAX``
+  (*Seiad-HIZ interface*, section Snapshots).
 
-* Revision 0x02's setup in scan shift at SS reads +526.5 ps against the
-  base's +651.7 ps, on the path from the APB command code into ``LAT_MAX``
-  that the change adds. It is positive at every corner and listed as the
-  project's own open item.
-* In revision 0x02, an APB reset that reaches the core within the setup time
-  of a ``SNAPSHOT``'s copy edge can leave the next ``LAT_MAX`` reading wrong
-  once (*Seiad-HIZ interface*, section Revision 0x02).
-* Revision 0x03 takes that decision once, from the core's copy of the code,
-  and its sign-off slacks, scan-shift setup included, lie within 0.2 ps of
-  the base's (release run of release 1.5, on commit 958cd90, in which all
-  eight configurations read ``SIGNOFF PASS``).
-
-In the release run the slice, the top and revision 0x02 read ``SIGNOFF
-PASS`` with the release bars. The sign-off pending list holds only the
-project's own row for the revision's scan-shift setup.
+Every slice and every top of revision 0x04 reads ``SIGNOFF PASS`` in its
+recorded sign-off run, and the sign-off pending list holds no row. The
+README gives the release run and its figures.

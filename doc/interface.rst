@@ -68,7 +68,8 @@ Bits         Field       Format
 259:228      ``zc``      depth at pixel (0, 0), signed, 16 fraction bits
 291:260      ``zx``      depth step per pixel in x, signed, 16 fraction bits
 323:292      ``zy``      depth step per pixel in y, signed, 16 fraction bits
-339:324      ``zmin``    least depth of the triangle, unsigned integer
+339:324      ``zmin``    least depth of the triangle, unsigned integer, must
+                         not exceed ``zmax``
 355:340      ``zmax``    greatest depth of the triangle, unsigned integer
 362:356      ``qx0``     first quad column of the bounding box
 369:363      ``qx1``     last quad column of the bounding box
@@ -186,8 +187,9 @@ to it or to a read-only register is ignored. Neither gives an error.
 =======  ===============  ======  =============  ==================================================
 Offset   Name             Access  Reset          Contents
 =======  ===============  ======  =============  ==================================================
-0x000    ``ID``           RO      0x48495A01     identification
-0x004    ``COMMAND``      WO      0              bits 2:0, command code
+0x000    ``ID``           RO      0x48495A04     identification (section Revisions)
+0x004    ``COMMAND``      WO      0              bits 2:0, command code. Reads as 0, and bits 31:3
+                                                 are ignored
 0x008    ``STATUS``       RO/W1C  see below      status bits
 0x00C    ``TARGET``       RW      0x0080_0020    bits 5:0 ``WIDTH`` in beats (1 to 32), bits 23:16
                                                  ``HEIGHT`` in block rows (1 to 128)
@@ -197,8 +199,12 @@ Offset   Name             Access  Reset          Contents
 0x028    ``HITS``         RO      0              block updates that hit a resident word
 0x02C    ``MISSES``       RO      0              block updates that missed
 0x030    ``LAT_LAST``     RO      0              first-update latency of the last primitive, cycles
-0x034    ``LAT_MAX``      RO      0              greatest first-update latency
+0x034    ``LAT_MAX``      RO      0              greatest first-update latency of the window that
+                                                 the ``SNAPSHOT`` closed
 =======  ===============  ======  =============  ==================================================
+
+Bits outside a register's fields are ignored on a write and read as 0, and
+the size check of ``TARGET`` reads bits 5:0 and 23:16 alone.
 
 ``STATUS`` bits:
 
@@ -216,14 +222,17 @@ Bit  Name                Access  Meaning
 5    ``refused``         W1C     a readout was refused because the contents were invalid
 ===  ==================  ======  ==========================================================
 
-The counters at 0x020 to 0x034 read holding copies that the ``SNAPSHOT``
-command loads, all in one core cycle. The event counters count from the last
-core reset and wrap at 2^32. ``HITS`` and ``MISSES`` count only block updates
-that change or may change a block (a full cover or a disabling touch). The
-first-update latency of a primitive is the number of core cycles from the edge
-that accepts it on the primitive port to the edge on which the last of the four
-slices lands the block updates of its first quad. A primitive that meets no
-contention has a latency of at most 12, and the design gives 10.
+``valid`` and ``busy`` read 0 while ``core_reset`` is 1.
+
+The registers at 0x020 to 0x034 read holding copies that the ``SNAPSHOT``
+command loads, all on one core edge (section Snapshots). ``PRIMS``,
+``QUADS``, ``HITS`` and ``MISSES`` count from the last core reset and wrap at
+2^32. ``HITS`` and ``MISSES`` count only block updates that change or may
+change a block (a full cover or a disabling touch). The first-update latency
+of a primitive is the number of core cycles from the edge that accepts it on
+the primitive port to the edge on which the last of the four slices lands the
+block updates of its first quad. A primitive that meets no contention has a
+latency of at most 12, and the design gives 10.
 
 Commands
 --------
@@ -242,28 +251,84 @@ Code  Command       Action
 ====  ============  ===============================================================
 
 The write completes with ``apb_pslverr`` and has no effect when a command is
-pending, when the core is in reset (``core_reset``), or when the code is not
-one of the four. A write to ``TARGET`` or ``CLEAR`` while a command is pending
-completes with ``apb_pslverr`` and changes nothing, and so does a write to
-``TARGET`` with a size out of range. Once ``pending`` is low, the command's
-configuration has been copied and the command will run, or it was dropped by a
-core reset and ``dropped`` is set, or it was dropped by an APB reset, which
-leaves ``dropped`` clear. After an APB reset, ``pending`` reads 1 until the
-APB side has seen the core's acknowledge low, which is two ``apb_clk`` cycles
-after the release at the earliest.
+pending, when the core is in reset (``core_reset``, one ``apb_clk`` cycle
+late as section Resets describes), or when the code is not one of the four.
+A write to ``TARGET`` or ``CLEAR`` while a command is pending completes with
+``apb_pslverr`` and changes nothing, and so does a write to ``TARGET`` with a
+size out of range. Once ``pending`` is low, the command's configuration has
+been copied and the command will run, or it was dropped by a core reset and
+``dropped`` is set, or it was dropped by an APB reset, which leaves
+``dropped`` clear. After an APB reset, ``pending`` reads 1 until the APB side
+has seen the core's acknowledge low, which is two ``apb_clk`` cycles after
+the release at the earliest. Until ``clk`` has run since power-up,
+``pending`` may read 1, and ``TARGET`` and ``CLEAR`` writes are then refused.
 
 The command handshake needs ``clk`` to run while a command is pending, and an
-``apb_clk`` period longer than three ``clk`` periods.
+``apb_clk`` period longer than three ``clk`` periods. ``apb_clk`` may be
+slower than 5 ns. The APB port budgets are given for 5 ns.
 
 A ``READ`` while ``valid`` is low does not stream anything. It sets
 ``refused`` and ends.
 
 Each command acts at one point in the stream of primitives. It sees the effect
 of every primitive accepted before the core copied it and of none accepted
-after. The builder holds ``prim_ready`` low from the copy until the command is
-in the builder's in-order channel, and for a ``READ`` until the last word of
-the readout has been requested from the memories. A ``SNAPSHOT`` copies the
-counters on the cycle of the copy, without waiting for earlier primitives.
+after. For a ``CLEAR``, a ``FLUSH`` and a ``READ`` that is not refused, the
+builder holds ``prim_ready`` low from the copy until the command is in the
+builder's in-order channel, and for the ``READ`` until the last word of the
+readout has been requested from the memories. A ``SNAPSHOT`` and a refused
+``READ`` do not hold ``prim_ready``. A ``SNAPSHOT`` copies the counters on
+the core edge after the copy, without waiting for earlier primitives.
+
+Snapshots
+---------
+
+A ``SNAPSHOT`` loads all six holding copies on one core edge, the one after
+the core's copy of the command. ``LAT_MAX`` gives the greatest first-update
+latency of a window that each such edge closes and a new one opens, so it
+covers the time from the previous ``SNAPSHOT``'s edge, or from the last core
+reset if that came later, to the edge that loaded it. Edges are rising edges
+of ``clk``, and the copy edge is the one at the end of the core's copy cycle.
+
+* A latency is taken in three edges after the edge on which its primitive's
+  first quad landed in the last slice. One taken in on the copy edge or
+  earlier counts in the window that the ``SNAPSHOT`` reads. One taken in on
+  the edge after the copy, or later, is in the next window. Every latency
+  counts in exactly one window.
+* ``PRIMS``, ``QUADS``, ``HITS``, ``MISSES``, ``LAT_LAST`` and ``LAT_MAX`` are
+  all copied on the edge after the copy. ``PRIMS`` counts the primitives
+  accepted up to the edge before the copy edge.
+* A ``SNAPSHOT`` that follows another with no latency taken in between reads
+  0 in ``LAT_MAX``. ``LAT_LAST`` and the counts are not restarted.
+* A core reset restarts the window and leaves the holding copies as the last
+  ``SNAPSHOT`` left them.
+
+The copy is not seen at the ports. For a ``COMMAND`` write to an idle core,
+count the ``clk`` edges after the ``apb_clk`` edge that completes the write,
+the first of them being edge 1. The copy edge is edge 5, or edge 6 when the
+request reaches the core's synchronizer within its setup time. A primitive
+whose first quad lands in the last slice on edge 2 or earlier counts in the
+window that this ``SNAPSHOT`` reads. One that lands on edge 4 or later counts
+in the next window, and one that lands on edge 3 can count in either. The
+counts are in ``clk`` edges, so they hold at 0.833 ns as well.
+
+A ``SNAPSHOT`` that an APB reset drops before the core's copy has no effect.
+Once the core has copied it, the window restarts on the next edge whatever
+the request does. If the APB reset comes before the APB side has seen the
+acknowledge, the old window's greatest latency is lost, together with a
+latency taken in on the copy edge, because the APB reset returns the holding
+copies to 0 and they are not loaded. The next ``SNAPSHOT`` gives the greatest
+latency since the restart. Whether the core copied a ``SNAPSHOT`` that an APB
+reset dropped cannot be read from ``STATUS``.
+
+The core decides the restart once, from its own copy of the command code, so
+every bit of the window and every holding copy take the same decision on the
+same edge. An APB reset whose clear of the command code reaches the core
+within the setup time of the copy edge can leave that copy unresolved. The
+decision can then be split only if the copy stays unresolved for about the
+setup slack of its path to the ``LAT_MAX`` register, which the specification
+gives (section Command handshake). No simulation here places a clear, or a
+request, within the setup time of a ``clk`` edge, because every simulator
+here is zero-delay.
 
 Requests that meet
 ------------------
@@ -290,8 +355,8 @@ Resets
 
 ``rst_n`` and ``apb_rst_n`` may be asserted at any time, each alone or both,
 and each is taken in asynchronously and released synchronously in its own
-domain. Allow 4 cycles of the domain's clock after release before the first
-access.
+domain. A pulse of any width resets its domain. Allow 4 cycles of the
+domain's clock after release before the first access.
 
 Core reset alone (``rst_n`` low):
 
@@ -300,26 +365,39 @@ Core reset alone (``rst_n`` low):
 * marks the HiZ contents invalid until the next ``CLEAR`` (``valid`` = 0);
 * drops a command that the core has not yet acknowledged and sets ``dropped``,
   and ends an acknowledged one. ``dropped`` is also set for a command that the
-  core acknowledged just before the reset, which the reset then ended. No
-  command runs twice;
+  core acknowledged before the APB side had seen the acknowledge, up to one
+  ``apb_clk`` cycle before the reset, which the reset then ended. No command
+  runs twice;
 * holds ``prim_ready`` and ``rdo_valid`` low from the fall of ``rst_n`` until
-  the reset has reached every slice, with or without a running ``clk``. Both
+  every slice has come out of reset, with or without a running ``clk``. Both
   are cleared as ``rst_n`` falls, so no transfer takes place on any ``clk``
   edge in that time. A primitive that you keep offering is taken once
   ``prim_ready`` rises again, and a beat that was waiting on ``rdo_valid`` is
   lost with its readout;
-* zeroes the event counters, and leaves their holding copies as the last
-  ``SNAPSHOT`` left them;
+* zeroes ``PRIMS``, ``QUADS``, ``HITS``, ``MISSES`` and the latencies that
+  ``LAT_LAST`` and ``LAT_MAX`` copy, and leaves their holding copies as the
+  last ``SNAPSHOT`` left them;
 * leaves the APB side working: every APB access completes, with or without a
   running ``clk``, and a command write is refused with ``apb_pslverr`` while
-  ``core_reset`` is high.
+  ``core_reset`` is high, one ``apb_clk`` cycle late as described below.
 
 ``core_reset`` rises as soon as ``rst_n`` falls, without a ``clk`` edge. It
 falls only once every slice has come out of reset, and that takes ``clk``
 edges after ``rst_n`` has risen. With ``clk`` stopped it therefore stays high
-after ``rst_n`` rises and falls a few cycles after ``clk`` starts. A command
-written in that time is refused, so it never runs and leaves ``dropped`` clear.
-Read ``STATUS`` until ``core_reset`` is low before you write a command.
+after ``rst_n`` rises, also when ``rst_n`` rose before the first ``clk`` edge
+after power-up, and falls a few cycles after ``clk`` starts, once the core
+has been emptied. A command written in that time is refused, so it never
+runs and leaves ``dropped`` clear. Read ``STATUS`` until ``core_reset`` is
+low before you write a command.
+
+The refusal of command writes, the request to the core and ``dropped`` read
+a copy of ``core_reset`` that is registered on ``apb_clk``, so they follow
+``core_reset`` one ``apb_clk`` cycle late. A ``COMMAND`` write that completes
+on the first ``apb_clk`` edge after ``rst_n`` falls can therefore be taken
+without ``apb_pslverr``. The core reset then drops its request on the next
+edge and sets ``dropped``. A ``COMMAND`` write that completes on the first
+``apb_clk`` edge after ``core_reset`` has fallen is still refused, so a write
+that follows a read of ``core_reset`` as 0 is never refused for the reset.
 
 APB reset alone (``apb_rst_n`` low):
 
@@ -332,136 +410,34 @@ APB reset alone (``apb_rst_n`` low):
   write;
 * holds ``apb_pready`` low;
 * leaves the HiZ contents, the core's copy of the last clear depth and
-  direction, and the event counters unchanged.
+  direction, and the core's counts and latencies unchanged.
 
 A cleared block always reads as the depth of the clear that cleared it, even
 after a later write to ``CLEAR`` or an APB reset.
 
 In test mode (``scan_mode`` high) both reset synchronizers are bypassed.
 
-Revision 0x02
--------------
+Revisions
+---------
 
-Revision 0x02 is made from the base by a change in metal alone. It reads
-0x48495A02 in ``ID`` and changes the window of ``LAT_MAX``. Every other port,
-register and command behaves as described above.
+The low byte of ``ID`` (bits 7:0) is the revision. This page describes
+revision 0x04, which all three products read: the 1.0 GHz grade, the
+1.2 GHz grade and the wide derivative, so no register tells the products
+apart. The other revisions were made in earlier releases and behave as the
+*Seiad-HIZ interface* of release 1.6 (commit 310a0f8) describes in its
+sections Revision 0x02 and Revision 0x03.
 
-The low byte of ``ID`` (bits 7:0) is the revision. The base reads 0x01.
-
-In the base, the core keeps the greatest first-update latency since the last
-core reset, and each ``SNAPSHOT`` copies it into ``LAT_MAX``. In revision 0x02
-the core keeps it over a window that each ``SNAPSHOT`` copy closes and a new
-one opens, so ``LAT_MAX`` gives the greatest latency between the core's copy
-of the previous ``SNAPSHOT`` (or the last core reset, if that came later) and
-the core's copy of the ``SNAPSHOT`` that loaded it.
-
-* A latency is taken in by the core three core cycles after the edge on which
-  its primitive's first quad landed in the last slice. One taken in on the
-  cycle of a copy counts in the window that the copy opens, and one taken in
-  earlier counts in the window that it closes. Neither the copy nor the
-  landing is seen at the ports, so a primitive whose first quad lands within
-  about four cycles of a copy can count in either window. Every latency
-  counts in exactly one window.
-* A ``SNAPSHOT`` that follows another with no latency taken in between reads
-  0 in ``LAT_MAX``.
-* ``LAT_LAST`` and the event counters count as before and are not restarted.
-* A core reset restarts the window, and leaves the holding copies as the last
-  ``SNAPSHOT`` left them, as in the base.
-
-A ``SNAPSHOT`` that an APB reset drops has no effect, with one exception. If
-the core copied it before the APB reset dropped the request, the window has
-still restarted at the copy. The same holds for a ``SNAPSHOT`` that the core
-acknowledged but whose acknowledge the APB side had not yet seen when the APB
-reset came. In both cases the old window's greatest latency is lost, since
-the APB reset returns the holding copies to 0 and they are not loaded. The
-next ``SNAPSHOT`` gives the greatest latency since that copy. Whether the
-core copied a ``SNAPSHOT`` that an APB reset dropped cannot be read from
-``STATUS``.
-
-The core decides the restart from the command code that the APB side holds
-while the request is up, on the cycle of the copy. An APB reset whose clear
-of that code reaches the core within the setup time of the copy edge can
-therefore restart some bits of the window and not others. The ``LAT_MAX`` of
-the next ``SNAPSHOT`` can then read a value that no primitive had, once. Avoid
-an APB reset while a ``SNAPSHOT`` is pending if you need that reading.
-
-Revision 0x03
--------------
-
-In the 1.0 GHz grade, revision 0x03 is made from revision 0x02 by a second
-change in metal. It reads 0x48495A03 in ``ID``. It keeps revision 0x02's
-window of ``LAT_MAX`` and moves both the restart of the window and the
-loading of the holding copies one core cycle later, onto the cycle after the
-core's copy of a ``SNAPSHOT``. Every other port, register and command
-behaves as in revision 0x02.
-
-The 1.2 GHz grade and the wide derivative never had revision 0x02. Each
-takes revision 0x03 straight from its base, by a change in all layers, and
-its revision 0x03 reads the same ``ID`` and behaves exactly as this section
-describes: the window of ``LAT_MAX``, the edge on which the holding copies
-are loaded, the band around the copy and the cases of an APB reset are the
-same in all three products. The edges are counted in ``clk`` edges, so the
-counts below hold at 0.833 ns as well. ``ID`` therefore tells the revisions
-apart, not the products.
-
-================  ========  ====================================================
-``ID``            Revision  Products that read it
-================  ========  ====================================================
-0x48495A01        base      the 1.0 GHz grade, the 1.2 GHz grade, the wide
-                            derivative
-0x48495A02        0x02      the 1.0 GHz grade alone
-0x48495A03        0x03      the 1.0 GHz grade, the 1.2 GHz grade, the wide
-                            derivative
-================  ========  ====================================================
-
-The core decides the restart once, from its own copy of the command code. In
-revision 0x02 the decision read the code that the APB side holds, and could
-be split bit by bit by an APB reset at the copy. Here every bit of the
-window and every holding copy take the same decision on the same edge.
-
-The window works as follows. Edges are rising edges of ``clk``, and the copy
-edge is the one at the end of the core's copy cycle.
-
-* A latency is taken in three edges after the edge on which its primitive's
-  first quad landed in the last slice. One taken in on the copy edge or
-  earlier counts in the window that the ``SNAPSHOT`` reads. One taken in on
-  the edge after the copy, or later, is in the next window. Every latency
-  counts in exactly one window.
-* ``PRIMS``, ``QUADS``, ``HITS``, ``MISSES``, ``LAT_LAST`` and ``LAT_MAX`` are
-  all copied on the edge after the copy, so each holds one cycle more of
-  events than in revision 0x02. ``PRIMS`` counts the primitives accepted up
-  to the edge before the copy edge.
-* A ``SNAPSHOT`` that follows another with no latency taken in between reads
-  0 in ``LAT_MAX``. ``LAT_LAST`` and the event counters are not restarted.
-* A core reset restarts the window and leaves the holding copies as the last
-  ``SNAPSHOT`` left them.
-
-The copy is not seen at the ports. For a ``COMMAND`` write to an idle core,
-count the ``clk`` edges after the ``apb_clk`` edge that completes the write,
-the first of them being edge 1. The copy edge is edge 5, or edge 6 when the
-request reaches the core's synchronizer within its setup time. A primitive
-whose first quad lands in the last slice on edge 2 or earlier counts in the
-window that this ``SNAPSHOT`` reads. One that lands on edge 4 or later counts
-in the next window, and one that lands on edge 3 can count in either. The
-band is therefore one edge wide, one edge later than in revision 0x02.
-
-An APB reset across a ``SNAPSHOT``'s handshake behaves as in revision 0x02.
-A ``SNAPSHOT`` that an APB reset drops before the core's copy has no effect.
-Once the core has copied it, the window restarts on the next edge whatever
-the request does, and if the APB reset comes before the APB side has seen
-the acknowledge, the old window's greatest latency is lost, together with a
-latency taken in on the copy edge. The next ``SNAPSHOT`` gives the greatest
-latency since the restart.
-
-One case is better than in revision 0x02, and one is not reached by any
-simulation here. An APB reset whose clear of the command code reaches the
-core within the setup time of the copy edge can leave the core's copy of the
-code unresolved, but the one decision taken from it can no longer restart
-some bits of the window and not others, unless that copy stays unresolved
-for about the slack of its path to ``LAT_MAX``'s register, given in the
-specification's section Metal-only ECOs. In the 1.2 GHz grade and the wide
-derivative that path runs through the new cells of the all-layer change, so
-its slack is at least the least setup slack through them, which the
-specification's section All-layer ECOs gives. No simulation here places a
-clear, or a request, within the setup time of a ``clk`` edge, because every
-simulator here is zero-delay.
+================  ========  ======================================  ==========================================
+``ID``            Revision  Products                                Made as
+================  ========  ======================================  ==========================================
+0x48495A01        base      the 1.0 GHz grade, the 1.2 GHz grade,   each product's own layout, in releases up
+                            the wide derivative                     to 1.6
+0x48495A02        0x02      the 1.0 GHz grade                       a change in metal on the base top, in
+                                                                    releases 1.2 to 1.6
+0x48495A03        0x03      the 1.0 GHz grade                       a change in metal on revision 0x02's top,
+                                                                    in releases 1.5 and 1.6
+0x48495A03        0x03      the 1.2 GHz grade, the wide derivative  a change in all layers on each product's
+                                                                    base top, in release 1.6
+0x48495A04        0x04      the 1.0 GHz grade, the 1.2 GHz grade,   a new layout of each product's top
+                            the wide derivative
+================  ========  ======================================  ==========================================

@@ -262,7 +262,8 @@ qualified by the hit entry and lane, and the entry's write select is set in
 the same cycle. Back-to-back updates to one block therefore need no
 forwarding. An update that caused a fill merges into the filled word as it is
 written into the entry. The entry becomes dirty only when the merge changes a
-lane, so a merge that leaves every lane as it was leaves the entry clean.
+lane, so a merge that leaves every lane as it was leaves the entry clean. A
+merge into a cleared block always changes its lane.
 
 A miss takes its victim among the entries whose fill is not pending and which
 no update in cycles 8 to 10 targets. The least recently used clean entry goes
@@ -417,23 +418,33 @@ Commands and primitives
 
 A command acts at one point in the stream of primitives. It sees every
 primitive accepted on or before the clock edge on which the core copies it,
-and none accepted after. The core holds ``prim_ready`` low from the copy until
-the command is in the in-order channel, and for a ``READ`` until its last
-``READ`` descriptor is in the channel. Primitives still queued or walking at
-the copy go into the channel ahead of the command.
+and none accepted after. For a ``CLEAR``, a ``FLUSH`` and a ``READ`` that
+finds the valid flag set, the core holds ``prim_ready`` low from the copy
+until the command is in the in-order channel, and for the ``READ`` until its
+last ``READ`` descriptor is in the channel. Primitives still queued or
+walking at the copy go into the channel ahead of the command.
+
+The hold is decided from the core's own registers. One edge before the copy
+the core copies the command code alone into ``code_ahead``, and in the copy
+cycle it decodes the hold from ``code_ahead`` and the valid flag. The hold
+register and the register behind ``prim_ready``, whose output also enables
+the port register's clock gate, take that decision on the copy edge, so
+``prim_ready`` is low from the copy edge on and a primitive accepted on that
+edge is ahead of the command.
 
 No update enters the channel between a readout's ``FLUSH`` and its last
 ``READ``. The readout reads the macros, so an update behind the ``FLUSH``
 could evict a dirty word into them before the word is read, and the readout
 would show a primitive accepted after the command.
 
-A ``SNAPSHOT`` copies the counters on the edge of the copy, does not enter the
-channel and does not hold ``prim_ready``. A ``READ`` is refused when the core's
-valid flag is low at the copy. The core sets that flag when a ``CLEAR`` has
-finished in every slice, and clears it on a core reset. The core takes a new
-request only once the previous command has finished, so a ``READ`` written
-behind a ``CLEAR`` always finds the flag set. A refused ``READ`` sends nothing
-into the channel.
+A ``SNAPSHOT`` copies the counters on the edge after the copy (section
+Command handshake), does not enter the channel and does not hold
+``prim_ready``. A ``READ`` is refused when the core's valid flag is low at
+the copy. The core sets that flag when a ``CLEAR`` has finished in every
+slice, and clears it on a core reset. The core takes a new request only once
+the previous command has finished, so a ``READ`` written behind a ``CLEAR``
+always finds the flag set. A refused ``READ`` sends nothing into the channel
+and does not hold ``prim_ready``.
 
 Clocks, resets and test
 -----------------------
@@ -445,15 +456,29 @@ between them uses one of the schemes below.
 Signal                         From         To           Scheme
 =============================  ===========  ===========  ==========================================
 command request                ``apb_clk``  ``clk``      ``hiz_sync2``
-command code, TARGET, CLEAR    ``apb_clk``  ``clk``      held while the request is high, copied
-                                                         under it
+command code                   ``apb_clk``  ``clk``      held while the request is high, copied
+                                                         one edge ahead of the copy
+                                                         (``code_ahead``) and at the copy
+                                                         (``code``, ``command_refused``)
+TARGET, CLEAR                  ``apb_clk``  ``clk``      held while the request is high, copied
+                                                         at the copy (``readout_width``,
+                                                         ``readout_height``, ``command_depth``,
+                                                         ``command_dir``)
 command acknowledge            ``clk``      ``apb_clk``  ``hiz_sync2``
 counter snapshot, refusal      ``clk``      ``apb_clk``  held while the acknowledge is high, loaded
                                                          under it
 valid, busy, core alive        ``clk``      ``apb_clk``  ``hiz_sync2`` each, independent levels
-``rst_n``                      async        ``apb_clk``  ``hiz_reset_sync``
+``rst_n``                      async        ``apb_clk``  ``hiz_reset_sync``, then one register
+                                                         (``core_reset``)
 ``rst_n``, ``apb_rst_n``       async        own domain   ``hiz_reset_sync``
 =============================  ===========  ===========  ==========================================
+
+The command code may reach only ``code_ahead``, ``code`` and
+``command_refused``, and the configuration only ``readout_width``,
+``readout_height``, ``command_depth`` and ``command_dir``. An APB reset can
+change them while the core's request synchronizer still reads high, so no
+other register may decide from them, and the crossing entries of the top's
+sign-off configurations name these registers as their only destinations.
 
 Command handshake
 ~~~~~~~~~~~~~~~~~
@@ -466,14 +491,20 @@ command is pending completes with ``apb_pslverr``.
 
 Once the previous command has finished, the core copies the command and its
 configuration into its command register two cycles after it sees the
-synchronized request. It then watches the request for a check window of four
-cycles, which is longer than the synchronizer's worst latency of three.
+synchronized request, and one edge before that it copies the code alone into
+``code_ahead``, from which the hold of ``prim_ready`` is decided (section
+Commands and primitives). It then watches the request for a check window of
+four cycles, which is longer than the synchronizer's worst latency of three.
 If the request falls within the window, the core discards the copy and
 releases ``prim_ready``. Otherwise it acknowledges and runs the command. The
-window is needed because an APB reset that lands at the copy can catch the
-configuration registers as they reset, and such a reset always lowers the
-request early enough for the core to see it. After its own reset the core takes
-no request until it has seen the request low.
+window is needed because an APB reset that lands at either copy can catch
+the code or the configuration registers as they reset, and such a reset
+always lowers the request early enough for the core to see it. An APB reset
+that changes the code between the two copies is therefore seen in the
+window, and the command and the hold are discarded before any acknowledge.
+An assertion holds that ``code`` and ``code_ahead`` agree at every
+acknowledge. After its own reset the core takes no request until it has seen
+the request low.
 
 The APB side drops the request when it sees the acknowledge, the core drops
 the acknowledge when it sees the request low, and ``pending`` clears when the
@@ -483,11 +514,26 @@ for a completed phase of the handshake. The handshake needs ``clk`` to run
 while a command is pending, and an ``apb_clk`` period longer than three
 ``clk`` periods.
 
-The counters are copied in one core cycle at a ``SNAPSHOT`` copy into a
-snapshot register, which holds still until the next ``SNAPSHOT`` copy. The APB
-side loads its holding copies from it when the acknowledge arrives. The
-refusal of a ``READ`` is returned the same way. The snapshot register has no
-reset, so a core reset cannot change it while the APB side loads it.
+The counters are copied into a snapshot register on the edge after a
+``SNAPSHOT`` copy, the first edge of the check window. The core decodes that
+strobe from its own copy of the code (``handshake == CHECK && wait_count == 0
+&& code == CMD_SNAPSHOT``), and the same strobe restarts the window of
+``LAT_MAX``: on that edge ``latency_max`` takes the latency taken in on it,
+or 0. Every bit of the window and the snapshot clock gate thus take one
+decision on one edge, from logic whose inputs are all registers of the
+core's domain. The window that this gives at the ports is described in
+*Seiad-HIZ interface*, section Snapshots. The snapshot register holds still
+until the edge after the next ``SNAPSHOT`` copy. The APB side loads its
+holding copies from it when the acknowledge arrives. The refusal of a
+``READ`` is returned the same way. The snapshot register has no reset, so a
+core reset cannot change it while the APB side loads it.
+
+An APB reset whose clear of the command code reaches the copy edge within
+the setup time can leave ``code`` unresolved. The restart can then be split
+only if ``code`` stays unresolved for about the setup slack at SS of its path
+to ``latency_max`` in the top's sign-off run. In the recorded sign-off runs
+of revision 0x04 that slack is +503.6 ps in the 1.0 GHz grade, +343.1 ps in
+the 1.2 GHz grade and +483.5 ps in the wide derivative.
 
 Resets
 ~~~~~~
@@ -504,19 +550,41 @@ Resets.
 
 A core reset empties the queue, the pipeline and the resident buffers. The
 resident entries are lost without write-back, so the core clears its valid
-flag and the contents stay invalid until the next clear. The top's
-synchronized reset reaches the slices through a register. ``prim_ready`` and
+flag and the contents stay invalid until the next clear. ``prim_ready`` and
 ``rdo_valid`` fall with ``rst_n``, even while ``clk`` is stopped, so no
 transfer is accepted or offered while the logic behind either port is in
-reset. They stay low until every slice's ``ready`` is high.
+reset. They stay low until the spine sets the core-alive level.
+
+The top's synchronized reset lasts at least two ``clk`` edges. It reaches
+each slice through three registers, ``reset_stage_n`` in the spine,
+``slice_rst_n`` in the spine stage beside the pair and the slice's own reset
+register. For two edges after the top's reset the pair's status registers
+therefore still sample each slice's ``ready``, ``credit``, ``landed_first``,
+``hit``, ``miss`` and ``cmd_done`` from before the reset, however short the
+reset was. A two-bit settle count (``settle_count``), which the top's reset
+clears, counts the first three edges after it. Only from then on does the
+spine take a slice's ``ready`` seen low as that of the reset (``armed``), and
+it sets the core-alive level (``slices_up``) once every slice's ``ready`` has
+been seen low in this way and is high again. Until then the credits stay at
+``SLICE_FIFO_DEPTH`` and no slice event is passed on. A core reset of any
+width therefore empties the block, and so does one that ends while ``clk``
+is stopped or before the first ``clk`` edge after power-up, once ``clk``
+runs.
 
 The APB side must answer while the core is in reset, even with ``clk``
 stopped. It therefore brings ``rst_n`` into its own domain through a second
 reset synchronizer and combines it with a synchronized core-alive level, which
-the core sets once every slice is ready and clears in its reset. While either
-shows the core in reset, ``STATUS.core_reset`` is set, command writes complete
-with ``apb_pslverr``, and a pending request is cleared, with
-``STATUS.dropped`` set if its acknowledge had not yet arrived. The core-alive
+the core sets once every slice is ready and clears in its reset.
+``STATUS.core_reset`` shows this view at once, and ``STATUS.valid`` and
+``STATUS.busy`` read 0 while it is set. ``rst_n`` sets the view
+asynchronously, so the refusal, the request and ``STATUS.dropped`` decide
+from one copy of it that is registered on ``apb_clk`` (``core_reset``, set by
+an APB reset). A command write that completes as ``rst_n`` falls is then
+either taken or refused with ``apb_pslverr``, and its request always agrees
+with what the master sees. While the copy is set, command writes complete with
+``apb_pslverr``, and a pending request is cleared, with ``STATUS.dropped``
+set if its acknowledge had not yet arrived. The synchronizer's output
+reaches no other register and not ``apb_pslverr``. The core-alive
 level covers a reset taken while ``clk`` is stopped. Its flop is cleared
 asynchronously by the core's reset and set only after ``clk`` edges have
 released the core, so ``STATUS.core_reset`` stays set from the fall of
@@ -912,13 +980,13 @@ power only.
 Revision cells
 ~~~~~~~~~~~~~~
 
-The low byte of ``ID`` is the revision (0x01 in the base). It comes from tie
-cells in the APB registers rather than from a constant in the read
+The low byte of ``ID`` is the revision (0x04 in this revision). It comes
+from tie cells in the APB registers rather than from a constant in the read
 multiplexer, so that a later revision needs a change in metal alone. Each of
 the eight bits has a high and a low tie cell in ``hiz_revision``, and the
 bit's net is joined to the cell of its value. The other cell drives nothing.
-In the base, bit 0 is joined to its high cell and bits 7 to 1 to their low
-cells.
+In revision 0x04, bit 2 is joined to its high cell and the other seven bits
+to their low cells.
 
 Synthesis and the layout flow hold the 16 cells and their nets
 (``dont_touch``). Otherwise synthesis would drop each cell that drives
@@ -1187,30 +1255,44 @@ Level           Outline                   Derivation
 Metal-only ECOs
 ---------------
 
-A change after the base layers are taped out is made as an ECO on the base's
-routed database, in metal alone. The base's RTL and scripts stay as they are,
-so that make still rebuilds the base database. The RTL, testbench and model
-changes of the revision are patches in ``eco/``, which make applies to a copy
-(``build/hiz_eco/src``), and the ECO itself is a scripted stage on the base's
-final database (``eco/revision.tcl``). The revision has its own sign-off
-configuration, ``signoff/hiz_eco.toml``, with the top's limits, a
-``[frozen]`` table against the base's routed DEF and its own goals.
+Revision 0x04 is a new layout of each product's top, built from ``rtl/`` with
+no ECO, and the slices keep their release 1.6 layouts. ``rtl/`` carries
+revision 0x03's restart of the ``LAT_MAX`` window (section Command
+handshake) together with the changes of revision 0x04 in the spine, the core
+controller and the APB registers (sections Command handshake and Resets).
+The testbench and model changes of revisions 0x02 and 0x03, with one more
+for the ``ID`` of revision 0x04, build the bench of revision 0x04 and are
+kept in ``bench/``.
 
-An ECO must keep to these rules:
+Revisions 0x02 and 0x03 were made in earlier releases as changes in metal on
+the 1.0 GHz grade's release 1.x routed tops: revision 0x02 on the base top
+and revision 0x03 on revision 0x02's top. Their ECO scripts
+(``eco/revision.tcl``, ``eco/revision3/revision.tcl``) and RTL patches stay
+in ``eco/``, outside the build, and run at commit 310a0f8 (release 1.6),
+whose run records list every pin that they moved.
+
+A later change to a released top is made as an ECO on its routed database,
+in metal alone. The release's RTL and scripts stay as they are, so that make
+still rebuilds its database. The RTL, testbench and model changes are
+patches in ``eco/`` that make applies to a copy, the ECO itself is a
+scripted stage on the final database, and the revision has its own sign-off
+configuration with the top's limits, a ``[frozen]`` table against the
+routed DEF and its own goals. An ECO must keep to these rules:
 
 * Every cell keeps its master and its place. None is added, moved, removed or
   resized, and the fill stays as it is.
 * A pin of an existing cell may move only to a net that a spare or revision
-  cell drives, or back to the net that it had in the base. A gate that is put
-  into a path therefore splits the net that it cuts, and every other reader
-  stays on the old net. ``frozen`` and the goals judge every revision against
-  the base, so a pin that returns to its base net is no change to them.
+  cell drives, or back to the net that it had in the released top. A gate
+  that is put into a path therefore splits the net that it cuts, and every
+  other reader stays on the old net. ``frozen`` and the goals judge every
+  revision against the released top, so a pin that returns to its old net is
+  no change to them.
 * A spare gate that an earlier revision took and a later one no longer needs
   is returned to its cluster's tie net, and every existing pin that it drove
-  goes back to the net that it had in the base.
+  goes back to the net that it had in the released top.
 * Every existing pin that moves is listed in the revision's run record and in
   the design review.
-* The slices, their views and their GDS are the base's.
+* The slices, their views and their GDS stay as released.
 * A spare flop that an ECO takes is joined to a scan chain in the same
   change, its scan input and enable moved in metal, or the record lists it as
   a flop off the chains. Its clock pin goes on the nearest leaf net of the
@@ -1221,192 +1303,52 @@ An ECO must keep to these rules:
   figure and cause, and the spare plan is not redrawn for it.
 
 Every sign-off slack of the revision must be 0 ps or more and within 5 ps of
-the base's. Its own goals allow no cell to be added, moved, removed or
-resized.
-
-The 1.0 GHz grade has two revisions in metal. Both change the top alone,
-and the slices, the LEF and the timing views are the base's.
-
-=========  ==========================  =============================================  ==============================
-Revision   Made from                   Patches and ECO stage                          Sign-off configuration
-=========  ==========================  =============================================  ==============================
-0x02       the base's routed top       ``eco/*.patch``, ``eco/revision.tcl``          ``signoff/hiz_eco.toml``
-0x03       revision 0x02's routed top  ``eco/*.patch`` then                           ``signoff/hiz_eco3.toml``
-                                       ``eco/revision3/*.patch``,
-                                       ``eco/revision3/revision.tcl``
-=========  ==========================  =============================================  ==============================
-
-Revision 0x02 restarts the ``LAT_MAX`` window at the core's copy of a
-``SNAPSHOT``. Its restart reads the command code that the APB side holds, and
-its spare gates carry that decision to the data inputs of all 32
-``latency_max`` registers, so an APB reset whose clear reaches the copy edge
-within the registers' setup time can split it bit by bit. Revision 0x03
-decides the restart once, from the core's own copy of the code, on the cycle
-after the copy (``handshake == CHECK && wait_count == 0 && code ==
-CMD_SNAPSHOT``). The snapshot clock gate takes the same strobe, so the holding
-copies are loaded on the edge on which the window restarts. Every
-``latency_max`` bit then takes its restart from logic whose inputs are all
-registers of the core's domain, and the only path from an APB register to
-them passes ``code``, which the copy samples. The interface's section
-Revision 0x03 gives the new window boundary.
-
-In metal, four spares of the ``apb`` cluster decode the restart from the
-handshake, wait counter and code registers and from two existing gates that
-already decode them (CHECK's upper bits and ``code != CMD_SNAPSHOT``): two
-AO22 gates with their second pair left on the tie net as AND gates, a NAND2
-and a NOR2. The snapshot clock gate's enable and the five pins of revision
-0x02's spares that read the old copy strobe move onto the restart, and the
-old strobe keeps its driver with no load. The revision takes no flop and
-returns no spare. ``ID`` reads 0x48495A03. The path from ``code`` to
-``latency_max`` has +444.2 ps of setup slack at SS in flat timing, and a
-metastable ``code`` would have to stay unresolved that long to split the
-restart (run record of revision 0x03 in metal). ``make eco3`` builds it into
-``build/hiz_eco3/``, and ``make check-eco3-apb-cone`` lists every register
-whose data, enable or reset cone reaches an APB register without passing a
-register of the core's domain. It passes when no ``latency_max`` bit is
-listed, and its bad case is revision 0x02's routed netlist, on which all 32
-are.
+the released top's. Its own goals allow no cell to be added, moved, removed
+or resized.
 
 All-layer ECOs
 --------------
 
-The 1.2 GHz grade and the wide derivative never took revision 0x02, so each
-takes revision 0x03 straight from its own base. The change adds and removes
-cells, so it is made in all layers, on the product's final routed top. The
-RTL, testbench and model changes are those of the 1.0 GHz grade's revision
-0x03. Make applies ``eco/*.patch`` and then ``eco/revision3/*.patch`` once,
-to the copy ``build/hiz_eco3/src``, which all three products read, and the
-restart decision is the one of section Metal-only ECOs.
+The 1.2 GHz grade and the wide derivative never had revision 0x02. In
+release 1.6 each took revision 0x03 straight from its own routed base top by
+a change in all layers, the stage ``eco/revision3/all_layer.tcl`` on the
+patches of ``eco/`` and ``eco/revision3/``. The stage stays in
+``eco/revision3/``, outside the build, and runs at commit 310a0f8, whose run
+record of revision 0x03 in all layers lists every cell that it added,
+removed or resized and every pin that it moved.
 
-One stage, ``eco/revision3/all_layer.tcl``, serves both products. Make runs it
-as stage ``6_1_eco`` of the revision's build folder on the product's
-``6_final.odb`` (``make GRADE=1200 eco3`` or ``make VARIANT=wide eco3``), and
-then the base's finish stage (``flow/hiz/finish.tcl``), the GDS merge and the
-views.
+A change that must add or remove cells is made in all layers on the
+product's final routed top, and keeps to these rules:
 
-An all-layer ECO must keep to these rules:
-
-* The stage starts from the product's final routed top and finds every cell,
-  pin and net that it changes by query, by register name and by connection.
-  It refuses a database that is not a base top. Unless ``ID`` reads 0x01 from
-  the revision cells, all 16 revision tie cells are present and no cell
-  carries the stage's prefixes, it stops before the first change and writes
-  no database.
+* The stage finds every cell, pin and net that it changes by query, by
+  register name and by connection. It refuses a database that it has
+  already changed, and stops before the first change.
 * The slices with their views and GDS, the LEF, the pins, the pin order, the
-  outline, the ports, the supply grid and the clock tree stay as the base
-  built them. Every existing cell keeps its master, place and orientation.
-  All of them are held while the new cells are legalized, and the stage
-  stops if any has changed. Every spare cluster stays whole.
-* New cells are library cells. Each is placed on the nearest free or
-  filler-only sites to the cells that it joins, within 40 rows, and the
-  fillers under it are removed. No decap or tap cell gives up its site. The
-  gaps that are left are filled again under the stage's own prefix
-  (``eco3_fill_``) before the finish stage, so that no new filler takes the
-  name of a base filler.
-* New hold cells are named ``hold*`` (the stage uses ``hold_eco3_``), so that
-  ``check-hold-area`` counts them against the top's cap of 900.
-* A base cell that the change leaves with no load is removed, and so is each
+  outline, the ports, the supply grid and the clock tree stay as they were
+  built. Every existing cell keeps its master, place and orientation, and
+  every spare cluster stays whole.
+* New cells are library cells, each placed on the nearest free or
+  filler-only sites to the cells that it joins, within 40 rows. No decap or
+  tap cell gives up its site, and the gaps are filled again under the
+  stage's own prefix, so that no new filler takes the name of an old one.
+* New hold cells are named ``hold*``, so that ``check-hold-area`` counts them
+  against the top's cap of 900.
+* A cell that the change leaves with no load is removed, and so is each
   driver that the removal leaves with none, unless it is a spare, one of the
   16 revision tie cells or a register.
 * Timing is repaired only by new cells on the changed nets or by sizing the
-  new cells.
-* Only the nets whose pins changed lose their wires and are routed again.
+  new cells, and only the nets whose pins changed are routed again.
 * Every removed and added cell, every taken filler and every moved pin is
-  listed in the product's run record, which counts the cells added, removed
-  and resized as sign-off's figures ``cells_added``, ``cells_removed`` and
-  ``cells_resized`` give them. The stage writes the list to
-  ``reports/6_1_eco_cells.txt``, and ``scripts/eco_frozen.py`` copies it to
-  ``runs/eco_all_layer/``.
+  listed in the run record.
 
-Each product's revision has its own sign-off configuration with the locked
-limits of the product's top. Its equivalence compares the routed netlist with
-the patched RTL synthesized with the product's settings (synthesis levels
-``hiz_eco3_1200`` and ``hiz_eco3_wide``). Its bench reads the design
-description that ``scripts/grade_design.py`` writes from the product's own,
-so the grade's bench runs at 0.833 ns. The ``[frozen]`` table starts from the
-product's base routed DEF and keeps the placement, pins, pin order, outline,
-ports and clock tree. The goals allow no moved and no resized cell and bound
-the cells added and removed. ``scripts/eco_frozen.py`` writes the ``except``
-list and those bounds from the stage's record, and ``make eco3-frozen-check``
-fails when a configuration differs from what the record gives.
-
-Note that sign-off's ``frozen`` check does not count a filler as a start
-cell. Run with the grade's taken fillers in ``except``, it reported all 245
-as ``frozen.except names that match no change``. Each configuration's
-``except`` therefore names the removed cell alone, and the taken fillers
-stand in the run record.
-
-Logic of the change
-~~~~~~~~~~~~~~~~~~~
-
-The change decodes the restart from the inverted outputs (``QN``) of the
-core's registers, ``handshake == CHECK && wait_count == 0 && code ==
-CMD_SNAPSHOT``, and gives each ``latency_max`` bit a new data input. The 32
-bits are split by place into four groups of eight, and each group has its
-own two select gates. The new cells are named ``eco3_*`` and their nets
-``eco3_net_*``.
-
-==========================  =====  ===========  ==============================================
-Cells                       Count  Kind         Output
-==========================  =====  ===========  ==============================================
-``eco3_restart_upper``      1      ``AND5x1``   AND of ``QN`` of ``handshake[2]``,
-                                                ``wait_count[1:0]`` and ``code[1:0]``
-``eco3_restart_lower``      1      ``NOR3x1``   NOR of ``QN`` of ``handshake[1:0]`` and
-                                                ``code[2]``
-``eco3_restart``            1      ``AND2x2``   restart = upper AND lower, to the snapshot
-                                                clock gate's ``ENA``
-``eco3_restart_n``          1      ``NAND2x1``  restart_n = NOT (upper AND lower)
-``eco3_hold_n0`` to ``3``   4      ``OR2x2``    hold_n = restart_n OR reset, which is
-                                                NOT (restart AND NOT reset)
-``eco3_take_n0`` to ``3``   4      ``OR2x2``    take_n = hold_n OR ``QN`` of ``measured_valid``
-``eco3_new0`` to ``31``     32     ``NOR2x1``   new[i] = NOR of take_n and ``QN`` of
-                                                ``measured[i]``
-``eco3_bit0`` to ``31``     32     ``AO21x1``   (hold_n AND the old ``D`` net of
-                                                ``latency_max[i]``) OR new[i], to
-                                                ``latency_max[i]/D``
-==========================  =====  ===========  ==============================================
-
-While ``restart && !reset`` holds, which is on the cycle after the copy,
-each ``latency_max`` bit thus takes ``measured_valid && measured[i]``. On
-every other cycle, in reset included, it takes its base next state. The
-reset term is high in reset. It is taken from the buffer tree of the gate
-behind the second stage of the core reset synchronizer, following only
-non-inverting buffers, because the tree also has inverters and most of its
-nets are active low. Each group takes the net of that part of the tree
-nearest to its registers. The 76 cells add no register.
-
-The base's copy strobe (``u_core_ctrl.u_snapshot_gate._02_``, an ``AND2x2``)
-is left with no load once the snapshot clock gate takes the restart, and is
-removed. Its inputs keep other loads, so no other cell goes with it. The
-change moves 34 pins: the ``D`` pins of the 32 ``latency_max`` registers, the
-snapshot clock gate's ``ENA``, and the one load of ``ID`` bit 1, from the net
-of its low tie cell to that of its high tie cell. Both tie cells of every bit
-stay, and the ``dont_touch`` of the bit's cells and nets is released for that
-one move and set again.
-
-=============================  ==================================  ==================================
-Item                           1.2 GHz grade                       Wide derivative
-=============================  ==================================  ==================================
-Start database                 ``build/hiz_1200/6_final.odb``      ``build/hiz_wide/6_final.odb``
-Build folder                   ``build/hiz_eco3_1200/``            ``build/hiz_eco3_wide/``
-Sign-off configuration         ``signoff/hiz_eco3_1200.toml``      ``signoff/hiz_eco3_wide.toml``
-Cells added                    76                                  76
-Cells removed                  1                                   1
-Fillers taken, added           245, 26                             256, 42
-Pins moved                     34                                  34
-Nets routed again              154                                 154
-Non-inverting reset nets       7                                   5
-Flavour of the new cells       LVT                                 RVT
-=============================  ==================================  ==================================
-
-The counts come from each stage's record and log. The router left no
-violation in either product, and the final DRC check of the routing found no
-marker. On the flow's own extraction at the final stage, each product reads
-the same worst slacks as its base: setup +29.1 ps at SS and hold +11.7 ps at
-FF in the grade, +46.1 ps and +12.2 ps in the derivative. On the paths
-through the new cells the stage read at least +33.9 ps of setup at SS and
-+40.2 ps of hold at FF in the grade, and +69.3 ps and +40.7 ps in the
-derivative. No hold or setup repair was needed.
+The revision's sign-off configuration has the locked limits of the product's
+top, compares the routed netlist with the patched RTL synthesized with the
+product's settings, runs the bench at the product's period, and keeps the
+placement, pins, pin order, outline, ports and clock tree of the routed top
+in its ``[frozen]`` table. Its goals allow no moved and no resized cell and
+bound the cells added and removed. Note that sign-off's ``frozen`` check does
+not count a filler as a start cell, so the taken fillers stand in the run
+record and not in ``except``.
 
 Protocol models
 ---------------
@@ -1428,9 +1370,8 @@ same outline. Its RTL, function, interface and pins are those of the 1.0 GHz
 grade, and so are the modules, the clocks (``clk`` and ``apb_clk``), the
 modes (``func`` and ``shift``) and the port names. Every target of the
 1.0 GHz grade stays as it is, and the grade builds into folders of its own
-beside the 1.0 GHz builds. Revision 0x02 exists for the 1.0 GHz grade alone,
-and the grade takes revision 0x03 by a change in all layers (section
-All-layer ECOs).
+beside the 1.0 GHz builds. Its top of revision 0x04 is built from ``rtl/``
+as the 1.0 GHz grade's is (section Metal-only ECOs).
 
 You choose the grade with one make variable, ``GRADE=1200`` (the default is
 1000), for example ``make GRADE=1200 handoff``. The stage scripts and the
@@ -1802,8 +1743,8 @@ and sign-off as ``HIZ_VARIANT``, and the settings of the shared stage scripts
 switch on it (``flow/settings/floorplan.tcl``, ``spares.tcl``, ``cts.tcl``
 and ``route.tcl``). The bank wrapper of the derivative is
 ``rtl/wide/hiz_sram_256x128.sv``, and ``scripts/grade_design.py`` writes its
-design descriptions from the base's. The derivative takes revision 0x03 as
-the 1.2 GHz grade does (section All-layer ECOs).
+design descriptions from the base's. Its top of revision 0x04 is built from
+``rtl/`` as the base's is (section Metal-only ECOs).
 
 =====================  ========================================  ========================================
 Item                   Base                                      Wide derivative
@@ -1894,21 +1835,18 @@ second draw would have recovered 61.9 um2 but held 1,135 hold cells in the
 slice, over its cap of 1,000, so the first draw and its headroom stay.
 
 The top stacks two slices of 66.96 um, so its die is 133.92 um tall. The
-derivative keeps no frozen spine. The top's floorplan takes the width that
-the cells need at 56%, (cells + scan flops) / 0.56 / die height, or the width
-that the 471 south pins need at every second track of M5 and M7,
-471 / (1 / 0.096 + 1 / 0.128) = 25.8 um, whichever is more. It adds two halos
-of 0.864 um and snaps the sum up to the site grid. The top's netlist is the
-base's (3452.2 um2 at synthesis, and 487.5 um2 more with scan flops), so the
-cells need (3452.2 + 487.5) / 0.56 / 133.92 = 52.53 um, and the spine is
-54.270 um wide at 55.99% of its rows, as the first floorplan of the
-derivative's top measured. The die is 2 x 203.580 + 54.270 = 461.430 um
-wide, 61,794.7 um2, 349 um2 under the limit.
-
-Because the spine is not frozen, a larger netlist widens it rather than
-filling it past 57%, and the die area limit binds first. The widest spine
-under 62,144 um2 is 56.862 um, which holds 4,135 um2 of cells at 56%, about
-195 um2 (5%) more than now.
+spine's width was set by the first netlist of the derivative's top: the width
+that the cells need at 56%, (cells + scan flops) / 0.56 / die height, or the
+width that the 471 south pins need at every second track of M5 and M7,
+471 / (1 / 0.096 + 1 / 0.128) = 25.8 um, whichever is more, with two halos of
+0.864 um, snapped up to the site grid. That netlist held 3452.2 um2 at
+synthesis and 487.5 um2 more with scan flops, so the cells needed
+(3452.2 + 487.5) / 0.56 / 133.92 = 52.53 um and the spine is 54.270 um wide.
+The die is 2 x 203.580 + 54.270 = 461.430 um wide, 61,794.7 um2, 349 um2
+under the limit. The width is now frozen, as the base's is, so that a later
+netlist keeps the outline and the pins. Revision 0x04's netlist (3452.7 um2,
+and 487.9 um2 with scan flops) fills 56.00% of the spine's rows at the start
+of placement, against the bound of 57%.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
