@@ -141,6 +141,20 @@ hiz         wide,      sign-off        +55.2 ps     0     +10.7    none         
             revision                                      ps
             0x03, all
             layers
+hiz         wide,      final stage     +23.5 ps     0     +12.1    none         0             n/a         ``revision4.rst``
+            revision                                      ps
+            0x04,
+            hold at
+            12 ps
+hiz         bc2ce98,   sign-off        +49.7 ps     0     +7.0 ps  none         0             4,434.8     ``revision4.rst``
+            revision
+            0x04
+hiz         bc2ce98,   sign-off        +29.5 ps     0     +9.6 ps  none         0             4,551.2     ``revision4.rst``
+            1.2 GHz,
+            0x04
+hiz         bc2ce98,   sign-off        +20.0 ps     0     +6.8 ps  none         0             4,318.0     ``revision4.rst``
+            wide,
+            0x04
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -209,3 +223,8 @@ The two rows of revision 0x03 in all layers are the recorded whole runs of
 the grade's and the derivative's revision tops, each a change of 76 cells on
 its product's released base top.
 
+The last four rows are revision 0x04, a new layout of each product's top
+from the RTL. The first is the derivative's top with its hold repair aimed at
+12 ps, which held 1,043 hold cells against the cap of 900 and was not kept.
+The others are the recorded whole runs of the three tops, on slices that
+came out byte for byte as in release 1.5.

@@ -602,3 +602,26 @@ or resized, and 159 and 158 nets rerouted. The project's row
 ``eco-shift-setup`` of revision 0x02 stays in ``signoff/pending``, which the
 command does not judge. This is release 1.6.
 
+
+Recorded whole runs of revision 0x04, 23 December, 22:12 to 23:41
+-----------------------------------------------------------------
+
+The layouts of commit bc2ce98, built at 8 threads in the main build folder,
+each run with ``--record``, up to three side by side with 4 to 6 cores each.
+The slices took 18 to 20 minutes and the tops 28 to 50, most of it in
+mutants and the deck check.
+
+.. code-block:: text
+
+   SIGNOFF PASS hiz_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hiz_slice_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hiz_slice_wide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hiz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS hiz_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS hiz_wide: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tops read setup +49.7, +29.5 and +20.0 ps at SS and hold +7.0, +9.6 and
++6.8 ps at FF (1.0 GHz grade, 1.2 GHz grade, wide derivative), with the
+restricted crossing entries passing 7 of 7 (run record of revision 0x04).
+The slices' rows of ``runs/signoff.csv`` did not move. ``record`` reads N/A
+on a run that writes its rows.
