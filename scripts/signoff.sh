@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:---record}
-SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
 BUILD=${BUILD:-build}
 
 # Own checks of every build
@@ -58,20 +58,36 @@ else
   status=1
 fi
 
-# Judge each slice before the tops that read its run
-for config in hiz_slice hiz hiz_slice_1200 hiz_1200 hiz_slice_wide hiz_wide; do
-  log="$BUILD/signoff/$config.log"
+# Judge each slice before the top that reads its run. The three products
+# share no file in these runs, so they go side by side, each run with a
+# share of the cores.
+judge() {
+  local config="$1"
+  local log="$BUILD/signoff/$config.log"
   echo "signoff: $config started $(date -u +%H:%M:%S)"
   signoff run "signoff/$config.toml" $SIGNOFF_FLAGS -j "$SIGNOFF_JOBS" > "$log" 2>&1
-  code=$?
+  local code=$?
+  local line
   line=$(grep -E '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
-  verdict=$(echo "$line" | cut -d' ' -f1-2)
-  verdicts+=("$config: ${line:-no verdict, exit $code}")
-  echo "signoff: $config: ${line:-no verdict, exit $code}"
+  echo "$config: ${line:-no verdict, exit $code}" > "$BUILD/signoff/$config.verdict"
+  echo "signoff: $config: ${line:-no verdict, exit $code} $(date -u +%H:%M:%S)"
   grep -E '^(FAIL|OPEN|ERROR)' "$log" | head -n 40
-  if [ "$verdict" != "SIGNOFF PASS" ] || [ $code -ne 0 ]; then
-    status=1
-  fi
+  [ "$(echo "$line" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ] && [ $code -eq 0 ]
+}
+
+configs="hiz_slice hiz hiz_slice_1200 hiz_1200 hiz_slice_wide hiz_wide"
+rm -f "$BUILD"/signoff/*.verdict
+pids=()
+for product in "hiz_slice hiz" "hiz_slice_1200 hiz_1200" "hiz_slice_wide hiz_wide"; do
+  set -- $product
+  ( judge "$1" && judge "$2" || { [ -f "$BUILD/signoff/$2.verdict" ] || echo "$2: not run, its slice failed" > "$BUILD/signoff/$2.verdict"; exit 1; } ) &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=1
+done
+for config in $configs; do
+  verdicts+=("$(cat "$BUILD/signoff/$config.verdict" 2>/dev/null || echo "$config: no verdict")")
 done
 
 # Run the project's own checks of each build on what sign-off wrote
