@@ -155,6 +155,12 @@ hiz         bc2ce98,   sign-off        +29.5 ps     0     +9.6 ps  none         
 hiz         bc2ce98,   sign-off        +20.0 ps     0     +6.8 ps  none         0             4,318.0     ``revision4.rst``
             wide,
             0x04
+hiz_slice   5551341    release         +49.1 ps     0     +5.6 ps  none         0             4,257.2     ``signoff.rst``
+hiz         5551341    release         +49.7 ps     0     +7.0 ps  none         0             4,434.8     ``signoff.rst``
+hiz         5551341,   release         +29.5 ps     0     +9.6 ps  none         0             4,551.2     ``signoff.rst``
+            1.2 GHz
+hiz         5551341,   release         +20.0 ps     0     +6.8 ps  none         0             4,318.0     ``signoff.rst``
+            wide
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -223,8 +229,9 @@ The two rows of revision 0x03 in all layers are the recorded whole runs of
 the grade's and the derivative's revision tops, each a change of 76 cells on
 its product's released base top.
 
-The last four rows are revision 0x04, a new layout of each product's top
+The four rows marked 0x04 are revision 0x04, a new layout of each product's top
 from the RTL. The first is the derivative's top with its hold repair aimed at
 12 ps, which held 1,043 hold cells against the cap of 900 and was not kept.
 The others are the recorded whole runs of the three tops, on slices that
-came out byte for byte as in release 1.5.
+came out byte for byte as in release 1.5. The last five rows are
+the release run of release 1.7, whose other slices read as before.

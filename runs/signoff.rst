@@ -625,3 +625,30 @@ The tops read setup +49.7, +29.5 and +20.0 ps at SS and hold +7.0, +9.6 and
 restricted crossing entries passing 7 of 7 (run record of revision 0x04).
 The slices' rows of ``runs/signoff.csv`` did not move. ``record`` reads N/A
 on a run that writes its rows.
+
+Release 1.7, 24 December, 01:17
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 5551341
+with an empty build folder, beside a landing check run. The build took 15
+minutes and the run 92 minutes in all, the three products' sign-off runs side
+by side. ``make check-released`` passed on the slices' 24 files of release
+1.5, and the three tops came out byte for byte as in their recorded runs.
+
+.. code-block:: text
+
+   signoff: check-released: pass
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz: SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_slice_1200: SIGNOFF PASS hiz_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_1200: SIGNOFF PASS hiz_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_slice_wide: SIGNOFF PASS hiz_slice_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_wide: SIGNOFF PASS hiz_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: own checks at 1000 MHz: 36 passed, 0 failed
+   signoff: own checks at 1200 MHz: 30 passed, 0 failed
+   signoff: own checks of the wide derivative: 32 passed, 0 failed
+
+The sign-off figures equal the recorded runs': the tops read setup +49.7, +29.5 and
++20.0 ps at SS and hold +7.0, +9.6 and +6.8 ps at FF. The own checks
+gave flat +37.1/+8.6, +20.1/+8.2 and +12.3/+6.0 ps and 710, 558 and 647 hold
+cells. This is release 1.7.
