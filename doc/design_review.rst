@@ -775,8 +775,8 @@ that holds has one row with the numbers that show it.
        which holds the derivative to the same caps and to about one cell an
        SRAM input. The slice stays 68 under its cap. The top, with its
        spine leaves aimed at the measured 220 ps (W5), held 1,011, over its
-       cap of 900. With its two clock taps sharing 8 delay cells it holds
-       844 (run record of the derivative top's hold cells).
+       cap of 900. With its two clock taps sharing 8 delay cells it held
+       844 in release 1.5 (run record of the derivative top's hold cells).
      - ``make VARIANT=wide hiz_slice-hold-causes`` and ``hiz-hold-causes``
        give the counts. ``make VARIANT=wide check-hold-area`` judges the
        share and both caps, as in the base.

@@ -13,11 +13,13 @@ grade).
 
 The block is signed off, and its known limits stand at the end of this page.
 Each measured figure names the run that gave it. The *release run* is
-``make signoff`` with the release bars on commit ecd05a2 (*Seiad-HIZ*,
-section Release 1.2), which rebuilds both levels and revision 0x02, signs
-off the slice, the top and the revision, and runs the project's own checks. The *release flat checks*
-are its flat checks (``make check-flat``) on the netlists and parasitics of
-both levels' sign-off runs.
+``make signoff`` with the release bars on commit 5551341 (*Seiad-HIZ*,
+section Release 1.7), which rebuilds the slice and the top of each product,
+signs off all six configurations and runs the project's own checks of each
+build. The *release flat checks* are its flat checks (``make check-flat``)
+on the netlists and parasitics of both levels' sign-off runs. Figures that
+the table of targets gives (*Seiad-HIZ*, section Targets and results) come
+from the same run and are not repeated here.
 
 Outline and pins
 ----------------
@@ -66,27 +68,30 @@ The block has two clocks with no phase relation between them.
 ===========  ==========  ============================================  ===========================
 Clock        Period      Use                                           Mean insertion at SS
 ===========  ==========  ============================================  ===========================
-``clk``      1.000 ns    core, primitive port, readout port            399 ps
-``apb_clk``  5.000 ns    APB registers                                 200 ps
+``clk``      1.000 ns    core, primitive port, readout port            397 ps
+``apb_clk``  5.000 ns    APB registers                                 221 ps
 ===========  ==========  ============================================  ===========================
 
 The mean insertions in the table are those of the top's sign-off in the
-release run, over all of the core's registers. The primitive port's
-registers and queue entries, about 2,000 of them, stand about 20 ps ahead of
-the slices' and the spine's registers, which pulls the mean down. The
-port budgets count from the register nearest that mean. ``clk`` enters at the middle of the south edge. A trunk climbs
-the spine to the middle of the die and splits into equal branches to the four
-slice clock pins, which it reaches 224.4 to 225.2 ps after the port at SS.
-Each slice adds 182.6 ps to the mean of its registers and SRAM clock pins in
-all four placements, within 0.1 ps, and the spine's registers are balanced to
-the same mean, except the primitive port's registers and queue entries, which
-lead it by about 20 ps. The latest core sink is 453.9 ps after the port at SS
-and 298.9 ps at FF, and the skew over every core flop and SRAM clock pin is
-46.1 ps at SS and 43.2 ps at FF. These figures come from the release flat checks. ``apb_clk`` serves
-only the APB registers at the south end of the spine.
+release run, over all of the core's registers. The port budgets count from
+the register nearest that mean. ``clk`` enters at the middle of the south
+edge. A trunk climbs the spine to the middle of the die and splits into
+equal branches to the four slice clock pins. Each slice adds 182.6 ps to the
+mean of its registers and SRAM clock pins in all four placements, within
+0.1 ps. The spine's registers stand near the slices' mean, and the
+primitive queue's registers, which hold the port register and the queue
+entries, lead it on a tap of their own and pull the top's mean down. In the
+release flat checks at SS the top's registers take ``clk`` 396.8 ps after
+the port on average, and each slice's registers and SRAM clock pins 404.0 to
+408.4 ps. A flat timing query on the same netlists and parasitics puts the
+primitive queue's 2,084 registers at 388.5 ps on average and the spine's
+other registers at 400.7 ps, against 406.2 ps for the slices' registers.
+The arrivals at the slice clock pins, the latest core sink and the skew over
+every core flop and SRAM clock pin are those of the table of targets.
+``apb_clk`` serves only the APB registers at the south end of the spine.
 
 Drive each clock port directly from your tree. The block's registers see the
-clock about 399 ps after the ``clk`` port, so allow for that insertion when you
+clock about 397 ps after the ``clk`` port, so allow for that insertion when you
 balance your tree against the block. The timing views carry the built delays,
 so time the ports against them and not against ideal clocks. The command
 handshake needs ``clk`` to run while a command is pending, and an ``apb_clk``
@@ -118,9 +123,10 @@ every port in shift            both         4.0 ns, which is 40% of 10 ns
 ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_pwdata``, so these
 inputs reach those outputs through the block. With 2.0 ns outside at each
 end, such a path keeps 1.0 ns of the 5 ns period inside the block. The top's
-sign-off in the release run has it at +212.5 ps of setup at SS, and its hold
-is not among the least slacks that the run reports at FF, the least of which
-is +9.2 ps. Every other output comes from a register. ``rst_n`` and
+sign-off in the release run has such paths at +256.1 ps of setup at SS, the
+least of them from ``apb_paddr[9]`` to ``apb_prdata[23]``, and at +41.8 ps
+of hold at FF, the least of them from ``apb_penable`` to ``apb_pslverr``.
+Every other output comes from a register. ``rst_n`` and
 ``apb_rst_n`` are asynchronous and are bounded to 1.0 ns from the port to the
 reset synchronizers.
 
@@ -194,19 +200,22 @@ Test mode and scan
 In functional use, tie ``scan_en`` and ``scan_mode`` low. For scan shift, hold
 both at 1, hold ``rst_n`` and ``apb_rst_n`` high, and run both clocks at
 10.0 ns. With ``scan_mode`` high the reset synchronizers are bypassed, so the
-resets act on the flops directly. Every flop except the nine with an
-asynchronous clear (the reset synchronizers, the spine's core-alive level,
-``prim_ready`` and ``rdo_valid``) is on one of 20 chains, and every clock gate is open while
-``scan_en`` is high. ``scan_out`` uses the same bit as ``scan_in`` for the two
+resets act on the flops directly. Every flop is on one of 20 chains except
+the nine with an asynchronous clear (the reset synchronizers, the spine's
+core-alive level, ``prim_ready`` and ``rdo_valid``) and the spare flops, 42
+at the top and 42 in each slice, whose clocks are tied. Every clock gate is
+open while ``scan_en`` is high. ``scan_out`` uses the same bit as ``scan_in`` for the two
 ends of each chain.
 
-=====================  ===========  ====================================  =========
-``scan_in`` bits       Clock        Chains                                Flops each
-=====================  ===========  ====================================  =========
-4s+3 to 4s             ``clk``      the four chains of slice s (0 to 3)   1,324
-18 to 16               ``clk``      the top's three core chains           2,150
-19                     ``apb_clk``  the APB chain                         237
-=====================  ===========  ====================================  =========
+=====================  ===========  ====================================  ===================================
+``scan_in`` bits       Clock        Chains                                Flops
+=====================  ===========  ====================================  ===================================
+4s+3 to 4s             ``clk``      the four chains of slice s (0 to 3)   1,323 on bit 4s, 1,324 on each of
+                                                                          the other three
+18 to 16               ``clk``      the top's three core chains           2,151 on bit 16, 2,152 on bits 17
+                                                                          and 18
+19                     ``apb_clk``  the APB chain                         238
+=====================  ===========  ====================================  ===================================
 
 The lengths are those of the chain files of the release run
 (``build/hiz/scan_chains.txt`` and ``build/hiz_slice/scan_chains.txt``), which
@@ -298,11 +307,11 @@ they stay empty cells in the GDS. Their timing views are typical only, and the
 block's timing derates them by 10%, so the Liberty arcs through them are
 estimates.
 
-The slice's timing views were checked once against flat timing in the top
-(``make boundary-timing``, on the layouts of the release run). On the paths
-that cross the slice boundary the view reads within 5 ps of the flat figure:
-setup at SS +1.0 ps into a slice and -3.4 ps out of it, hold at FF -1.1 ps
-into a slice and +1.1 ps out of it (view less flat). The block's own timing
+``make signoff`` checks the slice's timing views against flat timing in
+the top (``make boundary-timing``). On the layouts of the release run, on
+the paths that cross the slice boundary, the view reads within 5 ps of the
+flat figure: setup at SS +0.6 ps into a slice and -2.5 ps out of it, hold
+at FF -1.1 ps into a slice and +0.9 ps out of it (view less flat). The block's own timing
 views are written the same way, one corner a session and without a driving
 cell on the clock. They were not compared against flat timing in a chip, so
 check flat any path of yours into or out of the block with a few ps of slack.
@@ -362,9 +371,10 @@ every port in shift            both         4.0 ns, 40% of 10 ns             5.9
 ``apb_clk`` stays at 5.000 ns, which is longer than three ``clk`` periods
 (2.5 ns) as the command handshake requires. Scan shift stays at 10.0 ns on
 both clocks. Crossings and the asynchronous resets keep their 1 ns bound. In
-the grade's release run the slices' registers took ``clk`` 411.5 ps after
-the port on average at SS, the top's 403.9 ps, and the latest core sink
-454.2 ps.
+the grade's release flat checks at SS each slice's registers and SRAM clock
+pins took ``clk`` 406.2 to 410.2 ps after the port on average, and the
+top's registers 399.6 ps. The grade's latest core sink is in the table of
+targets (*Seiad-HIZ*, section Targets and results).
 
 ``make GRADE=1200 handoff`` writes the grade's views beside the 1.0 GHz
 grade's, with the same file names in the grade's build folders. The slice's
@@ -407,7 +417,7 @@ views serve the assembly of the grade's top.
 
 Time a 1.2 GHz part with the grade's Liberty views only. The views of the
 1.0 GHz grade carry its own timing, and its SS view from the release run
-states a minimum period of 963.5 ps on ``clk``, which fails at 833 ps. Your
+states a minimum period of 951.2 ps on ``clk``, which fails at 833 ps. Your
 pattern tool must read the grade's own chain files, since the chains follow
 the grade's placement.
 
@@ -426,7 +436,7 @@ IR drop, top, from M9 pins     2.0%     1.63%                 grade's release si
                                                               top
 Power of one slice             none     38.64 mW              grade's release sign-off of the
                                                               slice
-Power of the block             none     162.5 mW              grade's release sign-off of the
+Power of the block             none     162.8 mW              grade's release sign-off of the
                                                               top
 =============================  =======  ====================  =================================
 

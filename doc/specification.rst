@@ -2050,8 +2050,9 @@ their own the top's hold repair put 422 cells on such paths. The
 derivative's taps therefore share their first 8 delay cells after the die's
 centre, and each keeps the rest (3 in front of the spine's tap, 1 in front
 of the early tap) to reach its aim. The shared cells give back about 9 ps
-of derate at FF, and the top held 844 hold cells in all, 270 of them on
-functional paths (run record of the derivative top's hold cells). The
+of derate at FF, and the top of release 1.5 held 844 hold cells in all,
+270 of them on functional paths (run record of the derivative top's hold
+cells). The
 base's taps share none.
 
 The SRAM branch keeps its band of 10 to 20 ps ahead of the register mean at
@@ -2072,7 +2073,8 @@ SS, aimed at 15 ps.
   1,000 hold cells in the slice and 900 at the top, hold for the derivative
   as well, so hold repair must keep about one cell an SRAM input. The final
   stage of the slice flow holds 658 at the SRAM inputs and 932 in all. The
-  top holds 844, with its two taps sharing delay cells (below).
+  top's count, with its two taps sharing delay cells (below), is in the
+  table of targets (*Seiad-HIZ*, section Targets and results).
 * The nine macros form five channels (the four pairs and the state macro)
   along about 170 um of the branch's trunk. Before their leaves were sized
   they arrived 22 ps apart, and a leaf's size moves a channel in steps of
