@@ -307,12 +307,12 @@ they stay empty cells in the GDS. Their timing views are typical only, and the
 block's timing derates them by 10%, so the Liberty arcs through them are
 estimates.
 
-``make signoff`` checks the slice's timing views against flat timing in
-the top (``make boundary-timing``). On the layouts of the release run, on
-the paths that cross the slice boundary, the view reads within 5 ps of the
-flat figure: setup at SS +0.6 ps into a slice and -2.5 ps out of it, hold
-at FF -1.1 ps into a slice and +0.9 ps out of it (view less flat). The block's own timing
-views are written the same way, one corner a session and without a driving
+``make signoff`` times the paths that cross the slice boundary both flat in
+the top and through the slice's timing views (``make boundary-timing``),
+and judges the flat slack. On the layouts of the release run the view reads
+within 5 ps of the flat figure: setup at SS +0.6 ps into a slice and
+-2.5 ps out of it, hold at FF -1.1 ps into a slice and +0.9 ps out of it
+(view less flat). The block's own timing views are written the same way, one corner a session and without a driving
 cell on the clock. They were not compared against flat timing in a chip, so
 check flat any path of yours into or out of the block with a few ps of slack.
 
