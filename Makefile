@@ -229,7 +229,7 @@ $(eval $(call views_level,hiz))
 # applied to a copy, in the order of the revisions. The copy is made again
 # when a source or a patch changes by content.
 BENCH_PATCHES := bench/revision2.tb.patch bench/revision2.model.patch bench/revision3.tb.patch \
-  bench/revision3.model.patch bench/revision4.tb.patch
+  bench/revision3.model.patch bench/revision4.tb.patch bench/revision5.tb.patch
 
 $(BENCH_SRC)/src.sha256: FORCE
 	@mkdir -p $(@D)

@@ -38,6 +38,8 @@ module hiz_apb_regs
   logic       busy_sync;
   logic       core_reset_view;
   logic       core_reset;
+  logic       request_open;
+  logic       request_next;
   logic       pending;
   logic       dropped;
   logic       refused;
@@ -98,8 +100,8 @@ module hiz_apb_regs
   // The reset pin itself is watched as well as the alive level, because a
   // core held in reset with clk stopped never clears its own registers.
   // STATUS shows this view at once. The pin's part is set asynchronously, so
-  // the refusal, the request and dropped decide from one registered copy, and
-  // a master never sees apb_pslverr disagree with the request.
+  // the refusal, the open request and dropped decide from one registered
+  // copy, and a master never sees apb_pslverr disagree with the request.
   assign core_reset_view = !core_reset_seen_n || !alive_sync;
 
   always_ff @(posedge apb_clk) begin
@@ -125,7 +127,7 @@ module hiz_apb_regs
   assign height_valid = apb_pwdata[23:16] != 8'd0 && apb_pwdata[23:16] <= 8'd128;
 
   // refuse writes that cannot be taken
-  assign pending = command_request || ack_sync;
+  assign pending = request_open || ack_sync;
   always_comb begin
     refuse = 1'b0;
     if (hit_command) begin
@@ -143,16 +145,42 @@ module hiz_apb_regs
   assign apb_pslverr = write_access && refuse;
   assign apb_pready = reset_n;
 
-  // raise and drop the request
-  assign acknowledge_seen = command_request && ack_sync;
+  // Raise and drop the request. request_open is the APB side's record of
+  // it, from the accepted write until the acknowledge is seen or the
+  // registered copy of the core reset drops it.
+  assign acknowledge_seen = request_open && ack_sync;
+
+  always_comb begin
+    request_next = request_open;
+    if (core_reset || acknowledge_seen) begin
+      request_next = 1'b0;
+    end else if (write_ok && hit_command) begin
+      request_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge apb_clk) begin
     if (!reset_n) begin
+      request_open <= 1'b0;
+    end else begin
+      request_open <= request_next;
+    end
+  end
+
+  // The request to the core takes the same next state, and the core-reset
+  // synchronizer also clears its flop asynchronously. The core is then shown
+  // no request from the fall of rst_n until that synchronizer has released,
+  // two apb_clk edges after rst_n rises. By then the registered copy has
+  // dropped every request that was open at the fall or taken on the first
+  // edge after it, so a command that the core reset drops never reaches the
+  // core, however short the reset and however slow apb_clk.
+  always_ff @(posedge apb_clk or negedge core_reset_seen_n) begin
+    if (!core_reset_seen_n) begin
       command_request <= 1'b0;
-    end else if (core_reset || acknowledge_seen) begin
+    end else if (!reset_n) begin
       command_request <= 1'b0;
-    end else if (write_ok && hit_command) begin
-      command_request <= 1'b1;
+    end else begin
+      command_request <= request_next;
     end
   end
 
@@ -189,7 +217,7 @@ module hiz_apb_regs
   always_ff @(posedge apb_clk) begin
     if (!reset_n) begin
       dropped <= 1'b0;
-    end else if (core_reset && command_request && !ack_sync) begin
+    end else if (core_reset && request_open && !ack_sync) begin
       dropped <= 1'b1;
     end else if (write_ok && hit_status && apb_pwdata[STATUS_DROPPED]) begin
       dropped <= 1'b0;
@@ -299,8 +327,16 @@ module hiz_apb_regs
   // check requests only rise while the core is up
   property request_only_when_up;
     @(posedge apb_clk) disable iff (reset_n !== 1'b1 || !$sampled(reset_seen))
-      $rose(command_request) |-> $past(!core_reset);
+      $rose(request_open) |-> $past(!core_reset);
   endproperty
   assert property (request_only_when_up);
+
+  // check the core is shown only an open request, and none while the
+  // core-reset synchronizer holds its flop clear
+  property request_shown_only_when_open;
+    @(posedge apb_clk) disable iff (reset_n !== 1'b1 || !$sampled(reset_seen))
+      command_request |-> request_open && core_reset_seen_n;
+  endproperty
+  assert property (request_shown_only_when_open);
 
 endmodule

@@ -119,9 +119,10 @@ module hiz_core_ctrl
   logic                  measured_valid;
   logic [31:0]           measured;
 
-  // Synchronize the request. The synchronizer resets to 1, so that the low
-  // that ends WAIT_LOW after a core reset is a real one. With a reset value
-  // of 0, a request that the reset dropped but that is still high would run.
+  // Synchronize the request. The synchronizer resets to 1, so the low that
+  // ends WAIT_LOW after a core reset is one sampled after the reset. The APB
+  // side clears the request as rst_n falls and shows the core no request
+  // that the reset dropped.
   hiz_sync2 #(
     .RESET_VALUE (1'b1)
   ) u_request_sync (

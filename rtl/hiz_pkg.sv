@@ -65,7 +65,7 @@ package hiz_pkg;
   localparam logic [11:0] REG_MISSES = 12'h02C;
   localparam logic [11:0] REG_LAT_LAST = 12'h030;
   localparam logic [11:0] REG_LAT_MAX = 12'h034;
-  localparam logic [31:0] ID_VALUE = 32'h4849_5A04;
+  localparam logic [31:0] ID_VALUE = 32'h4849_5A05;
   localparam logic [31:0] TARGET_RESET = 32'h0080_0020;
   localparam logic [31:0] CLEAR_RESET = 32'h0000_FFFF;
 

@@ -115,6 +115,10 @@ set async_pins [dict create]
 foreach pin [all_registers -async_pins] {
   dict set async_pins [get_full_name $pin] 1
 }
+# The request to the core is the one register that the view may clear, and
+# it must: a command that the core reset drops is then never shown to the core.
+set request_register u_apb_regs.command_request
+set request_cleared 0
 set read_ports [dict create]
 set allowed [dict create]
 set unregistered [dict create]
@@ -152,6 +156,9 @@ foreach source $stages {
         dict set allowed "[bit_name $inst_name] (registered view, pin $pin_name)" $source_name 1
       } elseif {$cone eq "data" && $inst_name in $stage_names} {
         dict set allowed "[bit_name $inst_name] (next stage, pin $pin_name)" $source_name 1
+      } elseif {$cone eq "reset" && [bit_name $inst_name] eq $request_register} {
+        dict set allowed "[bit_name $inst_name] (request to the core, cleared, pin $pin_name)" $source_name 1
+        set request_cleared 1
       } else {
         dict set unregistered [bit_name $inst_name] "$cone, pin $pin_name" $source_name 1
       }
@@ -248,4 +255,7 @@ if {[llength $view_registers] == 0} {
   puts "$check: FAIL, cannot run: no u_apb_regs.core_reset register found"
   exit 1
 }
-verdict $check 0 "the core-reset view reaches only [join [lmap name $view_registers {bit_name $name}] {, }] and [dict size $read_ports] apb_prdata bits"
+if {!$request_cleared} {
+  verdict $check 1 "the core-reset view does not clear the request to the core ($request_register)"
+}
+verdict $check 0 "the core-reset view reaches only [join [lmap name $view_registers {bit_name $name}] {, }], the clear of $request_register and [dict size $read_ports] apb_prdata bits"
