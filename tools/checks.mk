@@ -506,7 +506,7 @@ check-plane-read-bad: bench-src $(PLANE_START_RTL)
 # Bad cases of the checks on the top's cones: the top synthesized from a copy
 # of rtl/ with the case's patch applied. The copy is made again when a source
 # or the patch changes by content, and it is the same in every build.
-CONE_CASES := apb_code_restart unregistered_reset_view
+CONE_CASES := apb_code_restart unregistered_reset_view uncleared_request
 case_netlist = $(BUILD)/case_$(1)/synth/1_synth.v
 .PRECIOUS: $(BUILD)/case_%/src.sha256 $(BUILD)/case_%/src/patched
 
@@ -551,11 +551,14 @@ check-apb-cone-bad: $(APB_CONE_BAD_NETLIST)
 
 # Logic that the APB domain's view of the core reset reaches, on a routed top.
 # Only the registered view and STATUS reads may take the synchronizer's
-# output, because rst_n clears it asynchronously at any point of an access.
+# output, because rst_n clears it asynchronously at any point of an access,
+# and it must clear the request to the core. The bad cases decide from the
+# view without its register, and leave the request uncleared.
 RESET_VIEW_DIR := $(CHECK_DIR)/reset_view
 RESET_VIEW_NETLIST ?= $(call level_dir,hiz)/6_final.v
 RESET_VIEW_SLICE_LIB ?= $(call level_dir,hiz_slice)/views/hiz_slice.SS.lib
 RESET_VIEW_BAD_NETLIST ?= $(call case_netlist,unregistered_reset_view)
+RESET_VIEW_UNCLEARED_NETLIST ?= $(call case_netlist,uncleared_request)
 
 # Netlist, slice timing view
 reset_view_run = PLATFORM_DIR=$(PLATFORM_DIR) RESET_VIEW_NETLIST=$(1) RESET_VIEW_SLICE_LIB=$(2) \
@@ -566,8 +569,9 @@ check-reset-view:
 	@mkdir -p $(RESET_VIEW_DIR)
 	@$(call reset_view_run,$(RESET_VIEW_NETLIST),$(RESET_VIEW_SLICE_LIB)) 2>&1 | tee $(RESET_VIEW_DIR)/run.log | $(CHECK_SHOW)
 
-check-reset-view-bad: $(RESET_VIEW_BAD_NETLIST)
+check-reset-view-bad: $(RESET_VIEW_BAD_NETLIST) $(RESET_VIEW_UNCLEARED_NETLIST)
 	$(call expect_failure,check-reset-view,$(call reset_view_run,$(RESET_VIEW_BAD_NETLIST),$(RESET_VIEW_SLICE_LIB)),$(CHECK_DIR)/cases/unregistered_reset_view.log,tests/cases/unregistered_reset_view/expected.txt)
+	$(call expect_failure,check-reset-view,$(call reset_view_run,$(RESET_VIEW_UNCLEARED_NETLIST),$(RESET_VIEW_SLICE_LIB)),$(CHECK_DIR)/cases/uncleared_request.log,tests/cases/uncleared_request/expected.txt)
 
 # Every project check, and every bad case
 checks: check-reset-unknowns check-write-back check-plane-read check-scan check-slvt check-hold-area check-pins check-spares check-flat check-sram-lead \

@@ -97,6 +97,7 @@ $(1)_MACRO_LIBS := $$(hiz_MACRO_LIBS)
 endef
 $(eval $(call case_level,case_apb_code_restart))
 $(eval $(call case_level,case_unregistered_reset_view))
+$(eval $(call case_level,case_uncleared_request))
 
 # The last netlist of the layout flow, which is proved against the RTL
 hiz_slice_FLOW_NETLIST ?= $(BUILD)/hiz_slice/3_global_place.v
