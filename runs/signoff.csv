@@ -4,37 +4,37 @@ hiz,bench_first_update_latency,10
 hiz,bench_hit_quads_per_cycle,1
 hiz,bench_workload_end_ns,5082
 hiz,bench_workload_start_ns,1082
-hiz,cell_area_um2,4434.77
+hiz,cell_area_um2,4454.79
 hiz,core_area_um2,7040.68
 hiz,die_area_um2,62137.2
 hiz,excepted_endpoints,952
 hiz,exceptions,16
-hiz,hold_slack_ns,0.007046
+hiz,hold_slack_ns,0.008854
 hiz,max_delays_ns,1
 hiz,period_ns,1
-hiz,power_mw,134.776
-hiz,setup_slack_ns,0.04965
-hiz,synth_cells,21248
-hiz,timed_endpoints,28465
-hiz,wire_length_um,235639
+hiz,power_mw,134.953
+hiz,setup_slack_ns,0.058912
+hiz,synth_cells,21312
+hiz,timed_endpoints,28468
+hiz,wire_length_um,236662
 hiz_1200,bench_cycles,5839
 hiz_1200,bench_first_update_latency,10
 hiz_1200,bench_hit_quads_per_cycle,1
 hiz_1200,bench_workload_end_ns,4146.7
 hiz_1200,bench_workload_start_ns,934.6
-hiz_1200,cell_area_um2,4551.16
+hiz_1200,cell_area_um2,4535.05
 hiz_1200,core_area_um2,7040.68
 hiz_1200,die_area_um2,62137.2
 hiz_1200,excepted_endpoints,952
 hiz_1200,exceptions,16
-hiz_1200,hold_slack_ns,0.00957
+hiz_1200,hold_slack_ns,0.010192
 hiz_1200,max_delays_ns,1
 hiz_1200,period_ns,0.833
-hiz_1200,power_mw,162.749
-hiz_1200,setup_slack_ns,0.029522
-hiz_1200,synth_cells,21412
-hiz_1200,timed_endpoints,28465
-hiz_1200,wire_length_um,236059
+hiz_1200,power_mw,162.49
+hiz_1200,setup_slack_ns,0.02759
+hiz_1200,synth_cells,21310
+hiz_1200,timed_endpoints,28468
+hiz_1200,wire_length_um,235976
 hiz_eco,bench_cycles,5882
 hiz_eco,bench_first_update_latency,10
 hiz_eco,bench_hit_quads_per_cycle,1
@@ -163,16 +163,16 @@ hiz_wide,bench_first_update_latency,10
 hiz_wide,bench_hit_quads_per_cycle,1
 hiz_wide,bench_workload_end_ns,5082
 hiz_wide,bench_workload_start_ns,1082
-hiz_wide,cell_area_um2,4318
+hiz_wide,cell_area_um2,4342.93
 hiz_wide,core_area_um2,7036.42
 hiz_wide,die_area_um2,61794.7
 hiz_wide,excepted_endpoints,952
 hiz_wide,exceptions,16
-hiz_wide,hold_slack_ns,0.006795
+hiz_wide,hold_slack_ns,0.005838
 hiz_wide,max_delays_ns,1
 hiz_wide,period_ns,1
-hiz_wide,power_mw,197.069
-hiz_wide,setup_slack_ns,0.019962
-hiz_wide,synth_cells,21248
-hiz_wide,timed_endpoints,28465
-hiz_wide,wire_length_um,182959
+hiz_wide,power_mw,197.081
+hiz_wide,setup_slack_ns,0.06189
+hiz_wide,synth_cells,21312
+hiz_wide,timed_endpoints,28468
+hiz_wide,wire_length_um,185324
