@@ -16,8 +16,11 @@ set top_eco_setup_margin 45.0
 # 12 ps leave some 10 ps at the final stage, as at release 1.0. The wide
 # derivative's queue entries hang on the early tap about 20 ps ahead of the
 # triangle registers that they feed, and at 12 ps some 380 of those paths,
-# which meet hold without a cell, took one each, so its top aims at 8 ps.
-set top_eco_hold_margin [expr {$variant eq "wide" ? 8.0 : 12.0}]
+# which meet hold without a cell, took one each, so its top aims at 8 ps. The
+# 1.2 GHz grade's top does the same: at 12 ps 393 hold cells stood on paths
+# from the queue entries into the triangle registers, 385 of which met hold
+# without their cell, and the top held 914 hold cells against its cap of 900.
+set top_eco_hold_margin [expr {$variant eq "wide" || $grade == 1200 ? 8.0 : 12.0}]
 
 # At 833 ps hold repair put a hold cell on rdo_ready's path into the
 # readout's row count, which left that path 0.7 ps short in flat timing. At
