@@ -161,6 +161,20 @@ hiz         5551341,   release         +29.5 ps     0     +9.6 ps  none         
             1.2 GHz
 hiz         5551341,   release         +20.0 ps     0     +6.8 ps  none         0             4,318.0     ``signoff.rst``
             wide
+hiz         76ea191,   sign-off        +58.9 ps     0     +8.9 ps  none         0             4,454.8     ``revision5.rst``
+            revision
+            0x05
+hiz         76ea191,   sign-off        +27.6 ps     0     +10.2    none         0             4,535.1     ``revision5.rst``
+            1.2 GHz,                                      ps
+            0x05,
+            hold at
+            12 ps
+hiz         76ea191,   sign-off        +61.9 ps     0     +5.8 ps  none         0             4,342.9     ``revision5.rst``
+            wide,
+            0x05
+hiz         b289165,   sign-off        +28.7 ps     0     +6.7 ps  none         0             4,517.1     ``revision5.rst``
+            1.2 GHz,
+            0x05
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -235,3 +249,9 @@ from the RTL. The first is the derivative's top with its hold repair aimed at
 The others are the recorded whole runs of the three tops, on slices that
 came out byte for byte as in release 1.5. The last five rows are
 the release run of release 1.7, whose other slices read as before.
+
+The four rows marked 0x05 are revision 0x05, a new layout of each product's
+top from the RTL, on slices that came out byte for byte as in release 1.5.
+The second is the grade's top with its hold repair aimed at 12 ps, which
+held 914 hold cells against the cap of 900 and was not kept; the others are
+the recorded whole runs of the three tops.

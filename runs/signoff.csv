@@ -22,19 +22,19 @@ hiz_1200,bench_first_update_latency,10
 hiz_1200,bench_hit_quads_per_cycle,1
 hiz_1200,bench_workload_end_ns,4146.7
 hiz_1200,bench_workload_start_ns,934.6
-hiz_1200,cell_area_um2,4535.05
+hiz_1200,cell_area_um2,4517.07
 hiz_1200,core_area_um2,7040.68
 hiz_1200,die_area_um2,62137.2
 hiz_1200,excepted_endpoints,952
 hiz_1200,exceptions,16
-hiz_1200,hold_slack_ns,0.010192
+hiz_1200,hold_slack_ns,0.006662
 hiz_1200,max_delays_ns,1
 hiz_1200,period_ns,0.833
-hiz_1200,power_mw,162.49
-hiz_1200,setup_slack_ns,0.02759
+hiz_1200,power_mw,162.488
+hiz_1200,setup_slack_ns,0.028704
 hiz_1200,synth_cells,21310
 hiz_1200,timed_endpoints,28468
-hiz_1200,wire_length_um,235976
+hiz_1200,wire_length_um,235695
 hiz_eco,bench_cycles,5882
 hiz_eco,bench_first_update_latency,10
 hiz_eco,bench_hit_quads_per_cycle,1

@@ -652,3 +652,55 @@ The sign-off figures equal the recorded runs': the tops read setup +49.7, +29.5 
 +20.0 ps at SS and hold +7.0, +9.6 and +6.8 ps at FF. The own checks
 gave flat +37.1/+8.6, +20.1/+8.2 and +12.3/+6.0 ps and 710, 558 and 647 hold
 cells. This is release 1.7.
+
+Recorded whole runs of revision 0x05, 24 December, 03:37 to 04:44
+-----------------------------------------------------------------
+
+``make signoff`` (with its default ``--record``) on the build of commit
+76ea191 in the main build folder, three products side by side with 4 cores
+a run. The build was up to date, and ``make check-released`` passed on the
+slices' 24 files of release 1.5. The slices took 17 to 19 minutes and the
+tops 45 to 48.
+
+.. code-block:: text
+
+   signoff: hiz_slice_1200: SIGNOFF PASS hiz_slice_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: hiz_slice_wide: SIGNOFF PASS hiz_slice_wide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: hiz_1200: SIGNOFF PASS hiz_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: hiz: SIGNOFF PASS hiz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: hiz_wide: SIGNOFF PASS hiz_wide: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tops read setup +58.9, +27.6 and +61.9 ps at SS and hold +8.9, +10.2
+and +5.8 ps at FF (1.0 GHz grade, 1.2 GHz grade, wide derivative), with the
+crossing entries passing 7 of 7 and the bench 16 of 16 (run record of
+revision 0x05). The slices' rows of ``runs/signoff.csv`` did not move.
+``record`` reads N/A on a run that writes its rows. The project's own checks
+then passed 36 of 36 at 1.0 GHz and 32 of 32 for the derivative, and 28 of
+30 at 1.2 GHz: the grade's top held 914 hold cells against the cap of 900,
+and the bad case of the hold check could not be written on a top already
+over the cap::
+
+   signoff: check-hold-area-hiz at 1200 MHz: FAIL
+   hold: FAIL count, 914 hold cells, cap 900 at the top
+   signoff: check-hold-area-bad at 1200 MHz: FAIL
+   check: FAIL, cannot run: the case of hiz was not written
+
+Recorded run of the 1.2 GHz top of revision 0x05, 24 December, 04:59
+--------------------------------------------------------------------
+
+The grade's top built again with its hold repair aimed at 8 ps (commit
+b289165), run with ``--record`` and 8 cores in 31 minutes on the slice's run
+above. The 1.0 GHz and wide tops came out byte for byte as before that
+change, so their runs above stand.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 96 s
+   PASS  crossings    7 of 7 items passed, 234 s
+   PASS  mutants      2 of 2 items passed, 1440 s
+   SIGNOFF PASS hiz_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It read setup +28.7 ps at SS and hold +6.7 ps at FF. The grade's own checks,
+run as ``make signoff`` runs them on this build, then passed 30 of 30, with
+634 hold cells at the top.
