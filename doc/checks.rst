@@ -274,7 +274,7 @@ ports, so it cannot show that these cases are reached.
 
 Both this check and the next run the revision's testbench and model, which
 ``make bench-src`` copies from the locked files and patches into
-``build/bench/``. The locked bench fails on revision 0x04, because it expects
+``build/bench/``. The locked bench fails on revision 0x05, because it expects
 revision 0x01's ``LAT_MAX`` (``LAT_MAX 0 below LAT_LAST 10`` in the resident
 run).
 
@@ -379,10 +379,14 @@ default ``build/hiz/6_final.v``) with the slices as their SS timing view and
 walks forward from both stages of ``u_core_reset_apb_sync`` in the same way as
 ``check-apb-cone``. Because ``rst_n`` clears the synchronizer asynchronously,
 the view may reach only the data input of ``u_apb_regs.core_reset``, which
-registers it once on ``apb_clk``, the ``apb_prdata`` bits of the STATUS read
-and the synchronizer's own second stage. Any other endpoint fails the check,
-whether it is ``apb_pslverr`` or another port, a register's data or reset
-pin, a clock gate's enable or a macro pin. The log lists every endpoint as
+registers it once on ``apb_clk``, the reset pin of
+``u_apb_regs.command_request``, the request to the core, the ``apb_prdata``
+bits of the STATUS read and the synchronizer's own second stage. Any other
+endpoint fails the check, whether it is ``apb_pslverr`` or another port, a
+register's data or reset pin, a clock gate's enable or a macro pin. The
+check also fails when the view does not reach the reset pin of
+``u_apb_regs.command_request``, because the request must fall with
+``rst_n``. The log lists every endpoint as
 ``allowed`` or ``unregistered`` with the stage that reaches it, and the
 ``FIGURE`` lines give the endpoints (``reset_view_endpoints``), the read bits
 (``reset_view_read_bits``) and the failing ones (``reset_view_unregistered``).
@@ -392,8 +396,8 @@ netlist does not read or link, a net has no driver, no register of
 ``u_core_reset_apb_sync`` is found or the walk reaches no endpoint. A netlist
 without a ``u_apb_regs.core_reset`` register fails on its unregistered
 endpoints, or with ``FAIL, cannot run`` when it has none. On the routed
-1.0 GHz top of revision 0x04 the view reaches 5 endpoints and the check
-passes. On the routed 1.0 GHz base top built from the release 1.6 RTL it
+1.0 GHz top of revision 0x05 (build of commit 76ea191) the view reaches 6
+endpoints and the check passes. On the routed 1.0 GHz base top built from the release 1.6 RTL it
 reaches 42 and fails on 38: ``apb_pslverr`` and 37 APB registers, among them
 ``command_request`` and ``dropped``, since the refusal also gates the write
 enable of every configuration register.
@@ -441,8 +445,11 @@ Target                                 Input
 ``check-reset-view-bad``               the top synthesized from ``rtl/`` with the refusal, the request
                                        and ``dropped`` decided from the unregistered view again, on
                                        which the check must name ``apb_pslverr``,
-                                       ``u_apb_regs.command_request`` and ``u_apb_regs.dropped``
-                                       (``tests/cases/unregistered_reset_view``)
+                                       ``u_apb_regs.command_request``, ``u_apb_regs.request_open``
+                                       and ``u_apb_regs.dropped``
+                                       (``tests/cases/unregistered_reset_view``), and the top with
+                                       the request to the core left uncleared by the view, on which
+                                       it must say so (``tests/cases/uncleared_request``)
 ``check-write-back-bad``               a bank controller in which both slots match a word that one
                                        slot holds (``tests/cases/both_slots``, the assertion
                                        ``one_copy_at_fill`` fails), and one that reopens a slot to a

@@ -31,7 +31,9 @@ its plan already answered, and the findings of its one pass, which
 ran before the ECO script was written, are R1.6-5 to R1.6-8 (section Release
 1.6 plan: revision 0x03 in all layers). F1.6-1 to F1.6-3 are faults found in
 the release 1.6 RTL, which revision 0x04 mends (section Revision 0x04: faults
-of the release 1.6 RTL).
+of the release 1.6 RTL). F1.7-1 is a fault found in the release 1.7 RTL,
+which revision 0x05 mends (section Revision 0x05: a fault of the release 1.7
+RTL).
 
 The last column names the test or run that checks each fix. Its outcome is
 recorded with the runs, not here.
@@ -1189,3 +1191,56 @@ row is a fault of the release 1.6 RTL with its failing case.
        reach ``apb_pslverr``. It fails on the 1.0 GHz base top built from
        the release 1.6 RTL (38 endpoints), and its bad case is the top
        synthesized with the fix taken out (``make check-reset-view-bad``).
+
+Revision 0x05: a fault of the release 1.7 RTL
+---------------------------------------------
+
+Revision 0x05 is a new layout of each product's top from the RTL, which now
+carries the fix below (*Seiad-HIZ specification*, sections Command handshake
+and Resets). The row is a fault of the release 1.7 RTL with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1.7-1
+     - ``clk`` 1.0 ns, ``apb_clk`` 8 ns. After a ``CLEAR`` has finished, a
+       ``COMMAND`` write of ``CLEAR`` is in its transfer, and ``rst_n`` is
+       low from 0.5 ns to 1.5 ns after the ``apb_clk`` edge that samples the
+       setup phase. The write completes on the next edge (W) without
+       ``apb_pslverr``, as the interface allows, and raises the request. The
+       core left its reset and saw its request synchronizer low before W, so
+       it takes the request and acknowledges it within its copy delay and
+       check window. The registered copy of the core reset, set on W, lowers
+       the request only on the ``apb_clk`` edge after W, eight ``clk`` cycles
+       later, after the acknowledge, and sets ``dropped`` because the
+       acknowledge has not reached its synchronizer. The ``CLEAR`` runs:
+       ``STATUS`` shows ``busy`` and ``valid``, and reads 0x14 (``valid``,
+       ``dropped``) at the end. The same holds at ``clk`` 0.833 ns with
+       ``apb_clk`` 6 ns, in all three products, whenever ``apb_clk`` is
+       slower than about six ``clk`` periods.
+     - high
+     - The flop that drives the request to the core (``command_request``)
+       takes the next state of the APB side's record of the request
+       (``request_open``, which ``pending`` and ``dropped`` read) and is
+       cleared asynchronously by the APB domain's core-reset synchronizer.
+       It reads 0 from the fall of ``rst_n`` until the synchronizer releases
+       on the second ``apb_clk`` edge after ``rst_n`` rises, when the
+       registered copy has already dropped every request that was open at
+       the fall or taken on the first edge after it. The refusal,
+       ``pending`` and ``dropped`` keep their timing, and ``dropped`` is
+       set for the write taken on W, whose command never runs.
+     - Bench, run ``core_reset`` at 1.0 ns and 0.833 ns: at its end four
+       such ``CLEAR`` writes, with pulses falling 0.1 to 2.5 ns after the
+       edge that samples the setup phase, at ``apb_clk`` 8 ns against
+       ``clk`` 1.0 ns and 6 ns against 0.833 ns. Each reads ``STATUS`` for
+       3,000 ``clk`` cycles and fails if ``busy`` or ``valid`` is ever set,
+       or if ``dropped`` is not set at the end. On the release 1.7 RTL (with
+       its ``ID`` set to 0x05) all four fail at both periods. ``make
+       check-reset-view`` also fails a top whose request flop the view does
+       not clear (bad case ``uncleared_request``).

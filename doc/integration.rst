@@ -13,10 +13,9 @@ grade).
 
 The block is signed off, and its known limits stand at the end of this page.
 Each measured figure names the run that gave it. The *release run* is
-``make signoff`` with the release bars on commit 5551341 (*Seiad-HIZ*,
-section Release 1.7), which rebuilds the slice and the top of each product,
-signs off all six configurations and runs the project's own checks of each
-build. The *release flat checks* are its flat checks (``make check-flat``)
+the recorded run of revision 0x05 (*Seiad-HIZ*, section Release 1.8), which
+signs off the slice and the top of each product and runs the project's own
+checks of each build. The *release flat checks* are its flat checks (``make check-flat``)
 on the netlists and parasitics of both levels' sign-off runs. Figures that
 the table of targets gives (*Seiad-HIZ*, section Targets and results) come
 from the same run and are not repeated here.
@@ -68,8 +67,8 @@ The block has two clocks with no phase relation between them.
 ===========  ==========  ============================================  ===========================
 Clock        Period      Use                                           Mean insertion at SS
 ===========  ==========  ============================================  ===========================
-``clk``      1.000 ns    core, primitive port, readout port            397 ps
-``apb_clk``  5.000 ns    APB registers                                 221 ps
+``clk``      1.000 ns    core, primitive port, readout port            393 ps
+``apb_clk``  5.000 ns    APB registers                                 205 ps
 ===========  ==========  ============================================  ===========================
 
 The mean insertions in the table are those of the top's sign-off in the
@@ -77,21 +76,21 @@ release run, over all of the core's registers. The port budgets count from
 the register nearest that mean. ``clk`` enters at the middle of the south
 edge. A trunk climbs the spine to the middle of the die and splits into
 equal branches to the four slice clock pins. Each slice adds 182.6 ps to the
-mean of its registers and SRAM clock pins in all four placements, within
-0.1 ps. The spine's registers stand near the slices' mean, and the
+mean of its registers and SRAM clock pins in all four placements. The spine's registers stand near the slices' mean, and the
 primitive queue's registers, which hold the port register and the queue
 entries, lead it on a tap of their own and pull the top's mean down. In the
-release flat checks at SS the top's registers take ``clk`` 396.8 ps after
-the port on average, and each slice's registers and SRAM clock pins 404.0 to
-408.4 ps. A flat timing query on the same netlists and parasitics puts the
-primitive queue's 2,084 registers at 388.5 ps on average and the spine's
-other registers at 400.7 ps, against 406.2 ps for the slices' registers.
+release flat checks at SS the top's registers take ``clk`` 392.7 ps after
+the port on average, and each slice's registers and SRAM clock pins 406.6 to
+406.9 ps. A flat timing query on the same netlists and parasitics, which is
+not one of the project's checks, puts the primitive queue's 2,084 registers
+at 385.1 ps on average and the top's other registers at 396.3 ps, against
+406.8 ps for the slices' registers.
 The arrivals at the slice clock pins, the latest core sink and the skew over
 every core flop and SRAM clock pin are those of the table of targets.
 ``apb_clk`` serves only the APB registers at the south end of the spine.
 
 Drive each clock port directly from your tree. The block's registers see the
-clock about 397 ps after the ``clk`` port, so allow for that insertion when you
+clock about 393 ps after the ``clk`` port, so allow for that insertion when you
 balance your tree against the block. The timing views carry the built delays,
 so time the ports against them and not against ideal clocks. The command
 handshake needs ``clk`` to run while a command is pending, and an ``apb_clk``
@@ -123,8 +122,8 @@ every port in shift            both         4.0 ns, which is 40% of 10 ns
 ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and ``apb_pwdata``, so these
 inputs reach those outputs through the block. With 2.0 ns outside at each
 end, such a path keeps 1.0 ns of the 5 ns period inside the block. The top's
-sign-off in the release run has such paths at +256.1 ps of setup at SS, the
-least of them from ``apb_paddr[9]`` to ``apb_prdata[23]``, and at +41.8 ps
+sign-off in the release run has such paths at +161.4 ps of setup at SS, the
+least of them from ``apb_paddr[9]`` to ``apb_prdata[14]``, and at +42.0 ps
 of hold at FF, the least of them from ``apb_penable`` to ``apb_pslverr``.
 Every other output comes from a register. ``rst_n`` and
 ``apb_rst_n`` are asynchronous and are bounded to 1.0 ns from the port to the
@@ -158,7 +157,7 @@ The drop of your grid up to the M9 pins comes on top, and you must budget it
 on your side. The slice's drop analysis counts each ``fakeram_256x128`` at
 3 mW and each ``fakeram_256x64`` at 2 mW, as the specification assumes. On
 the sustained workload each slice draws 32.10 mW at TT, 28.1 mW of it in its
-SRAMs, and the top's own logic 6.4 mW, so the block draws about 135 mW
+SRAMs, and the top's own logic 6.6 mW, so the block draws about 135 mW
 (release sign-off of the slice and of the top). The top's power and IR drop
 count each slice at 32.09 mW. The SRAM figures rest on the macros' typical-only
 views and are estimates.
@@ -201,8 +200,9 @@ In functional use, tie ``scan_en`` and ``scan_mode`` low. For scan shift, hold
 both at 1, hold ``rst_n`` and ``apb_rst_n`` high, and run both clocks at
 10.0 ns. With ``scan_mode`` high the reset synchronizers are bypassed, so the
 resets act on the flops directly. Every flop is on one of 20 chains except
-the nine with an asynchronous clear (the reset synchronizers, the spine's
-core-alive level, ``prim_ready`` and ``rdo_valid``) and the spare flops, 42
+the ten with an asynchronous clear (the reset synchronizers, the spine's
+core-alive level, ``prim_ready``, ``rdo_valid`` and the request to the
+core) and the spare flops, 42
 at the top and 42 in each slice, whose clocks are tied. Every clock gate is
 open while ``scan_en`` is high. ``scan_out`` uses the same bit as ``scan_in`` for the two
 ends of each chain.
@@ -310,8 +310,8 @@ estimates.
 ``make signoff`` times the paths that cross the slice boundary both flat in
 the top and through the slice's timing views (``make boundary-timing``),
 and judges the flat slack. On the layouts of the release run the view reads
-within 5 ps of the flat figure: setup at SS +0.6 ps into a slice and
--2.5 ps out of it, hold at FF -1.1 ps into a slice and +0.9 ps out of it
+within 5 ps of the flat figure: setup at SS +1.26 ps into a slice and
+-2.46 ps out of it, hold at FF -1.10 ps into a slice and +1.15 ps out of it
 (view less flat). The block's own timing views are written the same way, one corner a session and without a driving
 cell on the clock. They were not compared against flat timing in a chip, so
 check flat any path of yours into or out of the block with a few ps of slack.
@@ -319,10 +319,10 @@ check flat any path of yours into or out of the block with a few ps of slack.
 Revisions
 ---------
 
-Every product reads revision 0x04 in ``ID`` (0x48495A04, *Seiad-HIZ
+Every product reads revision 0x05 in ``ID`` (0x48495A05, *Seiad-HIZ
 interface*, section Revisions). Its top is a new layout of each product,
 built from the RTL with no ECO, and its slices keep their release 1.6
-layouts. The hand-off views of revision 0x04 are therefore the ones that
+layouts. The hand-off views of revision 0x05 are therefore the ones that
 ``make handoff`` writes for the top of each product: those of section
 Hand-off views for the 1.0 GHz grade, and those of sections The 1.2 GHz
 speed grade and The wide derivative with ``GRADE=1200`` and
@@ -331,14 +331,18 @@ speed grade and The wide derivative with ``GRADE=1200`` and
 In every product the outline and the pins are those of release 1.6, from
 the same pin tables, and ``make check-pins`` holds each LEF to them. Earlier
 revisions (0x02 and 0x03) were changes of the release 1.x tops, and their
-views are built at commit 310a0f8 (release 1.6).
+views are built at commit 310a0f8 (release 1.6). Revision 0x04 was the top
+of release 1.7, built at commit 5551341. Take revision 0x05's views in its
+place: a ``COMMAND`` write taken as a short core reset falls can run on it
+when ``apb_clk`` is slower than about six ``clk`` periods (*Seiad-HIZ
+interface*, section Revisions).
 
 The 1.2 GHz speed grade
 -----------------------
 
 The 1.2 GHz grade is the same block with ``clk`` at 0.833 ns. Its function,
 ports, registers, reset and software sequences, scan modes and outline are
-those described above, and it reads the same ``ID`` (0x48495A04) as the
+those described above, and it reads the same ``ID`` (0x48495A05) as the
 1.0 GHz grade, so no register tells the two grades apart. The grade's
 budgets are derived in *Seiad-HIZ specification*, section The 1.2 GHz speed
 grade. Its sign-off
@@ -372,8 +376,8 @@ every port in shift            both         4.0 ns, 40% of 10 ns             5.9
 (2.5 ns) as the command handshake requires. Scan shift stays at 10.0 ns on
 both clocks. Crossings and the asynchronous resets keep their 1 ns bound. In
 the grade's release flat checks at SS each slice's registers and SRAM clock
-pins took ``clk`` 406.2 to 410.2 ps after the port on average, and the
-top's registers 399.6 ps. The grade's latest core sink is in the table of
+pins took ``clk`` 410.0 to 410.3 ps after the port on average, and the
+top's registers 400.0 ps. The grade's latest core sink is in the table of
 targets (*Seiad-HIZ*, section Targets and results).
 
 ``make GRADE=1200 handoff`` writes the grade's views beside the 1.0 GHz
@@ -417,7 +421,7 @@ views serve the assembly of the grade's top.
 
 Time a 1.2 GHz part with the grade's Liberty views only. The views of the
 1.0 GHz grade carry its own timing, and its SS view from the release run
-states a minimum period of 951.2 ps on ``clk``, which fails at 833 ps. Your
+states a minimum period of 946.2 ps on ``clk``, which fails at 833 ps. Your
 pattern tool must read the grade's own chain files, since the chains follow
 the grade's placement.
 
@@ -436,7 +440,7 @@ IR drop, top, from M9 pins     2.0%     1.63%                 grade's release si
                                                               top
 Power of one slice             none     38.64 mW              grade's release sign-off of the
                                                               slice
-Power of the block             none     162.8 mW              grade's release sign-off of the
+Power of the block             none     162.5 mW              grade's release sign-off of the
                                                               top
 =============================  =======  ====================  =================================
 
@@ -454,7 +458,7 @@ address and enables, one holding bits 63 to 0 of the word and the other bits
 127 to 64, so a slice holds nine macros and the block 36. The ports, function,
 registers, clocks, modes, reset and software sequences and the timing budgets
 at the ports are the base's, as described above. The derivative reads the
-base's ``ID`` (0x48495A04), so no register tells the two apart. It exists at
+base's ``ID`` (0x48495A05), so no register tells the two apart. It exists at
 1.0 GHz alone. Its floorplan and budgets are derived in *Seiad-HIZ
 specification*, section The wide derivative.
 
@@ -565,6 +569,6 @@ These limits hold for the delivered block.
   unresolved for about the setup slack of its path to ``LAT_MAX``
   (*Seiad-HIZ interface*, section Snapshots).
 
-Every slice and every top of revision 0x04 reads ``SIGNOFF PASS`` in its
+Every slice and every top of revision 0x05 reads ``SIGNOFF PASS`` in its
 recorded sign-off run, and the sign-off pending list holds no row. The
 README gives the release run and its figures.

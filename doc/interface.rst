@@ -187,7 +187,7 @@ to it or to a read-only register is ignored. Neither gives an error.
 =======  ===============  ======  =============  ==================================================
 Offset   Name             Access  Reset          Contents
 =======  ===============  ======  =============  ==================================================
-0x000    ``ID``           RO      0x48495A04     identification (section Revisions)
+0x000    ``ID``           RO      0x48495A05     identification (section Revisions)
 0x004    ``COMMAND``      WO      0              bits 2:0, command code. Reads as 0, and bits 31:3
                                                  are ignored
 0x008    ``STATUS``       RO/W1C  see below      status bits
@@ -365,9 +365,8 @@ Core reset alone (``rst_n`` low):
 * marks the HiZ contents invalid until the next ``CLEAR`` (``valid`` = 0);
 * drops a command that the core has not yet acknowledged and sets ``dropped``,
   and ends an acknowledged one. ``dropped`` is also set for a command that the
-  core acknowledged before the APB side had seen the acknowledge, up to one
-  ``apb_clk`` cycle before the reset, which the reset then ended. No command
-  runs twice;
+  core acknowledged after the last ``apb_clk`` edge before ``rst_n`` fell,
+  which the reset then ended. No command runs twice;
 * holds ``prim_ready`` and ``rdo_valid`` low from the fall of ``rst_n`` until
   every slice has come out of reset, with or without a running ``clk``. Both
   are cleared as ``rst_n`` falls, so no transfer takes place on any ``clk``
@@ -390,14 +389,18 @@ has been emptied. A command written in that time is refused, so it never
 runs and leaves ``dropped`` clear. Read ``STATUS`` until ``core_reset`` is
 low before you write a command.
 
-The refusal of command writes, the request to the core and ``dropped`` read
-a copy of ``core_reset`` that is registered on ``apb_clk``, so they follow
+The refusal of command writes, ``pending`` and ``dropped`` read a copy of
+``core_reset`` that is registered on ``apb_clk``, so they follow
 ``core_reset`` one ``apb_clk`` cycle late. A ``COMMAND`` write that completes
 on the first ``apb_clk`` edge after ``rst_n`` falls can therefore be taken
-without ``apb_pslverr``. The core reset then drops its request on the next
-edge and sets ``dropped``. A ``COMMAND`` write that completes on the first
-``apb_clk`` edge after ``core_reset`` has fallen is still refused, so a write
-that follows a read of ``core_reset`` as 0 is never refused for the reset.
+without ``apb_pslverr``. Such a command never runs, at any ``apb_clk``
+period and for a core reset of any width: the request to the core is cleared
+as ``rst_n`` falls and is held clear until the second ``apb_clk`` edge after
+``rst_n`` rises, and on the next ``apb_clk`` edge after the write the core
+reset drops the command, so ``pending`` falls with ``dropped`` set. A
+``COMMAND`` write that completes on the first ``apb_clk`` edge after
+``core_reset`` has fallen is still refused, so a write that follows a read of
+``core_reset`` as 0 is never refused for the reset.
 
 APB reset alone (``apb_rst_n`` low):
 
@@ -421,11 +424,14 @@ Revisions
 ---------
 
 The low byte of ``ID`` (bits 7:0) is the revision. This page describes
-revision 0x04, which all three products read: the 1.0 GHz grade, the
+revision 0x05, which all three products read: the 1.0 GHz grade, the
 1.2 GHz grade and the wide derivative, so no register tells the products
-apart. The other revisions were made in earlier releases and behave as the
-*Seiad-HIZ interface* of release 1.6 (commit 310a0f8) describes in its
-sections Revision 0x02 and Revision 0x03.
+apart. The other revisions were made in earlier releases. Revisions 0x02 and
+0x03 behave as the *Seiad-HIZ interface* of release 1.6 (commit 310a0f8)
+describes in its sections Revision 0x02 and Revision 0x03, and revision 0x04
+as that of release 1.7 (commit 5551341) describes, in which a ``COMMAND``
+write taken on the first ``apb_clk`` edge after ``rst_n`` falls can still
+run when ``apb_clk`` is slower than about six ``clk`` periods.
 
 ================  ========  ======================================  ==========================================
 ``ID``            Revision  Products                                Made as
@@ -438,6 +444,8 @@ sections Revision 0x02 and Revision 0x03.
                                                                     in releases 1.5 and 1.6
 0x48495A03        0x03      the 1.2 GHz grade, the wide derivative  a change in all layers on each product's
                                                                     base top, in release 1.6
-0x48495A04        0x04      the 1.0 GHz grade, the 1.2 GHz grade,   a new layout of each product's top
+0x48495A04        0x04      the 1.0 GHz grade, the 1.2 GHz grade,   a new layout of each product's top, in
+                            the wide derivative                     release 1.7
+0x48495A05        0x05      the 1.0 GHz grade, the 1.2 GHz grade,   a new layout of each product's top
                             the wide derivative
 ================  ========  ======================================  ==========================================

@@ -469,7 +469,8 @@ counter snapshot, refusal      ``clk``      ``apb_clk``  held while the acknowle
                                                          under it
 valid, busy, core alive        ``clk``      ``apb_clk``  ``hiz_sync2`` each, independent levels
 ``rst_n``                      async        ``apb_clk``  ``hiz_reset_sync``, then one register
-                                                         (``core_reset``)
+                                                         (``core_reset``) and the clear of the
+                                                         request's flop
 ``rst_n``, ``apb_rst_n``       async        own domain   ``hiz_reset_sync``
 =============================  ===========  ===========  ==========================================
 
@@ -504,7 +505,9 @@ that changes the code between the two copies is therefore seen in the
 window, and the command and the hold are discarded before any acknowledge.
 An assertion holds that ``code`` and ``code_ahead`` agree at every
 acknowledge. After its own reset the core takes no request until it has seen
-the request low.
+the request low, and a core reset clears the request on the APB side as
+``rst_n`` falls (section Resets), so the core is never shown a request that
+the reset dropped.
 
 The APB side drops the request when it sees the acknowledge, the core drops
 the acknowledge when it sees the request low, and ``pending`` clears when the
@@ -532,8 +535,10 @@ An APB reset whose clear of the command code reaches the copy edge within
 the setup time can leave ``code`` unresolved. The restart can then be split
 only if ``code`` stays unresolved for about the setup slack at SS of its path
 to ``latency_max`` in the top's sign-off run. In the recorded sign-off runs
-of revision 0x04 that slack is +503.6 ps in the 1.0 GHz grade, +343.1 ps in
-the 1.2 GHz grade and +483.5 ps in the wide derivative.
+of revision 0x05 (commit 76ea191) that slack is +541.7 ps in the 1.0 GHz
+grade, +370.9 ps in the 1.2 GHz grade and +539.2 ps in the wide derivative,
+read again from each run's parasitics and constraints with a timing query
+that is not one of the project's checks.
 
 Resets
 ~~~~~~
@@ -544,9 +549,10 @@ synchronously, because no ASAP7 scan flop has an asynchronous reset, so a
 reset takes effect only while its clock runs. Three flops of the core are the
 exception: the core-alive level of the spine, described below, and the
 registers that drive ``prim_ready`` and ``rdo_valid``. The core's synchronized
-reset clears them asynchronously, and they stay off the scan chains. What each
-reset alone does at the ports is given in *Seiad-HIZ interface*, section
-Resets.
+reset clears them asynchronously, and they stay off the scan chains. So does
+one flop of the APB side, the request to the core (described below), which
+the APB domain's view of ``rst_n`` clears. What each reset alone does at the
+ports is given in *Seiad-HIZ interface*, section Resets.
 
 A core reset empties the queue, the pipeline and the resident buffers. The
 resident entries are lost without write-back, so the core clears its valid
@@ -577,14 +583,31 @@ reset synchronizer and combines it with a synchronized core-alive level, which
 the core sets once every slice is ready and clears in its reset.
 ``STATUS.core_reset`` shows this view at once, and ``STATUS.valid`` and
 ``STATUS.busy`` read 0 while it is set. ``rst_n`` sets the view
-asynchronously, so the refusal, the request and ``STATUS.dropped`` decide
-from one copy of it that is registered on ``apb_clk`` (``core_reset``, set by
-an APB reset). A command write that completes as ``rst_n`` falls is then
-either taken or refused with ``apb_pslverr``, and its request always agrees
-with what the master sees. While the copy is set, command writes complete with
-``apb_pslverr``, and a pending request is cleared, with ``STATUS.dropped``
-set if its acknowledge had not yet arrived. The synchronizer's output
-reaches no other register and not ``apb_pslverr``. The core-alive
+asynchronously, so the refusal, the APB side's record of the request
+(``request_open``, which ``STATUS.pending`` reads) and ``STATUS.dropped``
+decide from one copy of it that is registered on ``apb_clk``
+(``core_reset``, set by an APB reset). A command write that completes as
+``rst_n`` falls is then either taken or refused with ``apb_pslverr``, and
+``pending`` always agrees with what the master sees. While the copy is set,
+command writes complete with ``apb_pslverr``, and an open request is
+dropped, with ``STATUS.dropped`` set if its acknowledge had not yet arrived.
+
+The copy is one ``apb_clk`` cycle late, and a core that leaves a short reset
+can take a request within that cycle. The flop that drives the request to
+the core (``command_request``) therefore takes the same next state as
+``request_open`` and is also cleared asynchronously by the synchronizer's
+output. It reads 0 from the fall of ``rst_n`` until the synchronizer
+releases, on the second ``apb_clk`` edge after ``rst_n`` rises. The copy is
+set on the first edge after the fall, so by then every request that was
+open at the fall, or taken on that first edge, has been dropped, and the
+core never sees it. The clear is released synchronously to ``apb_clk``, as
+the core's asynchronous clears are to ``clk``, and sign-off's timing checks
+its recovery and removal. A timing query on the recorded sign-off runs of
+revision 0x05, with those checks on as sign-off has them, gave its removal
++15.7 ps, +15.9 ps and +16.6 ps at FF in the three products. Apart from that
+clear, the synchronizer's output reaches no register but the copy, and not
+``apb_pslverr``. An assertion holds that the request to the core is high
+only while ``request_open`` is. The core-alive
 level covers a reset taken while ``clk`` is stopped. Its flop is cleared
 asynchronously by the core's reset and set only after ``clk`` edges have
 released the core, so ``STATUS.core_reset`` stays set from the fall of
@@ -602,7 +625,8 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10.0 ns,
 ``scan_en`` and ``scan_mode`` are held at 1, and the reset synchronizers are
 bypassed. Every flop is on a scan chain except those with an asynchronous
 clear, which the kit's scan flops lack: the reset synchronizers' own flops,
-the spine's core-alive level, ``prim_ready`` and ``rdo_valid``. The spare
+the spine's core-alive level, ``prim_ready``, ``rdo_valid`` and the request
+to the core. The spare
 flops, whose clocks are tied, are on no chain either (section Spare cells). A chain stays
 within one clock domain and one level, and the chains of one level are
 balanced in length. Slice chains leave through the slice's scan
@@ -980,13 +1004,13 @@ power only.
 Revision cells
 ~~~~~~~~~~~~~~
 
-The low byte of ``ID`` is the revision (0x04 in this revision). It comes
+The low byte of ``ID`` is the revision (0x05 in this revision). It comes
 from tie cells in the APB registers rather than from a constant in the read
 multiplexer, so that a later revision needs a change in metal alone. Each of
 the eight bits has a high and a low tie cell in ``hiz_revision``, and the
 bit's net is joined to the cell of its value. The other cell drives nothing.
-In revision 0x04, bit 2 is joined to its high cell and the other seven bits
-to their low cells.
+In revision 0x05, bits 0 and 2 are joined to their high cells and the other
+six bits to their low cells.
 
 Synthesis and the layout flow hold the 16 cells and their nets
 (``dont_touch``). Otherwise synthesis would drop each cell that drives
@@ -1255,13 +1279,13 @@ Level           Outline                   Derivation
 Metal-only ECOs
 ---------------
 
-Revision 0x04 is a new layout of each product's top, built from ``rtl/`` with
+Revision 0x05 is a new layout of each product's top, built from ``rtl/`` with
 no ECO, and the slices keep their release 1.6 layouts. ``rtl/`` carries
 revision 0x03's restart of the ``LAT_MAX`` window (section Command
 handshake) together with the changes of revision 0x04 in the spine, the core
-controller and the APB registers (sections Command handshake and Resets).
-The testbench and model changes of revisions 0x02 and 0x03, with one more
-for the ``ID`` of revision 0x04, build the bench of revision 0x04 and are
+controller and the APB registers, and revision 0x05's clear of the request
+to the core (sections Command handshake and Resets). The testbench and model
+changes of revisions 0x02 to 0x05 build the bench of revision 0x05 and are
 kept in ``bench/``.
 
 Revisions 0x02 and 0x03 were made in earlier releases as changes in metal on
@@ -1370,7 +1394,7 @@ same outline. Its RTL, function, interface and pins are those of the 1.0 GHz
 grade, and so are the modules, the clocks (``clk`` and ``apb_clk``), the
 modes (``func`` and ``shift``) and the port names. Every target of the
 1.0 GHz grade stays as it is, and the grade builds into folders of its own
-beside the 1.0 GHz builds. Its top of revision 0x04 is built from ``rtl/``
+beside the 1.0 GHz builds. Its top of revision 0x05 is built from ``rtl/``
 as the 1.0 GHz grade's is (section Metal-only ECOs).
 
 You choose the grade with one make variable, ``GRADE=1200`` (the default is
@@ -1470,6 +1494,13 @@ below that. The figure is the 11 ps by which flat timing read ``rdo_ready``'s
 path into the readout's row count worse than the top's own timing, and a
 margin. A grade build without it put a 50 ps hold cell on that path and read
 -0.66 ps flat (R1.3-6).
+
+The grade's top aims its hold repair at 8 ps, as the wide derivative's does,
+where the 1.0 GHz grade's aims at 12 ps. Its queue entries stand on the early
+tap ahead of the triangle registers that they feed, and revision 0x05's top
+at 12 ps held 914 hold cells against the cap of 900, 393 of them on those
+paths, 385 of which met hold without their cell (run record of revision
+0x05).
 
 Slice budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1743,7 +1774,7 @@ and sign-off as ``HIZ_VARIANT``, and the settings of the shared stage scripts
 switch on it (``flow/settings/floorplan.tcl``, ``spares.tcl``, ``cts.tcl``
 and ``route.tcl``). The bank wrapper of the derivative is
 ``rtl/wide/hiz_sram_256x128.sv``, and ``scripts/grade_design.py`` writes its
-design descriptions from the base's. Its top of revision 0x04 is built from
+design descriptions from the base's. Its top of revision 0x05 is built from
 ``rtl/`` as the base's is (section Metal-only ECOs).
 
 =====================  ========================================  ========================================
@@ -1844,9 +1875,9 @@ synthesis and 487.5 um2 more with scan flops, so the cells needed
 (3452.2 + 487.5) / 0.56 / 133.92 = 52.53 um and the spine is 54.270 um wide.
 The die is 2 x 203.580 + 54.270 = 461.430 um wide, 61,794.7 um2, 349 um2
 under the limit. The width is now frozen, as the base's is, so that a later
-netlist keeps the outline and the pins. Revision 0x04's netlist (3452.7 um2,
-and 487.9 um2 with scan flops) fills 56.00% of the spine's rows at the start
-of placement, against the bound of 57%.
+netlist keeps the outline and the pins. Revision 0x05's netlist (3458.1 um2,
+and 487.9 um2 with scan flops, in the build of commit 76ea191) fills 56.08%
+of the spine's rows at the start of placement, against the bound of 57%.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
