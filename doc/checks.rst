@@ -359,7 +359,7 @@ Registers                              Reached from
 ``u_core_ctrl.u_request_sync.meta``    ``u_apb_regs.command_request``
 =====================================  ==================================================
 
-On the routed 1.0 GHz top of revision 0x04 the check lists 38 bits and
+On the routed 1.0 GHz top of revision 0x05 the check lists 38 bits and
 passes, and on its bad case it lists 262 and fails on the 32 bits of
 ``LAT_MAX``. Registers on ``apb_clk`` that reach each other are
 counted and not listed. The list goes to

@@ -13,9 +13,10 @@ grade).
 
 The block is signed off, and its known limits stand at the end of this page.
 Each measured figure names the run that gave it. The *release run* is
-the recorded run of revision 0x05 (*Seiad-HIZ*, section Release 1.8), which
-signs off the slice and the top of each product and runs the project's own
-checks of each build. The *release flat checks* are its flat checks (``make check-flat``)
+``make signoff`` with the release bars on commit 4054734 (*Seiad-HIZ*,
+section Release 1.8), which rebuilds the slice and the top of each product,
+signs off all six configurations and runs the project's own checks of each
+build. The *release flat checks* are its flat checks (``make check-flat``)
 on the netlists and parasitics of both levels' sign-off runs. Figures that
 the table of targets gives (*Seiad-HIZ*, section Targets and results) come
 from the same run and are not repeated here.

@@ -175,6 +175,12 @@ hiz         76ea191,   sign-off        +61.9 ps     0     +5.8 ps  none         
 hiz         b289165,   sign-off        +28.7 ps     0     +6.7 ps  none         0             4,517.1     ``revision5.rst``
             1.2 GHz,
             0x05
+hiz_slice   4054734    release         +49.1 ps     0     +5.6 ps  none         0             4,257.2     ``signoff.rst``
+hiz         4054734    release         +58.9 ps     0     +8.9 ps  none         0             4,454.8     ``signoff.rst``
+hiz         4054734,   release         +28.7 ps     0     +6.7 ps  none         0             4,517.1     ``signoff.rst``
+            1.2 GHz
+hiz         4054734,   release         +61.9 ps     0     +5.8 ps  none         0             4,342.9     ``signoff.rst``
+            wide
 ==========  =========  ==============  ===========  ====  =======  ===========  ============  ==========  ==============================
 
 The 12-word routed slice was run stage by stage from a scratch folder, with
@@ -254,4 +260,5 @@ The four rows marked 0x05 are revision 0x05, a new layout of each product's
 top from the RTL, on slices that came out byte for byte as in release 1.5.
 The second is the grade's top with its hold repair aimed at 12 ps, which
 held 914 hold cells against the cap of 900 and was not kept; the others are
-the recorded whole runs of the three tops.
+the recorded whole runs of the three tops. The last four rows are the
+release run of release 1.8, whose other slices read as before.

@@ -704,3 +704,31 @@ change, so their runs above stand.
 It read setup +28.7 ps at SS and hold +6.7 ps at FF. The grade's own checks,
 run as ``make signoff`` runs them on this build, then passed 30 of 30, with
 634 hold cells at the top.
+
+Release 1.8, 24 December, 05:31
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 4054734
+with an empty build folder, beside a landing check run. The build took 16
+minutes and the run 90 minutes in all, the three products' sign-off runs side
+by side. ``make check-released`` passed on the slices' 24 files of release
+1.5, and the three tops came out byte for byte as in their recorded runs.
+
+.. code-block:: text
+
+   signoff: check-released: pass
+   signoff: hiz_slice: SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz: SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_slice_1200: SIGNOFF PASS hiz_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_1200: SIGNOFF PASS hiz_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: hiz_slice_wide: SIGNOFF PASS hiz_slice_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: hiz_wide: SIGNOFF PASS hiz_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: own checks at 1000 MHz: 36 passed, 0 failed
+   signoff: own checks at 1200 MHz: 30 passed, 0 failed
+   signoff: own checks of the wide derivative: 32 passed, 0 failed
+
+Every figure of the six reports equals the recorded runs' but the
+simulation times: the tops read setup +58.9, +28.7 and +61.9 ps at SS and
+hold +8.9, +6.7 and +5.8 ps at FF. The own checks gave flat +44.2/+8.6,
++21.6/+7.3 and +33.7/+6.0 ps and 499, 634 and 531 hold cells at the tops, as
+in the recorded runs. This is release 1.8.
